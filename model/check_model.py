@@ -1,0 +1,168 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_model.py : self-check of the reference model
+# ----------------------------------------------------------------------------
+import sys
+
+import kde_model as kde
+
+failures = []
+
+
+def expect(name, got, wanted):
+    if got != wanted:
+        failures.append("%s: got %r, expected %r" % (name, got, wanted))
+
+
+# ----------------------------------------------------------------------------
+# Tables, exact integer recomputation
+# ----------------------------------------------------------------------------
+def integer_root(value, degree):
+    low, high = 0, 1 << (value.bit_length() // degree + 1)
+    while low < high:
+        middle = (low + high + 1) // 2
+        if middle ** degree <= value:
+            low = middle
+        else:
+            high = middle - 1
+    return low
+
+
+# round(x) = n exactly when (2n - 1) <= 2x, and (2x)^64 = 2^(1088 - f).
+def exp_exact(f):
+    return min(65535, (integer_root(1 << (1088 - f), 64) + 1) // 2)
+
+
+# round(x) = n exactly when 2^(2n - 1 + 3072) <= (64 + m)^512.
+def log_exact(m):
+    exponent = ((64 + m) ** 512).bit_length() - 1
+    return (exponent - 3072 + 1) // 2
+
+
+for f in range(64):
+    expect("EXP[%d] exact" % f, kde.EXP[f], exp_exact(f))
+for m in range(64):
+    expect("LOG[%d] exact" % m, kde.LOG[m], log_exact(m))
+
+
+# ----------------------------------------------------------------------------
+# Hand-worked values
+# ----------------------------------------------------------------------------
+EXP_VALUES = [(0, 65535), (1, 64830), (16, 55109), (32, 46341), (63, 33125)]
+LOG_VALUES = [(0, 0), (1, 6), (18, 92), (32, 150), (36, 165), (62, 250), (63, 253)]
+
+KERNEL_VALUES = [
+    (5000, 200, 4800, 8, 65535),
+    (5000, 200, 4790, 8, 65535),
+    (5000, 200, 4672, 8, 32767),
+    (5000, 200, 4736, 8, 55109),
+    (5000, 200, 4619, 8, 16562),
+    (5000, 200, 0, 8, 0),
+    (1500, 0, 1000, 8, 1),
+    (1000, 0, 1500, 8, 1),
+    (1512, 0, 1000, 8, 0),
+    (0, 16383, 65535, 0, 0),
+    (65535, 0, 0, 15, 258),
+    (65535, 0, 0, 7, 0),
+]
+
+LOG_OF_SUMS = [
+    (0, 0, 0),
+    (0, 1, 0),
+    (1, 1, 256),
+    (63, 0, 1530),
+    (64, 0, 1536),
+    (0, 100, 1701),
+    (169973, 1, 4444),
+    (16711425, 65535, 6141),
+]
+
+RANKS = [
+    ([5, 7, 7, 5], [1, 2, 0, 3]),
+    ([0, 0, 0, 0], [0, 1, 2, 3]),
+    ([3, 2, 1, 0], [0, 1, 2, 3]),
+    ([0, 1, 2, 3], [3, 2, 1, 0]),
+    ([9, 9, 1, 9], [0, 1, 3, 2]),
+]
+
+for f, value in EXP_VALUES:
+    expect("EXP[%d]" % f, kde.EXP[f], value)
+for m, value in LOG_VALUES:
+    expect("LOG[%d]" % m, kde.LOG[m], value)
+for hit_time, offset, point, shift, value in KERNEL_VALUES:
+    expect("kernel%r" % ((hit_time, offset, point, shift),), kde.kernel(hit_time, offset, point, shift), value)
+for kernel_sum, floor, value in LOG_OF_SUMS:
+    expect("photon_log(%d, %d)" % (kernel_sum, floor), kde.photon_log(kernel_sum, floor), value)
+for sums, order in RANKS:
+    expect("rank%r" % (sums,), kde.rank(sums), order)
+
+
+# ----------------------------------------------------------------------------
+# One photon through the engine
+# ----------------------------------------------------------------------------
+FAR = 0x3FFF
+
+
+def photon_engine(floor=1):
+    pixel_map = [kde.map_entry(0, 0)] * kde.MAP_ENTRIES
+    pixel_map[kde.map_index(1, 5)] = kde.map_entry(5, 2047, reserved=0x1FFF)
+    pixel_map[kde.map_index(1, 6)] = kde.map_entry(0, 2047)
+    bank = [kde.bank_word(0, 0)] * kde.BANK_WORDS
+    bank[2047] = kde.bank_word(4800, 4672)
+    bank[0] = kde.bank_word(4736, 4619)
+    bank[1] = kde.bank_word(0, 4800)
+    return kde.Engine(pixel_map, [bank] * 4, shift=8, floor=floor)
+
+
+engine = photon_engine()
+got = engine.run(kde.track_words(0x5A, 1, [200, FAR, FAR, FAR], [(5, 5000)]))
+expect("photon track 5a", got, [0x5A0D8008AE00115C])
+got = engine.run(kde.track_words(0x5B, 1, [FAR, 200, 200, FAR], [(5, 5000)], fill=0xFFFFFFFF))
+expect("photon track 5b", got, [0x5B318008AE000000])
+expect("evaluations", engine.evaluations, 10)
+
+engine = photon_engine(floor=100)
+got = engine.run(kde.track_words(0x5C, 1, [200, 200, 200, 200], [(6, 5000)]))
+expect("zero-count photon", got, [0x5C0D800352800000])
+expect("zero-count evaluations", engine.evaluations, 0)
+
+
+# ----------------------------------------------------------------------------
+# Track framing
+# ----------------------------------------------------------------------------
+def fields(words):
+    return [(kde.split_result(w)["track"], kde.split_result(w)["lost"], kde.split_result(w)["best"]) for w in words]
+
+
+OFFSETS = [200, FAR, FAR, FAR]
+engine = photon_engine()
+stream = [kde.marker(), kde.hit(5, 5000), kde.h1(1, 2)]
+stream += kde.track_words(0x10, 1, OFFSETS, [(5, 5000), (5, 5000)])[:-1] + [kde.marker(0x3FFFFFFF)]
+stream += [kde.hit(5, 5000)]
+stream += kde.track_words(0x11, 1, OFFSETS, [])
+stream += kde.track_words(0x12, 1, OFFSETS, [(5, 5000)])[:2]
+stream += kde.track_words(0x13, 1, OFFSETS, [(5, 5000)])[:2] + [kde.hit(5, 5000)]
+stream += kde.track_words(0x14, 1, OFFSETS, [(5, 5000)] * 3)[:4] + [kde.h1(1, 2)]
+stream += kde.track_words(0x15, 1, OFFSETS, [(5, 5000)])
+stream += kde.track_words(0x16, 1, OFFSETS, [(5, 5000)] * 2)[:4]
+got = fields(engine.run(stream) + engine.reset_write_side())
+expect("framing", got, [
+    (0x10, 1, 4444),
+    (0x11, 0, 0),
+    (0x12, 1, 0),
+    (0x13, 1, 0),
+    (0x14, 1, 4444),
+    (0x15, 0, 4444),
+    (0x16, 1, 4444),
+])
+expect("lost tracks", engine.lost_tracks, 5)
+expect("idle after flush", engine.track_open, False)
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+for line in failures:
+    print("FAIL " + line)
+print("%s: %d failure(s)" % ("PASS" if not failures else "FAIL", len(failures)))
+sys.exit(1 if failures else 0)
