@@ -1,0 +1,47 @@
+// ----------------------------------------------------------------------------
+// kde_pkg.sv : constants common to the engine units
+// ----------------------------------------------------------------------------
+package kde_pkg;
+
+  // ---------------------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------------------
+  localparam int LANES        = 8;
+  localparam int RESULT_DEPTH = 4;
+  localparam int BANKS        = 4;
+  localparam int HYPOTHESES   = 4;
+
+  // ---------------------------------------------------------------------------
+  // Field widths
+  // ---------------------------------------------------------------------------
+  localparam int TIME_WIDTH      = 16;
+  localparam int OFFSET_WIDTH    = 14;
+  localparam int WORD_ADDR_WIDTH = 11;
+  localparam int BANK_ROW_WIDTH  = 9;
+  localparam int COUNT_WIDTH     = 8;
+  localparam int SHIFT_WIDTH     = 4;
+  localparam int FLOOR_WIDTH     = 16;
+  localparam int KERNEL_WIDTH    = 16;
+  localparam int SUM_WIDTH       = 24;
+  localparam int LOG_WIDTH       = 13;
+  localparam int TRACK_WIDTH     = 8;
+  localparam int DATA_WIDTH      = 32;
+  localparam int ROW_SUM_WIDTH   = KERNEL_WIDTH + $clog2(LANES);
+
+  // ---------------------------------------------------------------------------
+  // Broadcast operations
+  // ---------------------------------------------------------------------------
+  localparam logic [1:0] OP_PHOTON     = 2'd0;
+  localparam logic [1:0] OP_BANK_WRITE = 2'd1;
+  localparam logic [1:0] OP_BANK_READ  = 2'd2;
+  localparam logic [1:0] OP_END_ONLY   = 2'd3;
+
+  // ---------------------------------------------------------------------------
+  // Word types, bits [31:30]
+  // ---------------------------------------------------------------------------
+  localparam logic [1:0] TYPE_HIT      = 2'b00;
+  localparam logic [1:0] TYPE_LOSS     = 2'b01;
+  localparam logic [1:0] TYPE_HEADER0  = 2'b10;
+  localparam logic [1:0] TYPE_HEADER12 = 2'b11;
+
+endpackage
