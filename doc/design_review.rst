@@ -1,0 +1,175 @@
+================================================
+Kernel-Density Likelihood Engine Design Review
+================================================
+
+The plan of the engine was checked before design work by working concrete
+cases through it and by recomputing its budgets. Each fault that could be
+shown with a failing case was fixed in the plan, and the revised plan was
+checked in the same way. Table 1 lists the findings, R1 to R9 on the plan and
+S1 to S6 on its revision, with the test or run that covers each.
+
+.. list-table:: Table 1. Findings
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Photons of 16 points back to back at LANES = 8. Photon A is read at t
+       and its count is known at t+3, so photon B must be read at t+2 before
+       A's count is known. Read at t+1, B's data are registered 7 cycles
+       after its read. Read after A's count, the lanes idle half the time.
+     - high
+     - The FIFO's read data drive the pixel-map address through the hit
+       decode with no register, for a 5-cycle chain. The dispatcher reads
+       ahead one word per cycle, holds a descriptor one cycle at most, reads
+       a hit again when its slot moved by two or more, and commits the read
+       pointer only when a word is consumed.
+     - RTL latency assertion in the dispatcher, active in all bench runs.
+       Bench runs +test=random +seed=1 and +test=workload.
+   * - R2
+     - res_ready high at edges t and t+1 with result R1 shown. With a
+       registered ready, R1 is taken at t and shown and taken again at t+1,
+       and at the end of a burst the queue pops a result that was not
+       taken.
+     - high
+     - res_ready drives the output register's load enable and the queue's
+       pop directly, which leaves about 4.3 ns after its 3.9 ns input delay.
+       res_data and res_valid still come from flops.
+     - Bench run +test=backpressure.
+   * - R3
+     - res_ready held low under one-hit or header-only tracks. When the
+       queue reports full, two to four track ends are already past the
+       dispatcher, and the partitions cannot stop, so those sums find no
+       entry.
+     - high
+     - The dispatcher holds one credit per free queue entry and opens a
+       track only with a credit. The credit returns when the link takes the
+       result.
+     - Bench run +test=stall.
+   * - R4
+     - core_rst_n released while hit 12 of a track arrives, a full FIFO
+       dropping a header word, or phy_rst_n alone after two header words
+       were read. Hits are parsed as a header or a header word as a hit, and
+       wrong results are sent as valid.
+     - high
+     - Each word carries a type code. After a drop or a reset the write
+       side discards words up to the next H0, a loss marker records a drop,
+       and the dispatcher closes the open track with the lost-words flag. The
+       hit count of H0 marks the last hit.
+     - Bench runs +test=reset_core, +test=reset_phy and +test=overflow.
+   * - R5
+     - FIFO empty with both pointers at 33. phy_rst_n clears the write
+       pointer, whose Gray code changes three bits at once. If the read side
+       sees the torn pointer before the reset, it reads entry 33, a word
+       written 256 writes earlier.
+     - high
+     - The read side learns of the PHY reset through a two-stage
+       synchronizer and empties the FIFO synchronously. The pointer
+       synchronizers have three stages, so a torn pointer arrives no earlier
+       than the reset that masks it (S2).
+     - Bench runs +test=reset_phy, at each phase of phy_clk against
+       core_clk, and +test=reset_core.
+   * - R6
+     - The core raises its acknowledge and core_rst_n falls 40 ns later,
+       and the sc side shows cfg_ack during the core reset. A refused bank
+       write while running leaves a four-phase master waiting. Pixel-map
+       writes could meet the dispatcher's reads.
+     - medium
+     - The core reset reaches the sc side through a synchronizer, and once
+       it has passed, cfg_ack does not rise until the core leaves reset. A
+       request still held then is performed and acknowledged. A refused
+       access completes with cfg_err (S5). Map and bank accesses are made
+       only while STATUS.idle is 1.
+     - Bench runs +test=reset_core, +test=reset_sc, +test=reset_all and
+       +test=regport.
+   * - R7
+     - With 8-point photons the FIFO's single read port is busy with one hit
+       per cycle, so a three-word header idles the lanes three cycles per
+       track (87% for 20-photon tracks). An offset register in the partition
+       would be loaded by the next header before the last photon of the
+       track is scored.
+     - medium
+     - Offsets and the track-end mark travel with each descriptor. The
+       read-ahead parses the next header during a track of photons of two
+       rows or more. The boundary cost for short photons is stated, and the
+       efficiency is measured on tracks of 20 to 60 photons of 16 points.
+     - Bench runs +test=workload and +test=random +seed=1.
+   * - R8
+     - 1,024 map entries of 4 points fill the 4,096 points of a partition,
+       but with starts on 8-point rows only 512 of them can be placed.
+     - medium
+     - The start is an 11-bit word index. Bank b reads row (s div 4) + 1 if
+       b < s mod 4, else row s div 4, and the lanes mask the points outside
+       the photon.
+     - Bench run +test=fullmap.
+   * - R9
+     - 530 um of PHY and ring, a 950 um top region and 3,720 um of
+       partitions make 5.2 mm, not 4.7 mm. A 950 um top region that includes
+       the PHY column leaves no room for the 703 um FIFO, which may not be
+       rotated.
+     - medium
+     - The strip is about 5.2 by 1.06 mm, with the FIFO and the pixel map
+       face to face east of the ring unless the first floorplan folds them
+       beside the PHY. The outline is derived before it is locked as a goal.
+     - runs/ floorplan check.
+   * - S1
+     - With one type code for all three header words, an H1 or H2 that
+       follows a loss looks like the start of a track. The write side resumes
+       there, and the dispatcher takes offsets as the track number and hit
+       count.
+     - high
+     - H0 has a separate type code, and H1 and H2 share another. The write
+       side and the dispatcher resume only at an H0.
+     - Bench runs +test=overflow and +test=reset_phy.
+   * - S2
+     - Each side's reset was asserted asynchronously on flops of the other
+       side (FIFO pointers, the sc side's acknowledge synchronizer). Its
+       release then falls at any phase of that side's clock and can leave a
+       pointer torn or cfg_ack metastable.
+     - high
+     - A reset reaches another domain only through a two-stage synchronizer
+       of that domain and clears its flops synchronously there. The Gray
+       pointer synchronizers have three stages, so a pointer torn by the
+       other side's reset is masked.
+     - Bench runs +test=reset_phy and +test=reset_all.
+   * - S3
+     - The FIFO is full with a loss pending, and an entry frees in the cycle
+       in which the next H0 arrives. Stored first, the H0 would be followed
+       by the marker, which would close its complete track as lost. With
+       idle meaning only run at 0 and an empty pipeline, a map write could
+       also land between two photons of an open track.
+     - high
+     - The marker goes into the first free entry before any later word. An
+       H0 that arrives in that cycle is discarded and the write side stays in
+       SKIP. STATUS.idle also requires that no track is open.
+     - Bench runs +test=overflow and +test=regport.
+   * - S4
+     - A header with 0 hits sends no descriptor, so no partition sees a track
+       end. No result comes, the credit does not return, and the next sums are
+       paired with the wrong track number. A photon with a count of 0 would
+       take no cycle and lose its end mark.
+     - high
+     - A zero-hit track is closed by an end-only descriptor. Each photon
+       occupies at least one cycle, and a zero-count photon adds L(F).
+     - Bench runs +test=random +seed=1 and +test=stall.
+   * - S5
+     - A refusal flagged by a bit of cfg_rdata cannot be told from a map
+       entry or bank word that has the same bit set, since these use all 32
+       bits.
+     - medium
+     - cfg_err is a separate output, valid with cfg_ack, and a refused
+       access returns cfg_rdata at 0.
+     - Bench run +test=regport.
+   * - S6
+     - core_rst_n falls in the cycle in which a map or bank word is written.
+       The reset clears the address flops at slightly different times while
+       the write enable is still high, and another row is written.
+     - medium
+     - The flops that drive a macro's address, data and mask pins have no
+       reset, and only the enable flops are reset.
+     - Bench run +test=reset_all. Zero-delay simulation cannot show the
+       skew itself.

@@ -1,0 +1,797 @@
+==============================================
+Kernel-Density Likelihood Engine Specification
+==============================================
+
+1 Design
+--------
+
+The engine identifies the particle behind each track in one bar box of a DIRC
+detector. For each Cherenkov photon of a track it compares the hit time of the
+photon with simulated support points for four mass hypotheses (electron, pion,
+kaon and proton). It sums a Gaussian kernel over those points, takes the
+logarithm of the density plus a background floor, and adds it to one
+log-likelihood per hypothesis. When the track ends, the four sums are ranked
+and one 64-bit result is sent on a valid/ready link.
+
+The engine is built in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125
+C). It holds about 72,000 placed cells, 19 SRAM macros and the receive PHY of
+the mixed-signal team, which is a black box. Track headers and hits arrive as
+32-bit words on two 2.3 Gb/s 8b/10b lanes. The PHY decodes them, and a
+two-clock hit FIFO brings them into the core clock domain. A dispatcher looks
+up each hit's pixel in the pixel map, which returns the support points of the
+photon as a start word and a count, and broadcasts one photon descriptor to
+four identical partitions, one per hypothesis. Each partition reads its
+support-point banks into its kernel lanes and keeps the track's sum. A ranker
+at the top orders the four sums and queues the result. A four-phase register
+port on the slow-control clock sets the engine up and loads the pixel map and
+the banks between runs.
+
+2 Levels and Parameters
+-----------------------
+
+The design has two levels, listed in Table 1. The level names are also the
+module names and the names of the sign-off configurations.
+
+.. table:: Table 1. Levels
+
+   ===============  ==========================================  ===========  =====================================================
+   Level            Instances                                   Cells        Macros
+   ===============  ==========================================  ===========  =====================================================
+   kde_engine       1 (top)                                     12,000 est.  u_rx_phy, u_hit_fifo (2P 256x32), u_pixel_map_0 and
+                                                                             u_pixel_map_1 (1P 512x32)
+   kde_partition    u_electron, u_pion, u_kaon, u_proton        15,000 est.  u_bank_0 to u_bank_3 (1P 512x32), 16 in all
+   ===============  ==========================================  ===========  =====================================================
+
+The partition is hardened once and placed four times. Each instance gets its
+identity from the part_id input, which the top ties to 0 (electron), 1 (pion),
+2 (kaon) or 3 (proton). This index h is used for hypotheses throughout.
+
+The size of a partition is set by LANES, the number of kernel lanes, which is
+a localparam of the package kde_pkg. It is planned at 8 and may be set to 4 or
+6 after the first synthesis if that comes nearer the cell estimates. It must
+be even, because a cycle reads LANES/2 consecutive words and these always lie
+in different banks. The partition and the dispatcher read LANES from the
+package, and the top instantiates kde_partition without a parameter override,
+so the package is the only place where it is set. The throughput is LANES
+kernel evaluations per cycle per hypothesis. The package also holds
+RESULT_DEPTH (4, the depth of the result queue), the broadcast operation codes
+and the word-type codes.
+
+3 Clocks, Modes and Resets
+--------------------------
+
+3.1 Clocks
+~~~~~~~~~~
+
+The engine has four clocks, given in Table 2. They are asynchronous to one
+another. Single bits cross between domains through two-stage synchronizers,
+and the Gray-coded pointers of the hit FIFO through three-stage synchronizers.
+
+.. table:: Table 2. Clocks
+
+   =========  ============================================  ====================  ============  =============================================
+   Clock      Source                                        func period           shift period  Registers
+   =========  ============================================  ====================  ============  =============================================
+   core_clk   port, south edge at mid-strip                 8.695 ns (115 MHz)    40 ns         dispatcher, partitions, ranker, registers
+   phy_clk    PHY pin u_rx_phy/word_clk, through the scan   8.694 ns (115 MHz     replaced by   PHY capture, FIFO write side
+              clock mux                                     plus 100 ppm)         scan_clk
+   sc_clk     port, south edge                              50 ns (20 MHz)        40 ns         sc side of the register port
+   scan_clk   port, south edge                              stopped               40 ns         PHY domain in shift
+   =========  ============================================  ====================  ============  =============================================
+
+The PHY word clock may run at 115 MHz plus or minus 100 ppm. Timing is closed
+at the fast end.
+
+3.2 Modes
+~~~~~~~~~
+
+The design is timed in two modes. In func all clocks run free. In shift the
+tester drives all clocks at 25 MHz, scan_mode is held at 1 by case analysis
+and scan_en is left free, so shift and capture are both timed. Setup
+uncertainty is 0.3 ns and hold uncertainty 0.05 ns in both modes, at the slow
+and fast corners, with 5% OCV derates.
+
+3.3 Resets
+~~~~~~~~~~
+
+Each clock domain has a separate active-low reset, listed in Table 3. A reset
+is asserted asynchronously in its domain and released through a two-stage
+synchronizer of that domain (kde_reset_sync). A reset reaches another domain
+only through a two-stage synchronizer of that domain, and it clears the flops
+there synchronously. No flop of one domain is cleared asynchronously by
+another domain's reset.
+
+.. table:: Table 3. Resets
+
+   ==========  ==============================================  ==================================================  ==========
+   Reset       Cleared asynchronously                          Seen by the other domains                           Minimum
+   ==========  ==============================================  ==================================================  ==========
+   core_rst_n  dispatcher, partitions, ranker, result queue,   FIFO write side drops and counts words, clears      200 ns
+               output register, FIFO read side, registers      its pointer and waits for a header. The sc side
+               other than DROPPED, core half of the register   holds cfg_ack from rising.
+               port
+   phy_rst_n   PHY, capture registers, FIFO write side and     core side flushes the dispatcher and empties the    200 ns
+               its pointer, DROPPED, rx_enable path            FIFO (write side in reset)
+   sc_rst_n    sc side of the register port                    core side sees the request fall                     200 ns
+   ==========  ==============================================  ==================================================  ==========
+
+A core reset alone discards all tracks and results in the engine, and no
+result is sent for them. res_valid is 0 while the reset is asserted. The write
+side, once it sees the synchronized core reset, drops and counts the arriving
+words, clears its write pointer and goes to its SKIP state without a pending
+loss marker. The FIFO is therefore empty after the reset. CTRL, KERNEL and
+FLOOR return to their reset values, so the master must set them again, but the
+pixel map and the banks keep their contents.
+
+A PHY reset alone resets the PHY through its rst_n pin. The core side learns
+of it through a synchronizer and, while that shows the write side in reset,
+clears the read pointers, treats the FIFO as empty, flushes the pipeline of
+the dispatcher and closes an open track with the lost-words flag. The words
+that were still in the FIFO are discarded, so tracks that had not been opened
+give no result. Tracks already past the dispatcher are scored normally.
+
+A slow-control reset alone clears the sc side of the register port. The core
+side sees the request fall and completes its half of the handshake. The data
+flow is not affected. The Interface Specification, section 7.3, gives the
+outcome of each reset at each phase of a register-port transfer.
+
+Each reset must be held for at least 200 ns. The length is set by the slowest
+clock. A core reset reaches the sc side only through a two-stage synchronizer
+on sc_clk, and 200 ns spans four sc_clk periods. The synchronized reset is
+then seen at two edges or more whatever its phase, and an acknowledge that was
+already in flight leaves the sc side's acknowledge synchronizer while the
+reset still holds cfg_ack. The same length covers more than twenty core_clk
+and phy_clk cycles. That is far beyond the three-stage pointer synchronizers,
+so they carry the cleared pointers before the reset that masks them is
+released. Because all crossings go through a synchronizer, the clocks of the
+other domains must run while a reset is asserted. In particular a core reset
+alone reaches the write side only while the PHY word clock runs.
+
+In scan_mode each reset synchronizer is bypassed and the reset comes straight
+from its port. At power-up all three resets are asserted together.
+
+No port accepts a transfer while the logic behind it is in reset. PHY words
+are dropped and counted while the core side is in reset, res_valid is 0 while
+core_rst_n is asserted, and cfg_ack does not rise while the sc side or the
+synchronized core reset is active.
+
+4 Data Flow and Pipeline
+------------------------
+
+4.1 Write Side
+~~~~~~~~~~~~~~
+
+The PHY delivers at most one word per phy_clk cycle. The capture registers,
+placed just east of the keep-out ring, register rx_data, rx_valid and rx_error
+on phy_clk. The write side then stores words into the hit FIFO.
+
+The write side has two states. In NORMAL it stores all words. In SKIP it
+discards words until an H0 arrives, which it stores before it returns to
+NORMAL. SKIP is entered after any reset and after any loss. A word with
+rx_error set is not stored. In NORMAL a word that arrives while the FIFO is
+full, or with rx_error set, is dropped. A loss marker then becomes pending and
+the write side goes to SKIP.
+
+A pending loss marker is written into the first free entry before any later
+word is stored. In the cycle in which the marker is written, an arriving word
+is discarded. If that word was an H0, the write side stays in SKIP, so the
+marker always comes before the next stored header. Each word that is dropped
+or discarded increments the DROPPED counter, which saturates. A word of type
+loss marker that comes from the PHY is stored like any other word and acts as
+a loss marker in the dispatcher.
+
+The rx_enable bit of CTRL reaches the PHY through a two-stage synchronizer
+into phy_clk and a flop.
+
+4.2 Hit FIFO
+~~~~~~~~~~~~
+
+The hit FIFO holds 256 words of 32 bits in the 2P macro u_hit_fifo. Port A is
+written on phy_clk and port B is read on core_clk. Both pointers are 9 bits
+wide (an 8-bit address and a wrap bit). Gray-coded copies cross to the other
+side through three-stage synchronizers. The write side compares its pointer
+with the committed read pointer of the dispatcher, so a word that the
+dispatcher has read ahead but not yet consumed still occupies its entry.
+
+A pointer that one side's asynchronous reset tears can only be caught in the
+other side's first synchronizer stage. With three stages it reaches the
+reading logic no earlier than the two-stage synchronized reset that masks it.
+
+4.3 Dispatcher
+~~~~~~~~~~~~~~
+
+A track is an H0, an H1 and an H2 word followed by as many hit words as H0
+gives. The dispatcher parses the words in this order. H0 opens a track only
+while CTRL.run is 1 and only with a result credit in hand. Otherwise the H0
+waits, and no word behind it is read. The dispatcher holds one credit for each
+free entry of the result queue (4 after reset), and a credit returns each time
+the link takes a result. This is needed because the partitions cannot be
+stopped, and a track sum in flight must find an entry.
+
+For each hit the dispatcher forms the pixel-map index from the track's angle
+bin and the hit's pixel, reads the start word and the count, and broadcasts a
+photon descriptor on the ``bc_`` bus to all four partitions at once. The
+descriptor carries the hit time, start word, count, the track's four offsets
+and the track-end mark, which is set on the last hit by the hit count of H0.
+Because the offsets and the end mark travel with each descriptor, a new header
+cannot overtake the last photon of the previous track. A header with 0 hits is
+closed by an end-only descriptor, which ends the track in the partitions
+without adding a photon. A photon whose count is 0 still takes one cycle and
+adds L(F) (section 5.3).
+
+The dispatcher closes tracks early in these cases:
+
+* A loss marker closes an open track with the lost-words flag. With no track
+  open it is ignored.
+* An H0 that arrives while a track is open first closes that track with the
+  lost-words flag, and then opens the new track.
+* An H1, H2 or hit word where the parse does not expect it closes an open
+  track with the lost-words flag. Such a word with no track open is discarded.
+* While the write side is in reset (section 3.3) an open track is closed with
+  the lost-words flag.
+
+Each early close sends an end-only descriptor. A track closed with the flag
+reports the sums of the photons scored before the close. For each closed track
+the dispatcher pushes the track number and the lost-words flag into the
+ranker's track-information queue.
+
+Pixel-map and bank accesses from the register port are made only while the
+engine is idle, as STATUS.idle defines it (Interface Specification, section
+4.2). The dispatcher performs them as separate operations on the pixel-map
+macros and on the ``bc_`` bus. A track that is open when run is cleared is
+finished first, so the engine becomes idle only after that track's sums have
+left the partitions.
+
+Table 4 gives the dispatch latency for a hit whose final FIFO read is at edge
+E0. A dispatched hit must have its bank data registered at most 6 cycles after
+its final FIFO read, which is E3 minus E0 at most 4. An immediate assertion in
+the RTL of the dispatcher checks this.
+
+.. table:: Table 4. Dispatch latency
+
+   ======  ===================================================================================
+   Edge    Event
+   ======  ===================================================================================
+   E0      FIFO port B captures the read address of the hit
+   E1      the map macro captures the pixel-map address, decoded from the FIFO's read data
+           with no register between, and the FIFO word is registered in parallel
+   E2      start word and count are registered at the pixel-map pins
+   E3      the descriptor is registered at the ``bc_`` inputs of all four partitions (E4 after a
+           one-cycle wait)
+   E4      the four banks capture their first row addresses
+   E5      support-point data are registered at the bank pins (E6 after a wait)
+   ======  ===================================================================================
+
+The count of a photon is known two cycles after its read, which is too late to
+schedule the next read. The dispatcher therefore reads ahead by one word per
+cycle and learns counts and headers early. The committed read pointer, which
+the write side sees, advances only when a word is consumed, that is when a hit
+is broadcast or a header or marker is parsed.
+
+4.4 Scheduling Rules
+~~~~~~~~~~~~~~~~~~~~
+
+These rules give the slot of each descriptor on the ``bc_`` bus.
+
+* A photon occupies R = max(1, ceil(c / LANES)) cycles, where c is its count.
+  An end-only descriptor, a bank write and a bank read occupy one cycle each.
+* The next descriptor, of any operation, may be registered at the partitions R
+  cycles after the previous one at the earliest.
+* The dispatcher reads one word per cycle ahead of the broadcast and aims each
+  hit at the slot that is known when the hit is read.
+* A hit whose slot has moved by one cycle waits one cycle in the descriptor
+  register.
+* A hit whose slot has moved by two cycles or more is discarded, together with
+  all younger words in flight. It is read again from the FIFO once its slot is
+  known, timed so that its descriptor arrives exactly at its slot.
+* An H0 waits for a credit and for CTRL.run. While it waits, nothing behind it
+  is read.
+* With photons of LANES points or fewer, the FIFO's single read port is busy
+  with one hit per cycle, and a track header costs up to three cycles. With
+  photons of two rows or more, the read-ahead parses the next header during
+  the previous track, and the boundary costs nothing.
+
+4.5 Partitions
+~~~~~~~~~~~~~~
+
+Each partition input goes straight to a flop, and each output comes straight
+from a flop. Table 5 lists the operations on the ``bc_`` bus.
+
+.. table:: Table 5. Broadcast operations
+
+   =====  ==========  ==========================================================  ======
+   bc_op  Operation   Fields used                                                 Cycles
+   =====  ==========  ==========================================================  ======
+   0      photon      bc_time, bc_addr (start word s), bc_count (c), bc_offset     R
+                      (offset of hypothesis h in bits 14h+13 to 14h), bc_end
+   1      bank write  bc_addr (word index), bc_offset bits 31 to 0 (data),         1
+                      bc_part
+   2      bank read   bc_addr (word index), bc_part                                1
+   3      end only    none, always ends the track                                  1
+   =====  ==========  ==========================================================  ======
+
+A bank operation acts only in the partition whose part_id equals bc_part. The
+kernel shift and the floor reach the partitions on bc_shift and bc_floor,
+driven from the KERNEL and FLOOR registers, and must be static while photons
+are in flight.
+
+A photon descriptor registered at the ``bc_`` inputs at edge E3 has its first
+row address captured by the banks at E3+1 and its first row of data registered
+at the bank pins at E3+2. Row j (0 to R-1) reads the LANES/2 words that start
+at s' = (s + j * LANES/2) mod 2048. Bank b reads row (s' div 4) + 1, modulo
+512, if b is less than s' mod 4, and row s' div 4 otherwise, so the four banks
+return four consecutive words in each cycle. At LANES = 8, lanes 2b and 2b+1
+take the two points of bank b's word. Each lane forms the kernel of one point
+(section 5.2), and points at index c or higher within the photon are masked to
+a kernel value of 0. The sum does not depend on the order of the points, so no
+rotator is needed.
+
+The adder tree sums the lanes, the photon accumulator sums the rows of a
+photon, the floor is added and the log table converts the sum, and the track
+accumulator adds the logs. The partition raises out_valid for one cycle, with
+the track sum on out_sum, a fixed number of cycles after the descriptor that
+carries the track end. A bank read returns its data on out_rdata with a
+one-cycle out_rvalid pulse, also at a fixed latency, and only in the addressed
+partition. The four partitions receive identical descriptors and stay in
+lockstep, so their out_valid pulses rise in the same cycle.
+
+The datapath behind the input registers runs on a gated clock, which is
+enabled while any operation is in flight.
+
+4.6 Ranker and Result Queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ranker takes the four track sums when out_valid rises, orders them
+(section 5.4), pops the track-information entry and pushes the result word
+into the 4-entry result queue. res_data and res_valid come from the output
+register. res_ready drives the output register's load enable and the queue's
+pop directly, without a register, so a result is shown until the cycle in
+which it is taken and is not shown again.
+
+4.7 Register Port
+~~~~~~~~~~~~~~~~~
+
+The register port is a four-phase request and acknowledge on sc_clk. The
+request crosses into core_clk through a two-stage synchronizer, the core
+performs the access, and the acknowledge returns through a two-stage
+synchronizer. A refused access completes its handshake with cfg_err set, so
+the master never waits for an answer that does not come. The handshake is
+specified in the Interface Specification, section 5.
+
+5 Arithmetic
+------------
+
+5.1 Fixed-Point Formats
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All quantities are unsigned integers unless marked signed. Times are in the
+units of the detector's time digitizer. Table 6 gives the formats.
+
+.. table:: Table 6. Fixed-point formats
+
+   ====================  ======  =====  ================================================
+   Quantity              Symbol  Bits   Format
+   ====================  ======  =====  ================================================
+   hit time              t_h     16     time units
+   offset                o       14     time units, one per hypothesis and track
+   support point         t_p     16     time units
+   kernel shift          k_s     4      sets the kernel width (section 5.2)
+   floor                 F       16     kernel units, 65,535 is a kernel value of 1
+   time difference       d       18     signed, -81,918 to 65,535
+   clamped distance      s       12     0 to 4,095
+   square                q       24
+   scaled square         u       16     u/64 is the exponent of 2^(-u/64)
+   kernel value          kv      16     65,535 is 1
+   photon sum            S, P    24     kernel units
+   photon log            L       13     5 integer and 8 fraction bits of log2(P)
+   track sum             T       24     16 integer and 8 fraction bits of log2
+   ====================  ======  =====  ================================================
+
+5.2 Kernel
+~~~~~~~~~~
+
+For a photon with hit time t_h, the offset o of the partition, the kernel
+shift k_s, and each support point t_p of the photon, a lane computes the
+following. The definition is bit-exact, and the reference model and the RTL
+implement it as written.
+
+::
+
+   d  = t_h - o - t_p
+   s  = min(|d|, 4095)
+   q  = s * s
+   u  = min(q >> k_s, 65535)
+   e  = u >> 6                     (0 to 1023)
+   f  = u & 63
+   kv = 0                          if e >= 16
+   kv = EXP[f] >> e                otherwise
+
+   EXP[f] = min(65535, round(65536 * 2^(-f/64)))       f = 0 to 63
+
+round() is round-half-up of the exact real value, floor(x + 0.5). EXP[0] is
+65,535.
+
+The lane evaluates 2^(-q / (64 * 2^k_s)) by table and shift. This is a
+Gaussian exp(-d^2 / (2 sigma^2)) with ln 2 / (64 * 2^k_s) = 1 / (2 sigma^2),
+which gives sigma^2 = 32 * 2^k_s / ln 2. The reset value k_s = 8 gives sigma =
+108.7 time units. The kernel reaches 0 at u = 1,024, that is at a distance of
+32 * 2^(k_s/2), or 512 time units for k_s = 8. For k_s of 14 and 15 the clamp
+of the distance at 4,095 comes first, and a distant point still adds a kernel
+value of 1 (EXP[63] shifted right by 15) or 258 (shifted by 7). KERNEL should
+therefore be 13 or less where distant points must not count.
+
+5.3 Photon and Track Sums
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The photon sum S is the sum of kv over the c points of the photon, and S is 0
+when c is 0. The floor is added, P = S + F, and P cannot overflow 24 bits,
+because 255 times 65,535 plus 65,535 is less than 2^24. The log is taken as
+follows.
+
+::
+
+   L  = 0                                            if P == 0
+   ex = floor(log2 P)                                (0 to 23)
+   m  = (P >> (ex - 6)) & 63                         if ex >= 6
+   m  = (P << (6 - ex)) & 63                         if ex < 6
+   L  = ex * 256 + LOG[m]
+
+   LOG[m] = round(256 * log2(1 + m/64))              m = 0 to 63
+
+L is at most 6,141. The track sum T_h of hypothesis h is the sum of L over the
+photons of the track. It cannot overflow 24 bits for 255 photons. A photon
+with a count of 0 adds L(F), and an end-only descriptor adds nothing. With the
+reset floor F = 1, L(F) is 0.
+
+5.4 Ranking
+~~~~~~~~~~~
+
+The hypotheses are sorted by T in descending order, and equal sums keep the
+lower index first. The result names them r0 (best) to r3 and carries T[r0] and
+the margin T[r0] - T[r1], which needs 23 bits.
+
+6 Word Formats
+--------------
+
+Each word from the PHY carries its type in bits 31 and 30. H0 has a separate
+type code, so that the write side and the dispatcher can find the start of a
+track after a loss. H1 and H2 share a second code and are told apart by their
+position after H0. Hits and loss markers have one code each. H0 carries the
+track number, the angle bin and the number of hits (0 to 255). H1 carries the
+electron and pion offsets and H2 the kaon and proton offsets. A hit carries
+the pixel (0 to 127) and the hit time. Reserved bits are ignored on input. The
+bit positions are given in the Interface Specification, section 2.
+
+The result word carries the track number, the lost-words flag, the four
+hypothesis indices in rank order, T[r0] and the margin T[r0] - T[r1]. Its bit
+positions are given in the Interface Specification, section 3.
+
+7 Address Map
+-------------
+
+The register port addresses 16-bit words. Table 7 summarizes the map, and the
+Interface Specification, section 4, gives the fields.
+
+.. table:: Table 7. Address map summary
+
+   ==================  ========  ===================================================
+   Address             Name      Contents
+   ==================  ========  ===================================================
+   0x0000              CTRL      run and rx_enable
+   0x0001              STATUS    idle, track open, FIFO empty
+   0x0002              KERNEL    kernel shift k_s
+   0x0003              FLOOR     floor F
+   0x0004              DROPPED   words dropped at the FIFO write side
+   0x0005              LOST      tracks closed with the lost-words flag
+   0x0006              RESULTS   results taken by the link
+   0x1000 to 0x13FF    MAP       1,024 pixel-map entries
+   0x4000 to 0x5FFF    BANK      2,048 bank words for each of the four hypotheses
+   ==================  ========  ===================================================
+
+MAP and BANK accesses are made only while the engine is idle and are refused
+otherwise, as is an address outside the map. A refusal is signalled on
+cfg_err, which is a separate port because map and bank words use all 32 bits
+of cfg_rdata.
+
+8 Memories
+----------
+
+The engine uses the 19 SRAM macros of Table 8. Each sits behind a wrapper that
+ties the BIST pins inactive, A_DLY and B_DLY to 1 and the bit mask to all
+ones.
+
+.. table:: Table 8. Memories
+
+   ===============================  ================================  =====================  ======================
+   Instance                         Macro                             Clock                  Wrapper
+   ===============================  ================================  =====================  ======================
+   u_hit_fifo                       RM_IHPSG13_2P_256x32_c2_bm_bist   A phy_clk, B core_clk  kde_sram_2p256x32
+   u_pixel_map_0, u_pixel_map_1     RM_IHPSG13_1P_512x32_c2_bm_bist   core_clk               kde_sram_1p512x32
+   u_bank_0 to u_bank_3 (x4)        RM_IHPSG13_1P_512x32_c2_bm_bist   core_clk               kde_sram_1p512x32
+   ===============================  ================================  =====================  ======================
+
+Read data appear after the clock edge that captured the address and are
+registered at the next edge with no logic between, because the slow-corner
+clock-to-output leaves little of the period (section 12). The one exception is
+the path from the FIFO's read data through the hit decode to the pixel-map
+address.
+
+The flops that drive the address, write-data and mask pins of a macro have no
+reset. Only the enable flops are reset asynchronously. An asynchronous reset
+that cleared the address bits at slightly different times while a write enable
+was still high could write a wrong row. Unreset address and data flops stay
+consistent through the whole cycle in which the enables fall, so a reset
+during a table load cannot write another row. The pixel-map address is decoded
+from the FIFO's read data and unreset select flops. No reset clears the
+contents of a macro, and the register port must load each word before photons
+read it.
+
+The pixel map holds 1,024 entries. Entry m = {angle bin, pixel} (10 bits) lies
+in macro u_pixel_map_0 or u_pixel_map_1 as m[9] is 0 or 1, at row m[8:0]. An
+entry holds the start word s (11 bits) and the support-point count c (0 to
+255) of one pixel at one angle.
+
+Each partition stores 4,096 support points as 2,048 words in its four banks.
+Word w lies in bank w mod 4 at row w div 4, and holds points 2w and 2w+1 as
+two 16-bit times. A photon with start word s and count c uses points 2s to
+2s+c-1, that is words s to s+ceil(c/2)-1, and word indices wrap modulo 2,048.
+
+9 Floorplan
+-----------
+
+The engine is a strip of about 5.2 by 1.06 mm (4.9:1) that runs between the
+chip's event builder to the north and its slow-control block to the south.
+From west to east it holds the PHY in its keep-out ring, the top region and
+the four partitions in a row.
+
+::
+
+                 north edge, res_* above the ranker
+    +------+---------------------------------------------------------------+
+    |      |       | north channel, out_ buses west to the ranker          |
+    | PHY  | top   +------------+--+------------+--+------------+--+-------+
+    | and  | region| u_electron |20| u_pion     |20| u_kaon     |20| u_pro.|
+    | ring | FIFO  |  915 x 900 |um|            |um|            |um|       |
+    |      | maps  +------------+--+------------+--+------------+--+-------+
+    |      |       | south channel, bc_ bus east, clock trunk, scan        |
+    +------+---------------------------------------------------------------+
+       south edge, cfg_*, sc_clk, scan and resets (west part), core_clk at mid-strip
+
+Table 9 derives the main sizes from the macros. The 1P 512x32 macro is 416.64
+by 191.34 um and the 2P 256x32 macro is 702.83 by 136.97 um.
+
+.. table:: Table 9. Main sizes
+
+   ==================  ===============================================================  ================
+   Item                Derivation                                                       Size
+   ==================  ===============================================================  ================
+   PHY column          450 um PHY and its 40 um ring on both sides                      530 um
+   top region          two pixel-map macros side by side (833 um) with margins, which   about 880 um
+                       also holds the 703 um FIFO above them
+   partition width     two banks side by side (833 um) and the 60 um spine is 893 um,   about 915 um
+                       with margins at the edges
+   partition height    two banks (383 um) and the logic band                            about 900 um
+   partition row       four partitions and three 20 um channels                         3,720 um
+   strip length        530 + 880 + 3,720 um with margins at both ends                   about 5.2 mm
+   strip height        a partition and the 80 um north and south channels               1,060 um
+   ==================  ===============================================================  ================
+
+The partition outline is set at 52% starting utilization from the first
+synthesis, where utilization is the standard-cell area of the synthesized
+netlist over the core area less the macro area. A 915 by 900 um partition has
+about 504,600 um² outside its four banks, which holds about 262,000 um² of
+cells at 52%. The figures in this section come from the first synthesis run
+record in runs/. Folding the FIFO and the pixel map beside the PHY ring could
+shorten the strip, and the first floorplan decides.
+
+The PHY (450 by 320 um) sits at the west end with its serial and supply pins
+facing west and its parallel pins east. Its 40 um ring holds no standard cells
+and no routes but the PHY's own, and nothing crosses the macro below
+TopMetal2. The capture registers and the FIFO write side sit just east of the
+ring.
+
+In the top region the FIFO (R0, pins facing south) sits above the two
+pixel-map macros (MX, pins facing north), with the dispatcher between them.
+The FIFO's read data thus reach the map's address pins face to face. The
+register port sits near the south edge, and the ranker and the result queue
+near the north edge below the ``res_`` pins.
+
+The partitions sit in a row east of the top region, all in R0, with plain 20
+um channels between them (30 um at most). Each partition has its four banks in
+the corners around a logic band. The north pair is in R0 with pins facing
+south, and the south pair in MX with pins facing north. A spine about 60 um
+wide between the west and east banks carries the ``bc_`` pins on the south
+edge and the ``out_`` pins on the north edge, on Metal2 and Metal4. Lanes 2b
+and 2b+1 sit beside bank b, and the adder tree, the log unit and the
+accumulators in the middle. No macro is rotated by 90 degrees, because the
+signal pins are on Metal2 and the supply straps on Metal4, and both run
+vertically.
+
+The south channel carries the ``bc_`` bus east from the dispatcher with its
+repeaters, the core clock trunk, the resets and the scan signals. The north
+channel carries the four ``out_`` buses west to the ranker. Both are about 80
+um tall until the first global route confirms them.
+
+The result link has its pins on the north edge above the ranker. The register
+port, sc_clk, scan_clk, the scan ports and the resets are on the west part of
+the south edge, and core_clk enters at mid-strip on the south edge. The serial
+lanes and VDDA/VSSA are on the west edge.
+
+10 Clocking
+-----------
+
+core_clk enters at mid-strip on the south edge and runs east and west as a
+buffered trunk in the south channel to five taps, which are the top region and
+the clk pin of each partition in its spine. Each partition has a separate
+tree. The top balances its registers against the partitions' insertion delay
+from their Liberty views, and the project's scripts measure skew and insertion
+delay on the flat design.
+
+phy_clk leaves the east face of the PHY on word_clk, passes the scan clock mux
+(kde_clock_mux) and feeds a small tree for the capture registers and the FIFO
+write side. Its insertion delay must stay under about 0.4 ns to hold the PHY's
+data (section 12). sc_clk feeds the sc side of the register port only.
+
+Clock gates (kde_clock_gate, an sg13g2_slgcp_1) stop each partition's datapath
+while no operation is in flight. Their test enable is scan_en or scan_mode.
+
+11 Power
+--------
+
+Table 10 gives the grids and the IR-drop budget. The 2% limit on static IR
+drop is split evenly between the two levels, because their drops add.
+
+.. table:: Table 10. Power grids
+
+   ==========  =========  =============================================================  ================
+   Net         Level      Layers                                                         Static IR drop
+   ==========  =========  =============================================================  ================
+   VDD, VSS    partition  Metal1 rails, Metal5 straps across the banks' Metal4 supply    1.0%
+                          pins, TopMetal1 stripes as the partition's supply pins
+   VDD, VSS    top        Metal1 rails, TopMetal1 stripes, TopMetal2 straps joined to    1.0%
+                          each partition's TopMetal1
+   VDDA, VSSA  top        TopMetal2 from the west edge to the PHY's supply pins          1.0% at 25 mA
+   ==========  =========  =============================================================  ================
+
+VDD and VSS are fed at the ends of the TopMetal2 straps on the west and east
+edges, where the chip grid joins, and the straps are sized for that. No
+digital strap crosses the PHY. VDDA and VSSA stay apart from the digital grid
+all the way to the PHY.
+
+TopMetal2 lines wider than 5 um keep 5 um from a neighbour that runs beside
+them for over 50 um (rule TM2.bR of the kit). This holds in straps and rings
+too, and the project's scripts measure it on the layout.
+
+12 Timing Budgets
+-----------------
+
+Table 11 gives the budgets that the floorplan must meet at the slow corner
+with OCV and uncertainty.
+
+.. list-table:: Table 11. Timing budgets
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget
+   * - SRAM read data to register
+     - 6.4 ns inside the 1P macro, flop at the pin edge
+   * - FIFO read data through the hit decode to the pixel-map address
+     - 5.3 ns inside the 2P macro, about 2.2 ns left for the decode and the wire
+   * - pixel-map register through the bank select to the ``bc_`` pin of u_proton (about 4.0 mm)
+     - 70% of the period (6.09 ns) at the top, 30% (2.61 ns) in the partition
+   * - ``out_`` pin of u_proton to the ranker's register (about 4.0 mm)
+     - 70% of the period at the top, 30% in the partition
+   * - PHY data to capture register
+     - 3.4 ns inside the macro, hold against 0.6 ns, so the phy_clk tree stays under about 0.4 ns
+   * - PHY control inputs
+     - launched on phy_clk, 1.5 ns setup and 0.3 ns hold at the pins
+   * - res_ready to the output register's load enable and the queue's pop
+     - 3.9 ns input delay leaves about 4.3 ns
+   * - clock-domain crossings
+     - set_max_delay -datapath_only of one destination period, and set_false_path -hold
+
+The derivations are as follows.
+
+* The slow-corner clock-to-output of the 1P macro is 6.4 ns. With a 5% derate
+  and 0.3 ns of uncertainty, 8.695 - 0.3 - 6.72 = 1.7 ns is left, or about 1.5
+  ns after the capturing flop's setup. This leaves no room for logic, so read
+  data go straight to a flop at the macro's pin edge.
+* The clock-to-output of the 2P macro is 5.3 ns, which leaves 8.695 - 0.3 -
+  5.57 = 2.8 ns after derate and uncertainty. About 0.6 ns of it is kept for
+  the clock skew between the FIFO and the pixel-map macros, and about 2.2 ns
+  remains for the hit decode and the wire. The two macros therefore face each
+  other across the dispatcher.
+* A path across the partition boundary is split 70/30. The partition's
+  constraints give each ``bc_`` input and ``out_`` output 70% of the period
+  (6.09 ns) as external delay, so the partition keeps 2.61 ns, which covers a
+  wire to the first flop or from the last. The top owns the 70%, which covers
+  the 4.0 mm of repeated wire in the channel. The top is timed against the
+  partition's Liberty views, and the flat run times both levels together.
+* The PHY's outputs are valid 3.4 ns after word_clk rises at its pin and held
+  0.6 ns. The capture registers sit just east of the ring, and the setup side
+  has about 4.9 ns for the wire. For hold, the capture clock arrives after the
+  mux and the tree, and 0.6 ns less the 0.05 ns hold uncertainty, the flop's
+  hold time and the derate leaves about 0.4 ns of insertion delay.
+* The control inputs of the PHY need 1.5 ns setup and 0.3 ns hold to word_clk.
+  They are launched from flops on phy_clk near the PHY, whose small insertion
+  delay and clock-to-output cover the hold.
+* res_ready has a 3.9 ns input delay. 8.695 - 3.9 - 0.3 = 4.5 ns, and about
+  4.3 ns is left after setup and derate for the wire from the north edge, the
+  load enable of the output register and the pop of the queue. This is why the
+  result queue sits at the north edge.
+
+The trial placement is accepted when the worst slow-corner setup slack, with
+scan flops, clock gates, OCV and uncertainty in, is within 5% of the period
+(0.43 ns).
+
+13 Test
+-------
+
+Every flop is on a scan chain, and each chain stays in one clock domain. Each
+partition has four chains of equal length. The top has one chain for each of
+its three domains, and the core domain's chain is split into six so that no
+top chain is longer than a partition's. No chain ends on the first stage of a
+synchronizer. Table 12 gives the numbering of the 24 scan ports.
+
+.. table:: Table 12. Scan chains
+
+   ==================  ==============================================
+   scan_in, scan_out   Chain
+   ==================  ==============================================
+   0 to 15             partition p chain c, at index 4p + c
+   16                  top, phy_clk domain
+   17                  top, sc_clk domain
+   18 to 23            top, core_clk domain
+   ==================  ==============================================
+
+The partitions are numbered as their part_id (u_electron is 0). In the RTL the
+partitions' scan outputs and the top's chains 16 to 23 are tied to 0 until
+scan insertion.
+
+scan_mode is held at 1 during test. It selects scan_clk for the PHY domain
+through the scan clock mux, bypasses the reset synchronizers so that each
+reset comes from its port, and opens the clock gates through their test
+enable. scan_en selects shift.
+
+14 Sign-Off Targets
+-------------------
+
+Table 13 lists the targets that sign-off checks at each level. The port
+budgets are given in the Interface Specification, section 1.
+
+.. table:: Table 13. Sign-off targets
+
+   =================================  ===============================================================
+   Target                             Value
+   =================================  ===============================================================
+   clock periods                      core_clk 8.695 ns, phy_clk 8.694 ns, sc_clk 50 ns, all clocks
+                                      40 ns in shift
+   uncertainty                        0.3 ns setup, 0.05 ns hold, slow and fast corners, 5% OCV,
+                                      extracted parasitics
+   cell ceilings                      30,000 per partition, 24,000 at the top
+   starting utilization               52% for the partition
+   channels between partitions        30 um at most
+   routing layers                     partition to Metal5 with supply on TopMetal1, top to TopMetal1
+                                      with supply on TopMetal2
+   static IR drop                     1.0% at each level, 1.0% on VDDA/VSSA
+   TopMetal2 spacing                  TM2.bR in straps and rings
+   DRC and LVS                        clean, no waiver
+   lane efficiency                    at least 95% (lane_efficiency_pct)
+   =================================  ===============================================================
+
+The lane efficiency is measured by the workload run of the testbench, which
+prints FIGURE evals_per_kcycle N and FIGURE lanes N. The first is the number
+of kernel evaluations per hypothesis per 1,000 core cycles, from the first hit
+read to the last result, on tracks of 20 to 60 photons of 16 support points
+with the FIFO never empty. lane_efficiency_pct is evals_per_kcycle / lanes /
+10.
+
+The project's scripts measure what the sign-off command does not. These are
+utilization, channel widths, the keep-out ring, pin sides, macro orientation,
+routing layers and scan chains, skew and insertion delay across both levels,
+flat timing with both levels' parasitics and the PHY interface, the slack at
+each PHY pin, TopMetal2 spacing, clock-path slew where the constraints limit
+it, a scan shift simulation through all chains, and a four-state simulation in
+which no control output is unknown after reset. Figures that rest on the PHY's
+abstract are estimates until the mixed-signal team's views replace it.
