@@ -1,0 +1,143 @@
+# -----------------------------------------------------------------------------
+# tools.mk : synthesis, equivalence and simulator commands
+# -----------------------------------------------------------------------------
+# Included by the Makefile, which defines BUILD.
+
+# -----------------------------------------------------------------------------
+# Tools
+# -----------------------------------------------------------------------------
+PNR_EXE   := /usr/local/bin/laypnr
+SYNTH_EXE := gatesyn
+EQ_EXE    := eqcheck
+SIM_RUN   := poppy sim
+
+# Gate-level netlists run with the kit's cell models and no delays
+SIM_NETLIST_FLAGS := -nospecify
+
+# -----------------------------------------------------------------------------
+# Kit views
+# -----------------------------------------------------------------------------
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+
+KIT_DIR      := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_TECH_LEF := $(KIT_DIR)/lef/sg13g2_tech.lef
+KIT_CELL_LEF := $(KIT_DIR)/lef/sg13g2_stdcell.lef
+KIT_SLOW_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_1P       := RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_2P       := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_1P_SLOW  := $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+SRAM_2P_SLOW  := $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
+
+PHY_SLOW_LIB := views/rx_phy/rx_phy_slow.lib
+PHY_LEF      := views/rx_phy/rx_phy.lef
+
+# -----------------------------------------------------------------------------
+# Sources of each level
+# -----------------------------------------------------------------------------
+COMMON_RTL    := rtl/kde_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+PARTITION_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/partition/*.sv))
+ENGINE_RTL    := $(PARTITION_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# The partition's slow view, once it exists, times the top's side of the
+# broadcast and result buses.
+PARTITION_SLOW_LIB ?=
+
+# Settings by level: sources, macro views, black boxes, clocks and resets
+kde_partition_RTL    := $(PARTITION_RTL)
+kde_partition_LIBS   := $(SRAM_1P_SLOW)
+kde_partition_LEFS   := $(SRAM_DIR)/lef/$(SRAM_1P).lef
+kde_partition_BOXES  :=
+kde_partition_CLOCKS := clk
+kde_partition_RESETS := rst_n
+
+kde_engine_RTL    := $(ENGINE_RTL)
+kde_engine_LIBS   := $(SRAM_1P_SLOW) $(SRAM_2P_SLOW) $(PHY_SLOW_LIB) $(PARTITION_SLOW_LIB)
+kde_engine_LEFS   := $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef $(PHY_LEF)
+kde_engine_BOXES  := kde_partition rx_phy
+kde_engine_CLOCKS := core_clk sc_clk scan_clk
+kde_engine_RESETS := core_rst_n phy_rst_n sc_rst_n
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+define synthesize_level
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	SYNTH_TOP=$(1) \
+	SYNTH_RTL="$($(1)_RTL)" \
+	SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_OUT=$(@D) \
+	SYNTH_CELL_LIB=$(KIT_SLOW_LIB) \
+	SYNTH_MACRO_LIBS="$($(1)_LIBS)" \
+	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $($(1)_LEFS)" \
+	SYNTH_BLACKBOXES="$($(1)_BOXES)" \
+	SYNTH_RESETS="$($(1)_RESETS)" \
+	$(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth_results.txt
+endef
+
+$(BUILD)/kde_partition/synth/synth.v: $(PARTITION_RTL) constraints/kde_partition.func.sdc tools/synth.tcl
+	$(call synthesize_level,kde_partition)
+
+$(BUILD)/kde_engine/synth/synth.v: $(ENGINE_RTL) constraints/kde_engine.func.sdc tools/synth.tcl $(PHY_SLOW_LIB) $(PHY_LEF)
+	$(call synthesize_level,kde_engine)
+
+# -----------------------------------------------------------------------------
+# Equivalence of a netlist with the RTL
+# -----------------------------------------------------------------------------
+# make equiv EQ_TOP=kde_partition EQ_NETLIST=build/kde_partition/synth/synth.v
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the real folder with its inputs in in/. Scan is held off and
+# the scan outputs are compared on neither side. Where the reference holds x
+# (an unreachable case arm, an index past an array), any value may stand in
+# for it, and registers without a reset may hold any value after the reset.
+EQ_TOP     ?= kde_partition
+EQ_NETLIST ?= $(BUILD)/$(EQ_TOP)/synth/synth.v
+EQ_STAGES  ?= $(BUILD)/$(EQ_TOP)/synth/stages
+EQ_DIR     ?= $(BUILD)/$(EQ_TOP)/equiv
+EQ_WALL_S  ?= 3600
+
+eq_comma := ,
+eq_empty :=
+eq_space := $(eq_empty) $(eq_empty)
+eq_list   = [$(subst $(eq_space),$(eq_comma) ,$(foreach word,$(1),'$(word)'))]
+eq_zeros  = {$(subst @, ,$(subst $(eq_space),$(eq_comma)@,$(foreach word,$(1),$(word):@0)))}
+eq_libs  := $(KIT_SLOW_LIB) $($(EQ_TOP)_LIBS)
+
+.PHONY: equiv
+equiv: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(SYNTH_EXE) ref --top $(EQ_TOP) $(foreach lib,$(eq_libs),--lib $(lib)) \
+	  $(foreach box,$($(EQ_TOP)_BOXES),--blackbox $(box)) --remove-port scan_out \
+	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $($(EQ_TOP)_RTL) \
+	  > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
+	tclsh tools/drop_outputs.tcl $(EQ_NETLIST) $(EQ_DIR)/in/net.v $(EQ_TOP) scan_out
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; \
+	then golden_x=dont_care; else golden_x=free; fi; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(EQ_TOP)'"; \
+	  echo "verilog_design2_top: '$(EQ_TOP)'"; \
+	  echo "liberty_files: $(call eq_list,$(abspath $(eq_libs)))"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "unset_registers: chosen_after_reset"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $(call eq_list,$($(EQ_TOP)_CLOCKS))"; \
+	  echo "reset: $(call eq_zeros,$($(EQ_TOP)_RESETS))"; \
+	  echo "reset_cycles: 2"; \
+	  echo "constants: $(call eq_zeros,scan_en)"; \
+	  $(if $(word 2,$($(EQ_TOP)_CLOCKS)),echo "control_rule: off";) \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; \
+	} > $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && $(EQ_EXE) --config job.yaml
