@@ -1,0 +1,47 @@
+# -----------------------------------------------------------------------------
+# kde_partition.shift.sdc : partition constraints, scan shift mode
+# -----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+create_clock -name core_clk -period 40.000 [get_ports clk]
+
+set_clock_uncertainty -setup 0.30 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# -----------------------------------------------------------------------------
+# Static inputs
+# -----------------------------------------------------------------------------
+# Scan mode is held on by the tester in both shift and capture.
+set_case_analysis 1 [get_ports scan_mode]
+
+# part_id is tied at the top and never switches. It loads only the part_id
+# register, so the value held here leaves every other path as it is.
+set_case_analysis 0 [get_ports {part_id[*]}]
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Ports on core_clk: 70% of the period outside the partition
+# -----------------------------------------------------------------------------
+set outside [at_mean_arrival core_clk]
+
+# Broadcast, reset and scan inputs
+set_input_delay  {*}$outside -max 28.000 [get_ports {rst_n bc_* scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min  0.000 [get_ports {rst_n bc_* scan_en scan_in[*]}]
+
+# Results and scan outputs
+set_output_delay {*}$outside -max 28.000 [get_ports {out_* scan_out[*]}]
+set_output_delay {*}$outside -min  0.000 [get_ports {out_* scan_out[*]}]
