@@ -18,7 +18,13 @@ module kde_reset_sync (
     end
   end
 
-  // The port drives the reset in scan mode so the tester controls it
-  assign rst_out_n = scan_mode ? rst_in_n : stage_q[1];
+  // The port drives the reset in scan mode so the tester controls it. A kit
+  // mux keeps the bypass glitch-free on the asynchronous clear path.
+  sg13g2_mux2_1 u_cell (
+    .A0 (stage_q[1]),
+    .A1 (rst_in_n),
+    .S  (scan_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
