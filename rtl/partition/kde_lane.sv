@@ -54,7 +54,11 @@ module kde_lane
     square_q  <= {square[23:2], square[0]};
   end
 
-  assert property (@(posedge clk) valid_1_q |-> square[1] == 1'b0);
+  always @(posedge clk) begin
+    if (valid_1_q) begin
+      assert (square[1] == 1'b0);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Kernel shift and table

@@ -152,8 +152,14 @@ module kde_row_sequencer
     row_base_q     <= current_base;
   end
 
-  // A new operation must wait for the last row of the photon before it
-  assert property (@(posedge clk) !(op_valid && busy_q));
+  // A new operation must wait for the last row of the photon before it.
+  // The check is off during reset, when the flops may still hold their
+  // power-up values at the first edge.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(op_valid && busy_q));
+    end
+  end
 
   assign busy         = busy_q;
   assign row_valid    = row_valid_q;
