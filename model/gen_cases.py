@@ -248,7 +248,7 @@ def case_short():
 # fullmap
 # ----------------------------------------------------------------------------
 def case_fullmap():
-    case = Case("fullmap", 15, 3, 2)
+    case = Case("fullmap", 15, 0, 2)
     rng = case.rng
 
     # Odd starts tile all 2,048 words with two-word photons, and the last one wraps.
