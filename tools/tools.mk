@@ -141,3 +141,78 @@ equiv: $(EQ_NETLIST)
 	  echo "log_file: 'equiv.log'"; \
 	} > $(EQ_DIR)/job.yaml
 	cd "$$(realpath $(EQ_DIR))" && $(EQ_EXE) --config job.yaml
+
+# =============================================================================
+# Simulation checks of the engine
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+# The PHY model replaces the PHY's port view, and the kit's functional models
+# stand in for the SRAM macros and the instantiated cells.
+CELL_VERILOG_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+SIM_KIT_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(SRAM_DIR)/verilog/$(SRAM_1P).v \
+                  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(SRAM_DIR)/verilog/$(SRAM_2P).v \
+                  $(CELL_VERILOG_DIR)/sg13g2_udp.v \
+                  $(CELL_VERILOG_DIR)/sg13g2_stdcell.v
+SIM_ENGINE_RTL := $(filter-out rtl/top/rx_phy.sv,$(ENGINE_RTL))
+SIM_BENCH_BASE := tb/kde_tb_pkg.sv views/rx_phy/rx_phy_model.sv
+SIM_SOURCES     = $(SIM_KIT_MODELS) $(SIM_ENGINE_RTL) $(SIM_BENCH_BASE)
+
+SIM_THREADS := 4
+SIM_FLAGS    = +define+FUNCTIONAL -nospecify --timescale 1ns/1ps \
+               --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# -----------------------------------------------------------------------------
+# Unknown outputs after reset
+# -----------------------------------------------------------------------------
+XCHECK_DIR    ?= $(BUILD)/kde_engine/xcheck
+XCHECK_WALL_S ?= 60
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	timeout $(XCHECK_WALL_S) $(SIM_RUN) $(SIM_FLAGS) --top kde_xcheck_tb \
+	  $(SIM_SOURCES) tb/kde_xcheck_tb.sv > $(XCHECK_DIR)/sim.log 2>&1 \
+	  || { tail -n 30 $(XCHECK_DIR)/sim.log; exit 1; }
+	@grep -q '^BENCH PASS' $(XCHECK_DIR)/sim.log || { tail -n 30 $(XCHECK_DIR)/sim.log; exit 1; }
+	@grep -E '^(\[|BENCH)' $(XCHECK_DIR)/sim.log
+
+# -----------------------------------------------------------------------------
+# Reset runs from a random start state
+# -----------------------------------------------------------------------------
+# Every register of the engine starts from a value drawn by the seed
+# instead of x. A run passes only with exit status 0 and the bench's pass
+# line, so an assertion that fires ahead of the bench's own checks fails it.
+RANDOM_START_DIR    ?= $(BUILD)/kde_engine/random_start
+RANDOM_START_TESTS  ?= reset_all reset_core
+RANDOM_START_SEEDS  ?= 1 2 3
+RANDOM_START_WALL_S ?= 300
+
+.PHONY: random-start
+random-start:
+	@mkdir -p $(RANDOM_START_DIR)
+	@failed=0; \
+	for test in $(RANDOM_START_TESTS); do \
+	  for seed in $(RANDOM_START_SEEDS); do \
+	    log=$(RANDOM_START_DIR)/$$test.seed$$seed.log; \
+	    timeout $(RANDOM_START_WALL_S) $(SIM_RUN) $(SIM_FLAGS) --top kde_tb \
+	      --two-state=random:$$seed --two-state-module kde_engine \
+	      $(SIM_SOURCES) tb/kde_tb.sv +test=$$test > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
+	      echo "random-start $$test seed $$seed: pass"; \
+	    else \
+	      failed=1; \
+	      echo "random-start $$test seed $$seed: FAIL, exit status $$status, $$log"; \
+	      if grep -q -E '^(ERROR|BENCH FAIL)' $$log; \
+	      then grep -A1 -E '^(ERROR|BENCH FAIL)' $$log | head -n 20; \
+	      else tail -n 10 $$log; fi; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
