@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------------
+# picture.tcl : layout picture from a DEF
+# ----------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# Supply nets and names would hide the cells
+save_image -width 3000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/names false} $::env(LAYOUT_IMAGE)

@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------------
+# post_cts.tcl : port budgets against the built tree, then repair
+# ----------------------------------------------------------------------------
+
+# Port delays count from the mean clock arrival at the registers, which
+# exists only once the tree is built, so the SDC is read again before the
+# repair that the stock step would have run.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------------------
+# rows.tcl : cut placement rows around the macros
+# ----------------------------------------------------------------------------
+
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

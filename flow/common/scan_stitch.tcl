@@ -1,0 +1,161 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl : stitch scan chains by placement
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# A chain must never end on the first stage of a synchronizer, because the
+# scan output would then fan out from a node that can go metastable.
+set first_stage_pattern {stage_q\\?\[0\\?\]}
+set strip_height 25.0
+
+proc scan_port { block name } {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 941 "No port $name for a scan chain."
+  }
+  return $bterm
+}
+
+proc output_net { inst pin } {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [$inst getBlock] "[$inst getName]_scan_[string tolower $pin]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Removes the cells that only fed a net which lost its last load
+proc remove_dead_driver { net } {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        if {$other ne $net} {
+          return
+        }
+      } else {
+        lappend inputs $other
+      }
+    }
+    puts "  removed [$inst getName] ([[$inst getMaster] getName]), which drove [$net getName]"
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_driver $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+# ----------------------------------------------------------------------------
+# Flops by clock domain
+# ----------------------------------------------------------------------------
+set assigned [dict create]
+set groups {}
+foreach {clock first count} $::env(SCAN_CHAINS) {
+  if {[llength [get_clocks -quiet $clock]] == 0} {
+    utl::error FLW 942 "Scan chain clock $clock is not defined."
+  }
+  set flops {}
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm SCD] eq "NULL" || [dict exists $assigned [$inst getName]]} {
+      continue
+    }
+    dict set assigned [$inst getName] $clock
+    lappend flops $inst
+  }
+  lappend groups $clock $first $count $flops
+}
+
+set unassigned {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && ![dict exists $assigned [$inst getName]]} {
+    lappend unassigned [$inst getName]
+  }
+}
+if {[llength $unassigned] > 0} {
+  utl::error FLW 943 "[llength $unassigned] scan flops in no chain's clock domain, such as [lindex $unassigned 0]."
+}
+
+# ----------------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------------
+# Each domain's flops are ordered in a serpentine over horizontal strips and
+# cut into equal runs, so each chain covers a compact band.
+foreach {clock first count flops} $groups {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set strip [expr {int($y / ($strip_height * $dbu))}]
+    set key [expr {$strip % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $strip $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+
+  set total [llength $ordered]
+  if {$total < $count} {
+    utl::error FLW 944 "Clock $clock has $total scan flops for $count chains."
+  }
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set length [expr {$total / $count + ($chain < $total % $count ? 1 : 0)}]
+    set members [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    for {set last [expr {$length - 1}]} {$last >= 0} {incr last -1} {
+      if {![regexp $first_stage_pattern [[lindex $members $last] getName]]} {
+        break
+      }
+    }
+    if {$last < 0} {
+      utl::error FLW 945 "Chain [expr {$first + $chain}] holds only synchronizer first stages."
+    }
+    set tail [lindex $members $last]
+    set members [lreplace $members $last $last]
+    lappend members $tail
+
+    set index [expr {$first + $chain}]
+    set in_port [scan_port $block "scan_in\[$index\]"]
+    set in_net [$in_port getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
+      $in_port connect $in_net
+    }
+    set previous $in_net
+    foreach inst $members {
+      [$inst findITerm SCD] connect $previous
+      set previous [output_net $inst Q]
+    }
+
+    set out_port [scan_port $block "scan_out\[$index\]"]
+    set tie_net [$out_port getNet]
+    $out_port disconnect
+    $out_port connect $previous
+    if {$tie_net ne "NULL"} {
+      remove_dead_driver $tie_net
+    }
+    puts [format "Scan chain %2d: %-10s %5d flops, %s to %s" $index $clock $length \
+      [[lindex $members 0] getName] [[lindex $members end] getName]]
+  }
+}

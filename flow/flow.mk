@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------------
+# flow.mk : layout stages of the partition and the top
+# ----------------------------------------------------------------------------
+
+FLOW_HOME      ?= /opt/orfs/flow
+FLOW_DIR       := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LAYOUT_THREADS ?= 8
+PICTURE_EXE    ?= openroad
+LAYOUT_KIT     := ihp-sg13g2
+
+# Each level runs the stock flow in its own work folder. The netlist and SDC
+# are copied in as the synthesis results, and the canonical netlist of the
+# stock synthesis is declared old, so the flow starts at the floorplan.
+#   $(1) level name
+define level_rules
+$(1)_WORK    := $$(abspath $$(BUILD)/$(1))
+$(1)_RESULTS := $$($(1)_WORK)/results/$$(LAYOUT_KIT)/$(1)/base
+$(1)_REPORTS := $$($(1)_WORK)/reports/$$(LAYOUT_KIT)/$(1)/base
+$(1)_SDC     ?= constraints/$(1).func.sdc
+$(1)_FLOW     = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$$(FLOW_DIR)/$(1)/config.mk \
+                WORK_HOME=$$($(1)_WORK) \
+                SYNTH_NETLIST_FILES=$$(abspath $$(BUILD)/$(1)/synth/synth.v) \
+                SDC_FILE=$$(abspath $$($(1)_SDC)) \
+                NUM_CORES=$$(LAYOUT_THREADS) $$($(1)_SETTINGS) \
+                -o $$($(1)_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+$$($(1)_RESULTS)/1_2_yosys.v: $$(BUILD)/$(1)/synth/synth.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_RESULTS)/1_2_yosys.sdc: $$($(1)_SDC)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)_INPUTS := $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc
+
+# Placed layout and netlist for the checks, and the routed layout
+$(1)_PLACED_DEF := $$($(1)_RESULTS)/3_place.def
+$(1)_PLACED_V   := $$($(1)_RESULTS)/3_place.v
+$(1)_FINAL_DEF  := $$($(1)_RESULTS)/6_final.def
+
+# Stage hooks: a changed script removes its stage's database, so the stock
+# flow restarts from that stage.
+$(1)_STAMPS := $$($(1)_WORK)/stamps
+$(1)_HOOKS  := $$(addprefix $$($(1)_STAMPS)/,2_1_floorplan 2_2_floorplan_macro \
+               2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 4_1_cts)
+
+$$($(1)_STAMPS)/2_1_floorplan: $$(FLOW_DIR)/$(1)/config.mk $$(FLOW_DIR)/$(1)/outline.tcl \
+  $$(FLOW_DIR)/common/scan_replace.tcl $$(FLOW_DIR)/common/tracks.tcl $$(FLOW_DIR)/common/fastroute.tcl
+$$($(1)_STAMPS)/2_2_floorplan_macro: $$(FLOW_DIR)/$(1)/macros.tcl
+$$($(1)_STAMPS)/2_3_floorplan_tapcell: $$(FLOW_DIR)/common/rows.tcl
+$$($(1)_STAMPS)/2_4_floorplan_pdn: $$(FLOW_DIR)/$(1)/pdn.tcl $$(wildcard $$(FLOW_DIR)/$(1)/supply.tcl)
+$$($(1)_STAMPS)/3_1_place_gp_skip_io: $$(FLOW_DIR)/common/scan_stitch.tcl
+$$($(1)_STAMPS)/3_2_place_iop: $$(FLOW_DIR)/$(1)/pins.tcl
+$$($(1)_STAMPS)/4_1_cts: $$(FLOW_DIR)/common/post_cts.tcl
+
+$$($(1)_HOOKS):
+	rm -f $$($(1)_RESULTS)/$$(@F).odb
+	mkdir -p $$(@D)
+	touch $$@
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
+$(1)-floorplan: $$($(1)_INPUTS) $$($(1)_HOOKS) $$($(1)_BLOCKS)
+	$$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) floorplan
+
+$(1)-place: $$($(1)_INPUTS) $$($(1)_HOOKS) $$($(1)_BLOCKS)
+	$$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) place
+	ODB_FILE=$$($(1)_RESULTS)/3_place.odb DEF_FILE=$$($(1)_PLACED_DEF) \
+	  $$(PNR_EXE) -no_init -exit $$(FLOW_HOME)/scripts/write_def.tcl
+	ODB_FILE=$$($(1)_RESULTS)/3_place.odb VERILOG_FILE=$$($(1)_PLACED_V) \
+	  $$(PNR_EXE) -no_init -exit $$(FLOW_HOME)/scripts/write_verilog.tcl
+	$$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) RUN_SCRIPT=$$(FLOW_DIR)/common/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=3_report_placed run
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$($(1)_PLACED_DEF) \
+	  LAYOUT_IMAGE=$$($(1)_REPORTS)/3_place.png \
+	  $$($(1)_FLOW) OPENROAD_EXE=$$(PICTURE_EXE) RUN_SCRIPT=$$(FLOW_DIR)/common/picture.tcl \
+	  RUN_LOG_NAME_STEM=3_picture run
+
+$(1)-cts: $(1)-place
+	$$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) cts
+
+$(1)-route: $(1)-cts
+	$$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) route
+
+$(1)-final: $(1)-route
+	$$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) finish
+
+.PHONY: $(1)-check
+$(1)-check:
+	LAYOUT_LEVEL=$(1) LAYOUT_CONFIG=$$(FLOW_DIR)/$(1)/config.mk \
+	  LAYOUT_DEF=$$($(1)_PLACED_DEF) LAYOUT_SDC=$$($(1)_RESULTS)/3_place.sdc \
+	  PARTITION_CHAINS=$$(kde_partition_REPORTS)/scan_chains.txt \
+	  LAYOUT_NETLIST=$$(abspath $$(BUILD)/$(1)/synth/synth.v) \
+	  LAYOUT_CHAINS=$$($(1)_REPORTS)/scan_chains.txt \
+	  $$($(1)_FLOW) OPENROAD_EXE=$$(PICTURE_EXE) RUN_SCRIPT=$$(abspath scripts/check_floorplan.tcl) \
+	  RUN_LOG_NAME_STEM=check_floorplan run
+endef
+
+$(eval $(call level_rules,kde_partition))
+
+# The top places the partition by its abstract and timing views
+ABSTRACT_STAGE      ?= 6_final
+PARTITION_VIEWS     := $(kde_partition_RESULTS)/views
+PARTITION_LEF       := $(PARTITION_VIEWS)/kde_partition.lef
+PARTITION_LIBS      := $(PARTITION_VIEWS)/kde_partition_slow.lib $(PARTITION_VIEWS)/kde_partition_fast.lib
+kde_engine_BLOCKS   := $(PARTITION_LEF) $(PARTITION_LIBS)
+kde_engine_SETTINGS := PARTITION_VIEWS=$(PARTITION_VIEWS)
+
+$(eval $(call level_rules,kde_engine))
+
+# The top's check compares its chains with the partition's
+kde_engine-check: kde_partition-check
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+# Each corner's timing view is written in a session of its own, because a
+# session holding both corners gives the fast view the slow clock-to-output.
+.PHONY: kde_partition-abstract
+kde_partition-abstract: $(PARTITION_LEF)
+
+$(PARTITION_LEF) $(PARTITION_LIBS) &: $(kde_partition_RESULTS)/$(ABSTRACT_STAGE).odb constraints/kde_partition.views.sdc \
+    $(FLOW_DIR)/common/abstract.tcl
+	mkdir -p $(PARTITION_VIEWS)
+	for corner in slow fast; do \
+	  ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_SDC=$(abspath constraints/kde_partition.views.sdc) \
+	  ABSTRACT_DIR=$(PARTITION_VIEWS) \
+	  $(kde_partition_FLOW) OPENROAD_EXE=$(PNR_EXE) CORNERS=$$corner \
+	    RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run \
+	    || exit 1; \
+	done
+
+$(kde_partition_RESULTS)/6_final.odb:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) kde_partition-final

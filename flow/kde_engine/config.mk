@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# config.mk : layout settings of the likelihood engine strip
+# ----------------------------------------------------------------------------
+
+LEVEL_DIR       := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_DIR      := $(abspath $(LEVEL_DIR)/../common)
+PROJECT_DIR     := $(abspath $(LEVEL_DIR)/../..)
+PDK_ROOT        ?= /opt/pdk
+SRAM_DIR         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PHY_DIR          = $(PROJECT_DIR)/views/rx_phy
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/kde_partition/results/ihp-sg13g2/kde_partition/base/views
+PARTITION_GDS   ?= $(PARTITION_VIEWS)/../6_final.gds
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME         = kde_engine
+export PLATFORM            = ihp-sg13g2
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/kde_engine/synth/synth.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/kde_engine.func.sdc
+
+export FIFO_MASTER          = RM_IHPSG13_2P_256x32_c2_bm_bist
+export MAP_MASTER           = RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(FIFO_MASTER).lef $(SRAM_DIR)/lef/$(MAP_MASTER).lef \
+                              $(PHY_DIR)/rx_phy.lef $(PARTITION_VIEWS)/kde_partition.lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(FIFO_MASTER).gds $(SRAM_DIR)/gds/$(MAP_MASTER).gds \
+                              $(PARTITION_GDS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(FIFO_MASTER)_slow_1p08V_125C.lib \
+                              $(SRAM_DIR)/lib/$(MAP_MASTER)_slow_1p08V_125C.lib \
+                              $(PHY_DIR)/rx_phy_slow.lib $(PARTITION_VIEWS)/kde_partition_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(FIFO_MASTER)_fast_1p32V_m55C.lib \
+                              $(SRAM_DIR)/lib/$(MAP_MASTER)_fast_1p32V_m55C.lib \
+                              $(PHY_DIR)/rx_phy_fast.lib $(PARTITION_VIEWS)/kde_partition_fast.lib
+export CORNERS              = slow fast
+
+# The PHY's layout comes from the mixed-signal team, so the merge leaves
+# it empty, as it does the SRAMs' placeholder cells.
+override export GDS_ALLOW_EMPTY = RM_IHPSG13_.P_BITKIT_.*|rx_phy
+
+export OR_SEED              = 7
+export NUM_CORES           ?= 8
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export PHY_RING             = 40
+export PARTITION_CHANNEL    = 20
+export NORTH_CHANNEL        = 80
+export SOUTH_CHANNEL        = 80
+export MAP_GAP              = 60
+export CORE_MARGIN          = 2.0
+export MACRO_PLACE_HALO     = 5 5
+
+export PRE_FLOORPLAN_TCL    = $(LEVEL_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL   = $(COMMON_DIR)/scan_replace.tcl
+export MAKE_TRACKS          = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(COMMON_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
+export TAPCELL_TCL          = $(COMMON_DIR)/rows.tcl
+export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(LEVEL_DIR)/supply.tcl
+export FEED_LENGTH          = 20
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The top's logic fills a small part of the strip, so the density target
+# stays well above its average to keep the logic in the top region.
+export PLACE_DENSITY                 = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAINS                   = phy_clk 16 1 sc_clk 17 1 core_clk 18 6
+export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_V                   = Metal2 Metal4
+export IO_PLACER_H                   = Metal3
+export PLACE_PINS_ARGS               = -min_distance 1 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE         = 8
+export CTS_BUF_DISTANCE         = 100
+export SKIP_CTS_REPAIR_TIMING   = 1
+export POST_CTS_TCL             = $(COMMON_DIR)/post_cts.tcl
+export LEVEL_SDC                = $(SDC_FILE)
+
+# Hold into the SRAMs needs the extra margin
+export HOLD_SLACK_MARGIN        = 0.1
+
+export MIN_ROUTING_LAYER        = Metal2
+export MAX_ROUTING_LAYER        = TopMetal1
+export ROUTING_LAYER_ADJUSTMENT = 0.15
+export PIN_LAYER_ADJUSTMENTS    = Metal2 0.3 Metal3 0.2
+
+# Decap cells break Metal1 spacing next to some cells, so fill only
+export FILL_CELLS               = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

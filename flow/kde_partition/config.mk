@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# config.mk : layout settings of the hypothesis partition
+# ----------------------------------------------------------------------------
+
+LEVEL_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_DIR  := $(abspath $(LEVEL_DIR)/../common)
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+PDK_ROOT    ?= /opt/pdk
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME         = kde_partition
+export PLATFORM            = ihp-sg13g2
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/kde_partition/synth/synth.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/kde_partition.func.sdc
+
+export BANK_MASTER          = RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(BANK_MASTER).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(BANK_MASTER).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK_MASTER)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK_MASTER)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(BANK_MASTER)_typ_1p20V_25C.lib
+export CORNERS              = slow fast
+
+export OR_SEED              = 7
+export NUM_CORES           ?= 8
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export START_UTILIZATION    = 52
+export SPINE_WIDTH          = 60
+export CORE_MARGIN          = 2.0
+export MACRO_PLACE_HALO     = 5 5
+export BANK_MOUTH           = 15
+
+export PRE_FLOORPLAN_TCL    = $(LEVEL_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL   = $(COMMON_DIR)/scan_replace.tcl
+export MAKE_TRACKS          = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(COMMON_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
+export TAPCELL_TCL          = $(COMMON_DIR)/rows.tcl
+export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY_LB_ADDON        = 0.2
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAINS                   = core_clk 0 4
+export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_V                   = Metal2 Metal4
+export IO_PLACER_H                   = Metal3
+export PLACE_PINS_ARGS               = -min_distance 1 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE         = 8
+export CTS_BUF_DISTANCE         = 100
+export SKIP_CTS_REPAIR_TIMING   = 1
+export POST_CTS_TCL             = $(COMMON_DIR)/post_cts.tcl
+export LEVEL_SDC                = $(SDC_FILE)
+
+# Hold into the SRAMs needs the extra margin
+export HOLD_SLACK_MARGIN        = 0.1
+
+export MIN_ROUTING_LAYER        = Metal2
+export MAX_ROUTING_LAYER        = Metal5
+export ROUTING_LAYER_ADJUSTMENT = 0.15
+export PIN_LAYER_ADJUSTMENTS    = Metal2 0.65 Metal3 0.5
+
+# Decap cells break Metal1 spacing next to some cells, so fill only
+export FILL_CELLS               = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

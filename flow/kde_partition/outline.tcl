@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------------
+# outline.tcl : partition outline from the synthesized cell area
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Areas of the netlist
+# ----------------------------------------------------------------------------
+set cell_area  0.0
+set cell_count 0
+set banks      {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    if {[$master getName] eq $::env(BANK_MASTER)} {
+      lappend banks $inst
+    }
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+if {[llength $banks] != 4} {
+  utl::error FLW 901 "Expected 4 instances of $::env(BANK_MASTER), found [llength $banks]."
+}
+
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width  [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set macro_area  [expr {4 * $bank_width * $bank_height}]
+
+# ----------------------------------------------------------------------------
+# Core outline
+# ----------------------------------------------------------------------------
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width  [expr {double([$site getWidth]) / $dbu}]
+set row_height  [expr {double([$site getHeight]) / $dbu}]
+set utilization [expr {$::env(START_UTILIZATION) / 100.0}]
+set spine_width $::env(SPINE_WIDTH)
+
+# Two bank columns and the spine set the width, the cell area the height
+set core_width  [expr {2 * $bank_width + $spine_width}]
+set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_area   [expr {$cell_area / $utilization + $macro_area}]
+set raw_height  [expr {$core_area / $core_width}]
+set core_height [expr {ceil($raw_height / $row_height - 1e-6) * $row_height}]
+set band_height [expr {$core_height - 2 * $bank_height}]
+set min_band    [expr {4 * [lindex $::env(MACRO_PLACE_HALO) 1]}]
+if {$band_height < $min_band} {
+  utl::error FLW 902 "Logic band of [format %.2f $band_height] um between the bank rows is below [format %.2f $min_band] um."
+}
+set actual_utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+
+set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width - 1e-6) * $site_width}]
+set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height - 1e-6) * $row_height}]
+set die_width  [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+# ----------------------------------------------------------------------------
+# Derivation
+# ----------------------------------------------------------------------------
+puts "Partition outline"
+puts [format "  standard cells      %8d cells, %12.1f um2" $cell_count $cell_area]
+puts [format "  banks               4 x %.2f x %.2f um = %.1f um2" $bank_width $bank_height $macro_area]
+puts [format "  start utilization   %8.1f %% of the core less the banks" [expr {100 * $utilization}]]
+puts [format "  core area           %.1f / %.2f + %.1f = %.1f um2" $cell_area $utilization $macro_area $core_area]
+puts [format "  core width          2 x %.2f + %.2f spine = %.2f um" $bank_width $spine_width $core_width]
+puts [format "  core height         %.1f / %.2f = %.2f um, in %d rows of %.2f um = %.2f um" \
+  $core_area $core_width $raw_height [expr {round($core_height / $row_height)}] $row_height $core_height]
+puts [format "  logic band          %.2f - 2 x %.2f = %.2f um" $core_height $bank_height $band_height]
+puts [format "  utilization         %.2f %% after rounding" [expr {100 * $actual_utilization}]]
+puts [format "  die                 %.2f x %.2f um (margin %.2f x %.2f um)" $die_width $die_height $margin_x $margin_y]
+
+set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
+  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl : partition power grid
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard-cell grid
+# ----------------------------------------------------------------------------
+# The TopMetal1 stripes are the partition's supply pins, where the top's
+# TopMetal2 straps land.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 75.6 -offset 18.9
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# ----------------------------------------------------------------------------
+# Bank grid
+# ----------------------------------------------------------------------------
+# The banks' VDD!, VDDARRAY! and VSS! pins run upright on Metal4. Metal5
+# straps cross them and reach the TopMetal1 stripes. VDD! covers only the
+# bottom 39 um of a bank, so the strap pitch stays well below that.
+define_pdn_grid -name bank -macro -cells $::env(BANK_MASTER) -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid bank -layer Metal5 -width 2.0 -pitch 16.0 -offset 4.0
+add_pdn_connect -grid bank -layers {Metal4 Metal5}
+add_pdn_connect -grid bank -layers {Metal5 TopMetal1}
