@@ -103,7 +103,8 @@ $(eval $(call level_rules,kde_partition))
 ABSTRACT_STAGE      ?= 6_final
 PARTITION_VIEWS     := $(kde_partition_RESULTS)/views
 PARTITION_LEF       := $(PARTITION_VIEWS)/kde_partition.lef
-PARTITION_LIBS      := $(PARTITION_VIEWS)/kde_partition_slow.lib $(PARTITION_VIEWS)/kde_partition_fast.lib
+PARTITION_LIBS      := $(PARTITION_VIEWS)/kde_partition_slow.lib $(PARTITION_VIEWS)/kde_partition_typ.lib \
+                       $(PARTITION_VIEWS)/kde_partition_fast.lib
 kde_engine_BLOCKS   := $(PARTITION_LEF) $(PARTITION_LIBS)
 kde_engine_SETTINGS := PARTITION_VIEWS=$(PARTITION_VIEWS)
 
@@ -123,7 +124,7 @@ kde_partition-abstract: $(PARTITION_LEF)
 $(PARTITION_LEF) $(PARTITION_LIBS) &: $(kde_partition_RESULTS)/$(ABSTRACT_STAGE).odb constraints/kde_partition.views.sdc \
     $(FLOW_DIR)/common/abstract.tcl
 	mkdir -p $(PARTITION_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_SDC=$(abspath constraints/kde_partition.views.sdc) \
 	  ABSTRACT_DIR=$(PARTITION_VIEWS) \
 	  $(kde_partition_FLOW) OPENROAD_EXE=$(PNR_EXE) CORNERS=$$corner \
