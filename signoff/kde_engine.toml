@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# kde_engine.toml : sign-off configuration of the engine top
+# ----------------------------------------------------------------------------
+include  = "signoff/kde_engine.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/kde_engine/synth/synth.v"
+def   = "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def"
+gds   = "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/kde_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kde_engine.shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name  = "rx_phy"
+lef   = "views/rx_phy/rx_phy.lef"
+lib   = { slow = "views/rx_phy/rx_phy_slow.lib", typical = "views/rx_phy/rx_phy_typ.lib", fast = "views/rx_phy/rx_phy_fast.lib" }
+model = ["tb/kde_tb_pkg.sv", "views/rx_phy/rx_phy_model.sv"]
+
+[[macro]]
+name = "kde_partition"
+lef  = "build/kde_partition/results/ihp-sg13g2/kde_partition/base/views/kde_partition.lef"
+gds  = "build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.gds"
+lib  = { slow = "build/kde_partition/results/ihp-sg13g2/kde_partition/base/views/kde_partition_slow.lib", typical = "build/kde_partition/results/ihp-sg13g2/kde_partition/base/views/kde_partition_typ.lib", fast = "build/kde_partition/results/ihp-sg13g2/kde_partition/base/views/kde_partition_fast.lib" }
+
+# ============================================================================
+# Port budgets in shift mode
+# ============================================================================
+# The locked budgets hold in func. The tester keeps them in shift, and gives
+# the scan ports 40% of the 40 ns shift period.
+[[timing.port]]
+name     = "res_ready"
+modes    = ["shift"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 22.0]
+output_ns = [0.0, 22.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# ============================================================================
+# Ports and inserted logic
+# ============================================================================
+[[timing.analog_port]]
+name   = ["lane_p", "lane_n"]
+reason = "serial lanes run straight from the pads to the PHY's analog receivers"
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+reason = "scan flops and chains are inserted after synthesis"
