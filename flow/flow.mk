@@ -86,6 +86,12 @@ $(1)-route: $(1)-cts
 $(1)-final: $(1)-route
 	$$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) finish
 
+.PHONY: $(1)-gate
+$(1)-gate: $(1)-place
+	GATE_SDC=$$(abspath $$($(1)_SDC)) \
+	  $$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) RUN_SCRIPT=$$(FLOW_DIR)/common/gate_placed.tcl \
+	  RUN_LOG_NAME_STEM=3_gate run
+
 .PHONY: $(1)-check
 $(1)-check:
 	LAYOUT_LEVEL=$(1) LAYOUT_CONFIG=$$(FLOW_DIR)/$(1)/config.mk \
