@@ -83,7 +83,6 @@ module kde_dispatcher
   logic [1:0]                   parse_type_q;
   logic [27:0]                  parse_data_q;
   logic                         parse_macro_q;
-  logic [2:0]                   parse_age_q;
 
   track_state_t                 track_state_q;
   logic [7:0]                   hits_left_q;
@@ -100,7 +99,6 @@ module kde_dispatcher
   logic                         lookup_end_q;
   logic [15:0]                  lookup_time_q;
   logic                         lookup_macro_q;
-  logic [2:0]                   lookup_age_q;
 
   logic [10:0]                  hold_addr_q;
   logic [7:0]                   hold_count_q;
@@ -111,7 +109,6 @@ module kde_dispatcher
   logic [1:0]                   bus_part_q;
   logic                         bus_from_hold_q;
   logic [1:0]                   bus_from_map_q;
-  logic [2:0]                   bus_age_q;
   logic [EXTRA_WIDTH-1:0]       busy_q;
 
   logic                         map_select_q;
@@ -456,7 +453,6 @@ module kde_dispatcher
     parse_type_q  <= fifo_rd_data[31:30];
     parse_data_q  <= fifo_rd_data[27:0];
     parse_macro_q <= angle_q[2];
-    parse_age_q   <= 3'd1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -537,7 +533,6 @@ module kde_dispatcher
     lookup_end_q      <= descriptor_end;
     lookup_time_q     <= parse_data_q[15:0];
     lookup_macro_q    <= parse_macro_q;
-    lookup_age_q      <= parse_age_q + 3'd1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -583,12 +578,10 @@ module kde_dispatcher
   always_ff @(posedge clk) begin
     if (lookup_wait_q) begin
       bus_time_q   <= lookup_time_q;
-      bus_age_q    <= lookup_age_q + 3'd1;
       hold_addr_q  <= lookup_addr;
       hold_count_q <= lookup_count;
     end else if (descriptor_now) begin
       bus_time_q <= parse_data_q[15:0];
-      bus_age_q  <= parse_age_q + 3'd1;
     end else if (bank_req) begin
       hold_addr_q  <= bank_word;
       hold_count_q <= '0;
@@ -633,9 +626,39 @@ module kde_dispatcher
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  // These registers feed the assertions only. The read age of a photon counts
-  // edges from its final FIFO read to the start of its bus cycle, so E3 - E0
-  // is one more. The spacing check recounts rows from the bus itself.
+  // These registers feed the assertions only. Each FIFO read is stamped with
+  // a free-running edge count, and the stamp follows the word that the parse
+  // stage takes, so a stale or late word shows as an old stamp when its
+  // descriptor reaches the partitions (E3 - E0 at most 4). The spacing check
+  // recounts rows from the bus itself.
+  logic [2:0]                check_edge_q;
+  logic [2:0]                check_read_q;
+  logic [2:0]                check_parse_q;
+  logic [2:0]                check_lookup_q;
+  logic [2:0]                check_bus_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_edge_q <= '0;
+      check_read_q <= '0;
+    end else begin
+      check_edge_q <= check_edge_q + 3'd1;
+      if (fifo_rd_en) begin
+        check_read_q <= check_edge_q + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_parse_q  <= check_read_q;
+    check_lookup_q <= check_parse_q;
+    if (lookup_wait_q) begin
+      check_bus_q <= check_lookup_q;
+    end else if (descriptor_now) begin
+      check_bus_q <= check_parse_q;
+    end
+  end
+
   logic [EXTRA_WIDTH:0]      check_gap_q;
   logic [EXTRA_WIDTH:0]      check_rows_q;
   logic [COUNT_WIDTH:0]      check_rounded;
@@ -648,7 +671,7 @@ module kde_dispatcher
       check_rows_q <= '0;
     end else begin
       if (bc_valid && bc_op == OP_PHOTON) begin
-        assert (bus_age_q + 3'd1 <= 3'd4);
+        assert (3'(check_edge_q + 3'd1 - check_bus_q) <= 3'd4);
       end
       if (bc_valid) begin
         assert (check_gap_q >= check_rows_q);
