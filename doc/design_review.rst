@@ -67,10 +67,10 @@ S1 to S6 on its revision, with the test or run that covers each.
        sees the torn pointer before the reset, it reads entry 33, a word
        written 256 writes earlier.
      - high
-     - The read side learns of the PHY reset through a two-stage
-       synchronizer and empties the FIFO synchronously. The pointer
-       synchronizers have three stages, so a torn pointer arrives no earlier
-       than the reset that masks it (S2).
+     - The read side learns of the PHY reset through the write side's
+       in-reset flag and a two-stage synchronizer, and empties the FIFO
+       synchronously. The pointer synchronizers have three stages, so a
+       torn pointer arrives no earlier than the flag that masks it (S2).
      - Bench runs +test=reset_phy, at each phase of phy_clk against
        core_clk, and +test=reset_core.
    * - R6
@@ -94,8 +94,9 @@ S1 to S6 on its revision, with the test or run that covers each.
        track is scored.
      - medium
      - Offsets and the track-end mark travel with each descriptor. The
-       read-ahead parses the next header during a track of photons of two
-       rows or more. The boundary cost for short photons is stated, and the
+       read-ahead parses the next header while the last photons of a track
+       are scored, so a boundary costs one or two cycles at 16 points. The
+       three-cycle cost for photons of 8 points is stated, and the
        efficiency is measured on tracks of 20 to 60 photons of 16 points.
      - Bench runs +test=workload and +test=random +seed=1.
    * - R8
@@ -112,9 +113,11 @@ S1 to S6 on its revision, with the test or run that covers each.
        the PHY column leaves no room for the 703 um FIFO, which may not be
        rotated.
      - medium
-     - The strip is about 5.2 by 1.06 mm, with the FIFO and the pixel map
-       face to face east of the ring unless the first floorplan folds them
-       beside the PHY. The outline is derived before it is locked as a goal.
+     - The outline is derived from the synthesized netlists. The strip is
+       5,121.12 by 805.14 um, with a 918.72 um top region east of the ring
+       that holds the FIFO above the two pixel maps, and four partitions of
+       898.08 by 635.04 um. It is lower than 1.06 mm because the partition
+       has 9,379 cells, not the estimated 15,000.
      - runs/ floorplan check.
    * - S1
      - With one type code for all three header words, an H1 or H2 that
@@ -131,10 +134,11 @@ S1 to S6 on its revision, with the test or run that covers each.
        release then falls at any phase of that side's clock and can leave a
        pointer torn or cfg_ack metastable.
      - high
-     - A reset reaches another domain only through a two-stage synchronizer
-       of that domain and clears its flops synchronously there. The Gray
-       pointer synchronizers have three stages, so a pointer torn by the
-       other side's reset is masked.
+     - A domain's in-reset flag, cleared by its own reset and set after the
+       release, reaches another domain only through a two-stage
+       synchronizer of that domain and clears its flops synchronously
+       there. The Gray pointer synchronizers have three stages, so a
+       pointer torn by the other side's reset is masked.
      - Bench runs +test=reset_phy and +test=reset_all.
    * - S3
      - The FIFO is full with a loss pending, and an entry frees in the cycle

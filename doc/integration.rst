@@ -2,12 +2,12 @@
 Kernel-Density Likelihood Engine Integration Notes
 ==================================================
 
-The engine is delivered as one hardened block, a strip of about 5.2 by 1.06 mm
-that lies between the chip's event builder to the north and its slow-control
-block to the south, with the receive PHY at the west end near the pads. It
-contains the PHY, three SRAM macros at the top level and four copies of the
-partition kde_partition. The Specification gives its function, floorplan and
-timing, and the Interface Specification its ports and registers.
+The engine is delivered as one hardened block, a strip of 5,121.12 by
+805.14 um that lies between the chip's event builder to the north and its
+slow-control block to the south, with the receive PHY at the west end near the
+pads. It contains the PHY, three SRAM macros at the top level and four copies
+of the partition kde_partition. The Specification gives its function,
+floorplan and timing, and the Interface Specification its ports and registers.
 
 1 Hard Macros
 -------------
@@ -24,7 +24,7 @@ Metal2 and their supply straps on Metal4, both vertical.
    u_rx_phy                      rx_phy (black box)               450 x 320        R0           serial and supply west, parallel east
    u_hit_fifo                    RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97  R0           facing south, toward the pixel map
    u_pixel_map_0, u_pixel_map_1  RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34  MX           facing north, toward the FIFO
-   u_electron to u_proton        kde_partition                    about 915 x 900  R0           ``bc_`` south and ``out_`` north, in the spine
+   u_electron to u_proton        kde_partition                    898.08 x 635.04  R0           ``bc_`` south and ``out_`` north, in the spine
    ============================  ===============================  ===============  ===========  ==============================================
 
 Inside each partition the four banks (RM_IHPSG13_1P_512x32_c2_bm_bist) sit in
@@ -60,10 +60,10 @@ The partition kde_partition has separate views, which the top uses. Its LEF
 abstract has the ``bc_`` pins on the south edge and the ``out_`` pins on the
 north edge of its spine, on Metal2 and Metal4, its clk pin in the spine and
 its supply pins on TopMetal1, and it blocks Metal1 to Metal5. Its Liberty
-views, one for each corner and mode, give the timing at its boundary flops and
-the insertion delay of its clock tree. The top is timed against them, and the
-flat timing run reads the netlists and parasitics of both levels together with
-the PHY's views.
+views, one for each of the slow, typical and fast corners in func mode, give
+the timing at its boundary flops and the insertion delay of its clock tree.
+The top is timed against them, and the flat timing run reads the netlists and
+parasitics of both levels together with the PHY's views.
 
 The PHY's LEF and Liberty views are written by the team from the figures in
 section 8. In the RTL a stub module rx_phy with ports only stands for the PHY
@@ -182,17 +182,19 @@ views in this block were written from the figures of Table 5.
 
 .. table:: Table 5. PHY figures as modelled
 
-   ===========================  =============================================================
+   ===========================  ========================================================================
    Item                         Figure
-   ===========================  =============================================================
+   ===========================  ========================================================================
    abstract                     450 x 320 um, blocked below TopMetal2
-   west pins                    lane_p[1:0], lane_n[1:0], VDDA, VSSA (TopMetal2)
-   east pins                    word_clk, rx_data[31:0], rx_valid, rx_error, rst_n, rx_enable
+   west pins                    lane_p[1:0] and lane_n[1:0] on Metal3, VDDA and VSSA on TopMetal2
+   east pins                    word_clk, rx_data[31:0], rx_valid, rx_error, rst_n, rx_enable, on
+                                Metal3 at a 3.36 um pitch
    rx_data, rx_valid, rx_error  valid 3.4 ns after word_clk rises at the pin, held 0.6 ns
    rx_enable                    1.5 ns setup and 0.3 ns hold to word_clk
-   rst_n                        asynchronous, driven from phy_rst_n
-   supply                       25 mA from its own 1.2 V pair, VDDA/VSSA
-   ===========================  =============================================================
+   rst_n                        asynchronous, driven from the phy_rst_n port without a synchronizer,
+                                because the PHY makes word_clk itself
+   supply                       25 mA from its own 1.2 V pair, VDDA/VSSA, and no digital supply pins
+   ===========================  ========================================================================
 
 rx_valid marks a word in the cycle, and rx_error marks a word with a code or
 disparity error. rx_enable comes from CTRL.rx_enable through a two-stage

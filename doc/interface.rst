@@ -68,25 +68,29 @@ Specification, section 3.3, gives.
    sc_clk      in   1      none   clock         slow-control clock
    scan_clk    in   1      none   clock         test clock, replaces the PHY word clock while scan_mode is 1
    core_rst_n  in   1      none   asynchronous  reset of the core_clk domain and the partitions
-   phy_rst_n   in   1      none   asynchronous  reset of the phy_clk domain, also drives the PHY's reset
+   phy_rst_n   in   1      none   asynchronous  reset of the phy_clk domain, also drives the PHY's rst_n pin
+                                                directly
    sc_rst_n    in   1      none   asynchronous  reset of the sc_clk side of the register port
    ==========  ===  =====  =====  ============  ============================================================
 
 1.4 Test
 ~~~~~~~~
 
-The test ports are on the south edge and are timed in shift mode only. Table 4
-lists them. The chain numbering is given in the Specification, section 13.
+The test ports are on the south edge. Table 4 lists them with their budgets
+in shift mode, which are 40% of the 40 ns period. In func mode scan_mode is
+held at 0, and scan_en and the chain ends are only bounded by one period of
+phy_clk (8.694 ns). The chain numbering is given in the Specification,
+section 13.
 
 .. table:: Table 4. Test ports
 
    =========  ===  =====  =============  ==================  ================================
    Port       Dir  Width  Clock          Budget              Description
    =========  ===  =====  =============  ==================  ================================
-   scan_en    in   1      all, in shift  22 ns input delay   shift enable
+   scan_en    in   1      all, in shift  16 ns input delay   shift enable
    scan_mode  in   1      none           static              test mode, held at 1 during test
-   scan_in    in   24     chain's clock  22 ns input delay   chain inputs
-   scan_out   out  24     chain's clock  22 ns output delay  chain outputs
+   scan_in    in   24     chain's clock  16 ns input delay   chain inputs
+   scan_out   out  24     chain's clock  16 ns output delay  chain outputs
    =========  ===  =====  =============  ==================  ================================
 
 1.5 Serial Lanes and Supplies
@@ -132,7 +136,7 @@ Offsets are 14-bit unsigned and hit times 16-bit unsigned. Reserved bits are
 ignored on input. Loss markers are written by the FIFO write side when words
 are lost, and a word of type 2'b01 from the PHY is treated as a loss marker
 too. Track numbers are carried to the result unchanged. The Specification,
-sections 4.1 and 4.3, describes how the engine handles a stream that breaks
+sections 4.1 and 4.4, describes how the engine handles a stream that breaks
 these rules.
 
 3 Result Word
@@ -195,9 +199,10 @@ value. After power-up, before any word is stored, it reads 0x00000005.
    ======  ===========  ======  ===================================================================
    Bits    Field        Access  Description
    ======  ===========  ======  ===================================================================
-   [0]     idle         R       1 when run is 0, no track is open, no track sum is in flight in the
-                                partitions and the dispatcher's pipeline holds no descriptor
-   [1]     track_open   R       1 while a track is open
+   [0]     idle         R       1 when run is 0 and the dispatcher and the partitions hold no word,
+                                descriptor or track sum (Specification, section 4.4)
+   [1]     track_open   R       1 while a track is open or a close is pending, and until the last
+                                descriptor of the track has left the dispatcher's bus registers
    [2]     fifo_empty   R       1 when the committed read pointer equals the write pointer, so a
                                 word read ahead but not consumed still counts as present
    ======  ===========  ======  ===================================================================
@@ -232,9 +237,10 @@ FLOOR sets the background floor, as Table 11 shows.
 ~~~~~~~~~~~~~~~~~~~~
 
 DROPPED counts the words that the FIFO write side dropped or discarded, as
-Table 12 shows. The counter runs on phy_clk and is read through a Gray-code
-synchronizer, so a read returns a value that the counter held a few cycles
-before.
+Table 12 shows. The counter runs on phy_clk and crosses to core_clk as a Gray
+code through three-stage synchronizers, so a read returns a value that the
+counter held a few cycles before. DROPPED reads 0 while the write side is in
+reset.
 
 .. table:: Table 12. DROPPED
 
@@ -315,16 +321,13 @@ returns.
    Access                                     Condition  Effect   cfg_rdata       cfg_err
    =========================================  =========  =======  ==============  =======
    read of a register                         always     none     register value  0
-   write of CTRL, KERNEL or FLOOR             always     written  not defined     0
-   write of STATUS, DROPPED, LOST or RESULTS  always     none     not defined     0
+   write of CTRL, KERNEL or FLOOR             always     written  0               0
+   write of STATUS, DROPPED, LOST or RESULTS  always     none     0               1
    read of MAP or BANK                        idle       none     entry or word   0
-   write of MAP or BANK                       idle       written  not defined     0
+   write of MAP or BANK                       idle       written  0               0
    MAP or BANK access                         not idle   none     0               1
    any other address                          always     none     0               1
    =========================================  =========  =======  ==============  =======
-
-"Not defined" means that cfg_rdata carries no information for a write and must
-be ignored.
 
 5 Register-Port Handshake
 -------------------------
@@ -342,8 +345,8 @@ sc_clk.
                             performs the access.
    2      1        1        The acknowledge has returned through a synchronizer. cfg_rdata and
                             cfg_err are valid.
-   3      0        1        The master has dropped cfg_req. The core sees it fall and drops its
-                            acknowledge.
+   3      0        1        The master has dropped cfg_req. cfg_ack falls at the next sc_clk
+                            edge.
    4      0        0        The block has dropped cfg_ack. The master may start the next transfer.
    =====  =======  =======  ===================================================================
 
@@ -352,8 +355,8 @@ The following rules hold at the port.
 * cfg_we, cfg_addr and cfg_wdata must be set no later than the sc_clk edge at
   which cfg_req rises, and must stay stable until cfg_req has fallen.
 * cfg_ack rises only after the access has been performed. cfg_rdata and
-  cfg_err are valid from the edge at which cfg_ack rises to the edge at which
-  it falls, and do not change in between.
+  cfg_err are loaded at the edge at which cfg_ack rises and hold until the next
+  transfer completes. sc_rst_n clears them to 0.
 * The master drops cfg_req only after it has seen cfg_ack at 1. cfg_ack falls
   only after cfg_req has fallen. The master raises cfg_req again only after it
   has seen cfg_ack at 0.
@@ -448,8 +451,7 @@ leaves the same state.
        stays 0 until the core has left reset, and the held request is then
        performed and acknowledged.
      - cfg_ack stays 1 until cfg_req falls, and cfg_rdata and cfg_err
-       hold. If cfg_req is still 1 when the core leaves reset, the access
-       is performed again, without changing what the port shows.
+       hold. The access is not repeated.
      - cfg_ack falls as usual, and the access is not repeated.
      - A new request waits, and cfg_ack does not rise until the core has
        left reset. The access is performed then.
@@ -461,9 +463,10 @@ leaves the same state.
 
 A core reset clears CTRL, KERNEL and FLOOR. A write to them that was performed
 before the reset holds after it only if it was performed again. A read of
-DROPPED that meets the assertion of phy_rst_n can return any value, because
-the counter is cleared asynchronously while its Gray-code synchronizer samples
-it.
+DROPPED that meets the assertion of phy_rst_n returns the count from before
+the reset or 0. The reset clears the counter's Gray copy asynchronously, but a
+torn value reaches the read side no earlier than the write side's in-reset
+flag, which clears the count there.
 
 7.4 Full FIFO and Full Result Queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -14,9 +14,9 @@ log-likelihood per hypothesis. When the track ends, the four sums are ranked
 and one 64-bit result is sent on a valid/ready link.
 
 The engine is built in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125
-C). It holds about 72,000 placed cells, 19 SRAM macros and the receive PHY of
-the mixed-signal team, which is a black box. Track headers and hits arrive as
-32-bit words on two 2.3 Gb/s 8b/10b lanes. The PHY decodes them, and a
+C). It holds about 42,000 standard cells, 19 SRAM macros and the receive PHY
+of the mixed-signal team, which is a black box. Track headers and hits arrive
+as 32-bit words on two 2.3 Gb/s 8b/10b lanes. The PHY decodes them, and a
 two-clock hit FIFO brings them into the core clock domain. A dispatcher looks
 up each hit's pixel in the pixel map, which returns the support points of the
 photon as a start word and a count, and broadcasts one photon descriptor to
@@ -30,32 +30,35 @@ the banks between runs.
 -----------------------
 
 The design has two levels, listed in Table 1. The level names are also the
-module names and the names of the sign-off configurations.
+module names and the names of the sign-off configurations. The cell counts are
+those of the synthesized netlists and include the macros and, at the top, the
+four partition instances.
 
 .. table:: Table 1. Levels
 
-   ===============  ==========================================  ===========  =====================================================
-   Level            Instances                                   Cells        Macros
-   ===============  ==========================================  ===========  =====================================================
-   kde_engine       1 (top)                                     12,000 est.  u_rx_phy, u_hit_fifo (2P 256x32), u_pixel_map_0 and
-                                                                             u_pixel_map_1 (1P 512x32)
-   kde_partition    u_electron, u_pion, u_kaon, u_proton        15,000 est.  u_bank_0 to u_bank_3 (1P 512x32), 16 in all
-   ===============  ==========================================  ===========  =====================================================
+   ===============  ==========================================  ======  =====================================================
+   Level            Instances                                   Cells   Macros
+   ===============  ==========================================  ======  =====================================================
+   kde_engine       1 (top)                                     4,881   u_rx_phy, u_hit_fifo (2P 256x32), u_pixel_map_0 and
+                                                                        u_pixel_map_1 (1P 512x32)
+   kde_partition    u_electron, u_pion, u_kaon, u_proton        9,379   u_bank_0 to u_bank_3 (1P 512x32), 16 in all
+   ===============  ==========================================  ======  =====================================================
 
 The partition is hardened once and placed four times. Each instance gets its
 identity from the part_id input, which the top ties to 0 (electron), 1 (pion),
 2 (kaon) or 3 (proton). This index h is used for hypotheses throughout.
 
 The size of a partition is set by LANES, the number of kernel lanes, which is
-a localparam of the package kde_pkg. It is planned at 8 and may be set to 4 or
-6 after the first synthesis if that comes nearer the cell estimates. It must
-be even, because a cycle reads LANES/2 consecutive words and these always lie
-in different banks. The partition and the dispatcher read LANES from the
-package, and the top instantiates kde_partition without a parameter override,
-so the package is the only place where it is set. The throughput is LANES
-kernel evaluations per cycle per hypothesis. The package also holds
-RESULT_DEPTH (4, the depth of the result queue), the broadcast operation codes
-and the word-type codes.
+a localparam of the package kde_pkg and is 8. It must be even, because a cycle
+reads LANES/2 consecutive words and these always lie in different banks. The
+first synthesis gave 9,379 partition cells at LANES = 8, 7,533 at 6 and 5,400
+at 4. Eight is the nearest to the estimate of 15,000 cells, and the design is
+neither padded nor cut to meet it. The partition and the dispatcher read LANES
+from the package, and the top instantiates kde_partition without a parameter
+override, so the package is the only place where it is set. The peak
+throughput is LANES kernel evaluations per cycle per hypothesis. The package
+also holds RESULT_DEPTH (4, the number of results that the result queue
+holds), the broadcast operation codes and the word-type codes.
 
 3 Clocks, Modes and Resets
 --------------------------
@@ -65,7 +68,8 @@ and the word-type codes.
 
 The engine has four clocks, given in Table 2. They are asynchronous to one
 another. Single bits cross between domains through two-stage synchronizers,
-and the Gray-coded pointers of the hit FIFO through three-stage synchronizers.
+and the Gray-coded pointers of the hit FIFO and the DROPPED count through
+three-stage synchronizers.
 
 .. table:: Table 2. Clocks
 
@@ -87,19 +91,23 @@ at the fast end.
 
 The design is timed in two modes. In func all clocks run free. In shift the
 tester drives all clocks at 25 MHz, scan_mode is held at 1 by case analysis
-and scan_en is left free, so shift and capture are both timed. Setup
-uncertainty is 0.3 ns and hold uncertainty 0.05 ns in both modes, at the slow
-and fast corners, with 5% OCV derates.
+and scan_en is left free, so shift and capture are both timed. The word-clock
+arc of the scan clock mux is disabled in shift, so the PHY domain is timed on
+scan_clk alone. Setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns in
+both modes, at the slow and fast corners, with 5% OCV derates.
 
 3.3 Resets
 ~~~~~~~~~~
 
 Each clock domain has a separate active-low reset, listed in Table 3. A reset
 is asserted asynchronously in its domain and released through a two-stage
-synchronizer of that domain (kde_reset_sync). A reset reaches another domain
-only through a two-stage synchronizer of that domain, and it clears the flops
-there synchronously. No flop of one domain is cleared asynchronously by
-another domain's reset.
+synchronizer of that domain (kde_reset_sync). The core and PHY domains show
+the other domains that they are in reset through a flag that their own reset
+clears and that is set to 1 in the cycle after the release. The flag, not the
+reset net, crosses through a two-stage synchronizer of the receiving domain,
+which then clears its own flops synchronously and sees the release one cycle
+late. The sc domain's reset is seen in the core as the fall of the request. No
+flop of one domain is cleared asynchronously by another domain's reset.
 
 .. table:: Table 3. Resets
 
@@ -109,51 +117,56 @@ another domain's reset.
    core_rst_n  dispatcher, partitions, ranker, result queue,   FIFO write side drops and counts words, clears      200 ns
                output register, FIFO read side, registers      its pointer and waits for a header. The sc side
                other than DROPPED, core half of the register   holds cfg_ack from rising.
-               port
-   phy_rst_n   PHY, capture registers, FIFO write side and     core side flushes the dispatcher and empties the    200 ns
-               its pointer, DROPPED, rx_enable path            FIFO (write side in reset)
+               port except its response registers
+   phy_rst_n   PHY (from the port), capture registers, FIFO    core side flushes the dispatcher and empties the    200 ns
+               write side and its pointer, DROPPED, rx_enable  FIFO (write side in reset), and DROPPED reads 0
+               path
    sc_rst_n    sc side of the register port                    core side sees the request fall                     200 ns
    ==========  ==============================================  ==================================================  ==========
 
 A core reset alone discards all tracks and results in the engine, and no
 result is sent for them. res_valid is 0 while the reset is asserted. The write
-side, once it sees the synchronized core reset, drops and counts the arriving
-words, clears its write pointer and goes to its SKIP state without a pending
-loss marker. The FIFO is therefore empty after the reset. CTRL, KERNEL and
-FLOOR return to their reset values, so the master must set them again, but the
-pixel map and the banks keep their contents.
+side, once it sees the core's flag, drops and counts the arriving words,
+clears its write pointer and goes to its SKIP state without a pending loss
+marker. The FIFO is therefore empty after the reset. CTRL, KERNEL and FLOOR
+return to their reset values, so the master must set them again, but the pixel
+map and the banks keep their contents.
 
-A PHY reset alone resets the PHY through its rst_n pin. The core side learns
-of it through a synchronizer and, while that shows the write side in reset,
-clears the read pointers, treats the FIFO as empty, flushes the pipeline of
-the dispatcher and closes an open track with the lost-words flag. The words
-that were still in the FIFO are discarded, so tracks that had not been opened
-give no result. Tracks already past the dispatcher are scored normally.
+A PHY reset alone resets the PHY through its rst_n pin, which is driven from
+the phy_rst_n port and not through the synchronizer, because the PHY makes
+word_clk itself. The core side learns of the reset through the write side's
+flag. While that shows the write side in reset, the read side clears its copy
+of the write pointer and of DROPPED, and the dispatcher clears its pointers,
+drops the words it has read and closes an open track with the lost-words flag
+(section 4.4). The words that were still in the FIFO are discarded, so tracks
+that had not been opened give no result. Tracks already past the dispatcher
+are scored normally.
 
 A slow-control reset alone clears the sc side of the register port. The core
-side sees the request fall and completes its half of the handshake. The data
-flow is not affected. The Interface Specification, section 7.3, gives the
+side sees the request fall. It drops an acknowledge already given, and it
+finishes a map or bank access already started without acknowledging it. The
+data flow is not affected. The Interface Specification, section 7.3, gives the
 outcome of each reset at each phase of a register-port transfer.
 
 Each reset must be held for at least 200 ns. The length is set by the slowest
-clock. A core reset reaches the sc side only through a two-stage synchronizer
-on sc_clk, and 200 ns spans four sc_clk periods. The synchronized reset is
-then seen at two edges or more whatever its phase, and an acknowledge that was
-already in flight leaves the sc side's acknowledge synchronizer while the
-reset still holds cfg_ack. The same length covers more than twenty core_clk
-and phy_clk cycles. That is far beyond the three-stage pointer synchronizers,
-so they carry the cleared pointers before the reset that masks them is
-released. Because all crossings go through a synchronizer, the clocks of the
-other domains must run while a reset is asserted. In particular a core reset
-alone reaches the write side only while the PHY word clock runs.
+clock. The core's flag reaches the sc side only through a two-stage
+synchronizer on sc_clk, and 200 ns spans four sc_clk periods. The flag is then
+seen at two edges or more whatever its phase, and an acknowledge that was
+already in flight leaves the sc side's acknowledge synchronizer while the flag
+still holds cfg_ack. The same length covers more than twenty core_clk and
+phy_clk cycles. That is far beyond the three-stage pointer synchronizers, so
+they carry the cleared pointers before the flag that masks them is released.
+Because all crossings go through a synchronizer, the clocks of the other
+domains must run while a reset is asserted. In particular a core reset alone
+reaches the write side only while the PHY word clock runs.
 
 In scan_mode each reset synchronizer is bypassed and the reset comes straight
 from its port. At power-up all three resets are asserted together.
 
 No port accepts a transfer while the logic behind it is in reset. PHY words
 are dropped and counted while the core side is in reset, res_valid is 0 while
-core_rst_n is asserted, and cfg_ack does not rise while the sc side or the
-synchronized core reset is active.
+core_rst_n is asserted, and cfg_ack does not rise while the sc side is in
+reset or the core's flag shows the core in reset.
 
 4 Data Flow and Pipeline
 ------------------------
@@ -193,9 +206,15 @@ side through three-stage synchronizers. The write side compares its pointer
 with the committed read pointer of the dispatcher, so a word that the
 dispatcher has read ahead but not yet consumed still occupies its entry.
 
-A pointer that one side's asynchronous reset tears can only be caught in the
-other side's first synchronizer stage. With three stages it reaches the
-reading logic no earlier than the two-stage synchronized reset that masks it.
+The write side takes the Gray copy of its pointer one cycle after the write,
+in step with the macro, so a word is stored before the read side can see it.
+The DROPPED count crosses to core_clk as a Gray code in the same way, and it
+reads 0 while the write side is in reset.
+
+A pointer or count that one side's asynchronous reset tears can only be
+caught in the other side's first synchronizer stage. With three stages it
+reaches the reading logic no earlier than the in-reset flag, which crosses in
+two stages and masks it.
 
 4.3 Dispatcher
 ~~~~~~~~~~~~~~
@@ -204,9 +223,9 @@ A track is an H0, an H1 and an H2 word followed by as many hit words as H0
 gives. The dispatcher parses the words in this order. H0 opens a track only
 while CTRL.run is 1 and only with a result credit in hand. Otherwise the H0
 waits, and no word behind it is read. The dispatcher holds one credit for each
-free entry of the result queue (4 after reset), and a credit returns each time
-the link takes a result. This is needed because the partitions cannot be
-stopped, and a track sum in flight must find an entry.
+result that the result queue can still take (4 after reset), and a credit
+returns each time the link takes a result. This is needed because the
+partitions cannot be stopped, and a track sum in flight must find an entry.
 
 For each hit the dispatcher forms the pixel-map index from the track's angle
 bin and the hit's pixel, reads the start word and the count, and broadcasts a
@@ -219,28 +238,18 @@ closed by an end-only descriptor, which ends the track in the partitions
 without adding a photon. A photon whose count is 0 still takes one cycle and
 adds L(F) (section 5.3).
 
-The dispatcher closes tracks early in these cases:
-
-* A loss marker closes an open track with the lost-words flag. With no track
-  open it is ignored.
-* An H0 that arrives while a track is open first closes that track with the
-  lost-words flag, and then opens the new track.
-* An H1, H2 or hit word where the parse does not expect it closes an open
-  track with the lost-words flag. Such a word with no track open is discarded.
-* While the write side is in reset (section 3.3) an open track is closed with
-  the lost-words flag.
-
-Each early close sends an end-only descriptor. A track closed with the flag
-reports the sums of the photons scored before the close. For each closed track
-the dispatcher pushes the track number and the lost-words flag into the
-ranker's track-information queue.
+A track is closed early, with an end-only descriptor and the lost-words flag,
+when a loss marker, an early H0 or a misplaced word arrives, or when the write
+side is in reset (section 4.4). A track closed with the flag reports the sums
+of the photons scored before the close. For each closed track the dispatcher
+pushes the track number and the lost-words flag into the ranker's
+track-information queue.
 
 Pixel-map and bank accesses from the register port are made only while the
-engine is idle, as STATUS.idle defines it (Interface Specification, section
-4.2). The dispatcher performs them as separate operations on the pixel-map
-macros and on the ``bc_`` bus. A track that is open when run is cleared is
-finished first, so the engine becomes idle only after that track's sums have
-left the partitions.
+engine is idle, as STATUS.idle defines it (section 4.4). The dispatcher
+performs them as separate operations on the pixel-map macros and on the
+``bc_`` bus. A track that is open when run is cleared is finished first, so
+the engine becomes idle only after that track's sums have left the partitions.
 
 Table 4 gives the dispatch latency for a hit whose final FIFO read is at edge
 E0. A dispatched hit must have its bank data registered at most 6 cycles after
@@ -265,39 +274,114 @@ the RTL of the dispatcher checks this.
 The count of a photon is known two cycles after its read, which is too late to
 schedule the next read. The dispatcher therefore reads ahead by one word per
 cycle and learns counts and headers early. The committed read pointer, which
-the write side sees, advances only when a word is consumed, that is when a hit
-is broadcast or a header or marker is parsed.
+the write side sees, advances by one for each word that the parse stage takes.
 
 4.4 Scheduling Rules
 ~~~~~~~~~~~~~~~~~~~~
 
-These rules give the slot of each descriptor on the ``bc_`` bus.
+The dispatcher is a pipeline of a fetch, a parse and a lookup stage, with a
+hold register and the bus registers behind them. In the fetch stage the word
+read at E0 is on the FIFO's read data, and the pixel-map address is decoded
+from it. The parse stage registers the word at E1 and makes every decision.
+The lookup stage registers the map data at the macro pins at E2. A descriptor
+that can go out at once is loaded into the bus registers at the same edge and
+is registered by the partitions at E3. One that must wait spends a cycle in
+the hold register and is registered at E4. The following rules apply.
 
-* A photon occupies R = max(1, ceil(c / LANES)) cycles, where c is its count.
-  An end-only descriptor, a bank write and a bank read occupy one cycle each.
-* The next descriptor, of any operation, may be registered at the partitions R
-  cycles after the previous one at the earliest.
-* The dispatcher reads one word per cycle ahead of the broadcast and aims each
-  hit at the slot that is known when the hit is read.
-* A hit whose slot has moved by one cycle waits one cycle in the descriptor
-  register.
-* A hit whose slot has moved by two cycles or more is discarded, together with
-  all younger words in flight. It is read again from the FIFO once its slot is
-  known, timed so that its descriptor arrives exactly at its slot.
-* An H0 waits for a credit and for CTRL.run. While it waits, nothing behind it
-  is read.
-* With photons of LANES points or fewer, the FIFO's single read port is busy
-  with one hit per cycle, and a track header costs up to three cycles. With
-  photons of two rows or more, the read-ahead parses the next header during
-  the previous track, and the boundary costs nothing.
+**Reads.** One word is read per cycle, at the read-ahead pointer, while all of
+the following hold:
+
+* The write side is not in reset, and no close for a reset of the write side
+  is pending.
+* No re-read is pending, or the re-read is due in this cycle.
+* A track is open, or run is 1 and a credit is in hand.
+* The read-ahead pointer differs from the write pointer.
+* The word in the parse stage is not sent back in this cycle.
+
+Between tracks with run at 0 nothing is read, so the pixel map stays free for
+the register port.
+
+**Parsing.** The parse stage acts on the type of the word and the state of the
+track, as Table 5 gives. H1 and H2 are told apart by position, and the count
+starts again at every H0. A word that waits is sent back. It is dropped
+together with all younger words, nothing is taken, and the read-ahead pointer
+returns to the committed pointer, so that the word is read again.
+
+.. table:: Table 5. Parse decisions
+
+   ==============  ========================  ===============================================================
+   Track           Word                      Action
+   ==============  ========================  ===============================================================
+   none open       H0                        opens a track if run is 1 and a credit is in hand, otherwise
+                                             waits
+   none open       H1, H2, hit, loss marker  discarded if run is 1 and a credit is in hand, otherwise waits
+   open, at H1     H1                        pion and electron offsets stored
+   open, at H2     H2                        proton and kaon offsets stored. With 0 hits in H0 an end-only
+                                             descriptor closes the track.
+   open, at hits   hit                       photon descriptor, with the track end on the last hit by the
+                                             count of H0
+   open            loss marker, H0, or a     end-only descriptor with the lost-words flag closes the track.
+                   word of the wrong type    The word is discarded, except an H0, which opens its own track
+                                             in the same cycle if run and a credit allow and otherwise waits.
+   ==============  ========================  ===============================================================
+
+**Slots.** A photon occupies R = max(1, ceil(c / LANES)) bus cycles, where c is
+its count. An end-only descriptor, a bank operation and a photon of count 0
+occupy one. The slot distance d of a descriptor runs from its nominal bus
+cycle, the cycle after parse, to the first free bus cycle. It is R of a
+descriptor waiting in the lookup stage if there is one, else R - 1 of the
+descriptor on the bus, else the number of cycles for which an earlier photon
+still occupies the bus, less 1, and never less than 0. Table 6 gives the
+outcome.
+
+.. table:: Table 6. Slot distance
+
+   ==========  ==========================================================================  =======
+   d           Outcome                                                                     E3 - E0
+   ==========  ==========================================================================  =======
+   0           broadcast in the next cycle from the lookup registers                       3
+   1           one cycle in the hold register                                              4
+   2 or more   the word waits and is read again when d is 2 (at once if d is 2 now), so    3
+               that it arrives exactly in its slot
+   ==========  ==========================================================================  =======
+
+**Write side in reset.** While the write side is in reset the pointers are
+cleared to 0 and nothing is read. Words read but not yet parsed are dropped.
+Descriptors already scheduled still go out. An open track is closed with the
+lost-words flag as soon as the bus has a free slot, which behind a photon of
+255 points can take about 32 cycles and can fall after the reset has ended.
+
+**Credits.** There are RESULT_DEPTH = 4 credits. One is taken when an H0 opens
+a track and one returns with each result that the link takes. The track
+number, the lost-words flag and the pulse that LOST counts are registered from
+the parse decision that closes a track, so they appear in the next cycle.
+
+**Idle.** STATUS.idle is 1 when run is 0 and, in the previous cycle, no track
+was open, no close was pending, no word was in the fetch or parse stage, no
+descriptor was waiting in the lookup stage or on the bus, no photon rows were
+left, and the sums of every closed track had left the partitions.
+
+**Bus.** An end-only descriptor and a quiet bus drive bc_addr and bc_count at 0.
+
+With photons of 16 points, or two rows at LANES = 8, a track boundary is not
+free. The read port gives one word per cycle, so the first hit of a track is
+read at least four cycles after the last hit of the track before it, and the
+rules leave the bus idle for one or two cycles at each boundary, 1.5 on
+average. The lane efficiency of at least 95% (section 14) therefore holds for
+tracks of 20 photons or more. Tracks of 21 photons are the worst case, at
+95.5% in a cycle-level model of the rules. The bench run +test=workload
+measured 7,784 kernel evaluations per 1,000 cycles at LANES = 8, which is
+97.3%, and the figure is recorded in runs/. With photons of 8 points or fewer,
+each hit takes one read and one bus cycle, so a header costs up to three
+cycles, and the model uses 93% of the bus slots on tracks of 20 to 60 photons.
 
 4.5 Partitions
 ~~~~~~~~~~~~~~
 
 Each partition input goes straight to a flop, and each output comes straight
-from a flop. Table 5 lists the operations on the ``bc_`` bus.
+from a flop. Table 7 lists the operations on the ``bc_`` bus.
 
-.. table:: Table 5. Broadcast operations
+.. table:: Table 7. Broadcast operations
 
    =====  ==========  ==========================================================  ======
    bc_op  Operation   Fields used                                                 Cycles
@@ -332,21 +416,29 @@ accumulator adds the logs. The partition raises out_valid for one cycle, with
 the track sum on out_sum, a fixed number of cycles after the descriptor that
 carries the track end. A bank read returns its data on out_rdata with a
 one-cycle out_rvalid pulse, also at a fixed latency, and only in the addressed
-partition. The four partitions receive identical descriptors and stay in
-lockstep, so their out_valid pulses rise in the same cycle.
+partition. The other partitions hold out_rdata at 0. The four partitions
+receive identical descriptors and stay in lockstep, so their out_valid pulses
+rise in the same cycle.
 
 The datapath behind the input registers runs on a gated clock, which is
 enabled while any operation is in flight.
+
+Two immediate assertions check the partition in simulation. The row
+sequencer's assertion fails if an operation is registered while rows of the
+photon before it are still to be read, and it is off during reset. Each lane
+asserts that bit 1 of its square is 0, because the square is stored without
+that bit.
 
 4.6 Ranker and Result Queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ranker takes the four track sums when out_valid rises, orders them
 (section 5.4), pops the track-information entry and pushes the result word
-into the 4-entry result queue. res_data and res_valid come from the output
-register. res_ready drives the output register's load enable and the queue's
-pop directly, without a register, so a result is shown until the cycle in
-which it is taken and is not shown again.
+into the result queue. The queue holds four results, three entries behind the
+output register, which matches the four credits. res_data and res_valid come
+from the output register. res_ready drives the output register's load enable
+and the queue's pop directly, without a register, so a result is shown until
+the cycle in which it is taken and is not shown again.
 
 4.7 Register Port
 ~~~~~~~~~~~~~~~~~
@@ -358,6 +450,16 @@ synchronizer. A refused access completes its handshake with cfg_err set, so
 the master never waits for an answer that does not come. The handshake is
 specified in the Interface Specification, section 5.
 
+The sc side registers cfg_we, cfg_addr and cfg_wdata when it accepts a
+request, and it withdraws the request to the core as soon as the acknowledge
+returns. It accepts the next request only after it has seen the core's
+acknowledge fall. The core acknowledges an access only while the request is
+still present, so an access whose request was withdrawn by an sc reset is not
+acknowledged. The core's response registers have no reset, so a core reset
+just after the acknowledge cannot change the data that the sc side samples.
+The sc side loads cfg_rdata and cfg_err at the edge at which cfg_ack rises and
+holds them until the next transfer completes, and sc_rst_n clears them to 0.
+
 5 Arithmetic
 ------------
 
@@ -365,9 +467,9 @@ specified in the Interface Specification, section 5.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 All quantities are unsigned integers unless marked signed. Times are in the
-units of the detector's time digitizer. Table 6 gives the formats.
+units of the detector's time digitizer. Table 8 gives the formats.
 
-.. table:: Table 6. Fixed-point formats
+.. table:: Table 8. Fixed-point formats
 
    ====================  ======  =====  ================================================
    Quantity              Symbol  Bits   Format
@@ -469,10 +571,10 @@ positions are given in the Interface Specification, section 3.
 7 Address Map
 -------------
 
-The register port addresses 16-bit words. Table 7 summarizes the map, and the
+The register port addresses 16-bit words. Table 9 summarizes the map, and the
 Interface Specification, section 4, gives the fields.
 
-.. table:: Table 7. Address map summary
+.. table:: Table 9. Address map summary
 
    ==================  ========  ===================================================
    Address             Name      Contents
@@ -496,11 +598,11 @@ of cfg_rdata.
 8 Memories
 ----------
 
-The engine uses the 19 SRAM macros of Table 8. Each sits behind a wrapper that
+The engine uses the 19 SRAM macros of Table 10. Each sits behind a wrapper that
 ties the BIST pins inactive, A_DLY and B_DLY to 1 and the bit mask to all
 ones.
 
-.. table:: Table 8. Memories
+.. table:: Table 10. Memories
 
    ===============================  ================================  =====================  ======================
    Instance                         Macro                             Clock                  Wrapper
@@ -516,15 +618,16 @@ clock-to-output leaves little of the period (section 12). The one exception is
 the path from the FIFO's read data through the hit decode to the pixel-map
 address.
 
-The flops that drive the address, write-data and mask pins of a macro have no
-reset. Only the enable flops are reset asynchronously. An asynchronous reset
-that cleared the address bits at slightly different times while a write enable
-was still high could write a wrong row. Unreset address and data flops stay
-consistent through the whole cycle in which the enables fall, so a reset
+The flops that drive the address and write-data pins of a macro's write port
+have no reset. Only the enable flops are reset asynchronously. An asynchronous
+reset that cleared the address bits at slightly different times while a write
+enable was still high could write a wrong row. Unreset address and data flops
+stay consistent through the whole cycle in which the enables fall, so a reset
 during a table load cannot write another row. The pixel-map address is decoded
-from the FIFO's read data and unreset select flops. No reset clears the
-contents of a macro, and the register port must load each word before photons
-read it.
+from the FIFO's read data and unreset select flops. The FIFO's read port never
+writes, and its address comes from the dispatcher's read pointers, which are
+reset. No reset clears the contents of a macro, and the register port must
+load each word before photons read it.
 
 The pixel map holds 1,024 entries. Entry m = {angle bin, pixel} (10 bits) lies
 in macro u_pixel_map_0 or u_pixel_map_1 as m[9] is 0 or 1, at row m[8:0]. An
@@ -539,10 +642,12 @@ two 16-bit times. A photon with start word s and count c uses points 2s to
 9 Floorplan
 -----------
 
-The engine is a strip of about 5.2 by 1.06 mm (4.9:1) that runs between the
-chip's event builder to the north and its slow-control block to the south.
-From west to east it holds the PHY in its keep-out ring, the top region and
-the four partitions in a row.
+The engine is a strip of 5,121.12 by 805.14 um (6.4:1, 4.12 mm²) that runs
+between the chip's event builder to the north and its slow-control block to
+the south. From west to east it holds the PHY in its keep-out ring, the top
+region and the four partitions in a row. The strip is lower than the 1.06 mm
+that partitions of the estimated 15,000 cells would need, because the
+synthesized partition has 9,379 cells.
 
 ::
 
@@ -551,38 +656,41 @@ the four partitions in a row.
     |      |       | north channel, out_ buses west to the ranker          |
     | PHY  | top   +------------+--+------------+--+------------+--+-------+
     | and  | region| u_electron |20| u_pion     |20| u_kaon     |20| u_pro.|
-    | ring | FIFO  |  915 x 900 |um|            |um|            |um|       |
+    | ring | FIFO  |  898 x 635 |um|            |um|            |um|       |
     |      | maps  +------------+--+------------+--+------------+--+-------+
     |      |       | south channel, bc_ bus east, clock trunk, scan        |
     +------+---------------------------------------------------------------+
        south edge, cfg_*, sc_clk, scan and resets (west part), core_clk at mid-strip
 
-Table 9 derives the main sizes from the macros. The 1P 512x32 macro is 416.64
-by 191.34 um and the 2P 256x32 macro is 702.83 by 136.97 um.
+Table 11 derives the main sizes from the macros and the synthesized netlists.
+The 1P 512x32 macro is 416.64 by 191.34 um and the 2P 256x32 macro is 702.83
+by 136.97 um. Sizes are rounded up to whole sites (0.48 um) and rows (3.78
+um), and each level has a core margin of 2 um, rounded in the same way.
 
-.. table:: Table 9. Main sizes
+.. table:: Table 11. Main sizes
 
-   ==================  ===============================================================  ================
-   Item                Derivation                                                       Size
-   ==================  ===============================================================  ================
-   PHY column          450 um PHY and its 40 um ring on both sides                      530 um
-   top region          two pixel-map macros side by side (833 um) with margins, which   about 880 um
-                       also holds the 703 um FIFO above them
-   partition width     two banks side by side (833 um) and the 60 um spine is 893 um,   about 915 um
-                       with margins at the edges
-   partition height    two banks (383 um) and the logic band                            about 900 um
-   partition row       four partitions and three 20 um channels                         3,720 um
-   strip length        530 + 880 + 3,720 um with margins at both ends                   about 5.2 mm
-   strip height        a partition and the 80 um north and south channels               1,060 um
-   ==================  ===============================================================  ================
+   ========================  =========================================================  ==================
+   Item                      Derivation                                                 Size
+   ========================  =========================================================  ==================
+   PHY column                40 + 450 + 40 um ring                                      530 um
+   top region                5 um halo, two pixel maps (2 x 416.64 um) 60 um apart      918.72 um
+                             and a 20 um channel, with the 702.83 um FIFO above them
+   partition core width      two banks (2 x 416.64 um) and the 60 um spine              893.28 um
+   partition core height     cell area at 52% plus the banks, over the core width       627.48 um
+                                                                                        (166 rows)
+   logic band                core height less two banks (2 x 191.34 um)                 244.80 um
+   partition outline         core and margins                                           898.08 x 635.04 um
+   partition row             4 x 898.08 + 3 x 20 um                                     3,652.32 um
+   strip length              530 + 918.72 + 3,652.32 + 20 um east margin                5,121.12 um
+   strip height              80 + 635.04 + 80 um in whole rows (797.58 um) and margins   805.14 um
+   ========================  =========================================================  ==================
 
-The partition outline is set at 52% starting utilization from the first
-synthesis, where utilization is the standard-cell area of the synthesized
-netlist over the core area less the macro area. A 915 by 900 um partition has
-about 504,600 um² outside its four banks, which holds about 262,000 um² of
-cells at 52%. The figures in this section come from the first synthesis run
-record in runs/. Folding the FIFO and the pixel map beside the PHY ring could
-shorten the strip, and the first floorplan decides.
+The partition outline is set at 52% starting utilization, where utilization
+is the standard-cell area of the synthesized netlist over the core area less
+the macro area. The synthesized partition has 124,458.8 um² of standard cells,
+and its four banks take 318,879.6 um². At 52% the core needs 558,223 um², or
+624.91 um of height at the core width. Rounded up to 166 rows, this gives a
+starting utilization of 51.51%.
 
 The PHY (450 by 320 um) sits at the west end with its serial and supply pins
 facing west and its parallel pins east. Its 40 um ring holds no standard cells
@@ -591,26 +699,28 @@ TopMetal2. The capture registers and the FIFO write side sit just east of the
 ring.
 
 In the top region the FIFO (R0, pins facing south) sits above the two
-pixel-map macros (MX, pins facing north), with the dispatcher between them.
-The FIFO's read data thus reach the map's address pins face to face. The
-register port sits near the south edge, and the ranker and the result queue
-near the north edge below the ``res_`` pins.
+pixel-map macros (MX, pins facing north), with the dispatcher in the 306.73 um
+band between them. The FIFO's read data thus reach the map's address pins face
+to face. The FIFO's top and the maps' bottom line up with the partition row.
+The 60 um gap between the maps leaves a path for the routes from the south
+edge. The register port sits near the south edge, and the ranker and the
+result queue near the north edge below the ``res_`` pins.
 
 The partitions sit in a row east of the top region, all in R0, with plain 20
 um channels between them (30 um at most). Each partition has its four banks in
 the corners around a logic band. The north pair is in R0 with pins facing
-south, and the south pair in MX with pins facing north. A spine about 60 um
-wide between the west and east banks carries the ``bc_`` pins on the south
-edge and the ``out_`` pins on the north edge, on Metal2 and Metal4. Lanes 2b
-and 2b+1 sit beside bank b, and the adder tree, the log unit and the
-accumulators in the middle. No macro is rotated by 90 degrees, because the
-signal pins are on Metal2 and the supply straps on Metal4, and both run
+south, and the south pair in MX with pins facing north. A 60 um spine between
+the west and east banks carries the ``bc_`` pins, the clock, reset and scan
+pins on the south edge and the ``out_`` pins on the north edge, on Metal2 and
+Metal4. Lanes 2b and 2b+1 sit beside bank b, and the adder tree, the log unit
+and the accumulators in the middle. No macro is rotated by 90 degrees, because
+the signal pins are on Metal2 and the supply straps on Metal4, and both run
 vertically.
 
 The south channel carries the ``bc_`` bus east from the dispatcher with its
 repeaters, the core clock trunk, the resets and the scan signals. The north
 channel carries the four ``out_`` buses west to the ranker. Both are about 80
-um tall until the first global route confirms them.
+um tall.
 
 The result link has its pins on the north edge above the ranker. The register
 port, sc_clk, scan_clk, the scan ports and the resets are on the west part of
@@ -638,18 +748,19 @@ while no operation is in flight. Their test enable is scan_en or scan_mode.
 11 Power
 --------
 
-Table 10 gives the grids and the IR-drop budget. The 2% limit on static IR
+Table 12 gives the grids and the IR-drop budget. The 2% limit on static IR
 drop is split evenly between the two levels, because their drops add.
 
-.. table:: Table 10. Power grids
+.. table:: Table 12. Power grids
 
    ==========  =========  =============================================================  ================
    Net         Level      Layers                                                         Static IR drop
    ==========  =========  =============================================================  ================
    VDD, VSS    partition  Metal1 rails, Metal5 straps across the banks' Metal4 supply    1.0%
                           pins, TopMetal1 stripes as the partition's supply pins
-   VDD, VSS    top        Metal1 rails, TopMetal1 stripes, TopMetal2 straps joined to    1.0%
-                          each partition's TopMetal1
+   VDD, VSS    top        Metal1 rails, Metal5 straps over the top's SRAMs, TopMetal1    1.0%
+                          stripes, TopMetal2 straps joined to each partition's
+                          TopMetal1
    VDDA, VSSA  top        TopMetal2 from the west edge to the PHY's supply pins          1.0% at 25 mA
    ==========  =========  =============================================================  ================
 
@@ -665,10 +776,10 @@ too, and the project's scripts measure it on the layout.
 12 Timing Budgets
 -----------------
 
-Table 11 gives the budgets that the floorplan must meet at the slow corner
+Table 13 gives the budgets that the floorplan must meet at the slow corner
 with OCV and uncertainty.
 
-.. list-table:: Table 11. Timing budgets
+.. list-table:: Table 13. Timing budgets
    :header-rows: 1
    :widths: 40 60
 
@@ -688,8 +799,9 @@ with OCV and uncertainty.
      - launched on phy_clk, 1.5 ns setup and 0.3 ns hold at the pins
    * - res_ready to the output register's load enable and the queue's pop
      - 3.9 ns input delay leaves about 4.3 ns
-   * - clock-domain crossings
-     - set_max_delay -datapath_only of one destination period, and set_false_path -hold
+   * - clock-domain crossings and reset ports
+     - one period of the receiving clock, or of the reset's own domain, without clock latency
+       (set_max_delay -ignore_clock_latency), and no hold check
 
 The derivations are as follows.
 
@@ -728,26 +840,27 @@ scan flops, clock gates, OCV and uncertainty in, is within 5% of the period
 13 Test
 -------
 
-Every flop is on a scan chain, and each chain stays in one clock domain. Each
-partition has four chains of equal length. The top has one chain for each of
-its three domains, and the core domain's chain is split into six so that no
-top chain is longer than a partition's. No chain ends on the first stage of a
-synchronizer. Table 12 gives the numbering of the 24 scan ports.
+Every flop is on a scan chain, and each chain stays in one clock domain. The
+layout flow replaces the flops by their scan equivalents after the floorplan
+and stitches the chains by placement. No chain ends on the first stage of a
+synchronizer. Table 14 gives the numbering of the 24 scan ports and the
+length of each chain.
 
-.. table:: Table 12. Scan chains
+.. table:: Table 14. Scan chains
 
-   ==================  ==============================================
-   scan_in, scan_out   Chain
-   ==================  ==============================================
-   0 to 15             partition p chain c, at index 4p + c
-   16                  top, phy_clk domain
-   17                  top, sc_clk domain
-   18 to 23            top, core_clk domain
-   ==================  ==============================================
+   ==================  ==========================================  ======================================
+   scan_in, scan_out   Chain                                       Flops
+   ==================  ==========================================  ======================================
+   0 to 15             partition p chain c, at index 4p + c        237 for c = 0 to 2, 236 for c = 3
+   16                  top, phy_clk domain                         171
+   17                  top, sc_clk domain                          90
+   18 to 23            top, core_clk domain                        183 for 18 to 20, 182 for 21 to 23
+   ==================  ==========================================  ======================================
 
-The partitions are numbered as their part_id (u_electron is 0). In the RTL the
-partitions' scan outputs and the top's chains 16 to 23 are tied to 0 until
-scan insertion.
+The partitions are numbered as their part_id (u_electron is 0), and chains 0
+to 15 pass through them. No top chain is longer than a partition chain. In the
+RTL the partitions' scan outputs and the top's chains 16 to 23 are tied to 0
+until scan insertion.
 
 scan_mode is held at 1 during test. It selects scan_clk for the PHY domain
 through the scan clock mux, bypasses the reset synchronizers so that each
@@ -757,10 +870,10 @@ enable. scan_en selects shift.
 14 Sign-Off Targets
 -------------------
 
-Table 13 lists the targets that sign-off checks at each level. The port
+Table 15 lists the targets that sign-off checks at each level. The port
 budgets are given in the Interface Specification, section 1.
 
-.. table:: Table 13. Sign-off targets
+.. table:: Table 15. Sign-off targets
 
    =================================  ===============================================================
    Target                             Value
