@@ -5,6 +5,10 @@ include  = "signoff/kde_engine.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The partition's views, from its own layout run
+[vars]
+partition = "build/kde_partition/results/ihp-sg13g2/kde_partition/base"
+
 [files]
 synth = "build/kde_engine/synth/synth.v"
 def   = "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def"
@@ -38,9 +42,9 @@ model = ["tb/kde_tb_pkg.sv", "views/rx_phy/rx_phy_model.sv"]
 
 [[macro]]
 name = "kde_partition"
-lef  = "build/kde_partition/results/ihp-sg13g2/kde_partition/base/views/kde_partition.lef"
-gds  = "build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.gds"
-lib  = { slow = "build/kde_partition/results/ihp-sg13g2/kde_partition/base/views/kde_partition_slow.lib", typical = "build/kde_partition/results/ihp-sg13g2/kde_partition/base/views/kde_partition_typ.lib", fast = "build/kde_partition/results/ihp-sg13g2/kde_partition/base/views/kde_partition_fast.lib" }
+lef  = "$partition/views/kde_partition.lef"
+gds  = "$partition/6_final.gds"
+lib  = { slow = "$partition/views/kde_partition_slow.lib", typical = "$partition/views/kde_partition_typ.lib", fast = "$partition/views/kde_partition_fast.lib" }
 
 # ============================================================================
 # Port budgets in shift mode

@@ -34,6 +34,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name  = "rx_phy"
+lef   = "views/rx_phy/rx_phy.lef"
+lib   = { slow = "views/rx_phy/rx_phy_slow.lib", typical = "views/rx_phy/rx_phy_typ.lib", fast = "views/rx_phy/rx_phy_fast.lib" }
 model = ["tb/kde_tb_pkg.sv", "views/rx_phy/rx_phy_model.sv"]
 
 # ============================================================================
