@@ -426,7 +426,7 @@ module kde_dispatcher
       map_row_q   <= map_addr[8:0];
       map_wdata_q <= map_wdata;
     end
-    map_macro_q <= {map_macro_q[1:0], map_addr[9]};
+    map_macro_q <= {map_macro_q[1:0], map_req & map_addr[9]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
