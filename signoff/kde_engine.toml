@@ -84,3 +84,44 @@ reason = "serial lanes run straight from the pads to the PHY's analog receivers"
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan flops and chains are inserted after synthesis"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_hit_fifo.wr_gray_q", "u_hit_fifo.commit_gray_q", "u_capture.dropped_gray_q"]
+stages = 3
+reason = "Gray-coded FIFO pointers and drop count change one bit a step; three stages so a pointer torn by the other side's reset arrives after its in-reset flag"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport_sc.request_q", "u_regport_core.acknowledge_q", "u_regport_core.rx_enable_q"]
+reason = "levels of the register port's four-phase handshake, and the PHY enable, which changes only between runs"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_hit_fifo.wr_running_q", "u_hit_fifo.rd_running_q", "u_regport_core.running_q"]
+reason = "each domain's in-reset flag, cleared by its own reset, reaches the other domain through a synchronizer and clears state there synchronously"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport_sc.request_addr_q", "u_regport_sc.request_we_q", "u_regport_sc.request_wdata_q"]
+reason = "request fields are held by the four-phase handshake and used only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport_core.response_rdata_q", "u_regport_core.response_err_q"]
+reason = "response fields are held until the request falls and are captured only when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "phy_rst_n", "sc_rst_n"]
+modes  = ["func"]
+reason = "each reset port reaches only its own domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "phy_rst_n", "sc_rst_n"]
+modes  = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, so the tester drives each domain's reset from its port"
