@@ -86,6 +86,16 @@ ports  = ["scan_in*", "scan_out*"]
 reason = "scan flops and chains are inserted after synthesis"
 
 # ============================================================================
+# Power
+# ============================================================================
+# The window leaves out the table load, which runs the register port faster
+# than its signed-off clock.
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ============================================================================
 # Clock-domain crossings
 # ============================================================================
 [[crossing]]

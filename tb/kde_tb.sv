@@ -1120,6 +1120,10 @@ module kde_tb;
     logic [31:0] status;
     int          polls;
     ready_mode = READY_HIGH;
+
+    // The power window runs every clock at its signed-off period
+    set_sc_period(SC_SLOW_NS);
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
     cfg_write(ADDR_CTRL, 32'h3, 1'b0);
     push_tracks(track_count);
 
@@ -1136,6 +1140,7 @@ module kde_tb;
     if (polls < 5)
       fail($sformatf("the FIFO level was polled only %0d times during the workload", polls));
     wait_quiet(400000);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
     final_checks(1'b1, case_flagged == 0);
     cycles = figure_end_cycle - figure_start_cycle;
     if (figure_start_cycle < 0 || cycles <= 0) begin
