@@ -9,9 +9,9 @@ include tools/tools.mk
 include flow/flow.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all model check-model synth bench mutants early place check ci ci-flow clean
+.PHONY: all model check-model sram-sources synth bench mutants early place check layout handoff signoff ci ci-flow clean
 
-all: synth place
+all: handoff
 
 # ----------------------------------------------------------------------------
 # Reference model and test cases
@@ -28,9 +28,45 @@ check-model:
 # ----------------------------------------------------------------------------
 synth: $(BUILD)/kde_partition/synth/synth.v $(BUILD)/kde_engine/synth/synth.v
 
+# No flop with a live reset may drive an SRAM's write address or data
+sram-sources: synth
+	python3 scripts/check_sram_sources.py $(BUILD)/kde_partition/synth/synth.v
+	python3 scripts/check_sram_sources.py $(BUILD)/kde_engine/synth/synth.v
+
 place: kde_partition-place kde_engine-place
 
 check: kde_partition-check kde_engine-check
+
+# ----------------------------------------------------------------------------
+# Layout to GDS and hand-off views
+# ----------------------------------------------------------------------------
+layout: kde_partition-final kde_partition-abstract kde_engine-final
+
+HANDOFF := $(BUILD)/handoff
+
+handoff: layout
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/kde_partition $(HANDOFF)/kde_engine $(HANDOFF)/rx_phy
+	cp $(kde_partition_RESULTS)/6_final.gds $(HANDOFF)/kde_partition/kde_partition.gds
+	cp $(kde_partition_RESULTS)/6_final.v $(HANDOFF)/kde_partition/kde_partition.v
+	cp $(kde_partition_RESULTS)/6_final.spef $(HANDOFF)/kde_partition/kde_partition.spef
+	cp $(PARTITION_LEF) $(PARTITION_LIBS) $(HANDOFF)/kde_partition/
+	cp constraints/kde_partition.*.sdc $(HANDOFF)/kde_partition/
+	cp $(kde_engine_RESULTS)/6_final.gds $(HANDOFF)/kde_engine/kde_engine.gds
+	cp $(kde_engine_RESULTS)/6_final.v $(HANDOFF)/kde_engine/kde_engine.v
+	cp $(kde_engine_RESULTS)/6_final.spef $(HANDOFF)/kde_engine/kde_engine.spef
+	cp constraints/kde_engine.*.sdc $(HANDOFF)/kde_engine/
+	cp views/rx_phy/rx_phy.lef views/rx_phy/rx_phy_*.lib $(HANDOFF)/rx_phy/
+
+# The README's picture, rendered from the top's final DEF
+doc/layout.png: kde_engine-picture
+	cp $(kde_engine_REPORTS)/6_final.png $@
+
+# Both levels rebuilt to GDS, then the whole sign-off of each, partition first,
+# since the top's levels check reads the partition's report.
+signoff: layout
+	$(SIGNOFF) run signoff/kde_partition.toml -j 8
+	$(SIGNOFF) run signoff/kde_engine.toml -j 8
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used while working
@@ -55,7 +91,7 @@ early: kde_partition-place $(BUILD)/kde_engine/synth/synth.v
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: check-model xcheck random-start bench mutants ci-flow early
+ci: check-model sram-sources xcheck random-start bench mutants ci-flow early
 
 # The partition through global placement, its placement gate and floorplan
 # check, and the proof that its placed netlist equals the RTL
