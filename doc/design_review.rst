@@ -175,5 +175,8 @@ S1 to S6 on its revision, with the test or run that covers each.
      - medium
      - The flops that drive a macro's address, data and mask pins have no
        reset, and only the enable flops are reset.
-     - Bench run +test=reset_all. Zero-delay simulation cannot show the
-       skew itself.
+     - make sram-sources (scripts/check_sram_sources.py), which traces
+       every SRAM write address and data pin of the synthesized netlists to
+       its flops and fails on one with a live reset. Bench run
+       +test=reset_all covers the function. Zero-delay simulation cannot
+       show the skew itself.
