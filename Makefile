@@ -72,9 +72,10 @@ signoff: layout
 # Sign-off groups used while working
 # ----------------------------------------------------------------------------
 # Each run gets its own folder, since a run empties the folder it writes.
+# Coverage runs with the bench.
 bench:
-	$(SIGNOFF) run signoff/kde_engine.toml --only lock,design,bench --out $(BUILD)/signoff/bench_kde_engine
-	$(SIGNOFF) run signoff/kde_partition.toml --only lock,design,bench --out $(BUILD)/signoff/bench_kde_partition
+	$(SIGNOFF) run signoff/kde_engine.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_kde_engine
+	$(SIGNOFF) run signoff/kde_partition.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_kde_partition
 
 mutants:
 	$(SIGNOFF) run signoff/kde_engine.toml --only mutants -j 4 --out $(BUILD)/signoff/mutants_kde_engine
