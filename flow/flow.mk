@@ -44,7 +44,8 @@ $(1)_FINAL_DEF  := $$($(1)_RESULTS)/6_final.def
 # flow restarts from that stage.
 $(1)_STAMPS := $$($(1)_WORK)/stamps
 $(1)_HOOKS  := $$(addprefix $$($(1)_STAMPS)/,2_1_floorplan 2_2_floorplan_macro \
-               2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 4_1_cts)
+               2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 4_1_cts \
+               $$($(1)_ROUTE_HOOKS))
 
 $$($(1)_STAMPS)/2_1_floorplan: $$(FLOW_DIR)/$(1)/config.mk $$(FLOW_DIR)/$(1)/outline.tcl \
   $$(FLOW_DIR)/common/scan_replace.tcl $$(FLOW_DIR)/common/tracks.tcl $$(FLOW_DIR)/common/fastroute.tcl
@@ -53,7 +54,9 @@ $$($(1)_STAMPS)/2_3_floorplan_tapcell: $$(FLOW_DIR)/common/rows.tcl
 $$($(1)_STAMPS)/2_4_floorplan_pdn: $$(FLOW_DIR)/$(1)/pdn.tcl $$(wildcard $$(FLOW_DIR)/$(1)/supply.tcl)
 $$($(1)_STAMPS)/3_1_place_gp_skip_io: $$(FLOW_DIR)/common/scan_stitch.tcl
 $$($(1)_STAMPS)/3_2_place_iop: $$(FLOW_DIR)/$(1)/pins.tcl
-$$($(1)_STAMPS)/4_1_cts: $$(FLOW_DIR)/common/post_cts.tcl
+$$($(1)_STAMPS)/4_1_cts: $$(FLOW_DIR)/common/post_cts.tcl $$(wildcard $$(FLOW_DIR)/$(1)/post_cts.tcl)
+$$($(1)_STAMPS)/5_1_grt: $$(wildcard $$(FLOW_DIR)/$(1)/diodes.tcl)
+$$($(1)_STAMPS)/5_2_route: $$(wildcard $$(FLOW_DIR)/$(1)/antennas.tcl)
 
 $$($(1)_HOOKS):
 	rm -f $$($(1)_RESULTS)/$$(@F).odb
@@ -86,6 +89,13 @@ $(1)-route: $(1)-cts
 $(1)-final: $(1)-route
 	$$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) finish
 
+.PHONY: $(1)-picture
+$(1)-picture: $(1)-final
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$($(1)_RESULTS)/6_final.def LAYOUT_WIDTH=1400 \
+	  LAYOUT_IMAGE=$$($(1)_REPORTS)/6_final.png \
+	  $$($(1)_FLOW) OPENROAD_EXE=$$(PICTURE_EXE) RUN_SCRIPT=$$(FLOW_DIR)/common/picture.tcl \
+	  RUN_LOG_NAME_STEM=6_picture run
+
 .PHONY: $(1)-gate
 $(1)-gate: $(1)-place
 	GATE_SDC=$$(abspath $$($(1)_SDC)) \
@@ -111,10 +121,27 @@ PARTITION_VIEWS     := $(kde_partition_RESULTS)/views
 PARTITION_LEF       := $(PARTITION_VIEWS)/kde_partition.lef
 PARTITION_LIBS      := $(PARTITION_VIEWS)/kde_partition_slow.lib $(PARTITION_VIEWS)/kde_partition_typ.lib \
                        $(PARTITION_VIEWS)/kde_partition_fast.lib
-kde_engine_BLOCKS   := $(PARTITION_LEF) $(PARTITION_LIBS)
-kde_engine_SETTINGS := PARTITION_VIEWS=$(PARTITION_VIEWS)
+
+# Sign-off counts a partition input's gate on every layer and leaves out the
+# block's own wiring, where the abstract puts the gate on the layer at which
+# that wiring reaches it. The top's routing repairs antennas against a copy
+# in sign-off's terms as well, under a name of its own.
+PARTITION_SIGNOFF_LEF := $(abspath $(BUILD)/kde_engine/views/kde_partition_signoff.lef)
+
+$(PARTITION_SIGNOFF_LEF): $(PARTITION_LEF)
+	mkdir -p $(@D)
+	sed -E -e 's/^(MACRO|END) kde_partition$$/\1 kde_partition_signoff/' \
+	  -e 's/^( *ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' \
+	  -e '/^ *ANTENNAPARTIAL[A-Z]*AREA /d' $< >$@
+
+kde_engine_BLOCKS   := $(PARTITION_LEF) $(PARTITION_LIBS) $(PARTITION_SIGNOFF_LEF)
+kde_engine_SETTINGS := PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_SIGNOFF_LEF=$(PARTITION_SIGNOFF_LEF)
+
+# Only the top has hooks in its routing stages
+kde_engine_ROUTE_HOOKS := 5_1_grt 5_2_route
 
 $(eval $(call level_rules,kde_engine))
+$(kde_engine_STAMPS)/5_2_route: $(PARTITION_SIGNOFF_LEF)
 
 # The top's check compares its chains with the partition's
 kde_engine-check: kde_partition-check

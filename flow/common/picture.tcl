@@ -10,5 +10,9 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(LAYOUT_DEF)
 
 # Supply nets and names would hide the cells
-save_image -width 3000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width 3000
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+  set width $::env(LAYOUT_WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/names false} $::env(LAYOUT_IMAGE)

@@ -80,11 +80,16 @@ export PLACE_PINS_ARGS               = -min_distance 1 -min_distance_in_tracks
 export CTS_CLUSTER_SIZE         = 8
 export CTS_BUF_DISTANCE         = 100
 export SKIP_CTS_REPAIR_TIMING   = 1
-export POST_CTS_TCL             = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL             = $(LEVEL_DIR)/post_cts.tcl
 export LEVEL_SDC                = $(SDC_FILE)
+export SHIFT_SDC                = $(PROJECT_DIR)/constraints/kde_engine.shift.sdc
 
 # Hold into the SRAMs needs the extra margin
 export HOLD_SLACK_MARGIN        = 0.1
+
+# Antenna diodes and repair at the partitions' inputs
+export PRE_GLOBAL_ROUTE_TCL     = $(LEVEL_DIR)/diodes.tcl
+export POST_DETAIL_ROUTE_TCL    = $(LEVEL_DIR)/antennas.tcl
 
 export MIN_ROUTING_LAYER        = Metal2
 export MAX_ROUTING_LAYER        = TopMetal1
