@@ -216,3 +216,19 @@ random-start:
 	  done; \
 	done; \
 	exit $$failed
+
+# =============================================================================
+# Scan shift through the routed netlists
+# =============================================================================
+# Run by the scan-shift check of scripts/checks.mk. The netlists run with the
+# kit's cell models and without delays, and the PHY by its port view.
+#   $(1) 1 for the engine, 0 for the partition
+#   $(2) netlists
+#   $(3) chain lengths, one hex value a line
+#   $(4) log
+SCAN_SIM_WALL_S ?= 600
+
+scan_shift_sim = timeout $(SCAN_SIM_WALL_S) $(SIM_RUN) +define+FUNCTIONAL -nospecify \
+  --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+  --top scan_shift_tb -G ENGINE=$(1) $(SIM_KIT_MODELS) $(2) rtl/top/rx_phy.sv \
+  scripts/scan_shift_tb.sv +lengths=$(3) > $(4) 2>&1
