@@ -7,6 +7,7 @@ LEVELS  := kde_partition kde_engine
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all model check-model sram-sources synth bench mutants early place check layout handoff signoff ci ci-flow clean
@@ -63,10 +64,13 @@ doc/layout.png: kde_engine-picture
 	cp $(kde_engine_REPORTS)/6_final.png $@
 
 # Both levels rebuilt to GDS, then the whole sign-off of each, partition first,
-# since the top's levels check reads the partition's report.
+# since the top's levels check reads the partition's report, and then the
+# project's own checks of the routed layouts, which read sign-off's
+# parasitics.
 signoff: layout
 	$(SIGNOFF) run signoff/kde_partition.toml -j 8
 	$(SIGNOFF) run signoff/kde_engine.toml -j 8
+	$(MAKE) --no-print-directory final-checks
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used while working

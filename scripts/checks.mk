@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# checks.mk : routed-layout checks beyond sign-off
+# ----------------------------------------------------------------------------
+# Included by the Makefile after tools/tools.mk and flow/flow.mk.
+
+CHECKS_DIR ?= $(BUILD)/checks
+STA_EXE    ?= sta
+PYTHON     ?= python3
+
+.PHONY: final-checks flat-timing clock-spread tm2-spacing scan-shift phy-report
+
+# Every check runs, even after one has failed. The PHY report reads the flat
+# timing results, so it comes last.
+final-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) \
+	  flat-timing clock-spread tm2-spacing scan-shift || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) phy-report || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Flat design of both levels
+# ----------------------------------------------------------------------------
+# Parasitics come from the last sign-off run of each level, which extracts
+# every corner from the final layout (slow with the maximum and fast with the
+# minimum capacitance). The flow's own SPEF holds the nominal values only.
+FLAT_TOP_SPEFS       ?= $(BUILD)/signoff/kde_engine/parasitics
+FLAT_PARTITION_SPEFS ?= $(BUILD)/signoff/kde_partition/parasitics
+FLAT_TOP             ?= $(kde_engine_RESULTS)/6_final
+FLAT_PARTITION       ?= $(kde_partition_RESULTS)/6_final
+FLAT_DIR             ?= $(CHECKS_DIR)/flat_timing
+
+slow_EXTRACTION := slow_1p08V_125C
+fast_EXTRACTION := fast_1p32V_m40C
+slow_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib \
+             $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib views/rx_phy/rx_phy_slow.lib
+fast_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib \
+             $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib views/rx_phy/rx_phy_fast.lib
+
+#   $(1) mode, $(2) corner
+flat_design = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$($(2)_LIBS)" \
+  FLAT_SDC=constraints/kde_engine.$(1).sdc \
+  FLAT_TOP_NETLIST=$(FLAT_TOP).v FLAT_TOP_DEF=$(FLAT_TOP).def \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEFS)/$($(2)_EXTRACTION).spef \
+  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION).v FLAT_PARTITION_DEF=$(FLAT_PARTITION).def \
+  FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEFS)/$($(2)_EXTRACTION).spef
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# One session for each mode and corner, all four side by side
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@pids=""; \
+	$(foreach session,$(FLAT_SESSIONS), \
+	  $(call flat_design,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session)))) \
+	  FLAT_RESULTS=$(FLAT_DIR)/$(session).tsv \
+	  $(STA_EXE) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(session).log 2>&1 & \
+	  pids="$$pids $$!";) \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for session in $(FLAT_SESSIONS); do \
+	  grep -E '^(FAIL|PASS)|WNS' $(FLAT_DIR)/$$session.log || tail -n 5 $(FLAT_DIR)/$$session.log; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Core clock skew and insertion delay
+# ----------------------------------------------------------------------------
+# A path across a level boundary runs from a flop through the partition's
+# port buffer to a flop, with about 0.3 ns of clock-to-output and buffer at
+# the fast corner. A spread of 0.25 ns keeps those paths clear of hold, with
+# the 0.05 ns hold uncertainty, without hold buffers.
+SPREAD_LIMIT_NS ?= 0.25
+
+clock-spread:
+	@mkdir -p $(CHECKS_DIR)/clock_spread
+	@status=0; \
+	$(foreach corner,slow fast, \
+	  $(call flat_design,func,$(corner)) SPREAD_LIMIT_NS=$(SPREAD_LIMIT_NS) \
+	  $(STA_EXE) -no_splash -exit scripts/clock_spread.tcl > $(CHECKS_DIR)/clock_spread/$(corner).log 2>&1 || status=1; \
+	  grep -E '^(FAIL|PASS)|flops' $(CHECKS_DIR)/clock_spread/$(corner).log || tail -n 5 $(CHECKS_DIR)/clock_spread/$(corner).log;) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# TopMetal2 wide-line spacing
+# ----------------------------------------------------------------------------
+TM2_DEF  ?= $(FLAT_TOP).def
+TM2_LEFS := $(PHY_LEF) $(PARTITION_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef
+
+tm2-spacing:
+	$(PYTHON) scripts/tm2_spacing.py $(TM2_DEF) $(TM2_LEFS)
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# Chains 0 to 15 of the engine are the partitions' chains in part_id order,
+# then come the top's own chains.
+SCAN_DIR              ?= $(CHECKS_DIR)/scan_shift
+SCAN_PARTITION_CHAINS ?= $(kde_partition_REPORTS)/scan_chains.txt
+SCAN_ENGINE_CHAINS    ?= $(kde_engine_REPORTS)/scan_chains.txt
+
+scan-shift:
+	@mkdir -p $(SCAN_DIR)
+	awk '$$1 == "chain" { printf "%x\n", $$3 }' $(SCAN_PARTITION_CHAINS) > $(SCAN_DIR)/partition.hex
+	for part in 0 1 2 3; do cat $(SCAN_DIR)/partition.hex; done > $(SCAN_DIR)/engine.hex
+	awk '$$1 == "chain" { printf "%x\n", $$3 }' $(SCAN_ENGINE_CHAINS) >> $(SCAN_DIR)/engine.hex
+	@status=0; \
+	$(call scan_shift_sim,0,$(FLAT_PARTITION).v,$(SCAN_DIR)/partition.hex,$(SCAN_DIR)/partition.log) || status=1; \
+	grep -E '^SCAN' $(SCAN_DIR)/partition.log || { tail -n 20 $(SCAN_DIR)/partition.log; status=1; }; \
+	$(call scan_shift_sim,1,$(FLAT_PARTITION).v $(FLAT_TOP).v,$(SCAN_DIR)/engine.hex,$(SCAN_DIR)/engine.log) || status=1; \
+	grep -E '^SCAN' $(SCAN_DIR)/engine.log || { tail -n 20 $(SCAN_DIR)/engine.log; status=1; }; \
+	grep -q '^SCAN PASS' $(SCAN_DIR)/partition.log && grep -q '^SCAN PASS' $(SCAN_DIR)/engine.log || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# PHY interface report
+# ----------------------------------------------------------------------------
+PHY_REPORT ?= $(BUILD)/phy_report.rst
+
+phy-report:
+	$(PYTHON) scripts/phy_report.py $(PHY_REPORT) $(FLAT_DIR) $(FLAT_TOP).def $(KIT_TECH_LEF) $(PHY_LEF)
