@@ -39,6 +39,16 @@ lib   = { slow = "views/rx_phy/rx_phy_slow.lib", typical = "views/rx_phy/rx_phy_
 model = ["tb/kde_tb_pkg.sv", "views/rx_phy/rx_phy_model.sv"]
 
 # ============================================================================
+# Power
+# ============================================================================
+# The window leaves out the table load, which runs the register port faster
+# than its signed-off clock.
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ============================================================================
 # Port budgets
 # ============================================================================
 # The partition owns 30% of each crossing of its edge, the top the other 70%.
