@@ -41,10 +41,10 @@ model = ["tb/kde_tb_pkg.sv", "views/rx_phy/rx_phy_model.sv"]
 # ============================================================================
 # Power
 # ============================================================================
-# The window leaves out the table load, which runs the register port faster
-# than its signed-off clock.
+# The power run keeps sc_clk at its signed-off 50 ns from the start, and the
+# window leaves out the table load.
 [power]
-workload = "test=workload"
+workload = "test=workload +sc_ns=50"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 

@@ -1958,6 +1958,7 @@ module kde_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("sc_ns=%f", sc_period));
     sc_period_in_use = sc_period;
     note($sformatf("test %s, case %s, seed %0d, core %0.3f ns, phy %0.5f ns, sc %0.1f ns",
                    test_name, case_name, seed, core_period, phy_period_ns, sc_period));

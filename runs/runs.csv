@@ -1,0 +1,14 @@
+run,record,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow_edges,drc,area_um2,note
+S1,2026-12-25_first_synthesis.rst,05fcd94,kde_partition,synthesis LANES=4,-0.546,,,,,398036,5400 cells with macros
+S2,2026-12-25_first_synthesis.rst,05fcd94,kde_partition,synthesis LANES=6,-0.206,,,,,421706,7533 cells with macros
+S3,2026-12-25_first_synthesis.rst,05fcd94,kde_partition,synthesis LANES=8,0.264,0,,,,443281,9379 cells with macros; LANES kept at 8
+S4,2026-12-25_top_ranker_path.rst,before 3fadbc4,kde_engine,synthesis,-0.439,-2.612,,,,,ranker margin path
+S5,2026-12-25_top_ranker_path.rst,3fadbc4,kde_engine,synthesis,0.123,0,,,,498554,4881 cells with macros
+F1,2026-12-25_partition_first_layout.rst,470a51e,kde_partition,global placement,0.420,0,-0.512,171,,147128,ideal clocks; utilization 60.89%
+F2,2026-12-25_partition_first_layout.rst,470a51e,kde_partition,routed (flow extraction),0.329,0,0.072,,0,,
+F3,2026-12-25_top_first_layout.rst,scratch,kde_engine,global route,,,,4532,,,scratch netlist; three causes fixed
+F4,2026-12-25_top_first_layout.rst,470a51e,kde_engine,global placement,1.276,0,-0.608,877,,,ideal clocks
+F5,2026-12-25_top_first_layout.rst,470a51e,kde_engine,routed (flow extraction),1.663,0,0.060,,0,,partitions by their views
+G1,2026-12-25_partition_first_layout.rst,11b46cc,kde_partition,sign-off,0.282,0,0.070,,0,151125,SIGNOFF PASS
+G2,2026-12-25_top_antenna_shift_hold.rst,e781e54,kde_engine,sign-off,1.392,0,-0.197,,0,142737,SIGNOFF FAIL: antenna 6 nets; shift hold; power window
+G3,2026-12-25_top_antenna_shift_hold.rst,a9c8196,kde_engine,sign-off slack/antenna/routing,1.561,0,0.062,,0,,the four groups pass
