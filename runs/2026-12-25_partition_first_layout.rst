@@ -39,3 +39,10 @@ The whole sign-off of the partition then passed (SIGNOFF PASS, figures in
 runs/signoff.csv). The flow's own IR estimate was 5.2 mV (0.43%). The
 floorplan check was seen to fail on a DEF with u_bank_0 rotated and on one
 with bc_time[0] moved under a bank.
+
+The placed partition is shown below, rendered from 3_place.def by
+flow/common/picture.tcl at a width of 1,000 pixels. The banks sit in the
+corners with their pins toward the logic band, and the spine between them
+carries the bc_ pins south and the out_ pins north.
+
+.. image:: kde_partition_placed.png

@@ -38,3 +38,8 @@ tall.
 The partitions are timed here by their Liberty views alone. The top scan
 chains are 171 flops (phy_clk), 90 (sc_clk) and six of 182 or 183 (core_clk),
 none longer than a partition chain.
+
+The placed top is shown below, rendered from 3_place.def by
+flow/common/picture.tcl at a width of 1,000 pixels.
+
+.. image:: kde_engine_placed.png
