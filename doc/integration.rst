@@ -65,6 +65,13 @@ the timing at its boundary flops and the insertion delay of its clock tree.
 The top is timed against them, and the flat timing run reads the netlists and
 parasitics of both levels together with the PHY's views.
 
+The abstract gives each input's gate area on Metal5 alone, where the
+partition's own wiring reaches it, so a router checking antennas against it
+does not see the top's lower-metal wiring to the pin. The top therefore
+places an antenna diode (sg13g2_antennanp) beside each of the 508 partition
+inputs before global routing, and repairs antennas once more against a copy
+of the abstract with the gate counted on every layer.
+
 The PHY's LEF and Liberty views are written by the team from the figures in
 section 8. In the RTL a stub module rx_phy with ports only stands for the PHY
 in synthesis, and a simulation model of the same name replaces it in the
