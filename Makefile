@@ -65,11 +65,12 @@ doc/layout.png: kde_engine-picture
 
 # Both levels rebuilt to GDS, then the whole sign-off of each, partition first,
 # since the top's levels check reads the partition's report, and then the
-# project's own checks of the routed layouts, which read sign-off's
-# parasitics.
+# project's own checks: the floorplan checks, which also list the scan chains,
+# and the checks of the routed layouts, which read sign-off's parasitics.
 signoff: layout
 	$(SIGNOFF) run signoff/kde_partition.toml -j 8
 	$(SIGNOFF) run signoff/kde_engine.toml -j 8
+	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory final-checks
 
 # ----------------------------------------------------------------------------

@@ -1,6 +1,26 @@
 name,figure,value
+kde_engine,bench_evals_per_kcycle,7784
+kde_engine,bench_lanes,8
+kde_engine,bench_workload_end_ns,79886
+kde_engine,bench_workload_start_ns,50227
+kde_engine,cell_area_um2,145606
+kde_engine,core_area_um2,4.08067e+06
+kde_engine,die_area_um2,4.12322e+06
+kde_engine,excepted_endpoints,10180
+kde_engine,exceptions,39
+kde_engine,hold_slack_ns,0.06201
+kde_engine,lane_efficiency_pct,97.3
+kde_engine,max_delays_ns,107.389
+kde_engine,period_ns,8.695
+kde_engine,power_mw,158.678
+kde_engine,setup_slack_ns,1.56129
+kde_engine,synth_cells,4870
+kde_engine,timed_endpoints,11059
+kde_engine,wire_length_um,1.41293e+06
 kde_partition,bench_evals_per_kcycle,7784
 kde_partition,bench_lanes,8
+kde_partition,bench_workload_end_ns,79886
+kde_partition,bench_workload_start_ns,50227
 kde_partition,cell_area_um2,151125
 kde_partition,core_area_um2,560515
 kde_partition,die_area_um2,570317
@@ -8,7 +28,7 @@ kde_partition,excepted_endpoints,0
 kde_partition,exceptions,4
 kde_partition,hold_slack_ns,0.069909
 kde_partition,period_ns,8.695
-kde_partition,power_mw,6.42688
+kde_partition,power_mw,26.675
 kde_partition,setup_slack_ns,0.281918
 kde_partition,synth_cells,9375
 kde_partition,timed_endpoints,6389
