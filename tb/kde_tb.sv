@@ -223,7 +223,10 @@ module kde_tb;
   // Clocks
   // ==========================================================================
   // Edges are computed from an origin so that rounding to picoseconds does
-  // not accumulate into a frequency error.
+  // not accumulate into a frequency error. While core_hold is set the clock
+  // stays low, and it resumes on the same grid.
+  bit core_hold = 1'b0;
+
   initial begin : core_clock
     realtime origin;
     longint  half;
@@ -233,7 +236,7 @@ module kde_tb;
     forever begin
       half++;
       #(origin + half * core_period / 2.0 - $realtime);
-      core_clk = ~core_clk;
+      core_clk = half[0] && !core_hold;
       if (core_clk)
         core_last_edge = $realtime;
     end
@@ -1545,6 +1548,103 @@ module kde_tb;
       check_skip_count($sformatf("transfer cut in cycle %0d", cycle));
   endtask
 
+  // Middle of a word_clk low phase
+  task automatic word_clock_low();
+    @(kde_tb_pkg::phy_edge);
+    #(phy_last_edge + 0.75 * phy_period_ns - $realtime);
+  endtask
+
+  // A core reset a given number of core cycles after the PHY launches the
+  // last word of a track, so that it meets the track end at each stage on its
+  // way to the link. Frozen: in scan_mode, where the reset bypasses its
+  // synchronizer, core_clk stops after that edge and starts again only after
+  // the reset, so every pipeline flag must be cleared by the reset itself.
+  task automatic end_episode(input int cycles, input bit frozen, output int latency);
+    int      target;
+    longint  launched;
+
+    latency = -1;
+    need_tracks(5);
+    target = -1;
+    for (int k = next_track; k < track_count - 3; k++)
+      if (track_hits[k] > 0) begin
+        target = k;
+        break;
+      end
+    if (target < 0) begin
+      note("no track with hits for an end episode");
+      return;
+    end
+
+    phy_trigger_tag = track_first[target] + track_length[target] - 1;
+    waiting_for = $sformatf("last word of track %0d", track_number[target]);
+    push_tracks(target - next_track + ((frozen || cycles < 0) ? 1 : 3));
+    @(kde_tb_pkg::phy_trigger);
+    phy_trigger_tag = -1;
+    launched = core_cycles;
+    waiting_for = "end episode";
+
+    // Without a reset, the latency from the last word to the result
+    if (cycles < 0) begin
+      wait_quiet(200000);
+      if (track_received[target])
+        latency = int'(last_result_cycle - launched);
+      return;
+    end
+
+    repeat (cycles) @(posedge core_clk);
+    if (frozen) begin
+      // The PHY domain stops with scan_mode, so scan_mode changes while
+      // word_clk is low. It runs in the middle of the reset, when the FIFO
+      // write side must see the read side go down.
+      #(0.2);
+      core_hold = 1'b1;
+      word_clock_low();
+      scan_mode = 1'b1;
+      fork
+        apply_reset(1'b1, 1'b0, 1'b0, RESET_NS + (cycles % 3) * 17.0);
+        begin
+          #(10.0);
+          word_clock_low();
+          scan_mode = 1'b0;
+          #(120.0);
+          word_clock_low();
+          scan_mode = 1'b1;
+        end
+      join
+      #(core_period);
+      core_hold = 1'b0;
+      wait_cycles(4);
+      word_clock_low();
+      scan_mode = 1'b0;
+    end else begin
+      #(0.3 * core_period);
+      apply_reset(1'b1, 1'b0, 1'b0, RESET_NS + (cycles % 3) * 17.0);
+    end
+
+    // Nothing from the track cut by the reset, then exact tracks
+    wait_cycles(40);
+    close_disturbance();
+    restore_control(32'h3);
+    push_tracks(2);
+    wait_quiet(200000);
+    check_counters(1'b0);
+  endtask
+
+  task automatic end_sweep(input bit frozen);
+    int latency;
+    end_episode(-1, frozen, latency);
+    if (latency < 0) begin
+      fail("no result came back to time the end episodes");
+      return;
+    end
+    note($sformatf("%0d core cycles from the last word of a track to its result", latency));
+    for (int c = 0; c <= latency + 2; c++) begin
+      int unused;
+      end_episode(c, frozen, unused);
+    end
+  endtask
+
   // Number of sc_clk cycles of one transfer, from request to acknowledge low
   task automatic measure_transfer(output int cycles);
     longint start;
@@ -1600,6 +1700,10 @@ module kde_tb;
     for (int p = 0; p < positions; p++)
       word_episode(1'b1, 1'b0, 1'b0, p, (p * 2.9) - $floor(p * 2.9 / PHY_NS) * PHY_NS,
                    RESET_NS + (p % 3) * 47.0, p % 8);
+
+    // Each cycle around the end of a track, running and frozen
+    end_sweep(1'b0);
+    end_sweep(1'b1);
 
     // FIFO empty and one word, at several phases
     for (int k = 0; k < 8; k++) begin
