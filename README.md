@@ -21,7 +21,46 @@ the top's final DEF by `make doc/layout.png`.
 
 ## Targets and results
 
-STATUS_TABLE
+Both levels passed the whole sign-off (SIGNOFF PASS) on a clean checkout of
+commit ddecba5, first the partition and then the top, and the project's own
+checks (make final-checks, after the floorplan checks) passed on that layout.
+Table 1 gives the targets of the statement of work against the measured
+results of that run. The figures are in runs/signoff.csv and the records in
+runs/. Figures marked as estimates rest on the PHY's own views, which the team
+wrote from its stated figures.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | 115 MHz (8.695 ns) | setup slack +0.282 ns (partition), +1.561 ns (top), +0.839 ns flat | sign-off; make flat-timing |
+| hold, fast corner, 50 ps uncertainty | no negative slack | +0.070 ns (partition), +0.062 ns (top and flat) | sign-off; make flat-timing |
+| scan shift, PHY clock replaced by the scan clock | 25 MHz | shift setup +9.76 / +13.78 ns, hold +0.070 / +0.062 ns; all 24 chains shift | sign-off; make scan-shift |
+| PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.140 ns (rx_enable hold, fast), estimate | make phy-report (doc/phy_report.rst) |
+| result link, north edge | 3.5 ns out, 3.9 ns on res_ready | met with the budgets as SDC port delays | sign-off (sdc, slack) |
+| register port and clock entry, south edge | 22 ns in and out | met | sign-off (sdc, slack) |
+| partition starting utilization | 52% | 51.51% (rounded to whole rows); 898.08 x 635.04 um | floorplan run |
+| channels between partitions | at most 30 um | 20 um | make check |
+| routing layers | partition to Metal5 (supply Metal5, TopMetal1); top to TopMetal1 (supply TopMetal2) | held | sign-off (routing) |
+| static IR drop | 2% in all, 1.0% per level | 0.06% partition, 0.47% top; VDDA and VSSA 0.14% at 25 mA (estimate) | sign-off (ir); make phy-report |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest 8.0 um | make tm2-spacing |
+| core clock spread across both levels | 0.25 ns (the project's limit) | 0.135 ns slow, 0.075 ns fast | make clock-spread |
+| lane efficiency (locked goal) | at least 95% | 97.3% (7,784 evaluations per 1,000 cycles at 8 lanes) | bench run +test=workload |
+| dispatch latency | data registered within 6 cycles of the final read | assertion E3 - E0 <= 4 holds in every bench run | bench |
+| DRC, LVS, antennas, router | clean, no waiver | 0 at both levels | sign-off |
+| coverage | 90% of lines and branches | 100% / 100% (partition), 99.6% / 99.2% (top) | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% / 85% (partition), 86.7% / 95% (top) | sign-off |
+| size | about 72,000 placed cells (15,000 a partition, 12,000 top) | 51,935 placed: 4 x 10,943 and 8,163 | sign-off (placement) |
+
+The design is smaller than the plan's estimate. LANES is 8, the largest value
+the plan allows, and nothing was added to reach a size (runs/ record of the
+first synthesis). The strip is therefore 5.12 x 0.81 mm (6.4:1) instead of
+about 5.2 x 1.06 mm. The phy_clk tree reaches its capture flops 0.75 to
+0.83 ns after word_clk at the slow corner, above the plan's 0.4 ns guide;
+hold at the PHY pins is met with delay cells, at +0.211 ns slow and +0.405 ns
+fast on rx_data.
+
+The RTL proposed for freeze is commit a242d55 (the last change under rtl/).
+At that RTL the partition's outline is 898.08 x 635.04 um at 51.51% starting
+utilization, and the top's is 5,121.12 x 805.14 um.
 
 ## Documents
 
