@@ -11,4 +11,6 @@ F4,2026-12-25_top_first_layout.rst,470a51e,kde_engine,global placement,1.276,0,-
 F5,2026-12-25_top_first_layout.rst,470a51e,kde_engine,routed (flow extraction),1.663,0,0.060,,0,,partitions by their views
 G1,2026-12-25_partition_first_layout.rst,11b46cc,kde_partition,sign-off,0.282,0,0.070,,0,151125,SIGNOFF PASS
 G2,2026-12-25_top_antenna_shift_hold.rst,e781e54,kde_engine,sign-off,1.392,0,-0.197,,0,142737,SIGNOFF FAIL: antenna 6 nets; shift hold; power window
-G3,2026-12-25_top_antenna_shift_hold.rst,a9c8196,kde_engine,sign-off slack/antenna/routing,1.561,0,0.062,,0,,the four groups pass
+G3,2026-12-25_top_antenna_shift_hold.rst,a9c8196,kde_engine,sign-off slack antenna routing electrical,1.561,0,0.062,,0,,the four groups pass
+G4,2026-12-25_whole_signoff.rst,ddecba5,kde_partition,sign-off,0.282,0,0.070,,0,151125,SIGNOFF PASS; 10943 placed cells
+G5,2026-12-25_whole_signoff.rst,ddecba5,kde_engine,sign-off,1.561,0,0.062,,0,142737,SIGNOFF PASS; 8163 placed cells; flat setup 0.839
