@@ -72,6 +72,7 @@ signoff: layout
 	$(SIGNOFF) run signoff/kde_engine.toml -j 8
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory final-checks
+	$(MAKE) --no-print-directory xcheck
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used while working

@@ -58,6 +58,11 @@ about 5.2 x 1.06 mm. The phy_clk tree reaches its capture flops 0.75 to
 hold at the PHY pins is met with delay cells, at +0.211 ns slow and +0.405 ns
 fast on rx_data.
 
+No SDC limits the slew on clock paths (set_max_transition -clock_path), so the
+project measures no clock-path slew of its own; sign-off's clock check holds
+the clock-pin slew at the typical corner (71 ps at the top, 50 ps in the
+partition, against 150 ps).
+
 The RTL proposed for freeze is commit a242d55 (the last change under rtl/).
 At that RTL the partition's outline is 898.08 x 635.04 um at 51.51% starting
 utilization, and the top's is 5,121.12 x 805.14 um.
