@@ -29,8 +29,8 @@ next two tracks must be exact, and RESULTS and LOST must match the link.
    track sum bits 21 to 23                   survive     unreachable below 2^21
    ========================================  ==========  ====================================
 
-The partition's mutant check passes at 86.7% of all drawn and 85% of control
-mutants, and the top's at 86.7% and 95%, as before. The top's survivors are
+With the sweep, the mutant check passes at 90% of all drawn and 95% of
+control mutants at each level (``make signoff`` at commit 399fb59). The top's survivors are
 an analog lane pin, the FIFO's write clock edge (which a zero-delay
 simulation cannot tell), the PHY reset's scan bypass input and one term of
 the dispatcher's re-read flag. The bench and gate-level simulation pass with

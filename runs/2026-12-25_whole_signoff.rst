@@ -54,3 +54,21 @@ Table 1 gives the main figures.
 
 The top's power counts each partition with its own run's power. The PHY's
 power rests on its modelled view and is an estimate.
+
+``make signoff`` was then run once more, from start to end, on a clean
+checkout of commit 399fb59, which adds the reset sweep of the bench and the
+floorplan checks ahead of the project's checks. It finished with exit 0 in
+27 minutes on 8 cores. Slack, IR drop, power and placed cells are those of
+Table 1, since the layout did not change. The record check passed against
+runs/signoff.csv, and the mutant check rose to 90% of all drawn and 95% of
+control mutants at each level. The four-state check, which ``make signoff``
+runs from the next commit on, passed on the same checkout.
+
+.. code-block:: text
+
+   SIGNOFF PASS kde_partition: 29 passed; not applicable: frozen, rebuilt,
+                levels, goals, faults
+   SIGNOFF PASS kde_engine: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  record 20 of 20 items passed
+   SCAN PASS: 24 chains
+   PASS  PHY interface within its limits

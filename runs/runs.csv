@@ -14,3 +14,5 @@ G2,2026-12-25_top_antenna_shift_hold.rst,e781e54,kde_engine,sign-off,1.392,0,-0.
 G3,2026-12-25_top_antenna_shift_hold.rst,a9c8196,kde_engine,sign-off slack antenna routing electrical,1.561,0,0.062,,0,,the four groups pass
 G4,2026-12-25_whole_signoff.rst,ddecba5,kde_partition,sign-off,0.282,0,0.070,,0,151125,SIGNOFF PASS; 10943 placed cells
 G5,2026-12-25_whole_signoff.rst,ddecba5,kde_engine,sign-off,1.561,0,0.062,,0,142737,SIGNOFF PASS; 8163 placed cells; flat setup 0.839
+G6,2026-12-25_whole_signoff.rst,399fb59,kde_partition,sign-off (make signoff),0.282,0,0.070,,0,151125,SIGNOFF PASS; mutants 90% and 95%
+G7,2026-12-25_whole_signoff.rst,399fb59,kde_engine,sign-off (make signoff),1.561,0,0.062,,0,142737,SIGNOFF PASS; own checks pass

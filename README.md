@@ -21,13 +21,14 @@ the top's final DEF by `make doc/layout.png`.
 
 ## Targets and results
 
-Both levels passed the whole sign-off (SIGNOFF PASS) on a clean checkout of
-commit ddecba5, first the partition and then the top, and the project's own
-checks (make final-checks, after the floorplan checks) passed on that layout.
-Table 1 gives the targets of the statement of work against the measured
-results of that run. The figures are in runs/signoff.csv and the records in
-runs/. Figures marked as estimates rest on the PHY's own views, which the team
-wrote from its stated figures.
+`make signoff` on a clean checkout of commit 399fb59 rebuilt both levels to
+GDS and gave SIGNOFF PASS for kde_partition and then for kde_engine, with
+the record check against runs/signoff.csv, and the project's own checks
+passed on that layout (27 minutes on 8 cores). The design is signed off at
+that commit. Table 1 gives the targets of the statement of work against the
+measured results of that run. The records are in runs/. Figures marked as
+estimates rest on the PHY's own views, which the team wrote from its stated
+figures.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -47,7 +48,7 @@ wrote from its stated figures.
 | dispatch latency | data registered within 6 cycles of the final read | assertion E3 - E0 <= 4 holds in every bench run | bench |
 | DRC, LVS, antennas, router | clean, no waiver | 0 at both levels | sign-off |
 | coverage | 90% of lines and branches | 100% / 100% (partition), 99.6% / 99.2% (top) | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% / 85% (partition), 86.7% / 95% (top) | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 90% / 95% at each level | sign-off |
 | size | about 72,000 placed cells (15,000 a partition, 12,000 top) | 51,935 placed: 4 x 10,943 and 8,163 | sign-off (placement) |
 
 The design is smaller than the plan's estimate. LANES is 8, the largest value
