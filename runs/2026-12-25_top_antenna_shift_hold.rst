@@ -48,3 +48,10 @@ Antenna violations fell from 6 nets to 0, and the router found 0 violations
 before and after. These figures come from ``signoff run --only
 slack,antenna,routing,electrical`` on the rebuilt layout (commit a9c8196).
 DRC and LVS of the new layout wait for the next whole run.
+
+Because sign-off reads only what a block's LEF states about its pins, the
+top's GDS of commit 399fb59 was also run through a stricter copy of the
+kit's antenna deck, in which a diode no longer excuses a gate whose driver
+only a higher metal joins (klayout, 4 minutes). It reported no marker. That
+copy of the deck was not seen to fail on a bad layout, so the result rests
+on the deck as modified.
