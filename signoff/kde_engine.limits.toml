@@ -1,7 +1,7 @@
 # Likelihood engine top: limits from the statement of work
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 24000                      # ceiling: twice the top's own estimate of 12,000
+cells = 10000                      # twice the top's own synthesized 4,870 cells; the check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 1.0                  # half of the 2% shared with the partitions
@@ -21,6 +21,7 @@ uncertainty_ns = [0.05, 0.3]
 name = "sc_clk"
 modes = ["func"]
 period_ns = 50.0                   # slow-control clock, 20 MHz
+uncertainty_ns = [0.05, 0.3]
 
 [[timing.clock]]
 name = "scan_clk"
@@ -32,6 +33,7 @@ optional = true
 name = "phy_clk"
 modes = ["func"]
 period_ns = 8.694                  # PHY word clock, 115 MHz + 100 ppm
+uncertainty_ns = [0.05, 0.3]
 
 [[timing.clock]]
 name = "*"
@@ -68,3 +70,13 @@ load_ff = 20
 figure = "lane_efficiency_pct"
 value = "bench_evals_per_kcycle / bench_lanes / 10"
 min = 95
+
+# Outline at RTL freeze: 5,121.12 x 805.14 um, within 1%
+[[goal]]
+figure = "die_area_um2"
+max = 4164000
+
+# Strip shape, recorded against the stated strip of about 5:1
+[[goal]]
+figure = "strip_aspect"
+value = "width_um / height_um"

@@ -1,7 +1,7 @@
 # Hypothesis partition: limits from the statement of work
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 30000                      # ceiling: twice the estimate of 15,000
+cells = 19000                      # twice the synthesized 9,375 cells; the check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 1.0                  # half of the 2% shared with the top
@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0                   # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.3]
+
+# Outline at RTL freeze: 898.08 x 635.04 um from 52% starting utilization, within 1%
+[[goal]]
+figure = "die_area_um2"
+max = 576000
