@@ -157,8 +157,8 @@ Table 7. Hypothesis indices are 0 (electron), 1 (pion), 2 (kaon) and 3
    [52:51]   r1
    [50:49]   r2
    [48:47]   r3
-   [46:23]   T[r0], track sum of the best hypothesis (24 bits)
-   [22:0]    T[r0] - T[r1] (23 bits)
+   [46:23]   T[r0], track sum of the best hypothesis (bits [46:44] are 0)
+   [22:0]    T[r0] - T[r1] (bits [22:21] are 0)
    ========  ========================================================
 
 A track closed with the lost-words flag reports the sums of the photons scored

@@ -486,7 +486,7 @@ units of the detector's time digitizer. Table 8 gives the formats.
    kernel value          kv      16     65,535 is 1
    photon sum            S, P    24     kernel units
    photon log            L       13     5 integer and 8 fraction bits of log2(P)
-   track sum             T       24     16 integer and 8 fraction bits of log2
+   track sum             T       21     13 integer and 8 fraction bits of log2
    ====================  ======  =====  ================================================
 
 5.2 Kernel
@@ -541,7 +541,9 @@ follows.
    LOG[m] = round(256 * log2(1 + m/64))              m = 0 to 63
 
 L is at most 6,141. The track sum T_h of hypothesis h is the sum of L over the
-photons of the track. It cannot overflow 24 bits for 255 photons. A photon
+photons of the track. With at most 255 photons a track, T_h is at most
+255 x 6,141 = 1,565,955, which is below 2^21, so the track sums are 21 bits
+wide. A photon
 with a count of 0 adds L(F), and an end-only descriptor adds nothing. With the
 reset floor F = 1, L(F) is 0.
 
@@ -550,7 +552,7 @@ reset floor F = 1, L(F) is 0.
 
 The hypotheses are sorted by T in descending order, and equal sums keep the
 lower index first. The result names them r0 (best) to r3 and carries T[r0] and
-the margin T[r0] - T[r1], which needs 23 bits.
+the margin T[r0] - T[r1], which is 21 bits wide like the sums.
 
 6 Word Formats
 --------------

@@ -96,6 +96,13 @@ for kernel_sum, floor, value in LOG_OF_SUMS:
 for sums, order in RANKS:
     expect("rank%r" % (sums,), kde.rank(sums), order)
 
+# Largest track sum: 255 photons of 255 points at full kernel, full floor
+largest = kde.photon_log(255 * 65535, 65535)
+expect("largest photon log", largest, 6141)
+expect("largest track sum", kde.track_sums([(0, [0] * 4, [[0] * 255] * 4)] * 255, 0, 65535),
+       [255 * 6141] * 4)
+expect("track sum range", 255 * largest < (1 << kde.TRACK_SUM_BITS), True)
+
 
 # ----------------------------------------------------------------------------
 # One photon through the engine

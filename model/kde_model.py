@@ -20,6 +20,9 @@ ADDR_FLOOR        = 0x0003
 ADDR_MAP          = 0x1000
 ADDR_BANK         = 0x4000
 
+TRACK_SUM_BITS    = 21
+TRACK_SUM_MASK    = (1 << TRACK_SUM_BITS) - 1
+
 RESET_SHIFT       = 8
 RESET_FLOOR       = 1
 
@@ -79,7 +82,7 @@ def track_sums(photons, shift, floor):
     for hit_time, offsets, points in photons:
         for h in range(HYPOTHESES):
             kernel_sum = photon_sum(hit_time, offsets[h], points[h], shift)
-            sums[h] = (sums[h] + photon_log(kernel_sum, floor)) & 0xFFFFFF
+            sums[h] = (sums[h] + photon_log(kernel_sum, floor)) & TRACK_SUM_MASK
     return sums
 
 
@@ -90,7 +93,7 @@ def rank(sums):
 def result_word(track, lost, sums):
     order = rank(sums)
     best = sums[order[0]]
-    margin = (best - sums[order[1]]) & 0x7FFFFF
+    margin = (best - sums[order[1]]) & TRACK_SUM_MASK
     word = (track & 0xFF) << 56
     word |= (1 if lost else 0) << 55
     for position, h in enumerate(order):

@@ -23,10 +23,14 @@ package kde_pkg;
   localparam int FLOOR_WIDTH     = 16;
   localparam int KERNEL_WIDTH    = 16;
   localparam int SUM_WIDTH       = 24;
+  localparam int TRACK_SUM_WIDTH = 21;        // 255 photons of L <= 6,141 stay below 2^21
   localparam int LOG_WIDTH       = 13;
   localparam int TRACK_WIDTH     = 8;
   localparam int DATA_WIDTH      = 32;
   localparam int ROW_SUM_WIDTH   = KERNEL_WIDTH + $clog2(LANES);
+
+  // Result word without the zero bits of the T[r0] and margin fields
+  localparam int RESULT_WIDTH    = TRACK_WIDTH + 1 + 2 * HYPOTHESES + 2 * TRACK_SUM_WIDTH;
 
   // ---------------------------------------------------------------------------
   // Broadcast operations

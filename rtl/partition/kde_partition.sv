@@ -18,7 +18,7 @@ module kde_partition
   input  logic [SHIFT_WIDTH-1:0]              bc_shift,
   input  logic [FLOOR_WIDTH-1:0]              bc_floor,
   output logic                                out_valid,
-  output logic [SUM_WIDTH-1:0]                out_sum,
+  output logic [TRACK_SUM_WIDTH-1:0]          out_sum,
   output logic                                out_rvalid,
   output logic [DATA_WIDTH-1:0]               out_rdata,
   input  logic                                scan_en,
@@ -283,7 +283,7 @@ module kde_partition
   logic                     log_end;
   logic [LOG_WIDTH-1:0]     log_value;
   logic                     sum_valid;
-  logic [SUM_WIDTH-1:0]     sum;
+  logic [TRACK_SUM_WIDTH-1:0] sum;
 
   kde_adder_tree u_adder_tree (
     .clk     (gated_clk),

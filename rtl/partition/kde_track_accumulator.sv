@@ -10,15 +10,15 @@ module kde_track_accumulator
   input  logic                 log_end,
   input  logic [LOG_WIDTH-1:0] log_value,
   output logic                 sum_valid,
-  output logic [SUM_WIDTH-1:0] sum
+  output logic [TRACK_SUM_WIDTH-1:0] sum
 );
 
-  logic [SUM_WIDTH-1:0] next_total;
-  logic [SUM_WIDTH-1:0] total_q;
-  logic [SUM_WIDTH-1:0] sum_q;
+  logic [TRACK_SUM_WIDTH-1:0] next_total;
+  logic [TRACK_SUM_WIDTH-1:0] total_q;
+  logic [TRACK_SUM_WIDTH-1:0] sum_q;
   logic                 sum_valid_q;
 
-  assign next_total = log_valid ? total_q + SUM_WIDTH'(log_value) : total_q;
+  assign next_total = log_valid ? total_q + TRACK_SUM_WIDTH'(log_value) : total_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

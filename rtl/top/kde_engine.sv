@@ -293,8 +293,8 @@ module kde_engine
   // ==========================================================================
   // Partitions
   // ==========================================================================
-  logic [HYPOTHESES-1:0][SUM_WIDTH-1:0] part_out_sum;
-  logic [HYPOTHESES-1:0][3:0]           part_scan_out;
+  logic [HYPOTHESES-1:0][TRACK_SUM_WIDTH-1:0] part_out_sum;
+  logic [HYPOTHESES-1:0][3:0]                 part_scan_out;
 
   kde_partition u_electron (
     .clk        (core_clk),
@@ -399,8 +399,9 @@ module kde_engine
   // ==========================================================================
   // Ranker and result link
   // ==========================================================================
-  logic        result_push;
-  logic [63:0] result_data;
+  logic                    result_push;
+  logic [RESULT_WIDTH-1:0] result_data;
+  logic [RESULT_WIDTH-1:0] link_data;
 
   kde_ranker u_ranker (
     .clk         (core_clk),
@@ -419,10 +420,15 @@ module kde_engine
     .rst_n         (core_reset_n),
     .push          (result_push),
     .push_data     (result_data),
-    .res_data      (res_data),
+    .res_data      (link_data),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
     .credit_return (credit_return)
   );
+
+  // T[r0] and the margin are zero-extended into their fields
+  assign res_data = {link_data[RESULT_WIDTH-1:2*TRACK_SUM_WIDTH],
+                     3'b000, link_data[2*TRACK_SUM_WIDTH-1 -: TRACK_SUM_WIDTH],
+                     2'b00,  link_data[TRACK_SUM_WIDTH-1:0]};
 
 endmodule

@@ -8,17 +8,16 @@ module kde_ranker
   input  logic                                 rst_n,
 
   input  logic [HYPOTHESES-1:0]                out_valid,
-  input  logic [HYPOTHESES-1:0][SUM_WIDTH-1:0] out_sum,
+  input  logic [HYPOTHESES-1:0][TRACK_SUM_WIDTH-1:0] out_sum,
 
   input  logic                                 info_push,
   input  logic [TRACK_WIDTH-1:0]               info_track,
   input  logic                                 info_lost,
 
   output logic                                 result_push,
-  output logic [63:0]                          result_data
+  output logic [RESULT_WIDTH-1:0]              result_data
 );
 
-  localparam int MARGIN_WIDTH = 23;
   localparam int INDEX_WIDTH  = $clog2(HYPOTHESES);
   localparam int SLOT_WIDTH   = $clog2(RESULT_DEPTH);
 
@@ -29,8 +28,8 @@ module kde_ranker
   // --------------------------------------------------------------------------
   // The out_ buses come from as far as the last partition of the row. They
   // are registered with no logic in front to leave the wire its budget.
-  logic                                 sum_valid_q;
-  logic [HYPOTHESES-1:0][SUM_WIDTH-1:0] sum_q;
+  logic                                       sum_valid_q;
+  logic [HYPOTHESES-1:0][TRACK_SUM_WIDTH-1:0] sum_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -53,8 +52,8 @@ module kde_ranker
   logic [HYPOTHESES-1:0][HYPOTHESES-1:0]  ahead;
   logic [HYPOTHESES-1:0][INDEX_WIDTH-1:0] rank;
   logic [HYPOTHESES-1:0][INDEX_WIDTH-1:0] order;
-  logic [SUM_WIDTH-1:0]                   best;
-  logic [MARGIN_WIDTH-1:0]                second;
+  logic [TRACK_SUM_WIDTH-1:0]             best;
+  logic [TRACK_SUM_WIDTH-1:0]             second;
 
   always_comb begin
     ahead = '0;
@@ -89,15 +88,15 @@ module kde_ranker
         best = best | sum_q[i];
       end
       if (rank[i] == INDEX_WIDTH'(1)) begin
-        second = second | sum_q[i][MARGIN_WIDTH-1:0];
+        second = second | sum_q[i];
       end
     end
   end
 
   logic                                   ranked_valid_q;
   logic [HYPOTHESES-1:0][INDEX_WIDTH-1:0] order_q;
-  logic [SUM_WIDTH-1:0]                   best_q;
-  logic [MARGIN_WIDTH-1:0]                second_q;
+  logic [TRACK_SUM_WIDTH-1:0]             best_q;
+  logic [TRACK_SUM_WIDTH-1:0]             second_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,11 +163,11 @@ module kde_ranker
   // --------------------------------------------------------------------------
   // The margin subtraction gets a stage of its own, since with the queue's
   // entry select behind it the path missed the period at the slow corner.
-  logic [MARGIN_WIDTH-1:0] margin;
-  logic                    result_valid_q;
-  logic [63:0]             result_q;
+  logic [TRACK_SUM_WIDTH-1:0] margin;
+  logic                       result_valid_q;
+  logic [RESULT_WIDTH-1:0]    result_q;
 
-  assign margin = best_q[MARGIN_WIDTH-1:0] - second_q;
+  assign margin = best_q - second_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

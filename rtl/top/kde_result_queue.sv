@@ -4,16 +4,16 @@
 module kde_result_queue
   import kde_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic                    clk,
+  input  logic                    rst_n,
 
-  input  logic        push,
-  input  logic [63:0] push_data,
+  input  logic                    push,
+  input  logic [RESULT_WIDTH-1:0] push_data,
 
-  output logic [63:0] res_data,
-  output logic        res_valid,
-  input  logic        res_ready,
-  output logic        credit_return
+  output logic [RESULT_WIDTH-1:0] res_data,
+  output logic                    res_valid,
+  input  logic                    res_ready,
+  output logic                    credit_return
 );
 
   // The output register counts as the head of the queue. With the entries
@@ -28,15 +28,15 @@ module kde_result_queue
   // --------------------------------------------------------------------------
   // Entries behind the output register
   // --------------------------------------------------------------------------
-  logic [ENTRIES-1:0][63:0]  entry_q;
-  logic [SLOT_WIDTH-1:0]     write_q;
-  logic [SLOT_WIDTH-1:0]     read_q;
-  logic [FILL_WIDTH-1:0]     count_q;
-  logic                      stored;
-  logic                      load;
-  logic                      bypass;
-  logic                      pop;
-  logic                      enqueue;
+  logic [ENTRIES-1:0][RESULT_WIDTH-1:0] entry_q;
+  logic [SLOT_WIDTH-1:0]                 write_q;
+  logic [SLOT_WIDTH-1:0]                 read_q;
+  logic [FILL_WIDTH-1:0]                 count_q;
+  logic                                  stored;
+  logic                                  load;
+  logic                                  bypass;
+  logic                                  pop;
+  logic                                  enqueue;
 
   // Load enable and pop from res_ready
   assign load    = !res_valid || res_ready;
@@ -80,8 +80,8 @@ module kde_result_queue
   // --------------------------------------------------------------------------
   // Output register
   // --------------------------------------------------------------------------
-  logic        res_valid_q;
-  logic [63:0] res_data_q;
+  logic                    res_valid_q;
+  logic [RESULT_WIDTH-1:0] res_data_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
