@@ -54,7 +54,8 @@ $$($(1)_STAMPS)/2_3_floorplan_tapcell: $$(FLOW_DIR)/common/rows.tcl
 $$($(1)_STAMPS)/2_4_floorplan_pdn: $$(FLOW_DIR)/$(1)/pdn.tcl $$(wildcard $$(FLOW_DIR)/$(1)/supply.tcl)
 $$($(1)_STAMPS)/3_1_place_gp_skip_io: $$(FLOW_DIR)/common/scan_stitch.tcl
 $$($(1)_STAMPS)/3_2_place_iop: $$(FLOW_DIR)/$(1)/pins.tcl
-$$($(1)_STAMPS)/4_1_cts: $$(FLOW_DIR)/common/post_cts.tcl $$(wildcard $$(FLOW_DIR)/$(1)/post_cts.tcl)
+$$($(1)_STAMPS)/4_1_cts: $$(FLOW_DIR)/common/post_cts.tcl $$(wildcard $$(FLOW_DIR)/$(1)/post_cts.tcl) \
+  $$(wildcard $$(FLOW_DIR)/$(1)/capture_clock.tcl)
 $$($(1)_STAMPS)/5_1_grt: $$(wildcard $$(FLOW_DIR)/$(1)/diodes.tcl)
 $$($(1)_STAMPS)/5_2_route: $$(wildcard $$(FLOW_DIR)/$(1)/antennas.tcl)
 

@@ -2,6 +2,8 @@
 # post_cts.tcl : port budgets and repair, then shift-mode hold
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] capture_clock.tcl]
+
 # Port delays count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the SDC is read again before the
 # repair that the stock step would have run.
