@@ -47,9 +47,10 @@ if {[llength $flops] != 34} {
 }
 set flops [lsort -integer -index 0 $flops]
 
-# Branch root next to the mux, and one leaf buffer for each group
-set root     [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] capture_clock_root]
-set root_net [odb::dbNet_create $block capture_clock_root]
+# Branch root next to the mux, and one leaf buffer for each group. Nets and
+# cells get names of their own, since a netlist cannot give both one name.
+set root     [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] capture_clkbuf_root]
+set root_net [odb::dbNet_create $block capture_clknet_root]
 $root_net setSigType CLOCK
 [$root findITerm A] connect $phy_clock
 [$root findITerm X] connect $root_net
@@ -61,8 +62,8 @@ set per_group [expr {([llength $flops] + $groups - 1) / $groups}]
 set emptied {}
 for {set group 0} {$group < $groups} {incr group} {
   set members [lrange $flops [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
-  set leaf     [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] capture_clock_leaf_$group]
-  set leaf_net [odb::dbNet_create $block capture_clock_leaf_$group]
+  set leaf     [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] capture_clkbuf_leaf_$group]
+  set leaf_net [odb::dbNet_create $block capture_clknet_leaf_$group]
   $leaf_net setSigType CLOCK
   [$leaf findITerm A] connect $root_net
   [$leaf findITerm X] connect $leaf_net
