@@ -5,8 +5,10 @@ Kernel-Density Likelihood Engine Design Review
 The plan of the engine was checked before design work by working concrete
 cases through it and by recomputing its budgets. Each fault that could be
 shown with a failing case was fixed in the plan, and the revised plan was
-checked in the same way. Table 1 lists the findings, R1 to R9 on the plan and
-S1 to S6 on its revision, with the test or run that covers each.
+checked in the same way. The signed-off layout was then checked against the
+specification's derivations. Table 1 lists the findings, R1 to R9 on the plan,
+S1 to S6 on its revision and L1 and L2 on the signed-off design, with the test
+or run that covers each.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -180,3 +182,23 @@ S1 to S6 on its revision, with the test or run that covers each.
        its flops and fails on one with a live reset. Bench run
        +test=reset_all covers the function. Zero-delay simulation cannot
        show the skew itself.
+   * - L1
+     - The specification derives L at most 6,141 and at most 255 photons a
+       track, so T is at most 1,565,955, below 2^21. The track accumulators,
+       the ranker and the result queue carried 24-bit sums and a 23-bit
+       margin, and bits 21 to 23 could never be set.
+     - low
+     - The sums and the margin are 21 bits wide. The result word keeps its
+       format, with T[r0] and the margin zero-extended at the port.
+     - make check-model (largest track sum against the range), bench runs
+       against the model, and the mutant check.
+   * - L2
+     - The tree builder balanced the PHY's capture registers with the whole
+       phy_clk domain, 0.87 to 1.03 ns after word_clk at the slow corner, so
+       hold at the PHY pins rested on delay cells and on the PHY view's
+       0.6 ns output hold.
+     - medium
+     - The clock mux moves to the word_clk pin after the tree is built and
+       drives a branch of its own to the 34 capture registers (0.6 ns slow,
+       0.26 ns fast).
+     - make phy-report (doc/phy_report.rst), from the sign-off parasitics.

@@ -647,9 +647,17 @@ two 16-bit times. A photon with start word s and count c uses points 2s to
 The engine is a strip of 5,121.12 by 805.14 um (6.4:1, 4.12 mm²) that runs
 between the chip's event builder to the north and its slow-control block to
 the south. From west to east it holds the PHY in its keep-out ring, the top
-region and the four partitions in a row. The strip is lower than the 1.06 mm
-that partitions of the estimated 15,000 cells would need, because the
-synthesized partition has 9,379 cells.
+region and the four partitions in a row.
+
+The strip does not meet the stated shape of about 5:1 (about 5.2 by 1.06 mm).
+The partition's width is set by two banks side by side with the spine between
+them (893.28 um of core), and its height by 52% starting utilization at the
+9,379 synthesized cells of the partition at RTL freeze, which is much less
+than the estimated 15,000 cells. The strip is therefore long and low. A
+partition with its four banks in one column (4 x 191.34 um of height) and the
+logic band beside them would be about 734 by 773 um, which would give a strip
+of about 4,470 by 930 um, or 4.8:1. The outline is frozen with the RTL, so the
+row of side-by-side banks stands.
 
 ::
 
@@ -689,10 +697,13 @@ um), and each level has a core margin of 2 um, rounded in the same way.
 
 The partition outline is set at 52% starting utilization, where utilization
 is the standard-cell area of the synthesized netlist over the core area less
-the macro area. The synthesized partition has 124,458.8 um² of standard cells,
-and its four banks take 318,879.6 um². At 52% the core needs 558,223 um², or
-624.91 um of height at the core width. Rounded up to 166 rows, this gives a
-starting utilization of 51.51%.
+the macro area. The synthesized partition at RTL freeze has 124,458.8 um² of
+standard cells, and its four banks take 318,879.6 um². At 52% the core needs
+558,223 um², or 624.91 um of height at the core width. Rounded up to 166 rows,
+this gives a starting utilization of 51.51%. The track sums were later
+narrowed to their derived 21 bits (section 5.3), and the partition now
+synthesizes to 9,237 cells and 122,840 um² of standard cells, or 50.84% in
+the frozen outline.
 
 The PHY (450 by 320 um) sits at the west end with its serial and supply pins
 facing west and its parallel pins east. Its 40 um ring holds no standard cells
@@ -739,10 +750,16 @@ tree. The top balances its registers against the partitions' insertion delay
 from their Liberty views, and the project's scripts measure skew and insertion
 delay on the flat design.
 
-phy_clk leaves the east face of the PHY on word_clk, passes the scan clock mux
-(kde_clock_mux) and feeds a small tree for the capture registers and the FIFO
-write side. Its insertion delay must stay under about 0.4 ns to hold the PHY's
-data (section 12). sc_clk feeds the sc side of the register port only.
+phy_clk leaves the east face of the PHY on word_clk and passes the scan clock
+mux (kde_clock_mux), which sits at the word_clk pin just outside the keep-out
+ring. From the mux, the 34 capture registers (rx_data, rx_valid and rx_error)
+get a short branch of their own, a buffer and five leaf buffers, and the rest
+of the domain (the FIFO write side, its synchronizers and counters, 137 flops
+and the FIFO's write port) gets a balanced tree. The capture branch is not
+balanced with that tree, because the tree spreads over 500 um of the strip and
+its insertion delay would eat the PHY's output hold (section 12). Hold on the
+paths from the capture registers into the write side is repaired inside the
+domain. sc_clk feeds the sc side of the register port only.
 
 Clock gates (kde_clock_gate, an sg13g2_slgcp_1) stop each partition's datapath
 while no operation is in flight. Their test enable is scan_en or scan_mode.
@@ -796,7 +813,7 @@ with OCV and uncertainty.
    * - ``out_`` pin of u_proton to the ranker's register (about 4.0 mm)
      - 70% of the period at the top, 30% in the partition
    * - PHY data to capture register
-     - 3.4 ns inside the macro, hold against 0.6 ns, so the phy_clk tree stays under about 0.4 ns
+     - 3.4 ns inside the macro, hold against 0.6 ns, so the capture branch stays under about 0.65 ns
    * - PHY control inputs
      - launched on phy_clk, 1.5 ns setup and 0.3 ns hold at the pins
    * - res_ready to the output register's load enable and the queue's pop
@@ -825,8 +842,16 @@ The derivations are as follows.
 * The PHY's outputs are valid 3.4 ns after word_clk rises at its pin and held
   0.6 ns. The capture registers sit just east of the ring, and the setup side
   has about 4.9 ns for the wire. For hold, the capture clock arrives after the
-  mux and the tree, and 0.6 ns less the 0.05 ns hold uncertainty, the flop's
-  hold time and the derate leaves about 0.4 ns of insertion delay.
+  mux and the capture branch. The plan's guide of 0.4 ns of insertion delay
+  assumed a hold time of about zero. The scan flop (sg13g2_sdfrbpq_1) has a
+  hold time of about -0.24 ns at the slow corner, so 0.6 ns less the 0.05 ns
+  hold uncertainty and the derate leaves about 0.65 ns of insertion delay at
+  the capture registers. The mux and three buffer stages reach them in about
+  0.6 ns at the slow corner and 0.26 ns at the fast corner, and the hold
+  repair's 0.1 ns margin may add a small buffer on an rx_data line. The
+  balanced tree of the whole domain took 0.87 to 1.03 ns and needed delay
+  cells on rx_data, so the interface's hold rested on them and on the PHY
+  view's 0.6 ns. The PHY report gives the figures of the signed-off layout.
 * The control inputs of the PHY need 1.5 ns setup and 0.3 ns hold to word_clk.
   They are launched from flops on phy_clk near the PHY, whose small insertion
   delay and clock-to-output cover the hold.
