@@ -5,6 +5,23 @@ BUILD   := build
 SIGNOFF := signoff
 LEVELS  := kde_partition kde_engine
 
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the sha256 of its prerequisites' content and of the settings
+# in $(2), and is written only when that hash changes, so a rule that depends
+# on it reruns after an edit but not after a fresh checkout or a touch. File
+# names stay out of the hash, so a clone in another folder gives the same
+# stamps. $(1) runs before a changed stamp is written.
+content_stamp = @mkdir -p $(@D); \
+  sums=$$(sha256sum $(filter-out FORCE,$^) </dev/null) || exit 1; \
+  hash=$$({ echo "$$sums" | cut -c1-64; echo '$(2)'; } | sha256sum | cut -c1-64); \
+  if [ "$$(cat $@ 2>/dev/null)" != "$$hash" ]; then \
+    echo "changed: $@"; $(if $(1),$(1);) echo "$$hash" >$@; \
+  fi
+
+FORCE:
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk

@@ -11,64 +11,81 @@ LAYOUT_KIT     := ihp-sg13g2
 # Each level runs the stock flow in its own work folder. The netlist and SDC
 # are copied in as the synthesis results, and the canonical netlist of the
 # stock synthesis is declared old, so the flow starts at the floorplan.
+# The committed files that the flow reads are declared old as well, because
+# a checkout gives them new dates. The stage hooks below follow their content.
+# The stock flow's check for KLayout is a phony prerequisite of the GDS
+# merge, so it is declared old too, or every call would merge again.
 #   $(1) level name
 define level_rules
 $(1)_WORK    := $$(abspath $$(BUILD)/$(1))
 $(1)_RESULTS := $$($(1)_WORK)/results/$$(LAYOUT_KIT)/$(1)/base
 $(1)_REPORTS := $$($(1)_WORK)/reports/$$(LAYOUT_KIT)/$(1)/base
+$(1)_STAMPS  := $$($(1)_WORK)/stamps
 $(1)_SDC     ?= constraints/$(1).func.sdc
+$(1)_SOURCES := $$(wildcard $$(FLOW_DIR)/$(1)/* $$(FLOW_DIR)/common/*) $$($(1)_VIEWS)
 $(1)_FLOW     = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$$(FLOW_DIR)/$(1)/config.mk \
                 WORK_HOME=$$($(1)_WORK) \
                 SYNTH_NETLIST_FILES=$$(abspath $$(BUILD)/$(1)/synth/synth.v) \
                 SDC_FILE=$$(abspath $$($(1)_SDC)) \
                 NUM_CORES=$$(LAYOUT_THREADS) $$($(1)_SETTINGS) \
-                -o $$($(1)_RESULTS)/1_1_yosys_canonicalize.rtlil
+                -o $$($(1)_RESULTS)/1_1_yosys_canonicalize.rtlil -o check-klayout \
+                $$(addprefix -o ,$$($(1)_SOURCES))
 
-$$($(1)_RESULTS)/1_2_yosys.v: $$(BUILD)/$(1)/synth/synth.v
-	mkdir -p $$(@D)
-	cp $$< $$@
-
-$$($(1)_RESULTS)/1_2_yosys.sdc: $$($(1)_SDC)
-	mkdir -p $$(@D)
-	cp $$< $$@
-
+# Synthesis results, copied only when their content changes
 $(1)_INPUTS := $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc
+
+$$($(1)_STAMPS)/1_2_yosys: $$(BUILD)/$(1)/synth/synth.v $$($(1)_SDC) FORCE
+	$$(call content_stamp)
+
+$$($(1)_INPUTS) &: $$($(1)_STAMPS)/1_2_yosys
+	mkdir -p $$($(1)_RESULTS)
+	cp $$(BUILD)/$(1)/synth/synth.v $$($(1)_RESULTS)/1_2_yosys.v
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
 
 # Placed layout and netlist for the checks, and the routed layout
 $(1)_PLACED_DEF := $$($(1)_RESULTS)/3_place.def
 $(1)_PLACED_V   := $$($(1)_RESULTS)/3_place.v
 $(1)_FINAL_DEF  := $$($(1)_RESULTS)/6_final.def
 
-# Stage hooks: a changed script removes its stage's database, so the stock
-# flow restarts from that stage.
-$(1)_STAMPS := $$($(1)_WORK)/stamps
-$(1)_HOOKS  := $$(addprefix $$($(1)_STAMPS)/,2_1_floorplan 2_2_floorplan_macro \
-               2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 4_1_cts \
-               $$($(1)_ROUTE_HOOKS))
+# Stage hooks: each stamp holds the hash of the files its stage reads beyond
+# the stock flow's own, and a change removes the stage's database, so the
+# stock flow restarts from that stage.
+$(1)_HOOKS := $$(addprefix $$($(1)_STAMPS)/,1_synth 2_1_floorplan 2_2_floorplan_macro \
+              2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 4_1_cts \
+              $$($(1)_ROUTE_HOOKS))
 
-$$($(1)_STAMPS)/2_1_floorplan: $$(FLOW_DIR)/$(1)/config.mk $$(FLOW_DIR)/$(1)/outline.tcl \
-  $$(FLOW_DIR)/common/scan_replace.tcl $$(FLOW_DIR)/common/tracks.tcl $$(FLOW_DIR)/common/fastroute.tcl
-$$($(1)_STAMPS)/2_2_floorplan_macro: $$(FLOW_DIR)/$(1)/macros.tcl
+$$($(1)_STAMPS)/1_synth:               $$(FLOW_DIR)/$(1)/config.mk $$($(1)_VIEWS)
+$$($(1)_STAMPS)/2_1_floorplan:         $$(FLOW_DIR)/$(1)/outline.tcl $$(FLOW_DIR)/common/scan_replace.tcl \
+                                       $$(FLOW_DIR)/common/tracks.tcl $$(FLOW_DIR)/common/fastroute.tcl
+$$($(1)_STAMPS)/2_2_floorplan_macro:   $$(FLOW_DIR)/$(1)/macros.tcl
 $$($(1)_STAMPS)/2_3_floorplan_tapcell: $$(FLOW_DIR)/common/rows.tcl
-$$($(1)_STAMPS)/2_4_floorplan_pdn: $$(FLOW_DIR)/$(1)/pdn.tcl $$(wildcard $$(FLOW_DIR)/$(1)/supply.tcl)
-$$($(1)_STAMPS)/3_1_place_gp_skip_io: $$(FLOW_DIR)/common/scan_stitch.tcl
-$$($(1)_STAMPS)/3_2_place_iop: $$(FLOW_DIR)/$(1)/pins.tcl
-$$($(1)_STAMPS)/4_1_cts: $$(FLOW_DIR)/common/post_cts.tcl $$(wildcard $$(FLOW_DIR)/$(1)/post_cts.tcl)
-$$($(1)_STAMPS)/5_1_grt: $$(wildcard $$(FLOW_DIR)/$(1)/diodes.tcl)
-$$($(1)_STAMPS)/5_2_route: $$(wildcard $$(FLOW_DIR)/$(1)/antennas.tcl)
+$$($(1)_STAMPS)/2_4_floorplan_pdn:     $$(FLOW_DIR)/$(1)/pdn.tcl $$(wildcard $$(FLOW_DIR)/$(1)/supply.tcl)
+$$($(1)_STAMPS)/3_1_place_gp_skip_io:  $$(FLOW_DIR)/common/scan_stitch.tcl
+$$($(1)_STAMPS)/3_2_place_iop:         $$(FLOW_DIR)/$(1)/pins.tcl
+$$($(1)_STAMPS)/4_1_cts:               $$(FLOW_DIR)/common/post_cts.tcl $$(wildcard $$(FLOW_DIR)/$(1)/post_cts.tcl) \
+                                       $$($(1)_SHIFT_SDC)
+$$($(1)_STAMPS)/5_1_grt:               $$(wildcard $$(FLOW_DIR)/$(1)/diodes.tcl)
+$$($(1)_STAMPS)/5_2_route:             $$(wildcard $$(FLOW_DIR)/$(1)/antennas.tcl)
 
-$$($(1)_HOOKS):
-	rm -f $$($(1)_RESULTS)/$$(@F).odb
-	mkdir -p $$(@D)
-	touch $$@
+$$($(1)_HOOKS): FORCE
+	$$(call content_stamp,rm -f $$($(1)_RESULTS)/$$(@F).odb)
 
 .PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
 $(1)-floorplan: $$($(1)_INPUTS) $$($(1)_HOOKS) $$($(1)_BLOCKS)
 	$$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) floorplan
 
-$(1)-place: $$($(1)_INPUTS) $$($(1)_HOOKS) $$($(1)_BLOCKS)
+$(1)-place: $$($(1)_STAMPS)/3_place_views
+
+# The stock flow is asked on every call, and the placed database keeps its
+# date when nothing was redone, so its views are written only after a change.
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_INPUTS) $$($(1)_HOOKS) $$($(1)_BLOCKS) FORCE
 	$$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) place
+
+$$($(1)_STAMPS)/3_place_scripts: $$(FLOW_DIR)/common/report_placed.tcl $$(FLOW_DIR)/common/picture.tcl FORCE
+	$$(call content_stamp)
+
+$$($(1)_STAMPS)/3_place_views: $$($(1)_RESULTS)/3_place.odb $$($(1)_STAMPS)/3_place_scripts
 	ODB_FILE=$$($(1)_RESULTS)/3_place.odb DEF_FILE=$$($(1)_PLACED_DEF) \
 	  $$(PNR_EXE) -no_init -exit $$(FLOW_HOME)/scripts/write_def.tcl
 	ODB_FILE=$$($(1)_RESULTS)/3_place.odb VERILOG_FILE=$$($(1)_PLACED_V) \
@@ -79,6 +96,7 @@ $(1)-place: $$($(1)_INPUTS) $$($(1)_HOOKS) $$($(1)_BLOCKS)
 	  LAYOUT_IMAGE=$$($(1)_REPORTS)/3_place.png \
 	  $$($(1)_FLOW) OPENROAD_EXE=$$(PICTURE_EXE) RUN_SCRIPT=$$(FLOW_DIR)/common/picture.tcl \
 	  RUN_LOG_NAME_STEM=3_picture run
+	touch $$@
 
 $(1)-cts: $(1)-place
 	$$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) cts
@@ -137,6 +155,10 @@ $(PARTITION_SIGNOFF_LEF): $(PARTITION_LEF)
 kde_engine_BLOCKS   := $(PARTITION_LEF) $(PARTITION_LIBS) $(PARTITION_SIGNOFF_LEF)
 kde_engine_SETTINGS := PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_SIGNOFF_LEF=$(PARTITION_SIGNOFF_LEF)
 
+# The PHY's views, and the shift-mode SDC read by the top's clock tree step
+kde_engine_VIEWS     := $(abspath views/rx_phy/rx_phy.lef views/rx_phy/rx_phy_slow.lib views/rx_phy/rx_phy_fast.lib)
+kde_engine_SHIFT_SDC := $(abspath constraints/kde_engine.shift.sdc)
+
 # Only the top has hooks in its routing stages
 kde_engine_ROUTE_HOOKS := 5_1_grt 5_2_route
 
@@ -154,8 +176,10 @@ kde_engine-check: kde_partition-check
 .PHONY: kde_partition-abstract
 kde_partition-abstract: $(PARTITION_LEF)
 
-$(PARTITION_LEF) $(PARTITION_LIBS) &: $(kde_partition_RESULTS)/$(ABSTRACT_STAGE).odb constraints/kde_partition.views.sdc \
-    $(FLOW_DIR)/common/abstract.tcl
+$(kde_partition_STAMPS)/abstract: constraints/kde_partition.views.sdc $(FLOW_DIR)/common/abstract.tcl FORCE
+	$(call content_stamp,,$(ABSTRACT_STAGE))
+
+$(PARTITION_LEF) $(PARTITION_LIBS) &: $(kde_partition_RESULTS)/$(ABSTRACT_STAGE).odb $(kde_partition_STAMPS)/abstract
 	mkdir -p $(PARTITION_VIEWS)
 	for corner in slow typ fast; do \
 	  ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_SDC=$(abspath constraints/kde_partition.views.sdc) \

@@ -109,4 +109,7 @@ sign-off of both levels. Other targets:
 | make kde_partition-final kde_partition-abstract kde_engine-final | both levels to GDS, and the partition's abstract and timing views |
 | make signoff | every level rebuilt to GDS, then the whole sign-off of the partition and of the top |
 
-build/ is a working folder and is never committed.
+build/ is a working folder and is never committed. Each stage of synthesis
+and layout is redone when the content of its inputs changes, not their dates.
+The hashes are kept in build/LEVEL/stamps, so a fresh checkout beside an old
+build/ redoes nothing.
