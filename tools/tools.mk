@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # tools.mk : synthesis, equivalence and simulator commands
 # -----------------------------------------------------------------------------
-# Included by the Makefile, which defines BUILD.
+# Included by the Makefile, which defines BUILD and content_stamp.
 
 # -----------------------------------------------------------------------------
 # Tools
@@ -63,26 +63,36 @@ kde_engine_RESETS := core_rst_n phy_rst_n sc_rst_n
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
-define synthesize_level
-	@mkdir -p $(@D)
-	rm -rf $(@D)/stages
-	SYNTH_TOP=$(1) \
+# A level is synthesized again when its stamp changes, which holds the hash
+# of its sources, SDC, script and settings.
+synth_settings = SYNTH_TOP=$(1) \
 	SYNTH_RTL="$($(1)_RTL)" \
 	SYNTH_SDC=constraints/$(1).func.sdc \
-	SYNTH_OUT=$(@D) \
 	SYNTH_CELL_LIB=$(KIT_SLOW_LIB) \
 	SYNTH_MACRO_LIBS="$($(1)_LIBS)" \
 	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $($(1)_LEFS)" \
 	SYNTH_BLACKBOXES="$($(1)_BOXES)" \
-	SYNTH_RESETS="$($(1)_RESETS)" \
+	SYNTH_RESETS="$($(1)_RESETS)"
+
+define synthesize_level
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	$(call synth_settings,$(1)) SYNTH_OUT=$(@D) \
 	$(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth_results.txt
 endef
 
-$(BUILD)/kde_partition/synth/synth.v: $(PARTITION_RTL) constraints/kde_partition.func.sdc tools/synth.tcl
+$(BUILD)/kde_partition/stamps/synth: $(PARTITION_RTL) constraints/kde_partition.func.sdc tools/synth.tcl FORCE
+	$(call content_stamp,,$(call synth_settings,kde_partition))
+
+$(BUILD)/kde_partition/synth/synth.v: $(BUILD)/kde_partition/stamps/synth
 	$(call synthesize_level,kde_partition)
 
-$(BUILD)/kde_engine/synth/synth.v: $(ENGINE_RTL) constraints/kde_engine.func.sdc tools/synth.tcl $(PHY_SLOW_LIB) $(PHY_LEF)
+$(BUILD)/kde_engine/stamps/synth: $(ENGINE_RTL) constraints/kde_engine.func.sdc tools/synth.tcl \
+    $(PHY_SLOW_LIB) $(PHY_LEF) FORCE
+	$(call content_stamp,,$(call synth_settings,kde_engine))
+
+$(BUILD)/kde_engine/synth/synth.v: $(BUILD)/kde_engine/stamps/synth
 	$(call synthesize_level,kde_engine)
 
 # -----------------------------------------------------------------------------
