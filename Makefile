@@ -8,6 +8,7 @@ LEVELS  := kde_partition kde_engine
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all model check-model sram-sources synth bench mutants early place check layout handoff signoff ci ci-flow clean
@@ -43,21 +44,9 @@ check: kde_partition-check kde_engine-check
 # ----------------------------------------------------------------------------
 layout: kde_partition-final kde_partition-abstract kde_engine-final
 
-HANDOFF := $(BUILD)/handoff
-
+# The hand-off set of both levels and the PHY, and its read-back check
 handoff: layout
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/kde_partition $(HANDOFF)/kde_engine $(HANDOFF)/rx_phy
-	cp $(kde_partition_RESULTS)/6_final.gds $(HANDOFF)/kde_partition/kde_partition.gds
-	cp $(kde_partition_RESULTS)/6_final.v $(HANDOFF)/kde_partition/kde_partition.v
-	cp $(kde_partition_RESULTS)/6_final.spef $(HANDOFF)/kde_partition/kde_partition.spef
-	cp $(PARTITION_LEF) $(PARTITION_LIBS) $(HANDOFF)/kde_partition/
-	cp constraints/kde_partition.*.sdc $(HANDOFF)/kde_partition/
-	cp $(kde_engine_RESULTS)/6_final.gds $(HANDOFF)/kde_engine/kde_engine.gds
-	cp $(kde_engine_RESULTS)/6_final.v $(HANDOFF)/kde_engine/kde_engine.v
-	cp $(kde_engine_RESULTS)/6_final.spef $(HANDOFF)/kde_engine/kde_engine.spef
-	cp constraints/kde_engine.*.sdc $(HANDOFF)/kde_engine/
-	cp views/rx_phy/rx_phy.lef views/rx_phy/rx_phy_*.lib $(HANDOFF)/rx_phy/
+	$(MAKE) --no-print-directory handoff-set
 
 # The README's picture, rendered from the top's final DEF
 doc/layout.png: kde_engine-picture

@@ -1,0 +1,174 @@
+# ----------------------------------------------------------------------------
+# handoff.mk : hand-off set of both levels and its read-back check
+# ----------------------------------------------------------------------------
+# Included by the Makefile after flow/flow.mk. The Makefile's handoff target
+# builds the layout first and then handoff-set.
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+SIGNOFF         ?= signoff
+STA_EXE         ?= sta
+PYTHON          ?= python3
+
+# Sign-off's extraction corner and the kit's library corners behind each view
+HANDOFF_EXTRACTION_slow := slow_1p08V_125C
+HANDOFF_EXTRACTION_typ  := typ_1p20V_25C
+HANDOFF_EXTRACTION_fast := fast_1p32V_m40C
+HANDOFF_CELLS_slow      := slow_1p08V_125C
+HANDOFF_CELLS_typ       := typ_1p20V_25C
+HANDOFF_CELLS_fast      := fast_1p32V_m40C
+HANDOFF_SRAMS_slow      := slow_1p08V_125C
+HANDOFF_SRAMS_typ       := typ_1p20V_25C
+HANDOFF_SRAMS_fast      := fast_1p32V_m55C
+
+# Liberty of each level's macros and cells at each corner
+#   $(1) level, $(2) corner
+handoff_macro_libs = $(SRAM_DIR)/lib/$(SRAM_1P)_$(HANDOFF_SRAMS_$(2)).lib \
+  $(if $(filter kde_engine,$(1)),$(SRAM_DIR)/lib/$(SRAM_2P)_$(HANDOFF_SRAMS_$(2)).lib \
+    views/rx_phy/rx_phy_$(2).lib $(PARTITION_VIEWS)/kde_partition_$(2).lib)
+handoff_libs = $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_$(2)).lib $(call handoff_macro_libs,$(1),$(2))
+
+.PHONY: handoff-set handoff-check handoff-extraction
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# The SPEF of each corner is sign-off's own extraction of the routed layout,
+# in a run of its own folder, together with sign-off's export of the routed
+# netlist that the SPEF names. A whole sign-off extracts in the same way.
+#   $(1) level
+define handoff_extraction
+$(1)_EXTRACTION := $$(BUILD)/signoff/handoff_$(1)
+
+$$($(1)_EXTRACTION)/report.json: $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.gds \
+    | $$(if $$(filter kde_engine,$(1)),$$(BUILD)/signoff/handoff_kde_partition/report.json)
+	$$(SIGNOFF) run signoff/$(1).toml --only parasitics -j $$(HANDOFF_THREADS) --out $$(@D)
+	$$(foreach corner,$$(HANDOFF_CORNERS),test -s $$(@D)/parasitics/$$(HANDOFF_EXTRACTION_$$(corner)).spef &&) \
+	  test -s $$(@D)/layout/final.v && test -s $$(@D)/layout/final.pg.v
+
+handoff-extraction: $$($(1)_EXTRACTION)/report.json
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_extraction,$(level))))
+
+# ----------------------------------------------------------------------------
+# Layout, netlist and parasitics of each level
+# ----------------------------------------------------------------------------
+#   $(1) level
+define handoff_level
+$(1)_HANDOFF := $$(HANDOFF)/$(1)
+$(1)_HANDOFF_FILES := $$($(1)_HANDOFF)/$(1).gds $$($(1)_HANDOFF)/$(1).v $$($(1)_HANDOFF)/$(1).pg.v \
+  $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1)_$$(corner).spef) \
+  $$(foreach mode,$$(HANDOFF_MODES),$$($(1)_HANDOFF)/$(1).$$(mode).sdc)
+
+$$($(1)_HANDOFF)/$(1).gds: $$($(1)_RESULTS)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_HANDOFF)/$(1).v: $$($(1)_EXTRACTION)/report.json
+	mkdir -p $$(@D)
+	cp $$($(1)_EXTRACTION)/layout/final.v $$@
+
+$$($(1)_HANDOFF)/$(1).pg.v: $$($(1)_EXTRACTION)/report.json
+	mkdir -p $$(@D)
+	cp $$($(1)_EXTRACTION)/layout/final.pg.v $$@
+
+$$($(1)_HANDOFF)/$(1)_%.spef: $$($(1)_EXTRACTION)/report.json
+	mkdir -p $$(@D)
+	cp $$($(1)_EXTRACTION)/parasitics/$$(HANDOFF_EXTRACTION_$$*).spef $$@
+
+# Each mode's constraints with the reference registers of its port budgets
+# written out, read against the netlist and every corner's extraction
+$$($(1)_HANDOFF)/$(1).%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl \
+    $$($(1)_HANDOFF)/$(1).v $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1)_$$(corner).spef) \
+    $$(if $$(filter kde_engine,$(1)),$$(PARTITION_LIBS))
+	HANDOFF_TOP=$(1) HANDOFF_NETLIST=$$($(1)_HANDOFF)/$(1).v HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
+	  HANDOFF_CORNERS="$$(HANDOFF_CORNERS)" \
+	  $$(foreach corner,$$(HANDOFF_CORNERS),HANDOFF_LIBS_$$(corner)="$$(call handoff_libs,$(1),$$(corner))" \
+	    HANDOFF_SPEF_$$(corner)=$$($(1)_HANDOFF)/$(1)_$$(corner).spef) \
+	  $$(STA_EXE) -no_init -no_splash -threads $$(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
+	  > $$($(1)_HANDOFF)/.$(1).$$*.sdc.log 2>&1 || { tail -n 20 $$($(1)_HANDOFF)/.$(1).$$*.sdc.log; exit 1; }
+	rm -f $$($(1)_HANDOFF)/.$(1).$$*.sdc.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Partition views, as the top was built and signed off with them
+# ----------------------------------------------------------------------------
+kde_partition_HANDOFF_VIEWS := $(kde_partition_HANDOFF)/kde_partition.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(kde_partition_HANDOFF)/kde_partition_$(corner).lib)
+
+$(kde_partition_HANDOFF_VIEWS) &: $(PARTITION_LEF) $(PARTITION_LIBS)
+	mkdir -p $(kde_partition_HANDOFF)
+	cp $(PARTITION_LEF) $(PARTITION_LIBS) $(kde_partition_HANDOFF)/
+
+# ----------------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------------
+# Each corner's timing view is written in a session of its own, because a
+# session holding several corners gives the fast view the slow clock-to-output.
+# The top's own settings name no typical library, so the typical corner gets
+# its macros' views here.
+kde_engine_HANDOFF_VIEWS := $(kde_engine_HANDOFF)/kde_engine.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(kde_engine_HANDOFF)/kde_engine_$(corner).lib)
+
+$(kde_engine_HANDOFF_VIEWS) &: $(kde_engine_RESULTS)/6_final.odb constraints/kde_engine.views.sdc \
+    $(FLOW_DIR)/common/handoff_views.tcl $(kde_engine_EXTRACTION)/report.json $(PARTITION_LIBS)
+	rm -f $(kde_engine_HANDOFF_VIEWS)
+	mkdir -p $(kde_engine_HANDOFF)
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  VIEWS_SDC=$(abspath constraints/kde_engine.views.sdc) VIEWS_DIR=$(abspath $(kde_engine_HANDOFF)) \
+	  VIEWS_SPEF=$(abspath $(kde_engine_EXTRACTION)/parasitics/$(HANDOFF_EXTRACTION_$(corner)).spef) \
+	  $(kde_engine_FLOW) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(HANDOFF_THREADS) CORNERS=$(corner) \
+	    ADDITIONAL_TYP_LIBS="$(abspath $(call handoff_macro_libs,kde_engine,typ))" \
+	    RUN_SCRIPT=$(FLOW_DIR)/common/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views_$(corner) run \
+	    > /dev/null; \
+	  test -s $(kde_engine_HANDOFF)/kde_engine_$(corner).lib \
+	    || { tail -n 20 $(kde_engine_WORK)/logs/$(LAYOUT_KIT)/kde_engine/base/handoff_views_$(corner).log; exit 1; };)
+	test -s $(kde_engine_HANDOFF)/kde_engine.lef
+
+# ----------------------------------------------------------------------------
+# PHY views
+# ----------------------------------------------------------------------------
+# The model reads its words from the testbench package
+rx_phy_HANDOFF_FILES := $(addprefix $(HANDOFF)/rx_phy/,README.rst rx_phy.lef rx_phy_model.sv \
+  kde_tb_pkg.sv $(foreach corner,$(HANDOFF_CORNERS),rx_phy_$(corner).lib))
+
+$(HANDOFF)/rx_phy/%: views/rx_phy/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/rx_phy/kde_tb_pkg.sv: tb/kde_tb_pkg.sv
+	mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Whole set and its read-back
+# ----------------------------------------------------------------------------
+HANDOFF_FILES := $(kde_engine_HANDOFF_FILES) $(kde_engine_HANDOFF_VIEWS) \
+  $(kde_partition_HANDOFF_FILES) $(kde_partition_HANDOFF_VIEWS) $(rx_phy_HANDOFF_FILES)
+
+handoff-set: $(HANDOFF_FILES)
+	rm -f $(HANDOFF)/MANIFEST.txt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check
+	{ echo "source $$(git describe --always --dirty --abbrev=40)"; \
+	  $(foreach level,$(LEVELS),echo "layout $(level) 6_final.def $$(sha256sum < $($(level)_RESULTS)/6_final.def | cut -d' ' -f1)";) \
+	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)); } > $(HANDOFF)/MANIFEST.txt
+
+# The top's port budgets, read back from its slow and fast views and from its
+# netlist, and its abstract against the routed layout
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
+HANDOFF_LIMITS    ?= signoff/kde_engine.limits.toml
+HANDOFF_PHY_RING  ?= 40
+
+handoff-check:
+	$(PYTHON) scripts/check_handoff.py --limits $(HANDOFF_LIMITS) --views $(kde_engine_HANDOFF) \
+	  --top kde_engine --work $(HANDOFF_CHECK_DIR) --sta $(STA_EXE) \
+	  --slow-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_slow).lib \
+	  --fast-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_fast).lib \
+	  --def $(kde_engine_RESULTS)/6_final.def --keep-out u_rx_phy:$(HANDOFF_PHY_RING) --phy-lef $(PHY_LEF) \
+	  --libs-slow $(call handoff_libs,kde_engine,slow) --libs-fast $(call handoff_libs,kde_engine,fast)
+

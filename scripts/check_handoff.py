@@ -1,0 +1,650 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_handoff.py : read-back of the top's hand-off views
+# -----------------------------------------------------------------------------
+import argparse
+import fnmatch
+import re
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+CHECKS = (("setup", "slow"), ("hold", "fast"))
+ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+SUPPLY_LAYER = "TopMetal2"
+SUPPLY_GAP_UM = 5.0
+EDGE_TOLERANCE_UM = 0.001
+
+
+class Failures:
+    def __init__(self):
+        self.items = []
+
+    def fail(self, text):
+        self.items.append(text)
+        print(f"FAIL  {text}")
+
+
+class Tee:
+    def __init__(self, *streams):
+        self.streams = streams
+
+    def write(self, text):
+        for stream in self.streams:
+            stream.write(text)
+
+    def flush(self):
+        for stream in self.streams:
+            stream.flush()
+
+
+# -----------------------------------------------------------------------------
+# Liberty
+# -----------------------------------------------------------------------------
+def closing_brace(text, start):
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+    raise ValueError("unbalanced braces")
+
+
+def liberty_pins(path):
+    """Pins of the one cell, each with its direction and related clock pins."""
+    text = Path(path).read_text()
+    pins = {}
+    for match in re.finditer(r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', text):
+        body = text[match.end() - 1:closing_brace(text, match.end() - 1) + 1]
+        direction = re.search(r"\bdirection\s*:\s*(\w+)", body)
+        if direction is None:
+            continue
+        related = set(re.findall(r'\brelated_pin\s*:\s*"?([^";\s]+)"?', body))
+        related.discard(match.group(1))
+        pins[match.group(1)] = {
+            "direction": direction.group(1),
+            "clock": re.search(r"\bclock\s*:\s*true", body) is not None,
+            "related": related,
+        }
+    return pins
+
+
+def insertion_delays(path):
+    """Late insertion delay of each clock pin at a sharp edge at the pin."""
+    text = Path(path).read_text()
+    templates = {}
+    for match in re.finditer(r"\blu_table_template\s*\(\s*(\w+)\s*\)\s*\{", text):
+        body = text[match.end() - 1:closing_brace(text, match.end() - 1) + 1]
+        index = re.search(r'\bindex_1\s*\(\s*"([^"]*)"', body)
+        if index:
+            templates[match.group(1)] = [float(value) for value in index.group(1).split(",")]
+    delays = {}
+    for match in re.finditer(r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', text):
+        body = text[match.end() - 1:closing_brace(text, match.end() - 1) + 1]
+        for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+            group = body[timing.end() - 1:closing_brace(body, timing.end() - 1) + 1]
+            if not re.search(r"\btiming_type\s*:\s*max_clock_tree_path\b", group):
+                continue
+            table = re.search(r'\bcell_rise\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}', group, re.S)
+            if table is None:
+                continue
+            index = re.search(r'\bindex_1\s*\(\s*"([^"]*)"', table.group(2))
+            index = [float(value) for value in index.group(1).split(",")] if index else templates.get(table.group(1))
+            values = re.search(r'\bvalues\s*\(\s*"([^"]*)"', table.group(2))
+            if index and values and index[0] == 0.0:
+                delays[match.group(1)] = float(values.group(1).split(",")[0])
+    return delays
+
+
+def bus_ports(pins):
+    """Ports by base name: direction and the bit indices, None for a scalar."""
+    ports = {}
+    for name, pin in pins.items():
+        bit = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base, index = (bit.group(1), int(bit.group(2))) if bit else (name, None)
+        ports.setdefault(base, {"direction": pin["direction"], "bits": []})["bits"].append(index)
+    return ports
+
+
+def wrapper_verilog(top, ports):
+    lines = [f"module {top}_readback ({', '.join(ports)});"]
+    for base, port in ports.items():
+        bits = port["bits"]
+        width = "" if bits == [None] else f"[{max(bits)}:{min(bits)}] "
+        lines.append(f"  {port['direction']} {width}{base};")
+    connections = ",\n".join(f"    .{base}({base})" for base in ports)
+    lines += [f"  {top} u_block (", connections, "  );", "endmodule", ""]
+    return "\n".join(lines)
+
+
+# -----------------------------------------------------------------------------
+# Budgets from the limits file
+# -----------------------------------------------------------------------------
+def func_entries(entries):
+    return [entry for entry in entries if "func" in entry.get("modes", ["func"])]
+
+
+def clock_entry(limits, name):
+    for entry in func_entries(limits.get("timing", {}).get("clock", [])):
+        if fnmatch.fnmatchcase(name, entry["name"]):
+            return entry
+    return None
+
+
+def port_groups(limits, pins, failures):
+    """One group for each budget that the limits give in func mode."""
+    groups = []
+    entries = func_entries(limits.get("timing", {}).get("port", []))
+    for side, key in (("input", "input_ns"), ("output", "output_ns")):
+        taken = set()
+        for entry in entries:
+            if key not in entry:
+                continue
+            names = sorted(name for name, pin in pins.items()
+                           if pin["direction"] == side and not pin["clock"] and name not in taken
+                           and fnmatch.fnmatchcase(name, entry["name"]))
+            label = f"{entry['name']} {'in' if side == 'input' else 'out'}"
+            if not names:
+                failures.fail(f"budget {label}: no {side} of the view matches {entry['name']}")
+                continue
+            taken.update(names)
+            clocks = set().union(*(pins[name]["related"] for name in names))
+            if len(clocks) != 1:
+                failures.fail(f"budget {label}: the view relates its ports to clocks {sorted(clocks) or 'none'}")
+                continue
+            low, high = entry[key]
+            groups.append({"label": label, "side": side, "ports": names, "clock": clocks.pop(),
+                           "min": float(low), "max": float(high)})
+    return groups
+
+
+def load(limits, failures):
+    driver, load_ff = None, None
+    for entry in limits.get("timing", {}).get("port", []):
+        if entry.get("name") == "*":
+            driver = entry.get("driver", driver)
+            load_ff = entry.get("load_ff", load_ff)
+    if driver is None or load_ff is None:
+        failures.fail("limits give no driver and load for the ports ([[timing.port]] name = \"*\")")
+    return driver, load_ff
+
+
+# -----------------------------------------------------------------------------
+# Timing run
+# -----------------------------------------------------------------------------
+STA_PROCS = r"""
+proc tcl_ports {names} {
+  set found {}
+  foreach name $names { lappend found [get_ports $name] }
+  return $found
+}
+
+proc worst {label check scene side ports} {
+  puts "SECTION $label $check $scene"
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  set direction [expr {$side eq "input" ? "-from" : "-to"}]
+  set ends [find_timing_paths $direction [tcl_ports $ports] -path_delay $delay -scenes $scene \
+              -sort_by_slack -group_path_count 1]
+  if {[llength $ends] == 0} {
+    puts "NOPATH $label $check $scene"
+    return
+  }
+  set end [lindex $ends 0]
+  set from [get_full_name [get_property $end startpoint]]
+  set to [get_full_name [get_property $end endpoint]]
+  puts [format "SLACK %s|%s|%s|%.4f|%s|%s" $label $check $scene [get_property $end slack] $from $to]
+}
+"""
+
+
+def sta_script(args, groups, clocks, insertion, driver, load_ff, verilog):
+    lines = [STA_PROCS, "define_corners slow fast"]
+    for corner, cells in (("slow", args.slow_cells), ("fast", args.fast_cells)):
+        lines.append(f"read_liberty -corner {corner} {cells}")
+        lines.append(f"read_liberty -corner {corner} {args.views}/{args.top}_{corner}.lib")
+    lines += [f"read_verilog {verilog}", f"link_design {args.top}_readback"]
+
+    for name, clock in clocks.items():
+        hold, setup = clock["uncertainty"]
+        lines += [f"create_clock -name {name} -period {clock['period']} [get_ports {name}]",
+                  f"set_clock_uncertainty -setup {setup} [get_clocks {name}]",
+                  f"set_clock_uncertainty -hold {hold} [get_clocks {name}]"]
+    # Clocks reach the block's pins with a sharp edge, so that the arrival at
+    # its registers is the late insertion delay that the view gives.
+    clock_ports = " ".join(clocks)
+    lines += ["set_propagated_clock [all_clocks]",
+              f"set_input_transition 0 [get_ports {{{clock_ports}}}]",
+              f"set_driving_cell -lib_cell {driver} [lsearch -all -inline -not -exact "
+              f"[all_inputs] [get_ports {{{clock_ports}}}]]",
+              f"set_load {load_ff / 1000.0} [all_outputs]"]
+
+    # Each budget counts from that arrival, as the mean arrival of the
+    # registers in the block's own constraints. Hold is then timed with the
+    # fast corner's values.
+    for check, scene in CHECKS:
+        side_delay = "-max" if check == "setup" else "-min"
+        for group in groups:
+            budget = group["max"] if check == "setup" else group["min"]
+            latency = insertion[group["clock"]][scene]
+            ports = " ".join("{" + port + "}" for port in group["ports"])
+            if group["side"] == "input":
+                value, command = budget + latency, "set_input_delay"
+            else:
+                value, command = budget - latency, "set_output_delay"
+            lines.append(f"{command} {side_delay} {value:.4f} -clock {group['clock']} [tcl_ports {{{ports}}}]")
+        for group in groups:
+            ports = " ".join("{" + port + "}" for port in group["ports"])
+            lines.append(f"worst {{{group['label']}}} {check} {scene} {group['side']} {{{ports}}}")
+    return "\n".join(lines) + "\n"
+
+
+def timing(args, limits, failures):
+    pins = {}
+    delays = {}
+    for corner in ("slow", "fast"):
+        view = Path(args.views) / f"{args.top}_{corner}.lib"
+        if not view.is_file():
+            failures.fail(f"view {view} is missing")
+            return None
+        pins[corner] = liberty_pins(view)
+        delays[corner] = insertion_delays(view)
+    if set(pins["slow"]) != set(pins["fast"]):
+        failures.fail("the slow and fast views have different pins")
+        return None
+    pins = pins["slow"]
+
+    groups = port_groups(limits, pins, failures)
+    clocks = {}
+    for group in groups:
+        entry = clock_entry(limits, group["clock"])
+        if entry is None:
+            failures.fail(f"limits give no func period for clock {group['clock']}")
+            continue
+        clocks[group["clock"]] = {"period": entry["period_ns"],
+                                  "uncertainty": entry.get("uncertainty_ns", [0.0, 0.0])}
+    insertion = {}
+    for name, clock in clocks.items():
+        insertion[name] = {corner: delays[corner].get(name) for corner in ("slow", "fast")}
+        if None in insertion[name].values():
+            failures.fail(f"the views give clock {name} no late insertion delay (max_clock_tree_path)")
+            continue
+        print(f"clock {name:9} period {clock['period']:7.3f} ns   late insertion delay "
+              f"slow {insertion[name]['slow']:.4f} ns, fast {insertion[name]['fast']:.4f} ns")
+    driver, load_ff = load(limits, failures)
+    if (not groups or driver is None or len(clocks) != len({group["clock"] for group in groups})
+            or any(None in values.values() for values in insertion.values())):
+        failures.fail("timing run not started")
+        return None
+
+    work = Path(args.work)
+    verilog = work / f"{args.top}_readback.v"
+    verilog.write_text(wrapper_verilog(args.top, bus_ports(pins)))
+    output, log = run_sta(args, "readback", sta_script(args, groups, clocks, insertion, driver, load_ff, verilog),
+                          failures)
+    slacks = read_slacks(output, groups, log, failures)
+
+    print(f"{'budget':14} {'ports':>5}  {'check':6} {'corner':6} {'limit ns':>9} {'slack ns':>9}  worst path")
+    for check, scene in CHECKS:
+        for group in groups:
+            key = (group["label"], check, scene)
+            if key not in slacks:
+                continue
+            limit = group["max"] if check == "setup" else group["min"]
+            value, start, end = slacks[key]
+            print(f"{group['label']:14} {len(group['ports']):5}  {check:6} {scene:6} {limit:9.3f} "
+                  f"{value:9.4f}  {start} -> {end}")
+            if value < 0:
+                failures.fail(f"{group['label']} {check} {scene}: slack {value:.4f} ns against a "
+                              f"budget of {limit} ns")
+    return groups, slacks
+
+
+def run_sta(args, name, text, failures):
+    work = Path(args.work)
+    script = work / f"{name}.tcl"
+    script.write_text(text)
+    log = work / f"{name}.log"
+    try:
+        run = subprocess.run([args.sta, "-no_init", "-no_splash", "-exit", str(script)],
+                             capture_output=True, text=True, timeout=args.timeout)
+        output = run.stdout + run.stderr
+        status = run.returncode
+    except subprocess.TimeoutExpired as expired:
+        output, status = str(expired.stdout or ""), "time-out"
+    log.write_text(output)
+    if status != 0:
+        failures.fail(f"timing run ended with status {status}, see {log}")
+    return output, log
+
+
+def read_slacks(output, groups, log, failures):
+    """Worst slack of every group and check; a missing one fails."""
+    slacks = {}
+    for match in re.finditer(r"^SLACK (.*)$", output, re.M):
+        label, check, scene, value, start, end = match.group(1).split("|")
+        slacks[(label, check, scene)] = (float(value), start, end)
+    sections = set(re.findall(r"^SECTION (.+)$", output, re.M))
+    for check, scene in CHECKS:
+        for group in groups:
+            if f"{group['label']} {check} {scene}" not in sections:
+                failures.fail(f"section {group['label']} {check} {scene} missing from {log}")
+            elif (group["label"], check, scene) not in slacks:
+                failures.fail(f"{group['label']} {check} {scene}: no timed path in {log}")
+    return slacks
+
+
+# -----------------------------------------------------------------------------
+# Netlist, parasitics and constraints of the set
+# -----------------------------------------------------------------------------
+def sdc_budgets(path, groups, failures):
+    """Each group's port delays in the set's SDC must be the budgets of the limits."""
+    delays = {}
+    pattern = re.compile(r"^set_(input|output)_delay\s+(-?[0-9.]+)\s+-clock\s+\[get_clocks\s+\{([^}]+)\}\]"
+                         r"\s+-(min|max)\b.*\[get_ports\s+\{([^}]+)\}\]\s*$")
+    for line in Path(path).read_text().splitlines():
+        match = pattern.match(line)
+        if match:
+            side, value, clock, bound, port = match.groups()
+            delays[(side, port, bound)] = (float(value), clock)
+    for group in groups:
+        for bound in ("min", "max"):
+            found = {delays.get((group["side"], port, bound)) for port in group["ports"]}
+            if found != {(group[bound], group["clock"])}:
+                failures.fail(f"{group['label']}: the set's SDC gives {bound} delays {sorted(map(str, found))[:3]}, "
+                              f"the limits {group[bound]} ns on {group['clock']}")
+
+
+def netlist_timing(args, groups, view_slacks, failures):
+    """The same budgets on the routed netlist, as the set's own SDC states them."""
+    handoff = Path(args.views)
+    constraints = handoff / f"{args.top}.func.sdc"
+    if not constraints.is_file():
+        failures.fail(f"{constraints} is missing")
+        return
+    sdc_budgets(constraints, groups, failures)
+    lines = [STA_PROCS, "define_corners slow fast"]
+    for corner, libs in (("slow", args.libs_slow), ("fast", args.libs_fast)):
+        for lib in libs:
+            lines.append(f"read_liberty -corner {corner} {lib}")
+    lines += [f"read_verilog {handoff}/{args.top}.v", f"link_design {args.top}"]
+    for corner in ("slow", "fast"):
+        lines.append(f"read_spef -corner {corner} {handoff}/{args.top}_{corner}.spef")
+    lines.append(f"read_sdc {handoff}/{args.top}.func.sdc")
+    for check, scene in CHECKS:
+        for group in groups:
+            ports = " ".join("{" + port + "}" for port in group["ports"])
+            lines.append(f"worst {{{group['label']}}} {check} {scene} {group['side']} {{{ports}}}")
+    output, log = run_sta(args, "netlist", "\n".join(lines) + "\n", failures)
+    slacks = read_slacks(output, groups, log, failures)
+
+    print(f"{'budget':14} {'check':6} {'corner':6} {'views ns':>9} {'netlist ns':>11}  worst path in the netlist")
+    for check, scene in CHECKS:
+        for group in groups:
+            key = (group["label"], check, scene)
+            if key not in slacks:
+                continue
+            value, start, end = slacks[key]
+            view = f"{view_slacks[key][0]:9.4f}" if key in view_slacks else f"{'none':>9}"
+            print(f"{group['label']:14} {check:6} {scene:6} {view} {value:11.4f}  {start} -> {end}")
+            if value < 0:
+                failures.fail(f"{group['label']} {check} {scene}: netlist slack {value:.4f} ns")
+
+
+# -----------------------------------------------------------------------------
+# LEF abstract against the routed layout
+# -----------------------------------------------------------------------------
+def numbers(text):
+    return [float(value) for value in text.split()]
+
+
+def parse_lef(path, macro):
+    text = Path(path).read_text()
+    block = re.search(rf"^MACRO {re.escape(macro)}\s*$(.*?)^END {re.escape(macro)}\s*$", text, re.S | re.M)
+    if block is None:
+        return None
+    body = block.group(1)
+    size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", body, re.M)
+    pins = {}
+    for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+        shapes = []
+        layer = None
+        for line in pin.group(2).splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((layer, *numbers(" ".join(words[1:5]))))
+        use = re.search(r"\bUSE\s+(\w+)", pin.group(2))
+        pins[pin.group(1)] = {"use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+    obstructions = {}
+    obs = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
+    if obs:
+        layer = None
+        for line in obs.group(1).splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                obstructions.setdefault(layer, []).append(tuple(numbers(" ".join(words[1:5]))))
+    return {"size": numbers(" ".join(size.groups())) if size else None, "pins": pins,
+            "obstructions": obstructions}
+
+
+def parse_def(path, instance):
+    """Die area, the named instance's placement, and every pin's shapes in um."""
+    units, die, placement, pins = None, None, None, {}
+    section = None
+    pin = None
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[0] == "DIEAREA":
+                die = [float(value) / units for value in re.findall(r"-?\d+", line)]
+            elif words[0] in ("COMPONENTS", "PINS"):
+                section = words[0]
+            elif words[0] == "END" and words[1:2] == [section]:
+                section = None
+                if words[1] == "PINS":
+                    break
+            elif section == "COMPONENTS" and words[:2] == ["-", instance]:
+                found = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", line)
+                if found:
+                    placement = (words[2], float(found.group(1)) / units, float(found.group(2)) / units,
+                                 found.group(3))
+            elif section == "PINS":
+                if words[0] == "-":
+                    pin = {"use": "SIGNAL", "shapes": [], "pending": []}
+                    pins[words[1]] = pin
+                use = re.search(r"\+\s+USE\s+(\w+)", line)
+                if use:
+                    pin["use"] = use.group(1)
+                layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if layer:
+                    pin["pending"].append((layer.group(1), *[float(value) / units for value in layer.groups()[1:]]))
+                place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", line)
+                if place:
+                    x, y = float(place.group(1)) / units, float(place.group(2)) / units
+                    for name, x0, y0, x1, y1 in pin["pending"]:
+                        pin["shapes"].append((name, x + x0, y + y0, x + x1, y + y1, place.group(3)))
+                    pin["pending"] = []
+    return {"die": die, "placement": placement, "pins": pins}
+
+
+def covered(box, rects):
+    """True where the union of rects covers box (a sweep over the cut lines)."""
+    x0, y0, x1, y1 = box
+    xs = sorted({x0, x1} | {value for rect in rects for value in (rect[0], rect[2]) if x0 < value < x1})
+    ys = sorted({y0, y1} | {value for rect in rects for value in (rect[1], rect[3]) if y0 < value < y1})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            x, y = (left + right) / 2, (bottom + top) / 2
+            if not any(rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3] for rect in rects):
+                return False
+    return True
+
+
+def edge_of(rect, width, height):
+    layer, x0, y0, x1, y1 = rect[:5]
+    if x0 <= EDGE_TOLERANCE_UM:
+        return "west"
+    if x1 >= width - EDGE_TOLERANCE_UM:
+        return "east"
+    if y0 <= EDGE_TOLERANCE_UM:
+        return "south"
+    if y1 >= height - EDGE_TOLERANCE_UM:
+        return "north"
+    return None
+
+
+def gap(first, second):
+    dx = max(second[1] - first[3], first[1] - second[3], 0.0)
+    dy = max(second[2] - first[4], first[2] - second[4], 0.0)
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def abstract(args, failures):
+    lef_path = Path(args.views) / f"{args.top}.lef"
+    lef = parse_lef(lef_path, args.top) if lef_path.is_file() else None
+    if lef is None or lef["size"] is None:
+        failures.fail(f"no abstract of {args.top} with a SIZE in {lef_path}")
+        return
+    layout = parse_def(args.def_file, args.keep_out.split(":")[0])
+    width, height = lef["size"]
+
+    print("SECTION abstract outline")
+    die = layout["die"]
+    if die is None or abs(die[2] - die[0] - width) > EDGE_TOLERANCE_UM or abs(die[3] - die[1] - height) > EDGE_TOLERANCE_UM:
+        failures.fail(f"abstract outline {width} x {height} um differs from the layout's die {die}")
+    else:
+        print(f"outline       {width:.2f} x {height:.2f} um, as the layout's die")
+
+    print("SECTION abstract pins")
+    if set(lef["pins"]) != set(layout["pins"]):
+        missing = sorted(set(layout["pins"]) - set(lef["pins"]))
+        extra = sorted(set(lef["pins"]) - set(layout["pins"]))
+        failures.fail(f"abstract pins differ from the layout's: missing {missing[:5]}, extra {extra[:5]}")
+    edges = {}
+    for name, pin in sorted(lef["pins"].items()):
+        placed = layout["pins"].get(name)
+        if placed is None:
+            continue
+        if any(shape[5] != "N" for shape in placed["shapes"]):
+            failures.fail(f"pin {name}: placement orientation other than N is not read")
+            continue
+        ours = sorted(tuple(round(value, 3) if isinstance(value, float) else value for value in shape)
+                      for shape in pin["shapes"])
+        theirs = sorted(tuple(round(value, 3) if isinstance(value, float) else value for value in shape[:5])
+                        for shape in placed["shapes"])
+        if ours != theirs:
+            failures.fail(f"pin {name}: abstract shapes {ours[:2]} differ from the layout's {theirs[:2]}")
+        for shape in pin["shapes"]:
+            edge = edge_of(shape, width, height)
+            if edge is None:
+                failures.fail(f"pin {name}: shape {shape} does not reach the outline")
+            edges.setdefault(edge, set()).add(name)
+    print("pins          " + ", ".join(f"{edge} {len(names)}" for edge, names in sorted(edges.items(), key=str)))
+
+    print("SECTION abstract supplies")
+    supplies = {name: pin for name, pin in lef["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    for name in ("VDD", "VSS", "VDDA", "VSSA"):
+        if name not in supplies or not supplies[name]["shapes"]:
+            failures.fail(f"supply pin {name} is missing")
+    for name, pin in supplies.items():
+        layers = {shape[0] for shape in pin["shapes"]}
+        if layers != {SUPPLY_LAYER}:
+            failures.fail(f"supply pin {name} is on {sorted(layers)}, not on {SUPPLY_LAYER} alone")
+    closest = None
+    for analog in ("VDDA", "VSSA"):
+        for digital in ("VDD", "VSS"):
+            for first in supplies.get(analog, {}).get("shapes", []):
+                for second in supplies.get(digital, {}).get("shapes", []):
+                    distance = gap(first, second)
+                    if closest is None or distance < closest[0]:
+                        closest = (distance, analog, digital)
+    if closest is None:
+        failures.fail("no analog and digital supply pins to compare")
+    elif closest[0] < SUPPLY_GAP_UM:
+        failures.fail(f"{closest[1]} lies {closest[0]:.2f} um from {closest[2]}, under {SUPPLY_GAP_UM} um")
+    else:
+        counts = ", ".join(f"{name} {len(pin['shapes'])}" for name, pin in sorted(supplies.items()))
+        print(f"supplies      {counts} on {SUPPLY_LAYER}; {closest[1]} {closest[0]:.2f} um from {closest[2]} at the closest")
+
+    print("SECTION abstract keep-out")
+    instance, ring = args.keep_out.split(":")
+    placement = layout["placement"]
+    macro = parse_lef(args.phy_lef, placement[0]) if placement else None
+    if placement is None or macro is None or macro["size"] is None:
+        failures.fail(f"no placement or abstract of {instance}")
+        return
+    if placement[3] not in ("N", "FS"):
+        failures.fail(f"{instance}: orientation {placement[3]} is not read")
+        return
+    ring = float(ring)
+    x, y = placement[1], placement[2]
+    keep_out = (max(x - ring, 0.0), max(y - ring, 0.0),
+                min(x + macro["size"][0] + ring, width), min(y + macro["size"][1] + ring, height))
+    open_layers = [layer for layer in ROUTING_LAYERS
+                   if not covered(keep_out, lef["obstructions"].get(layer, []))]
+    if open_layers:
+        failures.fail(f"keep-out of {instance} {keep_out} is open on {open_layers}")
+    else:
+        print(f"keep-out      {instance} with its {ring:g} um ring, x {keep_out[0]:.2f} to {keep_out[2]:.2f}, "
+              f"y {keep_out[1]:.2f} to {keep_out[3]:.2f} um, blocked on {ROUTING_LAYERS[0]} to {ROUTING_LAYERS[-1]}")
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--slow-cells", required=True)
+    parser.add_argument("--fast-cells", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--keep-out", required=True, help="INSTANCE:RING_UM")
+    parser.add_argument("--phy-lef", required=True)
+    parser.add_argument("--libs-slow", nargs="+", required=True, help="Liberty of the netlist's cells and macros")
+    parser.add_argument("--libs-fast", nargs="+", required=True)
+    parser.add_argument("--timeout", type=float, default=600)
+    args = parser.parse_args()
+
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    sys.stdout = Tee(sys.stdout, open(work / "report.txt", "w"))
+
+    failures = Failures()
+    with open(args.limits, "rb") as file:
+        limits = tomllib.load(file)
+
+    print(f"read-back of {args.top} from {args.views}")
+    print("SECTION views")
+    result = timing(args, limits, failures)
+    print("SECTION netlist")
+    if result:
+        netlist_timing(args, *result, failures)
+    else:
+        failures.fail("netlist run not started, for want of port groups")
+    abstract(args, failures)
+
+    if failures.items:
+        print(f"FAIL  read-back of {args.top}: {len(failures.items)} faults")
+        return 1
+    print(f"PASS  read-back of {args.top}: every port budget met at slow (setup) and fast (hold) "
+          f"by the views and the netlist, abstract as laid out")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
