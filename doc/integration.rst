@@ -6,14 +6,24 @@ The engine is delivered as one hardened block, a strip of 5,121.12 by
 805.14 um that lies between the chip's event builder to the north and its
 slow-control block to the south, with the receive PHY at the west end near the
 pads. It contains the PHY, three SRAM macros at the top level and four copies
-of the partition kde_partition. The Specification gives its function,
-floorplan and timing, and the Interface Specification its ports and registers.
+of the partition kde_partition. These notes give what the chip needs to place,
+connect, constrain and test it, and name the files of the hand-off set. The
+Specification gives the block's function and the Interface Specification its
+ports and registers.
 
-1 Hard Macros
--------------
+Tables that come from the layout are written by ``make handoff-doc`` from the
+hand-off set and name the commit and the layout they were read from. They
+must be written again whenever the layout is rebuilt.
 
-Table 1 lists the hard macros of the top level and their orientations. No
-macro is rotated by 90 degrees, because the SRAMs have their signal pins on
+1 Outline and Placement
+-----------------------
+
+The outline is 5,121.12 by 805.14 um (4.12 mm²). It is placed unrotated (R0),
+with its north edge toward the event builder and its west end, which holds
+the PHY, toward the pads. The abstract declares no symmetry, so no other
+orientation is allowed, and the pins would otherwise face the wrong
+neighbours. Table 1 lists the hard macros inside it and their orientations.
+No macro is rotated by 90 degrees, because the SRAMs have their signal pins on
 Metal2 and their supply straps on Metal4, both vertical.
 
 .. table:: Table 1. Hard macros of the top level
@@ -31,115 +41,154 @@ Inside each partition the four banks (RM_IHPSG13_1P_512x32_c2_bm_bist) sit in
 the corners. The north pair is in R0 with pins facing south, and the south
 pair in MX with pins facing north.
 
-The PHY has a keep-out ring of 40 um. It holds no standard cells and no routes
-but the PHY's own, and nothing crosses the PHY below TopMetal2. The chip's
-routes to the lanes and to VDDA/VSSA reach the PHY from the west edge.
+2 Pins
+------
 
-2 Views
--------
+The result link leaves on the north edge above the ranker, and the register
+port, the slow clocks, the resets and the test ports enter on the west part of
+the south edge. core_clk enters at mid-strip on the south edge, and the
+serial lanes and the PHY supply on the west edge.
 
-The block is handed over with the views of Table 2, built from the repository
-by make.
+.. generated pins, table 2
 
-.. table:: Table 2. Hand-off views of kde_engine
+Table 2 lists the signal pins by edge, from the abstract of the hand-off set
+of commit 7571bf2 (top layout 6ffdc7be). Positions are pin centres in um from
+the south-west corner of the outline, a bus range runs over all its bits, and
+sizes are x by y.
 
-   ==========  ==========================================================================
-   View        Contents
-   ==========  ==========================================================================
-   GDS         the full layout, the partitions and the SRAMs merged in
-   LEF         abstract with pins on their edges, routing blocked up to TopMetal1 and
-               the supply on TopMetal2
-   Liberty     timing at the slow (1.08 V, 125 C) and fast corners
-   netlist     the routed Verilog netlist, the partitions as instances of kde_partition
-   SPEF        parasitics of the top and of the partition
-   SDC         the constraints by mode, with the port budgets of the Interface
-               Specification, section 1
-   ==========  ==========================================================================
+.. table:: Table 2. Signal pins by edge
 
-The partition kde_partition has separate views, which the top uses. Its LEF
-abstract has the ``bc_`` pins on the south edge and the ``out_`` pins on the
-north edge of its spine, on Metal2 and Metal4, its clk pin in the spine and
-its supply pins on TopMetal1, and it blocks Metal1 to Metal5. Its Liberty
-views, one for each of the slow, typical and fast corners in func mode, give
-the timing at its boundary flops and the insertion delay of its clock tree.
-The top is timed against them, and the flat timing run reads the netlists and
-parasitics of both levels together with the PHY's views.
+   =====  ==============  ==============  ==========  ====================
+   Edge   Ports           Layers          Size (um)   Position (um)
+   =====  ==============  ==============  ==========  ====================
+   north  res_data (64)   Metal2, Metal4  0.2 x 0.72  x 1238.40 to 1312.32
+   north  res_valid       Metal4          0.2 x 0.72  x 1243.20
+   north  res_ready       Metal4          0.2 x 0.72  x 1243.68
+   south  phy_rst_n       Metal4          0.2 x 0.72  x 612.00
+   south  scan_en         Metal2          0.2 x 0.72  x 612.00
+   south  scan_clk        Metal2          0.2 x 0.72  x 905.28
+   south  scan_out (24)   Metal2, Metal4  0.2 x 0.72  x 919.20 to 1441.92
+   south  scan_in (24)    Metal2, Metal4  0.2 x 0.72  x 947.04 to 1445.76
+   south  scan_mode       Metal2          0.2 x 0.72  x 1103.52
+   south  sc_rst_n        Metal2          0.2 x 0.72  x 1115.04
+   south  cfg_wdata (32)  Metal2, Metal4  0.2 x 0.72  x 1120.80 to 1244.16
+   south  cfg_addr (16)   Metal2, Metal4  0.2 x 0.72  x 1131.84 to 1255.68
+   south  cfg_we          Metal2          0.2 x 0.72  x 1179.36
+   south  core_rst_n      Metal2          0.2 x 0.72  x 1202.40
+   south  sc_clk          Metal2          0.2 x 0.72  x 1226.40
+   south  cfg_req         Metal2          0.2 x 0.72  x 1275.36
+   south  cfg_rdata (32)  Metal2, Metal4  0.2 x 0.72  x 1287.84 to 1375.20
+   south  cfg_ack         Metal2          0.2 x 0.72  x 1303.68
+   south  cfg_err         Metal2          0.2 x 0.72  x 1320.96
+   south  core_clk        Metal2          0.2 x 0.72  x 2556.00
+   west   lane_p (2)      Metal3          1 x 0.2     y 419.58 to 433.02
+   west   lane_n (2)      Metal3          1 x 0.2     y 422.94 to 436.38
+   =====  ==============  ==============  ==========  ====================
 
-The abstract gives each input's gate area on Metal5 alone, where the
-partition's own wiring reaches it, so a router checking antennas against it
-does not see the top's lower-metal wiring to the pin. The top therefore
+.. end generated pins
+
+The abstract blocks every layer over the whole outline, so each pin is reached
+from outside the outline on its own layer. In sign-off every digital input is
+driven by sg13g2_buf_4 and every output is loaded with 20 fF, as by an on-chip
+neighbour. The chip's drivers and loads at these pins must be no weaker and no
+heavier. The serial lanes are analog and carry no timing. Inside the block
+each lane runs straight to its PHY pin along a Metal3 track left open across
+the PHY's keep-out ring.
+
+2.1 Antennas
+~~~~~~~~~~~~
+
+The abstract gives each input's gate area on the layer at which the block's
+own wiring reaches the gate, often Metal5. A router that checks antennas
+against it therefore does not count the chip's wiring on lower metals against
+that gate. The top meets the same limit at the partitions' abstracts. It
 places an antenna diode (sg13g2_antennanp) beside each of the 508 partition
-inputs before global routing, and repairs antennas once more against a copy
-of the abstract with the gate counted on every layer.
+inputs before global routing, and repairs antennas once more against a copy of
+the partition abstract with the gate counted on every layer. The chip must do
+the same at the engine's digital inputs, or check its wires to them with the
+gate counted on every layer.
 
-The PHY's LEF and Liberty views are written by the team from the figures in
-section 8. In the RTL a stub module rx_phy with ports only stands for the PHY
-in synthesis, and a simulation model of the same name replaces it in the
-testbench.
-
-3 Pin Edges
------------
-
-The ports are placed on the edges given in Table 3. The result link faces the
-event builder to the north, and the register port faces the slow-control block
-to the south.
-
-.. list-table:: Table 3. Pin edges
-   :header-rows: 1
-   :widths: 65 35
-
-   * - Ports
-     - Edge
-   * - res_data, res_valid, res_ready
-     - north, above the ranker
-   * - cfg_req, cfg_we, cfg_addr, cfg_wdata, cfg_ack, cfg_rdata, cfg_err, sc_clk
-     - south, west part
-   * - core_rst_n, phy_rst_n, sc_rst_n
-     - south, west part
-   * - scan_clk, scan_en, scan_mode, scan_in, scan_out
-     - south, west part
-   * - core_clk
-     - south, mid-strip
-   * - lane_p, lane_n, VDDA, VSSA
-     - west
-   * - VDD, VSS
-     - west and east, at the TopMetal2 strap ends
-
-4 Clocks
+3 Clocks
 --------
 
-The engine takes three clocks from outside, and the PHY makes the fourth.
-Table 4 gives their sources, and the Specification, section 3.1, their
-periods. They are asynchronous to one another, and no phase relation between
-them is needed.
+The engine takes three clocks from the chip, and the PHY makes the fourth
+(phy_clk), which does not leave the block. The clocks are asynchronous to one
+another, and no phase relation between them is needed. Table 3 gives what
+each clock needs from the chip.
 
-.. table:: Table 4. Clocks
+.. table:: Table 3. Clocks from the chip
 
-   ========  ============================  ================================
-   Clock     Source                        Enters
-   ========  ============================  ================================
-   core_clk  chip clock                    south edge, mid-strip
-   sc_clk    slow-control block            south edge
-   scan_clk  tester, stopped outside test  south edge
-   phy_clk   PHY word_clk                  inside, from the PHY's east face
-   ========  ============================  ================================
+   ========  ======================  ========================  ======================  ============================================
+   Clock     Source                  Function mode             Test mode               Registers
+   ========  ======================  ========================  ======================  ============================================
+   core_clk  chip clock              8.695 ns (115 MHz)        40 ns (25 MHz)          dispatcher, partitions, ranker, registers
+   sc_clk    slow-control block      50 ns (20 MHz)            40 ns (25 MHz)          sc side of the register port
+   scan_clk  tester                  stopped                   40 ns (25 MHz)          PHY domain in place of the word clock
+   ========  ======================  ========================  ======================  ============================================
 
+Every clock was signed off with a 50% duty cycle, 0.3 ns of setup and 0.05 ns
+of hold uncertainty, and 5% OCV derates, so the chip's clock jitter must fit
+within that uncertainty. Each clock pin is driven in sign-off by sg13g2_buf_4.
 core_clk runs from its pin along the south channel as a buffered trunk to the
-top region and to each partition. The block's Liberty view gives its insertion
-delay for the chip's clock tree. phy_clk does not leave the block.
+top region and to each partition, whose own tree the top balances against.
 
-5 Resets and Power-Up
+The port budgets of section 5 count from the arrival of the clock at the
+block's registers, which the timing views give as the late insertion delay of
+each clock pin. The chip's registers that talk to the block must therefore be
+clocked at the block's pin edge plus this delay.
+
+.. generated insertion, table 4
+
+Table 4 gives the late insertion delay of each clock from its pin to the
+block's registers, as the timing views of the hand-off set of commit 7571bf2
+(top layout 6ffdc7be) state it for a sharp edge at the pin.
+
+.. table:: Table 4. Insertion delay by corner (ns)
+
+   ========  =====  =======  =====
+   Clock     Slow   Typical  Fast
+   ========  =====  =======  =====
+   core_clk  2.845  1.751    1.160
+   sc_clk    0.492  0.320    0.226
+   ========  =====  =======  =====
+
+.. end generated insertion
+
+Sign-off's mean arrival at the top's registers, with each clock pin driven by
+sg13g2_buf_4, lies within 0.04 ns of these values at every corner (sign-off
+timing of the hand-off layout, Hand-Off Views and Their Read-Back). The early
+insertion delay of core_clk in the views, 2.08 ns at the slow corner, comes
+from the partitions' registers behind their own clock trees and is not the
+reference of any budget.
+
+4 Resets and Power-Up
 ---------------------
 
-Each of the three resets is asynchronous and active low, and each must be held
-for the minimum length of the Specification, section 3.3. The engine releases
-each one through a synchronizer, so the chip needs no reset sequencer for it.
+Each of the three resets is asynchronous and active low, and each is released
+inside the block through a two-stage synchronizer of its own domain, so the
+chip needs no reset sequencer. Table 5 gives each reset's domain and minimum
+length. The length is set by the slowest clock, because a reset reaches the
+other domains only through synchronizers. The clocks must therefore run while
+a reset is asserted.
+
+.. table:: Table 5. Resets
+
+   ==========  ===================================================  ==========  ==============================================
+   Reset       Domain                                               Minimum     Release
+   ==========  ===================================================  ==========  ==============================================
+   core_rst_n  core_clk, the partitions, the register port's core   200 ns      two-stage synchronizer on core_clk
+               side
+   phy_rst_n   phy_clk, the capture registers and the FIFO write    200 ns      two-stage synchronizer on phy_clk, and the
+               side                                                             PHY's own rst_n pin directly
+   sc_rst_n    sc side of the register port                         200 ns      two-stage synchronizer on sc_clk
+   ==========  ===================================================  ==========  ==============================================
+
 At power-up the following sequence applies.
 
 #. Bring up VDD/VSS and VDDA/VSSA with core_rst_n, phy_rst_n and sc_rst_n held
    low, and scan_mode and scan_en at 0.
 #. Start core_clk and sc_clk.
-#. Hold the three resets low for at least that length while both clocks run.
+#. Hold the three resets low for at least 200 ns while both clocks run.
 #. Release the resets, in any order.
 #. Load KERNEL, FLOOR, the pixel map and the banks through the register port.
    The engine is idle after reset, because CTRL.run is 0.
@@ -147,47 +196,169 @@ At power-up the following sequence applies.
    open tracks.
 
 A reset of one domain alone is defined, and the Specification, section 3.3,
-gives what it clears. A reset crosses to the other domains only through
-synchronizers, so their clocks must run while it is asserted. A core reset
-alone therefore needs the PHY word clock running.
+gives what it clears. A core reset alone needs the PHY word clock running. In
+test mode the synchronizers are bypassed and each reset acts directly from
+its port.
+
+5 Port Budgets
+--------------
+
+Each budget is the time that the chip takes outside the block, counted from
+the arrival of the clock at the block's registers (Table 4). The minimum of 0
+ns means that an input must not change before that arrival, and that the chip
+must not capture an output before it. Table 6 gives the budgets and the modes
+in which sign-off holds them, at every corner.
+
+.. table:: Table 6. Port budgets
+
+   ======================================  ========  ========================  =======================================
+   Ports                                   Clock     Budget                    Mode
+   ======================================  ========  ========================  =======================================
+   res_ready                               core_clk  3.9 ns input, 0 ns min    function and test
+   res_data, res_valid                     core_clk  3.5 ns output, 0 ns min   function and test
+   cfg_req, cfg_we, cfg_addr, cfg_wdata    sc_clk    22 ns input, 0 ns min     function and test
+   cfg_ack, cfg_rdata, cfg_err             sc_clk    22 ns output, 0 ns min    function and test
+   scan_en                                 all       16 ns input, 0 ns min     test (8.694 ns bound in function mode)
+   scan_in                                 chain's   16 ns input, 0 ns min     test (8.694 ns bound in function mode)
+   scan_out                                chain's   16 ns output, 0 ns min    test (8.694 ns bound in function mode)
+   core_rst_n, phy_rst_n, sc_rst_n         none      one period of the domain  asynchronous, no hold check
+   lane_p, lane_n                          none      analog                    no timing
+   ======================================  ========  ========================  =======================================
+
+The SDC of each mode in the hand-off set states these budgets with the
+reference register named at each port, so that the chip's timer needs no
+helper. The record Hand-Off Views and Their Read-Back gives the slack that the
+block's views and its netlist leave against them.
 
 6 Scan
 ------
 
 The block has 24 scan chains, and scan_in[i] and scan_out[i] belong to chain
-i. The Specification, section 13, gives which chain serves which partition or
-clock domain. Each chain stays in one clock domain, and no top chain is longer
-than a partition's chain.
+i. Each chain stays in one clock domain, no chain ends on the first stage of a
+synchronizer, and no top chain is longer than a partition's chain.
 
-In test, scan_mode is held at 1 and scan_en selects shift. The tester drives
-core_clk, sc_clk and scan_clk at 25 MHz, and scan_clk replaces the PHY word
-clock through the scan clock mux. The reset synchronizers are bypassed, so the
-three reset ports act directly, and the clock gates are held open. In function
-mode scan_mode and scan_en must be tied to 0, and scan_in may be tied to 0.
+.. generated chains, table 7
+
+Table 7 lists the scan chains by port index, with their shift clocks and flop
+counts from the scan stitching of the hand-off set of commit 7571bf2 (top
+layout 6ffdc7be).
+
+.. table:: Table 7. Scan chains
+
+   =================  =========================================  ===========  =====
+   scan_in, scan_out  Chain                                      Shift clock  Flops
+   =================  =========================================  ===========  =====
+   0, 4, 8, 12        partition chain 0, u_electron to u_proton  core_clk     237
+   1, 5, 9, 13        partition chain 1, u_electron to u_proton  core_clk     237
+   2, 6, 10, 14       partition chain 2, u_electron to u_proton  core_clk     237
+   3, 7, 11, 15       partition chain 3, u_electron to u_proton  core_clk     236
+   16                 top (phy_clk domain)                       scan_clk     171
+   17                 top                                        sc_clk       90
+   18 to 20           top                                        core_clk     183
+   21 to 23           top                                        core_clk     182
+   =================  =========================================  ===========  =====
+
+.. end generated chains
+
+Table 8 gives the settings of the test ports and clocks in each mode.
+
+.. table:: Table 8. Test-mode settings
+
+   ==================  ===========================  =================================================
+   Signal              Function mode                Shift and capture
+   ==================  ===========================  =================================================
+   scan_mode           tied to 0                    held at 1
+   scan_en             tied to 0                    1 in shift, 0 in capture
+   scan_in             may be tied to 0             chain inputs, 16 ns budget
+   scan_out            carry no function data       chain outputs, 16 ns budget
+   scan_clk            stopped                      25 MHz, replaces the PHY word clock
+   core_clk, sc_clk    115 MHz and 20 MHz           25 MHz, each from its own pin
+   resets              through their synchronizers  act directly from their ports
+   clock gates         opened by their enables      held open by the test enable
+   ==================  ===========================  =================================================
 
 7 Supplies
 ----------
 
-VDD and VSS are fed at the ends of the block's TopMetal2 straps on its west
-and east edges, where the chip grid joins. The straps are sized for feeding
-from both ends, and no digital strap crosses the PHY. The static IR-drop
-budget of each level (Specification, section 11) is measured from the strap
-ends.
+VDD and VSS are fed at both ends of the block's TopMetal2 straps, on its west
+and east edges, where the chip grid joins each strap end. The straps are 12 um
+wide at a 40 um pitch and are sized for feeding from both ends. No digital
+strap crosses the PHY, so the west edge has no VDD or VSS pin level with the
+PHY's keep-out. VDDA and VSSA enter on TopMetal2 at the west edge and run
+straight east on TopMetal2, 10 um wide, to the PHY's supply pins. They are not
+joined to the digital grid, and the chip must route them from its pads to
+these pins apart from VDD and VSS.
 
-VDDA and VSSA enter on TopMetal2 at the west edge and run to the PHY's supply
-pins only. They are not joined to the digital grid.
+.. generated supplies, table 9
 
-The kit's TopMetal2 spacing rule TM2.bR (Specification, section 11) also
-applies where the chip's TopMetal2 meets the block's straps and the VDDA/VSSA
-feed.
+Table 9 gives the supply connection points, from the abstract of the hand-off
+set of commit 7571bf2 (top layout 6ffdc7be). Sizes are x by y, and centres are
+in um from the south edge.
 
-8 PHY Figures
--------------
+.. table:: Table 9. Supply connection points
+
+   ====  ====  ====  =========  =========  =============================================
+   Net   Edge  Pins  Layer      Size (um)  Centres (um)
+   ====  ====  ====  =========  =========  =============================================
+   VDD   west  10    TopMetal2  20 x 12    y 33.78 to 193.78, 633.78 to 793.78, every 40
+   VDD   east  20    TopMetal2  20 x 12    y 33.78 to 793.78, every 40
+   VSS   west  10    TopMetal2  20 x 12    y 13.78 to 213.78, 653.78 to 773.78, every 40
+   VSS   east  20    TopMetal2  20 x 12    y 13.78 to 773.78, every 40
+   VDDA  west  1     TopMetal2  10 x 10    y 318.38
+   VSSA  west  1     TopMetal2  10 x 10    y 538.38
+   ====  ====  ====  =========  =========  =============================================
+
+.. end generated supplies
+
+The engine's static IR-drop budget is 2% of the supply, shared evenly between
+the partition and the top (1.0% each), because their drops add. Both are
+measured with the strap ends of Table 9 as ideal sources, so the drop in the
+chip's grid up to the strap ends lies outside the engine's budget and is left
+to the chip. The whole sign-off of commit 399fb59 measured 0.06% in the
+partition and 0.47% at the top, 0.53 points of the 2%. VDDA and VSSA have a
+budget of 1.0% at 25 mA inside the block.
+
+The kit's TopMetal2 spacing rule TM2.bR (lines wider than 5 um keep 5 um from
+a neighbour that runs beside them for over 50 um) also applies where the
+chip's TopMetal2 meets the strap ends and the VDDA/VSSA pins.
+
+8 PHY Keep-Out and Routing over the Strip
+-----------------------------------------
+
+The PHY has a keep-out ring of 40 um. It holds no standard cells and no routes
+but the PHY's own, and nothing crosses the PHY below TopMetal2. Table 10 gives
+the PHY and its keep-out in the outline.
+
+.. generated keep-out, table 10
+
+Table 10 gives the PHY and its keep-out in the outline, from the routed layout
+of the hand-off set of commit 7571bf2 (top layout 6ffdc7be).
+
+.. table:: Table 10. PHY keep-out
+
+   =====================  ===========  ===============  ================
+   Area                   Orientation  x (um)           y (um)
+   =====================  ===========  ===============  ================
+   PHY (u_rx_phy)         R0           40.00 to 490.00  268.38 to 588.38
+   keep-out (40 um ring)               0.00 to 530.00   228.38 to 628.38
+   =====================  ===========  ===============  ================
+
+.. end generated keep-out
+
+The chip routes nothing over the strip. The abstract blocks Metal1 to
+TopMetal2 over the whole outline, which keeps the PHY's keep-out at the chip
+level too, and the block's TopMetal2 straps leave no room for a chip wire
+beside them under TM2.bR. The chip's routes to the lanes and to VDDA/VSSA reach
+the PHY from the west edge.
+
+9 PHY Figures and Estimates
+---------------------------
 
 The PHY is the mixed-signal team's two-lane 2.3 Gb/s 8b/10b receiver. Its
-views in this block were written from the figures of Table 5.
+views in this block were written by the project from the figures of Table 11,
+not by the vendor.
 
-.. table:: Table 5. PHY figures as modelled
+.. table:: Table 11. PHY figures as modelled
 
    ===========================  ========================================================================
    Item                         Figure
@@ -203,9 +374,80 @@ views in this block were written from the figures of Table 5.
    supply                       25 mA from its own 1.2 V pair, VDDA/VSSA, and no digital supply pins
    ===========================  ========================================================================
 
-rx_valid marks a word in the cycle, and rx_error marks a word with a code or
-disparity error. rx_enable comes from CTRL.rx_enable through a two-stage
-synchronizer into phy_clk and a flop. Figures that rest on these views, in
-particular the slack at the PHY's pins and the IR drop at its supply pins, are
-estimates until the mixed-signal team's views replace them. The one-page
-report to that team gives both for each layout.
+The figures of Table 12 rest on these views and are estimates until the
+mixed-signal team's own views replace them. The port budgets of section 5 do
+not pass through the PHY.
+
+.. table:: Table 12. Figures that rest on the PHY's views
+
+   ================================  ===========================================  =================================================
+   Figure                            Value                                        Source
+   ================================  ===========================================  =================================================
+   slack at the PHY pins             +0.140 ns at the worst (rx_enable hold,      Receive PHY Interface: Timing and Supply,
+                                     fast corner)                                 layouts of commit ddecba5
+   static drop on VDDA and VSSA      1.631 mV each (0.136%) at 25 mA              Receive PHY Interface: Timing and Supply,
+                                                                                  layouts of commit ddecba5
+   power of the top                  158.7 mW, typical corner, workload window,   Whole Sign-Off of Both Levels, commit 399fb59
+                                     the PHY by its Liberty view
+   ================================  ===========================================  =================================================
+
+10 Hand-Off Set
+---------------
+
+``make handoff`` builds both levels to GDS and then the set of Table 13 in
+build/handoff/. The per-corner parasitics are sign-off's own extraction of the
+routed layout. make runs it with ``signoff run ... --only parasitics`` in a
+folder of its own (build/signoff/handoff_kde_engine and handoff_kde_partition)
+once the layout is built, and takes the routed netlist from the same run, so
+that the SPEF names its nets. A whole sign-off extracts in the same way. The
+top's timing views are written one corner to a session, because a session
+that holds several corners gives the fast view the slow clock-to-output, and
+from constraints without driving cells, which the view writer would count
+into every arc. The set ends with the read-back check, which times the views
+and the netlist against the port budgets at the slow (setup) and fast (hold)
+corners and compares the abstract with the routed layout, and with
+MANIFEST.txt, which holds the source commit, the layouts' DEF hashes and a
+SHA-256 of every file.
+
+Corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C, nominal
+RC) and fast (1.32 V, -40 C, minimum RC). The SRAMs' fast views are
+characterized at -55 C. The kit's extraction rules are nominal only, so
+sign-off takes the maximum and minimum RC as 1.12 and 0.88 times the nominal
+capacitance.
+
+.. table:: Table 13. Files of the hand-off set
+
+   ==============================================  ==========================================================
+   File                                            Contents
+   ==============================================  ==========================================================
+   MANIFEST.txt                                    source commit, layout DEF hashes, SHA-256 of every file
+   kde_engine/kde_engine.gds                       the full layout, with the partitions and SRAMs merged in
+                                                   and the PHY cell empty
+   kde_engine/kde_engine.lef                       abstract of sections 2, 7 and 8
+   kde_engine/kde_engine_slow.lib, _typ, _fast     timing views in the function mode
+   kde_engine/kde_engine.v                         routed netlist, with the partitions as instances of
+                                                   kde_partition and the PHY as rx_phy
+   kde_engine/kde_engine.pg.v                      the same netlist with supply pins
+   kde_engine/kde_engine_slow.spef, _typ, _fast    parasitics of each corner
+   kde_engine/kde_engine.func.sdc, .shift.sdc      constraints of each mode, reference registers named
+   kde_partition/kde_partition.gds                 the partition's layout, also merged into the top's
+   kde_partition/kde_partition.lef                 the partition's abstract, as the top was built with it
+   kde_partition/kde_partition_slow.lib, _typ,     the partition's timing views, as the top was signed off
+   _fast                                           with them
+   kde_partition/kde_partition.v, .pg.v            the partition's routed netlist, without and with supply
+                                                   pins
+   kde_partition/kde_partition_slow.spef, _typ,    the partition's parasitics of each corner
+   _fast
+   kde_partition/kde_partition.func.sdc,           the partition's constraints of each mode, reference
+   .shift.sdc                                      registers named
+   rx_phy/README.rst                               marks the PHY's views as the project's, not the vendor's
+   rx_phy/rx_phy.lef                               the PHY's abstract
+   rx_phy/rx_phy_slow.lib, _typ, _fast             the PHY's timing views
+   rx_phy/rx_phy_model.sv                          the PHY's behavioural model
+   rx_phy/kde_tb_pkg.sv                            the testbench package whose queue feeds the model
+   ==============================================  ==========================================================
+
+For a flat timing run, the top's netlist and SPEF are read together with the
+partition's, each partition's SPEF under its instance path, and the PHY by its
+Liberty view. The chip merges the PHY's layout from the mixed-signal team into
+the empty rx_phy cell of the GDS.

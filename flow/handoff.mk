@@ -172,3 +172,14 @@ handoff-check:
 	  --def $(kde_engine_RESULTS)/6_final.def --keep-out u_rx_phy:$(HANDOFF_PHY_RING) --phy-lef $(PHY_LEF) \
 	  --libs-slow $(call handoff_libs,kde_engine,slow) --libs-fast $(call handoff_libs,kde_engine,fast)
 
+# ----------------------------------------------------------------------------
+# Layout tables of the integration notes
+# ----------------------------------------------------------------------------
+# Written from the set that make handoff left, whose manifest names the
+# commit and the layout. Run after make handoff, then commit the notes.
+.PHONY: handoff-doc
+handoff-doc:
+	$(PYTHON) scripts/handoff_tables.py --doc doc/integration.rst --views $(kde_engine_HANDOFF) \
+	  --top kde_engine --manifest $(HANDOFF)/MANIFEST.txt --def $(kde_engine_RESULTS)/6_final.def \
+	  --phy-lef $(PHY_LEF) --keep-out u_rx_phy:$(HANDOFF_PHY_RING) \
+	  --chains $(kde_engine_REPORTS)/scan_chains.txt --partition-chains $(kde_partition_REPORTS)/scan_chains.txt
