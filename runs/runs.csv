@@ -16,3 +16,6 @@ G4,2026-12-25_whole_signoff.rst,ddecba5,kde_partition,sign-off,0.282,0,0.070,,0,
 G5,2026-12-25_whole_signoff.rst,ddecba5,kde_engine,sign-off,1.561,0,0.062,,0,142737,SIGNOFF PASS; 8163 placed cells; flat setup 0.839
 G6,2026-12-25_whole_signoff.rst,399fb59,kde_partition,sign-off (make signoff),0.282,0,0.070,,0,151125,SIGNOFF PASS; mutants 90% and 95%
 G7,2026-12-25_whole_signoff.rst,399fb59,kde_engine,sign-off (make signoff),1.561,0,0.062,,0,142737,SIGNOFF PASS; own checks pass
+H1,2026-12-25_handoff_views.rst,7571bf2,kde_engine,hand-off views read-back,1.842,,0.124,,,,port groups only; setup slow and hold fast; PASS
+H2,2026-12-25_handoff_views.rst,7571bf2,kde_engine,hand-off netlist with set SDC,1.699,,0.114,,,,port groups only; within 0.01 ns of sign-off
+H3,2026-12-25_handoff_views.rst,7571bf2,kde_engine,sign-off slack clocks (hand-off layout),1.561,0,0.062,,,,port groups 1.690 setup and 0.116 hold
