@@ -85,6 +85,11 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan flops and chains are inserted after synthesis"
 
+[[allow]]
+what   = "constant_output"
+names  = ["res_data[21]", "res_data[22]", "res_data[44]", "res_data[45]", "res_data[46]"]
+reason = "T[r0] and the margin are 21 bits wide, zero-extended into the result word's 24-bit and 23-bit fields"
+
 # ============================================================================
 # Power
 # ============================================================================
