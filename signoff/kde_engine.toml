@@ -135,3 +135,68 @@ scheme = "other"
 from   = ["core_rst_n", "phy_rst_n", "sc_rst_n"]
 modes  = ["shift"]
 reason = "scan mode bypasses the reset synchronizers, so the tester drives each domain's reset from its port"
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+# Each fault must make one of the project's own checks fail. Those that
+# damage a copy of the layout run only with --release.
+[[fault]]
+name    = "queue_count_reset"
+patch   = "tests/faults/queue_count_reset.patch"
+command = "make xcheck"
+says    = "res_valid is x"
+
+[[fault]]
+name    = "fifo_address_reset"
+patch   = "tests/faults/fifo_address_reset.patch"
+command = "make sram-sources"
+says    = "write pins reach u_hit_fifo.wr_addr_q["
+
+[[fault]]
+name    = "clock_leaf_detour"
+build   = "python3 tests/faults/plant.py spef-net build/signoff/kde_engine/parasitics clknet_leaf_9_core_clk 20"
+command = "make clock-spread"
+says    = "FAIL  core_clk spread over 0.25 ns at slow"
+release = true
+needs   = ["build/signoff/kde_partition/parasitics/slow_1p08V_125C.spef",
+           "build/signoff/kde_partition/parasitics/fast_1p32V_m40C.spef",
+           "build/signoff/kde_engine/parasitics/slow_1p08V_125C.spef",
+           "build/signoff/kde_engine/parasitics/fast_1p32V_m40C.spef",
+           "build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.v",
+           "build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.def",
+           "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.v",
+           "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def"]
+
+[[fault]]
+name    = "strap_off_track"
+build   = "python3 tests/faults/plant.py def-stripe build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def VDD TopMetal2 12 1000 318.78 1060 318.78"
+command = "make tm2-spacing"
+says    = "TM2.bR: 1 pairs under 5.0 um"
+release = true
+needs   = ["build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def"]
+
+[[fault]]
+name    = "analog_feed_narrow"
+build   = "python3 tests/faults/plant.py def-width build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def VDDA TopMetal2 1"
+command = "make flat-timing phy-report"
+says    = "PHY interface: VDDA drop"
+release = true
+needs   = ["build/signoff/kde_partition/parasitics/slow_1p08V_125C.spef",
+           "build/signoff/kde_partition/parasitics/fast_1p32V_m40C.spef",
+           "build/signoff/kde_engine/parasitics/slow_1p08V_125C.spef",
+           "build/signoff/kde_engine/parasitics/fast_1p32V_m40C.spef",
+           "build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.v",
+           "build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.def",
+           "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.v",
+           "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def"]
+
+[[fault]]
+name    = "buffer_in_ring"
+build   = "python3 tests/faults/plant.py def-component build/kde_engine/results/ihp-sg13g2/kde_engine/base/3_place.def rebuffer1577 520.8 366.66"
+command = "make kde_engine-check"
+says    = "no cell in the PHY and its 40 um ring (1 found)"
+release = true
+needs   = ["build/kde_partition/results/ihp-sg13g2/kde_partition/base/3_place.def",
+           "build/kde_partition/synth/synth.v",
+           "build/kde_engine/results/ihp-sg13g2/kde_engine/base/3_place.def"]

@@ -66,3 +66,47 @@ load_ff    = 20
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan flops and chains are inserted after the floorplan"
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+# Each fault must make one of the project's own checks fail. Those that
+# damage a copy of the layout run only with --release.
+[[fault]]
+name    = "bank_address_reset"
+patch   = "tests/faults/bank_address_reset.patch"
+command = "make sram-sources"
+says    = "write pins reach addr_q["
+
+[[fault]]
+name    = "output_detour"
+build   = "python3 tests/faults/plant.py spef-net build/signoff/kde_partition/parasitics out_valid 80"
+command = "make flat-timing"
+says    = "FAIL  flat timing func slow"
+release = true
+needs   = ["build/signoff/kde_partition/parasitics/slow_1p08V_125C.spef",
+           "build/signoff/kde_partition/parasitics/fast_1p32V_m40C.spef",
+           "build/signoff/kde_engine/parasitics/slow_1p08V_125C.spef",
+           "build/signoff/kde_engine/parasitics/fast_1p32V_m40C.spef",
+           "build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.v",
+           "build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.def",
+           "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.v",
+           "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def"]
+
+[[fault]]
+name    = "scan_net_open"
+build   = "python3 tests/faults/plant.py verilog-open build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.v SCD net1438"
+command = "make scan-shift"
+says    = "checked 270 mismatches 270"
+release = true
+needs   = ["build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.v",
+           "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.v"]
+
+[[fault]]
+name    = "output_pin_south"
+build   = "python3 tests/faults/plant.py def-pin build/kde_partition/results/ihp-sg13g2/kde_partition/base/3_place.def out_valid 463.2 0.36"
+command = "make kde_partition-check"
+says    = "out_valid on south at 463.2"
+release = true
+needs   = ["build/kde_partition/results/ihp-sg13g2/kde_partition/base/3_place.def",
+           "build/kde_partition/synth/synth.v"]
