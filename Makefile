@@ -28,7 +28,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all model check-model sram-sources synth bench mutants early place check layout handoff signoff ci ci-flow clean
+.PHONY: all model check-model sram-sources synth bench mutants early place check layout handoff signoff release ci ci-flow clean
 
 all: handoff
 
@@ -69,16 +69,29 @@ handoff: layout
 doc/layout.png: kde_engine-picture
 	cp $(kde_engine_REPORTS)/6_final.png $@
 
+# Each run empties its own folder, so the checks of the routed layouts and the
+# planted faults read a copy of the extracted corners.
+keep_parasitics = rm -rf $(BUILD)/parasitics/$(1) && mkdir -p $(BUILD)/parasitics/$(1) && \
+  cp $(BUILD)/signoff/$(1)/parasitics/*.spef $(BUILD)/parasitics/$(1)/
+
 # Both levels rebuilt to GDS, then the whole sign-off of each, partition first,
 # since the top's levels check reads the partition's report, and then the
 # project's own checks: the floorplan checks, which also list the scan chains,
 # and the checks of the routed layouts, which read sign-off's parasitics.
 signoff: layout
 	$(SIGNOFF) run signoff/kde_partition.toml -j 8
+	$(call keep_parasitics,kde_partition)
 	$(SIGNOFF) run signoff/kde_engine.toml -j 8
+	$(call keep_parasitics,kde_engine)
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory final-checks
 	$(MAKE) --no-print-directory xcheck
+
+# The release bars of both levels after a whole sign-off, with every planted
+# fault, the layout's included
+release: signoff
+	$(SIGNOFF) run signoff/kde_partition.toml --release -j 8 --out $(BUILD)/signoff/release_kde_partition
+	$(SIGNOFF) run signoff/kde_engine.toml --release -j 8 --out $(BUILD)/signoff/release_kde_engine
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used while working

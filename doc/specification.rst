@@ -644,20 +644,20 @@ two 16-bit times. A photon with start word s and count c uses points 2s to
 9 Floorplan
 -----------
 
-The engine is a strip of 5,121.12 by 805.14 um (6.4:1, 4.12 mm²) that runs
+The engine is a strip of 5,121.12 by 801.36 um (6.4:1, 4.10 mm²) that runs
 between the chip's event builder to the north and its slow-control block to
 the south. From west to east it holds the PHY in its keep-out ring, the top
 region and the four partitions in a row.
 
 The strip does not meet the stated shape of about 5:1 (about 5.2 by 1.06 mm).
 The partition's width is set by two banks side by side with the spine between
-them (893.28 um of core), and its height by 52% starting utilization at the
-9,379 synthesized cells of the partition at RTL freeze, which is much less
-than the estimated 15,000 cells. The strip is therefore long and low. A
-partition with its four banks in one column (4 x 191.34 um of height) and the
-logic band beside them would be about 734 by 773 um, which would give a strip
-of about 4,470 by 930 um, or 4.8:1. The outline is frozen with the RTL, so the
-row of side-by-side banks stands.
+them (893.28 um of core), and its height by 52% starting utilization at about
+9,300 synthesized cells, which is much less than the estimated 15,000 cells.
+The strip is therefore long and low. A partition with its four banks in one
+column (4 x 191.34 um of height) and the logic band beside them would be about
+734 by 773 um, which would give a strip of about 4,470 by 930 um, or 4.8:1.
+The floorplan was fixed with the RTL, so the row of side-by-side banks
+stands.
 
 ::
 
@@ -686,24 +686,26 @@ um), and each level has a core margin of 2 um, rounded in the same way.
    top region                5 um halo, two pixel maps (2 x 416.64 um) 60 um apart      918.72 um
                              and a 20 um channel, with the 702.83 um FIFO above them
    partition core width      two banks (2 x 416.64 um) and the 60 um spine              893.28 um
-   partition core height     cell area at 52% plus the banks, over the core width       627.48 um
-                                                                                        (166 rows)
-   logic band                core height less two banks (2 x 191.34 um)                 244.80 um
-   partition outline         core and margins                                           898.08 x 635.04 um
+   partition core height     cell area at 52% plus the banks, over the core width       623.70 um
+                                                                                        (165 rows)
+   logic band                core height less two banks (2 x 191.34 um)                 241.02 um
+   partition outline         core and margins                                           898.08 x 631.26 um
    partition row             4 x 898.08 + 3 x 20 um                                     3,652.32 um
    strip length              530 + 918.72 + 3,652.32 + 20 um east margin                5,121.12 um
-   strip height              80 + 635.04 + 80 um in whole rows (797.58 um) and margins   805.14 um
+   strip height              80 + 631.26 + 80 um in whole rows (793.80 um) and margins   801.36 um
    ========================  =========================================================  ==================
 
 The partition outline is set at 52% starting utilization, where utilization
 is the standard-cell area of the synthesized netlist over the core area less
-the macro area. The synthesized partition at RTL freeze has 124,458.8 um² of
-standard cells, and its four banks take 318,879.6 um². At 52% the core needs
-558,223 um², or 624.91 um of height at the core width. Rounded up to 166 rows,
-this gives a starting utilization of 51.51%. The track sums were later
-narrowed to their derived 21 bits (section 5.3), and the partition now
-synthesizes to 9,237 cells and 122,840 um² of standard cells, or 50.84% in
-the frozen outline.
+the macro area. The synthesized partition has 122,896.6 um² of standard cells
+(9,233 cells as the floorplan counts them), and its four banks take
+318,879.6 um². At 52% the core needs 555,219 um², or 621.55 um of height at
+the core width. Rounded up to 165 rows, this gives a starting utilization of
+51.58%. At RTL freeze the partition had 124,458.8 um² of standard cells and
+166 rows, for an outline of 898.08 by 635.04 um and a strip of 5,121.12 by
+805.14 um. Narrowing the track sums to their derived 21 bits (section 5.3)
+took one row off, so the partition is 0.6% and the strip 0.5% smaller than at
+freeze, inside the 1% that the outline limits allow.
 
 The PHY (450 by 320 um) sits at the west end with its serial and supply pins
 facing west and its parallel pins east. Its 40 um ring holds no standard cells

@@ -23,9 +23,10 @@ final-checks:
 # ----------------------------------------------------------------------------
 # Parasitics come from the last sign-off run of each level, which extracts
 # every corner from the final layout (slow with the maximum and fast with the
-# minimum capacitance). The flow's own SPEF holds the nominal values only.
-FLAT_TOP_SPEFS       ?= $(BUILD)/signoff/kde_engine/parasitics
-FLAT_PARTITION_SPEFS ?= $(BUILD)/signoff/kde_partition/parasitics
+# minimum capacitance), as make signoff keeps them. The flow's own SPEF holds
+# the nominal values only.
+FLAT_TOP_SPEFS       ?= $(BUILD)/parasitics/kde_engine
+FLAT_PARTITION_SPEFS ?= $(BUILD)/parasitics/kde_partition
 FLAT_TOP             ?= $(kde_engine_RESULTS)/6_final
 FLAT_PARTITION       ?= $(kde_partition_RESULTS)/6_final
 FLAT_DIR             ?= $(CHECKS_DIR)/flat_timing
@@ -111,9 +112,9 @@ scan-shift:
 	awk '$$1 == "chain" { printf "%x\n", $$3 }' $(SCAN_ENGINE_CHAINS) >> $(SCAN_DIR)/engine.hex
 	@status=0; \
 	$(call scan_shift_sim,0,$(FLAT_PARTITION).v,$(SCAN_DIR)/partition.hex,$(SCAN_DIR)/partition.log) || status=1; \
-	grep -E '^SCAN' $(SCAN_DIR)/partition.log || { tail -n 20 $(SCAN_DIR)/partition.log; status=1; }; \
+	grep -E 'SCAN' $(SCAN_DIR)/partition.log || { tail -n 20 $(SCAN_DIR)/partition.log; status=1; }; \
 	$(call scan_shift_sim,1,$(FLAT_PARTITION).v $(FLAT_TOP).v,$(SCAN_DIR)/engine.hex,$(SCAN_DIR)/engine.log) || status=1; \
-	grep -E '^SCAN' $(SCAN_DIR)/engine.log || { tail -n 20 $(SCAN_DIR)/engine.log; status=1; }; \
+	grep -E 'SCAN' $(SCAN_DIR)/engine.log || { tail -n 20 $(SCAN_DIR)/engine.log; status=1; }; \
 	grep -q '^SCAN PASS' $(SCAN_DIR)/partition.log && grep -q '^SCAN PASS' $(SCAN_DIR)/engine.log || status=1; \
 	exit $$status
 

@@ -85,6 +85,16 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan flops and chains are inserted after synthesis"
 
+# The strip's width and height, which the strip_aspect goal reads, are the
+# outline's
+[[goal]]
+figure = "width_um"
+value  = "die_width_um"
+
+[[goal]]
+figure = "height_um"
+value  = "die_height_um"
+
 [[allow]]
 what   = "constant_output"
 names  = ["res_data[21]", "res_data[22]", "res_data[44]", "res_data[45]", "res_data[46]"]
@@ -158,19 +168,18 @@ patch   = "tests/faults/fifo_address_reset.patch"
 command = "make sram-sources"
 says    = "write pins reach u_hit_fifo.wr_addr_q["
 
-# Sign-off's copy of the build keeps only the report of its own run folders,
-# so this check finds no parasitics there and fails even without the fault.
-# The catch was shown by hand (run record Planted Faults).
 [[fault]]
 name    = "clock_leaf_detour"
-build   = "python3 tests/faults/plant.py spef-net build/signoff/kde_engine/parasitics clknet_leaf_9_core_clk 20"
+build   = "python3 tests/faults/plant.py spef-net build/parasitics/kde_engine clknet_leaf_9_core_clk 20"
 command = "make clock-spread"
 says    = "FAIL  core_clk spread over 0.25 ns at slow"
 release = true
 needs   = ["build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.v",
            "build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.def",
            "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.v",
-           "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def"]
+           "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def",
+           "build/parasitics/kde_partition/slow_1p08V_125C.spef", "build/parasitics/kde_partition/fast_1p32V_m40C.spef",
+           "build/parasitics/kde_engine/slow_1p08V_125C.spef", "build/parasitics/kde_engine/fast_1p32V_m40C.spef"]
 
 [[fault]]
 name    = "strap_off_track"
@@ -180,9 +189,6 @@ says    = "TM2.bR: 1 pairs under 5.0 um"
 release = true
 needs   = ["build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def"]
 
-# Sign-off's copy of the build keeps only the report of its own run folders,
-# so this check finds no parasitics there and fails even without the fault.
-# The catch was shown by hand (run record Planted Faults).
 [[fault]]
 name    = "analog_feed_narrow"
 build   = "python3 tests/faults/plant.py def-width build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def VDDA TopMetal2 1"
@@ -192,11 +198,13 @@ release = true
 needs   = ["build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.v",
            "build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.def",
            "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.v",
-           "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def"]
+           "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def",
+           "build/parasitics/kde_partition/slow_1p08V_125C.spef", "build/parasitics/kde_partition/fast_1p32V_m40C.spef",
+           "build/parasitics/kde_engine/slow_1p08V_125C.spef", "build/parasitics/kde_engine/fast_1p32V_m40C.spef"]
 
 [[fault]]
 name    = "buffer_in_ring"
-build   = "python3 tests/faults/plant.py def-component build/kde_engine/results/ihp-sg13g2/kde_engine/base/3_place.def rebuffer1577 520.8 366.66"
+build   = "python3 tests/faults/plant.py def-component build/kde_engine/results/ihp-sg13g2/kde_engine/base/3_place.def 'u_capture.word_valid_q$_DFF_PN0_' 520.8 366.66"
 command = "make kde_engine-check"
 says    = "no cell in the PHY and its 40 um ring (1 found)"
 release = true

@@ -78,25 +78,24 @@ patch   = "tests/faults/bank_address_reset.patch"
 command = "make sram-sources"
 says    = "write pins reach addr_q["
 
-# Sign-off's copy of the build keeps only the report of its own run folders,
-# so this check finds no parasitics there and fails even without the fault.
-# The catch was shown by hand (run record Planted Faults).
 [[fault]]
 name    = "output_detour"
-build   = "python3 tests/faults/plant.py spef-net build/signoff/kde_partition/parasitics out_valid 80"
+build   = "python3 tests/faults/plant.py spef-net build/parasitics/kde_partition out_valid 80"
 command = "make flat-timing"
 says    = "FAIL  flat timing func slow"
 release = true
 needs   = ["build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.v",
            "build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.def",
            "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.v",
-           "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def"]
+           "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def",
+           "build/parasitics/kde_partition/slow_1p08V_125C.spef", "build/parasitics/kde_partition/fast_1p32V_m40C.spef",
+           "build/parasitics/kde_engine/slow_1p08V_125C.spef", "build/parasitics/kde_engine/fast_1p32V_m40C.spef"]
 
 [[fault]]
 name    = "scan_net_open"
-build   = "python3 tests/faults/plant.py verilog-open build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.v SCD net1438"
+build   = "python3 tests/faults/plant.py verilog-open-pin build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.v 'u_track_accumulator.sum_q[9]$_DFFE_PN0P_' SCD"
 command = "make scan-shift"
-says    = "checked 270 mismatches 270"
+says    = "SCAN FAIL"
 release = true
 needs   = ["build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.v",
            "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.v"]

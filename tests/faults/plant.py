@@ -9,6 +9,7 @@
   plant.py def-stripe DEF NET LAYER WIDTH X0 Y0 X1 Y1  stripe of NET added (um)
   plant.py def-width DEF NET LAYER WIDTH               NET's special wiring on LAYER set to WIDTH (um)
   plant.py verilog-open NETLIST PIN NET                the one PIN on NET left unconnected
+  plant.py verilog-open-pin NETLIST INSTANCE PIN       PIN of INSTANCE left unconnected
 
 Only ever run on a scratch copy of the build. Each edit must apply exactly
 once, so a name that no longer exists stops the fault instead of leaving the
@@ -161,6 +162,18 @@ def verilog_open(path, pin, net):
     print(f"{path}: pin {pin} on net {net} left open")
 
 
+def verilog_open_pin(path, instance, pin):
+    text = read(path)
+    header = re.compile(rf"^\s*\S+\s+\\?{re.escape(instance)}\s*\(", re.M)
+    matches = list(header.finditer(text))
+    once(len(matches), f"instance {instance}")
+    end = text.index(";", matches[0].end())
+    body, count = re.subn(rf"\.{pin}\([^()]*\)", f".{pin}()", text[matches[0].end():end])
+    once(count, f"pin {pin} of {instance}")
+    write(path, text[:matches[0].end()] + body + text[end:])
+    print(f"{path}: pin {pin} of {instance} left open")
+
+
 COMMANDS = {
     "spef-net": (spef_net, 3),
     "def-component": (def_component, 4),
@@ -168,6 +181,7 @@ COMMANDS = {
     "def-stripe": (def_stripe, 8),
     "def-width": (def_width, 4),
     "verilog-open": (verilog_open, 3),
+    "verilog-open-pin": (verilog_open_pin, 3),
 }
 
 if __name__ == "__main__":
