@@ -93,7 +93,9 @@ def read_def(path, macros):
             cut = [float(value) for value in re.search(r"CUTSIZE (\S+) (\S+)", body).groups()]
             spacing = [float(value) for value in re.search(r"CUTSPACING (\S+) (\S+)", body).groups()]
             enclosure = [float(value) for value in re.search(r"ENCLOSURE (\S+) (\S+) (\S+) (\S+)", body).groups()]
-            rows, columns = [int(value) for value in re.search(r"ROWCOL (\d+) (\d+)", body).groups()]
+            # A via without ROWCOL has a single cut
+            rowcol = re.search(r"ROWCOL (\d+) (\d+)", body)
+            rows, columns = [int(value) for value in rowcol.groups()] if rowcol else (1, 1)
             side = 0 if layers.group(1) == LAYER else 2
             half_x = (columns * cut[0] + (columns - 1) * spacing[0]) / 2 + enclosure[side]
             half_y = (rows * cut[1] + (rows - 1) * spacing[1]) / 2 + enclosure[side + 1]
