@@ -22,6 +22,7 @@ module kde_tb;
   localparam real SC_FAST_NS   = 10.3;
   localparam real PHY_NS       = 8.694;
   localparam real DRIVE_NS     = 1.0;
+  localparam real LANE_NS      = 4.0;
 
   localparam logic [15:0] ADDR_CTRL    = 16'h0000;
   localparam logic [15:0] ADDR_STATUS  = 16'h0001;
@@ -261,6 +262,16 @@ module kde_tb;
         half   = 0;
         sc_period_in_use = sc_period;
       end
+    end
+  end
+
+  // Serial lanes
+  // Each pin changes twice in a word period at least, and the pairs stay
+  // complementary, which is what the PHY model takes as a live lane.
+  initial begin : lanes
+    forever begin
+      #(LANE_NS);
+      {lane_p, lane_n} = {~lane_p, lane_p};
     end
   end
 
@@ -2106,6 +2117,9 @@ module kde_tb;
       return;
     finished = 1'b1;
     tally_pass();
+    if (kde_tb_pkg::phy_lane_faults != 0)
+      fail($sformatf("the PHY sent %0d words while a lane pair showed no signal",
+                     kde_tb_pkg::phy_lane_faults));
     note($sformatf("%0d results (%0d flagged), %0d passes, %0d tracks exposed to a loss, %0d held back, %0d core cycles",
                    results_total, flagged_total, pass_count, loose_total, absent_total, core_cycles));
     if (errors == 0)

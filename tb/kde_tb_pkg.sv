@@ -29,6 +29,9 @@ package kde_tb_pkg;
   phy_entry_t  phy_queue[$];
   phy_record_t phy_log[$];
 
+  // Words sent while a lane pair showed no signal
+  int          phy_lane_faults = 0;
+
   // ==========================================================================
   // PHY clock
   // ==========================================================================

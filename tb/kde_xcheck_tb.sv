@@ -16,6 +16,7 @@ module kde_xcheck_tb;
   localparam real RESET_START   = 0.5;
   localparam real RESET_NS      = 200.0;
   localparam real DRIVE_NS      = 1.0;
+  localparam real LANE_NS       = 4.0;
   localparam real WATCHDOG_NS   = 2.0e6;
   localparam int  CFG_TIMEOUT   = 400;
   localparam int  RESULT_CYCLES = 20000;
@@ -131,6 +132,14 @@ module kde_xcheck_tb;
       half++;
       #(3.1 + half * SC_NS / 2.0 - $realtime);
       sc_clk = ~sc_clk;
+    end
+  end
+
+  // Serial lanes, toggled as the PHY model expects of a live lane
+  initial begin : lanes
+    forever begin
+      #(LANE_NS);
+      {lane_p, lane_n} = {~lane_p, lane_p};
     end
   end
 

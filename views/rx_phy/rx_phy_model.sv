@@ -25,6 +25,28 @@ module rx_phy (
   phy_entry_t entry;
   bit         in_reset;
   bit         enabled;
+  bit         signal;
+
+  // Lane activity
+  // A live lane pair changes in every word and is never equal. A word taken
+  // while a lane shows no signal goes out with rx_error set, as a receiver
+  // that has lost lock would send it, so an open or stuck lane pin fails
+  // the bench.
+  logic [1:0] lane_p_last = 'x;
+  logic [1:0] lane_n_last = 'x;
+  int         lane_changes [4] = '{0, 0, 0, 0};
+  int         lane_seen    [4] = '{0, 0, 0, 0};
+
+  always @(lane_p, lane_n) begin
+    for (int i = 0; i < 2; i++) begin
+      if (lane_p[i] !== lane_p_last[i])
+        lane_changes[i]++;
+      if (lane_n[i] !== lane_n_last[i])
+        lane_changes[2 + i]++;
+    end
+    lane_p_last = lane_p;
+    lane_n_last = lane_n;
+  end
 
   // Word clock and output timing
   // Edges are placed on an absolute time grid so that a 100 ppm offset
@@ -41,6 +63,12 @@ module rx_phy (
       this_edge = next_edge;
       in_reset  = (rst_n !== 1'b1);
       enabled   = (rx_enable === 1'b1);
+      signal    = (lane_p ^ lane_n) === 2'b11;
+      for (int i = 0; i < 4; i++) begin
+        if (lane_changes[i] == lane_seen[i])
+          signal = 1'b0;
+        lane_seen[i] = lane_changes[i];
+      end
       word_clk  = 1'b1;
 
       // Take the next entry
@@ -53,11 +81,17 @@ module rx_phy (
           -> phy_trigger;
         if (in_reset)
           entry = '{valid: 1'b0, error: 1'b0, data: 32'h0, tag: -1};
+        if (entry.valid && !signal) begin
+          entry.error = 1'b1;
+          phy_lane_faults++;
+        end
       end
       phy_last_edge = this_edge;
       -> phy_edge;
 
-      // Outputs change between the hold and the valid time
+      // Outputs change between the hold and the valid time. A two-state
+      // simulator replaces the x by one value drawn for the run, so a word
+      // captured inside the window is still a wrong word.
       #(OUTPUT_HOLD_NS);
       rx_data  = 'x;
       rx_valid = 1'bx;
