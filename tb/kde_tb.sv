@@ -1738,6 +1738,67 @@ module kde_tb;
   // ==========================================================================
   // Run: reset_phy
   // ==========================================================================
+  // A PHY reset in scan_mode, where it bypasses its synchronizer. The PHY
+  // domain then runs on scan_clk, which stands still, so the reset is
+  // asserted and released with phy_clk stopped. The core must see the write
+  // side in reset all the same, close the open track and empty the FIFO
+  // before the clock starts again, and the words that follow are skipped up
+  // to the next header.
+  task automatic frozen_phy_episode(input int position, input real length);
+    int          target;
+    logic [31:0] value;
+
+    target = -1;
+    for (int attempt = 0; attempt < 2 && target < 0; attempt++) begin
+      if (attempt == 1) begin
+        wait_quiet(200000);
+        begin_pass();
+      end
+      for (int k = next_track; k < track_count - 2; k++)
+        if (track_length[k] == track_hits[k] + 3 && track_length[k] > position + 2) begin
+          target = k;
+          break;
+        end
+    end
+    if (target < 0) begin
+      fail($sformatf("no track with %0d words for a PHY reset in scan_mode", position + 3));
+      return;
+    end
+
+    phy_trigger_tag = track_first[target] + position;
+    waiting_for = $sformatf("word %0d of track %0d", position, track_number[target]);
+    push_tracks(target - next_track + 1);
+    @(kde_tb_pkg::phy_trigger);
+    phy_trigger_tag = -1;
+    waiting_for = "PHY reset in scan_mode";
+
+    // The rest of the track waits at the PHY until the clock runs again
+    feed_hold = 1000000;
+    open_disturbance();
+    word_clock_low();
+    scan_mode = 1'b1;
+    #(100.0);
+    apply_reset(1'b0, 1'b1, 1'b0, length);
+    wait_cycles(40);
+
+    // No phy_clk edge has ended the write side's reset yet
+    cfg_read(ADDR_STATUS, value, 1'b0);
+    if (value[2:1] !== 2'b10)
+      fail($sformatf("STATUS %h after a PHY reset in scan_mode: the track must be closed and the FIFO empty",
+                     value));
+    cfg_read(ADDR_DROPPED, value, 1'b0);
+    if (value !== '0)
+      fail($sformatf("DROPPED reads %0d while the write side is in reset", value));
+
+    word_clock_low();
+    scan_mode = 1'b0;
+    feed_hold = 0;
+    close_disturbance();
+    push_tracks(2);
+    wait_quiet(200000);
+    check_skip_count($sformatf("PHY reset in scan_mode at word %0d", position));
+  endtask
+
   task automatic test_reset_phy();
     int positions;
     ready_mode = READY_HIGH;
@@ -1762,6 +1823,10 @@ module kde_tb;
       fifo_episode(1'b0, 1'b1, 1'b0, k, RESET_NS + k * 7.0);
       fifo_episode(1'b0, 1'b1, 1'b1, k, RESET_NS + k * 9.0);
     end
+
+    // In scan_mode with the PHY domain's clock stopped
+    for (int k = 0; k < 4; k++)
+      frozen_phy_episode(6 + 2 * k, RESET_NS + k * 23.0);
     wait_quiet(200000);
     final_checks(1'b1, 1'b0);
   endtask
