@@ -53,7 +53,8 @@
       "+test=reset_phy",
       "+test=reset_sc",
       "+test=reset_all",
-      "+test=fullmap"
+      "+test=fullmap",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -275,6 +275,40 @@ def case_fullmap():
 
 
 # ----------------------------------------------------------------------------
+# limits
+# ----------------------------------------------------------------------------
+def case_limits():
+    case = Case("limits", 16, kde.RESET_SHIFT, 0xFFFF)
+    rng = case.rng
+    peak_time = 0x4000
+
+    # 255 points at the hit time give the full kernel in every lane
+    full = case.entry(0, 1, 255, 0)
+    for i in range(2 * len(loaded_words(0, 255))):
+        for h in range(kde.HYPOTHESES):
+            case.set_point(h, i // 2, i & 1, peak_time)
+    wide = case.entry(0, 2, 40, 400)
+    cluster(case, wide, 9000, [0, 20, 40, 60], 12, 6)
+    narrow = case.entry(0, 3, 8, 500)
+    cluster(case, narrow, 12000, [0, 30, 60, 90], 10, 4)
+
+    # Largest track sum in all four hypotheses, then with the proton ahead
+    case.track(0xA0, 0, [0, 0, 0, 0], [(1, peak_time)] * 255)
+    case.track(0xA1, 0, [48, 32, 16, 0], [(1, peak_time)] * 255)
+
+    # A last hit that waits behind a photon of four rows or more is read
+    # again, and the next track follows it by exactly four bus cycles
+    for number, pixel in ((0xA2, 2), (0xA4, 1)):
+        offsets = near_offsets(rng, 0, 200, 30)
+        first = case.aimed_time(wide if pixel == 2 else full, 3, offsets, 10)
+        last = case.aimed_time(narrow, 1, offsets, 10)
+        case.track(number, 0, offsets, [(pixel, first), (3, last)])
+        offsets = near_offsets(rng, 0, 200, 30)
+        case.track(number + 1, 0, offsets, [(3, case.aimed_time(narrow, 2, offsets, 10))])
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 def write_hex(path, digits, values, what):
@@ -311,7 +345,7 @@ def main():
     args = parser.parse_args()
 
     print("%-10s %8s %8s %8s %8s" % ("case", "config", "words", "results", "evals"))
-    for build in (case_basic, case_workload, case_random, case_short, case_fullmap):
+    for build in (case_basic, case_workload, case_random, case_short, case_fullmap, case_limits):
         case = build()
         counts = write_case(case, args.out)
         print("%-10s %8d %8d %8d %8d" % ((case.name,) + counts))

@@ -151,6 +151,7 @@ module kde_tb;
   bit        track_h0_sent  [MAX_TRACKS];
   bit        track_taken    [MAX_TRACKS];
   bit        track_received [MAX_TRACKS];
+  longint    track_cycle    [MAX_TRACKS];
   int        last_received   = -1;
   int        next_track      = 0;
   int        pass_last_track = -1;
@@ -380,6 +381,7 @@ module kde_tb;
     endcase
     last_received = index;
     track_received[index] = 1'b1;
+    track_cycle[index] = core_cycles;
   endfunction
 
   function automatic int pending_tracks();
@@ -2095,6 +2097,61 @@ module kde_tb;
   endtask
 
   // ==========================================================================
+  // Run: limits
+  // ==========================================================================
+  // A last hit behind a photon of four rows or more waits at the dispatcher
+  // and is read again in its slot, and no word behind it is read before. The
+  // first hit of a next track with one hit is therefore read four cycles
+  // after it, and both tracks end on photons of one row, so their results
+  // leave on a free link exactly four cycles apart.
+  localparam int REREAD_SPACING = 4;
+
+  function automatic bit reread_pair(input int k);
+    int angle;
+    int last;
+    if (k + 1 >= track_count || track_hits[k] < 2 || track_hits[k + 1] != 1)
+      return 1'b0;
+    if (track_length[k] != track_hits[k] + 3 || track_length[k + 1] != 4)
+      return 1'b0;
+    angle = int'(words_mem[track_first[k] + 1][10:8]);
+    last  = track_first[k] + track_length[k] - 1;
+    if (hit_cost(angle, words_mem[last]) < 4 || hit_cost(angle, words_mem[last + 1]) != 1)
+      return 1'b0;
+    angle = int'(words_mem[track_first[k + 1] + 1][10:8]);
+    return hit_cost(angle, words_mem[track_first[k + 1] + 4]) == 1;
+  endfunction
+
+  task automatic test_limits();
+    int  peaks;
+    int  pairs;
+    peaks = 0;
+    for (int k = 0; k < track_count; k++)
+      if (expected_mem[k + 1][46:23] == 24'd1565955)
+        peaks++;
+    if (peaks == 0)
+      fail("limits case never reaches the largest track sum of 1,565,955");
+
+    ready_mode = READY_HIGH;
+    cfg_write(ADDR_CTRL, 32'h3, 1'b0);
+    run_all_tracks(400000);
+    final_checks(1'b1, case_flagged == 0);
+
+    pairs = 0;
+    for (int k = 0; k < track_count; k++)
+      if (reread_pair(k)) begin
+        pairs++;
+        if (track_received[k] && track_received[k + 1]
+            && track_cycle[k + 1] - track_cycle[k] != REREAD_SPACING)
+          fail($sformatf("track %0d came %0d cycles after track %0d, whose last hit was read again; expected %0d",
+                         track_number[k + 1], track_cycle[k + 1] - track_cycle[k], track_number[k],
+                         REREAD_SPACING));
+      end
+    if (pairs == 0)
+      fail("limits case has no track ending on a re-read hit before a track of one hit");
+    note($sformatf("%0d tracks at the largest sum, %0d track ends behind a re-read", peaks, pairs));
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   longint watchdog_ns = 3000000;
@@ -2134,7 +2191,8 @@ module kde_tb;
       "reset_core",
       "reset_sc",
       "reset_all": case_name = "workload";
-      "fullmap":  ;
+      "fullmap",
+      "limits":   ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2171,6 +2229,7 @@ module kde_tb;
         "reset_sc":     test_reset_sc();
         "reset_all":    test_reset_all();
         "fullmap":      test_fullmap();
+        "limits":       test_limits();
         default: ;
       endcase
     end
