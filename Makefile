@@ -98,7 +98,7 @@ early: kde_partition-place $(BUILD)/kde_engine/synth/synth.v
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: check-model sram-sources xcheck random-start bench mutants ci-flow early
+ci: check-model sram-sources xcheck random-start gate-check bench mutants ci-flow early
 
 # The partition through global placement, its placement gate and floorplan
 # check, and the proof that its placed netlist equals the RTL
