@@ -16,3 +16,5 @@ G4,2026-12-25_whole_signoff.rst,ddecba5,kde_partition,sign-off,0.282,0,0.070,,0,
 G5,2026-12-25_whole_signoff.rst,ddecba5,kde_engine,sign-off,1.561,0,0.062,,0,142737,SIGNOFF PASS; 8163 placed cells; flat setup 0.839
 G6,2026-12-25_whole_signoff.rst,399fb59,kde_partition,sign-off (make signoff),0.282,0,0.070,,0,151125,SIGNOFF PASS; mutants 90% and 95%
 G7,2026-12-25_whole_signoff.rst,399fb59,kde_engine,sign-off (make signoff),1.561,0,0.062,,0,142737,SIGNOFF PASS; own checks pass
+M1,2026-12-25_mutant_tests.rst,5a4cda4,kde_engine,mutants (make mutants),,,,,,,mutants 96.7% and 100% (90% and 95% at 1f86f53); FIFO write clock edge survives
+M2,2026-12-25_mutant_tests.rst,5a4cda4,kde_partition,mutants (make mutants),,,,,,,mutants 93.3% and 95% as at 1f86f53; three clock-gate survivors caught by make gate-check
