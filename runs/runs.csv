@@ -19,3 +19,5 @@ G7,2026-12-25_whole_signoff.rst,399fb59,kde_engine,sign-off (make signoff),1.561
 H1,2026-12-25_handoff_views.rst,7571bf2,kde_engine,hand-off views read-back,1.842,,0.124,,,,port groups only; setup slow and hold fast; PASS
 H2,2026-12-25_handoff_views.rst,7571bf2,kde_engine,hand-off netlist with set SDC,1.699,,0.114,,,,port groups only; within 0.01 ns of sign-off
 H3,2026-12-25_handoff_views.rst,7571bf2,kde_engine,sign-off slack clocks (hand-off layout),1.561,0,0.062,,,,port groups 1.690 setup and 0.116 hold
+M1,2026-12-25_mutant_tests.rst,5a4cda4,kde_engine,mutants (make mutants),,,,,,,mutants 96.7% and 100% (90% and 95% at 1f86f53); FIFO write clock edge survives
+M2,2026-12-25_mutant_tests.rst,5a4cda4,kde_partition,mutants (make mutants),,,,,,,mutants 93.3% and 95% as at 1f86f53; three clock-gate survivors caught by make gate-check

@@ -22,6 +22,7 @@ module kde_tb;
   localparam real SC_FAST_NS   = 10.3;
   localparam real PHY_NS       = 8.694;
   localparam real DRIVE_NS     = 1.0;
+  localparam real LANE_NS      = 4.0;
 
   localparam logic [15:0] ADDR_CTRL    = 16'h0000;
   localparam logic [15:0] ADDR_STATUS  = 16'h0001;
@@ -150,6 +151,7 @@ module kde_tb;
   bit        track_h0_sent  [MAX_TRACKS];
   bit        track_taken    [MAX_TRACKS];
   bit        track_received [MAX_TRACKS];
+  longint    track_cycle    [MAX_TRACKS];
   int        last_received   = -1;
   int        next_track      = 0;
   int        pass_last_track = -1;
@@ -264,6 +266,16 @@ module kde_tb;
     end
   end
 
+  // Serial lanes
+  // Each pin changes twice in a word period at least, and the pairs stay
+  // complementary, which is what the PHY model takes as a live lane.
+  initial begin : lanes
+    forever begin
+      #(LANE_NS);
+      {lane_p, lane_n} = {~lane_p, lane_p};
+    end
+  end
+
   // ==========================================================================
   // PHY word log
   // ==========================================================================
@@ -369,6 +381,7 @@ module kde_tb;
     endcase
     last_received = index;
     track_received[index] = 1'b1;
+    track_cycle[index] = core_cycles;
   endfunction
 
   function automatic int pending_tracks();
@@ -1727,6 +1740,67 @@ module kde_tb;
   // ==========================================================================
   // Run: reset_phy
   // ==========================================================================
+  // A PHY reset in scan_mode, where it bypasses its synchronizer. The PHY
+  // domain then runs on scan_clk, which stands still, so the reset is
+  // asserted and released with phy_clk stopped. The core must see the write
+  // side in reset all the same, close the open track and empty the FIFO
+  // before the clock starts again, and the words that follow are skipped up
+  // to the next header.
+  task automatic frozen_phy_episode(input int position, input real length);
+    int          target;
+    logic [31:0] value;
+
+    target = -1;
+    for (int attempt = 0; attempt < 2 && target < 0; attempt++) begin
+      if (attempt == 1) begin
+        wait_quiet(200000);
+        begin_pass();
+      end
+      for (int k = next_track; k < track_count - 2; k++)
+        if (track_length[k] == track_hits[k] + 3 && track_length[k] > position + 2) begin
+          target = k;
+          break;
+        end
+    end
+    if (target < 0) begin
+      fail($sformatf("no track with %0d words for a PHY reset in scan_mode", position + 3));
+      return;
+    end
+
+    phy_trigger_tag = track_first[target] + position;
+    waiting_for = $sformatf("word %0d of track %0d", position, track_number[target]);
+    push_tracks(target - next_track + 1);
+    @(kde_tb_pkg::phy_trigger);
+    phy_trigger_tag = -1;
+    waiting_for = "PHY reset in scan_mode";
+
+    // The rest of the track waits at the PHY until the clock runs again
+    feed_hold = 1000000;
+    open_disturbance();
+    word_clock_low();
+    scan_mode = 1'b1;
+    #(100.0);
+    apply_reset(1'b0, 1'b1, 1'b0, length);
+    wait_cycles(40);
+
+    // No phy_clk edge has ended the write side's reset yet
+    cfg_read(ADDR_STATUS, value, 1'b0);
+    if (value[2:1] !== 2'b10)
+      fail($sformatf("STATUS %h after a PHY reset in scan_mode: the track must be closed and the FIFO empty",
+                     value));
+    cfg_read(ADDR_DROPPED, value, 1'b0);
+    if (value !== '0)
+      fail($sformatf("DROPPED reads %0d while the write side is in reset", value));
+
+    word_clock_low();
+    scan_mode = 1'b0;
+    feed_hold = 0;
+    close_disturbance();
+    push_tracks(2);
+    wait_quiet(200000);
+    check_skip_count($sformatf("PHY reset in scan_mode at word %0d", position));
+  endtask
+
   task automatic test_reset_phy();
     int positions;
     ready_mode = READY_HIGH;
@@ -1751,6 +1825,10 @@ module kde_tb;
       fifo_episode(1'b0, 1'b1, 1'b0, k, RESET_NS + k * 7.0);
       fifo_episode(1'b0, 1'b1, 1'b1, k, RESET_NS + k * 9.0);
     end
+
+    // In scan_mode with the PHY domain's clock stopped
+    for (int k = 0; k < 4; k++)
+      frozen_phy_episode(6 + 2 * k, RESET_NS + k * 23.0);
     wait_quiet(200000);
     final_checks(1'b1, 1'b0);
   endtask
@@ -2019,6 +2097,61 @@ module kde_tb;
   endtask
 
   // ==========================================================================
+  // Run: limits
+  // ==========================================================================
+  // A last hit behind a photon of four rows or more waits at the dispatcher
+  // and is read again in its slot, and no word behind it is read before. The
+  // first hit of a next track with one hit is therefore read four cycles
+  // after it, and both tracks end on photons of one row, so their results
+  // leave on a free link exactly four cycles apart.
+  localparam int REREAD_SPACING = 4;
+
+  function automatic bit reread_pair(input int k);
+    int angle;
+    int last;
+    if (k + 1 >= track_count || track_hits[k] < 2 || track_hits[k + 1] != 1)
+      return 1'b0;
+    if (track_length[k] != track_hits[k] + 3 || track_length[k + 1] != 4)
+      return 1'b0;
+    angle = int'(words_mem[track_first[k] + 1][10:8]);
+    last  = track_first[k] + track_length[k] - 1;
+    if (hit_cost(angle, words_mem[last]) < 4 || hit_cost(angle, words_mem[last + 1]) != 1)
+      return 1'b0;
+    angle = int'(words_mem[track_first[k + 1] + 1][10:8]);
+    return hit_cost(angle, words_mem[track_first[k + 1] + 4]) == 1;
+  endfunction
+
+  task automatic test_limits();
+    int  peaks;
+    int  pairs;
+    peaks = 0;
+    for (int k = 0; k < track_count; k++)
+      if (expected_mem[k + 1][46:23] == 24'd1565955)
+        peaks++;
+    if (peaks == 0)
+      fail("limits case never reaches the largest track sum of 1,565,955");
+
+    ready_mode = READY_HIGH;
+    cfg_write(ADDR_CTRL, 32'h3, 1'b0);
+    run_all_tracks(400000);
+    final_checks(1'b1, case_flagged == 0);
+
+    pairs = 0;
+    for (int k = 0; k < track_count; k++)
+      if (reread_pair(k)) begin
+        pairs++;
+        if (track_received[k] && track_received[k + 1]
+            && track_cycle[k + 1] - track_cycle[k] != REREAD_SPACING)
+          fail($sformatf("track %0d came %0d cycles after track %0d, whose last hit was read again; expected %0d",
+                         track_number[k + 1], track_cycle[k + 1] - track_cycle[k], track_number[k],
+                         REREAD_SPACING));
+      end
+    if (pairs == 0)
+      fail("limits case has no track ending on a re-read hit before a track of one hit");
+    note($sformatf("%0d tracks at the largest sum, %0d track ends behind a re-read", peaks, pairs));
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   longint watchdog_ns = 3000000;
@@ -2058,7 +2191,8 @@ module kde_tb;
       "reset_core",
       "reset_sc",
       "reset_all": case_name = "workload";
-      "fullmap":  ;
+      "fullmap",
+      "limits":   ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2095,6 +2229,7 @@ module kde_tb;
         "reset_sc":     test_reset_sc();
         "reset_all":    test_reset_all();
         "fullmap":      test_fullmap();
+        "limits":       test_limits();
         default: ;
       endcase
     end
@@ -2106,6 +2241,9 @@ module kde_tb;
       return;
     finished = 1'b1;
     tally_pass();
+    if (kde_tb_pkg::phy_lane_faults != 0)
+      fail($sformatf("the PHY sent %0d words while a lane pair showed no signal",
+                     kde_tb_pkg::phy_lane_faults));
     note($sformatf("%0d results (%0d flagged), %0d passes, %0d tracks exposed to a loss, %0d held back, %0d core cycles",
                    results_total, flagged_total, pass_count, loose_total, absent_total, core_cycles));
     if (errors == 0)
