@@ -3,7 +3,7 @@ Kernel-Density Likelihood Engine Integration Notes
 ==================================================
 
 The engine is delivered as one hardened block, a strip of 5,121.12 by
-805.14 um that lies between the chip's event builder to the north and its
+801.36 um that lies between the chip's event builder to the north and its
 slow-control block to the south, with the receive PHY at the west end near the
 pads. It contains the PHY, three SRAM macros at the top level and four copies
 of the partition kde_partition. These notes give what the chip needs to place,
@@ -18,7 +18,7 @@ must be written again whenever the layout is rebuilt.
 1 Outline and Placement
 -----------------------
 
-The outline is 5,121.12 by 805.14 um (4.12 mm²). It is placed unrotated (R0),
+The outline is 5,121.12 by 801.36 um (4.10 mm²). It is placed unrotated (R0),
 with its north edge toward the event builder and its west end, which holds
 the PHY, toward the pads. The abstract declares no symmetry, so no other
 orientation is allowed, and the pins would otherwise face the wrong
@@ -34,7 +34,7 @@ Metal2 and their supply straps on Metal4, both vertical.
    u_rx_phy                      rx_phy (black box)               450 x 320        R0           serial and supply west, parallel east
    u_hit_fifo                    RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97  R0           facing south, toward the pixel map
    u_pixel_map_0, u_pixel_map_1  RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34  MX           facing north, toward the FIFO
-   u_electron to u_proton        kde_partition                    898.08 x 635.04  R0           ``bc_`` south and ``out_`` north, in the spine
+   u_electron to u_proton        kde_partition                    898.08 x 631.26  R0           ``bc_`` south and ``out_`` north, in the spine
    ============================  ===============================  ===============  ===========  ==============================================
 
 Inside each partition the four banks (RM_IHPSG13_1P_512x32_c2_bm_bist) sit in

@@ -3,20 +3,22 @@ kde_engine,bench_evals_per_kcycle,7784
 kde_engine,bench_lanes,8
 kde_engine,bench_workload_end_ns,79886
 kde_engine,bench_workload_start_ns,50227
-kde_engine,cell_area_um2,145606
-kde_engine,core_area_um2,4.08067e+06
-kde_engine,die_area_um2,4.12322e+06
-kde_engine,excepted_endpoints,10180
+kde_engine,cell_area_um2,139948
+kde_engine,core_area_um2,4.06133e+06
+kde_engine,die_area_um2,4.10386e+06
+kde_engine,excepted_endpoints,9884
 kde_engine,exceptions,39
-kde_engine,hold_slack_ns,0.06201
+kde_engine,height_um,801.36
+kde_engine,hold_slack_ns,0.061388
 kde_engine,lane_efficiency_pct,97.3
 kde_engine,max_delays_ns,107.389
 kde_engine,period_ns,8.695
-kde_engine,power_mw,158.678
-kde_engine,setup_slack_ns,1.56129
-kde_engine,synth_cells,4870
-kde_engine,timed_endpoints,11059
-kde_engine,wire_length_um,1.41293e+06
+kde_engine,power_mw,157.576
+kde_engine,setup_slack_ns,1.41689
+kde_engine,synth_cells,4709
+kde_engine,timed_endpoints,10753
+kde_engine,width_um,5121.12
+kde_engine,wire_length_um,1.35786e+06
 kde_partition,bench_evals_per_kcycle,7784
 kde_partition,bench_lanes,8
 kde_partition,bench_workload_end_ns,79886
