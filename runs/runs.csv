@@ -21,3 +21,9 @@ H2,2026-12-25_handoff_views.rst,7571bf2,kde_engine,hand-off netlist with set SDC
 H3,2026-12-25_handoff_views.rst,7571bf2,kde_engine,sign-off slack clocks (hand-off layout),1.561,0,0.062,,,,port groups 1.690 setup and 0.116 hold
 M1,2026-12-25_mutant_tests.rst,5a4cda4,kde_engine,mutants (make mutants),,,,,,,mutants 96.7% and 100% (90% and 95% at 1f86f53); FIFO write clock edge survives
 M2,2026-12-25_mutant_tests.rst,5a4cda4,kde_partition,mutants (make mutants),,,,,,,mutants 93.3% and 95% as at 1f86f53; three clock-gate survivors caught by make gate-check
+C1,2026-12-25_closure.rst,1f86f53,kde_partition,synthesis (sums of 21 bits),-0.261,,,,,441720,9237 cells; 941 registers (was 947)
+C2,2026-12-25_closure.rst,1f86f53,kde_engine,synthesis (sums of 21 bits),-0.010,,,,,495212,4717 cells; 1314 registers (was 1356)
+C3,2026-12-25_closure.rst,27badc2,kde_engine,sign-off (capture branch),1.417,0,0.061,,0,139948,FAIL: net and cell of one name; parasitics and netlist reader
+C4,2026-12-25_closure.rst,5c7ecd8,kde_partition,sign-off (make signoff),0.159,0,0.079,,0,150114,SIGNOFF PASS; die 898.08 x 631.26 um
+C5,2026-12-25_closure.rst,5c7ecd8,kde_engine,sign-off (make signoff),1.417,0,0.061,,0,139948,FAIL: constant outputs; strip_aspect unreadable; record
+C6,2026-12-25_closure.rst,c76acc4,kde_engine,sign-off --record,1.417,0,0.061,,0,139948,29 passed; goals open (strip_aspect pending); levels read a failed partition release run; figures recorded

@@ -121,7 +121,8 @@ scan-shift:
 # ----------------------------------------------------------------------------
 # PHY interface report
 # ----------------------------------------------------------------------------
-PHY_REPORT ?= $(BUILD)/phy_report.rst
+# The report to the mixed-signal team is a committed document
+PHY_REPORT ?= doc/phy_report.rst
 
 phy-report:
 	$(PYTHON) scripts/phy_report.py $(PHY_REPORT) $(FLAT_DIR) $(FLAT_TOP).def $(KIT_TECH_LEF) $(PHY_LEF)
