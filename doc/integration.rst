@@ -52,7 +52,7 @@ serial lanes and the PHY supply on the west edge.
 .. generated pins, table 2
 
 Table 2 lists the signal pins by edge, from the abstract of the hand-off set
-of commit 7571bf2 (top layout 6ffdc7be). Positions are pin centres in um from
+of commit 832a9b1 (top layout 750c57cf). Positions are pin centres in um from
 the south-west corner of the outline, a bus range runs over all its bits, and
 sizes are x by y.
 
@@ -61,28 +61,28 @@ sizes are x by y.
    =====  ==============  ==============  ==========  ====================
    Edge   Ports           Layers          Size (um)   Position (um)
    =====  ==============  ==============  ==========  ====================
-   north  res_data (64)   Metal2, Metal4  0.2 x 0.72  x 1238.40 to 1312.32
-   north  res_valid       Metal4          0.2 x 0.72  x 1243.20
-   north  res_ready       Metal4          0.2 x 0.72  x 1243.68
+   north  res_data (64)   Metal2, Metal4  0.2 x 0.72  x 1238.40 to 1446.24
+   north  res_valid       Metal2          0.2 x 0.72  x 1277.76
+   north  res_ready       Metal2          0.2 x 0.72  x 1279.68
    south  phy_rst_n       Metal4          0.2 x 0.72  x 612.00
    south  scan_en         Metal2          0.2 x 0.72  x 612.00
-   south  scan_clk        Metal2          0.2 x 0.72  x 905.28
-   south  scan_out (24)   Metal2, Metal4  0.2 x 0.72  x 919.20 to 1441.92
-   south  scan_in (24)    Metal2, Metal4  0.2 x 0.72  x 947.04 to 1445.76
-   south  scan_mode       Metal2          0.2 x 0.72  x 1103.52
-   south  sc_rst_n        Metal2          0.2 x 0.72  x 1115.04
-   south  cfg_wdata (32)  Metal2, Metal4  0.2 x 0.72  x 1120.80 to 1244.16
-   south  cfg_addr (16)   Metal2, Metal4  0.2 x 0.72  x 1131.84 to 1255.68
-   south  cfg_we          Metal2          0.2 x 0.72  x 1179.36
-   south  core_rst_n      Metal2          0.2 x 0.72  x 1202.40
-   south  sc_clk          Metal2          0.2 x 0.72  x 1226.40
-   south  cfg_req         Metal2          0.2 x 0.72  x 1275.36
-   south  cfg_rdata (32)  Metal2, Metal4  0.2 x 0.72  x 1287.84 to 1375.20
-   south  cfg_ack         Metal2          0.2 x 0.72  x 1303.68
-   south  cfg_err         Metal2          0.2 x 0.72  x 1320.96
+   south  scan_clk        Metal4          0.2 x 0.72  x 922.56
+   south  scan_in (24)    Metal2, Metal4  0.2 x 0.72  x 954.72 to 1445.76
+   south  scan_out (24)   Metal2, Metal4  0.2 x 0.72  x 1093.92 to 1445.76
+   south  sc_rst_n        Metal2          0.2 x 0.72  x 1123.20
+   south  cfg_wdata (32)  Metal2, Metal4  0.2 x 0.72  x 1136.16 to 1232.16
+   south  cfg_addr (16)   Metal2, Metal4  0.2 x 0.72  x 1166.40 to 1268.16
+   south  cfg_we          Metal2          0.2 x 0.72  x 1216.80
+   south  sc_clk          Metal4          0.2 x 0.72  x 1226.40
+   south  scan_mode       Metal2          0.2 x 0.72  x 1226.40
+   south  core_rst_n      Metal2          0.2 x 0.72  x 1230.72
+   south  cfg_rdata (32)  Metal2, Metal4  0.2 x 0.72  x 1291.20 to 1366.08
+   south  cfg_req         Metal2          0.2 x 0.72  x 1291.68
+   south  cfg_ack         Metal2          0.2 x 0.72  x 1293.12
+   south  cfg_err         Metal2          0.2 x 0.72  x 1346.88
    south  core_clk        Metal2          0.2 x 0.72  x 2556.00
-   west   lane_p (2)      Metal3          1 x 0.2     y 419.58 to 433.02
-   west   lane_n (2)      Metal3          1 x 0.2     y 422.94 to 436.38
+   west   lane_p (2)      Metal3          1 x 0.2     y 415.80 to 429.24
+   west   lane_n (2)      Metal3          1 x 0.2     y 419.16 to 432.60
    =====  ==============  ==============  ==========  ====================
 
 .. end generated pins
@@ -140,26 +140,25 @@ clocked at the block's pin edge plus this delay.
 .. generated insertion, table 4
 
 Table 4 gives the late insertion delay of each clock from its pin to the
-block's registers, as the timing views of the hand-off set of commit 7571bf2
-(top layout 6ffdc7be) state it for a sharp edge at the pin.
+block's registers, as the timing views of the hand-off set of commit 832a9b1
+(top layout 750c57cf) state it for a sharp edge at the pin.
 
 .. table:: Table 4. Insertion delay by corner (ns)
 
    ========  =====  =======  =====
    Clock     Slow   Typical  Fast
    ========  =====  =======  =====
-   core_clk  2.845  1.751    1.160
-   sc_clk    0.492  0.320    0.226
+   core_clk  3.481  2.127    1.368
+   sc_clk    0.512  0.329    0.232
    ========  =====  =======  =====
 
 .. end generated insertion
 
-Sign-off's mean arrival at the top's registers, with each clock pin driven by
-sg13g2_buf_4, lies within 0.04 ns of these values at every corner (sign-off
-timing of the hand-off layout, Hand-Off Views and Their Read-Back). The early
-insertion delay of core_clk in the views, 2.08 ns at the slow corner, comes
-from the partitions' registers behind their own clock trees and is not the
-reference of any budget.
+On the layout of the hand-off record (Hand-Off Views and Their Read-Back),
+sign-off's mean arrival at the top's registers, with each clock pin driven by
+sg13g2_buf_4, lay within 0.04 ns of these values at every corner. The early
+insertion delay of core_clk in the views comes from the partitions' registers
+behind their own clock trees and is not the reference of any budget.
 
 4 Resets and Power-Up
 ---------------------
@@ -240,22 +239,22 @@ synchronizer, and no top chain is longer than a partition's chain.
 .. generated chains, table 7
 
 Table 7 lists the scan chains by port index, with their shift clocks and flop
-counts from the scan stitching of the hand-off set of commit 7571bf2 (top
-layout 6ffdc7be).
+counts from the scan stitching of the hand-off set of commit 832a9b1 (top
+layout 750c57cf).
 
 .. table:: Table 7. Scan chains
 
    =================  =========================================  ===========  =====
    scan_in, scan_out  Chain                                      Shift clock  Flops
    =================  =========================================  ===========  =====
-   0, 4, 8, 12        partition chain 0, u_electron to u_proton  core_clk     237
-   1, 5, 9, 13        partition chain 1, u_electron to u_proton  core_clk     237
-   2, 6, 10, 14       partition chain 2, u_electron to u_proton  core_clk     237
-   3, 7, 11, 15       partition chain 3, u_electron to u_proton  core_clk     236
+   0, 4, 8, 12        partition chain 0, u_electron to u_proton  core_clk     236
+   1, 5, 9, 13        partition chain 1, u_electron to u_proton  core_clk     235
+   2, 6, 10, 14       partition chain 2, u_electron to u_proton  core_clk     235
+   3, 7, 11, 15       partition chain 3, u_electron to u_proton  core_clk     235
    16                 top (phy_clk domain)                       scan_clk     171
    17                 top                                        sc_clk       90
-   18 to 20           top                                        core_clk     183
-   21 to 23           top                                        core_clk     182
+   18 to 20           top                                        core_clk     176
+   21 to 23           top                                        core_clk     175
    =================  =========================================  ===========  =====
 
 .. end generated chains
@@ -292,7 +291,7 @@ these pins apart from VDD and VSS.
 .. generated supplies, table 9
 
 Table 9 gives the supply connection points, from the abstract of the hand-off
-set of commit 7571bf2 (top layout 6ffdc7be). Sizes are x by y, and centres are
+set of commit 832a9b1 (top layout 750c57cf). Sizes are x by y, and centres are
 in um from the south edge.
 
 .. table:: Table 9. Supply connection points
@@ -304,8 +303,8 @@ in um from the south edge.
    VDD   east  20    TopMetal2  20 x 12    y 33.78 to 793.78, every 40
    VSS   west  10    TopMetal2  20 x 12    y 13.78 to 213.78, 653.78 to 773.78, every 40
    VSS   east  20    TopMetal2  20 x 12    y 13.78 to 773.78, every 40
-   VDDA  west  1     TopMetal2  10 x 10    y 318.38
-   VSSA  west  1     TopMetal2  10 x 10    y 538.38
+   VDDA  west  1     TopMetal2  10 x 10    y 314.60
+   VSSA  west  1     TopMetal2  10 x 10    y 534.60
    ====  ====  ====  =========  =========  =============================================
 
 .. end generated supplies
@@ -332,15 +331,15 @@ the PHY and its keep-out in the outline.
 .. generated keep-out, table 10
 
 Table 10 gives the PHY and its keep-out in the outline, from the routed layout
-of the hand-off set of commit 7571bf2 (top layout 6ffdc7be).
+of the hand-off set of commit 832a9b1 (top layout 750c57cf).
 
 .. table:: Table 10. PHY keep-out
 
    =====================  ===========  ===============  ================
    Area                   Orientation  x (um)           y (um)
    =====================  ===========  ===============  ================
-   PHY (u_rx_phy)         R0           40.00 to 490.00  268.38 to 588.38
-   keep-out (40 um ring)               0.00 to 530.00   228.38 to 628.38
+   PHY (u_rx_phy)         R0           40.00 to 490.00  264.60 to 584.60
+   keep-out (40 um ring)               0.00 to 530.00   224.60 to 624.60
    =====================  ===========  ===============  ================
 
 .. end generated keep-out

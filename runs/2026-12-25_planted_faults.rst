@@ -79,3 +79,31 @@ clknet_leaf_9_core_clk), and plant.py stops on a name that no longer matches
 exactly once, so each layout fault must be aimed again after a new layout.
 The stricter antenna deck run on the top's GDS has no planted fault, so its
 clean result still rests on a deck not seen to fail.
+
+Faults in the release runs
+--------------------------
+
+After the layout was rebuilt with the narrowed sums and the capture branch,
+the faults were changed so that they run inside sign-off and survive a new
+layout.
+
+- ``make signoff`` keeps a copy of each level's extracted corners in
+  build/parasitics, and the layout checks read them there. The flat-timing,
+  clock-spread and PHY-report faults name these SPEF files under needs.
+- The layout faults name cells by their RTL names (the capture register
+  u_capture.word_valid_q in the PHY's ring, the SCD pin of
+  u_track_accumulator.sum_q[9]), not names that the repair gives.
+- On the new layout the out_valid detour at 80 times its R and C left flat
+  timing passing (the same WNS of +0.733 ns), so it is planted at 400 times,
+  which fails func slow, func fast and shift slow.
+- The scan check now prints the simulator's failure line, and the scan
+  fault expects "SCAN FAIL".
+
+Each changed fault was first run by hand on the layout of the working tree.
+In ``make release`` on a clean checkout of commit 6c68c67 (61 minutes in
+all), sign-off caught every fault.
+
+.. code-block:: text
+
+   release_kde_partition  PASS  faults  4 of 4 items passed, 68 s
+   release_kde_engine     PASS  faults  6 of 6 items passed, 106 s

@@ -27,3 +27,5 @@ C3,2026-12-25_closure.rst,27badc2,kde_engine,sign-off (capture branch),1.417,0,0
 C4,2026-12-25_closure.rst,5c7ecd8,kde_partition,sign-off (make signoff),0.159,0,0.079,,0,150114,SIGNOFF PASS; die 898.08 x 631.26 um
 C5,2026-12-25_closure.rst,5c7ecd8,kde_engine,sign-off (make signoff),1.417,0,0.061,,0,139948,FAIL: constant outputs; strip_aspect unreadable; record
 C6,2026-12-25_closure.rst,c76acc4,kde_engine,sign-off --record,1.417,0,0.061,,0,139948,29 passed; goals open (strip_aspect pending); levels read a failed partition release run; figures recorded
+R1,2026-12-25_release.rst,832a9b1,kde_partition,make release (clean checkout),0.159,0,0.079,,0,150114,SIGNOFF PASS whole and release; faults 4 of 4
+R2,2026-12-25_release.rst,832a9b1,kde_engine,make release (clean checkout),1.417,0,0.061,,0,139948,SIGNOFF OPEN (strip_aspect pending); release FAIL on goals only; faults 6 of 6; 3802 s

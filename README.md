@@ -14,59 +14,109 @@ support-point banks and eight kernel lanes.
 
 ![Routed top level](doc/layout.png)
 
-The picture shows the routed top level (5.12 x 0.81 mm): the PHY with its
+The picture shows the routed top level (5.12 x 0.80 mm): the PHY with its
 40 um keep-out ring at the west end, the hit FIFO and the two pixel-map SRAMs
 beside the dispatcher, and the four partitions in a row. It is rendered from
 the top's final DEF by `make doc/layout.png`.
 
+## Release 1.0
+
+Release 1.0 is commit 832a9b1. `make release` on a clean checkout of that
+commit rebuilt both levels to GDS, ran the whole sign-off of the partition
+and of the top, the project's own checks, and then `signoff run --release`
+of each level with every planted fault (63 minutes on 8 cores,
+runs/2026-12-25_release.rst). The results are:
+
+- kde_partition: SIGNOFF PASS in the whole run and in the release run, with
+  its four planted faults caught.
+- kde_engine: SIGNOFF OPEN in the whole run. Every check passed (31) but the
+  goals, where the locked strip_aspect goal cannot be evaluated, because its
+  formula reads the figures width_um and height_um, which no check measures.
+  It stands in signoff/pending with the measured 6.39:1. The release run
+  therefore does not pass (SIGNOFF FAIL on goals alone, with its six planted
+  faults caught). The top is not signed off.
+- The project's own checks (floorplan and scan, flat timing, clock spread,
+  TopMetal2 spacing, scan shift, PHY report, four-state simulation) passed.
+
+The commits after 832a9b1 change only documents, the layout picture and run
+records.
+
+What is closed: the frozen limits hold, both outline goals are met (partition
+566,922 um² against at most 576,000; top 4,103,861 um² against at most
+4,164,000), the track sums are 21 bits wide as the specification derives,
+the PHY's capture registers have a clock branch of their own, every own check
+has a planted fault that it catches, stages are rebuilt by the content of
+their inputs, and the hand-off set is built by `make handoff`.
+
+What stays open:
+
+- The strip's shape. The statement of work asks for about 5:1 (about
+  5.2 x 1.06 mm); the strip is 5,121.12 x 801.36 um, 6.39:1. The partition's
+  width is set by two banks side by side and its height by 52% starting
+  utilization at about 9,300 synthesized cells, far below the estimated
+  15,000. A column of four banks would give about 4.8:1 (specification,
+  section 9). The locked strip_aspect goal itself cannot be evaluated (above).
+- The design is smaller than the plan's estimate: 51,324 placed cells
+  (4 x 10,859 and 7,888) against about 72,000. LANES is 8, the largest value
+  the plan allows, and nothing was added to reach a size.
+- One mutant of the top survives: the FIFO's write clock edge, which no
+  simulation can tell, since the write port's inputs hold for the whole
+  cycle. The partition's three clock-gate survivors are caught by
+  `make gate-check`, which sign-off's mutant check does not run
+  (runs/2026-12-25_mutant_tests.rst).
+- The PHY's views, its power and its supply drop are the project's model of
+  the stated figures, so every figure at the PHY is an estimate
+  (doc/phy_report.rst lists what the mixed-signal team must confirm).
+- The stricter copy of the kit's antenna deck was run once, on an earlier top
+  layout, and reported no marker. It is not part of `make signoff` and has no
+  planted fault, so its result is not claimed for this release.
+
 ## Targets and results
 
-`make signoff` on a clean checkout of commit 399fb59 rebuilt both levels to
-GDS and gave SIGNOFF PASS for kde_partition and then for kde_engine, with
-the record check against runs/signoff.csv, and the project's own checks
-passed on that layout (27 minutes on 8 cores). The design is signed off at
-that commit. Table 1 gives the targets of the statement of work against the
-measured results of that run. The records are in runs/. Figures marked as
-estimates rest on the PHY's own views, which the team wrote from its stated
-figures.
+Table 1 gives the targets of the statement of work against the measured
+results of the release run of commit 832a9b1. Figures marked as estimates
+rest on the PHY's own views.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | 115 MHz (8.695 ns) | setup slack +0.282 ns (partition), +1.561 ns (top), +0.839 ns flat | sign-off; make flat-timing |
-| hold, fast corner, 50 ps uncertainty | no negative slack | +0.070 ns (partition), +0.062 ns (top and flat) | sign-off; make flat-timing |
-| scan shift, PHY clock replaced by the scan clock | 25 MHz | shift setup +9.76 / +13.78 ns, hold +0.070 / +0.062 ns; all 24 chains shift | sign-off; make scan-shift |
-| PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.140 ns (rx_enable hold, fast), estimate | make phy-report (doc/phy_report.rst) |
+| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | 115 MHz (8.695 ns) | setup slack +0.159 ns (partition), +1.417 ns (top), +0.733 ns flat | sign-off; make flat-timing |
+| hold, fast corner, 50 ps uncertainty | no negative slack | +0.079 ns (partition), +0.061 ns (top and flat) | sign-off; make flat-timing |
+| scan shift, PHY clock replaced by the scan clock | 25 MHz | shift setup +13.58 ns flat, hold +0.061 ns; all 24 chains shift | make flat-timing; make scan-shift |
+| PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.162 ns (rx_data hold, slow), estimate | make phy-report (doc/phy_report.rst) |
+| phy_clk at the capture registers | about 0.4 ns (plan's guide; 0.65 ns with the scan flop's hold time) | 0.60 ns slow, 0.26 ns fast | capture branch, runs/2026-12-25_closure.rst |
 | result link, north edge | 3.5 ns out, 3.9 ns on res_ready | met with the budgets as SDC port delays | sign-off (sdc, slack) |
 | register port and clock entry, south edge | 22 ns in and out | met | sign-off (sdc, slack) |
-| partition starting utilization | 52% | 51.51% (rounded to whole rows); 898.08 x 635.04 um | floorplan run |
+| outline (locked goals) | partition 898.08 x 635.04 um, top 5,121.12 x 805.14 um, within 1% | 898.08 x 631.26 um (-0.6%), 5,121.12 x 801.36 um (-0.5%) | sign-off (goals) |
+| strip shape | about 5:1 | 6.39:1, not met | sign-off (width_um, height_um); strip_aspect pending |
+| partition starting utilization | 52% | 51.58% (rounded to whole rows) | floorplan run; make check |
 | channels between partitions | at most 30 um | 20 um | make check |
 | routing layers | partition to Metal5 (supply Metal5, TopMetal1); top to TopMetal1 (supply TopMetal2) | held | sign-off (routing) |
-| static IR drop | 2% in all, 1.0% per level | 0.06% partition, 0.47% top; VDDA and VSSA 0.14% at 25 mA (estimate) | sign-off (ir); make phy-report |
+| static IR drop | 2% in all, 1.0% per level | 0.05% partition, 0.46% top; VDDA and VSSA 0.14% at 25 mA (estimate) | sign-off (ir); make phy-report |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest 8.0 um | make tm2-spacing |
-| core clock spread across both levels | 0.25 ns (the project's limit) | 0.135 ns slow, 0.075 ns fast | make clock-spread |
+| core clock spread across both levels | 0.25 ns (the project's limit) | 0.209 ns slow, 0.087 ns fast | make clock-spread |
 | lane efficiency (locked goal) | at least 95% | 97.3% (7,784 evaluations per 1,000 cycles at 8 lanes) | bench run +test=workload |
-| dispatch latency | data registered within 6 cycles of the final read | assertion E3 - E0 <= 4 holds in every bench run | bench |
 | DRC, LVS, antennas, router | clean, no waiver | 0 at both levels | sign-off |
 | coverage | 90% of lines and branches | 100% / 100% (partition), 99.6% / 99.2% (top) | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 90% / 95% at each level | sign-off |
-| size | about 72,000 placed cells (15,000 a partition, 12,000 top) | 51,935 placed: 4 x 10,943 and 8,163 | sign-off (placement) |
-
-The design is smaller than the plan's estimate. LANES is 8, the largest value
-the plan allows, and nothing was added to reach a size (runs/ record of the
-first synthesis). The strip is therefore 5.12 x 0.81 mm (6.4:1) instead of
-about 5.2 x 1.06 mm. The phy_clk tree reaches its capture flops 0.75 to
-0.83 ns after word_clk at the slow corner, above the plan's 0.4 ns guide;
-hold at the PHY pins is met with delay cells, at +0.211 ns slow and +0.405 ns
-fast on rx_data.
+| mutants | 85% of 30, 70% of 20 in control | 93.3% / 95% (partition), 96.7% / 100% (top) | sign-off |
+| planted faults | each own check fails on its fault | 4 of 4 (partition) and 6 of 6 (top) caught in the release runs | signoff run --release |
+| size | about 72,000 placed cells (15,000 a partition, 12,000 top) | 51,324 placed: 4 x 10,859 and 7,888 | sign-off (placement) |
 
 No SDC limits the slew on clock paths (set_max_transition -clock_path), so the
 project measures no clock-path slew of its own; sign-off's clock check holds
-the clock-pin slew at the typical corner (71 ps at the top, 50 ps in the
+the clock-pin slew at the typical corner (54 ps at the top, 56 ps in the
 partition, against 150 ps).
 
-The RTL proposed for freeze is commit a242d55 (the last change under rtl/).
-At that RTL the partition's outline is 898.08 x 635.04 um at 51.51% starting
-utilization, and the top's is 5,121.12 x 805.14 um.
+## Hand-off
+
+`make handoff` builds the views that chip integration and the mixed-signal
+team receive into build/handoff/: for kde_engine and kde_partition the GDS,
+the LEF abstract, Liberty at the slow, typical and fast corners (each written
+in a session of its own), the routed netlist, the SPEF of each extraction
+corner and the SDC of each mode, and for rx_phy the project's own views,
+marked as such. It reads the top's Liberty back into a timing run of its
+ports against the budgets. doc/integration.rst names every file of the set
+and gives the outline, pins, clocks, resets, budgets, scan, supplies and
+routing rules.
 
 ## Documents
 
@@ -96,10 +146,10 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the reference model, runs the four-state and random-start
-simulations, runs the testbench and the mutant check of both levels through
-the sign-off command, takes the partition through global placement with its
-placement gate, floorplan check and equivalence proof, and runs the early
-sign-off of both levels. Other targets:
+simulations and the gated-clock check, runs the testbench and the mutant check
+of both levels through the sign-off command, takes the partition through
+global placement with its placement gate, floorplan check and equivalence
+proof, and runs the early sign-off of both levels. Other targets:
 
 | target | result |
 |---|---|
@@ -107,7 +157,11 @@ sign-off of both levels. Other targets:
 | make synth | synthesized netlists of both levels |
 | make place | both levels through placement |
 | make kde_partition-final kde_partition-abstract kde_engine-final | both levels to GDS, and the partition's abstract and timing views |
-| make signoff | every level rebuilt to GDS, then the whole sign-off of the partition and of the top |
+| make signoff | every level rebuilt to GDS, the whole sign-off of the partition and of the top, the floorplan checks, the checks of the routed layouts (writing doc/phy_report.rst) and the four-state simulation |
+| make release | make signoff, then `signoff run --release` of both levels with every planted fault |
+| make handoff | the hand-off set in build/handoff and its read-back check |
+| make handoff-doc | the generated tables of doc/integration.rst, from the hand-off set |
+| make gate-check | the testbench's runs with a checker of each partition's gated datapath clock |
 
 build/ is a working folder and is never committed. Each stage of synthesis
 and layout is redone when the content of its inputs changes, not their dates.
