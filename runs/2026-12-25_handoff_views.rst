@@ -95,3 +95,30 @@ lengths against the current placement.
 layouts. No whole sign-off, DRC or LVS was run on this layout in this build
 folder. The typical views and the partition's constraints were written but
 not timed, and the abstract was not tried in a chip floorplan.
+
+Release layout
+--------------
+
+``make handoff`` was run again after ``make release`` on the clean checkout
+of commit 832a9b1 (93 s), on the layout of the release run (top
+6_final.def 750c57cf, outline 5,121.12 by 801.36 um). The read-back passed.
+Table 3 gives its worst slack by port group, for the views and for the
+routed netlist with the hand-off SDC, which on the earlier layout matched
+sign-off within 0.01 ns. This comparison with sign-off's own endpoint
+tables was not repeated on the release layout.
+
+.. table:: Table 3. Worst slack by port group on the release layout (ns)
+
+   ===============  =====  ======  =======  =============
+   Group            Check  Corner  Views    Netlist, set
+                                            SDC
+   ===============  =====  ======  =======  =============
+   res_ready in     setup  slow    +1.865   +1.735
+   cfg_* in         setup  slow    +23.630  +23.580
+   res_* out        setup  slow    +3.896   +3.804
+   cfg_* out        setup  slow    +26.280  +26.233
+   res_ready in     hold   fast    +0.239   +0.132
+   cfg_* in         hold   fast    +0.135   +0.134
+   res_* out        hold   fast    +0.136   +0.163
+   cfg_* out        hold   fast    +0.288   +0.260
+   ===============  =====  ======  =======  =============
