@@ -79,4 +79,4 @@ max = 4164000
 # Strip shape, recorded against the stated strip of about 5:1
 [[goal]]
 figure = "strip_aspect"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"

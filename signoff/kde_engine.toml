@@ -85,8 +85,8 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan flops and chains are inserted after synthesis"
 
-# The strip's width and height, which the strip_aspect goal reads, are the
-# outline's
+# The strip's width and height, recorded beside the locked strip_aspect
+# goal, which gives their ratio
 [[goal]]
 figure = "width_um"
 value  = "die_width_um"
