@@ -232,29 +232,36 @@ random-start:
 # -----------------------------------------------------------------------------
 # The bench's runs with tb/kde_gate_check.sv bound into every partition,
 # which counts the edges of its gated clock against the operations at its
-# ports. A run passes with exit status 0, the bench's pass line and one pass
+# ports. The runs and their arguments are the bench's own, read from
+# design.json, so that the two lists cannot drift; an unreadable or empty list
+# fails. A run passes with exit status 0, the bench's pass line and one pass
 # line from each of the four partitions. A mutated module can stand in for
 # its RTL through SIM_ENGINE_RTL.
 GATE_DIR    ?= $(BUILD)/kde_engine/gate_check
-GATE_TESTS  ?= workload random regport backpressure stall overflow reset_core reset_phy \
-               reset_sc reset_all fullmap limits
 GATE_WALL_S ?= 300
+GATE_RUNS_READ = python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+  assert runs and all(r.startswith("+test=") and "," not in r for r in runs); \
+  print(" ".join(r.replace(" ", ",") for r in runs))'
 
 .PHONY: gate-check
 gate-check:
 	@mkdir -p $(GATE_DIR)
-	@failed=0; \
-	for test in $(GATE_TESTS); do \
+	@runs=$$($(GATE_RUNS_READ)) && [ -n "$$runs" ] \
+	  || { echo "gate-check: FAIL, the bench's runs could not be read from design.json"; exit 1; }; \
+	failed=0; \
+	for run in $$runs; do \
+	  args=$$(echo $$run | tr , ' '); \
+	  test=$${run#+test=}; test=$${test%%,*}; \
 	  log=$(GATE_DIR)/$$test.log; \
 	  timeout $(GATE_WALL_S) $(SIM_RUN) $(SIM_FLAGS) --top kde_tb \
-	    $(SIM_SOURCES) tb/kde_tb.sv tb/kde_gate_check.sv +test=$$test > $$log 2>&1; \
+	    $(SIM_SOURCES) tb/kde_tb.sv tb/kde_gate_check.sv $$args > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log \
 	     && [ "$$(grep -c '^GATE PASS' $$log)" -eq 4 ] && ! grep -q 'GATE FAIL' $$log; then \
-	    echo "gate-check $$test: pass"; \
+	    echo "gate-check $$args: pass"; \
 	  else \
 	    failed=1; \
-	    echo "gate-check $$test: FAIL, exit status $$status, $$log"; \
+	    echo "gate-check $$args: FAIL, exit status $$status, $$log"; \
 	    grep -E '^(GATE FAIL|BENCH FAIL)' $$log | head -n 10; \
 	  fi; \
 	done; \
