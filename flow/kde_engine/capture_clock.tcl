@@ -16,19 +16,27 @@ set phy       [$block findInst u_rx_phy]
 set mux       [$block findInst u_phy_clock_mux.u_cell]
 set phy_clock [[$mux findITerm X] getNet]
 
-# Clock mux at the PHY's word_clk pin, outside the keep-out ring
+# Clock mux at the PHY's word_clk pin, outside the keep-out ring. Placement
+# leaves it as the RTL's cell, sg13g2_mux2_2, and the tree step hands it over
+# sized down to sg13g2_mux2_1 (the log line records the size that arrived).
+# It goes back to sg13g2_mux2_2, because from here it drives both the tree's
+# root and the capture branch.
 set pin_box [[$phy findITerm word_clk] getBBox]
 set mux_x   [expr {[$pin_box xMax] + int(($::env(PHY_RING) + 2) * $dbu)}]
 set mux_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+utl::info FLW 972 "Clock mux [$mux getName] arrives as [[$mux getMaster] getName]."
 $mux swapMaster [$db findMaster sg13g2_mux2_2]
 $mux setLocation $mux_x $mux_y
 $mux setPlacementStatus PLACED
 
-# The tree's root inverter follows the mux, one size up for the longer net
-# to the rest of the tree.
+# The tree's root inverter follows the mux and drives the longer net from
+# there to the rest of the tree, so it is set to sg13g2_inv_8 whatever size
+# the tree gave it (in the current layout the tree already gives inv_8, as
+# the log line records).
 foreach iterm [$phy_clock getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    utl::info FLW 973 "Tree root inverter [$inst getName] arrives as [[$inst getMaster] getName]."
     $inst swapMaster [$db findMaster sg13g2_inv_8]
     $inst setLocation [expr {$mux_x + int(8 * $dbu)}] $mux_y
     $inst setPlacementStatus PLACED
