@@ -981,6 +981,27 @@ module kde_tb;
     end
   endtask
 
+  // The first track from next_track + skip with at least tail tracks after
+  // it that has more than min_words words and, when whole is set, a word for
+  // each hit that its header counts (three header words besides). With none
+  // in the rest of the pass, a new pass is started and the search made once
+  // more; target is -1 when that finds none either.
+  task automatic find_track(input int skip, input int tail, input int min_words, input bit whole,
+                            output int target);
+    target = -1;
+    for (int attempt = 0; attempt < 2 && target < 0; attempt++) begin
+      if (attempt == 1) begin
+        wait_quiet(200000);
+        begin_pass();
+      end
+      for (int k = next_track + skip; k < track_count - tail; k++)
+        if (track_length[k] > min_words && (!whole || track_length[k] == track_hits[k] + 3)) begin
+          target = k;
+          break;
+        end
+    end
+  endtask
+
   // ==========================================================================
   // Disturbances
   // ==========================================================================
@@ -1262,25 +1283,11 @@ module kde_tb;
     logic [31:0] dropped_after;
     int          dropped;
 
-    // Find a track long enough, with one track after it
+    // Find a whole track long enough, with one track after it
     need_tracks(3);
-    target = -1;
-    for (int k = next_track; k < track_count - 1; k++)
-      if (track_length[k] > position && track_length[k] == track_hits[k] + 3) begin
-        target = k;
-        break;
-      end
-    if (target < 0) begin
-      wait_quiet(200000);
-      begin_pass();
-      for (int k = 0; k < track_count - 1; k++)
-        if (track_length[k] > position && track_length[k] == track_hits[k] + 3) begin
-          target = k;
-          break;
-        end
-      if (target < 0)
-        return;
-    end
+    find_track(0, 1, position, 1'b1, target);
+    if (target < 0)
+      return;
 
     cfg_read(ADDR_DROPPED, dropped_before, 1'b0);
     feed_error_tag = track_first[target] + position;
@@ -1363,18 +1370,7 @@ module kde_tb;
     logic [31:0] data;
     longint      sent_at_release;
 
-    target = -1;
-    for (int attempt = 0; attempt < 2 && target < 0; attempt++) begin
-      if (attempt == 1) begin
-        wait_quiet(200000);
-        begin_pass();
-      end
-      for (int k = next_track + 1; k < track_count - 4; k++)
-        if (track_length[k] > position) begin
-          target = k;
-          break;
-        end
-    end
+    find_track(1, 4, position, 1'b0, target);
     if (target < 0) begin
       note($sformatf("no track with %0d words for a reset", position + 1));
       return;
@@ -1750,18 +1746,7 @@ module kde_tb;
     int          target;
     logic [31:0] value;
 
-    target = -1;
-    for (int attempt = 0; attempt < 2 && target < 0; attempt++) begin
-      if (attempt == 1) begin
-        wait_quiet(200000);
-        begin_pass();
-      end
-      for (int k = next_track; k < track_count - 2; k++)
-        if (track_length[k] == track_hits[k] + 3 && track_length[k] > position + 2) begin
-          target = k;
-          break;
-        end
-    end
+    find_track(0, 2, position + 2, 1'b1, target);
     if (target < 0) begin
       fail($sformatf("no track with %0d words for a PHY reset in scan_mode", position + 3));
       return;
