@@ -78,10 +78,12 @@ keep_parasitics = rm -rf $(BUILD)/parasitics/$(1) && mkdir -p $(BUILD)/parasitic
 # since the top's levels check reads the partition's report, and then the
 # project's own checks: the floorplan checks, which also list the scan chains,
 # and the checks of the routed layouts, which read sign-off's parasitics.
+# SIGNOFF_RECORD=--record writes both runs' figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
 signoff: layout
-	$(SIGNOFF) run signoff/kde_partition.toml -j 8
+	$(SIGNOFF) run signoff/kde_partition.toml -j 8 $(SIGNOFF_RECORD)
 	$(call keep_parasitics,kde_partition)
-	$(SIGNOFF) run signoff/kde_engine.toml -j 8
+	$(SIGNOFF) run signoff/kde_engine.toml -j 8 $(SIGNOFF_RECORD)
 	$(call keep_parasitics,kde_engine)
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory final-checks
