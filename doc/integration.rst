@@ -404,9 +404,23 @@ that holds several corners gives the fast view the slow clock-to-output, and
 from constraints without driving cells, which the view writer would count
 into every arc. The set ends with the read-back check, which times the views
 and the netlist against the port budgets at the slow (setup) and fast (hold)
-corners and compares the abstract with the routed layout, and with
-MANIFEST.txt, which holds the source commit, the layouts' DEF hashes and a
-SHA-256 of every file.
+corners and compares the abstract with the routed layout, and with the
+read-back of each routed database (below), and then with MANIFEST.txt, which
+holds the source commit, the layouts' DEF hashes, the databases' schema
+revisions and a SHA-256 of every file.
+
+The routed databases are those of the signed-off layouts, with the port
+budgets of each level in its SDC of each mode. They are OpenROAD databases of
+schema revision 0.139, written by the place-and-route tool at the version that
+tools/README.rst lists (0.25.0), which reads them, as does any later version.
+A reader of an older schema refuses them: the OpenROAD release 26Q2 on the
+build machine reads schema revisions up to 0.129 and stops on them. Each
+database keeps the routing obstructions over the PHY and its keep-out ring,
+which the DEF leaves out. The read-back opens each database of the set with
+the place-and-route tool, writes its DEF and compares it, without comment
+lines, with the signed-off layout's DEF, whose hash the manifest holds. The
+GDS, netlists, SPEF and SDC carry the same layout in forms that do not depend
+on that tool.
 
 Corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C, nominal
 RC) and fast (1.32 V, -40 C, minimum RC). The SRAMs' fast views are
@@ -419,9 +433,12 @@ capacitance.
    ==============================================  ==========================================================
    File                                            Contents
    ==============================================  ==========================================================
-   MANIFEST.txt                                    source commit, layout DEF hashes, SHA-256 of every file
+   MANIFEST.txt                                    source commit, layout DEF hashes, database schema
+                                                   revisions, SHA-256 of every file
    kde_engine/kde_engine.gds                       the full layout, with the partitions and SRAMs merged in
                                                    and the PHY cell empty
+   kde_engine/kde_engine.odb                       the routed database, as signed off (OpenROAD database,
+                                                   schema 0.139)
    kde_engine/kde_engine.lef                       abstract of sections 2, 7 and 8
    kde_engine/kde_engine_slow.lib, _typ, _fast     timing views in the function mode
    kde_engine/kde_engine.v                         routed netlist, with the partitions as instances of
@@ -430,6 +447,8 @@ capacitance.
    kde_engine/kde_engine_slow.spef, _typ, _fast    parasitics of each corner
    kde_engine/kde_engine.func.sdc, .shift.sdc      constraints of each mode, reference registers named
    kde_partition/kde_partition.gds                 the partition's layout, also merged into the top's
+   kde_partition/kde_partition.odb                 the partition's routed database, as the top was built
+                                                   with it (OpenROAD database, schema 0.139)
    kde_partition/kde_partition.lef                 the partition's abstract, as the top was built with it
    kde_partition/kde_partition_slow.lib, _typ,     the partition's timing views, as the top was signed off
    _fast                                           with them

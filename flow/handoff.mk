@@ -59,11 +59,16 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_extraction,$(level))))
 #   $(1) level
 define handoff_level
 $(1)_HANDOFF := $$(HANDOFF)/$(1)
-$(1)_HANDOFF_FILES := $$($(1)_HANDOFF)/$(1).gds $$($(1)_HANDOFF)/$(1).v $$($(1)_HANDOFF)/$(1).pg.v \
+$(1)_HANDOFF_FILES := $$($(1)_HANDOFF)/$(1).gds $$($(1)_HANDOFF)/$(1).odb \
+  $$($(1)_HANDOFF)/$(1).v $$($(1)_HANDOFF)/$(1).pg.v \
   $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1)_$$(corner).spef) \
   $$(foreach mode,$$(HANDOFF_MODES),$$($(1)_HANDOFF)/$(1).$$(mode).sdc)
 
 $$($(1)_HANDOFF)/$(1).gds: $$($(1)_RESULTS)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_HANDOFF)/$(1).odb: $$($(1)_RESULTS)/6_final.odb
 	mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -94,6 +99,34 @@ $$($(1)_HANDOFF)/$(1).%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl \
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Routed databases
+# ----------------------------------------------------------------------------
+# Each level's routed database is handed over as the layout was signed off.
+# Its read-back opens the copy in the set with the router, writes its DEF and
+# compares that, without the writer's comment lines, with the signed-off
+# layout's DEF. The schema revision goes into the manifest, since a reader
+# refuses a database newer than its own schema.
+#   $(1) level
+define handoff_database
+.PHONY: handoff-database-$(1)
+handoff-database-$(1): $$($(1)_HANDOFF)/$(1).odb
+	mkdir -p $$(HANDOFF_CHECK_DIR)
+	rm -f $$(HANDOFF_CHECK_DIR)/$(1).readback.def
+	HANDOFF_DB=$$(abspath $$<) HANDOFF_DB_DEF=$$(abspath $$(HANDOFF_CHECK_DIR)/$(1).readback.def) \
+	  $$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) RUN_SCRIPT=$$(FLOW_DIR)/common/handoff_db.tcl \
+	    RUN_LOG_NAME_STEM=handoff_db run > /dev/null \
+	  || { tail -n 20 $$($(1)_WORK)/logs/$$(LAYOUT_KIT)/$(1)/base/handoff_db.log; exit 1; }
+	test -s $$(HANDOFF_CHECK_DIR)/$(1).readback.def
+	test "$$$$(grep -v '^#' $$(HANDOFF_CHECK_DIR)/$(1).readback.def | sha256sum)" = \
+	     "$$$$(grep -v '^#' $$($(1)_RESULTS)/6_final.def | sha256sum)" \
+	  || { echo "handoff-database: FAIL, $(1).odb does not give the signed-off layout's DEF"; exit 1; }
+	schema=$$$$($$(PYTHON) scripts/odb_schema.py $$<) && \
+	  echo "handoff-database: $(1).odb, schema $$$$schema, gives the signed-off layout's DEF"
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_database,$(level))))
 
 # ----------------------------------------------------------------------------
 # Partition views, as the top was built and signed off with them
@@ -153,9 +186,12 @@ HANDOFF_FILES := $(kde_engine_HANDOFF_FILES) $(kde_engine_HANDOFF_VIEWS) \
 
 handoff-set: $(HANDOFF_FILES)
 	rm -f $(HANDOFF)/MANIFEST.txt
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check \
+	  $(foreach level,$(LEVELS),handoff-database-$(level))
+	$(foreach level,$(LEVELS),schema_$(level)=$$($(PYTHON) scripts/odb_schema.py $($(level)_HANDOFF)/$(level).odb) &&) \
 	{ echo "source $$(git describe --always --dirty --abbrev=40)"; \
 	  $(foreach level,$(LEVELS),echo "layout $(level) 6_final.def $$(sha256sum < $($(level)_RESULTS)/6_final.def | cut -d' ' -f1)";) \
+	  $(foreach level,$(LEVELS),echo "database $(level) $(level)/$(level).odb schema $$schema_$(level)";) \
 	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)); } > $(HANDOFF)/MANIFEST.txt
 
 # The top's port budgets, read back from its slow and fast views and from its
