@@ -15,6 +15,7 @@ kde_engine,max_delays_ns,107.389
 kde_engine,period_ns,8.695
 kde_engine,power_mw,157.576
 kde_engine,setup_slack_ns,1.41689
+kde_engine,strip_aspect,6.39054
 kde_engine,synth_cells,4709
 kde_engine,timed_endpoints,10753
 kde_engine,width_um,5121.12
@@ -23,15 +24,15 @@ kde_partition,bench_evals_per_kcycle,7784
 kde_partition,bench_lanes,8
 kde_partition,bench_workload_end_ns,79886
 kde_partition,bench_workload_start_ns,50227
-kde_partition,cell_area_um2,151125
-kde_partition,core_area_um2,560515
-kde_partition,die_area_um2,570317
+kde_partition,cell_area_um2,150114
+kde_partition,core_area_um2,557139
+kde_partition,die_area_um2,566922
 kde_partition,excepted_endpoints,0
 kde_partition,exceptions,4
-kde_partition,hold_slack_ns,0.069909
+kde_partition,hold_slack_ns,0.078706
 kde_partition,period_ns,8.695
-kde_partition,power_mw,26.675
-kde_partition,setup_slack_ns,0.281918
-kde_partition,synth_cells,9375
-kde_partition,timed_endpoints,6389
-kde_partition,wire_length_um,513851
+kde_partition,power_mw,26.536
+kde_partition,setup_slack_ns,0.158781
+kde_partition,synth_cells,9233
+kde_partition,timed_endpoints,6335
+kde_partition,wire_length_um,505903
