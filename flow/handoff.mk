@@ -62,7 +62,7 @@ $(1)_HANDOFF := $$(HANDOFF)/$(1)
 $(1)_HANDOFF_FILES := $$($(1)_HANDOFF)/$(1).gds $$($(1)_HANDOFF)/$(1).odb \
   $$($(1)_HANDOFF)/$(1).v $$($(1)_HANDOFF)/$(1).pg.v \
   $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1)_$$(corner).spef) \
-  $$(foreach mode,$$(HANDOFF_MODES),$$($(1)_HANDOFF)/$(1).$$(mode).sdc)
+  $$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1).$$(mode).$$(corner).sdc))
 
 $$($(1)_HANDOFF)/$(1).gds: $$($(1)_RESULTS)/6_final.gds
 	mkdir -p $$(@D)
@@ -84,21 +84,36 @@ $$($(1)_HANDOFF)/$(1)_%.spef: $$($(1)_EXTRACTION)/report.json
 	mkdir -p $$(@D)
 	cp $$($(1)_EXTRACTION)/parasitics/$$(HANDOFF_EXTRACTION_$$*).spef $$@
 
-# Each mode's constraints with the reference registers of its port budgets
-# written out, read against the netlist and every corner's extraction
-$$($(1)_HANDOFF)/$(1).%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl \
-    $$($(1)_HANDOFF)/$(1).v $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1)_$$(corner).spef) \
-    $$(if $$(filter kde_engine,$(1)),$$(PARTITION_LIBS))
-	HANDOFF_TOP=$(1) HANDOFF_NETLIST=$$($(1)_HANDOFF)/$(1).v HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
-	  HANDOFF_CORNERS="$$(HANDOFF_CORNERS)" \
-	  $$(foreach corner,$$(HANDOFF_CORNERS),HANDOFF_LIBS_$$(corner)="$$(call handoff_libs,$(1),$$(corner))" \
-	    HANDOFF_SPEF_$$(corner)=$$($(1)_HANDOFF)/$(1)_$$(corner).spef) \
-	  $$(STA_EXE) -no_init -no_splash -threads $$(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
-	  > $$($(1)_HANDOFF)/.$(1).$$*.sdc.log 2>&1 || { tail -n 20 $$($(1)_HANDOFF)/.$(1).$$*.sdc.log; exit 1; }
-	rm -f $$($(1)_HANDOFF)/.$(1).$$*.sdc.log
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# Each mode's constraints at each corner, with the reference register of each
+# port budget written out. Sign-off times one corner a session and places a
+# budget at the register nearest that corner's mean clock arrival, which
+# differs from corner to corner, so one SDC for all corners would place some
+# budgets away from sign-off's. The registers are picked in OpenROAD from the
+# layout's LEF and DEF, as sign-off reads the layout; the router picked a
+# neighbouring register at the slow corner (tools/README.rst).
+#   $(1) level, $(2) mode, $(3) corner
+HANDOFF_LEFS_kde_partition := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef
+HANDOFF_LEFS_kde_engine    := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef \
+  $(SRAM_DIR)/lef/$(SRAM_2P).lef $(PHY_LEF) $(PARTITION_LEF)
+OPENROAD_STA_EXE ?= openroad
+
+define handoff_sdc
+$$($(1)_HANDOFF)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl \
+    $$($(1)_RESULTS)/6_final.def $$($(1)_HANDOFF)/$(1)_$(3).spef $$(HANDOFF_LEFS_$(1)) \
+    $$(if $$(filter kde_engine,$(1)),$$(PARTITION_LIBS))
+	HANDOFF_TOP=$(1) HANDOFF_LEFS="$$(HANDOFF_LEFS_$(1))" HANDOFF_DEF=$$($(1)_RESULTS)/6_final.def \
+	  HANDOFF_LIBS="$$(call handoff_libs,$(1),$(3))" HANDOFF_SPEF=$$($(1)_HANDOFF)/$(1)_$(3).spef \
+	  HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
+	  $$(OPENROAD_STA_EXE) -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl \
+	  > $$($(1)_HANDOFF)/.$(1).$(2).$(3).sdc.log 2>&1 || { tail -n 20 $$($(1)_HANDOFF)/.$(1).$(2).$(3).sdc.log; exit 1; }
+	rm -f $$($(1)_HANDOFF)/.$(1).$(2).$(3).sdc.log
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
 # ----------------------------------------------------------------------------
 # Routed databases
@@ -200,13 +215,27 @@ HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
 HANDOFF_LIMITS    ?= signoff/kde_engine.limits.toml
 HANDOFF_PHY_RING  ?= 40
 
+HANDOFF_CHECK_ARGS = --limits $(HANDOFF_LIMITS) --views $(kde_engine_HANDOFF) --top kde_engine --sta $(STA_EXE) \
+  --slow-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_slow).lib \
+  --fast-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_fast).lib \
+  --def $(kde_engine_RESULTS)/6_final.def --keep-out u_rx_phy:$(HANDOFF_PHY_RING) --phy-lef $(PHY_LEF) \
+  --libs-slow $(call handoff_libs,kde_engine,slow) --libs-fast $(call handoff_libs,kde_engine,fast)
+
 handoff-check:
-	$(PYTHON) scripts/check_handoff.py --limits $(HANDOFF_LIMITS) --views $(kde_engine_HANDOFF) \
-	  --top kde_engine --work $(HANDOFF_CHECK_DIR) --sta $(STA_EXE) \
-	  --slow-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_slow).lib \
-	  --fast-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_fast).lib \
-	  --def $(kde_engine_RESULTS)/6_final.def --keep-out u_rx_phy:$(HANDOFF_PHY_RING) --phy-lef $(PHY_LEF) \
-	  --libs-slow $(call handoff_libs,kde_engine,slow) --libs-fast $(call handoff_libs,kde_engine,fast)
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_CHECK_DIR)
+
+# The same read-back, and the set compared with the whole sign-off of the top
+# on the same layout: the netlist and each corner's SPEF must equal sign-off's
+# files, and the worst slack of each port group, from the netlist and from
+# the views under sign-off's conditions, must equal sign-off's own endpoint
+# tables within 0.5 ps or 1%. Run after make signoff and make handoff.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/kde_engine
+
+.PHONY: handoff-compare
+handoff-compare:
+	test -s $(HANDOFF_SIGNOFF)/report.json
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_CHECK_DIR)/compare \
+	  --signoff $(HANDOFF_SIGNOFF)
 
 # ----------------------------------------------------------------------------
 # Layout tables of the integration notes

@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 import argparse
 import fnmatch
+import hashlib
 import re
 import subprocess
 import sys
@@ -196,7 +197,23 @@ proc worst {label check scene side ports} {
   set end [lindex $ends 0]
   set from [get_full_name [get_property $end startpoint]]
   set to [get_full_name [get_property $end endpoint]]
-  puts [format "SLACK %s|%s|%s|%.4f|%s|%s" $label $check $scene [get_property $end slack] $from $to]
+  # The block's delay on the path: from the port to the register for an
+  # input, from the clock's edge at its pin to the port for an output
+  set points [get_property $end points]
+  set delay [get_property [lindex $points end] arrival]
+  if {$side eq "input"} {
+    set delay [expr {$delay - [get_property [lindex $points 0] arrival]}]
+  }
+  puts [format "SLACK %s|%s|%s|%.6f|%s|%s|%.6f" $label $check $scene [get_property $end slack] $from $to $delay]
+}
+
+# Early and late clock arrival at a port budget's reference register
+proc reference {label check scene clock pin} {
+  puts "SECTION reference $label $check $scene"
+  with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    puts [format "REF %s|%s|%s|%s|%s|%s" $label $check $scene $early $late $pin]
+  }
 }
 """
 
@@ -294,13 +311,13 @@ def timing(args, limits, failures):
             if key not in slacks:
                 continue
             limit = group["max"] if check == "setup" else group["min"]
-            value, start, end = slacks[key]
+            value, start, end = slacks[key][:3]
             print(f"{group['label']:14} {len(group['ports']):5}  {check:6} {scene:6} {limit:9.3f} "
                   f"{value:9.4f}  {start} -> {end}")
             if value < 0:
                 failures.fail(f"{group['label']} {check} {scene}: slack {value:.4f} ns against a "
                               f"budget of {limit} ns")
-    return groups, slacks
+    return {"groups": groups, "slacks": slacks, "clocks": clocks, "driver": driver, "load_ff": load_ff}
 
 
 def run_sta(args, name, text, failures):
@@ -321,14 +338,14 @@ def run_sta(args, name, text, failures):
     return output, log
 
 
-def read_slacks(output, groups, log, failures):
+def read_slacks(output, groups, log, failures, checks=CHECKS):
     """Worst slack of every group and check; a missing one fails."""
     slacks = {}
     for match in re.finditer(r"^SLACK (.*)$", output, re.M):
-        label, check, scene, value, start, end = match.group(1).split("|")
-        slacks[(label, check, scene)] = (float(value), start, end)
+        label, check, scene, value, start, end, delay = match.group(1).split("|")
+        slacks[(label, check, scene)] = (float(value), start, end, float(delay))
     sections = set(re.findall(r"^SECTION (.+)$", output, re.M))
-    for check, scene in CHECKS:
+    for check, scene in checks:
         for group in groups:
             if f"{group['label']} {check} {scene}" not in sections:
                 failures.fail(f"section {group['label']} {check} {scene} missing from {log}")
@@ -340,46 +357,75 @@ def read_slacks(output, groups, log, failures):
 # -----------------------------------------------------------------------------
 # Netlist, parasitics and constraints of the set
 # -----------------------------------------------------------------------------
+SDC_DELAY = re.compile(r"^set_(input|output)_delay\s+(-?[0-9.]+)\s+-clock\s+\[get_clocks\s+\{([^}]+)\}\]"
+                       r"\s+-(min|max)\b(.*)\[get_ports\s+\{([^}]+)\}\]\s*$")
+SDC_REFERENCE = re.compile(r"-reference_pin\s+\[get_pins\s+\{([^}]+)\}\]")
+
+
+def corner_sdc(handoff, top, corner):
+    return Path(handoff) / f"{top}.func.{corner}.sdc"
+
+
 def sdc_budgets(path, groups, failures):
-    """Each group's port delays in the set's SDC must be the budgets of the limits."""
+    """Each group's port delays in the set's SDC must be the budgets of the
+    limits, all at one reference register; returns {(label, bound): pin}."""
     delays = {}
-    pattern = re.compile(r"^set_(input|output)_delay\s+(-?[0-9.]+)\s+-clock\s+\[get_clocks\s+\{([^}]+)\}\]"
-                         r"\s+-(min|max)\b.*\[get_ports\s+\{([^}]+)\}\]\s*$")
     for line in Path(path).read_text().splitlines():
-        match = pattern.match(line)
+        match = SDC_DELAY.match(line)
         if match:
-            side, value, clock, bound, port = match.groups()
-            delays[(side, port, bound)] = (float(value), clock)
+            side, value, clock, bound, middle, port = match.groups()
+            reference = SDC_REFERENCE.search(middle)
+            delays[(side, port, bound)] = (float(value), clock, reference.group(1) if reference else None)
+    references = {}
     for group in groups:
         for bound in ("min", "max"):
-            found = {delays.get((group["side"], port, bound)) for port in group["ports"]}
-            if found != {(group[bound], group["clock"])}:
-                failures.fail(f"{group['label']}: the set's SDC gives {bound} delays {sorted(map(str, found))[:3]}, "
+            found = [delays.get((group["side"], port, bound)) for port in group["ports"]]
+            if {entry[:2] if entry else None for entry in found} != {(group[bound], group["clock"])}:
+                failures.fail(f"{path.name} {group['label']}: the set's SDC gives {bound} delays "
+                              f"{sorted(map(str, {entry[:2] if entry else None for entry in found}))[:3]}, "
                               f"the limits {group[bound]} ns on {group['clock']}")
+                continue
+            pins = {entry[2] for entry in found}
+            if len(pins) != 1 or None in pins:
+                failures.fail(f"{path.name} {group['label']}: {bound} delays have reference registers "
+                              f"{sorted(map(str, pins))[:3]}, not one")
+                continue
+            references[(group["label"], bound)] = pins.pop()
+    return references
 
 
 def netlist_timing(args, groups, view_slacks, failures):
-    """The same budgets on the routed netlist, as the set's own SDC states them."""
+    """The same budgets on the routed netlist, as the set's own SDC of each
+    corner states them, in a session of that corner alone, as sign-off times
+    them. Returns the worst slacks and the reference registers' arrivals."""
     handoff = Path(args.views)
-    constraints = handoff / f"{args.top}.func.sdc"
-    if not constraints.is_file():
-        failures.fail(f"{constraints} is missing")
-        return
-    sdc_budgets(constraints, groups, failures)
-    lines = [STA_PROCS, "define_corners slow fast"]
-    for corner, libs in (("slow", args.libs_slow), ("fast", args.libs_fast)):
-        for lib in libs:
-            lines.append(f"read_liberty -corner {corner} {lib}")
-    lines += [f"read_verilog {handoff}/{args.top}.v", f"link_design {args.top}"]
-    for corner in ("slow", "fast"):
-        lines.append(f"read_spef -corner {corner} {handoff}/{args.top}_{corner}.spef")
-    lines.append(f"read_sdc {handoff}/{args.top}.func.sdc")
+    slacks, arrivals = {}, {}
     for check, scene in CHECKS:
+        constraints = corner_sdc(handoff, args.top, scene)
+        if not constraints.is_file():
+            failures.fail(f"{constraints} is missing")
+            continue
+        bound = "max" if check == "setup" else "min"
+        references = sdc_budgets(constraints, groups, failures)
+        lines = [STA_PROCS, f"define_corners {scene}"]
+        lines += [f"read_liberty -corner {scene} {lib}" for lib in (args.libs_slow if scene == "slow" else args.libs_fast)]
+        lines += [f"read_verilog {handoff}/{args.top}.v", f"link_design {args.top}",
+                  f"read_spef -corner {scene} {handoff}/{args.top}_{scene}.spef",
+                  f"read_sdc {constraints}"]
         for group in groups:
             ports = " ".join("{" + port + "}" for port in group["ports"])
             lines.append(f"worst {{{group['label']}}} {check} {scene} {group['side']} {{{ports}}}")
-    output, log = run_sta(args, "netlist", "\n".join(lines) + "\n", failures)
-    slacks = read_slacks(output, groups, log, failures)
+            pin = references.get((group["label"], bound))
+            if pin is not None:
+                lines.append(f"reference {{{group['label']}}} {check} {scene} {group['clock']} {{{pin}}}")
+        output, log = run_sta(args, f"netlist_{scene}", "\n".join(lines) + "\n", failures)
+        slacks.update(read_slacks(output, groups, log, failures, checks=((check, scene),)))
+        for match in re.finditer(r"^REF (.*)$", output, re.M):
+            label, _, _, early, late, pin = match.group(1).split("|")
+            arrivals[(label, check, scene)] = (float(late) if check == "setup" else float(early), pin)
+        for group in groups:
+            if (group["label"], check, scene) not in arrivals:
+                failures.fail(f"{group['label']} {check} {scene}: no arrival at its reference register in {log}")
 
     print(f"{'budget':14} {'check':6} {'corner':6} {'views ns':>9} {'netlist ns':>11}  worst path in the netlist")
     for check, scene in CHECKS:
@@ -387,11 +433,180 @@ def netlist_timing(args, groups, view_slacks, failures):
             key = (group["label"], check, scene)
             if key not in slacks:
                 continue
-            value, start, end = slacks[key]
+            value, start, end = slacks[key][:3]
             view = f"{view_slacks[key][0]:9.4f}" if key in view_slacks else f"{'none':>9}"
             print(f"{group['label']:14} {check:6} {scene:6} {view} {value:11.4f}  {start} -> {end}")
             if value < 0:
                 failures.fail(f"{group['label']} {check} {scene}: netlist slack {value:.4f} ns")
+    return slacks, arrivals
+
+
+# -----------------------------------------------------------------------------
+# Comparison with sign-off's own tables
+# -----------------------------------------------------------------------------
+# A view or netlist slack agrees with sign-off's within Liberty's precision:
+# 0.5 ps, or 1% of the block's delay on the path in the netlist.
+AGREE_NS = 0.0005
+AGREE_FRACTION = 0.01
+
+
+def tolerance(delay):
+    return max(AGREE_NS, AGREE_FRACTION * abs(delay))
+
+
+SDC_DERATE = re.compile(r"^set_timing_derate\s+-(early|late)\s+([0-9.]+)(.*)$")
+
+
+def derates(path):
+    """The corner SDC's on-chip variation, as commands on cell and net delays.
+    A view's delay arcs carry none, and take the chip's derates as any cell's
+    delays do; its setup and hold arcs were written with the block's own."""
+    commands = []
+    for line in Path(path).read_text().splitlines():
+        match = SDC_DERATE.match(line.strip())
+        if not match:
+            continue
+        side, value, rest = match.groups()
+        kinds = [kind for kind in ("cell_delay", "net_delay") if f"-{kind}" in rest] or ["cell_delay", "net_delay"]
+        if "-cell_check" in rest and not re.search(r"-(cell|net)_delay", rest):
+            continue
+        commands += [f"set_timing_derate -{side} {value} -{kind}" for kind in kinds]
+    return commands
+
+
+def views_at_reference(args, groups, clocks, arrivals, driver, load_ff, failures):
+    """The views under sign-off's conditions: every input, clocks too, driven
+    by the limits' driver from a sharp edge, the limits' load on every output,
+    the corner SDC's on-chip variation on delays, and each budget placed at
+    the arrival of sign-off's reference register, late for setup and early
+    for hold, one corner a session."""
+    work = Path(args.work)
+    verilog = work / f"{args.top}_readback.v"
+    slacks = {}
+    for check, scene in CHECKS:
+        variation = derates(corner_sdc(args.views, args.top, scene))
+        print(f"views at {scene}: {'; '.join(variation) or 'no on-chip variation in the SDC'}")
+        cells = args.slow_cells if scene == "slow" else args.fast_cells
+        lines = [STA_PROCS, f"define_corners {scene}", f"read_liberty -corner {scene} {cells}",
+                 f"read_liberty -corner {scene} {args.views}/{args.top}_{scene}.lib",
+                 f"read_verilog {verilog}", f"link_design {args.top}_readback"]
+        for name, clock in clocks.items():
+            hold, setup = clock["uncertainty"]
+            lines += [f"create_clock -name {name} -period {clock['period']} [get_ports {name}]",
+                      f"set_clock_uncertainty -setup {setup} [get_clocks {name}]",
+                      f"set_clock_uncertainty -hold {hold} [get_clocks {name}]"]
+        lines += ["set_propagated_clock [all_clocks]",
+                  f"set_driving_cell -lib_cell {driver} -input_transition_rise 0 -input_transition_fall 0 [all_inputs]",
+                  f"set_load {load_ff / 1000.0} [all_outputs]"] + variation
+        side_delay = "-max" if check == "setup" else "-min"
+        for group in groups:
+            key = (group["label"], check, scene)
+            if key not in arrivals:
+                failures.fail(f"{group['label']} {check} {scene}: views not timed, for want of a reference arrival")
+                continue
+            budget = group["max"] if check == "setup" else group["min"]
+            arrival = arrivals[key][0]
+            value, command = (budget + arrival, "set_input_delay") if group["side"] == "input" \
+                else (budget - arrival, "set_output_delay")
+            ports = " ".join("{" + port + "}" for port in group["ports"])
+            lines.append(f"{command} {side_delay} {value:.6f} -clock {group['clock']} [tcl_ports {{{ports}}}]")
+            lines.append(f"worst {{{group['label']}}} {check} {scene} {group['side']} {{{ports}}}")
+        output, log = run_sta(args, f"views_at_reference_{scene}", "\n".join(lines) + "\n", failures)
+        slacks.update(read_slacks(output, [g for g in groups if (g["label"], check, scene) in arrivals],
+                                  log, failures, checks=((check, scene),)))
+    return slacks
+
+
+def signoff_tables(folder, groups, failures):
+    """Worst slack of each group in sign-off's endpoint tables of the function
+    mode: an input group's paths start at its ports, an output group's end
+    there. Returns {(label, check, corner): (slack, endpoint, startpoint)}."""
+    found = {}
+    for check, scene in CHECKS:
+        tables = sorted(Path(folder).glob(f"timing/func/{scene}_*/sta.tsv"))
+        if len(tables) != 1:
+            failures.fail(f"{folder}: {len(tables)} endpoint tables of the func mode at the {scene} corner, not one")
+            continue
+        bound = "max" if check == "setup" else "min"
+        rows = []
+        for line in tables[0].read_text().splitlines():
+            cells = line.split("\t")
+            if len(cells) == 7 and cells[0] == "slack" and cells[1] == bound and cells[2] in (check, f"output {check}"):
+                rows.append((float(cells[4]), cells[5], cells[6]))
+        if not rows:
+            failures.fail(f"{tables[0]} holds no {check} slack")
+            continue
+        for group in groups:
+            ports = set(group["ports"])
+            mine = [row for row in rows if (row[2] if group["side"] == "input" else row[1]) in ports]
+            if not mine:
+                failures.fail(f"{group['label']} {check} {scene}: no path of the group in {tables[0]}")
+                continue
+            found[(group["label"], check, scene)] = min(mine)
+    return found
+
+
+def content_digest(path):
+    """SHA-256 of a file, without a SPEF's *DATE line, which names the run's time."""
+    lines = Path(path).read_bytes().splitlines(keepends=True)
+    if Path(path).suffix == ".spef":
+        lines = [line for line in lines if not line.startswith(b"*DATE ")]
+    return hashlib.sha256(b"".join(lines)).hexdigest()
+
+
+def same_files(pairs, failures):
+    for ours, theirs in pairs:
+        if not Path(ours).is_file() or not Path(theirs).is_file():
+            failures.fail(f"cannot compare {ours} with {theirs}: missing")
+            continue
+        digests = [content_digest(name) for name in (ours, theirs)]
+        state = "equal" if digests[0] == digests[1] else "DIFFERENT"
+        print(f"{state:9} {Path(ours).name} and sign-off's {theirs} (sha256 {digests[0][:16]}, "
+              f"{'without *DATE' if Path(ours).suffix == '.spef' else 'whole file'})")
+        if digests[0] != digests[1]:
+            failures.fail(f"{ours} differs from sign-off's {theirs}")
+
+
+def compare_signoff(args, groups, clocks, netlist, arrivals, driver, load_ff, failures):
+    folder = Path(args.signoff)
+    handoff = Path(args.views)
+    print(f"comparison with sign-off's run in {folder}")
+    pairs = [(handoff / f"{args.top}.v", folder / "layout" / "final.v")]
+    for _, scene in CHECKS:
+        spefs = sorted((folder / "parasitics").glob(f"{scene}_*.spef"))
+        if len(spefs) != 1:
+            failures.fail(f"{folder}/parasitics: {len(spefs)} extractions of the {scene} corner, not one")
+            continue
+        pairs.append((handoff / f"{args.top}_{scene}.spef", spefs[0]))
+    same_files(pairs, failures)
+
+    tables = signoff_tables(folder, groups, failures)
+    views = views_at_reference(args, groups, clocks, arrivals, driver, load_ff, failures)
+    print(f"{'budget':14} {'check':6} {'corner':6} {'sign-off':>10} {'netlist':>10} {'views':>10} "
+          f"{'reference':>10} {'delay':>8} {'allowed':>8}  worst path in sign-off's tables (ns)")
+    for check, scene in CHECKS:
+        for group in groups:
+            key = (group["label"], check, scene)
+            if key not in tables:
+                continue
+            value, end, start = tables[key]
+            mine = netlist[key][0] if key in netlist else None
+            view = views[key][0] if key in views else None
+            arrival = arrivals[key][0] if key in arrivals else None
+            delay = netlist[key][3] if key in netlist else None
+            allowed = tolerance(delay) if delay is not None else AGREE_NS
+            show = lambda number, width=10: f"{number:+{width}.4f}" if number is not None else f"{'none':>{width}}"
+            print(f"{group['label']:14} {check:6} {scene:6} {show(value)} {show(mine)} {show(view)} "
+                  f"{show(arrival)} {show(delay, 8)} {allowed:8.4f}  {start} -> {end}")
+            for name, number in (("netlist", mine), ("views", view)):
+                if number is None:
+                    failures.fail(f"{group['label']} {check} {scene}: no {name} slack to compare")
+                elif abs(number - value) > allowed:
+                    failures.fail(f"{group['label']} {check} {scene}: {name} slack {number:+.4f} ns against "
+                                  f"sign-off's {value:+.4f} ns, {1000 * (number - value):+.1f} ps, "
+                                  f"beyond {1000 * allowed:.1f} ps")
+                else:
+                    print(f"      {name}: {1000 * (number - value):+.1f} ps")
 
 
 # -----------------------------------------------------------------------------
@@ -618,6 +833,7 @@ def main():
     parser.add_argument("--libs-slow", nargs="+", required=True, help="Liberty of the netlist's cells and macros")
     parser.add_argument("--libs-fast", nargs="+", required=True)
     parser.add_argument("--timeout", type=float, default=600)
+    parser.add_argument("--signoff", help="sign-off's whole run of the top, to compare the set with")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -633,16 +849,24 @@ def main():
     result = timing(args, limits, failures)
     print("SECTION netlist")
     if result:
-        netlist_timing(args, *result, failures)
+        netlist, arrivals = netlist_timing(args, result["groups"], result["slacks"], failures)
     else:
         failures.fail("netlist run not started, for want of port groups")
+    if args.signoff:
+        print("SECTION sign-off")
+        if result:
+            compare_signoff(args, result["groups"], result["clocks"], netlist, arrivals,
+                            result["driver"], result["load_ff"], failures)
+        else:
+            failures.fail("comparison with sign-off not started, for want of port groups")
     abstract(args, failures)
 
     if failures.items:
         print(f"FAIL  read-back of {args.top}: {len(failures.items)} faults")
         return 1
     print(f"PASS  read-back of {args.top}: every port budget met at slow (setup) and fast (hold) "
-          f"by the views and the netlist, abstract as laid out")
+          f"by the views and the netlist, abstract as laid out"
+          + (", views and netlist as sign-off times them" if args.signoff else ""))
     return 0
 
 

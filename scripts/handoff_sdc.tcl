@@ -4,9 +4,12 @@
 # The project's constraints place each port budget at the mean clock arrival
 # of the block's registers through a helper that the chip's tools lack, so
 # they are written back out with that register named as a -reference_pin.
-# The register is the one nearest the mean at every corner at once.
+# make runs this once for each corner, in OpenROAD, with that corner's
+# Liberty and extraction alone and the layout read from its LEF and DEF, as
+# sign-off reads it, so that the register is the one that sign-off picks: the
+# one nearest that corner's mean.
 
-foreach name {HANDOFF_TOP HANDOFF_NETLIST HANDOFF_SDC HANDOFF_OUT HANDOFF_CORNERS} {
+foreach name {HANDOFF_TOP HANDOFF_LEFS HANDOFF_DEF HANDOFF_LIBS HANDOFF_SPEF HANDOFF_SDC HANDOFF_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "Error: $name is not set"
     exit 1
@@ -14,22 +17,20 @@ foreach name {HANDOFF_TOP HANDOFF_NETLIST HANDOFF_SDC HANDOFF_OUT HANDOFF_CORNER
 }
 
 # ----------------------------------------------------------------------------
-# Corners
+# Layout and one corner
 # ----------------------------------------------------------------------------
-set corners $::env(HANDOFF_CORNERS)
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env(HANDOFF_LIBS_$corner) {
-    read_liberty -corner $corner $lib
-  }
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
 }
-
-read_verilog $::env(HANDOFF_NETLIST)
-link_design $::env(HANDOFF_TOP)
-
-foreach corner $corners {
-  read_spef -corner $corner $::env(HANDOFF_SPEF_$corner)
+foreach lef $::env(HANDOFF_LEFS) {
+  read_lef $lef
 }
+read_def $::env(HANDOFF_DEF)
+if {[[ord::get_db_block] getName] ne $::env(HANDOFF_TOP)} {
+  puts "Error: $::env(HANDOFF_DEF) is not a layout of $::env(HANDOFF_TOP)"
+  exit 1
+}
+read_spef $::env(HANDOFF_SPEF)
 
 # ----------------------------------------------------------------------------
 # Mode constraints
