@@ -224,10 +224,22 @@ in which sign-off holds them, at every corner.
    lane_p, lane_n                          none      analog                    no timing
    ======================================  ========  ========================  =======================================
 
-The SDC of each mode in the hand-off set states these budgets with the
-reference register named at each port, so that the chip's timer needs no
-helper. The record Hand-Off Views and Their Read-Back gives the slack that the
-block's views and its netlist leave against them.
+The SDC of each mode and corner in the hand-off set states these budgets with
+the reference register named at each port, so that the chip's timer needs no
+helper. The register is the one that sign-off takes at that corner, the one
+nearest the corner's mean clock arrival, so it differs between corners and
+each corner has its own SDC. Timed with the netlist and SPEF of the set, these
+SDCs give sign-off's worst port slacks to 0.1 ps.
+
+The top's timing views carry the block's own on-chip variation (5% early
+and late) in their setup and hold arcs only. Their delay arcs, clock to
+output among them, carry none: the chip's derates apply to them as to any
+cell's delays, and a chip timed without derates reads output paths about 5%
+faster than sign-off (218 ps of setup slack on res_valid at the slow corner).
+With the derates of the set's SDC, the limits' driver on every input, clocks
+included, and the limits' load on every output, the views give sign-off's
+worst port slacks within 6.3 ps (``make handoff-compare``, record Hand-Off
+Views and Their Read-Back).
 
 6 Scan
 ------
@@ -407,14 +419,19 @@ and the netlist against the port budgets at the slow (setup) and fast (hold)
 corners and compares the abstract with the routed layout, and with the
 read-back of each routed database (below), and then with MANIFEST.txt, which
 holds the source commit, the layouts' DEF hashes, the databases' schema
-revisions and a SHA-256 of every file.
+revisions and a SHA-256 of every file. After a whole sign-off in the same
+build, ``make handoff-compare`` repeats the read-back and compares the set
+with sign-off's run of the top: the netlist and each corner's SPEF must equal
+sign-off's files, and the worst slack of each port group from the netlist and
+from the views must equal sign-off's endpoint tables within 0.5 ps or 1% of
+the block's delay on the path (section 5).
 
 The routed databases are those of the signed-off layouts, with the port
-budgets of each level in its SDC of each mode. They are OpenROAD databases of
-schema revision 0.139, written by the place-and-route tool at the version that
-tools/README.rst lists (0.25.0), which reads them, as does any later version.
-A reader of an older schema refuses them: the OpenROAD release 26Q2 on the
-build machine reads schema revisions up to 0.129 and stops on them. Each
+budgets of each level in its SDC of each mode and corner. They are OpenROAD
+databases of schema revision 0.139, written and read by the place-and-route
+tool at the version that tools/README.rst lists (0.25.0). A reader of an older
+schema refuses them: the OpenROAD release 26Q2 on the build machine reads
+schema revisions up to 0.129 and stops on them. Each
 database keeps the routing obstructions over the PHY and its keep-out ring,
 which the DEF leaves out. The read-back opens each database of the set with
 the place-and-route tool, writes its DEF and compares it, without comment
@@ -445,7 +462,8 @@ capacitance.
                                                    kde_partition and the PHY as rx_phy
    kde_engine/kde_engine.pg.v                      the same netlist with supply pins
    kde_engine/kde_engine_slow.spef, _typ, _fast    parasitics of each corner
-   kde_engine/kde_engine.func.sdc, .shift.sdc      constraints of each mode, reference registers named
+   kde_engine/kde_engine.MODE.CORNER.sdc           constraints of each mode (func, shift) at each corner
+                                                   (slow, typ, fast), reference registers named
    kde_partition/kde_partition.gds                 the partition's layout, also merged into the top's
    kde_partition/kde_partition.odb                 the partition's routed database, as the top was built
                                                    with it (OpenROAD database, schema 0.139)
@@ -456,8 +474,8 @@ capacitance.
                                                    pins
    kde_partition/kde_partition_slow.spef, _typ,    the partition's parasitics of each corner
    _fast
-   kde_partition/kde_partition.func.sdc,           the partition's constraints of each mode, reference
-   .shift.sdc                                      registers named
+   kde_partition/kde_partition.MODE.CORNER.sdc     the partition's constraints of each mode at each
+                                                   corner, reference registers named
    rx_phy/README.rst                               marks the PHY's views as the project's, not the vendor's
    rx_phy/rx_phy.lef                               the PHY's abstract
    rx_phy/rx_phy_slow.lib, _typ, _fast             the PHY's timing views
