@@ -52,7 +52,7 @@ serial lanes and the PHY supply on the west edge.
 .. generated pins, table 2
 
 Table 2 lists the signal pins by edge, from the abstract of the hand-off set
-of commit 832a9b1 (top layout 750c57cf). Positions are pin centres in um from
+of commit 95980ae (top layout 750c57cf). Positions are pin centres in um from
 the south-west corner of the outline, a bus range runs over all its bits, and
 sizes are x by y.
 
@@ -140,7 +140,7 @@ clocked at the block's pin edge plus this delay.
 .. generated insertion, table 4
 
 Table 4 gives the late insertion delay of each clock from its pin to the
-block's registers, as the timing views of the hand-off set of commit 832a9b1
+block's registers, as the timing views of the hand-off set of commit 95980ae
 (top layout 750c57cf) state it for a sharp edge at the pin.
 
 .. table:: Table 4. Insertion delay by corner (ns)
@@ -251,7 +251,7 @@ synchronizer, and no top chain is longer than a partition's chain.
 .. generated chains, table 7
 
 Table 7 lists the scan chains by port index, with their shift clocks and flop
-counts from the scan stitching of the hand-off set of commit 832a9b1 (top
+counts from the scan stitching of the hand-off set of commit 95980ae (top
 layout 750c57cf).
 
 .. table:: Table 7. Scan chains
@@ -303,7 +303,7 @@ these pins apart from VDD and VSS.
 .. generated supplies, table 9
 
 Table 9 gives the supply connection points, from the abstract of the hand-off
-set of commit 832a9b1 (top layout 750c57cf). Sizes are x by y, and centres are
+set of commit 95980ae (top layout 750c57cf). Sizes are x by y, and centres are
 in um from the south edge.
 
 .. table:: Table 9. Supply connection points
@@ -325,8 +325,8 @@ The engine's static IR-drop budget is 2% of the supply, shared evenly between
 the partition and the top (1.0% each), because their drops add. Both are
 measured with the strap ends of Table 9 as ideal sources, so the drop in the
 chip's grid up to the strap ends lies outside the engine's budget and is left
-to the chip. The whole sign-off of commit 399fb59 measured 0.06% in the
-partition and 0.47% at the top, 0.53 points of the 2%. VDDA and VSSA have a
+to the chip. The release run of commit 95980ae measured 0.05% in the
+partition and 0.46% at the top, 0.51 points of the 2%. VDDA and VSSA have a
 budget of 1.0% at 25 mA inside the block.
 
 The kit's TopMetal2 spacing rule TM2.bR (lines wider than 5 um keep 5 um from
@@ -343,7 +343,7 @@ the PHY and its keep-out in the outline.
 .. generated keep-out, table 10
 
 Table 10 gives the PHY and its keep-out in the outline, from the routed layout
-of the hand-off set of commit 832a9b1 (top layout 750c57cf).
+of the hand-off set of commit 95980ae (top layout 750c57cf).
 
 .. table:: Table 10. PHY keep-out
 
@@ -394,12 +394,12 @@ not pass through the PHY.
    ================================  ===========================================  =================================================
    Figure                            Value                                        Source
    ================================  ===========================================  =================================================
-   slack at the PHY pins             +0.140 ns at the worst (rx_enable hold,      Receive PHY Interface: Timing and Supply,
-                                     fast corner)                                 layouts of commit ddecba5
-   static drop on VDDA and VSSA      1.631 mV each (0.136%) at 25 mA              Receive PHY Interface: Timing and Supply,
-                                                                                  layouts of commit ddecba5
-   power of the top                  158.7 mW, typical corner, workload window,   Whole Sign-Off of Both Levels, commit 399fb59
-                                     the PHY by its Liberty view
+   slack at the PHY pins             +0.162 ns at the worst (rx_data[23] hold,    Receive PHY Interface: Timing and Supply,
+                                     slow corner)                                 release run of commit 95980ae
+   static drop on VDDA and VSSA      1.631 mV each (0.136%) at 25 mA along the    Receive PHY Interface: Timing and Supply,
+                                     feed; sign-off's grid model 1.48 mV (0.12%)  release run of commit 95980ae
+   power of the top                  157.6 mW, typical corner, workload window,   sign-off's power check, release run of commit
+                                     the PHY by its Liberty view                  95980ae
    ================================  ===========================================  =================================================
 
 10 Hand-Off Set

@@ -104,8 +104,9 @@ of commit 832a9b1 (93 s), on the layout of the release run (top
 6_final.def 750c57cf, outline 5,121.12 by 801.36 um). The read-back passed.
 Table 3 gives its worst slack by port group, for the views and for the
 routed netlist with the hand-off SDC, which on the earlier layout matched
-sign-off within 0.01 ns. This comparison with sign-off's own endpoint
-tables was not repeated on the release layout.
+sign-off within 0.01 ns. That set's SDC placed the budgets of all corners
+at one register; the comparison with sign-off's own endpoint tables on this
+layout is the next section.
 
 .. table:: Table 3. Worst slack by port group on the release layout (ns)
 
@@ -122,3 +123,92 @@ tables was not repeated on the release layout.
    res_* out        hold   fast    +0.136   +0.163
    cfg_* out        hold   fast    +0.288   +0.260
    ===============  =====  ======  =======  =============
+
+Release layout compared with sign-off
+-------------------------------------
+
+The comparison was run on the release layout (top 6_final.def 750c57cf),
+first in the working build while the scripts were written, which gave the
+failures below, and then by ``make handoff-compare`` after ``make release``
+and ``make handoff`` in the clean checkout of commit 95980ae, which gave the
+figures below. It compares the hand-off set with the whole sign-off of the
+top in the same build folder.
+
+The routed netlist of the set equals sign-off's export (whole file), and the
+slow and fast SPEF equal sign-off's extraction once the *DATE line, which
+names the time of each run, is left out. The first comparison failed on that
+line alone.
+
+The set's SDC used to place the budgets of all three corners at one
+register, picked in one session with all corners, and the netlist's hold
+slack then differed from sign-off's by up to 12.7 ps (Table 3: res_ready hold
++0.132 against +0.1447 ns). Sign-off times one corner a session, and its
+register nearest the mean arrival differs from corner to corner (res_ready at
+the slow corner: u_dispatch.map_data_q[0][19], at the fast corner a
+synchronizer stage of the hit FIFO, at the typical corner
+u_dispatch.map_wdata_q[7]). The set now has one SDC for each mode and
+corner. Written one corner a session in OpenSTA from the netlist, the slow
+SDC named u_result_queue.res_data_q[32] and the netlist's res_ready setup
+slack was +1.7419 against sign-off's +1.7352 ns (6.7 ps). Written by the
+router from the layout's LEF and DEF, it named u_dispatch.map_data_q[0][14];
+the router and OpenROAD take different paths through sign-off's helper
+(tools/README.rst, section 6). Written in OpenROAD from the layout's LEF and
+DEF, as sign-off reads the layout, every corner's SDC names sign-off's
+register, and the netlist gives sign-off's worst slack in every port group
+to 0.1 ps.
+
+The views were first timed under sign-off's driver and load and at sign-off's
+reference arrivals, but without on-chip variation. Inputs agreed within
+3.8 ps; outputs did not: res_* setup +217.7 ps, res_* hold +79.8 ps and
+cfg_* hold +28.8 ps. The view writer puts the block's 5% derates into the
+setup and hold arcs only. The clock-to-output arcs are the underated delay
+(res_valid: 4.4548 ns from the clock pin, against 4.6696 ns with the 1.05
+late derate in the netlist, and 4.6696 / 1.05 = 4.447 ns). With the set's
+derates applied to cell and net delays in the views' session, as a chip
+applies its own to any cell, every group agrees within 6.3 ps (Table 4).
+The integration notes, section 5, state this.
+
+.. table:: Table 4. Worst slack by port group, views and netlist against sign-off (ns)
+
+   ============  =====  ======  ========  ========  ========  =========  ======  =======
+   Group         Check  Corner  Sign-off  Netlist   Views     Reference  Delay   Allowed
+   ============  =====  ======  ========  ========  ========  =========  ======  =======
+   res_ready in  setup  slow    +1.7352   +1.7352   +1.7364   3.6069     2.1204  0.0212
+   cfg_* in      setup  slow    +23.5797  +23.5797  +23.5794  0.5611     3.7247  0.0372
+   res_* out     setup  slow    +3.8042   +3.8042   +3.7979   3.6069     4.6976  0.0470
+   cfg_* out     setup  slow    +26.2333  +26.2333  +26.2324  0.5611     2.0277  0.0203
+   res_ready in  hold   fast    +0.1447   +0.1447   +0.1435   1.2738     0.2144  0.0021
+   cfg_* in      hold   fast    +0.1322   +0.1322   +0.1314   0.2290     0.1085  0.0011
+   res_* out     hold   fast    +0.1503   +0.1503   +0.1524   1.2738     1.4741  0.0147
+   cfg_* out     hold   fast    +0.2619   +0.2619   +0.2622   0.2290     0.5409  0.0054
+   ============  =====  ======  ========  ========  ========  =========  ======  =======
+
+Reference is the arrival of sign-off's reference register (late for setup,
+early for hold), at which the views' budgets were placed. Delay is the
+block's delay on the worst path in the netlist (port to register for an
+input, clock edge to port for an output), and Allowed is 0.5 ps or 1% of it.
+The largest differences were traced:
+
+- res_* out hold, +2.1 ps (1.4% of the slack, 0.14% of the 1.474 ns path):
+  the view's fall arc at res_data[42] is interpolated between table points
+  at 0 and 0.0966 ns of input slew and at 0.9 and 23.4 fF of load, and gives
+  1.4673 ns at the 0.0226 ns slew and 20.9 fF of the run, 3.6 ps more than the
+  netlist's 1.4638 ns from the pin; the clock's driver loads the view's pin
+  as one capacitance of 17.4 fF where sign-off drives the extracted RC net,
+  which gives the driver 1.5 ps less delay in the views.
+- res_* out setup, -6.3 ps (0.13% of the 4.698 ns path): the same two
+  approximations on the res_valid arc at the slow corner; not decomposed
+  further.
+
+The comparison ends with the read-back's own line:
+
+.. code-block:: text
+
+   PASS  read-back of kde_engine: every port budget met at slow (setup) and fast (hold) by the views and the netlist, abstract as laid out, views and netlist as sign-off times them
+
+The views' own read-back, with each budget placed at the views' late
+insertion delay and a sharp clock edge at the pins (the first section of
+this record), gave the views' column of Table 3 again on this layout. It reads
+res_ready 0.13 ns better at setup than sign-off, because the views' late
+insertion delay (3.481 ns at the slow corner) lies below sign-off's
+reference arrival (3.607 ns).

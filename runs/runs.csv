@@ -29,3 +29,8 @@ C5,2026-12-25_closure.rst,5c7ecd8,kde_engine,sign-off (make signoff),1.417,0,0.0
 C6,2026-12-25_closure.rst,c76acc4,kde_engine,sign-off --record,1.417,0,0.061,,0,139948,29 passed; goals open (strip_aspect pending); levels read a failed partition release run; figures recorded
 R1,2026-12-25_release.rst,832a9b1,kde_partition,make release (clean checkout),0.159,0,0.079,,0,150114,SIGNOFF PASS whole and release; faults 4 of 4
 R2,2026-12-25_release.rst,832a9b1,kde_engine,make release (clean checkout),1.417,0,0.061,,0,139948,SIGNOFF OPEN (strip_aspect pending); release FAIL on goals only; faults 6 of 6; 3802 s
+C7,2026-12-25_release.rst,dd9a8ea,kde_partition,make signoff SIGNOFF_RECORD=--record,0.159,0,0.079,,0,150114,SIGNOFF PASS; figures recorded (partition rows had predated the 21-bit sums)
+C8,2026-12-25_release.rst,dd9a8ea,kde_engine,make signoff SIGNOFF_RECORD=--record,1.417,0,0.061,,0,139948,SIGNOFF PASS; strip_aspect 6.3905 recorded; other figures unchanged
+R3,2026-12-25_release.rst,95980ae,kde_partition,make release (clean checkout),0.159,0,0.079,,0,150114,SIGNOFF PASS whole and release; faults 4 of 4
+R4,2026-12-25_release.rst,95980ae,kde_engine,make release (clean checkout),1.417,0,0.061,,0,139948,SIGNOFF PASS whole and release; faults 6 of 6; 3356 s
+H4,2026-12-25_handoff_views.rst,95980ae,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,read-back PASS; databases read back; netlist = sign-off to 0.1 ps; views within 6.3 ps

@@ -21,41 +21,49 @@ the top's final DEF by `make doc/layout.png`.
 
 ## Release 1.0
 
-Release 1.0 is commit 832a9b1. `make release` on a clean checkout of that
-commit rebuilt both levels to GDS, ran the whole sign-off of the partition
-and of the top, the project's own checks, and then `signoff run --release`
-of each level with every planted fault (63 minutes on 8 cores,
-runs/2026-12-25_release.rst). The results are:
+Release 1.0 is commit 95980ae. `make release` on a clean checkout of that
+commit, with build/ empty, rebuilt both levels to GDS, ran the whole sign-off
+of the partition and of the top, the project's own checks, and then
+`signoff run --release` of each level with every planted fault (56 minutes
+on 8 cores, runs/2026-12-25_release.rst). `make handoff`,
+`make handoff-compare` and `make handoff-doc` followed in the same checkout.
+The results are:
 
-- kde_partition: SIGNOFF PASS in the whole run and in the release run, with
-  its four planted faults caught.
-- kde_engine: SIGNOFF OPEN in the whole run. Every check passed (31) but the
-  goals, where the locked strip_aspect goal cannot be evaluated, because its
-  formula reads the figures width_um and height_um, which no check measures.
-  It stands in signoff/pending with the measured 6.39:1. The release run
-  therefore does not pass (SIGNOFF FAIL on goals alone, with its six planted
-  faults caught). The top is not signed off.
+- kde_partition: SIGNOFF PASS in the whole run (31 checks) and in the release
+  run, with its four planted faults caught.
+- kde_engine: SIGNOFF PASS in the whole run (32 checks) and in the release
+  run, with its six planted faults caught. The locked strip_aspect goal reads
+  die_width_um / die_height_um and records 6.39 with no bound.
 - The project's own checks (floorplan and scan, flat timing, clock spread,
   TopMetal2 spacing, scan shift, PHY report, four-state simulation) passed.
+- The hand-off set holds both routed databases, each read back to its
+  signed-off DEF. Its netlist and SPEF equal sign-off's; with its SDC of each
+  corner the netlist gives sign-off's port slacks to 0.1 ps, and the top's
+  views give them within 6.3 ps (runs/2026-12-25_handoff_views.rst).
 
-The commits after 832a9b1 change only documents, the layout picture and run
-records.
+The routed layouts and every main figure equal those of the earlier release
+run of commit 832a9b1, in which the top stayed open on the strip_aspect goal
+alone (the lock then named figures that no check measures). The commits
+after 95980ae change only documents and run records.
 
-What is closed: the frozen limits hold, both outline goals are met (partition
-566,922 um² against at most 576,000; top 4,103,861 um² against at most
-4,164,000), the track sums are 21 bits wide as the specification derives,
-the PHY's capture registers have a clock branch of their own, every own check
-has a planted fault that it catches, stages are rebuilt by the content of
-their inputs, and the hand-off set is built by `make handoff`.
+What is closed: both levels are signed off in the whole and the release run;
+the frozen limits hold and `signoff lock` passes; both outline goals are met
+(partition 566,922 um² against at most 576,000; top 4,103,861 um² against at
+most 4,164,000); the track sums are 21 bits wide as the specification
+derives; the PHY's capture registers have a clock branch of their own; every
+own check has a planted fault that it catches; stages are rebuilt by the
+content of their inputs; and `make handoff` builds the hand-off set with both
+routed databases and per-corner constraints that reproduce sign-off.
 
 What stays open:
 
 - The strip's shape. The statement of work asks for about 5:1 (about
-  5.2 x 1.06 mm); the strip is 5,121.12 x 801.36 um, 6.39:1. The partition's
-  width is set by two banks side by side and its height by 52% starting
+  5.2 x 1.06 mm); the strip is 5,121.12 x 801.36 um, 6.39:1 (the locked
+  strip_aspect goal records 6.3905 and has no bound). The partition's width
+  is set by two banks side by side and its height by 52% starting
   utilization at about 9,300 synthesized cells, far below the estimated
   15,000. A column of four banks would give about 4.8:1 (specification,
-  section 9). The locked strip_aspect goal itself cannot be evaluated (above).
+  section 9).
 - The design is smaller than the plan's estimate: 51,324 placed cells
   (4 x 10,859 and 7,888) against about 72,000. LANES is 8, the largest value
   the plan allows, and nothing was added to reach a size.
@@ -68,13 +76,19 @@ What stays open:
   the stated figures, so every figure at the PHY is an estimate
   (doc/phy_report.rst lists what the mixed-signal team must confirm).
 - The stricter copy of the kit's antenna deck was run once, on an earlier top
-  layout, and reported no marker. It is not part of `make signoff` and has no
-  planted fault, so its result is not claimed for this release.
+  layout, and reported no marker. It was not run on the release layout, is
+  not part of `make signoff` and has no planted fault, so its result is not
+  claimed for this release.
+- The top's timing views carry no on-chip variation in their delay arcs: a
+  chip must apply its derates to them, as the integration notes say
+  (doc/integration.rst, section 5). Timed so, they agree with sign-off within
+  6.3 ps; the largest difference was traced to the view's table interpolation
+  and its lumped clock-pin load.
 
 ## Targets and results
 
 Table 1 gives the targets of the statement of work against the measured
-results of the release run of commit 832a9b1. Figures marked as estimates
+results of the release run of commit 95980ae. Figures marked as estimates
 rest on the PHY's own views.
 
 | target | specification | measured | source |
@@ -87,7 +101,7 @@ rest on the PHY's own views.
 | result link, north edge | 3.5 ns out, 3.9 ns on res_ready | met with the budgets as SDC port delays | sign-off (sdc, slack) |
 | register port and clock entry, south edge | 22 ns in and out | met | sign-off (sdc, slack) |
 | outline (locked goals) | partition 898.08 x 635.04 um, top 5,121.12 x 805.14 um, within 1% | 898.08 x 631.26 um (-0.6%), 5,121.12 x 801.36 um (-0.5%) | sign-off (goals) |
-| strip shape | about 5:1 | 6.39:1, not met | sign-off (width_um, height_um); strip_aspect pending |
+| strip shape | about 5:1 | 6.39:1 (6.3905), not met | sign-off (goals: strip_aspect) |
 | partition starting utilization | 52% | 51.58% (rounded to whole rows) | floorplan run; make check |
 | channels between partitions | at most 30 um | 20 um | make check |
 | routing layers | partition to Metal5 (supply Metal5, TopMetal1); top to TopMetal1 (supply TopMetal2) | held | sign-off (routing) |
@@ -110,13 +124,18 @@ partition, against 150 ps).
 
 `make handoff` builds the views that chip integration and the mixed-signal
 team receive into build/handoff/: for kde_engine and kde_partition the GDS,
-the LEF abstract, Liberty at the slow, typical and fast corners (each written
-in a session of its own), the routed netlist, the SPEF of each extraction
-corner and the SDC of each mode, and for rx_phy the project's own views,
-marked as such. It reads the top's Liberty back into a timing run of its
-ports against the budgets. doc/integration.rst names every file of the set
-and gives the outline, pins, clocks, resets, budgets, scan, supplies and
-routing rules.
+the routed database (6_final.odb, read back to its signed-off DEF), the LEF
+abstract, Liberty at the slow, typical and fast corners (each written in a
+session of its own), the routed netlist, the SPEF of each extraction corner
+and the SDC of each mode at each corner with its budgets' reference
+registers named, and for rx_phy the project's own views, marked as such.
+MANIFEST.txt names the commit, the layouts, the databases' schema revision
+and a hash of every file. The set's read-back times the top's Liberty and
+netlist against the port budgets; after a whole sign-off in the same build,
+`make handoff-compare` also checks the netlist and SPEF against sign-off's
+files and the port slacks of the netlist and the views against sign-off's
+tables. doc/integration.rst names every file of the set and gives the
+outline, pins, clocks, resets, budgets, scan, supplies and routing rules.
 
 ## Documents
 
@@ -157,11 +176,12 @@ proof, and runs the early sign-off of both levels. Other targets:
 | make synth | synthesized netlists of both levels |
 | make place | both levels through placement |
 | make kde_partition-final kde_partition-abstract kde_engine-final | both levels to GDS, and the partition's abstract and timing views |
-| make signoff | every level rebuilt to GDS, the whole sign-off of the partition and of the top, the floorplan checks, the checks of the routed layouts (writing doc/phy_report.rst) and the four-state simulation |
+| make signoff | every level rebuilt to GDS, the whole sign-off of the partition and of the top, the floorplan checks, the checks of the routed layouts (writing doc/phy_report.rst) and the four-state simulation; with SIGNOFF_RECORD=--record both runs write their figures to runs/signoff.csv |
 | make release | make signoff, then `signoff run --release` of both levels with every planted fault |
-| make handoff | the hand-off set in build/handoff and its read-back check |
+| make handoff | the hand-off set in build/handoff, its read-back check and the read-back of both routed databases |
+| make handoff-compare | after make signoff and make handoff: the set's netlist, SPEF and port slacks (netlist and views) against the top's sign-off run |
 | make handoff-doc | the generated tables of doc/integration.rst, from the hand-off set |
-| make gate-check | the testbench's runs with a checker of each partition's gated datapath clock |
+| make gate-check | the testbench's runs of design.json with a checker of each partition's gated datapath clock |
 
 build/ is a working folder and is never committed. Each stage of synthesis
 and layout is redone when the content of its inputs changes, not their dates.
