@@ -200,6 +200,17 @@ The largest differences were traced:
   approximations on the res_valid arc at the slow corner; not decomposed
   further.
 
+The comparison was also run on a copy of the release set in which the
+typical corner's SDC and Liberty stood in for the slow ones. The views then
+missed sign-off by -353 to +1,817 ps at the slow corner and failed. The
+netlist, with the typical corner's reference registers, missed by 5.6 to
+12.3 ps; the first version of the check allowed the netlist the views' 1% of
+the path's delay and let that pass. The netlist, which is timed from
+sign-off's own netlist and extraction, is now held to 0.5 ps, and the same
+copy fails on all four setup groups of the netlist as well. With that
+change (after commit 7a5d231), ``make handoff-compare`` was run again on
+the release checkout's set and passed with the figures of Table 4.
+
 The comparison ends with the read-back's own line:
 
 .. code-block:: text

@@ -444,7 +444,8 @@ def netlist_timing(args, groups, view_slacks, failures):
 # -----------------------------------------------------------------------------
 # Comparison with sign-off's own tables
 # -----------------------------------------------------------------------------
-# A view or netlist slack agrees with sign-off's within Liberty's precision:
+# The netlist, timed with sign-off's own netlist and extraction, must give
+# sign-off's slack within 0.5 ps. A view agrees within Liberty's precision:
 # 0.5 ps, or 1% of the block's delay on the path in the netlist.
 AGREE_NS = 0.0005
 AGREE_FRACTION = 0.01
@@ -598,7 +599,8 @@ def compare_signoff(args, groups, clocks, netlist, arrivals, driver, load_ff, fa
             show = lambda number, width=10: f"{number:+{width}.4f}" if number is not None else f"{'none':>{width}}"
             print(f"{group['label']:14} {check:6} {scene:6} {show(value)} {show(mine)} {show(view)} "
                   f"{show(arrival)} {show(delay, 8)} {allowed:8.4f}  {start} -> {end}")
-            for name, number in (("netlist", mine), ("views", view)):
+            # The allowed column is the views'; the netlist is held to AGREE_NS
+            for name, number, allowed in (("netlist", mine, AGREE_NS), ("views", view, allowed)):
                 if number is None:
                     failures.fail(f"{group['label']} {check} {scene}: no {name} slack to compare")
                 elif abs(number - value) > allowed:
