@@ -44,7 +44,10 @@ The results are:
 The routed layouts and every main figure equal those of the earlier release
 run of commit 832a9b1, in which the top stayed open on the strip_aspect goal
 alone (the lock then named figures that no check measures). The commits
-after 95980ae change only documents and run records.
+after 95980ae change only documents and run records, and hold the hand-off
+comparison's netlist to 0.5 ps (the release set passes it; runs record
+Hand-Off Views and Their Read-Back). None changes the design, the layout or
+the sign-off configuration.
 
 What is closed: both levels are signed off in the whole and the release run;
 the frozen limits hold and `signoff lock` passes; both outline goals are met
