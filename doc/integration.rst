@@ -422,9 +422,9 @@ holds the source commit, the layouts' DEF hashes, the databases' schema
 revisions and a SHA-256 of every file. After a whole sign-off in the same
 build, ``make handoff-compare`` repeats the read-back and compares the set
 with sign-off's run of the top: the netlist and each corner's SPEF must equal
-sign-off's files, and the worst slack of each port group from the netlist and
-from the views must equal sign-off's endpoint tables within 0.5 ps or 1% of
-the block's delay on the path (section 5).
+sign-off's files, and the worst slack of each port group must equal
+sign-off's endpoint tables, from the netlist within 0.5 ps and from the views
+within 0.5 ps or 1% of the block's delay on the path (section 5).
 
 The routed databases are those of the signed-off layouts, with the port
 budgets of each level in its SDC of each mode and corner. They are OpenROAD

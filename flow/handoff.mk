@@ -226,9 +226,10 @@ handoff-check:
 
 # The same read-back, and the set compared with the whole sign-off of the top
 # on the same layout: the netlist and each corner's SPEF must equal sign-off's
-# files, and the worst slack of each port group, from the netlist and from
-# the views under sign-off's conditions, must equal sign-off's own endpoint
-# tables within 0.5 ps or 1%. Run after make signoff and make handoff.
+# files, and the worst slack of each port group must equal sign-off's own
+# endpoint tables: from the netlist within 0.5 ps, from the views under
+# sign-off's conditions within 0.5 ps or 1% of the block's delay on the path.
+# Run after make signoff and make handoff.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/kde_engine
 
 .PHONY: handoff-compare
