@@ -218,18 +218,34 @@ proc reference {label check scene clock pin} {
 """
 
 
-def sta_script(args, groups, clocks, insertion, driver, load_ff, verilog):
-    lines = [STA_PROCS, "define_corners slow fast"]
-    for corner, cells in (("slow", args.slow_cells), ("fast", args.fast_cells)):
-        lines.append(f"read_liberty -corner {corner} {cells}")
-        lines.append(f"read_liberty -corner {corner} {args.views}/{args.top}_{corner}.lib")
-    lines += [f"read_verilog {verilog}", f"link_design {args.top}_readback"]
+def port_list(group):
+    return " ".join("{" + port + "}" for port in group["ports"])
 
+
+def clock_lines(clocks):
+    lines = []
     for name, clock in clocks.items():
         hold, setup = clock["uncertainty"]
         lines += [f"create_clock -name {name} -period {clock['period']} [get_ports {name}]",
                   f"set_clock_uncertainty -setup {setup} [get_clocks {name}]",
                   f"set_clock_uncertainty -hold {hold} [get_clocks {name}]"]
+    return lines
+
+
+def budget_delay(group, check, latency):
+    """A group's budget as a port delay, counted from a clock latency."""
+    budget = group["max"] if check == "setup" else group["min"]
+    if group["side"] == "input":
+        return "set_input_delay", budget + latency
+    return "set_output_delay", budget - latency
+
+
+def sta_script(args, groups, clocks, insertion, driver, load_ff, verilog):
+    lines = [STA_PROCS, "define_corners slow fast"]
+    for corner, cells in (("slow", args.slow_cells), ("fast", args.fast_cells)):
+        lines.append(f"read_liberty -corner {corner} {cells}")
+        lines.append(f"read_liberty -corner {corner} {args.views}/{args.top}_{corner}.lib")
+    lines += [f"read_verilog {verilog}", f"link_design {args.top}_readback"] + clock_lines(clocks)
     # Clocks reach the block's pins with a sharp edge, so that the arrival at
     # its registers is the late insertion delay that the view gives.
     clock_ports = " ".join(clocks)
@@ -245,17 +261,11 @@ def sta_script(args, groups, clocks, insertion, driver, load_ff, verilog):
     for check, scene in CHECKS:
         side_delay = "-max" if check == "setup" else "-min"
         for group in groups:
-            budget = group["max"] if check == "setup" else group["min"]
-            latency = insertion[group["clock"]][scene]
-            ports = " ".join("{" + port + "}" for port in group["ports"])
-            if group["side"] == "input":
-                value, command = budget + latency, "set_input_delay"
-            else:
-                value, command = budget - latency, "set_output_delay"
-            lines.append(f"{command} {side_delay} {value:.4f} -clock {group['clock']} [tcl_ports {{{ports}}}]")
+            command, value = budget_delay(group, check, insertion[group["clock"]][scene])
+            lines.append(f"{command} {side_delay} {value:.4f} -clock {group['clock']} "
+                         f"[tcl_ports {{{port_list(group)}}}]")
         for group in groups:
-            ports = " ".join("{" + port + "}" for port in group["ports"])
-            lines.append(f"worst {{{group['label']}}} {check} {scene} {group['side']} {{{ports}}}")
+            lines.append(f"worst {{{group['label']}}} {check} {scene} {group['side']} {{{port_list(group)}}}")
     return "\n".join(lines) + "\n"
 
 
@@ -413,8 +423,7 @@ def netlist_timing(args, groups, view_slacks, failures):
                   f"read_spef -corner {scene} {handoff}/{args.top}_{scene}.spef",
                   f"read_sdc {constraints}"]
         for group in groups:
-            ports = " ".join("{" + port + "}" for port in group["ports"])
-            lines.append(f"worst {{{group['label']}}} {check} {scene} {group['side']} {{{ports}}}")
+            lines.append(f"worst {{{group['label']}}} {check} {scene} {group['side']} {{{port_list(group)}}}")
             pin = references.get((group["label"], bound))
             if pin is not None:
                 lines.append(f"reference {{{group['label']}}} {check} {scene} {group['clock']} {{{pin}}}")
@@ -490,12 +499,7 @@ def views_at_reference(args, groups, clocks, arrivals, driver, load_ff, failures
         cells = args.slow_cells if scene == "slow" else args.fast_cells
         lines = [STA_PROCS, f"define_corners {scene}", f"read_liberty -corner {scene} {cells}",
                  f"read_liberty -corner {scene} {args.views}/{args.top}_{scene}.lib",
-                 f"read_verilog {verilog}", f"link_design {args.top}_readback"]
-        for name, clock in clocks.items():
-            hold, setup = clock["uncertainty"]
-            lines += [f"create_clock -name {name} -period {clock['period']} [get_ports {name}]",
-                      f"set_clock_uncertainty -setup {setup} [get_clocks {name}]",
-                      f"set_clock_uncertainty -hold {hold} [get_clocks {name}]"]
+                 f"read_verilog {verilog}", f"link_design {args.top}_readback"] + clock_lines(clocks)
         lines += ["set_propagated_clock [all_clocks]",
                   f"set_driving_cell -lib_cell {driver} -input_transition_rise 0 -input_transition_fall 0 [all_inputs]",
                   f"set_load {load_ff / 1000.0} [all_outputs]"] + variation
@@ -505,13 +509,10 @@ def views_at_reference(args, groups, clocks, arrivals, driver, load_ff, failures
             if key not in arrivals:
                 failures.fail(f"{group['label']} {check} {scene}: views not timed, for want of a reference arrival")
                 continue
-            budget = group["max"] if check == "setup" else group["min"]
-            arrival = arrivals[key][0]
-            value, command = (budget + arrival, "set_input_delay") if group["side"] == "input" \
-                else (budget - arrival, "set_output_delay")
-            ports = " ".join("{" + port + "}" for port in group["ports"])
-            lines.append(f"{command} {side_delay} {value:.6f} -clock {group['clock']} [tcl_ports {{{ports}}}]")
-            lines.append(f"worst {{{group['label']}}} {check} {scene} {group['side']} {{{ports}}}")
+            command, value = budget_delay(group, check, arrivals[key][0])
+            lines.append(f"{command} {side_delay} {value:.6f} -clock {group['clock']} "
+                         f"[tcl_ports {{{port_list(group)}}}]")
+            lines.append(f"worst {{{group['label']}}} {check} {scene} {group['side']} {{{port_list(group)}}}")
         output, log = run_sta(args, f"views_at_reference_{scene}", "\n".join(lines) + "\n", failures)
         slacks.update(read_slacks(output, [g for g in groups if (g["label"], check, scene) in arrivals],
                                   log, failures, checks=((check, scene),)))
@@ -595,12 +596,12 @@ def compare_signoff(args, groups, clocks, netlist, arrivals, driver, load_ff, fa
             view = views[key][0] if key in views else None
             arrival = arrivals[key][0] if key in arrivals else None
             delay = netlist[key][3] if key in netlist else None
-            allowed = tolerance(delay) if delay is not None else AGREE_NS
+            view_bound = tolerance(delay) if delay is not None else AGREE_NS
             show = lambda number, width=10: f"{number:+{width}.4f}" if number is not None else f"{'none':>{width}}"
             print(f"{group['label']:14} {check:6} {scene:6} {show(value)} {show(mine)} {show(view)} "
-                  f"{show(arrival)} {show(delay, 8)} {allowed:8.4f}  {start} -> {end}")
+                  f"{show(arrival)} {show(delay, 8)} {view_bound:8.4f}  {start} -> {end}")
             # The allowed column is the views'; the netlist is held to AGREE_NS
-            for name, number, allowed in (("netlist", mine, AGREE_NS), ("views", view, allowed)):
+            for name, number, allowed in (("netlist", mine, AGREE_NS), ("views", view, view_bound)):
                 if number is None:
                     failures.fail(f"{group['label']} {check} {scene}: no {name} slack to compare")
                 elif abs(number - value) > allowed:
