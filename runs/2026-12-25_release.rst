@@ -53,7 +53,17 @@ Table 1 gives the main figures of the run.
    mutants, all / control       93.3% / 95%          96.7% / 100%
    PHY pins, worst slack (ns)   +0.162 (rx_data[23] hold, slow; estimate)
    core_clk spread (ns)         0.209 slow, 0.087 fast
+   phy_clk at capture (ns)      late 0.590-0.606 slow, 0.255-0.263 fast
+   clock-pin slew, typ (ps)     56                   54
    ===========================  ===================  ===================
+
+The phy_clk arrival at the 34 PHY capture registers was read from the
+run's own files after it ended: OpenSTA with sign-off's exported netlist,
+its extraction and its effective constraints of each corner (the function
+mode), report_arrival at each register's clock pin. The late arrival spans
+0.590 to 0.606 ns at the slow corner and 0.255 to 0.263 ns at the fast
+corner, against the 0.65 ns that the specification allows with the scan
+flop's hold time.
 
 Every figure equals that of the earlier release run of commit 832a9b1 and of
 the recorded sign-off at commit dd9a8ea, and the routed layouts are the same

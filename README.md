@@ -17,7 +17,9 @@ support-point banks and eight kernel lanes.
 The picture shows the routed top level (5.12 x 0.80 mm): the PHY with its
 40 um keep-out ring at the west end, the hit FIFO and the two pixel-map SRAMs
 beside the dispatcher, and the four partitions in a row. It is rendered from
-the top's final DEF by `make doc/layout.png`.
+the top's final DEF by `make doc/layout.png`; the committed picture comes from
+the release layout (top 6_final.def 750c57cf, built again unchanged by the
+release run of commit 95980ae).
 
 ## Release 1.0
 
@@ -100,7 +102,7 @@ rest on the PHY's own views.
 | hold, fast corner, 50 ps uncertainty | no negative slack | +0.079 ns (partition), +0.061 ns (top and flat) | sign-off; make flat-timing |
 | scan shift, PHY clock replaced by the scan clock | 25 MHz | shift setup +13.58 ns flat, hold +0.061 ns; all 24 chains shift | make flat-timing; make scan-shift |
 | PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.162 ns (rx_data hold, slow), estimate | make phy-report (doc/phy_report.rst) |
-| phy_clk at the capture registers | about 0.4 ns (plan's guide; 0.65 ns with the scan flop's hold time) | 0.60 ns slow, 0.26 ns fast | capture branch, runs/2026-12-25_closure.rst |
+| phy_clk at the capture registers | about 0.4 ns (plan's guide; 0.65 ns with the scan flop's hold time) | late arrival 0.590 to 0.606 ns slow, 0.255 to 0.263 ns fast | release run's netlist, extraction and constraints, timed in OpenSTA (runs/2026-12-25_release.rst) |
 | result link, north edge | 3.5 ns out, 3.9 ns on res_ready | met with the budgets as SDC port delays | sign-off (sdc, slack) |
 | register port and clock entry, south edge | 22 ns in and out | met | sign-off (sdc, slack) |
 | outline (locked goals) | partition 898.08 x 635.04 um, top 5,121.12 x 805.14 um, within 1% | 898.08 x 631.26 um (-0.6%), 5,121.12 x 801.36 um (-0.5%) | sign-off (goals) |
@@ -120,7 +122,7 @@ rest on the PHY's own views.
 
 No SDC limits the slew on clock paths (set_max_transition -clock_path), so the
 project measures no clock-path slew of its own; sign-off's clock check holds
-the clock-pin slew at the typical corner (54 ps at the top, 56 ps in the
+the clock-pin slew at the typical corner (release run: 54 ps at the top, 56 ps in the
 partition, against 150 ps).
 
 ## Hand-off
