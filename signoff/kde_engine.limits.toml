@@ -71,12 +71,14 @@ figure = "lane_efficiency_pct"
 value = "bench_evals_per_kcycle / bench_lanes / 10"
 min = 95
 
-# Outline at RTL freeze: 5,121.12 x 805.14 um, within 1%
+# Area no larger than the outline at RTL freeze (5,121.12 x 805.14 um) and 1%
 [[goal]]
 figure = "die_area_um2"
 max = 4164000
 
-# Strip shape, recorded against the stated strip of about 5:1
+# Strip of about 5:1
 [[goal]]
 figure = "strip_aspect"
 value = "die_width_um / die_height_um"
+min = 4.5
+max = 5.5

@@ -22,7 +22,7 @@ modes = ["shift"]
 period_ns = 40.0                   # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.3]
 
-# Outline at RTL freeze: 898.08 x 635.04 um from 52% starting utilization, within 1%
+# Area no larger than the outline at RTL freeze (898.08 x 635.04 um, 52% starting utilization) and 1%
 [[goal]]
 figure = "die_area_um2"
 max = 576000
