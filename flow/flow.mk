@@ -56,9 +56,10 @@ $(1)_HOOKS := $$(addprefix $$($(1)_STAMPS)/,1_synth 2_1_floorplan 2_2_floorplan_
               $$($(1)_ROUTE_HOOKS))
 
 $$($(1)_STAMPS)/1_synth:               $$(FLOW_DIR)/$(1)/config.mk $$($(1)_VIEWS)
-$$($(1)_STAMPS)/2_1_floorplan:         $$(FLOW_DIR)/$(1)/outline.tcl $$(FLOW_DIR)/common/scan_replace.tcl \
+$$($(1)_STAMPS)/2_1_floorplan:         $$(FLOW_DIR)/$(1)/outline.tcl $$(wildcard $$(FLOW_DIR)/$(1)/channels.tcl) \
+                                       $$(FLOW_DIR)/common/scan_replace.tcl \
                                        $$(FLOW_DIR)/common/tracks.tcl $$(FLOW_DIR)/common/fastroute.tcl
-$$($(1)_STAMPS)/2_2_floorplan_macro:   $$(FLOW_DIR)/$(1)/macros.tcl
+$$($(1)_STAMPS)/2_2_floorplan_macro:   $$(FLOW_DIR)/$(1)/macros.tcl $$(wildcard $$(FLOW_DIR)/$(1)/channels.tcl)
 $$($(1)_STAMPS)/2_3_floorplan_tapcell: $$(FLOW_DIR)/common/rows.tcl
 $$($(1)_STAMPS)/2_4_floorplan_pdn:     $$(FLOW_DIR)/$(1)/pdn.tcl $$(wildcard $$(FLOW_DIR)/$(1)/supply.tcl)
 $$($(1)_STAMPS)/3_1_place_gp_skip_io:  $$(FLOW_DIR)/common/scan_stitch.tcl
@@ -71,7 +72,7 @@ $$($(1)_STAMPS)/5_2_route:             $$(wildcard $$(FLOW_DIR)/$(1)/antennas.tc
 $$($(1)_HOOKS): FORCE
 	$$(call content_stamp,rm -f $$($(1)_RESULTS)/$$(@F).odb)
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
 $(1)-floorplan: $$($(1)_INPUTS) $$($(1)_HOOKS) $$($(1)_BLOCKS)
 	$$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) floorplan
 
@@ -100,6 +101,9 @@ $$($(1)_STAMPS)/3_place_views: $$($(1)_RESULTS)/3_place.odb $$($(1)_STAMPS)/3_pl
 
 $(1)-cts: $(1)-place
 	$$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) cts
+
+$(1)-grt: $(1)-cts
+	$$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) grt
 
 $(1)-route: $(1)-cts
 	$$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) route

@@ -525,44 +525,49 @@ set summary [open $::env(LAYOUT_CHAINS) w]
 if {$level eq "kde_partition"} {
   set banks [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist]
   check {[llength $banks] == 4} "four support-point banks ([llength $banks] found)"
-  set middle_y [expr {($core_y0 + $core_y1) / 2}]
   set middle_x [expr {($core_x0 + $core_x1) / 2}]
-  set west_edge -1e9
-  set east_edge 1e9
+  set middle_y [expr {($core_y0 + $core_y1) / 2}]
+
+  # One bank in each corner, its pin edge facing the middle. Pins lie on the
+  # macro's bottom edge: R0 faces them south, MX north, R90 east, R270 west.
+  # Going round from the north-west, the banks alternate between lying along
+  # the north or south edge and standing along the east or west edge.
+  set expected {
+    northwest {R0 south flat}
+    northeast {R270 west upright}
+    southeast {MX north flat}
+    southwest {R90 east upright}
+  }
   set corners {}
+  set south_stretch [list $core_x0 $core_x1]
+  set north_stretch [list $core_x0 $core_x1]
   foreach bank $banks {
     set name [$bank getName]
     lassign [box_um [$bank getBBox]] x0 y0 x1 y1
-    set orientation [$bank getOrient]
     check {[regexp {^u_bank_[0-3]\.} $name] || [regexp {^u_bank_[0-3]/} $name]} "bank $name is named u_bank_N"
+    set row    [expr {($y0 + $y1) / 2 > $middle_y ? "north" : "south"}]
+    set column [expr {($x0 + $x1) / 2 > $middle_x ? "east" : "west"}]
+    set corner $row$column
+    lappend corners $corner
+    lassign [dict get $expected $corner] orientation facing shape
+    check {[$bank getOrient] eq $orientation} "$corner bank $name is $orientation, pins facing $facing ([$bank getOrient])"
+    check {($shape eq "flat") == ($x1 - $x0 > $y1 - $y0)} "$corner bank $name lies $shape"
+    set flush_x [expr {$column eq "west" ? abs($x0 - $core_x0) : abs($x1 - $core_x1)}]
+    set flush_y [expr {$row eq "south" ? abs($y0 - $core_y0) : abs($y1 - $core_y1)}]
+    check {$flush_x < 0.5 && $flush_y < 0.5} "$corner bank $name is flush with the core's corner"
 
-    # Pins lie on the macro's bottom edge: R0 faces them south, MX north
-    if {$y0 > $middle_y} {
-      check {$orientation eq "R0"} "north bank $name is R0, pins facing south ($orientation)"
-      check {abs($y1 - $core_y1) < 0.5} "north bank $name is flush with the core's north edge"
-      set row north
+    # Open stretches of the south and north edges between the banks
+    if {$row eq "south"} {
+      if {$column eq "west"} { lset south_stretch 0 $x1 } else { lset south_stretch 1 $x0 }
     } else {
-      check {$orientation eq "MX"} "south bank $name is MX, pins facing north ($orientation)"
-      check {abs($y0 - $core_y0) < 0.5} "south bank $name is flush with the core's south edge"
-      set row south
+      if {$column eq "west"} { lset north_stretch 0 $x1 } else { lset north_stretch 1 $x0 }
     }
-    if {$x1 < $middle_x} {
-      check {abs($x0 - $core_x0) < 0.5} "west bank $name is flush with the core's west edge"
-      set west_edge [expr {max($west_edge, $x1)}]
-      set column west
-    } else {
-      check {abs($x1 - $core_x1) < 0.5} "east bank $name is flush with the core's east edge"
-      set east_edge [expr {min($east_edge, $x0)}]
-      set column east
-    }
-    lappend corners "$row$column"
   }
   check {[llength [lsort -unique $corners]] == 4} "one bank in each corner ([lsort $corners])"
+  set side [expr {max($core_x1 - $core_x0, $core_y1 - $core_y0) / min($core_x1 - $core_x0, $core_y1 - $core_y0)}]
+  check {$side <= 1.02} [format "core is square within 2 %% (%.3f)" $side]
 
-  set spine [expr {$east_edge - $west_edge}]
-  check {$spine >= 50.0 && $spine <= 70.0} [format "spine between the bank columns is %.2f um (about 60)" $spine]
-
-  # Keep-outs round the banks and over the spine
+  # Keep-outs round the banks and in front of their pin edges
   set halo [lindex [dict get $settings MACRO_PLACE_HALO] 0]
   set crowded 0
   foreach inst [$block getInsts] {
@@ -578,22 +583,19 @@ if {$level eq "kde_partition"} {
     }
   }
   check {$crowded == 0} "no cell within the $halo um halo of a bank ($crowded found)"
-  set spine_blocked 0
+  set mouths 0
   foreach blockage [$block getBlockages] {
-    lassign [box_um [$blockage getBBox]] x0 y0 x1 y1
-    if {[$blockage isSoft] && $x0 <= $west_edge + $halo + 0.01 && $x1 >= $east_edge - $halo - 0.01} {
-      incr spine_blocked
+    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+      incr mouths
     }
   }
-  check {$spine_blocked >= 2} "soft blockages keep the placer out of the spine ($spine_blocked)"
+  check {$mouths == 4} "a partial blockage in front of each bank's pin edge ($mouths)"
 
-  # Ports in the spine
-  set low [expr {$west_edge}]
-  set high [expr {$east_edge}]
+  # Ports on the open stretches between the banks
   set south_ports {clk rst_n part_id* bc_* scan_en scan_mode scan_in* scan_out*}
   set north_ports {out_*}
-  check_pins $south_ports south $low $high {Metal2 Metal4}
-  check_pins $north_ports north $low $high {Metal2 Metal4}
+  check_pins $south_ports south {*}$south_stretch {Metal2 Metal4}
+  check_pins $north_ports north {*}$north_stretch {Metal2 Metal4}
   check_all_grouped [list $south_ports $north_ports]
 
   # Four equal chains on core_clk
@@ -756,8 +758,11 @@ if {$level eq "kde_engine"} {
   }
   set north_channel [expr {$core_y1 - $row_y1}]
   set south_channel [expr {$row_y0 - $core_y0}]
-  check {$north_channel >= 60 && $north_channel <= 100} [format "north channel is %.1f um (about 80)" $north_channel]
-  check {$south_channel >= 60 && $south_channel <= 100} [format "south channel is %.1f um (about 80)" $south_channel]
+  source [file join [file dirname $::env(LAYOUT_CONFIG)] channels.tcl]
+  check {abs($north_channel - $north) < 0.01} \
+    [format "north channel is %.2f um, as derived for %d wires (%.2f)" $north_channel $north_wires $north]
+  check {abs($south_channel - $south) < 0.01} \
+    [format "south channel is %.2f um, as derived for %d wires (%.2f)" $south_channel $south_wires $south]
 
   # FIFO above the pixel maps, east of the ring and west of the partitions
   set fifo [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist]

@@ -45,9 +45,10 @@ export NUM_CORES           ?= 8
 # ----------------------------------------------------------------------------
 export PHY_RING             = 40
 export PARTITION_CHANNEL    = 20
-export NORTH_CHANNEL        = 80
-export SOUTH_CHANNEL        = 80
+export CHANNEL_TRACK_PITCH  = 0.42
+export CHANNEL_FILL         = 0.6
 export MAP_GAP              = 60
+export DISPATCH_BAND        = 300
 export CORE_MARGIN          = 2.0
 export MACRO_PLACE_HALO     = 5 5
 

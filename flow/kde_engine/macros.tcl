@@ -41,10 +41,12 @@ proc size_of { inst } {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
+source [file join [file dirname [info script]] channels.tcl]
+
 set ring    $::env(PHY_RING)
 set halo    [lindex $::env(MACRO_PLACE_HALO) 0]
 set channel $::env(PARTITION_CHANNEL)
-set row_y0  [snap [expr {$core_y0 + $::env(SOUTH_CHANNEL)}] $row_height]
+set row_y0  [snap [expr {$core_y0 + $south}] $row_height]
 
 # ----------------------------------------------------------------------------
 # Partitions
@@ -72,8 +74,8 @@ set row_y1 [expr {$row_y0 + $partition_height}]
 # Top region
 # ----------------------------------------------------------------------------
 # The FIFO's pins face south and the pixel maps' pins face north, across the
-# band where the dispatcher sits. The FIFO top and the map bottoms line up
-# with the partition row.
+# band where the dispatcher sits. The FIFO top lines up with the partition
+# row, and the register port takes the rows below the maps.
 set phy [lindex [macros_named rx_phy {u_rx_phy}] 0]
 if {$phy eq ""} {
   utl::error FLW 962 "No PHY u_rx_phy."
@@ -92,9 +94,10 @@ lassign [size_of $fifo] fifo_width fifo_height
 place $fifo $region_x0 [expr {$row_y1 - $fifo_height}] R0
 
 lassign [size_of [lindex $maps 0]] map_width map_height
+set maps_y [snap [expr {$row_y1 - $fifo_height - $::env(DISPATCH_BAND) - $map_height}] $row_height]
 set x $region_x0
 foreach inst $maps {
-  place $inst $x $row_y0 MX
+  place $inst $x $maps_y MX
   set x [snap [expr {$x + $map_width + $::env(MAP_GAP)}] $site_width]
 }
 
@@ -115,7 +118,7 @@ foreach mterm [[$phy getMaster] getMTerms] {
     set pin_high [expr {max($pin_high, double([$box yMax]) / $dbu)}]
   }
 }
-set band_middle [expr {($row_y0 + $map_height + $row_y1 - $fifo_height) / 2}]
+set band_middle [expr {($maps_y + $map_height + $row_y1 - $fifo_height) / 2}]
 set phy_y [snap [expr {$band_middle - ($pin_low + $pin_high) / 2}] $row_height]
 set phy_y [expr {min(max($phy_y, $core_y0 + $ring), $core_y1 - $ring - $phy_height)}]
 set phy_x [expr {$die_x0 + $ring}]

@@ -11,10 +11,10 @@ set die_x0 [[$block getDieArea] xMin]
 # ----------------------------------------------------------------------------
 # Digital grid off the PHY and its ring
 # ----------------------------------------------------------------------------
-# A strap or rail whose middle runs over the keep-out is cut back to its
-# edges, and every via whose middle lies in a cut part goes, so no partial
-# via stack is left. A rail that only grazes the edge stays for the cells
-# beside the ring.
+# A strap or rail that runs over the keep-out by more than 1 um is cut back
+# to its edges, and every via whose middle lies in a cut part goes, so no
+# partial via stack is left. A rail that only grazes the edge stays for the
+# cells beside the ring.
 set ring [expr {round($::env(PHY_RING) * $dbu)}]
 set phy_box [$phy getBBox]
 set keep_x0 [expr {[$phy_box xMin] - $ring}]
@@ -48,11 +48,12 @@ foreach name {VDD VSS} {
       set x1 [$box xMax]
       set y1 [$box yMax]
       set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
-      set middle [expr {$horizontal ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
-      if {$horizontal && ($middle <= $keep_y0 || $middle >= $keep_y1)} {
-        continue
+      if {$horizontal} {
+        set depth [expr {min($y1, $keep_y1) - max($y0, $keep_y0)}]
+      } else {
+        set depth [expr {min($x1, $keep_x1) - max($x0, $keep_x0)}]
       }
-      if {!$horizontal && ($middle <= $keep_x0 || $middle >= $keep_x1)} {
+      if {$depth <= $dbu} {
         continue
       }
       set layer [$box getTechLayer]

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# macros.tcl : support-point banks in the partition corners
+# macros.tcl : support-point banks around the logic
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -9,63 +9,81 @@ set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
+set channel $::env(BANK_CHANNEL)
 
 # ----------------------------------------------------------------------------
 # Bank placement
 # ----------------------------------------------------------------------------
-# Banks 0 and 1 form the north pair and 2 and 3 the south pair, even numbers
-# on the west side. Pins lie on the macro's bottom edge, so the north pair
-# stays in R0 and the south pair is mirrored (MX) to face the logic band.
-set placed 0
+# Pins lie on the macro's bottom edge: R0 faces them south, MX north, R90
+# east and R270 west. Each entry gives the lower-left corner and orientation.
+set banks {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ne $::env(BANK_MASTER)} {
-    continue
+  if {[[$inst getMaster] getName] eq $::env(BANK_MASTER)} {
+    if {![regexp {u_bank_([0-3])} [$inst getName] -> index]} {
+      utl::error FLW 911 "Bank macro [$inst getName] has no u_bank_N name."
+    }
+    dict set banks $index $inst
+    set master [$inst getMaster]
   }
-  if {![regexp {u_bank_([0-3])} [$inst getName] -> index]} {
-    utl::error FLW 911 "Bank macro [$inst getName] has no u_bank_N name."
-  }
-  set width  [expr {double([$master getWidth]) / $dbu}]
-  set height [expr {double([$master getHeight]) / $dbu}]
+}
+if {[dict size $banks] != 4} {
+  utl::error FLW 912 "Found [dict size $banks] banks, expected 4."
+}
+set width  [expr {double([$master getWidth]) / $dbu}]
+set height [expr {double([$master getHeight]) / $dbu}]
 
-  if {$index % 2 == 0} {
-    set x $core_x0
-  } else {
-    set x [expr {$core_x1 - $width}]
+switch $::env(BANK_ARRANGEMENT) {
+  column {
+    set places [list \
+      0 [list $core_x0 [expr {$core_y1 - $height}] R0] \
+      1 [list $core_x0 [expr {$core_y1 - 2 * $height - $channel}] MX] \
+      2 [list $core_x0 [expr {$core_y1 - 3 * $height - $channel}] R0] \
+      3 [list $core_x0 $core_y0 MX]]
   }
-  if {$index < 2} {
-    set y [expr {$core_y1 - $height}]
-    set orientation R0
-  } else {
-    set y $core_y0
-    set orientation MX
+  row {
+    set places [list \
+      0 [list $core_x0 [expr {$core_y1 - $width}] R90] \
+      1 [list [expr {$core_x0 + $height + $channel}] [expr {$core_y1 - $width}] R270] \
+      2 [list [expr {$core_x0 + 2 * $height + $channel}] [expr {$core_y1 - $width}] R90] \
+      3 [list [expr {$core_x1 - $height}] [expr {$core_y1 - $width}] R270]]
   }
+  pinwheel {
+    set places [list \
+      0 [list $core_x0 [expr {$core_y1 - $height}] R0] \
+      1 [list [expr {$core_x1 - $height}] [expr {$core_y1 - $width}] R270] \
+      2 [list [expr {$core_x1 - $width}] $core_y0 MX] \
+      3 [list $core_x0 $core_y0 R90]]
+  }
+}
 
+foreach {index place} $places {
+  lassign $place x y orientation
+  set inst [dict get $banks $index]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
-  incr placed
-}
-if {$placed != 4} {
-  utl::error FLW 912 "Placed $placed banks, expected 4."
+  set box [$inst getBBox]
+  puts [format "  bank %d %-5s %.2f %.2f %.2f %.2f" $index $orientation [expr {double([$box xMin]) / $dbu}] \
+    [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-# The spine between the bank columns carries the port wiring. Soft
-# blockages keep the global placer from filling it, and partial blockages in
-# front of each pin edge leave room for the bank wiring.
-set halo       [lindex $::env(MACRO_PLACE_HALO) 0]
-set mouth      $::env(BANK_MOUTH)
-set west_edge  [expr {$core_x0 + $width + $halo}]
-set east_edge  [expr {$core_x1 - $width - $halo}]
-set north_foot [expr {$core_y1 - $height - $halo}]
-set south_top  [expr {$core_y0 + $height + $halo}]
-
-create_blockage -region [list $west_edge $north_foot $east_edge $core_y1] -soft
-create_blockage -region [list $west_edge $core_y0 $east_edge $south_top] -soft
-
-create_blockage -region [list $core_x0 [expr {$north_foot - $mouth}] [expr {$west_edge - $halo}] $north_foot] -max_density 50
-create_blockage -region [list [expr {$east_edge + $halo}] [expr {$north_foot - $mouth}] $core_x1 $north_foot] -max_density 50
-create_blockage -region [list $core_x0 $south_top [expr {$west_edge - $halo}] [expr {$south_top + $mouth}]] -max_density 50
-create_blockage -region [list [expr {$east_edge + $halo}] $south_top $core_x1 [expr {$south_top + $mouth}]] -max_density 50
+# Partial blockages in front of each pin edge leave room for the bank wiring
+set halo  [lindex $::env(MACRO_PLACE_HALO) 0]
+set mouth $::env(BANK_MOUTH)
+foreach index {0 1 2 3} {
+  set inst [dict get $banks $index]
+  set box [$inst getBBox]
+  set x0 [expr {double([$box xMin]) / $dbu}]
+  set y0 [expr {double([$box yMin]) / $dbu}]
+  set x1 [expr {double([$box xMax]) / $dbu}]
+  set y1 [expr {double([$box yMax]) / $dbu}]
+  switch [$inst getOrient] {
+    R0   { set region [list $x0 [expr {$y0 - $halo - $mouth}] $x1 [expr {$y0 - $halo}]] }
+    MX   { set region [list $x0 [expr {$y1 + $halo}] $x1 [expr {$y1 + $halo + $mouth}]] }
+    R90  { set region [list [expr {$x1 + $halo}] $y0 [expr {$x1 + $halo + $mouth}] $y1] }
+    R270 { set region [list [expr {$x0 - $halo - $mouth}] $y0 [expr {$x0 - $halo}] $y1] }
+  }
+  create_blockage -region $region -max_density 50
+}

@@ -32,9 +32,6 @@ set bank_width  [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set macro_area  [expr {4 * $bank_width * $bank_height}]
 
-# ----------------------------------------------------------------------------
-# Core outline
-# ----------------------------------------------------------------------------
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
@@ -44,19 +41,36 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 set utilization [expr {$::env(START_UTILIZATION) / 100.0}]
-set spine_width $::env(SPINE_WIDTH)
+set free_area   [expr {$cell_area / $utilization}]
+set core_area   [expr {$free_area + $macro_area}]
 
-# Two bank columns and the spine set the width, the cell area the height
-set core_width  [expr {2 * $bank_width + $spine_width}]
-set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-set core_area   [expr {$cell_area / $utilization + $macro_area}]
-set raw_height  [expr {$core_area / $core_width}]
-set core_height [expr {ceil($raw_height / $row_height - 1e-6) * $row_height}]
-set band_height [expr {$core_height - 2 * $bank_height}]
-set min_band    [expr {4 * [lindex $::env(MACRO_PLACE_HALO) 1]}]
-if {$band_height < $min_band} {
-  utl::error FLW 902 "Logic band of [format %.2f $band_height] um between the bank rows is below [format %.2f $min_band] um."
+# ----------------------------------------------------------------------------
+# Core outline by bank arrangement
+# ----------------------------------------------------------------------------
+set arrangement $::env(BANK_ARRANGEMENT)
+set channel     $::env(BANK_CHANNEL)
+switch $arrangement {
+  column {
+    # Four banks in one column, pin edges in facing pairs across two channels
+    set core_height [expr {4 * $bank_height + 2 * $channel}]
+    set core_width  [expr {$bank_width + ($free_area - 2 * $channel * $bank_width) / $core_height}]
+  }
+  row {
+    # Four turned banks in one row, pin edges in facing pairs across two channels
+    set core_width  [expr {4 * $bank_height + 2 * $channel}]
+    set core_height [expr {$bank_width + ($free_area - 2 * $channel * $bank_width) / $core_width}]
+  }
+  pinwheel {
+    # One bank along each edge, two of them turned, every pin edge facing the middle
+    set core_width  [expr {sqrt($core_area)}]
+    set core_height $core_width
+  }
+  default {
+    utl::error FLW 903 "Unknown bank arrangement $arrangement."
+  }
 }
+set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set actual_utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
 
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width - 1e-6) * $site_width}]
@@ -64,20 +78,13 @@ set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height - 1e-6) * $row_height
 set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
-# ----------------------------------------------------------------------------
-# Derivation
-# ----------------------------------------------------------------------------
-puts "Partition outline"
+puts "Partition outline, $arrangement"
 puts [format "  standard cells      %8d cells, %12.1f um2" $cell_count $cell_area]
 puts [format "  banks               4 x %.2f x %.2f um = %.1f um2" $bank_width $bank_height $macro_area]
-puts [format "  start utilization   %8.1f %% of the core less the banks" [expr {100 * $utilization}]]
 puts [format "  core area           %.1f / %.2f + %.1f = %.1f um2" $cell_area $utilization $macro_area $core_area]
-puts [format "  core width          2 x %.2f + %.2f spine = %.2f um" $bank_width $spine_width $core_width]
-puts [format "  core height         %.1f / %.2f = %.2f um, in %d rows of %.2f um = %.2f um" \
-  $core_area $core_width $raw_height [expr {round($core_height / $row_height)}] $row_height $core_height]
-puts [format "  logic band          %.2f - 2 x %.2f = %.2f um" $core_height $bank_height $band_height]
+puts [format "  core                %.2f x %.2f um (%d rows)" $core_width $core_height [expr {round($core_height / $row_height)}]]
 puts [format "  utilization         %.2f %% after rounding" [expr {100 * $actual_utilization}]]
-puts [format "  die                 %.2f x %.2f um (margin %.2f x %.2f um)" $die_width $die_height $margin_x $margin_y]
+puts [format "  die                 %.2f x %.2f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \

@@ -21,7 +21,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 straps land.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 75.6 -offset 18.9
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch $::env(SUPPLY_PITCH) -offset 18.9
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ----------------------------------------------------------------------------
@@ -30,7 +30,14 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # The banks' VDD!, VDDARRAY! and VSS! pins run upright on Metal4. Metal5
 # straps cross them and reach the TopMetal1 stripes. VDD! covers only the
 # bottom 39 um of a bank, so the strap pitch stays well below that.
-define_pdn_grid -name bank -macro -cells $::env(BANK_MASTER) -voltage_domains CORE -grid_over_boundary
+define_pdn_grid -name bank -macro -cells $::env(BANK_MASTER) -orient {R0 MX R180 MY} \
+  -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid bank -layer Metal5 -width 2.0 -pitch 16.0 -offset 4.0
 add_pdn_connect -grid bank -layers {Metal4 Metal5}
 add_pdn_connect -grid bank -layers {Metal5 TopMetal1}
+
+# A turned bank's supply pins run across on Metal4, where the core's
+# TopMetal1 stripes cross them and join them directly.
+define_pdn_grid -name turned_bank -macro -cells $::env(BANK_MASTER) -orient {R90 R270 MXR90 MYR90} \
+  -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid turned_bank -layers {Metal4 TopMetal1}

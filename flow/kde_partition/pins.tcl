@@ -1,36 +1,52 @@
 # ----------------------------------------------------------------------------
-# pins.tcl : partition ports in the spine between the banks
+# pins.tcl : partition ports between the banks
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
 
-# ----------------------------------------------------------------------------
-# Spine between the bank columns
-# ----------------------------------------------------------------------------
-set spine_x0 -1e9
-set spine_x1 1e9
-set core     [$block getCoreArea]
-set middle_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(BANK_MASTER)} {
-    continue
+# Widest stretch of an edge that no bank touches
+proc open_stretch { block edge } {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set x0 [expr {double([$core xMin]) / $dbu}]
+  set x1 [expr {double([$core xMax]) / $dbu}]
+  set y0 [expr {double([$core yMin]) / $dbu}]
+  set y1 [expr {double([$core yMax]) / $dbu}]
+  set covered {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(BANK_MASTER)} {
+      continue
+    }
+    set box [$inst getBBox]
+    set bx0 [expr {double([$box xMin]) / $dbu}]
+    set bx1 [expr {double([$box xMax]) / $dbu}]
+    set by0 [expr {double([$box yMin]) / $dbu}]
+    set by1 [expr {double([$box yMax]) / $dbu}]
+    if {($edge eq "bottom" && $by0 < $y0 + 1.0) || ($edge eq "top" && $by1 > $y1 - 1.0)} {
+      lappend covered [list $bx0 $bx1]
+    }
   }
-  set box [$inst getBBox]
-  set x0  [expr {double([$box xMin]) / $dbu}]
-  set x1  [expr {double([$box xMax]) / $dbu}]
-  if {$x1 <= $middle_x} {
-    set spine_x0 [expr {max($spine_x0, $x1)}]
-  } elseif {$x0 >= $middle_x} {
-    set spine_x1 [expr {min($spine_x1, $x0)}]
-  } else {
-    utl::error FLW 921 "Bank [$inst getName] straddles the middle of the partition."
+  set best {0 0}
+  set start $x0
+  foreach span [lsort -real -index 0 $covered] {
+    lassign $span bx0 bx1
+    if {$bx0 - $start > [lindex $best 1] - [lindex $best 0]} {
+      set best [list $start $bx0]
+    }
+    set start [expr {max($start, $bx1)}]
   }
+  if {$x1 - $start > [lindex $best 1] - [lindex $best 0]} {
+    set best [list $start $x1]
+  }
+  set inset 2.0
+  return [list [expr {[lindex $best 0] + $inset}] [expr {[lindex $best 1] - $inset}]]
 }
-set inset 2.0
-set spine_x0 [expr {$spine_x0 + $inset}]
-set spine_x1 [expr {$spine_x1 - $inset}]
-puts [format "Partition ports between x = %.2f and %.2f um" $spine_x0 $spine_x1]
 
 # ----------------------------------------------------------------------------
 # Port groups
@@ -64,7 +80,11 @@ foreach bterm [$block getBTerms] {
     default { utl::error FLW 922 "Port $name belongs to no pin group." }
   }
 }
-puts "Partition ports: [llength $south_ports] south, [llength $north_ports] north"
 
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" $spine_x0 $spine_x1]
-set_io_pin_constraint -pin_names $north_ports -region [format "top:%.2f-%.2f" $spine_x0 $spine_x1]
+lassign [open_stretch $block bottom] south_x0 south_x1
+lassign [open_stretch $block top] north_x0 north_x1
+puts [format "Partition ports: %d south between x = %.2f and %.2f um, %d north between %.2f and %.2f um" \
+  [llength $south_ports] $south_x0 $south_x1 [llength $north_ports] $north_x0 $north_x1]
+
+set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" $south_x0 $south_x1]
+set_io_pin_constraint -pin_names $north_ports -region [format "top:%.2f-%.2f" $north_x0 $north_x1]
