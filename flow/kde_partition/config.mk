@@ -31,13 +31,9 @@ export NUM_CORES           ?= 8
 # Floorplan
 # ----------------------------------------------------------------------------
 export START_UTILIZATION    = 52
-export SPINE_WIDTH          = 60
 export CORE_MARGIN          = 2.0
 export MACRO_PLACE_HALO     = 5 5
 export BANK_MOUTH           = 15
-export BANK_ARRANGEMENT    ?= pinwheel
-export BANK_CHANNEL        ?= 40
-export SUPPLY_PITCH        ?= 30.24
 
 export PRE_FLOORPLAN_TCL    = $(LEVEL_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(COMMON_DIR)/scan_replace.tcl

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# macros.tcl : support-point banks around the logic
+# macros.tcl : support-point banks round the logic
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -9,7 +9,6 @@ set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
-set channel $::env(BANK_CHANNEL)
 
 # ----------------------------------------------------------------------------
 # Bank placement
@@ -32,29 +31,13 @@ if {[dict size $banks] != 4} {
 set width  [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
 
-switch $::env(BANK_ARRANGEMENT) {
-  column {
-    set places [list \
-      0 [list $core_x0 [expr {$core_y1 - $height}] R0] \
-      1 [list $core_x0 [expr {$core_y1 - 2 * $height - $channel}] MX] \
-      2 [list $core_x0 [expr {$core_y1 - 3 * $height - $channel}] R0] \
-      3 [list $core_x0 $core_y0 MX]]
-  }
-  row {
-    set places [list \
-      0 [list $core_x0 [expr {$core_y1 - $width}] R90] \
-      1 [list [expr {$core_x0 + $height + $channel}] [expr {$core_y1 - $width}] R270] \
-      2 [list [expr {$core_x0 + 2 * $height + $channel}] [expr {$core_y1 - $width}] R90] \
-      3 [list [expr {$core_x1 - $height}] [expr {$core_y1 - $width}] R270]]
-  }
-  pinwheel {
-    set places [list \
-      0 [list $core_x0 [expr {$core_y1 - $height}] R0] \
-      1 [list [expr {$core_x1 - $height}] [expr {$core_y1 - $width}] R270] \
-      2 [list [expr {$core_x1 - $width}] $core_y0 MX] \
-      3 [list $core_x0 $core_y0 R90]]
-  }
-}
+# Going round from the north-west: bank 0 along the north edge, bank 1 up the
+# east edge, bank 2 along the south edge and bank 3 up the west edge.
+set places [list \
+  0 [list $core_x0 [expr {$core_y1 - $height}] R0] \
+  1 [list [expr {$core_x1 - $height}] [expr {$core_y1 - $width}] R270] \
+  2 [list [expr {$core_x1 - $width}] $core_y0 MX] \
+  3 [list $core_x0 $core_y0 R90]]
 
 foreach {index place} $places {
   lassign $place x y orientation

@@ -45,29 +45,15 @@ set free_area   [expr {$cell_area / $utilization}]
 set core_area   [expr {$free_area + $macro_area}]
 
 # ----------------------------------------------------------------------------
-# Core outline by bank arrangement
+# Core outline
 # ----------------------------------------------------------------------------
-set arrangement $::env(BANK_ARRANGEMENT)
-set channel     $::env(BANK_CHANNEL)
-switch $arrangement {
-  column {
-    # Four banks in one column, pin edges in facing pairs across two channels
-    set core_height [expr {4 * $bank_height + 2 * $channel}]
-    set core_width  [expr {$bank_width + ($free_area - 2 * $channel * $bank_width) / $core_height}]
-  }
-  row {
-    # Four turned banks in one row, pin edges in facing pairs across two channels
-    set core_width  [expr {4 * $bank_height + 2 * $channel}]
-    set core_height [expr {$bank_width + ($free_area - 2 * $channel * $bank_width) / $core_width}]
-  }
-  pinwheel {
-    # One bank along each edge, two of them turned, every pin edge facing the middle
-    set core_width  [expr {sqrt($core_area)}]
-    set core_height $core_width
-  }
-  default {
-    utl::error FLW 903 "Unknown bank arrangement $arrangement."
-  }
+# One bank along each edge, going round the core, so that every pin edge
+# faces the logic in the middle. The core is square.
+set core_width  [expr {sqrt($core_area)}]
+set core_height $core_width
+set min_side    [expr {$bank_width + $bank_height + 2 * [lindex $::env(MACRO_PLACE_HALO) 0]}]
+if {$core_width < $min_side} {
+  utl::error FLW 902 "A core of [format %.2f $core_width] um leaves no room between the banks."
 }
 set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
@@ -78,11 +64,12 @@ set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height - 1e-6) * $row_height
 set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
-puts "Partition outline, $arrangement"
+puts "Partition outline"
 puts [format "  standard cells      %8d cells, %12.1f um2" $cell_count $cell_area]
 puts [format "  banks               4 x %.2f x %.2f um = %.1f um2" $bank_width $bank_height $macro_area]
 puts [format "  core area           %.1f / %.2f + %.1f = %.1f um2" $cell_area $utilization $macro_area $core_area]
-puts [format "  core                %.2f x %.2f um (%d rows)" $core_width $core_height [expr {round($core_height / $row_height)}]]
+puts [format "  core                sqrt(%.1f) = %.2f um, to %.2f x %.2f um in %d rows" $core_area \
+  [expr {sqrt($core_area)}] $core_width $core_height [expr {round($core_height / $row_height)}]]
 puts [format "  utilization         %.2f %% after rounding" [expr {100 * $actual_utilization}]]
 puts [format "  die                 %.2f x %.2f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 
