@@ -77,13 +77,14 @@ flat-timing:
 # the fast corner. A spread of 0.25 ns keeps those paths clear of hold, with
 # the 0.05 ns hold uncertainty, without hold buffers.
 SPREAD_LIMIT_NS ?= 0.25
+SPREAD_THREADS  ?= 4
 
 clock-spread:
 	@mkdir -p $(CHECKS_DIR)/clock_spread
 	@status=0; \
 	$(foreach corner,slow fast, \
 	  $(call flat_design,func,$(corner)) SPREAD_LIMIT_NS=$(SPREAD_LIMIT_NS) \
-	  $(STA_EXE) -no_splash -exit scripts/clock_spread.tcl > $(CHECKS_DIR)/clock_spread/$(corner).log 2>&1 || status=1; \
+	  $(PNR_EXE) -threads $(SPREAD_THREADS) -no_splash -exit scripts/clock_spread.tcl > $(CHECKS_DIR)/clock_spread/$(corner).log 2>&1 || status=1; \
 	  grep -E '^(FAIL|PASS)|flops' $(CHECKS_DIR)/clock_spread/$(corner).log || tail -n 5 $(CHECKS_DIR)/clock_spread/$(corner).log;) \
 	exit $$status
 
