@@ -127,7 +127,7 @@ $(1)-check:
 	  PARTITION_CHAINS=$$(kde_partition_REPORTS)/scan_chains.txt \
 	  LAYOUT_NETLIST=$$(abspath $$(BUILD)/$(1)/synth/synth.v) \
 	  LAYOUT_CHAINS=$$($(1)_REPORTS)/scan_chains.txt \
-	  $$($(1)_FLOW) OPENROAD_EXE=$$(PICTURE_EXE) RUN_SCRIPT=$$(abspath scripts/check_floorplan.tcl) \
+	  $$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) RUN_SCRIPT=$$(abspath scripts/check_floorplan.tcl) \
 	  RUN_LOG_NAME_STEM=check_floorplan run
 endef
 
