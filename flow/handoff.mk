@@ -210,7 +210,10 @@ handoff-set: $(HANDOFF_FILES)
 	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)); } > $(HANDOFF)/MANIFEST.txt
 
 # The top's port budgets, read back from its slow and fast views and from its
-# netlist, and its abstract against the routed layout
+# netlist, and its abstract against the routed layout. The timing runs stay in
+# OpenSTA, because the router counts an output budget from the early arrival
+# at its reference register, and its netlist slacks then missed sign-off's by
+# up to 146 ps (tools/README.rst, section 8).
 HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
 HANDOFF_LIMITS    ?= signoff/kde_engine.limits.toml
 HANDOFF_PHY_RING  ?= 40

@@ -51,7 +51,9 @@ flat_design = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$($(2)_LIBS)" \
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
-# One session for each mode and corner, all four side by side
+# One session for each mode and corner, all four side by side. The sessions
+# run in OpenSTA, because the router resolves the port budgets of the SDC at
+# other reference registers than sign-off (tools/README.rst, section 7).
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 
 flat-timing:
