@@ -11,10 +11,11 @@ set die_x0 [[$block getDieArea] xMin]
 # ----------------------------------------------------------------------------
 # Digital grid off the PHY and its ring
 # ----------------------------------------------------------------------------
-# A strap or rail that runs over the keep-out by more than 1 um is cut back
-# to its edges, and every via whose middle lies in a cut part goes, so no
-# partial via stack is left. A rail that only grazes the edge stays for the
-# cells beside the ring.
+# A strap or rail whose middle runs over the keep-out, or that reaches more
+# than 1 um into it, is cut back to its edges. Every via whose middle lies in
+# the keep-out part of a cut goes, so no partial via stack is left, and so
+# does every via onto the cut layer in the rest of the cut. A rail that only
+# grazes the edge stays for the cells beside the ring.
 set ring [expr {round($::env(PHY_RING) * $dbu)}]
 set phy_box [$phy getBBox]
 set keep_x0 [expr {[$phy_box xMin] - $ring}]
@@ -34,8 +35,16 @@ proc centred_in { box region } {
   return [expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}]
 }
 
+proc via_layers { box } {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
 set keep_out [list $keep_x0 $keep_y0 $keep_x1 $keep_y1]
-set cuts [list $keep_out]
+set cuts [list [list $keep_out $keep_out {}]]
 set removed 0
 foreach name {VDD VSS} {
   foreach wire [[$block findNet $name] getSWires] {
@@ -49,22 +58,30 @@ foreach name {VDD VSS} {
       set y1 [$box yMax]
       set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
       if {$horizontal} {
-        set depth [expr {min($y1, $keep_y1) - max($y0, $keep_y0)}]
+        set middle [expr {($y0 + $y1) / 2.0}]
+        set inside [expr {$middle > $keep_y0 && $middle < $keep_y1}]
+        set depth  [expr {min($y1, $keep_y1) - max($y0, $keep_y0)}]
       } else {
-        set depth [expr {min($x1, $keep_x1) - max($x0, $keep_x0)}]
+        set middle [expr {($x0 + $x1) / 2.0}]
+        set inside [expr {$middle > $keep_x0 && $middle < $keep_x1}]
+        set depth  [expr {min($x1, $keep_x1) - max($x0, $keep_x0)}]
       }
-      if {$depth <= $dbu} {
+      if {!$inside && $depth <= $dbu} {
         continue
       }
       set layer [$box getTechLayer]
       set shape [$box getWireShapeType]
       if {$horizontal} {
         set pieces [list $x0 $y0 $keep_x0 $y1 $keep_x1 $y0 $x1 $y1]
-        lappend cuts [list $keep_x0 $y0 $keep_x1 $y1]
+        set cut [list $keep_x0 $y0 $keep_x1 $y1]
       } else {
         set pieces [list $x0 $y0 $x1 $keep_y0 $x0 $keep_y1 $x1 $y1]
-        lappend cuts [list $x0 $keep_y0 $x1 $keep_y1]
+        set cut [list $x0 $keep_y0 $x1 $keep_y1]
       }
+      lassign $cut cx0 cy0 cx1 cy1
+      set inner [list [expr {max($cx0, $keep_x0)}] [expr {max($cy0, $keep_y0)}] \
+        [expr {min($cx1, $keep_x1)}] [expr {min($cy1, $keep_y1)}]]
+      lappend cuts [list $cut $inner [$layer getName]]
       foreach {px0 py0 px1 py1} $pieces {
         if {$px1 > $px0 && $py1 > $py0} {
           odb::dbSBox_create $wire $layer $px0 $py0 $px1 $py1 $shape
@@ -81,8 +98,9 @@ foreach name {VDD VSS} {
       if {![$box isVia]} {
         continue
       }
-      foreach cut $cuts {
-        if {[centred_in $box $cut]} {
+      foreach entry $cuts {
+        lassign $entry cut inner layer
+        if {[centred_in $box $inner] || ([centred_in $box $cut] && $layer in [via_layers $box])} {
           odb::dbSBox_destroy $box
           incr removed
           break
