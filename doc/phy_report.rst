@@ -27,46 +27,46 @@ asynchronous input bounded by one period and has no hold check (n/a).
    ===========  ===========  ==========  ===========  ==========
    Pin          Setup, slow  Hold, slow  Setup, fast  Hold, fast
    ===========  ===========  ==========  ===========  ==========
-   rst_n        8.092        n/a         8.453        n/a
-   rx_data[0]   4.890        0.273       4.868        0.408
-   rx_data[1]   4.892        0.272       4.869        0.407
-   rx_data[2]   4.998        0.177       4.914        0.367
-   rx_data[3]   4.901        0.260       4.873        0.402
-   rx_data[4]   4.865        0.296       4.861        0.414
-   rx_data[5]   4.999        0.176       4.914        0.366
-   rx_data[6]   5.001        0.175       4.915        0.366
-   rx_data[7]   4.845        0.315       4.854        0.419
-   rx_data[8]   5.008        0.167       4.917        0.363
-   rx_data[9]   4.829        0.330       4.849        0.424
-   rx_data[10]  4.893        0.270       4.869        0.407
-   rx_data[11]  4.897        0.265       4.871        0.405
-   rx_data[12]  4.898        0.265       4.871        0.405
-   rx_data[13]  4.905        0.256       4.875        0.401
-   rx_data[14]  4.910        0.253       4.876        0.399
-   rx_data[15]  4.884        0.276       4.865        0.409
-   rx_data[16]  4.897        0.265       4.871        0.405
-   rx_data[17]  5.011        0.163       4.920        0.360
-   rx_data[18]  4.896        0.265       4.871        0.404
-   rx_data[19]  4.993        0.181       4.913        0.366
-   rx_data[20]  4.880        0.280       4.864        0.410
-   rx_data[21]  4.995        0.181       4.915        0.366
-   rx_data[22]  4.889        0.271       4.868        0.406
-   rx_data[23]  5.013        0.162       4.921        0.359
-   rx_data[24]  4.891        0.269       4.869        0.405
-   rx_data[25]  4.983        0.192       4.910        0.370
-   rx_data[26]  5.011        0.164       4.920        0.360
-   rx_data[27]  4.993        0.182       4.914        0.367
-   rx_data[28]  4.904        0.258       4.873        0.402
-   rx_data[29]  4.992        0.183       4.914        0.366
-   rx_data[30]  4.877        0.284       4.865        0.410
-   rx_data[31]  4.982        0.193       4.910        0.370
-   rx_enable    5.362        1.019       6.272        0.207
-   rx_error     5.004        0.171       4.917        0.363
-   rx_valid     5.003        0.172       4.916        0.365
+   rst_n        8.228        n/a         8.506        n/a
+   rx_data[0]   4.944        0.215       4.885        0.389
+   rx_data[1]   4.813        0.344       4.842        0.428
+   rx_data[2]   4.895        0.267       4.869        0.407
+   rx_data[3]   4.888        0.273       4.866        0.409
+   rx_data[4]   4.954        0.205       4.888        0.385
+   rx_data[5]   4.884        0.277       4.864        0.411
+   rx_data[6]   4.952        0.207       4.888        0.385
+   rx_data[7]   4.883        0.278       4.865        0.410
+   rx_data[8]   4.957        0.203       4.889        0.384
+   rx_data[9]   4.953        0.207       4.888        0.386
+   rx_data[10]  4.855        0.305       4.857        0.417
+   rx_data[11]  4.899        0.261       4.872        0.402
+   rx_data[12]  4.890        0.272       4.867        0.408
+   rx_data[13]  4.939        0.221       4.884        0.390
+   rx_data[14]  4.931        0.228       4.881        0.393
+   rx_data[15]  4.937        0.223       4.884        0.390
+   rx_data[16]  4.759        0.384       4.830        0.437
+   rx_data[17]  4.913        0.245       4.873        0.399
+   rx_data[18]  4.882        0.276       4.864        0.409
+   rx_data[19]  4.930        0.230       4.881        0.393
+   rx_data[20]  4.931        0.229       4.881        0.393
+   rx_data[21]  5.021        0.153       4.924        0.355
+   rx_data[22]  4.885        0.274       4.865        0.407
+   rx_data[23]  4.887        0.272       4.867        0.406
+   rx_data[24]  4.933        0.227       4.882        0.392
+   rx_data[25]  4.894        0.265       4.870        0.404
+   rx_data[26]  4.995        0.179       4.915        0.365
+   rx_data[27]  4.897        0.262       4.871        0.403
+   rx_data[28]  4.885        0.275       4.866        0.407
+   rx_data[29]  5.007        0.167       4.919        0.361
+   rx_data[30]  4.995        0.179       4.914        0.365
+   rx_data[31]  4.888        0.273       4.867        0.406
+   rx_enable    5.356        1.023       6.274        0.204
+   rx_error     4.934        0.224       4.880        0.392
+   rx_valid     4.915        0.241       4.872        0.399
    ===========  ===========  ==========  ===========  ==========
 
 In the shift mode the PHY does not run, and its pins are only bounded by one 40 ns period.
-The smallest shift-mode slack there is 35.905 ns.
+The smallest shift-mode slack there is 35.822 ns.
 
 3 Supply
 --------

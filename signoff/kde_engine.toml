@@ -204,7 +204,7 @@ needs   = ["build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.v"
 
 [[fault]]
 name    = "buffer_in_ring"
-build   = "python3 tests/faults/plant.py def-component build/kde_engine/results/ihp-sg13g2/kde_engine/base/3_place.def 'u_capture.word_valid_q$_DFF_PN0_' 520.8 366.66"
+build   = "python3 tests/faults/plant.py def-component build/kde_engine/results/ihp-sg13g2/kde_engine/base/3_place.def 'u_capture.word_valid_q$_DFF_PN0_' 520.8 525.42"
 command = "make kde_engine-check"
 says    = "no cell in the PHY and its 40 um ring (1 found)"
 release = true

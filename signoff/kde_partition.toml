@@ -102,9 +102,9 @@ needs   = ["build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.v"
 
 [[fault]]
 name    = "output_pin_south"
-build   = "python3 tests/faults/plant.py def-pin build/kde_partition/results/ihp-sg13g2/kde_partition/base/3_place.def out_valid 463.2 0.36"
+build   = "python3 tests/faults/plant.py def-pin build/kde_partition/results/ihp-sg13g2/kde_partition/base/3_place.def out_valid 262.56 0.36"
 command = "make kde_partition-check"
-says    = "out_valid on south at 463.2"
+says    = "out_valid on south at 262.6"
 release = true
 needs   = ["build/kde_partition/results/ihp-sg13g2/kde_partition/base/3_place.def",
            "build/kde_partition/synth/synth.v"]
