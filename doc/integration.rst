@@ -2,8 +2,8 @@
 Kernel-Density Likelihood Engine Integration Notes
 ==================================================
 
-The engine is delivered as one hardened block, a strip of 5,121.12 by
-801.36 um that lies between the chip's event builder to the north and its
+The engine is delivered as one hardened block, a strip of 4,529.76 by
+899.64 um that lies between the chip's event builder to the north and its
 slow-control block to the south, with the receive PHY at the west end near the
 pads. It contains the PHY, three SRAM macros at the top level and four copies
 of the partition kde_partition. These notes give what the chip needs to place,
@@ -18,13 +18,12 @@ must be written again whenever the layout is rebuilt.
 1 Outline and Placement
 -----------------------
 
-The outline is 5,121.12 by 801.36 um (4.10 mm²). It is placed unrotated (R0),
+The outline is 4,529.76 by 899.64 um (4.08 mm², 5.04:1). It is placed unrotated (R0),
 with its north edge toward the event builder and its west end, which holds
 the PHY, toward the pads. The abstract declares no symmetry, so no other
 orientation is allowed, and the pins would otherwise face the wrong
 neighbours. Table 1 lists the hard macros inside it and their orientations.
-No macro is rotated by 90 degrees, because the SRAMs have their signal pins on
-Metal2 and their supply straps on Metal4, both vertical.
+No macro of the top level is turned by 90 degrees.
 
 .. table:: Table 1. Hard macros of the top level
 
@@ -34,12 +33,17 @@ Metal2 and their supply straps on Metal4, both vertical.
    u_rx_phy                      rx_phy (black box)               450 x 320        R0           serial and supply west, parallel east
    u_hit_fifo                    RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97  R0           facing south, toward the pixel map
    u_pixel_map_0, u_pixel_map_1  RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34  MX           facing north, toward the FIFO
-   u_electron to u_proton        kde_partition                    898.08 x 631.26  R0           ``bc_`` south and ``out_`` north, in the spine
+   u_electron to u_proton        kde_partition                    750.24 x 756.00  R0           ``bc_`` south and ``out_`` north, between banks
    ============================  ===============================  ===============  ===========  ==============================================
 
-Inside each partition the four banks (RM_IHPSG13_1P_512x32_c2_bm_bist) sit in
-the corners. The north pair is in R0 with pins facing south, and the south
-pair in MX with pins facing north.
+Inside each partition the four banks (RM_IHPSG13_1P_512x32_c2_bm_bist) sit
+one along each edge, going round the core, with every pin edge facing the
+middle: R0 along the north edge, R270 up the east edge, MX along the south
+edge and R90 up the west edge. The partitions stand 20 um apart in a row, with
+a north channel of 79.38 um for the result buses and a south channel of
+56.70 um for the broadcast bus, the scan chains and the clock trunk. The
+partition's abstract blocks Metal1 to Metal5 and its TopMetal1 supply stripes,
+so the top level's buses keep to the channels.
 
 2 Pins
 ------

@@ -644,98 +644,131 @@ two 16-bit times. A photon with start word s and count c uses points 2s to
 9 Floorplan
 -----------
 
-The engine is a strip of 5,121.12 by 801.36 um (6.4:1, 4.10 mm²) that runs
+The engine is a strip of 4,529.76 by 899.64 um (5.04:1, 4.08 mm²) that runs
 between the chip's event builder to the north and its slow-control block to
 the south. From west to east it holds the PHY in its keep-out ring, the top
 region and the four partitions in a row.
 
-The strip does not meet the stated shape of about 5:1 (about 5.2 by 1.06 mm).
-The partition's width is set by two banks side by side with the spine between
-them (893.28 um of core), and its height by 52% starting utilization at about
-9,300 synthesized cells, which is much less than the estimated 15,000 cells.
-The strip is therefore long and low. A partition with its four banks in one
-column (4 x 191.34 um of height) and the logic band beside them would be about
-734 by 773 um, which would give a strip of about 4,470 by 930 um, or 4.8:1.
-The floorplan was fixed with the RTL, so the row of side-by-side banks
-stands.
-
 ::
 
-                 north edge, res_* above the ranker
-    +------+---------------------------------------------------------------+
-    |      |       | north channel, out_ buses west to the ranker          |
-    | PHY  | top   +------------+--+------------+--+------------+--+-------+
-    | and  | region| u_electron |20| u_pion     |20| u_kaon     |20| u_pro.|
-    | ring | FIFO  |  898 x 635 |um|            |um|            |um|       |
-    |      | maps  +------------+--+------------+--+------------+--+-------+
-    |      |       | south channel, bc_ bus east, clock trunk, scan        |
-    +------+---------------------------------------------------------------+
+                     north edge, res_* above the ranker
+    +------+----------------------------------------------------------+
+    |      | ranker  | north channel, 79.38 um, out_ buses west         |
+    | PHY  | FIFO    +-----------+--+-----------+--+-----------+--+----+
+    | and  | dispatch| u_electron|20| u_pion    |20| u_kaon    |20| u_p|
+    | ring | maps    | 750 x 756 |um|           |um|           |um|    |
+    |      | regport +-----------+--+-----------+--+-----------+--+----+
+    |      |         | south channel, 56.70 um, bc_ bus east, trunk     |
+    +------+----------------------------------------------------------+
        south edge, cfg_*, sc_clk, scan and resets (west part), core_clk at mid-strip
 
+9.1 Partition
+~~~~~~~~~~~~~
+
+The partition's outline follows from its four banks and its standard-cell
+area at 52% starting utilization, where utilization is the standard-cell area
+of the synthesized netlist over the core area less the macro area. The
+synthesized partition has 122,896.6 um² of standard cells (9,233 cells as the
+floorplan counts them) and its four banks take 318,879.6 um², so the core
+needs 555,219 um².
+
+Each bank is 416.64 by 191.34 um and has its 188 signal pins on Metal2 along
+one long edge, with Metal1 to Metal4 blocked. Bank b feeds lanes 2b and 2b+1,
+``bc_`` comes in from the dispatcher in the south channel and ``out_`` leaves
+for the ranker in the north channel. Two banks side by side take 833.28 um of
+width, and four banks stacked take 765.36 um of height, so a partition of
+about 750 um on each side, which a strip of about 5:1 needs, holds no two
+banks side by side and no four in a stack. Three arrangements were derived
+and compared at placement and global route (runs/2026-12-25_strip_floorplan.rst):
+
+* Four banks in one column, pin edges in facing pairs across two 40 um
+  channels, with the logic beside the column: 661.92 by 854.28 um. The strip
+  would be 4,176.48 by 997.92 um (4.19:1) and larger than its area limit,
+  and the bank wiring overflowed global routing at the channel mouths.
+* Four banks turned by 90 degrees in one row, pin edges in facing pairs
+  across two vertical 40 um channels, with the logic below: 850.56 by
+  665.28 um. The strip would be 6.10:1, and global routing overflowed on
+  Metal2 where the two channels feed the logic.
+* One bank along each edge, going round the core (a pinwheel), with every pin
+  edge facing the logic in the middle: a square core. The strip is 5.04:1,
+  global routing ends without a short edge, and the slow-corner setup slack at
+  global route was 0.42 ns.
+
+The pinwheel is used. Going round from the north-west corner, bank 0 lies
+along the north edge in R0 with its pins facing south, bank 1 stands along
+the east edge in R270 with its pins facing west, bank 2 lies along the south
+edge in MX with its pins facing north, and bank 3 stands along the west edge
+in R90 with its pins facing east. Each bank is flush with its corner of the
+core. The logic fills the square in the middle and the four arms between the
+banks, and lanes 2b and 2b+1 sit in front of bank b. A partial blockage of 15
+um at 50% density keeps room for the bank wiring in front of each pin edge.
+The south edge is open between banks 3 and 2, where the ``bc_`` pins, clk,
+rst_n, part_id and the scan ports lie, and the north edge between banks 0 and
+1, where the ``out_`` pins lie, all on Metal2 and Metal4.
+
+Banks 1 and 3 are turned, so their Metal2 signal pins and their Metal4 supply
+pins run east to west. The signal pins are reached on Metal3, which runs the
+same way. The supply pins are crossed by the partition's TopMetal1 stripes
+and joined to them by via stacks, in place of the Metal5 straps that serve
+the flat banks. VDD! covers only the 38.8 um of a bank next to its pin edge,
+so the stripes of one net stand 30.24 um apart and one always lies wholly
+over it.
+
 Table 11 derives the main sizes from the macros and the synthesized netlists.
-The 1P 512x32 macro is 416.64 by 191.34 um and the 2P 256x32 macro is 702.83
-by 136.97 um. Sizes are rounded up to whole sites (0.48 um) and rows (3.78
-um), and each level has a core margin of 2 um, rounded in the same way.
+The 2P 256x32 macro is 702.83 by 136.97 um and the PHY 450 by 320 um. Sizes are
+rounded up to whole sites (0.48 um) and rows (3.78 um), and each level has a
+core margin of 2 um, rounded in the same way.
 
 .. table:: Table 11. Main sizes
 
    ========================  =========================================================  ==================
    Item                      Derivation                                                 Size
    ========================  =========================================================  ==================
+   partition core            square root of 122,896.6 / 0.52 + 318,879.6 um²            745.44 x 748.44 um
+                             (745.13 um), in sites and 198 rows
+   starting utilization      cell area over the core less the banks                     51.41%
+   partition outline         core and margins                                           750.24 x 756.00 um
+   north channel             4 x 55 ``out_`` wires x 0.42 um over 2 layers at 60%       79.38 um
+   south channel             153 wires (117 ``bc_``, 32 scan, 4 others) likewise        56.70 um
    PHY column                40 + 450 + 40 um ring                                      530 um
    top region                5 um halo, two pixel maps (2 x 416.64 um) 60 um apart      918.72 um
                              and a 20 um channel, with the 702.83 um FIFO above them
-   partition core width      two banks (2 x 416.64 um) and the 60 um spine              893.28 um
-   partition core height     cell area at 52% plus the banks, over the core width       623.70 um
-                                                                                        (165 rows)
-   logic band                core height less two banks (2 x 191.34 um)                 241.02 um
-   partition outline         core and margins                                           898.08 x 631.26 um
-   partition row             4 x 898.08 + 3 x 20 um                                     3,652.32 um
-   strip length              530 + 918.72 + 3,652.32 + 20 um east margin                5,121.12 um
-   strip height              80 + 631.26 + 80 um in whole rows (793.80 um) and margins   801.36 um
+   partition row             4 x 750.24 + 3 x 20 um                                     3,060.96 um
+   strip length              530 + 918.72 + 3,060.96 + 20 um east margin                4,529.76 um
+   strip height              56.70 + 756.00 + 79.38 um (236 rows) and margins           899.64 um
    ========================  =========================================================  ==================
 
-The partition outline is set at 52% starting utilization, where utilization
-is the standard-cell area of the synthesized netlist over the core area less
-the macro area. The synthesized partition has 122,896.6 um² of standard cells
-(9,233 cells as the floorplan counts them), and its four banks take
-318,879.6 um². At 52% the core needs 555,219 um², or 621.55 um of height at
-the core width. Rounded up to 165 rows, this gives a starting utilization of
-51.58%. At RTL freeze the partition had 124,458.8 um² of standard cells and
-166 rows, for an outline of 898.08 by 635.04 um and a strip of 5,121.12 by
-805.14 um. Narrowing the track sums to their derived 21 bits (section 5.3)
-took one row off, so the partition is 0.6% and the strip 0.5% smaller than at
-freeze, inside the 1% that the outline limits allow.
+9.2 Channels
+~~~~~~~~~~~~
 
-The PHY (450 by 320 um) sits at the west end with its serial and supply pins
-facing west and its parallel pins east. Its 40 um ring holds no standard cells
-and no routes but the PHY's own, and nothing crosses the macro below
-TopMetal2. The capture registers and the FIFO write side sit just east of the
-ring.
+The north and south channels carry their buses along the strip on Metal3 and
+Metal5, whose tracks lie 0.42 um apart. At the west end of the partition row
+the north channel holds all four ``out_`` buses (4 x 55 wires) and the south
+channel the shared ``bc_`` bus (117 wires), the partitions' 16 scan inputs
+and 16 scan outputs, scan_en, scan_mode, the core reset and the clock trunk.
+Each channel is sized so that its wires fill 60% of the tracks of both
+layers, which leaves tracks for the repeaters' pins and for the jogs to the
+partition pins. The bus repeaters sit in the channels, which soft blockages
+keep free of other logic. The channels between partitions carry only power
+and are 20 um wide (30 um at most).
+
+9.3 Top Region and PHY
+~~~~~~~~~~~~~~~~~~~~~~
+
+The PHY sits at the west end with its serial and supply pins facing west and
+its parallel pins east, placed so that the parallel pins lie level with the
+dispatcher band. Its 40 um ring holds no standard cells and no routes but the
+PHY's own, and nothing crosses the macro below TopMetal2. The capture
+registers and the FIFO write side sit just east of the ring.
 
 In the top region the FIFO (R0, pins facing south) sits above the two
-pixel-map macros (MX, pins facing north), with the dispatcher in the 306.73 um
-band between them. The FIFO's read data thus reach the map's address pins face
-to face. The FIFO's top and the maps' bottom line up with the partition row.
-The 60 um gap between the maps leaves a path for the routes from the south
-edge. The register port sits near the south edge, and the ranker and the
-result queue near the north edge below the ``res_`` pins.
-
-The partitions sit in a row east of the top region, all in R0, with plain 20
-um channels between them (30 um at most). Each partition has its four banks in
-the corners around a logic band. The north pair is in R0 with pins facing
-south, and the south pair in MX with pins facing north. A 60 um spine between
-the west and east banks carries the ``bc_`` pins, the clock, reset and scan
-pins on the south edge and the ``out_`` pins on the north edge, on Metal2 and
-Metal4. Lanes 2b and 2b+1 sit beside bank b, and the adder tree, the log unit
-and the accumulators in the middle. No macro is rotated by 90 degrees, because
-the signal pins are on Metal2 and the supply straps on Metal4, and both run
-vertically.
-
-The south channel carries the ``bc_`` bus east from the dispatcher with its
-repeaters, the core clock trunk, the resets and the scan signals. The north
-channel carries the four ``out_`` buses west to the ranker. Both are about 80
-um tall.
+pixel-map macros (MX, pins facing north), with the dispatcher in the 300 um
+band between them, so that the FIFO's read data reach the maps' address pins
+face to face. The FIFO's top lines up with the partition row, and the ranker
+and the result queue sit above it, below the ``res_`` pins. The register port
+takes the 127.69 um band below the maps and the south channel's rows under
+it, next to the ``cfg_`` pins. The 60 um gap between the maps leaves a path
+for the routes from the south edge.
 
 The result link has its pins on the north edge above the ranker. The register
 port, sc_clk, scan_clk, the scan ports and the resets are on the west part of
@@ -747,7 +780,7 @@ lanes and VDDA/VSSA are on the west edge.
 
 core_clk enters at mid-strip on the south edge and runs east and west as a
 buffered trunk in the south channel to five taps, which are the top region and
-the clk pin of each partition in its spine. Each partition has a separate
+the clk pin of each partition on its south edge. Each partition has a separate
 tree. The top balances its registers against the partitions' insertion delay
 from their Liberty views, and the project's scripts measure skew and insertion
 delay on the flat design.
@@ -777,8 +810,10 @@ drop is split evenly between the two levels, because their drops add.
    ==========  =========  =============================================================  ================
    Net         Level      Layers                                                         Static IR drop
    ==========  =========  =============================================================  ================
-   VDD, VSS    partition  Metal1 rails, Metal5 straps across the banks' Metal4 supply    1.0%
-                          pins, TopMetal1 stripes as the partition's supply pins
+   VDD, VSS    partition  Metal1 rails, Metal5 straps across the flat banks' Metal4      1.0%
+                          supply pins, TopMetal1 stripes 30.24 um apart as the
+                          partition's supply pins, joined to the turned banks'
+                          Metal4 supply pins
    VDD, VSS    top        Metal1 rails, Metal5 straps over the top's SRAMs, TopMetal1    1.0%
                           stripes, TopMetal2 straps joined to each partition's
                           TopMetal1

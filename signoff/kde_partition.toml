@@ -80,7 +80,7 @@ says    = "write pins reach addr_q["
 
 [[fault]]
 name    = "output_detour"
-build   = "python3 tests/faults/plant.py spef-net build/parasitics/kde_partition out_valid 400"
+build   = "python3 tests/faults/plant.py spef-net build/parasitics/kde_partition out_valid 1000"
 command = "make flat-timing"
 says    = "FAIL  flat timing func slow"
 release = true
