@@ -116,10 +116,12 @@ or run that covers each.
        rotated.
      - medium
      - The outline is derived from the synthesized netlists. The strip is
-       5,121.12 by 805.14 um, with a 918.72 um top region east of the ring
-       that holds the FIFO above the two pixel maps, and four partitions of
-       898.08 by 635.04 um. It is lower than 1.06 mm because the partition
-       has 9,379 cells, not the estimated 15,000.
+       4,529.76 by 899.64 um (5.04:1), with a 918.72 um top region east of
+       the ring that holds the FIFO above the two pixel maps, and four
+       partitions of 750.24 by 756.00 um, each with one bank along each
+       edge. The FIFO is not rotated. The strip is shorter and lower than
+       5.2 by 1.06 mm because the partition has about 9,300 synthesized
+       cells, not the estimated 15,000.
      - runs/ floorplan check.
    * - S1
      - With one type code for all three header words, an H1 or H2 that

@@ -56,7 +56,7 @@ serial lanes and the PHY supply on the west edge.
 .. generated pins, table 2
 
 Table 2 lists the signal pins by edge, from the abstract of the hand-off set
-of commit 95980ae (top layout 750c57cf). Positions are pin centres in um from
+of commit e402716 (top layout d5c8de65). Positions are pin centres in um from
 the south-west corner of the outline, a bus range runs over all its bits, and
 sizes are x by y.
 
@@ -66,27 +66,27 @@ sizes are x by y.
    Edge   Ports           Layers          Size (um)   Position (um)
    =====  ==============  ==============  ==========  ====================
    north  res_data (64)   Metal2, Metal4  0.2 x 0.72  x 1238.40 to 1446.24
-   north  res_valid       Metal2          0.2 x 0.72  x 1277.76
-   north  res_ready       Metal2          0.2 x 0.72  x 1279.68
+   north  res_valid       Metal4          0.2 x 0.72  x 1244.64
+   north  res_ready       Metal4          0.2 x 0.72  x 1245.12
    south  phy_rst_n       Metal4          0.2 x 0.72  x 612.00
    south  scan_en         Metal2          0.2 x 0.72  x 612.00
-   south  scan_clk        Metal4          0.2 x 0.72  x 922.56
-   south  scan_in (24)    Metal2, Metal4  0.2 x 0.72  x 954.72 to 1445.76
-   south  scan_out (24)   Metal2, Metal4  0.2 x 0.72  x 1093.92 to 1445.76
-   south  sc_rst_n        Metal2          0.2 x 0.72  x 1123.20
-   south  cfg_wdata (32)  Metal2, Metal4  0.2 x 0.72  x 1136.16 to 1232.16
-   south  cfg_addr (16)   Metal2, Metal4  0.2 x 0.72  x 1166.40 to 1268.16
-   south  cfg_we          Metal2          0.2 x 0.72  x 1216.80
-   south  sc_clk          Metal4          0.2 x 0.72  x 1226.40
-   south  scan_mode       Metal2          0.2 x 0.72  x 1226.40
-   south  core_rst_n      Metal2          0.2 x 0.72  x 1230.72
-   south  cfg_rdata (32)  Metal2, Metal4  0.2 x 0.72  x 1291.20 to 1366.08
+   south  scan_clk        Metal4          0.2 x 0.72  x 848.64
+   south  scan_in (24)    Metal2, Metal4  0.2 x 0.72  x 929.76 to 1445.76
+   south  scan_out (24)   Metal2, Metal4  0.2 x 0.72  x 1088.16 to 1444.80
+   south  core_rst_n      Metal2          0.2 x 0.72  x 1133.76
+   south  scan_mode       Metal2          0.2 x 0.72  x 1241.76
+   south  sc_rst_n        Metal2          0.2 x 0.72  x 1272.96
+   south  cfg_addr (16)   Metal2, Metal4  0.2 x 0.72  x 1274.88 to 1313.76
+   south  cfg_wdata (32)  Metal2, Metal4  0.2 x 0.72  x 1274.88 to 1327.68
+   south  cfg_rdata (32)  Metal2, Metal4  0.2 x 0.72  x 1285.92 to 1382.40
+   south  sc_clk          Metal2          0.2 x 0.72  x 1287.84
    south  cfg_req         Metal2          0.2 x 0.72  x 1291.68
-   south  cfg_ack         Metal2          0.2 x 0.72  x 1293.12
-   south  cfg_err         Metal2          0.2 x 0.72  x 1346.88
-   south  core_clk        Metal2          0.2 x 0.72  x 2556.00
-   west   lane_p (2)      Metal3          1 x 0.2     y 415.80 to 429.24
-   west   lane_n (2)      Metal3          1 x 0.2     y 419.16 to 432.60
+   south  cfg_we          Metal4          0.2 x 0.72  x 1296.00
+   south  cfg_ack         Metal2          0.2 x 0.72  x 1298.88
+   south  cfg_err         Metal2          0.2 x 0.72  x 1348.80
+   south  core_clk        Metal2          0.2 x 0.72  x 2260.32
+   west   lane_p (2)      Metal3          1 x 0.2     y 521.64 to 535.08
+   west   lane_n (2)      Metal3          1 x 0.2     y 525.00 to 538.44
    =====  ==============  ==============  ==========  ====================
 
 .. end generated pins
@@ -144,16 +144,16 @@ clocked at the block's pin edge plus this delay.
 .. generated insertion, table 4
 
 Table 4 gives the late insertion delay of each clock from its pin to the
-block's registers, as the timing views of the hand-off set of commit 95980ae
-(top layout 750c57cf) state it for a sharp edge at the pin.
+block's registers, as the timing views of the hand-off set of commit e402716
+(top layout d5c8de65) state it for a sharp edge at the pin.
 
 .. table:: Table 4. Insertion delay by corner (ns)
 
    ========  =====  =======  =====
    Clock     Slow   Typical  Fast
    ========  =====  =======  =====
-   core_clk  3.481  2.127    1.368
-   sc_clk    0.512  0.329    0.232
+   core_clk  2.261  1.424    0.959
+   sc_clk    0.143  0.094    0.069
    ========  =====  =======  =====
 
 .. end generated insertion
@@ -241,9 +241,14 @@ output among them, carry none: the chip's derates apply to them as to any
 cell's delays, and a chip timed without derates reads output paths about 5%
 faster than sign-off (218 ps of setup slack on res_valid at the slow corner).
 With the derates of the set's SDC, the limits' driver on every input, clocks
-included, and the limits' load on every output, the views give sign-off's
-worst port slacks within 6.3 ps (``make handoff-compare``, record Hand-Off
-Views and Their Read-Back).
+included, and the limits' load on every output, the views of release 1.1 give
+sign-off's worst port slacks within 8.9 ps in slow-corner setup, inside the
+comparison's bound of 1% of the path's delay, and within 6.6 ps in fast-corner
+hold (``make handoff-compare``, record Hand-Off Views
+and Their Read-Back). The fast-corner hold differences exceed the
+comparison's bound in three port groups, by up to 5.4 ps, so a chip that
+needs a hold margin below 10 ps at these ports should time them from the
+netlist and SPEF of the set.
 
 6 Scan
 ------
@@ -255,8 +260,8 @@ synchronizer, and no top chain is longer than a partition's chain.
 .. generated chains, table 7
 
 Table 7 lists the scan chains by port index, with their shift clocks and flop
-counts from the scan stitching of the hand-off set of commit 95980ae (top
-layout 750c57cf).
+counts from the scan stitching of the hand-off set of commit e402716 (top
+layout d5c8de65).
 
 .. table:: Table 7. Scan chains
 
@@ -307,7 +312,7 @@ these pins apart from VDD and VSS.
 .. generated supplies, table 9
 
 Table 9 gives the supply connection points, from the abstract of the hand-off
-set of commit 95980ae (top layout 750c57cf). Sizes are x by y, and centres are
+set of commit e402716 (top layout d5c8de65). Sizes are x by y, and centres are
 in um from the south edge.
 
 .. table:: Table 9. Supply connection points
@@ -315,12 +320,12 @@ in um from the south edge.
    ====  ====  ====  =========  =========  =============================================
    Net   Edge  Pins  Layer      Size (um)  Centres (um)
    ====  ====  ====  =========  =========  =============================================
-   VDD   west  10    TopMetal2  20 x 12    y 33.78 to 193.78, 633.78 to 793.78, every 40
-   VDD   east  20    TopMetal2  20 x 12    y 33.78 to 793.78, every 40
-   VSS   west  10    TopMetal2  20 x 12    y 13.78 to 213.78, 653.78 to 773.78, every 40
-   VSS   east  20    TopMetal2  20 x 12    y 13.78 to 773.78, every 40
-   VDDA  west  1     TopMetal2  10 x 10    y 314.60
-   VSSA  west  1     TopMetal2  10 x 10    y 534.60
+   VDD   west  12    TopMetal2  20 x 12    y 33.78 to 313.78, 753.78 to 873.78, every 40
+   VDD   east  22    TopMetal2  20 x 12    y 33.78 to 873.78, every 40
+   VSS   west  11    TopMetal2  20 x 12    y 13.78 to 293.78, 773.78 to 853.78, every 40
+   VSS   east  22    TopMetal2  20 x 12    y 13.78 to 853.78, every 40
+   VDDA  west  1     TopMetal2  10 x 10    y 420.44
+   VSSA  west  1     TopMetal2  10 x 10    y 640.44
    ====  ====  ====  =========  =========  =============================================
 
 .. end generated supplies
@@ -329,8 +334,8 @@ The engine's static IR-drop budget is 2% of the supply, shared evenly between
 the partition and the top (1.0% each), because their drops add. Both are
 measured with the strap ends of Table 9 as ideal sources, so the drop in the
 chip's grid up to the strap ends lies outside the engine's budget and is left
-to the chip. The release run of commit 95980ae measured 0.05% in the
-partition and 0.46% at the top, 0.51 points of the 2%. VDDA and VSSA have a
+to the chip. The release run of release 1.1 measured 0.03% in the
+partition and 0.35% at the top, 0.38 points of the 2%. VDDA and VSSA have a
 budget of 1.0% at 25 mA inside the block.
 
 The kit's TopMetal2 spacing rule TM2.bR (lines wider than 5 um keep 5 um from
@@ -347,15 +352,15 @@ the PHY and its keep-out in the outline.
 .. generated keep-out, table 10
 
 Table 10 gives the PHY and its keep-out in the outline, from the routed layout
-of the hand-off set of commit 95980ae (top layout 750c57cf).
+of the hand-off set of commit e402716 (top layout d5c8de65).
 
 .. table:: Table 10. PHY keep-out
 
    =====================  ===========  ===============  ================
    Area                   Orientation  x (um)           y (um)
    =====================  ===========  ===============  ================
-   PHY (u_rx_phy)         R0           40.00 to 490.00  264.60 to 584.60
-   keep-out (40 um ring)               0.00 to 530.00   224.60 to 624.60
+   PHY (u_rx_phy)         R0           40.00 to 490.00  370.44 to 690.44
+   keep-out (40 um ring)               0.00 to 530.00   330.44 to 730.44
    =====================  ===========  ===============  ================
 
 .. end generated keep-out
@@ -398,12 +403,12 @@ not pass through the PHY.
    ================================  ===========================================  =================================================
    Figure                            Value                                        Source
    ================================  ===========================================  =================================================
-   slack at the PHY pins             +0.162 ns at the worst (rx_data[23] hold,    Receive PHY Interface: Timing and Supply,
-                                     slow corner)                                 release run of commit 95980ae
+   slack at the PHY pins             +0.153 ns at the worst (rx_data[21] hold,    Receive PHY Interface: Timing and Supply,
+                                     slow corner)                                 release run of release 1.1
    static drop on VDDA and VSSA      1.631 mV each (0.136%) at 25 mA along the    Receive PHY Interface: Timing and Supply,
-                                     feed; sign-off's grid model 1.48 mV (0.12%)  release run of commit 95980ae
-   power of the top                  157.6 mW, typical corner, workload window,   sign-off's power check, release run of commit
-                                     the PHY by its Liberty view                  95980ae
+                                     feed; sign-off's grid model 1.45 mV (0.12%)  release run of release 1.1
+   power of the top                  158.2 mW, typical corner, workload window,   sign-off's power check, release run of
+                                     the PHY by its Liberty view                  release 1.1
    ================================  ===========================================  =================================================
 
 10 Hand-Off Set

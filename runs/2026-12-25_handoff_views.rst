@@ -223,3 +223,45 @@ this record), gave the views' column of Table 3 again on this layout. It reads
 res_ready 0.13 ns better at setup than sign-off, because the views' late
 insertion delay (3.481 ns at the slow corner) lies below sign-off's
 reference arrival (3.607 ns).
+
+Release 1.1 layout compared with sign-off
+-----------------------------------------
+
+On the pinwheel layout of release 1.1 (run in the working build after the
+whole sign-off of commit 71ac215, and again in the release checkout), the
+netlist and SPEF of the set again equal sign-off's, and the netlist gives
+sign-off's worst slack in every port group to 0.1 ps. The views stay inside
+the bound at the slow corner but not in fast-corner hold:
+
+.. table:: Table 5. Worst slack by port group on the release 1.1 layout (ns)
+
+   ============  =====  ======  ========  ========  ========  =========  ======  =======
+   Group         Check  Corner  Sign-off  Netlist   Views     Reference  Delay   Allowed
+   ============  =====  ======  ========  ========  ========  =========  ======  =======
+   res_ready in  setup  slow    +1.7733   +1.7733   +1.7765   2.4162     2.1051  0.0211
+   cfg_* in      setup  slow    +25.5614  +25.5614  +25.5658  0.2784     1.7717  0.0177
+   res_* out     setup  slow    +3.8423   +3.8423   +3.8335   2.4162     3.4688  0.0347
+   cfg_* out     setup  slow    +26.9229  +26.9229  +26.9155  0.2784     1.0554  0.0106
+   res_ready in  hold   fast    +0.1483   +0.1483   +0.1450   0.8754     0.2234  0.0022
+   cfg_* in      hold   fast    +0.1489   +0.1489   +0.1423   0.1056     0.1170  0.0012
+   res_* out     hold   fast    +0.1637   +0.1637   +0.1673   0.8754     1.0891  0.0109
+   cfg_* out     hold   fast    +0.1639   +0.1639   +0.1686   0.1056     0.3195  0.0032
+   ============  =====  ======  ========  ========  ========  =========  ======  =======
+
+.. code-block:: text
+
+   FAIL  res_ready in hold fast: views slack +0.1450 ns against sign-off's +0.1483 ns, -3.3 ps, beyond 2.2 ps
+   FAIL  cfg_* in hold fast: views slack +0.1423 ns against sign-off's +0.1489 ns, -6.6 ps, beyond 1.2 ps
+   FAIL  cfg_* out hold fast: views slack +0.1686 ns against sign-off's +0.1639 ns, +4.7 ps, beyond 3.2 ps
+   FAIL  read-back of kde_engine: 3 faults
+
+The three groups are paths of the top's own logic (register port and result
+queue) with 0.12 to 0.32 ns of block delay, so the bound is 1.2 to 3.2 ps.
+The cause of the larger differences on this layout was not traced. To see
+whether another view writer would do better, the slow and fast views were
+written once in OpenROAD from the layout's LEF and DEF with the same SDC and
+extraction, and compared in a copy of the set: the read-back then stopped,
+because OpenROAD's views give core_clk and sc_clk no late insertion delay
+(max_clock_tree_path), which the comparison needs. The router's views stay in
+the set, the bound stays as it is, and the miss is listed as open in
+tb/pending and the README.

@@ -162,8 +162,59 @@ that no supply shape reaches over 1 um into the ring holds.
    top outline                  5,121.12 x 801.36   4,529.76 x 899.64
    top area                     4,103,861 um²       4,075,153 um²
    top global-route overflow    104 tracks, 9 short 98 tracks, 0 short
-   top setup, final             see sign-off        +1.321 ns
    ===========================  ==================  ==================
 
-The flow's figures are its own estimates. Sign-off's figures of the whole run
-follow in section 5.
+The flow's figures are its own estimates; sign-off's follow.
+
+5 Sign-Off and Checks
+---------------------
+
+``make signoff SIGNOFF_RECORD=--record`` at commit 71ac215, in the working
+build, gave SIGNOFF PASS at both levels and wrote the figures into
+runs/signoff.csv. Every project check passed: the floorplan checks of both
+levels (now run in the router), flat timing, clock spread, TopMetal2 spacing,
+scan shift through all 24 chains, the PHY report and the four-state
+simulation.
+
+.. table:: Table 4. Sign-off figures against release 1.0
+
+   =========================  ===================  ===================
+   Figure                     Release 1.0          Release 1.1 layout
+   =========================  ===================  ===================
+   partition setup / hold     +0.159 / +0.079 ns   +0.387 / +0.065 ns
+   top setup / hold           +1.417 / +0.061 ns   +0.866 / +0.034 ns
+   flat setup / hold          +0.733 / +0.061 ns   +0.866 / +0.034 ns
+   strip_aspect               6.3905               5.0351
+   top die area               4,103,861 um²        4,075,153 um²
+   partition IR drop          0.05%                0.03%
+   top IR drop                0.46%                0.35%
+   core_clk spread            0.209 / 0.087 ns     0.170 / 0.098 ns
+   PHY pins, worst            +0.162 ns            +0.153 ns
+   placed cells               4 x 10,859 + 7,888   4 x 10,849 + 7,786
+   =========================  ===================  ===================
+
+The top's setup slack fell by 0.55 ns. Its worst path now runs from the
+register port's address register (u_regport_sc.request_addr_q[10]) through
+the read decode to u_regport_core.response_rdata_q[10] (+0.87 ns at slow),
+through three nets with slews of 1.0 to 1.5 ns; it was not looked into
+further, since the path meets timing with 10% of the period to spare. The broadcast to the farthest
+partition has +1.51 ns (u_proton/addr_q[5]), and the results from it +1.89
+ns, in the flat timing at the slow corner. The bench's latency assertion of
+six cycles for the dispatch runs on the RTL, which did not change, and
+passed in the sign-off bench runs.
+
+Each layout fault was planted again by hand in a copy of this build and run
+with its command. Six were caught as configured, with the PHY ring fault
+moved to (520.8, 525.42) um inside the ring's new place and the pin fault to
+x = 262.56 um, inside the new stretch of the south edge where the ``bc_``
+pins lie. The output detour (out_valid's resistance and capacitance times
+400) was not caught: on the pinwheel the partition's output buffer sits at
+the pin, and the net has 22 ohm and 0.45 fF, so 400 times that still left
+5 ns of slack. With a factor of 1,000 the flat timing fails at slow (-4.09
+ns), and the fault now uses that factor.
+
+The stricter copy of the kit's antenna deck, as 'signoff help closing'
+gives it (a diode no longer excuses a gate that only a higher metal joins
+to its driver), was run once with KLayout on the top's GDS of this layout
+(the merged GDS holds the partitions): 0 markers in 5 minutes. The deck was
+not seen to fail on a bad layout.

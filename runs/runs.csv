@@ -34,3 +34,8 @@ C8,2026-12-25_release.rst,dd9a8ea,kde_engine,make signoff SIGNOFF_RECORD=--recor
 R3,2026-12-25_release.rst,95980ae,kde_partition,make release (clean checkout),0.159,0,0.079,,0,150114,SIGNOFF PASS whole and release; faults 4 of 4
 R4,2026-12-25_release.rst,95980ae,kde_engine,make release (clean checkout),1.417,0,0.061,,0,139948,SIGNOFF PASS whole and release; faults 6 of 6; 3356 s
 H4,2026-12-25_handoff_views.rst,95980ae,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,read-back PASS; databases read back; netlist = sign-off to 0.1 ps; views within 6.3 ps
+A1,2026-12-25_strip_floorplan.rst,6a759f9,kde_partition,global route BANK_ARRANGEMENT=column,,,,1000,,,die 661.92 x 854.28 um; 4055 tracks of overflow; flow stopped; strip 4.19:1
+A2,2026-12-25_strip_floorplan.rst,6a759f9,kde_partition,global route BANK_ARRANGEMENT=row,,,,6986,,,die 850.56 x 665.28 um; 15244 tracks of overflow; flow stopped; strip 6.10:1
+A3,2026-12-25_strip_floorplan.rst,6a759f9,kde_partition,global route BANK_ARRANGEMENT=pinwheel,0.424,,0.100,0,,,die 750.24 x 756.00 um; 149 tracks of overflow and no edge short; strip 5.04:1; chosen
+C9,2026-12-25_strip_floorplan.rst,71ac215,kde_partition,make signoff SIGNOFF_RECORD=--record,0.387,0,0.065,,0,150260,SIGNOFF PASS; pinwheel; figures recorded
+C10,2026-12-25_strip_floorplan.rst,71ac215,kde_engine,make signoff SIGNOFF_RECORD=--record,0.866,0,0.034,,0,138268,SIGNOFF PASS; strip_aspect 5.0351 recorded; every project check passed

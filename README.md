@@ -14,63 +14,78 @@ support-point banks and eight kernel lanes.
 
 ![Routed top level](doc/layout.png)
 
-The picture shows the routed top level (5.12 x 0.80 mm): the PHY with its
-40 um keep-out ring at the west end, the hit FIFO and the two pixel-map SRAMs
-beside the dispatcher, and the four partitions in a row. It is rendered from
-the top's final DEF by `make doc/layout.png`; the committed picture comes from
-the release layout (top 6_final.def 750c57cf, built again unchanged by the
-release run of commit 95980ae).
+The picture shows the routed top level (4.53 x 0.90 mm): the PHY with its
+40 um keep-out ring at the west end, the hit FIFO above the two pixel-map
+SRAMs in the top region, and the four partitions in a row between the north
+and south channels. It is rendered from the top's final DEF by
+`make doc/layout.png`; the committed picture comes from the release layout
+(top 6_final.def d5c8de65).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 95980ae. `make release` on a clean checkout of that
-commit, with build/ empty, rebuilt both levels to GDS, ran the whole sign-off
-of the partition and of the top, the project's own checks, and then
-`signoff run --release` of each level with every planted fault (56 minutes
-on 8 cores, runs/2026-12-25_release.rst). `make handoff`,
+Release 1.1 is commit e402716. It reshapes the floorplans of both levels so that
+the strip is 5.04:1, within the locked bounds of 4.5 to 5.5, with the RTL and
+the testbench of release 1.0 unchanged. `make release` on a clean checkout of
+that commit, with build/ empty, rebuilt both levels to GDS, ran the whole
+sign-off of the partition and of the top, the project's own checks, and then
+`signoff run --release` of each level with every planted fault (41
+minutes on 8 cores, runs/2026-12-25_release_1_1.rst). `make handoff`,
 `make handoff-compare` and `make handoff-doc` followed in the same checkout.
 The results are:
 
 - kde_partition: SIGNOFF PASS in the whole run (31 checks) and in the release
   run, with its four planted faults caught.
 - kde_engine: SIGNOFF PASS in the whole run (32 checks) and in the release
-  run, with its six planted faults caught. The locked strip_aspect goal reads
-  die_width_um / die_height_um and records 6.39 with no bound.
+  run, with its six planted faults caught. The strip is 4,529.76 x 899.64 um
+  (strip_aspect 5.0351) and 4,075,153 um², below the top's 4,164,000 um².
 - The project's own checks (floorplan and scan, flat timing, clock spread,
   TopMetal2 spacing, scan shift, PHY report, four-state simulation) passed.
 - The hand-off set holds both routed databases, each read back to its
-  signed-off DEF. Its netlist and SPEF equal sign-off's; with its SDC of each
-  corner the netlist gives sign-off's port slacks to 0.1 ps, and the top's
-  views give them within 6.3 ps (runs/2026-12-25_handoff_views.rst).
+  signed-off DEF, and its netlist and SPEF equal sign-off's. Its netlist gives
+  sign-off's port slacks to 0.1 ps. The top's views miss sign-off's fast-corner
+  hold slack by more than the comparison allows in three port groups (open
+  items below).
 
-The routed layouts and every main figure equal those of the earlier release
-run of commit 832a9b1, in which the top stayed open on the strip_aspect goal
-alone (the lock then named figures that no check measures). The commits
-after 95980ae change only documents and run records, and hold the hand-off
-comparison's netlist to 0.5 ps (the release set passes it; runs record
-Hand-Off Views and Their Read-Back). None changes the design, the layout or
-the sign-off configuration.
+The partition now has one bank along each edge, going round a square core
+with every pin edge facing the logic (750.24 x 756.00 um), after a column of
+banks and a row of turned banks were compared at placement and global route
+and failed both the strip's shape and global routing
+(runs/2026-12-25_strip_floorplan.rst). The north and south channels of the
+top are derived from the buses that they carry (79.38 and 56.70 um).
 
-What is closed: both levels are signed off in the whole and the release run;
-the frozen limits hold and `signoff lock` passes; both outline goals are met
-(partition 566,922 um² against at most 576,000; top 4,103,861 um² against at
-most 4,164,000); the track sums are 21 bits wide as the specification
-derives; the PHY's capture registers have a clock branch of their own; every
-own check has a planted fault that it catches; stages are rebuilt by the
-content of their inputs; and `make handoff` builds the hand-off set with both
-routed databases and per-corner constraints that reproduce sign-off.
+The commits after e402716 change only documents, run records (with the
+generated tables of the integration notes from the release checkout's
+hand-off set) and tb/pending, which lists the one open item; none changes
+the design, the layout or the sign-off configuration.
+
+Release 1.0 (commit 95980ae) is the earlier release. It still builds from its
+own commit and was signed off under the limits of its time, when the strip's
+shape had no bound (6.39:1, 5,121.12 x 801.36 um).
+
+What is closed: the strip's shape is 5.04:1; both levels are signed off in
+the whole and the release run under the locked limits, and `signoff lock`
+passes; neither level is larger than its area maximum (partition 567,181 um²
+against at most 576,000); every layout fault was aimed again at the new
+floorplan and is caught; the clock spread and the floorplan checks run in the
+router, and tools/README.rst records why the flat timing and the hand-off
+read-back stay in OpenSTA; and the stricter copy of the kit's antenna deck
+was run on the release layout of the top (0 markers).
 
 What stays open:
 
-- The strip's shape. The statement of work asks for about 5:1 (about
-  5.2 x 1.06 mm); the strip is 5,121.12 x 801.36 um, 6.39:1 (the locked
-  strip_aspect goal records 6.3905 and has no bound). The partition's width
-  is set by two banks side by side and its height by 52% starting
-  utilization at about 9,300 synthesized cells, far below the estimated
-  15,000. A column of four banks would give about 4.8:1 (specification,
-  section 9).
-- The design is smaller than the plan's estimate: 51,324 placed cells
-  (4 x 10,859 and 7,888) against about 72,000. LANES is 8, the largest value
+- The top's timing views against sign-off, fast-corner hold (tb/pending).
+  With the SDC's derates applied, the views give +0.1450 ns for res_ready in
+  (sign-off +0.1483, -3.3 ps against 2.2 ps allowed), +0.1423 ns for cfg_* in
+  (+0.1489, -6.6 ps against 1.2 ps) and +0.1686 ns for cfg_* out (+0.1639,
+  +4.7 ps against 3.2 ps). The netlist of the set equals sign-off there to
+  0.1 ps. The differences come from the view writer's model of the block and
+  were not traced on this layout; on release 1.0 the same comparison passed,
+  with its largest differences traced to the view's table interpolation and
+  its lumped clock-pin load. A view written in OpenROAD instead has no clock
+  insertion delay and fails the read-back. A chip should time the engine's
+  ports from the netlist and SPEF where a hold margin below 10 ps matters.
+- The design is smaller than the plan's estimate: 51,182 placed cells
+  (4 x 10,849 and 7,786) against about 72,000. LANES is 8, the largest value
   the plan allows, and nothing was added to reach a size.
 - One mutant of the top survives: the FIFO's write clock edge, which no
   simulation can tell, since the write port's inputs hold for the whole
@@ -80,50 +95,47 @@ What stays open:
 - The PHY's views, its power and its supply drop are the project's model of
   the stated figures, so every figure at the PHY is an estimate
   (doc/phy_report.rst lists what the mixed-signal team must confirm).
-- The stricter copy of the kit's antenna deck was run once, on an earlier top
-  layout, and reported no marker. It was not run on the release layout, is
-  not part of `make signoff` and has no planted fault, so its result is not
-  claimed for this release.
+- The stricter antenna deck is not part of `make signoff` and was not seen
+  to fail on a bad layout, so its clean result rests on the deck as modified.
 - The top's timing views carry no on-chip variation in their delay arcs: a
   chip must apply its derates to them, as the integration notes say
-  (doc/integration.rst, section 5). Timed so, they agree with sign-off within
-  6.3 ps; the largest difference was traced to the view's table interpolation
-  and its lumped clock-pin load.
+  (doc/integration.rst, section 5).
 
 ## Targets and results
 
 Table 1 gives the targets of the statement of work against the measured
-results of the release run of commit 95980ae. Figures marked as estimates
-rest on the PHY's own views.
+results of the release run of commit e402716. Figures marked as estimates rest on
+the PHY's own views.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | 115 MHz (8.695 ns) | setup slack +0.159 ns (partition), +1.417 ns (top), +0.733 ns flat | sign-off; make flat-timing |
-| hold, fast corner, 50 ps uncertainty | no negative slack | +0.079 ns (partition), +0.061 ns (top and flat) | sign-off; make flat-timing |
-| scan shift, PHY clock replaced by the scan clock | 25 MHz | shift setup +13.58 ns flat, hold +0.061 ns; all 24 chains shift | make flat-timing; make scan-shift |
-| PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.162 ns (rx_data hold, slow), estimate | make phy-report (doc/phy_report.rst) |
-| phy_clk at the capture registers | about 0.4 ns (plan's guide; 0.65 ns with the scan flop's hold time) | late arrival 0.590 to 0.606 ns slow, 0.255 to 0.263 ns fast | release run's netlist, extraction and constraints, timed in OpenSTA (runs/2026-12-25_release.rst) |
+| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | 115 MHz (8.695 ns) | setup slack +0.387 ns (partition), +0.866 ns (top), +0.866 ns flat | sign-off; make flat-timing |
+| hold, fast corner, 50 ps uncertainty | no negative slack | +0.065 ns (partition), +0.034 ns (top and flat) | sign-off; make flat-timing |
+| scan shift, PHY clock replaced by the scan clock | 25 MHz | shift setup +15.54 ns flat, hold +0.034 ns; all 24 chains shift | make flat-timing; make scan-shift |
+| PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.153 ns (rx_data[21] hold, slow), estimate | make phy-report (doc/phy_report.rst) |
+| phy_clk at the capture registers | about 0.4 ns (plan's guide; 0.65 ns with the scan flop's hold time) | late arrival 0.596 to 0.646 ns slow, 0.256 to 0.277 ns fast | release run's netlist, extraction and constraints, timed in OpenSTA (runs/2026-12-25_release_1_1.rst) |
+| hit broadcast and dispatch latency of 6 cycles | met at the strip's distances | bc_ into u_proton, the farthest partition, +1.51 ns at slow (flat); the bench's latency assertion holds | flat timing of the release layout; sign-off (bench) |
 | result link, north edge | 3.5 ns out, 3.9 ns on res_ready | met with the budgets as SDC port delays | sign-off (sdc, slack) |
 | register port and clock entry, south edge | 22 ns in and out | met | sign-off (sdc, slack) |
-| outline (locked goals) | partition 898.08 x 635.04 um, top 5,121.12 x 805.14 um, within 1% | 898.08 x 631.26 um (-0.6%), 5,121.12 x 801.36 um (-0.5%) | sign-off (goals) |
-| strip shape | about 5:1 | 6.39:1 (6.3905), not met | sign-off (goals: strip_aspect) |
-| partition starting utilization | 52% | 51.58% (rounded to whole rows) | floorplan run; make check |
+| strip shape (locked goal) | about 5:1, 4.5 to 5.5 | 5.04:1 (5.0351), 4,529.76 x 899.64 um | sign-off (goals: strip_aspect) |
+| area (locked goals) | partition at most 576,000 um², top at most 4,164,000 um² | 567,181 um² (750.24 x 756.00 um), 4,075,153 um² | sign-off (goals) |
+| partition starting utilization | 52% | 51.41% (rounded to whole sites and rows) | floorplan run; make check |
 | channels between partitions | at most 30 um | 20 um | make check |
 | routing layers | partition to Metal5 (supply Metal5, TopMetal1); top to TopMetal1 (supply TopMetal2) | held | sign-off (routing) |
-| static IR drop | 2% in all, 1.0% per level | 0.05% partition, 0.46% top; VDDA and VSSA 0.14% at 25 mA (estimate) | sign-off (ir); make phy-report |
+| static IR drop | 2% in all, 1.0% per level | 0.03% partition, 0.35% top; VDDA and VSSA 0.14% at 25 mA (estimate) | sign-off (ir); make phy-report |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest 8.0 um | make tm2-spacing |
-| core clock spread across both levels | 0.25 ns (the project's limit) | 0.209 ns slow, 0.087 ns fast | make clock-spread |
+| core clock spread across both levels | 0.25 ns (the project's limit) | 0.170 ns slow, 0.098 ns fast | make clock-spread |
 | lane efficiency (locked goal) | at least 95% | 97.3% (7,784 evaluations per 1,000 cycles at 8 lanes) | bench run +test=workload |
-| DRC, LVS, antennas, router | clean, no waiver | 0 at both levels | sign-off |
+| DRC, LVS, antennas, router | clean, no waiver | 0 at both levels; stricter antenna deck 0 markers on the top | sign-off; KLayout with the stricter deck |
 | coverage | 90% of lines and branches | 100% / 100% (partition), 99.6% / 99.2% (top) | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% / 95% (partition), 96.7% / 100% (top) | sign-off |
 | planted faults | each own check fails on its fault | 4 of 4 (partition) and 6 of 6 (top) caught in the release runs | signoff run --release |
-| size | about 72,000 placed cells (15,000 a partition, 12,000 top) | 51,324 placed: 4 x 10,859 and 7,888 | sign-off (placement) |
+| size | about 72,000 placed cells (15,000 a partition, 12,000 top) | 51,182 placed: 4 x 10,849 and 7,786 | sign-off (placement) |
 
 No SDC limits the slew on clock paths (set_max_transition -clock_path), so the
 project measures no clock-path slew of its own; sign-off's clock check holds
-the clock-pin slew at the typical corner (release run: 54 ps at the top, 56 ps in the
-partition, against 150 ps).
+the clock-pin slew at the typical corner (release run: 74 ps at the top, 50 ps
+in the partition, against 150 ps).
 
 ## Hand-off
 
@@ -181,6 +193,7 @@ proof, and runs the early sign-off of both levels. Other targets:
 | make synth | synthesized netlists of both levels |
 | make place | both levels through placement |
 | make kde_partition-final kde_partition-abstract kde_engine-final | both levels to GDS, and the partition's abstract and timing views |
+| make kde_partition-grt, make kde_engine-grt | a level through global routing, to judge a floorplan before detailed routing |
 | make signoff | every level rebuilt to GDS, the whole sign-off of the partition and of the top, the floorplan checks, the checks of the routed layouts (writing doc/phy_report.rst) and the four-state simulation; with SIGNOFF_RECORD=--record both runs write their figures to runs/signoff.csv |
 | make release | make signoff, then `signoff run --release` of both levels with every planted fault |
 | make handoff | the hand-off set in build/handoff, its read-back check and the read-back of both routed databases |
