@@ -115,7 +115,10 @@ fast-corner hold slack beyond the comparison's bound in three port groups.
    FAIL  cfg_* out hold fast: views slack +0.1686 ns against sign-off's +0.1639 ns, +4.7 ps, beyond 3.2 ps
    FAIL  read-back of kde_engine: 3 faults
 
-The miss stays listed in tb/pending and the README (record Hand-Off Views and
+With that row in tb/pending (commit 0a7dd9d), ``signoff run --release`` of
+the partition was run once more in the same checkout and passed with 31
+checks, so a project row there does not hold up the release bars. The miss
+stays listed in tb/pending and the README (record Hand-Off Views and
 Their Read-Back, section Release 1.1 layout compared with sign-off).
 ``make handoff-doc`` wrote the generated tables of doc/integration.rst from
 this set.

@@ -39,3 +39,6 @@ A2,2026-12-25_strip_floorplan.rst,6a759f9,kde_partition,global route BANK_ARRANG
 A3,2026-12-25_strip_floorplan.rst,6a759f9,kde_partition,global route BANK_ARRANGEMENT=pinwheel,0.424,,0.100,0,,,die 750.24 x 756.00 um; 149 tracks of overflow and no edge short; strip 5.04:1; chosen
 C9,2026-12-25_strip_floorplan.rst,71ac215,kde_partition,make signoff SIGNOFF_RECORD=--record,0.387,0,0.065,,0,150260,SIGNOFF PASS; pinwheel; figures recorded
 C10,2026-12-25_strip_floorplan.rst,71ac215,kde_engine,make signoff SIGNOFF_RECORD=--record,0.866,0,0.034,,0,138268,SIGNOFF PASS; strip_aspect 5.0351 recorded; every project check passed
+R5,2026-12-25_release_1_1.rst,e402716,kde_partition,make release (clean checkout),0.387,0,0.065,,0,150260,SIGNOFF PASS whole and release; faults 4 of 4
+R6,2026-12-25_release_1_1.rst,e402716,kde_engine,make release (clean checkout),0.866,0,0.034,,0,138268,SIGNOFF PASS whole and release; faults 6 of 6; strip 5.0351; 2486 s
+H5,2026-12-25_handoff_views.rst,e402716,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,read-back of databases PASS; netlist = sign-off to 0.1 ps; views FAIL fast hold in 3 groups (-6.6 to +4.7 ps)
