@@ -13,9 +13,9 @@ set die_x0 [[$block getDieArea] xMin]
 # ----------------------------------------------------------------------------
 # A strap or rail whose middle runs over the keep-out, or that reaches more
 # than 1 um into it, is cut back to its edges. Every via whose middle lies in
-# the keep-out part of a cut goes, so no partial via stack is left, and so
-# does every via onto the cut layer in the rest of the cut. A rail that only
-# grazes the edge stays for the cells beside the ring.
+# the keep-out goes, so no partial via stack is left, and so does every via
+# onto a cut layer in the rest of its cut. A rail that only grazes the edge
+# stays for the cells beside the ring.
 set ring [expr {round($::env(PHY_RING) * $dbu)}]
 set phy_box [$phy getBBox]
 set keep_x0 [expr {[$phy_box xMin] - $ring}]
@@ -44,7 +44,7 @@ proc via_layers { box } {
 }
 
 set keep_out [list $keep_x0 $keep_y0 $keep_x1 $keep_y1]
-set cuts [list [list $keep_out $keep_out {}]]
+set cuts {}
 set removed 0
 foreach name {VDD VSS} {
   foreach wire [[$block findNet $name] getSWires] {
@@ -78,10 +78,7 @@ foreach name {VDD VSS} {
         set pieces [list $x0 $y0 $x1 $keep_y0 $x0 $keep_y1 $x1 $y1]
         set cut [list $x0 $keep_y0 $x1 $keep_y1]
       }
-      lassign $cut cx0 cy0 cx1 cy1
-      set inner [list [expr {max($cx0, $keep_x0)}] [expr {max($cy0, $keep_y0)}] \
-        [expr {min($cx1, $keep_x1)}] [expr {min($cy1, $keep_y1)}]]
-      lappend cuts [list $cut $inner [$layer getName]]
+      lappend cuts [list $cut [$layer getName]]
       foreach {px0 py0 px1 py1} $pieces {
         if {$px1 > $px0 && $py1 > $py0} {
           odb::dbSBox_create $wire $layer $px0 $py0 $px1 $py1 $shape
@@ -98,9 +95,14 @@ foreach name {VDD VSS} {
       if {![$box isVia]} {
         continue
       }
+      if {[centred_in $box $keep_out]} {
+        odb::dbSBox_destroy $box
+        incr removed
+        continue
+      }
       foreach entry $cuts {
-        lassign $entry cut inner layer
-        if {[centred_in $box $inner] || ([centred_in $box $cut] && $layer in [via_layers $box])} {
+        lassign $entry cut layer
+        if {[centred_in $box $cut] && $layer in [via_layers $box]} {
           odb::dbSBox_destroy $box
           incr removed
           break
