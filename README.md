@@ -53,10 +53,14 @@ and failed both the strip's shape and global routing
 (runs/2026-12-25_strip_floorplan.rst). The north and south channels of the
 top are derived from the buses that they carry (79.38 and 56.70 um).
 
-The commits after e402716 change only documents, run records (with the
+The commits after e402716 change documents, run records (with the
 generated tables of the integration notes from the release checkout's
-hand-off set) and tb/pending, which lists the one open item; none changes
-the design, the layout or the sign-off configuration.
+hand-off set) and tb/pending, which lists the one open item. One of them
+(after 0a7dd9d) simplifies two layout scripts, the partition's pin placement
+and the top's grid cut-back round the PHY, without changing what they do:
+both levels rebuilt with them give the release's final DEFs byte for byte
+(partition 060d5896, top d5c8de65), and the floorplan checks pass. None
+changes the design or the sign-off configuration.
 
 Release 1.0 (commit 95980ae) is the earlier release. It still builds from its
 own commit and was signed off under the limits of its time, when the strip's
