@@ -55,8 +55,8 @@ top are derived from the buses that they carry (79.38 and 56.70 um).
 
 The commits after e402716 change documents, run records (with the
 generated tables of the integration notes from the release checkout's
-hand-off set) and tb/pending, which lists the one open item. One of them
-(after 0a7dd9d) simplifies two layout scripts, the partition's pin placement
+hand-off set) and tb/pending, which lists the one open item. Commit 69bc595
+simplifies two layout scripts, the partition's pin placement
 and the top's grid cut-back round the PHY, without changing what they do:
 both levels rebuilt with them give the release's final DEFs byte for byte
 (partition 060d5896, top d5c8de65), and the floorplan checks pass. None
