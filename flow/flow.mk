@@ -62,7 +62,8 @@ $$($(1)_STAMPS)/2_1_floorplan:         $$(FLOW_DIR)/$(1)/outline.tcl $$(wildcard
 $$($(1)_STAMPS)/2_2_floorplan_macro:   $$(FLOW_DIR)/$(1)/macros.tcl $$(wildcard $$(FLOW_DIR)/$(1)/channels.tcl)
 $$($(1)_STAMPS)/2_3_floorplan_tapcell: $$(FLOW_DIR)/common/rows.tcl
 $$($(1)_STAMPS)/2_4_floorplan_pdn:     $$(FLOW_DIR)/$(1)/pdn.tcl $$(wildcard $$(FLOW_DIR)/$(1)/supply.tcl)
-$$($(1)_STAMPS)/3_1_place_gp_skip_io:  $$(FLOW_DIR)/common/scan_stitch.tcl
+$$($(1)_STAMPS)/3_1_place_gp_skip_io:  $$(FLOW_DIR)/common/place_skip_io.tcl $$(FLOW_DIR)/common/spares.tcl \
+                                       $$(FLOW_DIR)/common/scan_stitch.tcl
 $$($(1)_STAMPS)/3_2_place_iop:         $$(FLOW_DIR)/$(1)/pins.tcl
 $$($(1)_STAMPS)/4_1_cts:               $$(FLOW_DIR)/common/post_cts.tcl $$(wildcard $$(FLOW_DIR)/$(1)/post_cts.tcl) \
                                        $$(wildcard $$(FLOW_DIR)/$(1)/capture_clock.tcl) $$($(1)_SHIFT_SDC)

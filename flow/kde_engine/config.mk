@@ -68,8 +68,25 @@ export FEED_LENGTH          = 20
 # The top's logic fills a small part of the strip, so the density target
 # stays well above its average to keep the logic in the top region.
 export PLACE_DENSITY                 = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/place_skip_io.tcl
 export SCAN_CHAINS                   = phy_clk 16 1 sc_clk 17 1 core_clk 18 6
+
+# Spare cells, by cluster: name, register names and clock domains
+export SPARE_CLUSTERS                = fifo_control:u_hit_fifo:phy_clk,core_clk dispatcher:u_dispatch:core_clk \
+                                       register_port:u_regport_sc,u_regport_core:sc_clk,core_clk \
+                                       ranker:u_ranker:core_clk result_queue:u_result_queue:core_clk
+export SPARE_FLOP                    = sg13g2_sdfrbpq_1
+export SPARE_DIODE                   = sg13g2_antennanp
+export SPARE_DIODES                  = 2
+export SPARE_ORDER                   = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
+                                       sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_a22oi_1 sg13g2_nand3_1 \
+                                       sg13g2_nor3_1 sg13g2_inv_2 sg13g2_buf_4 sg13g2_sdfrbpq_1
+export SPARE_STEP                    = 5
+export SPARE_SHARE                   = 0.02
+export SPARE_MIN                     = 10
+export SPARE_REACH                   = 200
+export SPARE_SLACK                   = 50
+
 export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_V                   = Metal2 Metal4
 export IO_PLACER_H                   = Metal3

@@ -47,8 +47,25 @@ export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY_LB_ADDON        = 0.2
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/place_skip_io.tcl
 export SCAN_CHAINS                   = core_clk 0 4
+
+# Spare cells, by cluster: name, register names and clock domains
+export SPARE_CLUSTERS                = lanes:g_lane:core_clk adder_tree:u_adder_tree:core_clk log_unit:u_log_unit:core_clk \
+                                       accumulators:u_track_accumulator,u_photon_accumulator:core_clk \
+                                       row_sequencer:u_row_sequencer:core_clk
+export SPARE_FLOP                    = sg13g2_sdfrbpq_1
+export SPARE_DIODE                   = sg13g2_antennanp
+export SPARE_DIODES                  = 2
+export SPARE_ORDER                   = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
+                                       sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_a22oi_1 sg13g2_nand3_1 \
+                                       sg13g2_nor3_1 sg13g2_inv_2 sg13g2_buf_4 sg13g2_sdfrbpq_1
+export SPARE_STEP                    = 5
+export SPARE_SHARE                   = 0.02
+export SPARE_MIN                     = 10
+export SPARE_REACH                   = 200
+export SPARE_SLACK                   = 50
+
 export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_V                   = Metal2 Metal4
 export IO_PLACER_H                   = Metal3

@@ -1,0 +1,458 @@
+# ----------------------------------------------------------------------------
+# spares.tcl : spare-cell clusters for metal-only changes
+# ----------------------------------------------------------------------------
+# Runs after the first global placement and before the scan chains are
+# stitched, so the spare flops join their domain's chains and the clock tree
+# takes them as sinks. Every spare is named spare_<cluster>_<n>.
+#
+# SPARE_CLUSTERS  name:register patterns:clock domains, commas within a field
+# SPARE_FLOP      spare flop, one for each domain of a cluster
+# SPARE_DIODE     antenna diode, SPARE_DIODES of them in each cluster
+# SPARE_ORDER     other masters in the order that a cluster takes them
+# SPARE_STEP      how far along SPARE_ORDER each cluster starts
+# SPARE_SHARE     spares as a share of the level's standard cells
+# SPARE_MIN       fewest cells in a cluster
+# SPARE_REACH     largest distance in um from a logic cell to a cluster
+# SPARE_SLACK     part of the reach that later placement may take
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set spare_reach  [expr {$::env(SPARE_REACH) - $::env(SPARE_SLACK)}]
+set spare_share  $::env(SPARE_SHARE)
+set spare_tie    sg13g2_tielo
+set tie_fanout   8
+
+proc spare_master { name } {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 951 "No master $name for the spare cells."
+  }
+  return $master
+}
+
+proc um { value } {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# ----------------------------------------------------------------------------
+# Logic cells
+# ----------------------------------------------------------------------------
+# The logic is every standard cell that no soft blockage covers. At the top
+# the soft blockages are the channels, whose repeaters and bus gates are not
+# where a late fix is made.
+set soft_boxes {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend soft_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc in_boxes { x y boxes } {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set logic {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set x [expr {$x + [$master getWidth] / 2}]
+  set y [expr {$y + [$master getHeight] / 2}]
+  if {[in_boxes $x $y $soft_boxes]} {
+    continue
+  }
+  lappend logic [list $x $y [$inst getName]]
+}
+if {[llength $logic] == 0} {
+  utl::error FLW 952 "No logic cells to place spares beside."
+}
+
+# ----------------------------------------------------------------------------
+# Cluster centres
+# ----------------------------------------------------------------------------
+# Each named cluster starts at the centre of its unit's registers. Clusters
+# are then added at the logic cell farthest from any, until every logic cell
+# lies within the reach less the slack left for placement.
+set clusters {}
+foreach entry $::env(SPARE_CLUSTERS) {
+  lassign [split $entry :] name patterns domains
+  set patterns [split $patterns ,]
+  set sx 0.0
+  set sy 0.0
+  set n 0
+  foreach cell $logic {
+    lassign $cell x y inst_name
+    foreach pattern $patterns {
+      if {[string match "${pattern}*" $inst_name]} {
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr n
+        break
+      }
+    }
+  }
+  if {$n == 0} {
+    utl::error FLW 953 "Cluster $name: no cell matches [join $patterns {, }]."
+  }
+  lappend clusters [list "${name}_0" [expr {$sx / $n}] [expr {$sy / $n}] [split $domains ,] $patterns]
+}
+
+proc nearest_cluster { x y clusters } {
+  set best -1
+  set best_d 1e30
+  set index 0
+  foreach cluster $clusters {
+    lassign $cluster name cx cy
+    set d [expr {hypot($x - $cx, $y - $cy)}]
+    if {$d < $best_d} {
+      set best_d $d
+      set best $index
+    }
+    incr index
+  }
+  return [list $best $best_d]
+}
+
+set limit [expr {$spare_reach * $dbu}]
+while {1} {
+  set far {}
+  set far_d -1
+  foreach cell $logic {
+    lassign $cell x y
+    set d [lindex [nearest_cluster $x $y $clusters] 1]
+    if {$d > $far_d} {
+      set far_d $d
+      set far $cell
+    }
+  }
+  if {$far_d <= $limit} {
+    break
+  }
+  # A new cluster takes the name and domains of the nearest named unit's
+  # registers, and stands halfway between the far cell and the logic round it.
+  lassign $far fx fy
+  set owner [lindex $clusters [lindex [nearest_cluster $fx $fy $clusters] 0]]
+  set best_d 1e30
+  foreach cluster $clusters {
+    foreach cell $logic {
+      lassign $cell x y inst_name
+      foreach pattern [lindex $cluster 4] {
+        if {[string match "${pattern}*" $inst_name]} {
+          set d [expr {hypot($x - $fx, $y - $fy)}]
+          if {$d < $best_d} {
+            set best_d $d
+            set owner $cluster
+          }
+          break
+        }
+      }
+    }
+  }
+  set sx 0.0
+  set sy 0.0
+  set n 0
+  foreach cell $logic {
+    lassign $cell x y
+    if {hypot($x - $fx, $y - $fy) <= $limit / 2} {
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr n
+    }
+  }
+  set base [regsub {_[0-9]+$} [lindex $owner 0] {}]
+  set count 0
+  foreach cluster $clusters {
+    if {[regsub {_[0-9]+$} [lindex $cluster 0] {}] eq $base} {
+      incr count
+    }
+  }
+  lappend clusters [list "${base}_$count" [expr {$sx / $n}] [expr {$sy / $n}] \
+    [lindex $owner 3] [lindex $owner 4]]
+  if {[llength $clusters] > 40} {
+    utl::error FLW 954 "More than 40 spare clusters for a reach of $spare_reach um."
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Cell budget
+# ----------------------------------------------------------------------------
+# The level gets SPARE_SHARE of its standard cells as spares, shared evenly
+# by the clusters, and never fewer than SPARE_MIN in one cluster. What is left
+# over goes to the clusters with the most logic round them.
+set standard 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    incr standard
+  }
+}
+set budget [expr {round($spare_share * $standard)}]
+set each [expr {max($::env(SPARE_MIN), $budget / [llength $clusters])}]
+
+set weights {}
+set index 0
+foreach cluster $clusters {
+  lappend weights [list $index 0]
+  incr index
+}
+foreach cell $logic {
+  lassign $cell x y
+  set index [lindex [nearest_cluster $x $y $clusters] 0]
+  lset weights $index 1 [expr {[lindex $weights $index 1] + 1}]
+}
+set cluster_budget [lrepeat [llength $clusters] $each]
+set extra [expr {$budget - $each * [llength $clusters]}]
+foreach item [lsort -integer -decreasing -index 1 $weights] {
+  if {$extra <= 0} {
+    break
+  }
+  lset cluster_budget [lindex $item 0] [expr {$each + 1}]
+  incr extra -1
+}
+
+# ----------------------------------------------------------------------------
+# Free sites
+# ----------------------------------------------------------------------------
+# Spares stand on free sites of the rows, which are cut round the macros and
+# their halos, clear of every blockage (the PHY ring, the mouths in front of the banks' pin edges
+# and the channels) and every fixed cell, and are fixed there.
+set taken {}
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if {$status in {FIRM LOCKED COVER FIXED}} {
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set ::spare_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set ry0 [$box yMin]
+  set ry1 [$box yMax]
+  set used {}
+  foreach item $taken {
+    lassign $item bx0 by0 bx1 by1
+    if {$by0 < $ry1 && $by1 > $ry0} {
+      lappend used [list $bx0 $bx1]
+    }
+  }
+  lappend ::spare_rows [list $ry0 $ry1 [$box xMin] [$box xMax] [$row getOrient] $used]
+}
+set ::spare_site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+proc span_free { x0 x1 used } {
+  foreach span $used {
+    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Places one cell on the free site nearest the cluster's centre
+proc place_spare { inst cx cy } {
+  upvar #0 spare_rows rows spare_site_width site_width
+  set width [[$inst getMaster] getWidth]
+  set order {}
+  set index 0
+  foreach row $rows {
+    lappend order [list $index [expr {abs(([lindex $row 0] + [lindex $row 1]) / 2.0 - $cy)}]]
+    incr index
+  }
+  set best {}
+  set best_d 1e30
+  foreach item [lsort -real -index 1 $order] {
+    lassign $item index dy
+    if {$dy >= $best_d} {
+      break
+    }
+    lassign [lindex $rows $index] ry0 ry1 rx0 rx1 orient used
+    set start [expr {$rx0 + round(($cx - $width / 2.0 - $rx0) / $site_width) * $site_width}]
+    for {set step 0} {$step * $site_width < $best_d} {incr step} {
+      set found 0
+      foreach x [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+        if {$x >= $rx0 && $x + $width <= $rx1 && [span_free $x [expr {$x + $width}] $used]} {
+          set best [list $index $x]
+          set best_d [expr {hypot($step * $site_width, $dy)}]
+          set found 1
+          break
+        }
+      }
+      if {$found || $step > 2000} {
+        break
+      }
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 955 "No free site for [$inst getName]."
+  }
+  lassign $best index x
+  lassign [lindex $rows $index] ry0 ry1 rx0 rx1 orient used
+  $inst setOrient $orient
+  $inst setLocation $x $ry0
+  $inst setPlacementStatus FIRM
+  lappend used [list $x [expr {$x + $width}]]
+  lset rows $index 5 $used
+}
+
+# ----------------------------------------------------------------------------
+# Domain nets
+# ----------------------------------------------------------------------------
+# Hook scripts run inside a procedure, so what the procedures below share
+# lives in the global namespace.
+#
+# A domain's clock and reset are the nets that most of its registers' clock
+# and reset pins sit on.
+proc common_net { clock pin } {
+  upvar #0 spare_domain_nets domain_nets
+  if {[dict exists $domain_nets $clock $pin]} {
+    return [dict get $domain_nets $clock $pin]
+  }
+  set counts [dict create]
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    set iterm [[sta::sta_to_db_inst $cell] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict incr counts [[$iterm getNet] getName]
+  }
+  if {[dict size $counts] == 0} {
+    utl::error FLW 956 "No register of $clock has a $pin pin on a net."
+  }
+  set best [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+  set net [[ord::get_db_block] findNet $best]
+  dict set domain_nets $clock $pin $net
+  return $net
+}
+set ::spare_domain_nets [dict create]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  utl::error FLW 957 "scan_en has no net."
+}
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Each cluster takes one flop of each of its domains and SPARE_DIODES diodes
+# first, and then the cells of SPARE_ORDER in turn, over again, until its
+# budget is spent. Each cluster starts SPARE_ORDER further on than the one
+# before, so that small clusters near each other hold different gates. Gate
+# inputs and flop data pins share tie cells, eight inputs to a tie.
+proc signal_inputs { master } {
+  set inputs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      lappend inputs [$mterm getName]
+    }
+  }
+  return $inputs
+}
+
+proc tied_inputs { master } {
+  if {[$master findMTerm SCD] ne "NULL"} {
+    return {D}
+  }
+  if {[$master getType] ne "CORE"} {
+    return {}
+  }
+  return [signal_inputs $master]
+}
+
+set total 0
+set index 0
+foreach cluster $clusters {
+  lassign $cluster name cx cy domains
+  set left [lindex $cluster_budget $index]
+  set serial 0
+  set tie_net NULL
+  set tie_loads $tie_fanout
+  set domain_index 0
+  set contents [dict create]
+
+  set queue [concat [lrepeat [llength $domains] $::env(SPARE_FLOP)] \
+    [lrepeat $::env(SPARE_DIODES) $::env(SPARE_DIODE)]]
+  set order $::env(SPARE_ORDER)
+  set start [expr {($index * $::env(SPARE_STEP)) % [llength $order]}]
+  set order [concat [lrange $order $start end] [lrange $order 0 [expr {$start - 1}]]]
+  set misses 0
+  while {$left > 0 && $misses < [llength $order]} {
+    if {[llength $queue] > 0} {
+      set queue [lassign $queue master_name]
+    } else {
+      set order [lassign $order master_name]
+      lappend order $master_name
+    }
+    set master [spare_master $master_name]
+    set inputs [tied_inputs $master]
+    set ties [expr {max(0, ([llength $inputs] - ($tie_fanout - $tie_loads) + $tie_fanout - 1) / $tie_fanout)}]
+    if {1 + $ties > $left} {
+      incr misses
+      continue
+    }
+    set misses 0
+
+    set inst [odb::dbInst_create $block $master "spare_${name}_$serial"]
+    incr serial
+    incr left -1
+    dict incr contents $master_name
+    place_spare $inst $cx $cy
+    if {[$master findMTerm SCD] ne "NULL"} {
+      set domain [lindex $domains [expr {$domain_index % [llength $domains]}]]
+      incr domain_index
+      [$inst findITerm CLK] connect [common_net $domain CLK]
+      [$inst findITerm RESET_B] connect [common_net $domain RESET_B]
+      [$inst findITerm SCE] connect $scan_enable
+    }
+    foreach pin $inputs {
+      if {$tie_loads == $tie_fanout} {
+        set tie [odb::dbInst_create $block [spare_master $spare_tie] "spare_${name}_$serial"]
+        incr serial
+        incr left -1
+        dict incr contents $spare_tie
+        place_spare $tie $cx $cy
+        set tie_net [odb::dbNet_create $block "spare_${name}_tie_$serial"]
+        [$tie findITerm L_LO] connect $tie_net
+        $tie setDoNotTouch 1
+        set tie_loads 0
+      }
+      [$inst findITerm $pin] connect $tie_net
+      incr tie_loads
+    }
+    # Flops stay free, since the tree builder stops on a dont_touch sink
+    if {[$master findMTerm SCD] eq "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  incr total $serial
+  puts [format "Spare cluster %-16s at %8.2f %8.2f: %3d cells, domains %s" \
+    $name [um $cx] [um $cy] $serial [join $domains {, }]]
+  puts "  [join [lmap {k v} $contents {format %s=%d $k $v}] {, }]"
+  incr index
+}
+
+# ----------------------------------------------------------------------------
+# Reach at this placement
+# ----------------------------------------------------------------------------
+set far_d 0
+foreach cell $logic {
+  lassign $cell x y
+  set far_d [expr {max($far_d, [lindex [nearest_cluster $x $y $clusters] 1])}]
+}
+puts [format "Spares: %d cells in %d clusters, %.2f%% of %d standard cells; farthest of %d logic cells %.1f um from a cluster" \
+  $total [llength $clusters] [expr {100.0 * $total / $standard}] $standard [llength $logic] [um $far_d]]
