@@ -7,14 +7,14 @@ CHECKS_DIR ?= $(BUILD)/checks
 STA_EXE    ?= sta
 PYTHON     ?= python3
 
-.PHONY: final-checks flat-timing clock-spread tm2-spacing scan-shift phy-report
+.PHONY: final-checks flat-timing clock-spread tm2-spacing ring-routes scan-shift phy-report
 
 # Every check runs, even after one has failed. The PHY report reads the flat
 # timing results, so it comes last.
 final-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) \
-	  flat-timing clock-spread tm2-spacing scan-shift || status=1; \
+	  flat-timing clock-spread tm2-spacing ring-routes scan-shift || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) phy-report || status=1; \
 	exit $$status
 
@@ -98,6 +98,21 @@ TM2_LEFS := $(PHY_LEF) $(PARTITION_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DI
 
 tm2-spacing:
 	$(PYTHON) scripts/tm2_spacing.py $(TM2_DEF) $(TM2_LEFS)
+
+# ----------------------------------------------------------------------------
+# Signal routes in the PHY's keep-out ring
+# ----------------------------------------------------------------------------
+RING_DEF    ?= $(FLAT_TOP).def
+RING_CONFIG ?= flow/kde_engine/config.mk
+RING_LEFS   := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TM2_LEFS)
+
+ring-routes:
+	@mkdir -p $(CHECKS_DIR)/ring_routes
+	@RING_DEF=$(RING_DEF) RING_CONFIG=$(RING_CONFIG) RING_LEFS="$(RING_LEFS)" \
+	  $(PNR_EXE) -threads 1 -no_splash -exit scripts/check_ring_routes.tcl > $(CHECKS_DIR)/ring_routes/ring_routes.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|PASS|PHY|Signal|      )' $(CHECKS_DIR)/ring_routes/ring_routes.log || tail -n 5 $(CHECKS_DIR)/ring_routes/ring_routes.log; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Scan shift
