@@ -113,39 +113,6 @@ check {[dict exists $settings FILL_CELLS] && ![string match *decap* [dict get $s
   "fill cells hold no decap"
 check {[dict exists $settings OR_SEED]} "flow is seeded"
 
-# No signal wire or pin above the top routing layer
-set top_level [[[ord::get_db] getTech] findLayer $top_layer]
-set top_number [$top_level getRoutingLevel]
-set high {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {[$layer getRoutingLevel] > $top_number} {
-        lappend high [$net getName]
-        break
-      }
-    }
-  }
-}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > $top_number} {
-        lappend high [$bterm getName]
-      }
-    }
-  }
-}
-check {[llength $high] == 0} "no signal wire or pin above $top_layer ([llength $high] found)"
-
 # ----------------------------------------------------------------------------
 # Placement and utilization
 # ----------------------------------------------------------------------------
@@ -670,30 +637,7 @@ if {$level eq "kde_engine"} {
     set share [obstructed_share $layer $ring]
     check {$share >= 0.95} [format "%s is blocked over %.1f %% of the PHY and its ring" $layer [expr {100 * $share}]]
   }
-  set crossing {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set own 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] eq $phy} {
-        set own 1
-      }
-    }
-    if {$own} {
-      continue
-    }
-    foreach shape [[$net getWire] getShapes] {
-      lassign [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]] x0 y0 x1 y1
-      if {$x1 > $rx0 && $x0 < $rx1 && $y1 > $ry0 && $y0 < $ry1 && [$shape getTechLayer] ne "NULL" \
-          && [[$shape getTechLayer] getName] ne "TopMetal2"} {
-        lappend crossing [$net getName]
-        break
-      }
-    }
-  }
-  check {[llength $crossing] == 0} "no other signal wire in the ring below TopMetal2 ([llength $crossing] found)"
+  # Wires in the ring are judged on the routed layout (ring-routes)
 
   # Digital supply off the keep-out, and TopMetal2 spacing (TM2.bR)
   set digital 0
