@@ -211,3 +211,12 @@ release = true
 needs   = ["build/kde_partition/results/ihp-sg13g2/kde_partition/base/3_place.def",
            "build/kde_partition/synth/synth.v",
            "build/kde_engine/results/ihp-sg13g2/kde_engine/base/3_place.def"]
+
+[[fault]]
+name    = "wire_through_ring"
+build   = "python3 tests/faults/plant.py def-wire build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def core_rst_n Metal3 500 700 560 700"
+command = "make ring-routes"
+says    = "FAIL  wire shapes of other nets in the PHY and its 40 um ring below TopMetal2: 1"
+release = true
+needs   = ["build/kde_partition/results/ihp-sg13g2/kde_partition/base/views/kde_partition.lef",
+           "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def"]

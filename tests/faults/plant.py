@@ -8,6 +8,7 @@
   plant.py def-pin DEF PIN X Y                         PIN placed at X Y (um)
   plant.py def-stripe DEF NET LAYER WIDTH X0 Y0 X1 Y1  stripe of NET added (um)
   plant.py def-width DEF NET LAYER WIDTH               NET's special wiring on LAYER set to WIDTH (um)
+  plant.py def-wire DEF NET LAYER X0 Y0 X1 Y1          routed segment of NET added (um)
   plant.py verilog-open NETLIST PIN NET                the one PIN on NET left unconnected
   plant.py verilog-open-pin NETLIST INSTANCE PIN       PIN of INSTANCE left unconnected
 
@@ -151,6 +152,23 @@ def def_width(path, net, layer, width):
     print(f"{path}: {net} on {layer} set to {width} um")
 
 
+def def_wire(path, net, layer, x0, y0, x1, y1):
+    text = read(path)
+    scale = dbu(text, path)
+    start, end = section_span(text, "NETS", path)
+    matches = list(re.compile(rf"^\s+- {re.escape(net)} .*?;\s*$", re.M | re.S).finditer(text, start, end))
+    once(len(matches), f"net {net}")
+    body = matches[0].group(0).rstrip()
+    if "+ ROUTED" not in body or not body.endswith(";"):
+        fail(f"{path}: {net} has no routing to add to")
+    x0, y0, x1, y1 = (round(float(value) * scale) for value in (x0, y0, x1, y1))
+    if x0 != x1 and y0 != y1:
+        fail(f"{path}: the segment must run along x or y")
+    line = f"\n      NEW {layer} ( {x0} {y0} ) ( {x1} {y1} ) ;"
+    write(path, text[:matches[0].start()] + body[:-1].rstrip() + line + text[matches[0].start() + len(body):])
+    print(f"{path}: {net} wire on {layer} from {x0 / scale} {y0 / scale} to {x1 / scale} {y1 / scale}")
+
+
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
@@ -180,6 +198,7 @@ COMMANDS = {
     "def-pin": (def_pin, 4),
     "def-stripe": (def_stripe, 8),
     "def-width": (def_width, 4),
+    "def-wire": (def_wire, 7),
     "verilog-open": (verilog_open, 3),
     "verilog-open-pin": (verilog_open_pin, 3),
 }
