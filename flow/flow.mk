@@ -52,7 +52,7 @@ $(1)_FINAL_DEF  := $$($(1)_RESULTS)/6_final.def
 # the stock flow's own, and a change removes the stage's database, so the
 # stock flow restarts from that stage.
 $(1)_HOOKS := $$(addprefix $$($(1)_STAMPS)/,1_synth 2_1_floorplan 2_2_floorplan_macro \
-              2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 4_1_cts \
+              2_3_floorplan_tapcell 2_4_floorplan_pdn 3_2_place_iop 3_3_place_gp 4_1_cts \
               $$($(1)_ROUTE_HOOKS))
 
 $$($(1)_STAMPS)/1_synth:               $$(FLOW_DIR)/$(1)/config.mk $$($(1)_VIEWS)
@@ -62,9 +62,9 @@ $$($(1)_STAMPS)/2_1_floorplan:         $$(FLOW_DIR)/$(1)/outline.tcl $$(wildcard
 $$($(1)_STAMPS)/2_2_floorplan_macro:   $$(FLOW_DIR)/$(1)/macros.tcl $$(wildcard $$(FLOW_DIR)/$(1)/channels.tcl)
 $$($(1)_STAMPS)/2_3_floorplan_tapcell: $$(FLOW_DIR)/common/rows.tcl
 $$($(1)_STAMPS)/2_4_floorplan_pdn:     $$(FLOW_DIR)/$(1)/pdn.tcl $$(wildcard $$(FLOW_DIR)/$(1)/supply.tcl)
-$$($(1)_STAMPS)/3_1_place_gp_skip_io:  $$(FLOW_DIR)/common/place_skip_io.tcl $$(FLOW_DIR)/common/spares.tcl \
-                                       $$(FLOW_DIR)/common/scan_stitch.tcl
 $$($(1)_STAMPS)/3_2_place_iop:         $$(FLOW_DIR)/$(1)/pins.tcl
+$$($(1)_STAMPS)/3_3_place_gp:          $$(FLOW_DIR)/common/post_global_place.tcl $$(FLOW_DIR)/common/spares.tcl \
+                                       $$(FLOW_DIR)/common/scan_stitch.tcl
 $$($(1)_STAMPS)/4_1_cts:               $$(FLOW_DIR)/common/post_cts.tcl $$(wildcard $$(FLOW_DIR)/$(1)/post_cts.tcl) \
                                        $$(wildcard $$(FLOW_DIR)/$(1)/capture_clock.tcl) $$($(1)_SHIFT_SDC)
 $$($(1)_STAMPS)/5_1_grt:               $$(wildcard $$(FLOW_DIR)/$(1)/diodes.tcl)

@@ -79,11 +79,122 @@ if {[llength $logic] == 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Free sites
+# ----------------------------------------------------------------------------
+# Spares stand on free sites of the rows, which are cut round the macros and
+# their halos, clear of every blockage (the PHY ring, the mouths in front of the banks' pin edges
+# and the channels) and every fixed cell, and are fixed there.
+set taken {}
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if {$status in {FIRM LOCKED COVER FIXED}} {
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set ::spare_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set ry0 [$box yMin]
+  set ry1 [$box yMax]
+  set used {}
+  foreach item $taken {
+    lassign $item bx0 by0 bx1 by1
+    if {$by0 < $ry1 && $by1 > $ry0} {
+      lappend used [list $bx0 $bx1]
+    }
+  }
+  lappend ::spare_rows [list $ry0 $ry1 [$box xMin] [$box xMax] [$row getOrient] $used]
+}
+set ::spare_site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+proc span_free { x0 x1 used } {
+  foreach span $used {
+    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The free site nearest a point for a cell of the given width
+proc nearest_site { cx cy width } {
+  upvar #0 spare_rows rows spare_site_width site_width
+  set order {}
+  set index 0
+  foreach row $rows {
+    lappend order [list $index [expr {abs(([lindex $row 0] + [lindex $row 1]) / 2.0 - $cy)}]]
+    incr index
+  }
+  set best {}
+  set best_d 1e30
+  foreach item [lsort -real -index 1 $order] {
+    lassign $item index dy
+    if {$dy >= $best_d} {
+      break
+    }
+    lassign [lindex $rows $index] ry0 ry1 rx0 rx1 orient used
+    set start [expr {$rx0 + round(($cx - $width / 2.0 - $rx0) / $site_width) * $site_width}]
+    for {set step 0} {$step * $site_width < $best_d} {incr step} {
+      set found 0
+      foreach x [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+        if {$x >= $rx0 && $x + $width <= $rx1 && [span_free $x [expr {$x + $width}] $used]} {
+          set best [list $index $x]
+          set best_d [expr {hypot($step * $site_width, $dy)}]
+          set found 1
+          break
+        }
+      }
+      if {$found || $step > 2000} {
+        break
+      }
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 955 "No free site near [um $cx] [um $cy]."
+  }
+  return $best
+}
+
+proc site_centre { site width } {
+  upvar #0 spare_rows rows
+  lassign $site index x
+  lassign [lindex $rows $index] ry0 ry1
+  return [list [expr {$x + $width / 2.0}] [expr {($ry0 + $ry1) / 2.0}]]
+}
+
+# Places one cell on the free site nearest the cluster's centre and fixes it
+proc place_spare { inst cx cy } {
+  upvar #0 spare_rows rows
+  set width [[$inst getMaster] getWidth]
+  lassign [nearest_site $cx $cy $width] index x
+  lassign [lindex $rows $index] ry0 ry1 rx0 rx1 orient used
+  $inst setOrient $orient
+  $inst setLocation $x $ry0
+  $inst setPlacementStatus FIRM
+  lappend used [list $x [expr {$x + $width}]]
+  lset rows $index 5 $used
+}
+
+# ----------------------------------------------------------------------------
 # Cluster centres
 # ----------------------------------------------------------------------------
 # Each named cluster starts at the centre of its unit's registers. Clusters
 # are then added at the logic cell farthest from any, until every logic cell
-# lies within the reach less the slack left for placement.
+# lies within the reach less the slack left for placement. A centre moves to
+# the nearest free site wide enough for a spare flop, since a blockage or a
+# macro may cover the centre of its registers.
+set flop_width [[spare_master $::env(SPARE_FLOP)] getWidth]
+proc snap { cx cy } {
+  upvar #0 spare_flop_width width
+  return [site_centre [nearest_site $cx $cy $width] $width]
+}
+set ::spare_flop_width $flop_width
 set clusters {}
 foreach entry $::env(SPARE_CLUSTERS) {
   lassign [split $entry :] name patterns domains
@@ -105,7 +216,8 @@ foreach entry $::env(SPARE_CLUSTERS) {
   if {$n == 0} {
     utl::error FLW 953 "Cluster $name: no cell matches [join $patterns {, }]."
   }
-  lappend clusters [list "${name}_0" [expr {$sx / $n}] [expr {$sy / $n}] [split $domains ,] $patterns]
+  lassign [snap [expr {$sx / $n}] [expr {$sy / $n}]] cx cy
+  lappend clusters [list "${name}_0" $cx $cy [split $domains ,] $patterns]
 }
 
 proc nearest_cluster { x y clusters } {
@@ -177,8 +289,8 @@ while {1} {
       incr count
     }
   }
-  lappend clusters [list "${base}_$count" [expr {$sx / $n}] [expr {$sy / $n}] \
-    [lindex $owner 3] [lindex $owner 4]]
+  lassign [snap [expr {$sx / $n}] [expr {$sy / $n}]] cx cy
+  lappend clusters [list "${base}_$count" $cx $cy [lindex $owner 3] [lindex $owner 4]]
   if {[llength $clusters] > 40} {
     utl::error FLW 954 "More than 40 spare clusters for a reach of $spare_reach um."
   }
@@ -218,96 +330,6 @@ foreach item [lsort -integer -decreasing -index 1 $weights] {
   }
   lset cluster_budget [lindex $item 0] [expr {$each + 1}]
   incr extra -1
-}
-
-# ----------------------------------------------------------------------------
-# Free sites
-# ----------------------------------------------------------------------------
-# Spares stand on free sites of the rows, which are cut round the macros and
-# their halos, clear of every blockage (the PHY ring, the mouths in front of the banks' pin edges
-# and the channels) and every fixed cell, and are fixed there.
-set taken {}
-foreach inst [$block getInsts] {
-  set status [$inst getPlacementStatus]
-  if {$status in {FIRM LOCKED COVER FIXED}} {
-    set box [$inst getBBox]
-    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-set ::spare_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set ry0 [$box yMin]
-  set ry1 [$box yMax]
-  set used {}
-  foreach item $taken {
-    lassign $item bx0 by0 bx1 by1
-    if {$by0 < $ry1 && $by1 > $ry0} {
-      lappend used [list $bx0 $bx1]
-    }
-  }
-  lappend ::spare_rows [list $ry0 $ry1 [$box xMin] [$box xMax] [$row getOrient] $used]
-}
-set ::spare_site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-
-proc span_free { x0 x1 used } {
-  foreach span $used {
-    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Places one cell on the free site nearest the cluster's centre
-proc place_spare { inst cx cy } {
-  upvar #0 spare_rows rows spare_site_width site_width
-  set width [[$inst getMaster] getWidth]
-  set order {}
-  set index 0
-  foreach row $rows {
-    lappend order [list $index [expr {abs(([lindex $row 0] + [lindex $row 1]) / 2.0 - $cy)}]]
-    incr index
-  }
-  set best {}
-  set best_d 1e30
-  foreach item [lsort -real -index 1 $order] {
-    lassign $item index dy
-    if {$dy >= $best_d} {
-      break
-    }
-    lassign [lindex $rows $index] ry0 ry1 rx0 rx1 orient used
-    set start [expr {$rx0 + round(($cx - $width / 2.0 - $rx0) / $site_width) * $site_width}]
-    for {set step 0} {$step * $site_width < $best_d} {incr step} {
-      set found 0
-      foreach x [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
-        if {$x >= $rx0 && $x + $width <= $rx1 && [span_free $x [expr {$x + $width}] $used]} {
-          set best [list $index $x]
-          set best_d [expr {hypot($step * $site_width, $dy)}]
-          set found 1
-          break
-        }
-      }
-      if {$found || $step > 2000} {
-        break
-      }
-    }
-  }
-  if {$best eq {}} {
-    utl::error FLW 955 "No free site for [$inst getName]."
-  }
-  lassign $best index x
-  lassign [lindex $rows $index] ry0 ry1 rx0 rx1 orient used
-  $inst setOrient $orient
-  $inst setLocation $x $ry0
-  $inst setPlacementStatus FIRM
-  lappend used [list $x [expr {$x + $width}]]
-  lset rows $index 5 $used
 }
 
 # ----------------------------------------------------------------------------
@@ -439,6 +461,14 @@ foreach cluster $clusters {
       $inst setDoNotTouch 1
     }
   }
+  # A budget that no gate fits any more takes diodes, which need no tie
+  while {$left > 0} {
+    set inst [odb::dbInst_create $block [spare_master $::env(SPARE_DIODE)] "spare_${name}_$serial"]
+    incr serial
+    incr left -1
+    dict incr contents $::env(SPARE_DIODE)
+    place_spare $inst $cx $cy
+  }
   incr total $serial
   puts [format "Spare cluster %-16s at %8.2f %8.2f: %3d cells, domains %s" \
     $name [um $cx] [um $cy] $serial [join $domains {, }]]
@@ -449,10 +479,27 @@ foreach cluster $clusters {
 # ----------------------------------------------------------------------------
 # Reach at this placement
 # ----------------------------------------------------------------------------
-set far_d 0
-foreach cell $logic {
-  lassign $cell x y
-  set far_d [expr {max($far_d, [lindex [nearest_cluster $x $y $clusters] 1])}]
+# Measured from each logic cell to the nearest spare gate or flop as placed
+set targets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]] && [$master getType] eq "CORE"} {
+    lassign [$inst getLocation] x y
+    lappend targets [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+  }
 }
-puts [format "Spares: %d cells in %d clusters, %.2f%% of %d standard cells; farthest of %d logic cells %.1f um from a cluster" \
-  $total [llength $clusters] [expr {100.0 * $total / $standard}] $standard [llength $logic] [um $far_d]]
+set far_d 0
+set far_name {}
+foreach cell $logic {
+  lassign $cell x y inst_name
+  set d 1e30
+  foreach target $targets {
+    set d [expr {min($d, hypot($x - [lindex $target 0], $y - [lindex $target 1]))}]
+  }
+  if {$d > $far_d} {
+    set far_d $d
+    set far_name $inst_name
+  }
+}
+puts [format "Spares: %d cells in %d clusters, %.2f%% of %d standard cells; farthest of %d logic cells %.1f um from a spare (%s)" \
+  $total [llength $clusters] [expr {100.0 * $total / $standard}] $standard [llength $logic] [um $far_d] $far_name]

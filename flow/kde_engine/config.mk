@@ -68,7 +68,7 @@ export FEED_LENGTH          = 20
 # The top's logic fills a small part of the strip, so the density target
 # stays well above its average to keep the logic in the top region.
 export PLACE_DENSITY                 = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/place_skip_io.tcl
+export POST_GLOBAL_PLACE_TCL         = $(COMMON_DIR)/post_global_place.tcl
 export SCAN_CHAINS                   = phy_clk 16 1 sc_clk 17 1 core_clk 18 6
 
 # Spare cells, by cluster: name, register names and clock domains
@@ -83,7 +83,7 @@ export SPARE_ORDER                   = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1
                                        sg13g2_nor3_1 sg13g2_inv_2 sg13g2_buf_4 sg13g2_sdfrbpq_1
 export SPARE_STEP                    = 5
 export SPARE_SHARE                   = 0.02
-export SPARE_MIN                     = 10
+export SPARE_MIN                     = 8
 export SPARE_REACH                   = 200
 export SPARE_SLACK                   = 50
 

@@ -47,7 +47,7 @@ export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY_LB_ADDON        = 0.2
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/place_skip_io.tcl
+export POST_GLOBAL_PLACE_TCL         = $(COMMON_DIR)/post_global_place.tcl
 export SCAN_CHAINS                   = core_clk 0 4
 
 # Spare cells, by cluster: name, register names and clock domains
@@ -62,7 +62,7 @@ export SPARE_ORDER                   = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1
                                        sg13g2_nor3_1 sg13g2_inv_2 sg13g2_buf_4 sg13g2_sdfrbpq_1
 export SPARE_STEP                    = 5
 export SPARE_SHARE                   = 0.02
-export SPARE_MIN                     = 10
+export SPARE_MIN                     = 8
 export SPARE_REACH                   = 200
 export SPARE_SLACK                   = 50
 

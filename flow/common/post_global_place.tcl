@@ -1,7 +1,9 @@
 # ----------------------------------------------------------------------------
-# place_skip_io.tcl : after the first global placement
+# post_global_place.tcl : spares and scan chains after global placement
 # ----------------------------------------------------------------------------
-# Spares come first, so that their flops join the chains.
+# The global placement with pins starts again from the centre, so spares
+# follow it rather than the placement without pins. Spares come first, so
+# that their flops join the chains.
 set hook_dir [file dirname [info script]]
 source [file join $hook_dir spares.tcl]
 source [file join $hook_dir scan_stitch.tcl]
