@@ -7,7 +7,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 STA_EXE    ?= sta
 PYTHON     ?= python3
 
-.PHONY: final-checks flat-timing clock-spread tm2-spacing ring-routes scan-shift phy-report
+.PHONY: final-checks flat-timing clock-spread tm2-spacing ring-routes scan-shift phy-report spare-check
 
 # Every check runs, even after one has failed. The PHY report reads the flat
 # timing results, so it comes last.
@@ -144,3 +144,32 @@ PHY_REPORT ?= doc/phy_report.rst
 
 phy-report:
 	$(PYTHON) scripts/phy_report.py $(PHY_REPORT) $(FLAT_DIR) $(FLAT_TOP).def $(KIT_TECH_LEF) $(PHY_LEF)
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each level's routed database against the spare settings of its config.mk.
+# The spare count may stray 25% from SPARE_SHARE, and a tie drives at most
+# eight inputs, as the flow ties them. Each run also lists the spares.
+SPARE_LEVELS          ?= $(LEVELS)
+SPARE_DIR             ?= $(CHECKS_DIR)/spares
+SPARE_SHARE_TOLERANCE ?= 0.25
+SPARE_TIE_LOADS       ?= 8
+SPARE_THREADS         ?= 4
+
+spare-check:
+	@mkdir -p $(SPARE_DIR)
+	@status=0; \
+	$(foreach level,$(SPARE_LEVELS), \
+	  rm -f $(SPARE_DIR)/$(level).tsv; \
+	  SPARE_LEVEL=$(level) SPARE_DB=$($(level)_RESULTS)/6_final.odb \
+	  SPARE_CONFIG=$(FLOW_DIR)/$(level)/config.mk SPARE_SDC=$($(level)_SDC) \
+	  SPARE_SHARE_TOLERANCE=$(SPARE_SHARE_TOLERANCE) SPARE_TIE_LOADS=$(SPARE_TIE_LOADS) \
+	  SPARE_LIST=$(SPARE_DIR)/$(level).tsv \
+	  $(PNR_EXE) -threads $(SPARE_THREADS) -no_splash -no_init -exit scripts/check_spares.tcl \
+	    > $(SPARE_DIR)/$(level).log 2>&1 || status=1; \
+	  grep -E '^(Spare|Counts|Ties|Flops|Reach|Placement|ok|FAIL|PASS|      )' $(SPARE_DIR)/$(level).log; \
+	  grep -q '^PASS  $(level): spare cells$$' $(SPARE_DIR)/$(level).log \
+	    || { status=1; grep -q '^FAIL  $(level): spare' $(SPARE_DIR)/$(level).log \
+	         || { tail -n 5 $(SPARE_DIR)/$(level).log; echo "FAIL  $(level): spare check did not finish"; }; };) \
+	exit $$status
