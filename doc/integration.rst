@@ -496,3 +496,26 @@ For a flat timing run, the top's netlist and SPEF are read together with the
 partition's, each partition's SPEF under its instance path, and the PHY by its
 Liberty view. The chip merges the PHY's layout from the mixed-signal team into
 the empty rx_phy cell of the GDS.
+
+11 Spare Cells
+--------------
+
+Both levels hold clusters of spare cells for metal-only changes, added after
+the first global placement. Each cluster holds one scan flop
+(sg13g2_sdfrbpq_1) for each clock domain of its unit, on that domain's clock
+tree, reset and scan enable and stitched into one of its chains, two antenna
+diodes, and gates whose outputs are open and whose inputs are tied low
+through sg13g2_tielo cells. The gates and ties are dont_touch, and no spare
+stands in the PHY's keep-out, in front of a bank's pin edge or in a channel.
+``make spare-check`` holds each level's routed database to these rules, and
+to a reach of 200 um from every logic cell to a spare gate or flop.
+
+.. generated spare cells, tables 14 and 15
+
+Tables 14 and 15 list the clusters of the partition and of the top, with
+each flop's clock domain and scan chain. They are written here by
+``make spare-table SPARE_DOC=doc/integration.rst`` from the routed databases
+of a clean checkout, once ``make spare-check`` passes at both levels, and
+have not yet been written for a signed-off layout.
+
+.. end generated spare cells

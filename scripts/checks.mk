@@ -7,7 +7,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 STA_EXE    ?= sta
 PYTHON     ?= python3
 
-.PHONY: final-checks flat-timing clock-spread tm2-spacing ring-routes scan-shift phy-report spare-check
+.PHONY: final-checks flat-timing clock-spread tm2-spacing ring-routes scan-shift phy-report spare-check spare-table
 
 # Every check runs, even after one has failed. The PHY report reads the flat
 # timing results, so it comes last.
@@ -150,7 +150,8 @@ phy-report:
 # ----------------------------------------------------------------------------
 # Each level's routed database against the spare settings of its config.mk.
 # The spare count may stray 25% from SPARE_SHARE, and a tie drives at most
-# eight inputs, as the flow ties them. Each run also lists the spares.
+# eight inputs, as the flow ties them. Each run also lists the spares for
+# the tables of the integration notes.
 SPARE_LEVELS          ?= $(LEVELS)
 SPARE_DIR             ?= $(CHECKS_DIR)/spares
 SPARE_SHARE_TOLERANCE ?= 0.25
@@ -173,3 +174,14 @@ spare-check:
 	    || { status=1; grep -q '^FAIL  $(level): spare' $(SPARE_DIR)/$(level).log \
 	         || { tail -n 5 $(SPARE_DIR)/$(level).log; echo "FAIL  $(level): spare check did not finish"; }; };) \
 	exit $$status
+
+# The tables name the check's verdict of each level. With SPARE_DOC set,
+# they are also written into those notes, but only after both checks pass
+# in a clean checkout.
+SPARE_DOC ?=
+
+spare-table:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) spare-check 2>&1 | grep -E '^(PASS|FAIL)  [a-z_]+: spare'; true
+	$(PYTHON) scripts/spare_table.py --out $(SPARE_DIR)/spare_cells.rst $(if $(SPARE_DOC),--doc $(SPARE_DOC)) \
+	  $(foreach level,$(SPARE_LEVELS),--level $(level) $(SPARE_DIR)/$(level).tsv $(SPARE_DIR)/$(level).log \
+	    $($(level)_RESULTS)/6_final.def)
