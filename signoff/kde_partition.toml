@@ -108,3 +108,11 @@ says    = "out_valid on south at 262.6"
 release = true
 needs   = ["build/kde_partition/results/ihp-sg13g2/kde_partition/base/3_place.def",
            "build/kde_partition/synth/synth.v"]
+
+[[fault]]
+name    = "spare_input_untied"
+build   = "python3 tests/faults/plant.py odb-open-pin build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.odb spare_lanes_0_4 A"
+command = "make spare-check SPARE_LEVELS=kde_partition"
+says    = "spare_lanes_0_4/A untied"
+release = true
+needs   = ["build/kde_partition/results/ihp-sg13g2/kde_partition/base/6_final.odb"]

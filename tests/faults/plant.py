@@ -11,6 +11,7 @@
   plant.py def-wire DEF NET LAYER X0 Y0 X1 Y1          routed segment of NET added (um)
   plant.py verilog-open NETLIST PIN NET                the one PIN on NET left unconnected
   plant.py verilog-open-pin NETLIST INSTANCE PIN       PIN of INSTANCE left unconnected
+  plant.py odb-open-pin DATABASE INSTANCE PIN          PIN of INSTANCE left unconnected, in the router
 
 Only ever run on a scratch copy of the build. Each edit must apply exactly
 once, so a name that no longer exists stops the fault instead of leaving the
@@ -19,7 +20,9 @@ layout clean."""
 import glob
 import os
 import re
+import subprocess
 import sys
+import tempfile
 
 
 def fail(message):
@@ -192,6 +195,57 @@ def verilog_open_pin(path, instance, pin):
     print(f"{path}: pin {pin} of {instance} left open")
 
 
+# ----------------------------------------------------------------------------
+# Routed database
+# ----------------------------------------------------------------------------
+# The database is written back by the router that wrote it, as tools/tools.mk
+# names it, since other readers refuse its schema.
+def router():
+    tools = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tools", "tools.mk")
+    match = re.search(r"^PNR_EXE\s*:?=\s*(\S+)", read(tools), re.M)
+    if not match:
+        fail(f"{tools} names no PNR_EXE")
+    return match.group(1)
+
+
+ODB_OPEN_PIN = """
+read_db {database}
+set inst [[ord::get_db_block] findInst {{{instance}}}]
+if {{$inst eq "NULL"}} {{
+  puts "PLANT no instance {instance}"
+  exit 1
+}}
+set iterm [$inst findITerm {pin}]
+if {{$iterm eq "NULL" || [$iterm getNet] eq "NULL"}} {{
+  puts "PLANT {instance} has no connected pin {pin}"
+  exit 1
+}}
+puts "PLANT {instance}/{pin} was on [[$iterm getNet] getName]"
+set touch [$inst isDoNotTouch]
+$inst setDoNotTouch 0
+$iterm disconnect
+$inst setDoNotTouch $touch
+write_db {database}
+exit 0
+"""
+
+
+def odb_open_pin(path, instance, pin):
+    if not os.path.isfile(path):
+        fail(f"cannot read {path}")
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write(ODB_OPEN_PIN.format(database=os.path.abspath(path), instance=instance, pin=pin))
+    try:
+        result = subprocess.run([router(), "-no_splash", "-no_init", "-exit", script.name],
+                                capture_output=True, text=True, timeout=600)
+    finally:
+        os.unlink(script.name)
+    lines = [line for line in result.stdout.splitlines() if line.startswith("PLANT ")]
+    if result.returncode != 0 or len(lines) != 1 or "was on" not in lines[0]:
+        fail(f"{path}: {' '.join(lines) or result.stdout[-500:] + result.stderr[-500:]}")
+    print(f"{path}: {lines[0][6:]}, left unconnected")
+
+
 COMMANDS = {
     "spef-net": (spef_net, 3),
     "def-component": (def_component, 4),
@@ -201,6 +255,7 @@ COMMANDS = {
     "def-wire": (def_wire, 7),
     "verilog-open": (verilog_open, 3),
     "verilog-open-pin": (verilog_open_pin, 3),
+    "odb-open-pin": (odb_open_pin, 3),
 }
 
 if __name__ == "__main__":
