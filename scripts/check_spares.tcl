@@ -606,7 +606,7 @@ foreach {key count} [lsort -integer -decreasing -stride 2 -index 1 $reset_roots]
 
 set flops [spares_of {flop}]
 set flop_rows [dict create]
-set chains_of [dict create]
+set cluster_flop_domains [dict create]
 foreach inst $flops {
   set name [$inst getName]
   set cluster [dict get $cluster_of $name]
@@ -623,7 +623,7 @@ foreach inst $flops {
     if {$domain ni [dict get $cluster_domains [cluster_base $cluster]]} {
       lappend problems "domain $domain is not one of $cluster's"
     }
-    dict lappend chains_of $cluster $domain
+    dict lappend cluster_flop_domains $cluster $domain
   }
 
   # Reset
@@ -674,18 +674,17 @@ foreach inst $flops {
 }
 check {[llength $flops] > 0} "[llength $flops] spare flops checked"
 
+set missing {}
 foreach cluster $ordered {
-  set have [expr {[dict exists $chains_of $cluster] ? [dict get $chains_of $cluster] : {}}]
-  set missing {}
+  set have [expr {[dict exists $cluster_flop_domains $cluster] ? [dict get $cluster_flop_domains $cluster] : {}}]
   foreach domain [dict get $cluster_domains [cluster_base $cluster]] {
     if {$domain ni $have} {
-      lappend missing $domain
+      lappend missing "$cluster on $domain"
     }
   }
-  if {[llength $missing] > 0} {
-    fail "$cluster has no spare flop on [join $missing {, }]"
-  }
 }
+check {[llength $missing] == 0} \
+  "every cluster has a spare flop in each of its domains[expr {[llength $missing] ? ", not: [first $missing]" : ""}]"
 
 # ----------------------------------------------------------------------------
 # Reach
