@@ -8,7 +8,7 @@ global placement. ``make spare-check`` reads each level's routed database
 settings in its config.mk: the count of each cluster and of the level, ties
 and open outputs, each spare flop's clock, reset, scan enable and chain, the
 reach from the logic, and no spare in a blockage. It was run at commit
-e06997b on the build of commit 10aacdf, with both levels routed with spares
+183e540 on the build of commit 10aacdf, with both levels routed with spares
 (final DEF sha256 4c5cd3d44b77 for the partition and e01f3f322817 for the
 top). No layout was run for this record, and no sign-off parasitics were
 read.
@@ -24,7 +24,7 @@ spare gate or flop, as the flow measures it. Logic leaves out ties, spares,
 clock-tree cells and the repeaters inserted by repair, and at the top the 31
 cells in the channels, whose farthest lies 1,533 um from a spare.
 
-.. table:: Table 1. make spare-check at commit e06997b
+.. table:: Table 1. make spare-check at commit 183e540
 
    ===========================  =================================  ==============================================
    Item                         kde_partition                      kde_engine
