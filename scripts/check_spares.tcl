@@ -450,8 +450,9 @@ foreach cluster $ordered {
   if {$total < $spare_min} {
     lappend problems "fewer than $spare_min cells"
   }
-  if {$diodes != $spare_diodes} {
-    lappend problems "not $spare_diodes diodes"
+  # The flow fills a cluster's last cells with diodes where no gate fits
+  if {$diodes < $spare_diodes} {
+    lappend problems "fewer than $spare_diodes diodes"
   }
   if {$flops < [llength [dict get $cluster_domains [cluster_base $cluster]]]} {
     lappend problems "fewer flops than domains"
