@@ -56,18 +56,26 @@ flat_design = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$($(2)_LIBS)" \
 # other reference registers than sign-off (tools/README.rst, section 7).
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 
+# phy_clk's late arrival at the PHY capture registers is bounded at the slow
+# corner only, as the capture branch's budget in the specification's Timing
+# Budgets (section 12) is derived there.
+CAPTURE_LIMIT_NS   ?= 0.65
+slow_CAPTURE_LIMIT  = $(CAPTURE_LIMIT_NS)
+fast_CAPTURE_LIMIT  = none
+
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@pids=""; \
 	$(foreach session,$(FLAT_SESSIONS), \
 	  $(call flat_design,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session)))) \
+	  FLAT_CAPTURE_LIMIT_NS=$($(word 2,$(subst _, ,$(session)))_CAPTURE_LIMIT) \
 	  FLAT_RESULTS=$(FLAT_DIR)/$(session).tsv \
 	  $(STA_EXE) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(session).log 2>&1 & \
 	  pids="$$pids $$!";) \
 	status=0; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for session in $(FLAT_SESSIONS); do \
-	  grep -E '^(FAIL|PASS)|WNS' $(FLAT_DIR)/$$session.log || tail -n 5 $(FLAT_DIR)/$$session.log; \
+	  grep -E '^(FAIL|PASS)|WNS|capture registers' $(FLAT_DIR)/$$session.log || tail -n 5 $(FLAT_DIR)/$$session.log; \
 	done; \
 	exit $$status
 

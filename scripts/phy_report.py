@@ -87,6 +87,15 @@ def main():
                 failures.append(f"{pin} {mode} {corner} {check} {value}")
             row.append("n/a" if value == "unchecked" else value if value == "none" else f"{float(value):.3f}")
         rows.append(row)
+    capture = {}
+    for corner in ("slow", "fast"):
+        figures = {check: slacks.get(("func", corner, "capture_clock", check))
+                   for check in ("early_min", "early_max", "late_min", "late_max", "limit")}
+        if None in figures.values():
+            fail(f"no phy_clk arrival at the capture registers in func {corner}: run the flat timing first")
+        if figures["limit"] != "none" and float(figures["late_max"]) > float(figures["limit"]):
+            failures.append(f"phy_clk at the capture registers {corner} {figures['late_max']} over {figures['limit']}")
+        capture[corner] = figures
     shift = [float(value) for (mode, _, pin, _), value in slacks.items()
              if mode == "shift" and pin.startswith(PHY + "/") and value not in ("unchecked", "none")]
     if not shift:
@@ -138,15 +147,37 @@ def main():
     add("In the shift mode the PHY does not run, and its pins are only bounded by one 40 ns period.")
     add(f"The smallest shift-mode slack there is {min(shift):.3f} ns.")
     add("")
-    add("3 Supply")
+    add("3 Capture Clock")
+    add("---------------")
+    add("")
+    add("The 34 capture registers of rx_data, rx_valid and rx_error are clocked from a branch of")
+    add("their own behind the clock mux at the word_clk pin. The PHY's output hold is checked")
+    add("against their clock, so its late arrival is bounded by the capture branch's budget of the")
+    add("specification where one is stated. Table 2 gives the arrival in ns after word_clk at the")
+    add("PHY pin, with the derates, in the functional mode.")
+    add("")
+    add(".. table:: Table 2. phy_clk arrival at the capture registers (ns)")
+    add("")
+    add("   ======  ===============  ===============  =====  ======")
+    add("   Corner  Early            Late             Bound  Margin")
+    add("   ======  ===============  ===============  =====  ======")
+    for corner, figures in capture.items():
+        bound = figures["limit"]
+        margin = "n/a" if bound == "none" else f"{float(bound) - float(figures['late_max']):.3f}"
+        early = f"{float(figures['early_min']):.3f} to {float(figures['early_max']):.3f}"
+        late = f"{float(figures['late_min']):.3f} to {float(figures['late_max']):.3f}"
+        add(f"   {corner:<6}  {early:<15}  {late:<15}  {'n/a' if bound == 'none' else bound:<5}  {margin}")
+    add("   ======  ===============  ===============  =====  ======")
+    add("")
+    add("4 Supply")
     add("--------")
     add("")
-    add(f"Table 2 gives the static drop on each PHY supply at {1000 * CURRENT_A:.0f} mA. Each feed is one")
+    add(f"Table 3 gives the static drop on each PHY supply at {1000 * CURRENT_A:.0f} mA. Each feed is one")
     add(f"straight {LAYER} line from the west edge into the PHY's pin, with no via on the way. Its")
     add(f"resistance is the kit's sheet resistance ({sheet_ohms} ohm per square) times the squares from")
     add(f"the edge to the middle of the pin. The limit is {DROP_LIMIT_PCT}% of {SUPPLY_V:.2f} V on each net.")
     add("")
-    add(".. table:: Table 2. Static drop on the PHY supplies")
+    add(".. table:: Table 3. Static drop on the PHY supplies")
     add("")
     add("   =====  ========  =========  =======  ========  =========  ======")
     add("   Net    Width um  Length um  Squares  Ohm       Drop mV    Drop %")
@@ -156,7 +187,7 @@ def main():
             f"{1000 * drop:<9.3f}  {100 * drop / SUPPLY_V:.3f}")
     add("   =====  ========  =========  =======  ========  =========  ======")
     add("")
-    add("4 Figures to Confirm")
+    add("5 Figures to Confirm")
     add("--------------------")
     add("")
     add("The figures above rest on the following values of the project's PHY views, which the")
@@ -168,25 +199,20 @@ def main():
     add("* rst_n asynchronous to word_clk, with no timing arc in the view")
     add(f"* {1000 * CURRENT_A:.0f} mA drawn from VDDA, returned on VSSA")
     add("")
-    add("The capture registers are clocked from a branch of their own behind the clock mux at the")
-    add("word_clk pin, and their clock arrives early enough to meet the 0.6 ns output hold without")
-    add("delay cells. The hold repair's 0.1 ns margin still places a small buffer on some rx_data")
-    add("lines.")
-    add("")
-    add("5 Result")
+    add("6 Result")
     add("--------")
     add("")
     if failures:
         add("The interface does not meet its limits at: " + ", ".join(failures) + ".")
     else:
-        add("Every PHY pin has positive setup and hold slack at both corners, and each supply drop is")
-        add(f"below {DROP_LIMIT_PCT}%.")
+        add("Every PHY pin has positive setup and hold slack at both corners, phy_clk reaches the")
+        add(f"capture registers within its bound, and each supply drop is below {DROP_LIMIT_PCT}%.")
     os.makedirs(os.path.dirname(os.path.abspath(output)), exist_ok=True)
     with open(output, "w") as handle:
         handle.write("\n".join(text) + "\n")
 
     worst = min(float(row[i]) for row in rows for i in range(1, 5) if row[i] not in ("n/a", "none"))
-    print(f"PHY pins: worst slack {worst:.3f} ns; " +
+    print(f"PHY pins: worst slack {worst:.3f} ns; capture clock late at slow {capture['slow']['late_max']} ns; " +
           ", ".join(f"{net} {1000 * drop:.3f} mV ({100 * drop / SUPPLY_V:.3f}%)" for net, (_, _, _, drop) in feeds.items()))
     print(f"written {output}")
     if failures:
