@@ -27,56 +27,74 @@ asynchronous input bounded by one period and has no hold check (n/a).
    ===========  ===========  ==========  ===========  ==========
    Pin          Setup, slow  Hold, slow  Setup, fast  Hold, fast
    ===========  ===========  ==========  ===========  ==========
-   rst_n        8.228        n/a         8.506        n/a
-   rx_data[0]   4.944        0.215       4.885        0.389
-   rx_data[1]   4.813        0.344       4.842        0.428
-   rx_data[2]   4.895        0.267       4.869        0.407
-   rx_data[3]   4.888        0.273       4.866        0.409
-   rx_data[4]   4.954        0.205       4.888        0.385
-   rx_data[5]   4.884        0.277       4.864        0.411
-   rx_data[6]   4.952        0.207       4.888        0.385
-   rx_data[7]   4.883        0.278       4.865        0.410
-   rx_data[8]   4.957        0.203       4.889        0.384
-   rx_data[9]   4.953        0.207       4.888        0.386
-   rx_data[10]  4.855        0.305       4.857        0.417
-   rx_data[11]  4.899        0.261       4.872        0.402
-   rx_data[12]  4.890        0.272       4.867        0.408
-   rx_data[13]  4.939        0.221       4.884        0.390
-   rx_data[14]  4.931        0.228       4.881        0.393
-   rx_data[15]  4.937        0.223       4.884        0.390
-   rx_data[16]  4.759        0.384       4.830        0.437
-   rx_data[17]  4.913        0.245       4.873        0.399
-   rx_data[18]  4.882        0.276       4.864        0.409
-   rx_data[19]  4.930        0.230       4.881        0.393
-   rx_data[20]  4.931        0.229       4.881        0.393
-   rx_data[21]  5.021        0.153       4.924        0.355
-   rx_data[22]  4.885        0.274       4.865        0.407
-   rx_data[23]  4.887        0.272       4.867        0.406
-   rx_data[24]  4.933        0.227       4.882        0.392
-   rx_data[25]  4.894        0.265       4.870        0.404
-   rx_data[26]  4.995        0.179       4.915        0.365
-   rx_data[27]  4.897        0.262       4.871        0.403
-   rx_data[28]  4.885        0.275       4.866        0.407
-   rx_data[29]  5.007        0.167       4.919        0.361
-   rx_data[30]  4.995        0.179       4.914        0.365
-   rx_data[31]  4.888        0.273       4.867        0.406
-   rx_enable    5.356        1.023       6.274        0.204
-   rx_error     4.934        0.224       4.880        0.392
-   rx_valid     4.915        0.241       4.872        0.399
+   rst_n        8.229        n/a         8.507        n/a
+   rx_data[0]   4.994        0.181       4.913        0.367
+   rx_data[1]   4.963        0.214       4.901        0.380
+   rx_data[2]   4.963        0.214       4.901        0.380
+   rx_data[3]   4.961        0.216       4.900        0.381
+   rx_data[4]   4.889        0.273       4.869        0.406
+   rx_data[5]   4.961        0.216       4.900        0.381
+   rx_data[6]   4.886        0.277       4.868        0.407
+   rx_data[7]   4.958        0.219       4.900        0.382
+   rx_data[8]   4.895        0.268       4.871        0.404
+   rx_data[9]   4.889        0.273       4.869        0.406
+   rx_data[10]  4.971        0.206       4.904        0.378
+   rx_data[11]  4.982        0.194       4.912        0.368
+   rx_data[12]  4.970        0.207       4.903        0.378
+   rx_data[13]  4.989        0.187       4.913        0.367
+   rx_data[14]  4.989        0.187       4.913        0.367
+   rx_data[15]  4.994        0.181       4.915        0.365
+   rx_data[16]  4.958        0.218       4.903        0.377
+   rx_data[17]  4.972        0.203       4.907        0.373
+   rx_data[18]  4.965        0.210       4.906        0.374
+   rx_data[19]  4.978        0.198       4.909        0.371
+   rx_data[20]  4.985        0.191       4.912        0.368
+   rx_data[21]  4.981        0.195       4.912        0.368
+   rx_data[22]  4.970        0.205       4.908        0.372
+   rx_data[23]  4.979        0.196       4.911        0.369
+   rx_data[24]  4.989        0.187       4.912        0.368
+   rx_data[25]  4.977        0.199       4.910        0.370
+   rx_data[26]  4.966        0.210       4.906        0.374
+   rx_data[27]  4.975        0.201       4.909        0.371
+   rx_data[28]  4.966        0.210       4.906        0.375
+   rx_data[29]  4.973        0.203       4.909        0.372
+   rx_data[30]  4.959        0.217       4.903        0.377
+   rx_data[31]  4.969        0.207       4.907        0.373
+   rx_enable    5.369        1.012       6.277        0.201
+   rx_error     4.985        0.190       4.911        0.369
+   rx_valid     4.975        0.200       4.908        0.371
    ===========  ===========  ==========  ===========  ==========
 
 In the shift mode the PHY does not run, and its pins are only bounded by one 40 ns period.
-The smallest shift-mode slack there is 35.822 ns.
+The smallest shift-mode slack there is 35.959 ns.
 
-3 Supply
+3 Capture Clock
+---------------
+
+The 34 capture registers of rx_data, rx_valid and rx_error are clocked from a branch of
+their own behind the clock mux at the word_clk pin. The PHY's output hold is checked
+against their clock, so its late arrival is bounded by the capture branch's budget of the
+specification where one is stated. Table 2 gives the arrival in ns after word_clk at the
+PHY pin, with the derates, in the functional mode.
+
+.. table:: Table 2. phy_clk arrival at the capture registers (ns)
+
+   ======  ===============  ===============  =====  ======
+   Corner  Early            Late             Bound  Margin
+   ======  ===============  ===============  =====  ======
+   slow    0.508 to 0.535   0.566 to 0.595   0.65   0.055
+   fast    0.219 to 0.232   0.245 to 0.260   n/a    n/a
+   ======  ===============  ===============  =====  ======
+
+4 Supply
 --------
 
-Table 2 gives the static drop on each PHY supply at 25 mA. Each feed is one
+Table 3 gives the static drop on each PHY supply at 25 mA. Each feed is one
 straight TopMetal2 line from the west edge into the PHY's pin, with no via on the way. Its
 resistance is the kit's sheet resistance (0.0145 ohm per square) times the squares from
 the edge to the middle of the pin. The limit is 1.0% of 1.20 V on each net.
 
-.. table:: Table 2. Static drop on the PHY supplies
+.. table:: Table 3. Static drop on the PHY supplies
 
    =====  ========  =========  =======  ========  =========  ======
    Net    Width um  Length um  Squares  Ohm       Drop mV    Drop %
@@ -85,7 +103,7 @@ the edge to the middle of the pin. The limit is 1.0% of 1.20 V on each net.
    VSSA   10.00     45.00      4.50     0.0653    1.631      0.136
    =====  ========  =========  =======  ========  =========  ======
 
-4 Figures to Confirm
+5 Figures to Confirm
 --------------------
 
 The figures above rest on the following values of the project's PHY views, which the
@@ -97,13 +115,8 @@ mixed-signal team must confirm or replace with its own views:
 * rst_n asynchronous to word_clk, with no timing arc in the view
 * 25 mA drawn from VDDA, returned on VSSA
 
-The capture registers are clocked from a branch of their own behind the clock mux at the
-word_clk pin, and their clock arrives early enough to meet the 0.6 ns output hold without
-delay cells. The hold repair's 0.1 ns margin still places a small buffer on some rx_data
-lines.
-
-5 Result
+6 Result
 --------
 
-Every PHY pin has positive setup and hold slack at both corners, and each supply drop is
-below 1.0%.
+Every PHY pin has positive setup and hold slack at both corners, phy_clk reaches the
+capture registers within its bound, and each supply drop is below 1.0%.

@@ -883,12 +883,13 @@ The derivations are as follows.
   assumed a hold time of about zero. The scan flop (sg13g2_sdfrbpq_1) has a
   hold time of about -0.24 ns at the slow corner, so 0.6 ns less the 0.05 ns
   hold uncertainty and the derate leaves about 0.65 ns of insertion delay at
-  the capture registers. The mux and three buffer stages reach them in about
-  0.6 ns at the slow corner and 0.26 ns at the fast corner, and the hold
-  repair's 0.1 ns margin may add a small buffer on an rx_data line. The
-  balanced tree of the whole domain took 0.87 to 1.03 ns and needed delay
-  cells on rx_data, so the interface's hold rested on them and on the PHY
-  view's 0.6 ns. The PHY report gives the figures of the signed-off layout.
+  the capture registers. The mux, the branch's buffer and a leaf buffer
+  (sg13g2_buf_8) reach them in 0.57 to 0.60 ns at the slow corner and about
+  0.25 ns at the fast corner, and the hold repair's 0.1 ns margin may add a
+  small buffer on an rx_data line. The balanced tree of the whole domain took
+  0.87 to 1.03 ns and needed delay cells on rx_data, so the interface's hold
+  rested on them and on the PHY view's 0.6 ns. The PHY report gives the
+  figures of the signed-off layout.
 * The control inputs of the PHY need 1.5 ns setup and 0.3 ns hold to word_clk.
   They are launched from flops on phy_clk near the PHY, whose small insertion
   delay and clock-to-output cover the hold.

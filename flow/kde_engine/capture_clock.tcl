@@ -57,6 +57,9 @@ set flops [lsort -integer -index 0 $flops]
 
 # Branch root next to the mux, and one leaf buffer for each group. Nets and
 # cells get names of their own, since a netlist cannot give both one name.
+# The leaves are sg13g2_buf_8: with sg13g2_buf_4 a leaf took up to 0.21 ns
+# at the slow corner, and the latest capture register saw phy_clk 4 ps
+# inside the branch's 0.65 ns budget.
 set root     [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] capture_clkbuf_root]
 set root_net [odb::dbNet_create $block capture_clknet_root]
 $root_net setSigType CLOCK
@@ -70,7 +73,7 @@ set per_group [expr {([llength $flops] + $groups - 1) / $groups}]
 set emptied {}
 for {set group 0} {$group < $groups} {incr group} {
   set members [lrange $flops [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
-  set leaf     [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] capture_clkbuf_leaf_$group]
+  set leaf     [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] capture_clkbuf_leaf_$group]
   set leaf_net [odb::dbNet_create $block capture_clknet_leaf_$group]
   $leaf_net setSigType CLOCK
   [$leaf findITerm A] connect $root_net
