@@ -31,8 +31,7 @@ $mux setPlacementStatus PLACED
 
 # The tree's root inverter follows the mux and drives the longer net from
 # there to the rest of the tree, so it is set to sg13g2_inv_8 whatever size
-# the tree gave it (in the current layout the tree already gives inv_8, as
-# the log line records).
+# the tree gave it (the log line records the size that arrived).
 foreach iterm [$phy_clock getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
