@@ -42,3 +42,5 @@ C10,2026-12-25_strip_floorplan.rst,71ac215,kde_engine,make signoff SIGNOFF_RECOR
 R5,2026-12-25_release_1_1.rst,e402716,kde_partition,make release (clean checkout),0.387,0,0.065,,0,150260,SIGNOFF PASS whole and release; faults 4 of 4
 R6,2026-12-25_release_1_1.rst,e402716,kde_engine,make release (clean checkout),0.866,0,0.034,,0,138268,SIGNOFF PASS whole and release; faults 6 of 6; strip 5.0351; 2486 s
 H5,2026-12-25_handoff_views.rst,e402716,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,read-back of databases PASS; netlist = sign-off to 0.1 ps; views FAIL fast hold in 3 groups (-6.6 to +4.7 ps)
+G8,2026-12-25_flat_capture_clock.rst,8eba4b6,kde_engine,sign-off timing; make flat-timing phy-report (release layout),0.866,0,0.034,,,,capture clock late 0.596-0.646 ns slow; flat setup 0.866
+G9,2026-12-25_flat_capture_clock.rst,d217848,kde_engine,sign-off timing; make flat-timing final-checks (buf_8 capture leaves),1.241,0,0.039,,,,capture clock late 0.566-0.595 ns slow; flat setup 0.139 (scan_en)
