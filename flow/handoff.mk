@@ -220,9 +220,11 @@ HANDOFF_PHY_RING  ?= 40
 
 HANDOFF_CHECK_ARGS = --limits $(HANDOFF_LIMITS) --views $(kde_engine_HANDOFF) --top kde_engine --sta $(STA_EXE) \
   --slow-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_slow).lib \
+  --typ-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_typ).lib \
   --fast-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_fast).lib \
   --def $(kde_engine_RESULTS)/6_final.def --keep-out u_rx_phy:$(HANDOFF_PHY_RING) --phy-lef $(PHY_LEF) \
-  --libs-slow $(call handoff_libs,kde_engine,slow) --libs-fast $(call handoff_libs,kde_engine,fast)
+  --libs-slow $(call handoff_libs,kde_engine,slow) --libs-typ $(call handoff_libs,kde_engine,typ) \
+  --libs-fast $(call handoff_libs,kde_engine,fast)
 
 handoff-check:
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_CHECK_DIR)
