@@ -508,8 +508,10 @@ def netlist_timing(args, groups, view_slacks, failures):
 # the net from the clock port to the tree's first cell as one capacitance
 # (61 fF at sc_clk, 48 fF at core_clk). Sign-off drives that net as RC from
 # the limits' driver and counts no wire delay beyond the driver, so in the
-# views the registers are clocked up to 8 ps later than in sign-off. Views
-# minus netlist over every budget port of release 1.1, both checks (record
+# views the registers are clocked up to 7 ps later than in sign-off. Each
+# register port input passes an a22oi, whose output slew the writer's timer
+# takes otherwise than OpenSTA, so its hold reads up to 8 ps more pessimistic.
+# Views minus netlist over every budget port of release 1.1, both checks (record
 # Hand-Off Views and Their Read-Back, section Release 1.1 views port by port):
 #   slow  -13.8 to +6.6 ps
 #   typ    -9.6 to +5.3 ps
