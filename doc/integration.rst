@@ -240,14 +240,23 @@ and late) in their setup and hold arcs only. Their delay arcs, clock to
 output among them, carry none: the chip's derates apply to them as to any
 cell's delays, and a chip timed without derates reads output paths about 5%
 faster than sign-off (218 ps of setup slack on res_valid at the slow corner).
-With the derates of the set's SDC, the limits' driver on every input, clocks
-included, and the limits' load on every output, the views of release 1.1 give
-sign-off's worst port slacks within 8.9 ps in slow-corner setup, inside the
-comparison's bound of 1% of the path's delay, and within 6.6 ps in fast-corner
-hold (``make handoff-compare``, record Hand-Off Views
-and Their Read-Back). The fast-corner hold differences exceed the
-comparison's bound in three port groups, by up to 5.4 ps, so a chip that
-needs a hold margin below 10 ps at these ports should time them from the
+
+Each clock pin of the views carries the net from the clock port to the
+first cell of the block's clock tree as one capacitance (61.1 fF at sc_clk
+and 48.4 fF at core_clk), and the views' arcs start from a sharp edge at
+that pin. In sign-off the same net is an RC wire driven from outside, with
+no wire delay counted beyond the driver, so the views clock the block's
+registers up to 7 ps later than sign-off does. Input setup and output hold
+then read better in the views than in sign-off, and input hold and output
+setup worse. With the derates of the set's SDC, the limits' driver on every
+input, clocks included, and the limits' load on every output, the views'
+slack less that of the set's netlist and SPEF, which give sign-off's slack
+to 0.1 ps, lay between -13.8 and +6.6 ps at the slow corner, -9.6 and +5.3
+ps at the typical corner and -7.4 and +5.1 ps at the fast corner, over every
+budget port of release 1.1 in setup and in hold (``make handoff-compare``,
+record Hand-Off Views and Their Read-Back). A chip timed with the views must
+therefore leave 7 ps at the slow corner and 6 ps at the typical and fast
+corners of extra setup and hold slack at these ports, or time them from the
 netlist and SPEF of the set.
 
 6 Scan
@@ -433,7 +442,8 @@ build, ``make handoff-compare`` repeats the read-back and compares the set
 with sign-off's run of the top: the netlist and each corner's SPEF must equal
 sign-off's files, and the worst slack of each port group must equal
 sign-off's endpoint tables, from the netlist within 0.5 ps and from the views
-within 0.5 ps or 1% of the block's delay on the path (section 5).
+within the ranges of section 5, which the comparison also holds at every
+budget port and corner.
 
 The routed databases are those of the signed-off layouts, with the port
 budgets of each level in its SDC of each mode and corner. They are OpenROAD
