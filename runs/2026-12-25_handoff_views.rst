@@ -265,3 +265,166 @@ because OpenROAD's views give core_clk and sc_clk no late insertion delay
 (max_clock_tree_path), which the comparison needs. The router's views stay in
 the set, the bound stays as it is, and the miss is listed as open in
 tb/pending and the README.
+
+Release 1.1 views port by port
+------------------------------
+
+The three fast-corner hold misses of Table 5 were traced on the release 1.1
+layout (top 6_final.def d5c8de65, partition 060d5896) in a working build
+whose whole sign-off of the top passed on that layout. ``make handoff`` and
+``make handoff-compare`` at commit 373337c wrote the views and gave Table 5
+again, with the same three failures.
+
+What the view writer is given was checked first. The views SDC carries no
+set_driving_cell and no input transition, and 20 fF of load on each output.
+Each corner's view is written in a session whose log lists that corner's
+Liberty alone. Two trial views, kept out of the set, showed that neither
+known trap applies to this writer: a fast view written from the function-mode
+SDC, driving cells and all, came out byte for byte equal to the set's, and
+one written with the slow corner also loaded differed only in the clock
+pins' minimum period (7.099 against 2.881 ns at core_clk), which the
+comparison does not read. At the tables' index points the views' arcs equal
+the netlist timed in OpenSTA from the same ramp at the pin: the hold arc of
+cfg_addr[13] within 0.1 ps and the clock-to-output arc of cfg_rdata[25]
+within 0.05 ps, whose load axis counts the pin's own 2.75 fF with the
+external load. Interpolation between index points added at most 0.2 ps on
+these arcs. Each load was timed in a session of its own, because OpenSTA
+kept stale delays when set_load changed within a session.
+
+The worst netlist path of cfg_* in and the same port in the views, at the
+fast corner (``report_checks -path_delay min -from [get_ports
+{cfg_addr[13]}] -format full_clock_expanded``, ns):
+
+.. code-block:: text
+
+   netlist  0.0360  ^ sc_clk (in)                     61.1 fF, slew 0.0506
+            0.0360  ^ clkbuf_1_1__f_sc_clk/A          wire 0.0000, slew 0.0518
+            0.1162  ^ u_regport_sc.request_addr_q[13]$_DFFE_PN0P_/CLK
+           -0.0925    library hold time
+            0.2226    data arrival (0.1085 at cfg_addr[13])
+            0.1489    slack
+   views    0.0345  ^ sc_clk (in)                     61.1 fF, slew 0.0496
+           -0.1200    library hold time (u_block/sc_clk to cfg_addr[13])
+            0.1083    data arrival
+            0.1438    slack
+
+Taken from the pin, the netlist's hold arc is -0.1264 ns and the view's is
+-0.1200 ns, 6.4 ps more pessimistic. The views' clock edge reaches the pin
+1.5 ps earlier, because the driver sees one lumped 61.1 fF there in place of
+the RC net. Timed from a 0.0506 ns ramp at sc_clk instead of the driver, the
+netlist clocks the register 87.4 ps after the pin instead of 80.2 ps: the
+wire to the first inverter takes 4.5 ps instead of none, and that inverter
+37.3 ps instead of 35.1 ps from a slew of 0.0592 ns instead of 0.0518 ns.
+Its hold arc is then -0.1195 ns, next to the view's -0.1200 ns. With the
+data 0.2 ps earlier, the views read 5.1 ps less slack at this port. res_ready
+(core_clk, 48.4 fF) differs in the same way: in the views the clock edge
+comes 4.1 ps earlier, the data 0.8 ps earlier and the hold arc is 6.6 ps
+more pessimistic (-3.3 ps). At cfg_rdata[25] the views' clock-to-output arc
+is 6.1 ps longer (0.2930 against 0.2869 ns from the pin) and the clock edge
+1.4 ps earlier (+4.7 ps).
+
+The cause lies in the writer's model and not in what it is given. A view
+holds each clock port's net as a lumped pin capacitance and starts its arcs
+from a sharp edge at the pin, while sign-off drives the RC net from the
+limits' driver and counts no delay on that wire. The clock ports' nets of
+this layout (61.1 and 48.4 fF, from the ports to the trees' first inverters)
+set the size of the error. A clock buffer beside each clock port would
+shorten them, but that changes the layout and was not tried.
+
+``make handoff-compare`` now also times each of the 150 budget ports in the
+views and in the netlist, in setup and hold at all three corners, under the
+conditions of Table 4. Five res_data bits are tied low and have no path in
+either, which leaves 145. Sign-off's tables hold one row per register, so the
+netlist stands in for sign-off. At each of the 94 output ports, whose rows
+the tables do hold, it equals sign-off to 0.002 ps at every corner. Table 6
+gives the views' slack minus the netlist's, from the run at commit 29cfe88.
+
+.. table:: Table 6. Views minus netlist at every timed budget port, release 1.1 layout (ps)
+
+   ======  =====  ============  =============  ============  ============
+   Corner  Check  res_ready in  cfg_* in       res_* out     cfg_* out
+   ======  =====  ============  =============  ============  ============
+   slow    setup  +3.3          +3.6 to +5.5   -8.9 to -7.3  -7.4 to -6.5
+   slow    hold   -4.6          -13.8 to -5.2  +4.5 to +6.6  +5.2 to +5.8
+   typ     setup  +2.9          +4.0 to +5.2   -6.3 to -5.3  -6.4 to -5.7
+   typ     hold   -3.5          -9.6 to -4.9   +3.8 to +4.8  +4.4 to +5.3
+   fast    setup  +2.7          +4.2 to +4.9   -5.0 to -4.3  -6.0 to -5.4
+   fast    hold   -3.3          -7.4 to -5.0   +3.2 to +3.7  +4.6 to +5.1
+   ======  =====  ============  =============  ============  ============
+
+To split the clock pins from the rest of the model, the same sessions were
+run again from a scratch script, with the limits' driver taken off every
+input and each input given the ramp that the views' session had computed at
+its pin. The views then agreed with the netlist within -1.9 to +0.2 ps at
+the fast corner, -3.2 to +0.9 ps at the typical and -7.6 to +1.3 ps at the
+slow corner. Every difference beyond -2 ps is the hold of a register-port
+input, whose path passes an a22oi in front of its register. At cfg_addr[3]
+the view's hold arc is 8.0 ps more pessimistic than OpenSTA at an index
+point, and the router, which writes the views, gives the a22oi a smaller
+output slew than OpenSTA does, so the next inverter is 7 ps faster. The
+router's own slack on the path gives the view's arc to 0.01 ps (slow corner,
+ramps of 0.039 and 0.0186 ns; slew, delay and arrival):
+
+.. code-block:: text
+
+   OpenSTA:  0.09380  0.13787  0.31921 ^ _05274_/Y (sg13g2_a22oi_1)
+             0.05001  0.07199  0.39132 v _05275_/Y (sg13g2_inv_1)    slack 0.40354
+   router:   0.07568  0.13788  0.31926 ^ _05274_/Y (sg13g2_a22oi_1)
+             0.04674  0.06498  0.38435 v _05275_/Y (sg13g2_inv_1)    slack 0.39559
+
+cfg_addr[8], cfg_wdata[0] and cfg_wdata[30] showed the same kind of
+difference at their a22oi (0.078 against 0.096 ns of output slew at
+cfg_addr[8]), and were not traced further.
+
+With only the clocks given ramps and the data inputs still driven, the
+remainder stayed within -7.2 to +2.2 ps, so the clock pins account for up
+to 6.8 ps, and the data pins' drivers and the arcs for the rest.
+
+The comparison's bound now follows Table 6. At each corner every port must
+lie within the table's range rounded out to the whole picosecond (slow -14
+to +7 ps, typical -10 to +6 ps, fast -8 to +6 ps), and each group's worst
+slack against sign-off's tables within the same range and 0.5 ps. The bound
+no longer scales with the path's delay, so slow-corner setup is held more
+tightly than before. The integration notes, section 5, give the optimistic
+side as the margin that a chip timed with the views adds.
+
+.. table:: Table 7. Views minus sign-off by port group, before and after (ps)
+
+   ============  =====  ======  ==========  ============  ===============
+   Group         Check  Corner  Difference  Bound before  Bound after
+   ============  =====  ======  ==========  ============  ===============
+   res_ready in  setup  slow    +3.2        21.1          -14.5 to +7.5
+   cfg_* in      setup  slow    +4.4        17.7          -14.5 to +7.5
+   res_* out     setup  slow    -8.8        34.7          -14.5 to +7.5
+   cfg_* out     setup  slow    -7.4        10.6          -14.5 to +7.5
+   res_ready in  hold   fast    -3.3        2.2 (FAIL)    -8.5 to +6.5
+   cfg_* in      hold   fast    -6.6        1.2 (FAIL)    -8.5 to +6.5
+   res_* out     hold   fast    +3.6        10.9          -8.5 to +6.5
+   cfg_* out     hold   fast    +4.7        3.2 (FAIL)    -8.5 to +6.5
+   ============  =====  ======  ==========  ============  ===============
+
+The views were not changed. ``make handoff`` at commit 29cfe88 left them as
+written at 373337c, and ``make handoff-compare`` then passed:
+
+.. code-block:: text
+
+   res_* out      hold   slow      60       5        +4.5 to +6.6   -14.0 to +7.0  res_data[50]
+   cfg_* in       hold   fast      50       0        -7.4 to -5.0    -8.0 to +6.0  cfg_addr[3]
+   PASS  read-back of kde_engine: every port budget met at slow (setup) and fast (hold) by the views and the netlist, abstract as laid out, views and netlist as sign-off times them, views within their bounds at every port and corner
+
+The check was seen to fail on a copy of the set whose fast view had been
+written from the typical corner's extraction, with ten faults, among them:
+
+.. code-block:: text
+
+   FAIL  res_* out hold fast: views slack +0.2034 ns against sign-off's +0.1637 ns, +39.7 ps, outside -8.5 to +6.5 ps
+   FAIL  res_* out hold fast: views against the netlist +51.0 ps at res_data[59], 60 ports outside -8.0 to +6.0 ps
+   FAIL  read-back of kde_engine: 10 faults
+
+The margins were measured with the limits' driver and load. A weaker driver
+or a longer wire at the chip's clock pins would change the error, and was
+not tried. The minimum period of the views, the shift mode and the
+partition's views were not compared. The bound holds for this layout. A
+rebuilt layout, with the spare cells that are being added, must pass
+``make handoff-compare`` again, and its clock ports' nets may move the
+figures of Table 6.
