@@ -233,7 +233,8 @@ handoff-check:
 # on the same layout: the netlist and each corner's SPEF must equal sign-off's
 # files, and the worst slack of each port group must equal sign-off's own
 # endpoint tables: from the netlist within 0.5 ps, from the views under
-# sign-off's conditions within 0.5 ps or 1% of the block's delay on the path.
+# sign-off's conditions within the measured bounds of the views' model. The
+# views and the netlist are also compared at every budget port and corner.
 # Run after make signoff and make handoff.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/kde_engine
 
