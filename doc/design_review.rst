@@ -8,7 +8,10 @@ shown with a failing case was fixed in the plan, and the revised plan was
 checked in the same way. The signed-off layout was then checked against the
 specification's derivations. Table 1 lists the findings, R1 to R9 on the plan,
 S1 to S6 on its revision and L1 and L2 on the signed-off design, with the test
-or run that covers each.
+or run that covers each. Table 2 lists the findings on the plan's spare cells
+and metal-only changes (Implementation Plan, section 13), numbered S1 to S5
+within that table, with the test or run that covers each on the release 1.2
+layout.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -204,3 +207,61 @@ or run that covers each.
        drives a branch of its own to the 34 capture registers (0.6 ns slow,
        0.26 ns fast).
      - make phy-report (doc/phy_report.rst), from the sign-off parasitics.
+
+.. list-table:: Table 2. Findings on the spare-cell plan
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A spare scan flop with its clock pin tied is an unclocked register,
+       so sign-off's constraint check fails at both levels, and a spare put
+       to use must join a clock leaf already at its fanout limit of 8.
+     - high
+     - Spare flops take their domain's clock and reset nets before the
+       clock tree is built, so each is a sink of the tree, and only D is
+       tied. They are not dont_touch, since the tree builder stops on a
+       dont_touch sink.
+     - Sign-off's constrained and clocks checks on the release 1.2 layout;
+       make spare-check lists each spare flop's clock net and domain.
+   * - S2
+     - A spare flop on no chain fails "every scan flop is on exactly one
+       chain"; relaxing that rule would leave a used spare off every chain.
+     - high
+     - Spares are created after the global placement and before the chains
+       are stitched, and are stitched into their domain's chains, counted in
+       the chain lengths.
+     - make check (every scan flop on one chain, chain lengths) and make
+       scan-shift (shift simulation through all 24 chains) on the release
+       1.2 layout.
+   * - S3
+     - A reach taken from a buf_2's load limit (about 2 mm of wire) lets one
+       cluster serve a whole partition, and a fix through it adds about
+       1.5 ns to a path with 0.39 ns of slack.
+     - medium
+     - The reach comes from a share of the slack: a slow buf_2 drives about
+       0.08 pF, some 400 um of wire, in 0.34 ns, so every logic cell lies
+       within 200 um of a spare (specification, section 9.4).
+     - make spare-check measures the largest distance from a logic cell to a
+       spare on the routed layout of each level.
+   * - S4
+     - The metal-only change reroutes nets, antenna repair adds diode cells,
+       and a new cell breaks the kept base layers.
+     - medium
+     - Every cluster holds at least two unconnected antenna diodes; the
+       change connects them or changes layer, and adds no cell.
+     - make spare-check counts the diodes of each cluster on the release 1.2
+       layout. The antenna and frozen checks of the metal-only change belong
+       to release 1.3 and were not run here.
+   * - S5
+     - A new signal from the dispatcher to a partition runs about 4 mm, past
+       a spare buffer's load limit, and the partition has no spare port.
+     - medium
+     - The metal-only change of release 1.3 stays inside one level; a change
+       across the levels is a base change.
+     - Not testable on release 1.2: the change of release 1.3 is to be
+       named inside one level.
