@@ -82,8 +82,15 @@ proc add_diodes { def_file prefixes } {
     }
   }
   close $channel
-  if {[dict size $nets] != [dict size $diodes]} {
-    stop "$def_file: [dict size $diodes] antenna diodes, [dict size $nets] of them on a net"
+  # Only spare diodes stand open, waiting for a metal-only change
+  set open {}
+  foreach name [dict keys $diodes] {
+    if {![dict exists $nets $name] && ![string match spare_* $name]} {
+      lappend open $name
+    }
+  }
+  if {[llength $open] > 0} {
+    stop "$def_file: [llength $open] antenna diodes on no net that are not spares, such as [lindex $open 0]"
   }
   foreach prefix $prefixes {
     dict for {name net} $nets {
