@@ -76,6 +76,12 @@ export PLACE_PINS_ARGS               = -min_distance 1 -min_distance_in_tracks
 # ----------------------------------------------------------------------------
 export CTS_CLUSTER_SIZE         = 8
 export CTS_BUF_DISTANCE         = 100
+
+# Left to pick its own cells, the tree builder kept the spare-cell layout to
+# one family of buffers, 0.4 ns later than a tree of buffers and inverters,
+# and the core clock spread across the levels went over its 0.25 ns.
+export CTS_BUF_LIST             = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+                                  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export SKIP_CTS_REPAIR_TIMING   = 1
 export POST_CTS_TCL             = $(COMMON_DIR)/post_cts.tcl
 export LEVEL_SDC                = $(SDC_FILE)
