@@ -775,6 +775,65 @@ port, sc_clk, scan_clk, the scan ports and the resets are on the west part of
 the south edge, and core_clk enters at mid-strip on the south edge. The serial
 lanes and VDDA/VSSA are on the west edge.
 
+9.4 Spare Cells
+~~~~~~~~~~~~~~~
+
+Both levels keep spare cells in their base layers, so that a late fix of a
+few gates costs metal masks only. A fix made this way stays inside one
+level: a new signal between the top and a partition needs a new partition
+port and repeaters along about 4 mm of channel, which only a base change
+gives.
+
+Reach. A spare put to use adds the wire from the logic to it and back. The
+trial placement keeps 5% of the period (0.43 ns, section 12) as margin, and
+a fix may take most of it. At the slow corner an sg13g2_buf_2 with a 0.17 ns
+input slew drives 0.078 pF in 0.34 ns, and at about 0.17 fF a micron of
+routed wire, less the pins it drives, that is roughly 400 um of wire. So
+every standard cell of the logic lies within 200 um of a spare gate or flop,
+measured centre to centre on the routed layout. The flow places the clusters
+so that every logic cell lies within 150 um of a cluster at global
+placement, which leaves 50 um for detailed placement and repair. The logic is
+every standard cell outside the top's channels; the channels' repeaters and
+bus gates are left out, since a fix there is a base change anyway.
+
+Where. Clusters start at the centre of the registers of the units where a
+late fix is most likely: in a partition the lanes, the adder tree, the log
+unit, the accumulators and the row sequencer; in the top the FIFO control,
+the dispatcher, the register port, the ranker and the result queue. Further
+clusters are added at the logic cell farthest from any cluster, named after
+the nearest of those units, until the reach holds. A cluster centre moves to
+the nearest free site, and every spare stands on a free site of a row, so
+none lies in the PHY ring, in the mouths in front of the banks' pin edges or
+in the channels (their blockages), or inside a macro's halo.
+
+What. The mix follows the gates that the netlists use most and the fixes
+that a metal-only change makes: AND-OR-invert and OR-AND-invert gates
+(a22oi, a21oi, o21ai), two- and three-input NAND and NOR, inverters of two
+strengths, a two-input multiplexer, an exclusive OR, buffers of two
+strengths (buf_2 and buf_4), scan flops with reset (sdfrbpq_1, the design's
+own flop), and antenna diodes, so that a rerouted net can meet the antenna
+rule without a new cell. The level's spares are 2% of its standard cells at
+global placement, shared evenly by its clusters with at least 8 cells in
+each. Each cluster takes one flop of each of its clock domains and two diodes
+first, and then gates in a fixed order that starts five places further on in
+each cluster, so that small clusters near each other hold different gates.
+The FIFO-control clusters hold flops of phy_clk and core_clk, and the
+register-port clusters flops of sc_clk and core_clk.
+
+How. The spares are created after the global placement with pins and before
+the scan chains are stitched. Gate inputs are tied low through sg13g2_tielo
+cells, at most eight inputs to a tie as the kit's fanout limit allows, gate
+outputs are open, and gates and ties are dont_touch. A spare flop is an
+ordinary member of its domain: its clock pin is on the domain's clock and its
+reset pin on the domain's reset before the clock tree is built (the nets that
+most of the domain's registers use), so it is a sink of the tree; its scan
+enable is on scan_en, it is stitched into a chain of its domain and counted in
+the chain's length, and only its D input is tied. Spare flops are not
+dont_touch, because the tree builder stops on a dont_touch sink. Every spare
+is fixed where it is placed and named spare_<cluster>_<n>, and spares count
+apart from the logic in every size figure. The integration notes give the
+table of clusters, generated from the routed databases.
+
 10 Clocking
 -----------
 
