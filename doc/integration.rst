@@ -511,11 +511,13 @@ the empty rx_phy cell of the GDS.
 --------------
 
 Both levels hold clusters of spare cells for metal-only changes, added after
-the first global placement. Each cluster holds one scan flop
-(sg13g2_sdfrbpq_1) for each clock domain of its unit, on that domain's clock
-tree, reset and scan enable and stitched into one of its chains, two antenna
-diodes, and gates whose outputs are open and whose inputs are tied low
-through sg13g2_tielo cells. The gates and ties are dont_touch, and no spare
+the global placement and before the scan chains were stitched (specification,
+section 9.4). Each cluster holds one scan flop (sg13g2_sdfrbpq_1) for each
+clock domain of its unit, on that domain's clock tree, reset and scan enable
+and stitched into one of its chains, at least two antenna diodes, and gates
+whose outputs are open and whose inputs are tied low through sg13g2_tielo
+cells. A fix connects these by metal only and stays inside one level; a new
+signal between the top and a partition is a base change. The gates and ties are dont_touch, and no spare
 stands in the PHY's keep-out, in front of a bank's pin edge or in a channel.
 ``make spare-check`` holds each level's routed database to these rules, and
 to a reach of 200 um from every logic cell to a spare gate or flop.
