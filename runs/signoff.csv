@@ -24,15 +24,15 @@ kde_partition,bench_evals_per_kcycle,7784
 kde_partition,bench_lanes,8
 kde_partition,bench_workload_end_ns,79886
 kde_partition,bench_workload_start_ns,50227
-kde_partition,cell_area_um2,150260
+kde_partition,cell_area_um2,154589
 kde_partition,core_area_um2,557917
 kde_partition,die_area_um2,567181
 kde_partition,excepted_endpoints,0
 kde_partition,exceptions,4
-kde_partition,hold_slack_ns,0.065072
+kde_partition,hold_slack_ns,0.053418
 kde_partition,period_ns,8.695
-kde_partition,power_mw,26.7442
-kde_partition,setup_slack_ns,0.387022
+kde_partition,power_mw,26.7312
+kde_partition,setup_slack_ns,0.394406
 kde_partition,synth_cells,9233
-kde_partition,timed_endpoints,6335
-kde_partition,wire_length_um,495001
+kde_partition,timed_endpoints,6467
+kde_partition,wire_length_um,468997

@@ -65,6 +65,80 @@ proc remove_dead_driver { net } {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# The ports were buffered before the chains existed. A scan output keeps its
+# buffer, which takes the chain's last flop in place of the tie, and a scan
+# input, which had no load then, gets a buffer of its own at its pin.
+set ::port_buffer sg13g2_buf_2
+
+proc is_buffer { inst } {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc new_port_buffer { block port } {
+  set master [[ord::get_db] findMaster $::port_buffer]
+  set inst [odb::dbInst_create $block $master "[string map {[ _ ] {}} [$port getName]]_buffer"]
+  set box [$port getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Timing repair would take a new buffer out again, as it has no work to do
+proc keep_buffer { buffer } {
+  $buffer setDoNotTouch 1
+}
+
+# The net that the chain's first flop takes
+proc chain_input { block port } {
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$port getName]]
+    $port connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    return [output_net [[lindex $loads 0] getInst] X]
+  }
+  if {[llength $loads] > 0} {
+    utl::error FLW 946 "[$port getName] already drives [llength $loads] pins."
+  }
+  set buffer [new_port_buffer $block $port]
+  [$buffer findITerm A] connect $net
+  set chain_net [output_net $buffer X]
+  keep_buffer $buffer
+  return $chain_net
+}
+
+# Connects the chain's last flop to the output port
+proc chain_output { block port last } {
+  set net [$port getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [is_buffer [$iterm getInst]]} {
+        set input [[$iterm getInst] findITerm A]
+        set tie_net [$input getNet]
+        $input disconnect
+        $input connect $last
+        if {$tie_net ne "NULL"} {
+          remove_dead_driver $tie_net
+        }
+        return
+      }
+    }
+    $port disconnect
+    remove_dead_driver $net
+  }
+  set buffer [new_port_buffer $block $port]
+  [$buffer findITerm A] connect $last
+  set net [odb::dbNet_create $block [$port getName]]
+  $port connect $net
+  [$buffer findITerm X] connect $net
+  keep_buffer $buffer
+}
+
+# ----------------------------------------------------------------------------
 # Flops by clock domain
 # ----------------------------------------------------------------------------
 set assigned [dict create]
@@ -136,25 +210,12 @@ foreach {clock first count flops} $groups {
     lappend members $tail
 
     set index [expr {$first + $chain}]
-    set in_port [scan_port $block "scan_in\[$index\]"]
-    set in_net [$in_port getNet]
-    if {$in_net eq "NULL"} {
-      set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
-      $in_port connect $in_net
-    }
-    set previous $in_net
+    set previous [chain_input $block [scan_port $block "scan_in\[$index\]"]]
     foreach inst $members {
       [$inst findITerm SCD] connect $previous
       set previous [output_net $inst Q]
     }
-
-    set out_port [scan_port $block "scan_out\[$index\]"]
-    set tie_net [$out_port getNet]
-    $out_port disconnect
-    $out_port connect $previous
-    if {$tie_net ne "NULL"} {
-      remove_dead_driver $tie_net
-    }
+    chain_output $block [scan_port $block "scan_out\[$index\]"] $previous
     puts [format "Scan chain %2d: %-10s %5d flops, %s to %s" $index $clock $length \
       [[lindex $members 0] getName] [[lindex $members end] getName]]
   }
