@@ -7,7 +7,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 STA_EXE    ?= sta
 PYTHON     ?= python3
 
-.PHONY: final-checks flat-timing clock-spread tm2-spacing ring-routes scan-shift phy-report spare-check spare-table
+.PHONY: final-checks flat-timing clock-spread tm2-spacing ring-routes scan-shift phy-report spare-check spare-table antenna-strict
 
 # Every check runs, even after one has failed. The PHY report reads the flat
 # timing results, so it comes last.
@@ -193,3 +193,36 @@ spare-table:
 	$(PYTHON) scripts/spare_table.py --out $(SPARE_DIR)/spare_cells.rst $(if $(SPARE_DOC),--doc $(SPARE_DOC)) \
 	  $(foreach level,$(SPARE_LEVELS),--level $(level) $(SPARE_DIR)/$(level).tsv $(SPARE_DIR)/$(level).log \
 	    $($(level)_RESULTS)/6_final.def)
+
+# ----------------------------------------------------------------------------
+# Stricter antenna deck
+# ----------------------------------------------------------------------------
+# The kit's antenna deck takes any diffusion on a net as its diode, the
+# driver's too, even where only a higher metal joins it to the gate. The
+# stricter copy, written from the kit's deck at each run, counts a diode only
+# on the layers at and above the one that joins it, against the ratio
+# without a diode. Sign-off does not judge this.
+ANTENNA_DECKS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR     ?= $(CHECKS_DIR)/antenna_strict
+ANTENNA_GDS     ?= $(FLAT_TOP).gds
+ANTENNA_TOP     ?= kde_engine
+ANTENNA_THREADS ?= $(LAYOUT_THREADS)
+ANTENNA_TIMEOUT ?= 1200
+KLAYOUT_EXE     ?= klayout
+
+antenna-strict:
+	@rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/antenna_strict.drc
+	$(PYTHON) scripts/antenna_strict.py deck $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/antenna_strict.drc $(ANTENNA_DECKS)
+	@test -s $(ANTENNA_GDS) || { echo "FAIL  no layout $(ANTENNA_GDS)"; exit 1; }
+	@start=$$(date +%s); \
+	timeout $(ANTENNA_TIMEOUT) $(KLAYOUT_EXE) -b -r $(ANTENNA_DIR)/antenna_strict.drc \
+	  -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) -rd threads=$(ANTENNA_THREADS) \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd log=$(abspath $(ANTENNA_DIR))/antenna.log \
+	  > $(ANTENNA_DIR)/klayout.log 2>&1; \
+	status=$$?; \
+	echo "deck ran $$(( $$(date +%s) - start )) s on $(ANTENNA_GDS), exit $$status"; \
+	if [ $$status -eq 124 ]; then echo "FAIL  deck ran past $(ANTENNA_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(ANTENNA_DIR)/klayout.log; echo "FAIL  deck stopped"; exit 1; fi
+	$(PYTHON) scripts/antenna_strict.py report $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_TOP)
