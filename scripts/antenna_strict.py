@@ -10,6 +10,11 @@ import xml.etree.ElementTree as ElementTree
 
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
+
+# Cumulative ratio that each metal and via rule compares, as the deck names it
+RATIOS = dict(zip(METALS, ["m1_ratio", "sum_m1_m2", "sum_m1_m3", "sum_m1_m4", "sum_m1_m5",
+                           "sum_m1_tm1", "sum_m1_tm2"]))
+RATIOS.update(zip(VIAS, ["sum_v1", "sum_v1_v2", "sum_v1_v3", "sum_v1_v4", "sum_v1_tv1", "sum_v1_tv2"]))
 RULES = (["Ant.a", "Ant.c"]
          + [f"Ant.{rule}_{metal}" for rule in "be" for metal in METALS]
          + [f"Ant.{rule}_{via}" for rule in "df" for via in VIAS]
@@ -79,14 +84,19 @@ def check_report(path, top):
         fail(f"{path} lacks {len(missing)} rules: {' '.join(missing)}")
 
     counts = dict.fromkeys(RULES + sorted(categories - set(RULES)), 0)
+    largest = {}
     for item in root.iterfind("./items/item"):
         rule = (item.findtext("category") or "").strip("'")
         if rule not in counts:
             fail(f"{path}: marker of unknown rule '{rule}'")
         counts[rule] += 1
+        ratio = f"[#{RATIOS.get(rule.partition('_')[2])}] float: "
+        for value in item.iterfind("./values/value"):
+            if (value.text or "").startswith(ratio):
+                largest[rule] = max(largest.get(rule, 0.0), float(value.text[len(ratio):]))
 
     for rule, count in counts.items():
-        print(f"{rule:16s} {count:6d}")
+        print(f"{rule:16s} {count:6d}" + (f"   largest ratio {largest[rule]:.1f}" if rule in largest else ""))
     total = sum(counts.values())
     if total:
         fail(f"stricter antenna deck: {total} markers on {top}")

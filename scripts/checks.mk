@@ -201,7 +201,8 @@ spare-table:
 # driver's too, even where only a higher metal joins it to the gate. The
 # stricter copy, written from the kit's deck at each run, counts a diode only
 # on the layers at and above the one that joins it, against the ratio
-# without a diode. Sign-off does not judge this.
+# without a diode. Sign-off does not judge this. Every marker fails the
+# check: the deck's limit of 200 stands without an allowance.
 ANTENNA_DECKS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DIR     ?= $(CHECKS_DIR)/antenna_strict
 ANTENNA_GDS     ?= $(FLAT_TOP).gds
@@ -210,6 +211,8 @@ ANTENNA_THREADS ?= $(LAYOUT_THREADS)
 ANTENNA_TIMEOUT ?= 1200
 KLAYOUT_EXE     ?= klayout
 
+# The top takes about 5 minutes, mostly on one core. The deck answers a
+# stop signal only between steps, so it is killed a minute after the limit.
 antenna-strict:
 	@rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
@@ -217,12 +220,12 @@ antenna-strict:
 	$(PYTHON) scripts/antenna_strict.py deck $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/antenna_strict.drc $(ANTENNA_DECKS)
 	@test -s $(ANTENNA_GDS) || { echo "FAIL  no layout $(ANTENNA_GDS)"; exit 1; }
 	@start=$$(date +%s); \
-	timeout $(ANTENNA_TIMEOUT) $(KLAYOUT_EXE) -b -r $(ANTENNA_DIR)/antenna_strict.drc \
+	timeout -k 60 $(ANTENNA_TIMEOUT) $(KLAYOUT_EXE) -b -r $(ANTENNA_DIR)/antenna_strict.drc \
 	  -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) -rd threads=$(ANTENNA_THREADS) \
 	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd log=$(abspath $(ANTENNA_DIR))/antenna.log \
 	  > $(ANTENNA_DIR)/klayout.log 2>&1; \
 	status=$$?; \
 	echo "deck ran $$(( $$(date +%s) - start )) s on $(ANTENNA_GDS), exit $$status"; \
-	if [ $$status -eq 124 ]; then echo "FAIL  deck ran past $(ANTENNA_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then echo "FAIL  deck ran past $(ANTENNA_TIMEOUT) s"; exit 1; fi; \
 	if [ $$status -ne 0 ]; then tail -n 5 $(ANTENNA_DIR)/klayout.log; echo "FAIL  deck stopped"; exit 1; fi
 	$(PYTHON) scripts/antenna_strict.py report $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_TOP)
