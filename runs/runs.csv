@@ -44,3 +44,7 @@ R6,2026-12-25_release_1_1.rst,e402716,kde_engine,make release (clean checkout),0
 H5,2026-12-25_handoff_views.rst,e402716,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,read-back of databases PASS; netlist = sign-off to 0.1 ps; views FAIL fast hold in 3 groups (-6.6 to +4.7 ps)
 G8,2026-12-25_flat_capture_clock.rst,8eba4b6,kde_engine,sign-off timing; make flat-timing phy-report (release layout),0.866,0,0.034,,,,capture clock late 0.596-0.646 ns slow; flat setup 0.866
 G9,2026-12-25_flat_capture_clock.rst,d217848,kde_engine,sign-off timing; make flat-timing final-checks (buf_8 capture leaves),1.241,0,0.039,,,,capture clock late 0.566-0.595 ns slow; flat setup 0.139 (scan_en)
+K1,2026-12-25_antenna_strict.rst,0561d7b,kde_engine,make antenna-strict (release layout d5c8de65),,,,,,,PASS 0 markers; 558 antenna cells; 265 s
+K2,2026-12-25_antenna_strict.rst,0561d7b,kde_engine,make antenna-strict (scratch layout 092ff780 without the project's diodes and repair),,,,,,,PASS 0 markers; 55 antenna cells from the router's own cure; 248 s
+K3,2026-12-25_antenna_strict.rst,0561d7b,kde_engine,make antenna-strict (scratch layout fd7143bd without antenna cells or cure),,,,,,,FAIL 1114 markers on 259 gates (16 inside partitions); largest ratio 1035.2; 243 s
+K4,2026-12-25_antenna_strict.rst,scratch,kde_engine,kit antenna deck by hand (layout fd7143bd),,,,,,,188 markers on 59 gates (none inside partitions); 286 s
