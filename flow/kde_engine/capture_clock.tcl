@@ -29,14 +29,15 @@ $mux swapMaster [$db findMaster sg13g2_mux2_2]
 $mux setLocation $mux_x $mux_y
 $mux setPlacementStatus PLACED
 
-# The tree's root inverter follows the mux and drives the longer net from
-# there to the rest of the tree, so it is set to sg13g2_inv_8 whatever size
-# the tree gave it (the log line records the size that arrived).
+# The tree's root cell follows the mux and drives the longer net from there
+# to the rest of the tree, so it is set to drive 8 whatever size the tree
+# gave it (the log line records the cell that arrived).
 foreach iterm [$phy_clock getITerms] {
   set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-    utl::info FLW 973 "Tree root inverter [$inst getName] arrives as [[$inst getMaster] getName]."
-    $inst swapMaster [$db findMaster sg13g2_inv_8]
+  set master_name [[$inst getMaster] getName]
+  if {[$iterm isInputSignal] && [regexp {^sg13g2_(inv|buf)_[0-9]+$} $master_name -> kind]} {
+    utl::info FLW 973 "Tree root [$inst getName] arrives as $master_name."
+    $inst swapMaster [$db findMaster sg13g2_${kind}_8]
     $inst setLocation [expr {$mux_x + int(8 * $dbu)}] $mux_y
     $inst setPlacementStatus PLACED
   }
