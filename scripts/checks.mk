@@ -7,7 +7,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 STA_EXE    ?= sta
 PYTHON     ?= python3
 
-.PHONY: final-checks flat-timing clock-spread tm2-spacing ring-routes scan-shift phy-report spare-check spare-table antenna-strict
+.PHONY: final-checks flat-timing clock-spread tm2-spacing ring-routes scan-shift phy-report spare-check spare-table antenna-strict data-slew
 
 # Every check runs, even after one has failed. The PHY report reads the flat
 # timing results, so it comes last.
@@ -96,6 +96,29 @@ clock-spread:
 	  $(call flat_design,func,$(corner)) SPREAD_LIMIT_NS=$(SPREAD_LIMIT_NS) \
 	  $(PNR_EXE) -threads $(SPREAD_THREADS) -no_splash -exit scripts/clock_spread.tcl > $(CHECKS_DIR)/clock_spread/$(corner).log 2>&1 || status=1; \
 	  grep -E '^(FAIL|PASS)|flops' $(CHECKS_DIR)/clock_spread/$(corner).log || tail -n 5 $(CHECKS_DIR)/clock_spread/$(corner).log;) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Data-path slew
+# ----------------------------------------------------------------------------
+# Each level on its own at the slow corner, the top with the partition's slow
+# view, against the data-path slew bound of the functional constraints.
+DATA_SLEW_LIMIT_NS ?= 0.75
+DATA_SLEW_DIR      ?= $(CHECKS_DIR)/data_slew
+
+#   $(1) level, $(2) routed layout, $(3) folder of its parasitics, $(4) extra libraries
+data_slew = SLEW_LEVEL=$(1) SLEW_LIBS="$(slow_LIBS) $(4)" SLEW_SDC=constraints/$(1).func.sdc \
+  SLEW_NETLIST=$(2).v SLEW_DEF=$(2).def SLEW_SPEF=$(3)/$(slow_EXTRACTION).spef \
+  SLEW_LIMIT_NS=$(DATA_SLEW_LIMIT_NS) SLEW_REPORT=$(DATA_SLEW_DIR)/$(1).rpt \
+  $(STA_EXE) -no_splash -exit scripts/data_slew.tcl > $(DATA_SLEW_DIR)/$(1).log 2>&1
+
+data-slew:
+	@mkdir -p $(DATA_SLEW_DIR)
+	@status=0; \
+	$(call data_slew,kde_partition,$(FLAT_PARTITION),$(FLAT_PARTITION_SPEFS)) || status=1; \
+	grep -E '^FAIL|^PASS' $(DATA_SLEW_DIR)/kde_partition.log || { tail -n 5 $(DATA_SLEW_DIR)/kde_partition.log; status=1; }; \
+	$(call data_slew,kde_engine,$(FLAT_TOP),$(FLAT_TOP_SPEFS),$(PARTITION_VIEWS)/kde_partition_slow.lib) || status=1; \
+	grep -E '^FAIL|^PASS' $(DATA_SLEW_DIR)/kde_engine.log || { tail -n 5 $(DATA_SLEW_DIR)/kde_engine.log; status=1; }; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
