@@ -104,8 +104,11 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Worst slew of each data net
 # ----------------------------------------------------------------------------
-# A net belongs to the clock network when its driver does. Its slew is the
-# worst of rise and fall over its driver and its loads.
+# A data net carries the data of some clock and is not on a clock network.
+# Nets held at one value by case analysis, and those that no clock's data
+# reach (the scan enable and resets of the functional mode), are left out and
+# counted. A net's slew is the worst of rise and fall over its driver and its
+# loads.
 proc pin_slew { pin } {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || ![string is double -strict $slew]} {
@@ -116,6 +119,7 @@ proc pin_slew { pin } {
 
 set rows {}
 set clock_nets 0
+set other_nets 0
 foreach net [get_nets *] {
   set drivers {}
   set loads {}
@@ -139,6 +143,10 @@ foreach net [get_nets *] {
   set driver [lindex $drivers 0]
   if {[sta::is_clock $driver]} {
     incr clock_nets
+    continue
+  }
+  if {[llength [get_property $driver clock_domains]] == 0} {
+    incr other_nets
     continue
   }
   set worst [pin_slew $driver]
@@ -172,7 +180,8 @@ foreach row $rows {
 # Report
 # ----------------------------------------------------------------------------
 set report [open $::env(SLEW_REPORT) w]
-puts $report "$level: worst data-path slew with [file tail $::env(SLEW_SPEF)] over [llength $rows] data nets ($clock_nets clock nets left out)"
+puts $report "$level: worst data-path slew with [file tail $::env(SLEW_SPEF)] over [llength $rows] data nets\
+  ($clock_nets clock nets and $other_nets constant or unclocked nets left out)"
 puts $report [format "%-8s  %-44s  %-18s  %6s  %s" "slew ns" net driver fanout "worst at"]
 foreach row [lrange $rows 0 9] {
   lassign $row slew name cell driver fanout at
