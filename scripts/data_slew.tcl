@@ -62,7 +62,11 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
+# Spare diodes stand open until a metal-only change uses them
 dict for {name net} $diodes {
+  if {$net eq "" && [string match spare_* $name]} {
+    continue
+  }
   if {$net eq ""} {
     stop "antenna diode $name is on no net in $::env(SLEW_DEF)"
   }
