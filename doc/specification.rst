@@ -736,6 +736,8 @@ core margin of 2 um, rounded in the same way.
    partition row             4 x 750.24 + 3 x 20 um                                     3,060.96 um
    strip length              530 + 918.72 + 3,060.96 + 20 um east margin                4,529.76 um
    strip height              56.70 + 756.00 + 79.38 um (236 rows) and margins           899.64 um
+   spare cells               2% of the standard cells at global placement, added        222 and 168 cells
+                             after the outline, so not in its utilization (9.4)         (3,186 and 3,050 um²)
    ========================  =========================================================  ==================
 
 9.2 Channels
@@ -961,24 +963,60 @@ The trial placement is accepted when the worst slow-corner setup slack, with
 scan flops, clock gates, OCV and uncertainty in, is within 5% of the period
 (0.43 ns).
 
+12.1 Data-Path Slew
+~~~~~~~~~~~~~~~~~~~
+
+No net that carries a clock's data should switch slower than 0.75 ns at the
+slow corner, at either level. Clock nets have limits of their own. Nets that
+case analysis holds at one value, and the scan and reset inputs before their
+first register, carry no timed edge. Release 1.2 measures the bound with
+``make data-slew`` but does not yet hold the layouts to it: the constraints
+still leave the kit's limit of 2.5 ns, which lets a long wire behind a small
+gate stay wherever its path meets timing (worst 1.36 ns in the partition and
+2.11 ns at the top in release 1.2). Set in the functional constraints
+(set_max_transition -data_path), the bound was met by the partition, but at
+the top the router estimated the long Metal5 wires of the channels at about
+half their extracted capacitance, so sign-off's electrical check failed on
+them (runs/2026-12-25_data_path_slew.rst).
+
+A slow edge costs time in the cell that it drives. Against a sharp edge of
+0.1 ns, the kit's slow Liberty gives the following costs.
+
+* An input slew of 0.75 ns adds 0.25 ns to the delay of a NAND2 of drive 1 at
+  23.4 fF, and 0.18 ns to the setup time at the D pin of the scan flop
+  (sg13g2_sdfrbpq_1, with a clock slew of 0.1 ns).
+* At 1.5 ns the same cells lose 0.43 ns and 0.30 ns, and at 2.5 ns they lose
+  0.60 ns and 0.41 ns.
+
+The bound keeps the cost of one net below the 0.3 ns setup uncertainty, or
+under 3% of the period. The gate that drives a slow edge is slow as well,
+because a weak driver on a long wire takes about as long to reach mid-rail as
+its edge takes to rise. On the top's worst setup path of release 1.1, the four
+gates that drove nets of 1.06 to 1.52 ns took 5.3 ns of the 7.2 ns arrival
+with their wires, and the last edge raised the setup time at the capturing
+flop to 0.63 ns.
+
 13 Test
 -------
 
 Every flop is on a scan chain, and each chain stays in one clock domain. The
 layout flow replaces the flops by their scan equivalents after the floorplan
-and stitches the chains by placement. No chain ends on the first stage of a
-synchronizer. Table 14 gives the numbering of the 24 scan ports and the
-length of each chain.
+and stitches the chains by placement after the global placement, once the
+spare cells are in (section 9.4), so that each spare flop is on a chain of
+its domain and counted in its length. Each scan port keeps a buffer at its
+pin. No chain ends on the first stage of a synchronizer. Table 14 gives the
+numbering of the 24 scan ports and the length of each chain, spare flops
+included (22 in each partition, 31 at the top).
 
 .. table:: Table 14. Scan chains
 
    ==================  ==========================================  ======================================
    scan_in, scan_out   Chain                                       Flops
    ==================  ==========================================  ======================================
-   0 to 15             partition p chain c, at index 4p + c        237 for c = 0 to 2, 236 for c = 3
-   16                  top, phy_clk domain                         171
-   17                  top, sc_clk domain                          90
-   18 to 23            top, core_clk domain                        183 for 18 to 20, 182 for 21 to 23
+   0 to 15             partition p chain c, at index 4p + c        241 for c = 0 to 2, 240 for c = 3
+   16                  top, phy_clk domain                         174
+   17                  top, sc_clk domain                          93
+   18 to 23            top, core_clk domain                        180 for 18 to 21, 179 for 22 and 23
    ==================  ==========================================  ======================================
 
 The partitions are numbered as their part_id (u_electron is 0), and chains 0

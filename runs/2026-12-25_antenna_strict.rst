@@ -2,6 +2,10 @@
 Stricter Antenna Deck as a Target
 =====================================
 
+.. note::
+
+   The commits named in this record were made on a side branch from 373337c and taken into main with the same content as: 0561d7b as d159058, 0fa6654 as 909c4db. The figures come from the side branch's commits.
+
 The partition's abstract places each input's gate on the layer at which the
 block's own wiring reaches it, so the top's wiring below that layer is judged
 against no gate. The kit's KLayout antenna deck does not close the gap: it

@@ -2,6 +2,10 @@
 Flat Figures and the Capture Arrival as Targets
 ===============================================
 
+.. note::
+
+   The commits named in this record were made on a side branch from 373337c and taken into main with the same content as: d217848 as 0025ec1, 7320b97 as d066088, 8eba4b6 as bebbc8e. The figures come from the side branch's commits.
+
 Three figures of release 1.1 were read by hand in OpenSTA after the release
 run: the broadcast into the farthest partition (``bc_*`` of u_proton), the
 outputs back from it, and phy_clk's late arrival at the 34 PHY capture

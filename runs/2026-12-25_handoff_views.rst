@@ -2,6 +2,10 @@
 Hand-Off Views and Their Read-Back
 ===================================
 
+.. note::
+
+   The commits named in this record were made on a side branch from 373337c and taken into main with the same content as: 29cfe88 as f3b0757. The figures come from the side branch's commits.
+
 ``make handoff`` used to copy the flow's own files, with one nominal SPEF a
 level, no views of the top, and the constraints as written, which need
 sign-off's helper to place the port budgets and so cannot be read by the
@@ -428,3 +432,15 @@ partition's views were not compared. The bound holds for this layout. A
 rebuilt layout, with the spare cells that are being added, must pass
 ``make handoff-compare`` again, and its clock ports' nets may move the
 figures of Table 6.
+
+Release 1.2 layout
+------------------
+
+On the spare-cell layout, after the whole sign-off of commit 59e5460 in the
+working build, ``make handoff`` and ``make handoff-compare`` passed with the
+bounds of the previous section unchanged: the netlist and SPEF of the set
+equal sign-off's, and the views lie within their bounds at every port and
+corner. The widest differences, views less netlist, were -12.7 to +6.7 ps at
+slow (cfg_wdata[13] hold and res_data[12] hold), -7.0 to +5.2 ps at typ, and
+the fast corner's within -8 and +6 ps. The release run's own comparison is in
+runs/2026-12-25_release_1_2.rst.

@@ -2,6 +2,10 @@
 Spare Cells Check
 =================
 
+.. note::
+
+   The commits named in this record were made on a side branch from 10aacdf and taken into main with the same content as: 183e540 as 15d2cba. The figures come from the side branch's commits.
+
 Commit 10aacdf adds spare-cell clusters to both levels after the first
 global placement. ``make spare-check`` reads each level's routed database
 (6_final.odb) in the router and holds the spares to the level's spare

@@ -48,3 +48,14 @@ K1,2026-12-25_antenna_strict.rst,0561d7b,kde_engine,make antenna-strict (release
 K2,2026-12-25_antenna_strict.rst,0561d7b,kde_engine,make antenna-strict (scratch layout 092ff780 without the project's diodes and repair),,,,,,,PASS 0 markers; 55 antenna cells from the router's own cure; 248 s
 K3,2026-12-25_antenna_strict.rst,0561d7b,kde_engine,make antenna-strict (scratch layout fd7143bd without antenna cells or cure),,,,,,,FAIL 1114 markers on 259 gates (16 inside partitions); largest ratio 1035.2; 243 s
 K4,2026-12-25_antenna_strict.rst,scratch,kde_engine,kit antenna deck by hand (layout fd7143bd),,,,,,,188 markers on 59 gates (none inside partitions); 286 s
+D1,2026-12-25_data_path_slew.rst,373337c,kde_partition,make data-slew (release layout rebuilt),0.387,0,0.065,,,,worst data slew 1.730 ns; 61 nets over 0.75 ns; slacks from release 1.1 sign-off; side branch, not taken into release 1.2
+D2,2026-12-25_data_path_slew.rst,373337c,kde_engine,make data-slew (release layout rebuilt),0.866,0,0.034,,,,worst data slew 2.182 ns; 799 nets over 0.75 ns; slacks from release 1.1 sign-off; side branch, not taken into release 1.2
+D3,2026-12-25_data_path_slew.rst,84cc527,kde_partition,signoff --only timing and make data-slew,0.235,0,0.071,,,,timing group PASS; worst data slew 0.542 ns; side branch, not taken into release 1.2
+D4,2026-12-25_data_path_slew.rst,84cc527,kde_engine,signoff --only timing and make data-slew,1.471,0,0.052,,,,electrical FAIL: 11 nets over 0.75 ns (worst 0.855 ns); register-port read +3.600 ns; side branch, not taken into release 1.2
+D5,2026-12-25_data_path_slew.rst,5d9a4f3,kde_partition,signoff --only timing and make data-slew (rebased onto main),0.474,0,0.031,26,,,timing group PASS; worst data slew 0.514 ns; side branch, not taken into release 1.2
+D6,2026-12-25_data_path_slew.rst,5d9a4f3,kde_engine,signoff --only timing and make data-slew (rebased onto main),1.565,0,0.016,99,,,electrical FAIL: 29 pins over 0.75 ns (worst 0.898 ns); 15 data nets over; side branch, not taken into release 1.2
+D7,2026-12-25_data_path_slew.rst,ef903e6,kde_partition,signoff --only timing and make data-slew (measured wire RC),0.406,0,0.048,19,0,,timing group PASS; worst data slew 0.471 ns; side branch, not taken into release 1.2
+D8,2026-12-25_data_path_slew.rst,ef903e6,kde_engine,signoff --only timing and make data-slew (measured wire RC),1.414,0,0.0001,95,0,,timing group PASS; worst data slew 0.535 ns; fast hold 0.1 ps into the FIFO; side branch, not taken into release 1.2
+D9,2026-12-25_data_path_slew.rst,59e5460,both,make data-slew (release 1.2 layouts),,,,,,,partition 1.362 ns (41 nets over 0.75 ns); top 2.111 ns (710 nets); no bound in the constraints
+C11,2026-12-25_spare_cells.rst,59e5460,kde_partition,make signoff SIGNOFF_RECORD=--record,0.413,0,0.073,,0,155173,SIGNOFF PASS; 222 spares in 11 clusters; figures recorded
+C12,2026-12-25_spare_cells.rst,59e5460,kde_engine,make signoff SIGNOFF_RECORD=--record,1.218,0,0.068,,0,142766,SIGNOFF PASS; 168 spares in 21 clusters; every project check passed
