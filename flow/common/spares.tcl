@@ -189,12 +189,11 @@ proc place_spare { inst cx cy } {
 # lies within the reach less the slack left for placement. A centre moves to
 # the nearest free site wide enough for a spare flop, since a blockage or a
 # macro may cover the centre of its registers.
-set flop_width [[spare_master $::env(SPARE_FLOP)] getWidth]
+set ::spare_flop_width [[spare_master $::env(SPARE_FLOP)] getWidth]
 proc snap { cx cy } {
   upvar #0 spare_flop_width width
   return [site_centre [nearest_site $cx $cy $width] $width]
 }
-set ::spare_flop_width $flop_width
 set clusters {}
 foreach entry $::env(SPARE_CLUSTERS) {
   lassign [split $entry :] name patterns domains
@@ -251,8 +250,9 @@ while {1} {
   if {$far_d <= $limit} {
     break
   }
-  # A new cluster takes the name and domains of the nearest named unit's
-  # registers, and stands halfway between the far cell and the logic round it.
+  # A new cluster takes the name and domains of the unit whose register is
+  # nearest the far cell, and stands at the centre of the logic within half
+  # the reach of it.
   lassign $far fx fy
   set owner [lindex $clusters [lindex [nearest_cluster $fx $fy $clusters] 0]]
   set best_d 1e30
