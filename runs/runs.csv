@@ -59,3 +59,6 @@ D8,2026-12-25_data_path_slew.rst,ef903e6,kde_engine,signoff --only timing and ma
 D9,2026-12-25_data_path_slew.rst,59e5460,both,make data-slew (release 1.2 layouts),,,,,,,partition 1.362 ns (41 nets over 0.75 ns); top 2.111 ns (710 nets); no bound in the constraints
 C11,2026-12-25_spare_cells.rst,59e5460,kde_partition,make signoff SIGNOFF_RECORD=--record,0.413,0,0.073,,0,155173,SIGNOFF PASS; 222 spares in 11 clusters; figures recorded
 C12,2026-12-25_spare_cells.rst,59e5460,kde_engine,make signoff SIGNOFF_RECORD=--record,1.218,0,0.068,,0,142766,SIGNOFF PASS; 168 spares in 21 clusters; every project check passed
+R7,2026-12-25_release_1_2.rst,edcc05a,kde_partition,make release (clean checkout),0.413,0,0.073,,0,155173,SIGNOFF PASS whole and release; faults 5 of 5; 222 spares
+R8,2026-12-25_release_1_2.rst,edcc05a,kde_engine,make release (clean checkout),1.218,0,0.068,,0,142766,SIGNOFF PASS whole and release; faults 7 of 7; 168 spares; 2578 s in all
+H6,2026-12-25_release_1_2.rst,edcc05a,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,read-back PASS; views within their bounds at every port and corner; handoff 93 s
