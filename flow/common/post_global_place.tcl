@@ -7,3 +7,6 @@
 set hook_dir [file dirname [info script]]
 source [file join $hook_dir spares.tcl]
 source [file join $hook_dir scan_stitch.tcl]
+
+# The grid's connection rules were applied before these cells existed
+global_connect
