@@ -56,7 +56,7 @@ serial lanes and the PHY supply on the west edge.
 .. generated pins, table 2
 
 Table 2 lists the signal pins by edge, from the abstract of the hand-off set
-of commit edcc05a (top layout 814683ba). Positions are pin centres in um from
+of commit eae6096 (top layout 814683ba). Positions are pin centres in um from
 the south-west corner of the outline, a bus range runs over all its bits, and
 sizes are x by y.
 
@@ -144,7 +144,7 @@ clocked at the block's pin edge plus this delay.
 .. generated insertion, table 4
 
 Table 4 gives the late insertion delay of each clock from its pin to the
-block's registers, as the timing views of the hand-off set of commit edcc05a
+block's registers, as the timing views of the hand-off set of commit eae6096
 (top layout 814683ba) state it for a sharp edge at the pin.
 
 .. table:: Table 4. Insertion delay by corner (ns)
@@ -269,7 +269,7 @@ synchronizer, and no top chain is longer than a partition's chain.
 .. generated chains, table 7
 
 Table 7 lists the scan chains by port index, with their shift clocks and flop
-counts from the scan stitching of the hand-off set of commit edcc05a (top
+counts from the scan stitching of the hand-off set of commit eae6096 (top
 layout 814683ba).
 
 .. table:: Table 7. Scan chains
@@ -321,7 +321,7 @@ these pins apart from VDD and VSS.
 .. generated supplies, table 9
 
 Table 9 gives the supply connection points, from the abstract of the hand-off
-set of commit edcc05a (top layout 814683ba). Sizes are x by y, and centres are
+set of commit eae6096 (top layout 814683ba). Sizes are x by y, and centres are
 in um from the south edge.
 
 .. table:: Table 9. Supply connection points
@@ -361,7 +361,7 @@ the PHY and its keep-out in the outline.
 .. generated keep-out, table 10
 
 Table 10 gives the PHY and its keep-out in the outline, from the routed layout
-of the hand-off set of commit edcc05a (top layout 814683ba).
+of the hand-off set of commit eae6096 (top layout 814683ba).
 
 .. table:: Table 10. PHY keep-out
 
@@ -525,7 +525,7 @@ to a reach of 200 um from every logic cell to a spare gate or flop.
 .. generated spare cells, tables 14 and 15
 
 Table 14 lists the 222 spare cells of kde_partition in 11 clusters, from the
-routed database of commit edcc05a (layout 1bf8dfb4), as make spare-table
+routed database of commit eae6096 (layout 1bf8dfb4), as make spare-table
 writes them (make spare-check: PASS). Positions are the mean of the cluster's
 cell centres. Each flop is given with its clock domain and the scan chain of
 the level that it lies on. The gates' outputs are open and their inputs tied
@@ -572,7 +572,7 @@ low.
    ===============  ============  =====  ===========================================  ================
 
 Table 15 lists the 168 spare cells of kde_engine in 21 clusters, from the
-routed database of commit edcc05a (layout 814683ba), as make spare-table
+routed database of commit eae6096 (layout 814683ba), as make spare-table
 writes them (make spare-check: PASS). Positions are the mean of the cluster's
 cell centres. Each flop is given with its clock domain and the scan chain of
 the level that it lies on. The gates' outputs are open and their inputs tied

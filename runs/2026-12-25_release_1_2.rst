@@ -2,17 +2,26 @@
 Release 1.2 Run
 =================
 
-``make release`` was run on a clean checkout of commit edcc05a, with build/
+``make release`` was run on a clean checkout of commit eae6096, with build/
 empty, an environment cleared to PATH, PDK_ROOT and FLOW_HOME, and HOME
 naming a folder that did not exist. It synthesized both levels, built them to
 GDS with their spare cells, ran the whole sign-off of the partition and then
 of the top, the floorplan checks, the checks of the routed layouts and the
 four-state simulation, and then ``signoff run --release`` of each level, which
-plants every fault of its configuration. The run took 2,578 s
-(43 minutes) on 8 cores and ended with exit status 0.
-``make handoff``, ``make handoff-compare``, ``make handoff-doc`` and
-``make spare-table SPARE_DOC=doc/integration.rst`` followed in the same
-checkout.
+plants every fault of its configuration. The run took 2,608 s (43 minutes) on
+8 cores and ended with exit status 0. ``make handoff``, ``make
+handoff-compare``, ``make handoff-doc`` and ``make spare-table
+SPARE_DOC=doc/integration.rst`` followed in the same checkout.
+
+A first run of the same kind, of commit edcc05a, had passed with the same
+lines and figures below (2,578 s). CI (.ci/run on a clean clone of its
+successor, with no usable HOME) then failed in the placement gate of the
+partition: the spares and the new scan port buffers had their 460 supply
+pins on no net in the placed layout, since the grid's connection rules ran
+before these cells existed and only later stages connected them. Commit
+eae6096 applies the rules at the end of the hook that makes them. Both levels
+rebuilt with it gave the same final DEFs, the gate passed, CI on a clean clone
+of eae6096 passed in 276 s, and the release run above was made on eae6096.
 
 .. code-block:: text
 
@@ -33,7 +42,8 @@ checkout.
 
 Both levels are signed off in the whole run and in the release run, under
 the locked limits, with the record check against runs/signoff.csv (written
-by the whole run with --record at commit 59e5460) passing. The final DEFs are
+by the whole run with --record at commit 59e5460, whose final DEFs are
+the same) passing. The final DEFs are
 those of that run: partition 1bf8dfb4, top 814683ba (sha256, first eight
 digits).
 
@@ -61,7 +71,7 @@ core clock spread 0.235 ns at slow and 0.117 ns at fast; the worst PHY pin
 Hand-off
 --------
 
-``make handoff`` (93 s) built the set and read both routed databases back to
+``make handoff`` (96 s) built the set and read both routed databases back to
 their signed-off DEFs. ``make handoff-compare`` passed: the set's netlist and
 SPEF equal sign-off's, the netlist gives sign-off's port slacks, and the views
 less the netlist lie within their bounds at every budget port and corner

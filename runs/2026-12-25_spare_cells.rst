@@ -46,7 +46,7 @@ with its tie takes diodes, so none stays below its minimum. The top then
 needed 20 clusters, and the minimum went from 10 to 8 cells to keep the top
 near 2%.
 
-Three faults followed from the move, each found by a check and mended in the
+Four faults followed from the move, each found by a check and mended in the
 flow:
 
 * Sign-off's port-buffer rule failed on four scan outputs of the partition
@@ -62,6 +62,11 @@ flow:
   budget, when the tree gave phy_clk a buffer at its root: the capture branch
   script moved only an inverter next to the clock mux. It now moves either
   (93cc236); 0.518 to 0.535 ns.
+* CI's placement gate found the supply pins of the spares and of the new scan
+  port buffers on no net in the placed layout: the grid's connection rules
+  had been applied before these cells existed, and only later stages
+  connected them. The hook now applies them again at its end (eae6096); the
+  final DEFs are unchanged.
 
 Release layout
 --------------

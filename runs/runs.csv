@@ -62,3 +62,8 @@ C12,2026-12-25_spare_cells.rst,59e5460,kde_engine,make signoff SIGNOFF_RECORD=--
 R7,2026-12-25_release_1_2.rst,edcc05a,kde_partition,make release (clean checkout),0.413,0,0.073,,0,155173,SIGNOFF PASS whole and release; faults 5 of 5; 222 spares
 R8,2026-12-25_release_1_2.rst,edcc05a,kde_engine,make release (clean checkout),1.218,0,0.068,,0,142766,SIGNOFF PASS whole and release; faults 7 of 7; 168 spares; 2578 s in all
 H6,2026-12-25_release_1_2.rst,edcc05a,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,read-back PASS; views within their bounds at every port and corner; handoff 93 s
+R9,2026-12-25_release_1_2.rst,eae6096,kde_partition,make release (clean checkout),0.413,0,0.073,,0,155173,SIGNOFF PASS whole and release; faults 5 of 5; final DEF 1bf8dfb4 as at edcc05a
+R10,2026-12-25_release_1_2.rst,eae6096,kde_engine,make release (clean checkout),1.218,0,0.068,,0,142766,SIGNOFF PASS whole and release; faults 7 of 7; final DEF 814683ba; 2608 s in all
+CI1,2026-12-25_release_1_2.rst,edcc05a,kde_partition,.ci/run on a clean clone of af39dab,,,,,,,FAIL placement gate: 460 supply pins of spares and scan port buffers on no net
+CI2,2026-12-25_release_1_2.rst,eae6096,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 276 s
+H7,2026-12-25_release_1_2.rst,eae6096,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,read-back PASS; views within their bounds at every port and corner; handoff 96 s

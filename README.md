@@ -23,7 +23,7 @@ layout (top 6_final.def 814683ba).
 
 ## Release 1.2
 
-Release 1.2 is commit edcc05a. It adds spare cells to the base layers of both
+Release 1.2 is commit eae6096. It adds spare cells to the base layers of both
 levels, so that a late fix of a few gates costs metal masks only, and closes
 four of the five findings of the review of release 1.1. The RTL, the
 testbench and the locked limits are those of release 1.1. `make release` on a
@@ -97,11 +97,14 @@ The findings of the review of release 1.1:
   release layout, 1,114 on a top routed without antenna cells
   (runs/2026-12-25_antenna_strict.rst).
 
-The commits after edcc05a change documents, run records and the generated
-tables of the integration notes, taken from the release checkout, and one
-comment of the spare script (769b6c0): both levels rebuilt with it give the
-release's final DEFs byte for byte (partition 1bf8dfb4, top 814683ba). None
-changes the design, the checks or the sign-off configuration.
+A first release run, of commit edcc05a, passed in the same way, but CI on
+its successor found the spares' and scan port buffers' supply pins on no net
+in the placed layout (the placement gate), which later stages had connected.
+Commit eae6096 connects them at once; both levels rebuilt with it give the
+same final DEFs (partition 1bf8dfb4, top 814683ba), and the release run was
+made again on it. The commits after eae6096 change documents, run records
+and the generated tables of the integration notes, taken from the release
+checkout. None changes the design, the checks or the sign-off configuration.
 
 Earlier releases: release 1.1 (commit e402716), which first met the strip's
 shape of 4.5 to 5.5, and release 1.0 (commit 95980ae), signed off before the
@@ -132,7 +135,7 @@ What stays open:
 ## Targets and results
 
 Table 1 gives the targets of the statement of work against the measured
-results of the release run of commit edcc05a. Figures marked as estimates rest on
+results of the release run of commit eae6096. Figures marked as estimates rest on
 the PHY's own views.
 
 | target | specification | measured | source |
