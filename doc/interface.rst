@@ -267,14 +267,23 @@ shows.
 4.7 RESULTS (0x0006)
 ~~~~~~~~~~~~~~~~~~~~
 
-RESULTS counts the results that the link has taken, as Table 14 shows.
+RESULTS counts the results that the link has taken, as Table 14 shows. The
+count stops at 0xFFFF: a result taken while RESULTS holds 0xFFFF leaves it
+there, so a count read after a long run is never smaller than the number of
+results taken since the last core reset, and 0xFFFF means that many or more.
+The count increments in the core cycle after the one in which res_valid and
+res_ready are both 1. The result taken while the count holds 0xFFFE takes it
+to 0xFFFF; every result taken while it holds 0xFFFF, the one in the very next
+cycle included, leaves it at 0xFFFF. A read in the cycle in which a result is
+taken returns the count before that result (section 7.2). Releases up to 1.2
+let the count wrap from 0xFFFF to 0.
 
 .. table:: Table 14. RESULTS
 
    ======  ==========  ======  =====  ============================================================
    Bits    Field       Access  Reset  Description
    ======  ==========  ======  =====  ============================================================
-   [15:0]  count       R       0      transfers on the result link, wrapping at 0xFFFF
+   [15:0]  count       R       0      transfers on the result link, saturating at 0xFFFF
    ======  ==========  ======  =====  ============================================================
 
 4.8 MAP (0x1000 to 0x13FF)
