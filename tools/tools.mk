@@ -169,8 +169,11 @@ SIM_KIT_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                   $(SRAM_DIR)/verilog/$(SRAM_2P).v \
                   $(CELL_VERILOG_DIR)/sg13g2_udp.v \
                   $(CELL_VERILOG_DIR)/sg13g2_stdcell.v
-SIM_ENGINE_RTL := $(filter-out rtl/top/rx_phy.sv,$(ENGINE_RTL))
-SIM_BENCH_BASE := tb/kde_tb_pkg.sv views/rx_phy/rx_phy_model.sv
+# SIM_ROOT holds the rtl/ and tb/ folders and the design file that the
+# simulations read, the project's own by default.
+SIM_ROOT       ?= .
+SIM_ENGINE_RTL  = $(addprefix $(SIM_ROOT)/,$(filter-out rtl/top/rx_phy.sv,$(ENGINE_RTL)))
+SIM_BENCH_BASE  = $(SIM_ROOT)/tb/kde_tb_pkg.sv views/rx_phy/rx_phy_model.sv
 SIM_SOURCES     = $(SIM_KIT_MODELS) $(SIM_ENGINE_RTL) $(SIM_BENCH_BASE)
 
 SIM_THREADS := 4
@@ -187,7 +190,7 @@ XCHECK_WALL_S ?= 60
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	timeout $(XCHECK_WALL_S) $(SIM_RUN) $(SIM_FLAGS) --top kde_xcheck_tb \
-	  $(SIM_SOURCES) tb/kde_xcheck_tb.sv > $(XCHECK_DIR)/sim.log 2>&1 \
+	  $(SIM_SOURCES) $(SIM_ROOT)/tb/kde_xcheck_tb.sv > $(XCHECK_DIR)/sim.log 2>&1 \
 	  || { tail -n 30 $(XCHECK_DIR)/sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(XCHECK_DIR)/sim.log || { tail -n 30 $(XCHECK_DIR)/sim.log; exit 1; }
 	@grep -E '^(\[|BENCH)' $(XCHECK_DIR)/sim.log
@@ -212,7 +215,7 @@ random-start:
 	    log=$(RANDOM_START_DIR)/$$test.seed$$seed.log; \
 	    timeout $(RANDOM_START_WALL_S) $(SIM_RUN) $(SIM_FLAGS) --top kde_tb \
 	      --two-state=random:$$seed --two-state-module kde_engine \
-	      $(SIM_SOURCES) tb/kde_tb.sv +test=$$test > $$log 2>&1; \
+	      $(SIM_SOURCES) $(SIM_ROOT)/tb/kde_tb.sv +test=$$test > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
 	      echo "random-start $$test seed $$seed: pass"; \
@@ -239,7 +242,7 @@ random-start:
 # its RTL through SIM_ENGINE_RTL.
 GATE_DIR    ?= $(BUILD)/kde_engine/gate_check
 GATE_WALL_S ?= 300
-GATE_RUNS_READ = python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+GATE_RUNS_READ = python3 -c 'import json; runs = json.load(open("$(SIM_ROOT)/design.json"))["bench"]["plusargs"]; \
   assert runs and all(r.startswith("+test=") and "," not in r for r in runs); \
   print(" ".join(r.replace(" ", ",") for r in runs))'
 
@@ -254,7 +257,7 @@ gate-check:
 	  test=$${run#+test=}; test=$${test%%,*}; \
 	  log=$(GATE_DIR)/$$test.log; \
 	  timeout $(GATE_WALL_S) $(SIM_RUN) $(SIM_FLAGS) --top kde_tb \
-	    $(SIM_SOURCES) tb/kde_tb.sv tb/kde_gate_check.sv $$args > $$log 2>&1; \
+	    $(SIM_SOURCES) $(SIM_ROOT)/tb/kde_tb.sv $(SIM_ROOT)/tb/kde_gate_check.sv $$args > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log \
 	     && [ "$$(grep -c '^GATE PASS' $$log)" -eq 4 ] && ! grep -q 'GATE FAIL' $$log; then \
