@@ -24,6 +24,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include scripts/checks.mk
 include flow/handoff.mk
 
@@ -59,7 +60,7 @@ check: kde_partition-check kde_engine-check
 # ----------------------------------------------------------------------------
 # Layout to GDS and hand-off views
 # ----------------------------------------------------------------------------
-layout: kde_partition-final kde_partition-abstract kde_engine-final
+layout: kde_partition-final kde_partition-abstract kde_engine-final kde_engine-eco eco-synth
 
 # The hand-off set of both levels and the PHY, and its read-back check
 handoff: layout
@@ -72,7 +73,7 @@ doc/layout.png: kde_engine-picture
 # Each run empties its own folder, so the checks of the routed layouts and the
 # planted faults read a copy of the extracted corners.
 keep_parasitics = rm -rf $(BUILD)/parasitics/$(1) && mkdir -p $(BUILD)/parasitics/$(1) && \
-  cp $(BUILD)/signoff/$(1)/parasitics/*.spef $(BUILD)/parasitics/$(1)/
+  cp $($(1)_SIGNOFF)/parasitics/*.spef $(BUILD)/parasitics/$(1)/
 
 # Both levels rebuilt to GDS, then the whole sign-off of each, partition first,
 # since the top's levels check reads the partition's report, and then the
@@ -81,9 +82,9 @@ keep_parasitics = rm -rf $(BUILD)/parasitics/$(1) && mkdir -p $(BUILD)/parasitic
 # SIGNOFF_RECORD=--record writes both runs' figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 signoff: layout
-	$(SIGNOFF) run signoff/kde_partition.toml -j 8 $(SIGNOFF_RECORD)
+	$(SIGNOFF) run $(kde_partition_CONFIG) -j 8 $(SIGNOFF_RECORD)
 	$(call keep_parasitics,kde_partition)
-	$(SIGNOFF) run signoff/kde_engine.toml -j 8 $(SIGNOFF_RECORD)
+	$(SIGNOFF) run $(kde_engine_CONFIG) -j 8 $(SIGNOFF_RECORD)
 	$(call keep_parasitics,kde_engine)
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory final-checks
@@ -92,8 +93,8 @@ signoff: layout
 # The release bars of both levels after a whole sign-off, with every planted
 # fault, the layout's included
 release: signoff
-	$(SIGNOFF) run signoff/kde_partition.toml --release -j 8 --out $(BUILD)/signoff/release_kde_partition
-	$(SIGNOFF) run signoff/kde_engine.toml --release -j 8 --out $(BUILD)/signoff/release_kde_engine
+	$(SIGNOFF) run $(kde_partition_CONFIG) --release -j 8 --out $(BUILD)/signoff/release_kde_partition
+	$(SIGNOFF) run $(kde_engine_CONFIG) --release -j 8 --out $(BUILD)/signoff/release_kde_engine
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used while working

@@ -42,9 +42,9 @@ handoff_libs = $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_$(2)).lib $(call ha
 define handoff_extraction
 $(1)_EXTRACTION := $$(BUILD)/signoff/handoff_$(1)
 
-$$($(1)_EXTRACTION)/report.json: $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.gds \
+$$($(1)_EXTRACTION)/report.json: $$($(1)_SIGNED)/6_final.def $$($(1)_SIGNED)/6_final.gds \
     | $$(if $$(filter kde_engine,$(1)),$$(BUILD)/signoff/handoff_kde_partition/report.json)
-	$$(SIGNOFF) run signoff/$(1).toml --only parasitics -j $$(HANDOFF_THREADS) --out $$(@D)
+	$$(SIGNOFF) run $$($(1)_CONFIG) --only parasitics -j $$(HANDOFF_THREADS) --out $$(@D)
 	$$(foreach corner,$$(HANDOFF_CORNERS),test -s $$(@D)/parasitics/$$(HANDOFF_EXTRACTION_$$(corner)).spef &&) \
 	  test -s $$(@D)/layout/final.v && test -s $$(@D)/layout/final.pg.v
 
@@ -64,11 +64,11 @@ $(1)_HANDOFF_FILES := $$($(1)_HANDOFF)/$(1).gds $$($(1)_HANDOFF)/$(1).odb \
   $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1)_$$(corner).spef) \
   $$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1).$$(mode).$$(corner).sdc))
 
-$$($(1)_HANDOFF)/$(1).gds: $$($(1)_RESULTS)/6_final.gds
+$$($(1)_HANDOFF)/$(1).gds: $$($(1)_SIGNED)/6_final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$$($(1)_HANDOFF)/$(1).odb: $$($(1)_RESULTS)/6_final.odb
+$$($(1)_HANDOFF)/$(1).odb: $$($(1)_SIGNED)/6_final.odb
 	mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -103,9 +103,9 @@ OPENROAD_STA_EXE ?= openroad
 
 define handoff_sdc
 $$($(1)_HANDOFF)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl \
-    $$($(1)_RESULTS)/6_final.def $$($(1)_HANDOFF)/$(1)_$(3).spef $$(HANDOFF_LEFS_$(1)) \
+    $$($(1)_SIGNED)/6_final.def $$($(1)_HANDOFF)/$(1)_$(3).spef $$(HANDOFF_LEFS_$(1)) \
     $$(if $$(filter kde_engine,$(1)),$$(PARTITION_LIBS))
-	HANDOFF_TOP=$(1) HANDOFF_LEFS="$$(HANDOFF_LEFS_$(1))" HANDOFF_DEF=$$($(1)_RESULTS)/6_final.def \
+	HANDOFF_TOP=$(1) HANDOFF_LEFS="$$(HANDOFF_LEFS_$(1))" HANDOFF_DEF=$$($(1)_SIGNED)/6_final.def \
 	  HANDOFF_LIBS="$$(call handoff_libs,$(1),$(3))" HANDOFF_SPEF=$$($(1)_HANDOFF)/$(1)_$(3).spef \
 	  HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
 	  $$(OPENROAD_STA_EXE) -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl \
@@ -130,12 +130,12 @@ handoff-database-$(1): $$($(1)_HANDOFF)/$(1).odb
 	mkdir -p $$(HANDOFF_CHECK_DIR)
 	rm -f $$(HANDOFF_CHECK_DIR)/$(1).readback.def
 	HANDOFF_DB=$$(abspath $$<) HANDOFF_DB_DEF=$$(abspath $$(HANDOFF_CHECK_DIR)/$(1).readback.def) \
-	  $$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) RUN_SCRIPT=$$(FLOW_DIR)/common/handoff_db.tcl \
+	  $$($(1)_FLOW) FLOW_VARIANT=$$($(1)_VARIANT) OPENROAD_EXE=$$(PNR_EXE) RUN_SCRIPT=$$(FLOW_DIR)/common/handoff_db.tcl \
 	    RUN_LOG_NAME_STEM=handoff_db run > /dev/null \
-	  || { tail -n 20 $$($(1)_WORK)/logs/$$(LAYOUT_KIT)/$(1)/base/handoff_db.log; exit 1; }
+	  || { tail -n 20 $$($(1)_WORK)/logs/$$(LAYOUT_KIT)/$(1)/$$($(1)_VARIANT)/handoff_db.log; exit 1; }
 	test -s $$(HANDOFF_CHECK_DIR)/$(1).readback.def
 	test "$$$$(grep -v '^#' $$(HANDOFF_CHECK_DIR)/$(1).readback.def | sha256sum)" = \
-	     "$$$$(grep -v '^#' $$($(1)_RESULTS)/6_final.def | sha256sum)" \
+	     "$$$$(grep -v '^#' $$($(1)_SIGNED)/6_final.def | sha256sum)" \
 	  || { echo "handoff-database: FAIL, $(1).odb does not give the signed-off layout's DEF"; exit 1; }
 	schema=$$$$($$(PYTHON) scripts/odb_schema.py $$<) && \
 	  echo "handoff-database: $(1).odb, schema $$$$schema, gives the signed-off layout's DEF"
@@ -163,19 +163,19 @@ $(kde_partition_HANDOFF_VIEWS) &: $(PARTITION_LEF) $(PARTITION_LIBS)
 kde_engine_HANDOFF_VIEWS := $(kde_engine_HANDOFF)/kde_engine.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(kde_engine_HANDOFF)/kde_engine_$(corner).lib)
 
-$(kde_engine_HANDOFF_VIEWS) &: $(kde_engine_RESULTS)/6_final.odb constraints/kde_engine.views.sdc \
+$(kde_engine_HANDOFF_VIEWS) &: $(kde_engine_SIGNED)/6_final.odb constraints/kde_engine.views.sdc \
     $(FLOW_DIR)/common/handoff_views.tcl $(kde_engine_EXTRACTION)/report.json $(PARTITION_LIBS)
 	rm -f $(kde_engine_HANDOFF_VIEWS)
 	mkdir -p $(kde_engine_HANDOFF)
 	$(foreach corner,$(HANDOFF_CORNERS), \
 	  VIEWS_SDC=$(abspath constraints/kde_engine.views.sdc) VIEWS_DIR=$(abspath $(kde_engine_HANDOFF)) \
 	  VIEWS_SPEF=$(abspath $(kde_engine_EXTRACTION)/parasitics/$(HANDOFF_EXTRACTION_$(corner)).spef) \
-	  $(kde_engine_FLOW) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(HANDOFF_THREADS) CORNERS=$(corner) \
+	  $(kde_engine_FLOW) FLOW_VARIANT=$(kde_engine_VARIANT) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(HANDOFF_THREADS) CORNERS=$(corner) \
 	    ADDITIONAL_TYP_LIBS="$(abspath $(call handoff_macro_libs,kde_engine,typ))" \
 	    RUN_SCRIPT=$(FLOW_DIR)/common/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views_$(corner) run \
 	    > /dev/null; \
 	  test -s $(kde_engine_HANDOFF)/kde_engine_$(corner).lib \
-	    || { tail -n 20 $(kde_engine_WORK)/logs/$(LAYOUT_KIT)/kde_engine/base/handoff_views_$(corner).log; exit 1; };)
+	    || { tail -n 20 $(kde_engine_WORK)/logs/$(LAYOUT_KIT)/kde_engine/$(kde_engine_VARIANT)/handoff_views_$(corner).log; exit 1; };)
 	test -s $(kde_engine_HANDOFF)/kde_engine.lef
 
 # ----------------------------------------------------------------------------
@@ -205,7 +205,7 @@ handoff-set: $(HANDOFF_FILES)
 	  $(foreach level,$(LEVELS),handoff-database-$(level))
 	$(foreach level,$(LEVELS),schema_$(level)=$$($(PYTHON) scripts/odb_schema.py $($(level)_HANDOFF)/$(level).odb) &&) \
 	{ echo "source $$(git describe --always --dirty --abbrev=40)"; \
-	  $(foreach level,$(LEVELS),echo "layout $(level) 6_final.def $$(sha256sum < $($(level)_RESULTS)/6_final.def | cut -d' ' -f1)";) \
+	  $(foreach level,$(LEVELS),echo "layout $(level) 6_final.def $$(sha256sum < $($(level)_SIGNED)/6_final.def | cut -d' ' -f1)";) \
 	  $(foreach level,$(LEVELS),echo "database $(level) $(level)/$(level).odb schema $$schema_$(level)";) \
 	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)); } > $(HANDOFF)/MANIFEST.txt
 
@@ -222,7 +222,7 @@ HANDOFF_CHECK_ARGS = --limits $(HANDOFF_LIMITS) --views $(kde_engine_HANDOFF) --
   --slow-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_slow).lib \
   --typ-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_typ).lib \
   --fast-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_fast).lib \
-  --def $(kde_engine_RESULTS)/6_final.def --keep-out u_rx_phy:$(HANDOFF_PHY_RING) --phy-lef $(PHY_LEF) \
+  --def $(kde_engine_SIGNED)/6_final.def --keep-out u_rx_phy:$(HANDOFF_PHY_RING) --phy-lef $(PHY_LEF) \
   --libs-slow $(call handoff_libs,kde_engine,slow) --libs-typ $(call handoff_libs,kde_engine,typ) \
   --libs-fast $(call handoff_libs,kde_engine,fast)
 
@@ -236,7 +236,7 @@ handoff-check:
 # sign-off's conditions within the measured bounds of the views' model. The
 # views and the netlist are also compared at every budget port and corner.
 # Run after make signoff and make handoff.
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/kde_engine
+HANDOFF_SIGNOFF ?= $(kde_engine_SIGNOFF)
 
 .PHONY: handoff-compare
 handoff-compare:
@@ -252,6 +252,6 @@ handoff-compare:
 .PHONY: handoff-doc
 handoff-doc:
 	$(PYTHON) scripts/handoff_tables.py --doc doc/integration.rst --views $(kde_engine_HANDOFF) \
-	  --top kde_engine --manifest $(HANDOFF)/MANIFEST.txt --def $(kde_engine_RESULTS)/6_final.def \
+	  --top kde_engine --manifest $(HANDOFF)/MANIFEST.txt --def $(kde_engine_SIGNED)/6_final.def \
 	  --phy-lef $(PHY_LEF) --keep-out u_rx_phy:$(HANDOFF_PHY_RING) \
 	  --chains $(kde_engine_REPORTS)/scan_chains.txt --partition-chains $(kde_partition_REPORTS)/scan_chains.txt

@@ -27,7 +27,7 @@ final-checks:
 # the nominal values only.
 FLAT_TOP_SPEFS       ?= $(BUILD)/parasitics/kde_engine
 FLAT_PARTITION_SPEFS ?= $(BUILD)/parasitics/kde_partition
-FLAT_TOP             ?= $(kde_engine_RESULTS)/6_final
+FLAT_TOP             ?= $(kde_engine_SIGNED)/6_final
 FLAT_PARTITION       ?= $(kde_partition_RESULTS)/6_final
 FLAT_DIR             ?= $(CHECKS_DIR)/flat_timing
 
@@ -194,7 +194,7 @@ spare-check:
 	@status=0; \
 	$(foreach level,$(SPARE_LEVELS), \
 	  rm -f $(SPARE_DIR)/$(level).tsv; \
-	  SPARE_LEVEL=$(level) SPARE_DB=$($(level)_RESULTS)/6_final.odb \
+	  SPARE_LEVEL=$(level) SPARE_DB=$($(level)_SIGNED)/6_final.odb \
 	  SPARE_CONFIG=$(FLOW_DIR)/$(level)/config.mk SPARE_SDC=$($(level)_SDC) \
 	  SPARE_SHARE_TOLERANCE=$(SPARE_SHARE_TOLERANCE) SPARE_TIE_LOADS=$(SPARE_TIE_LOADS) \
 	  SPARE_LIST=$(SPARE_DIR)/$(level).tsv \
@@ -215,7 +215,7 @@ spare-table:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) spare-check 2>&1 | grep -E '^(PASS|FAIL)  [a-z_]+: spare'; true
 	$(PYTHON) scripts/spare_table.py --out $(SPARE_DIR)/spare_cells.rst $(if $(SPARE_DOC),--doc $(SPARE_DOC)) \
 	  $(foreach level,$(SPARE_LEVELS),--level $(level) $(SPARE_DIR)/$(level).tsv $(SPARE_DIR)/$(level).log \
-	    $($(level)_RESULTS)/6_final.def)
+	    $($(level)_SIGNED)/6_final.def)
 
 # ----------------------------------------------------------------------------
 # Stricter antenna deck

@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# eco.mk : release 1.3 change on the release 1.2 top
+# ----------------------------------------------------------------------------
+# Included by the Makefile after flow/flow.mk. The RTL and bench in rtl/ and
+# tb/ stay those of release 1.2, so the top rebuilds to the routed layout
+# that the change starts from. The change's patches apply to a copy.
+
+ECO_SOURCE   := $(BUILD)/eco/source
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_COPIED   := rtl tb
+
+# Release 1.2's routed top (6_final.def, sha256)
+ECO_START_SHA := 814683bab470f60c6a293b3c2f354c055f128ab86228f9a290ef5be445078e4b
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+# The copy's design file names the copied sources, so sign-off runs the
+# bench, coverage and mutants on the changed RTL.
+$(BUILD)/eco/stamps/source: $(ECO_PATCHES) design.json $(shell find $(ECO_COPIED) -type f) FORCE
+	$(call content_stamp,rm -rf $(ECO_SOURCE))
+
+$(ECO_SOURCE)/design.json: $(BUILD)/eco/stamps/source
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	sed -E 's#"(rtl|tb)/#"$(ECO_SOURCE)/\1/#' design.json > $@
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/design.json
+
+ECO_ENGINE_RTL := $(addprefix $(ECO_SOURCE)/,$(ENGINE_RTL))
+$(ECO_ENGINE_RTL): $(ECO_SOURCE)/design.json
+
+# The project's simulations run the release's sources
+SIM_ROOT := $(ECO_SOURCE)
+xcheck random-start gate-check: $(ECO_SOURCE)/design.json
+
+# ----------------------------------------------------------------------------
+# Synthesis of the changed RTL
+# ----------------------------------------------------------------------------
+# Sign-off's equivalence check compares the changed layout with it, and the
+# next base change starts from it.
+ECO_SYNTH := $(BUILD)/eco/synth/synth.v
+
+$(BUILD)/eco/stamps/synth: kde_engine_RTL = $(ECO_ENGINE_RTL)
+$(BUILD)/eco/stamps/synth: $(ECO_ENGINE_RTL) constraints/kde_engine.func.sdc tools/synth.tcl \
+    $(PHY_SLOW_LIB) $(PHY_LEF) FORCE
+	$(call content_stamp,,$(call synth_settings,kde_engine))
+
+$(ECO_SYNTH): kde_engine_RTL = $(ECO_ENGINE_RTL)
+$(ECO_SYNTH): $(BUILD)/eco/stamps/synth
+	$(call synthesize_level,kde_engine)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)
+
+# ----------------------------------------------------------------------------
+# Metal-only change of the routed top
+# ----------------------------------------------------------------------------
+# The stage starts from the top's routed database only if its DEF is release
+# 1.2's, and writes the changed layout as the flow's fill stage of its own
+# variant, from which the flow's final report and GDS merge follow.
+kde_engine_ECO_RESULTS := $(kde_engine_WORK)/results/$(LAYOUT_KIT)/kde_engine/eco
+kde_engine_ECO_REPORTS := $(kde_engine_WORK)/reports/$(LAYOUT_KIT)/kde_engine/eco
+ECO_REPORT             := $(kde_engine_ECO_REPORTS)/eco_change.txt
+
+$(BUILD)/kde_engine/stamps/eco: eco/results_saturate.tcl $(kde_engine_FINAL_DEF) FORCE
+	$(call content_stamp,rm -f $(kde_engine_ECO_RESULTS)/6_1_fill.odb)
+
+$(kde_engine_ECO_RESULTS)/6_1_fill.odb: $(BUILD)/kde_engine/stamps/eco
+	@test "$$(sha256sum < $(kde_engine_FINAL_DEF) | cut -c1-64)" = "$(ECO_START_SHA)" \
+	  || { echo "eco: FAIL, $(kde_engine_FINAL_DEF) is not release 1.2's routed top ($(ECO_START_SHA))"; exit 1; }
+	@echo "eco: start is release 1.2's routed top (sha256 $(ECO_START_SHA))"
+	mkdir -p $(kde_engine_ECO_RESULTS) $(kde_engine_ECO_REPORTS)
+	ECO_START=$(kde_engine_RESULTS)/6_final.odb ECO_START_SDC=$(kde_engine_RESULTS)/6_final.sdc \
+	  ECO_COUNTER=u_regport_core.result_count_q ECO_CLUSTERS_FIRST=register_port \
+	  ECO_REPORT=$(ECO_REPORT) \
+	  $(kde_engine_FLOW) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) \
+	    RUN_SCRIPT=$(abspath eco/results_saturate.tcl) RUN_LOG_NAME_STEM=eco_change run
+	cp $(kde_engine_RESULTS)/6_final.sdc $(kde_engine_ECO_RESULTS)/6_1_fill.sdc
+
+$(kde_engine_ECO_RESULTS)/6_final.def: $(kde_engine_ECO_RESULTS)/6_1_fill.odb
+	$(kde_engine_FLOW) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) do-6_report do-gds
+
+.PHONY: kde_engine-eco
+kde_engine-eco: $(kde_engine_ECO_RESULTS)/6_final.def
+
+# Release 1.3 signs off the changed top, so the checks of the routed layouts
+# and the hand-off read it.
+kde_engine_SIGNED  := $(kde_engine_ECO_RESULTS)
+kde_engine_VARIANT := eco
+kde_engine_CONFIG  := signoff/kde_engine_eco.toml
+kde_engine_SIGNOFF := $(BUILD)/signoff/kde_engine_eco
+
+$(kde_engine_FINAL_DEF): kde_engine-final
