@@ -66,8 +66,8 @@ layout: kde_partition-final kde_partition-abstract kde_engine-final kde_engine-e
 handoff: layout
 	$(MAKE) --no-print-directory handoff-set
 
-# The README's picture, rendered from the top's final DEF
-doc/layout.png: kde_engine-picture
+# The README's picture, rendered from the signed-off top's final DEF
+doc/layout.png: kde_engine-eco kde_engine-picture
 	cp $(kde_engine_REPORTS)/6_final.png $@
 
 # Each run empties its own folder, so the checks of the routed layouts and the

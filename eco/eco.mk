@@ -80,12 +80,30 @@ $(kde_engine_ECO_RESULTS)/6_1_fill.odb: $(BUILD)/kde_engine/stamps/eco
 	  $(kde_engine_FLOW) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) \
 	    RUN_SCRIPT=$(abspath eco/results_saturate.tcl) RUN_LOG_NAME_STEM=eco_change run
 	cp $(kde_engine_RESULTS)/6_final.sdc $(kde_engine_ECO_RESULTS)/6_1_fill.sdc
+	cp $(kde_engine_RESULTS)/6_final.sdc $(kde_engine_ECO_RESULTS)/6_final.sdc
+
+# The slack of the changed paths before and after, with the flow's own
+# extraction of each layout (sign-off's figures are in its reports)
+eco_slack = SLACK_DB=$(1)/6_final.odb SLACK_SDC=$(1)/6_final.sdc SLACK_SPEF=$(1)/6_final.spef \
+  SLACK_OUT=$(kde_engine_ECO_REPORTS)/slack_$(2).txt ECO_COUNTER=u_regport_core.result_count_q \
+  ECO_ENABLE_ROOT=$$(sed -n 's/^enable: root \([^ ]*\) .*/\1/p' $(ECO_REPORT)) \
+  $(kde_engine_FLOW) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) \
+    RUN_SCRIPT=$(abspath eco/changed_slack.tcl) RUN_LOG_NAME_STEM=eco_slack_$(2) run > /dev/null
 
 $(kde_engine_ECO_RESULTS)/6_final.def: $(kde_engine_ECO_RESULTS)/6_1_fill.odb
 	$(kde_engine_FLOW) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) do-6_report do-gds
 
+ECO_SLACK := $(kde_engine_ECO_REPORTS)/slack_after.txt
+
+$(ECO_SLACK): $(kde_engine_ECO_RESULTS)/6_final.def eco/changed_slack.tcl
+	rm -f $(kde_engine_ECO_REPORTS)/slack_*.txt
+	$(call eco_slack,$(kde_engine_RESULTS),before)
+	$(call eco_slack,$(kde_engine_ECO_RESULTS),after)
+	@echo "slack of the changed paths, flow's extraction, before and after:"
+	@cat $(kde_engine_ECO_REPORTS)/slack_before.txt $(kde_engine_ECO_REPORTS)/slack_after.txt
+
 .PHONY: kde_engine-eco
-kde_engine-eco: $(kde_engine_ECO_RESULTS)/6_final.def
+kde_engine-eco: $(ECO_SLACK)
 
 # Release 1.3 signs off the changed top, so the checks of the routed layouts
 # and the hand-off read it.
@@ -95,3 +113,18 @@ kde_engine_CONFIG  := signoff/kde_engine_eco.toml
 kde_engine_SIGNOFF := $(BUILD)/signoff/kde_engine_eco
 
 $(kde_engine_FINAL_DEF): kde_engine-final
+
+# ----------------------------------------------------------------------------
+# The changed RTL through the whole flow
+# ----------------------------------------------------------------------------
+# Not signed off in release 1.3: the start of the next base change, which
+# rebuilds every layer from the changed RTL.
+kde_engine_NEXT_RESULTS := $(kde_engine_WORK)/results/$(LAYOUT_KIT)/kde_engine/next
+
+.PHONY: kde_engine-next
+kde_engine-next: $(ECO_SYNTH) $(kde_engine_BLOCKS)
+	mkdir -p $(kde_engine_NEXT_RESULTS)
+	cmp -s $(ECO_SYNTH) $(kde_engine_NEXT_RESULTS)/1_2_yosys.v || cp $(ECO_SYNTH) $(kde_engine_NEXT_RESULTS)/1_2_yosys.v
+	cmp -s $(kde_engine_SDC) $(kde_engine_NEXT_RESULTS)/1_2_yosys.sdc || cp $(kde_engine_SDC) $(kde_engine_NEXT_RESULTS)/1_2_yosys.sdc
+	$(kde_engine_FLOW) FLOW_VARIANT=next SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH)) \
+	  -o $(kde_engine_NEXT_RESULTS)/1_1_yosys_canonicalize.rtlil OPENROAD_EXE=$(PNR_EXE) finish

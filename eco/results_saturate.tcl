@@ -204,31 +204,6 @@ note "enable pins in the incrementer: [join [lmap iterm $enable_pins {
 note "enable loads kept: [join $other_loads {, }]"
 
 # ============================================================================
-# Slack of the changed paths
-# ============================================================================
-# Setup at slow and hold at fast, into the counter and through the enable's
-# root, which also serves loads outside the incrementer
-proc changed_slack {when} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set ends [get_pins -of_objects [get_cells $::env(ECO_COUNTER)*] -filter "direction == input"]
-  set ends [lsearch -all -inline -glob [lmap pin $ends {get_full_name $pin}] */D]
-  foreach {label options} [list counter [list -to [get_pins $ends]] \
-                                enable  [list -through [get_nets [$::root getName]]]] {
-    foreach {corner delay} {slow max fast min} {
-      set path [find_timing_paths {*}$options -path_delay $delay -corner $corner -group_path_count 1]
-      if {[llength $path] == 0} {
-        fail "no $delay path $label at $corner"
-      }
-      set slack [format %.3f [get_property [lindex $path 0] slack]]
-      set end [get_full_name [get_property [lindex $path 0] endpoint]]
-      note "slack $when: $label, $corner [expr {$delay eq {max} ? {setup} : {hold}}] $slack ns at $end"
-    }
-  }
-}
-
-changed_slack before
-
-# ============================================================================
 # The patch
 # ============================================================================
 # The incrementer folds the enable into its carry chain, so its carry into
@@ -246,10 +221,13 @@ set patch {
   low_10_11    NAND2 {10 11}
   low_12_13    NAND2 {12 13}
   low_14_15    NAND2 {14 15}
-  high_0_5     NOR3  {low_0_1 low_2_3 low_4_5}
-  high_6_11    NOR3  {low_6_7 low_8_9 low_10_11}
-  low_0_11     NAND2 {high_0_5 high_6_11}
-  full         NOR3  {low_0_11 low_12_13 low_14_15}
+  high_0_3     NOR2  {low_0_1 low_2_3}
+  high_4_7     NOR2  {low_4_5 low_6_7}
+  high_8_11    NOR2  {low_8_9 low_10_11}
+  high_12_15   NOR2  {low_12_13 low_14_15}
+  low_0_7      NAND2 {high_0_3 high_4_7}
+  low_8_15     NAND2 {high_8_11 high_12_15}
+  full         NOR2  {low_0_7 low_8_15}
   enable_n     OR2   {enable full}
 }
 
@@ -261,13 +239,12 @@ set patch {
 set serves {
   NAND2 {sg13g2_nand2_1 {A B} sg13g2_o21ai_1 {A1 B1} sg13g2_a21oi_1 {A1 A2} sg13g2_a22oi_1 {A1 A2}}
   NOR2  {sg13g2_nor2_1 {A B} sg13g2_nor3_1 {A B} sg13g2_a21oi_1 {{A1 A2} B1} sg13g2_a22oi_1 {{A1 A2} {B1 B2}}}
-  NOR3  {sg13g2_nor3_1 {A B C}}
   OR2   {sg13g2_mux2_1 {A0 {A1 S}}}
 }
 
 # Free spare gates: every input on a tie cell and the output open
 set tie_master sg13g2_tielo
-set free {}
+set free [dict create]
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} {
     continue
@@ -287,38 +264,150 @@ foreach inst [$block getInsts] {
     }
   }
   if {$usable} {
-    set cluster [regsub {_[0-9]+_[0-9]+$} [string range [$inst getName] 6 end] {}]
-    set first [expr {$cluster eq $::env(ECO_CLUSTERS_FIRST) ? 0 : 1}]
-    lappend free [list $first [distance [center $inst] $middle] $inst $cluster]
+    dict set free [$inst getName] $inst
   }
 }
-set free [lsort -real -index 1 $free]
-set free [lsort -integer -index 0 $free]
 
-# Scarce classes take their cells first
-set chosen [dict create]
-set used [dict create]
-foreach class {NOR3 OR2 NOR2 NAND2} {
-  foreach {name gate_class inputs} $patch {
-    if {$gate_class ne $class} {
-      continue
-    }
-    set found 0
-    foreach candidate $free {
-      lassign $candidate first reach inst cluster
-      set master [[$inst getMaster] getName]
-      if {[dict exists $used [$inst getName]] || ![dict exists [dict get $serves $class] $master]} {
-        continue
+# ============================================================================
+# Choice of spares
+# ============================================================================
+# Each gate of the patch takes the free spare that keeps the patch's wire
+# shortest, measured as the sum of its nets' bounding boxes. The gates are
+# first placed one by one from the count bits on, and then moved or swapped
+# while that shortens the wire. Between equal choices the register-port
+# clusters come first, then the spares nearest the counter.
+set fixed [dict create enable [center [driver $enable]]]
+for {set bit 0} {$bit < $width} {incr bit} {
+  dict set fixed $bit [center [dict get $flops $bit]]
+}
+set load_points [lmap iterm $enable_pins {center [$iterm getInst]}]
+
+# Nets of the patch: the gate that drives each, and the gates and fixed
+# points that it reaches
+set nets [dict create]
+foreach {name class inputs} $patch {
+  dict lappend nets $name gate:$name
+  foreach input $inputs {
+    dict lappend nets $input gate:$name
+  }
+}
+dict for {term pins} $nets {
+  if {[dict exists $fixed $term]} {
+    dict set nets $term [linsert $pins 0 [dict get $fixed $term]]
+  }
+}
+dict lappend nets enable_n {*}$load_points
+
+proc patch_wire {place} {
+  set total 0.0
+  dict for {term pins} $::nets {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      if {[string match gate:* $pin]} {
+        set gate [string range $pin 5 end]
+        if {![dict exists $place $gate]} {
+          continue
+        }
+        set pin [dict get $::spot [dict get $place $gate]]
       }
-      dict set used [$inst getName] 1
-      dict set chosen $name [list $inst [dict get [dict get $serves $class] $master] $cluster $reach]
-      set found 1
-      break
+      lappend xs [lindex $pin 0]
+      lappend ys [lindex $pin 1]
     }
-    if {!$found} {
-      fail "no free spare cell serves $class for $name"
+    if {[llength $xs] > 1} {
+      set total [expr {$total + [::tcl::mathfunc::max {*}$xs] - [::tcl::mathfunc::min {*}$xs] \
+                                + [::tcl::mathfunc::max {*}$ys] - [::tcl::mathfunc::min {*}$ys]}]
     }
   }
+  return $total
+}
+
+set spot [dict create]
+set rank [dict create]
+dict for {name inst} $free {
+  dict set spot $name [center $inst]
+  set cluster [regsub {_[0-9]+_[0-9]+$} [string range $name 6 end] {}]
+  dict set rank $name [list [expr {$cluster eq $::env(ECO_CLUSTERS_FIRST) ? 0 : 1}] \
+                            [distance [center $inst] $middle]]
+}
+proc serves_class {name class} {
+  return [dict exists [dict get $::serves $class] [[[dict get $::free $name] getMaster] getName]]
+}
+proc better {cost rank best best_rank} {
+  if {$cost < $best - 0.001} {
+    return 1
+  }
+  return [expr {$cost < $best + 0.001 && $rank < $best_rank}]
+}
+
+set class_of [dict create]
+foreach {name class inputs} $patch {
+  dict set class_of $name $class
+}
+set place [dict create]
+set taken [dict create]
+foreach {name class inputs} $patch {
+  set best {}
+  dict for {candidate inst} $free {
+    if {[dict exists $taken $candidate] || ![serves_class $candidate $class]} {
+      continue
+    }
+    set cost [patch_wire [dict merge $place [dict create $name $candidate]]]
+    if {$best eq {} || [better $cost [dict get $rank $candidate] $best_cost $best_rank]} {
+      lassign [list $candidate $cost [dict get $rank $candidate]] best best_cost best_rank
+    }
+  }
+  if {$best eq {}} {
+    fail "no free spare cell serves $class for $name"
+  }
+  dict set place $name $best
+  dict set taken $best $name
+}
+set first_wire [patch_wire $place]
+
+set moved 1
+for {set round 0} {$moved && $round < 20} {incr round} {
+  set moved 0
+  foreach {name class inputs} $patch {
+    set cost [patch_wire $place]
+    set best {}
+    dict for {candidate inst} $free {
+      if {$candidate eq [dict get $place $name] || ![serves_class $candidate $class]} {
+        continue
+      }
+      set trial [dict replace $place $name $candidate]
+      if {[dict exists $taken $candidate]} {
+        set other [dict get $taken $candidate]
+        if {![serves_class [dict get $place $name] [dict get $class_of $other]]} {
+          continue
+        }
+        dict set trial $other [dict get $place $name]
+      }
+      set trial_cost [patch_wire $trial]
+      if {$trial_cost < $cost - 0.001 && ($best eq {} || $trial_cost < $best_cost)} {
+        lassign [list $trial $trial_cost] best best_cost
+      }
+    }
+    if {$best ne {}} {
+      set place $best
+      set taken [dict create]
+      dict for {gate candidate} $place {
+        dict set taken $candidate $gate
+      }
+      set moved 1
+    }
+  }
+}
+note "spares chosen: patch wire [format %.0f $first_wire] um placed one by one,\
+  [format %.0f [patch_wire $place]] um after $round rounds of moves"
+
+set chosen [dict create]
+foreach {name class inputs} $patch {
+  set candidate [dict get $place $name]
+  set inst [dict get $free $candidate]
+  set cluster [regsub {_[0-9]+_[0-9]+$} [string range $candidate 6 end] {}]
+  dict set chosen $name [list $inst [dict get [dict get $serves $class] [[$inst getMaster] getName]] \
+                              $cluster [distance [center $inst] $middle]]
 }
 
 # ============================================================================
@@ -426,7 +515,6 @@ note "antenna violations after routing: $antenna_nets"
 # ============================================================================
 global_connect
 
-changed_slack after
 
 if {![design_is_routed]} {
   fail "the design has unrouted nets after the change"

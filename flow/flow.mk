@@ -118,7 +118,7 @@ $(1)-final: $(1)-route
 
 .PHONY: $(1)-picture
 $(1)-picture: $(1)-final
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$($(1)_RESULTS)/6_final.def LAYOUT_WIDTH=1400 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$($(1)_SIGNED)/6_final.def LAYOUT_WIDTH=1400 \
 	  LAYOUT_IMAGE=$$($(1)_REPORTS)/6_final.png \
 	  $$($(1)_FLOW) OPENROAD_EXE=$$(PICTURE_EXE) RUN_SCRIPT=$$(FLOW_DIR)/common/picture.tcl \
 	  RUN_LOG_NAME_STEM=6_picture run
