@@ -201,6 +201,32 @@ proc spares_of { kinds } {
   return $found
 }
 
+# A gate is used once its output drives a net with loads. Its cell still
+# counts in the cluster.
+set used [dict create]
+foreach inst [spares_of {gate}] {
+  foreach pin [signal_pins [$inst getMaster] OUTPUT] {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] in {OUTPUT INOUT}} {
+        incr loads
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      dict set used [$inst getName] $net
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Net tracing
 # ----------------------------------------------------------------------------
@@ -415,6 +441,9 @@ foreach inst $spares {
   dict incr by_master [[$inst getMaster] getName]
   dict incr clusters [dict get $cluster_of $name]
   dict incr cluster_kinds "[dict get $cluster_of $name] [dict get $kind_of $name]"
+  if {[dict exists $used $name]} {
+    dict incr cluster_kinds "[dict get $cluster_of $name] used"
+  }
 }
 
 # Cluster names run in the order of the configuration
@@ -440,11 +469,11 @@ foreach cluster [dict keys $clusters] {
 
 foreach cluster $ordered {
   set counts {}
-  foreach kind {flop diode tie gate} {
+  foreach kind {flop diode tie gate used} {
     set key "$cluster $kind"
     lappend counts [expr {[dict exists $cluster_kinds $key] ? [dict get $cluster_kinds $key] : 0}]
   }
-  lassign $counts flops diodes ties gates
+  lassign $counts flops diodes ties gates used_gates
   set total [dict get $clusters $cluster]
   set problems {}
   if {$total < $spare_min} {
@@ -457,8 +486,8 @@ foreach cluster $ordered {
   if {$flops < [llength [dict get $cluster_domains [cluster_base $cluster]]]} {
     lappend problems "fewer flops than domains"
   }
-  check {[llength $problems] == 0} [format "%-18s %3d cells: flops %d, diodes %d, ties %d, gates %d%s" \
-    $cluster $total $flops $diodes $ties $gates [expr {[llength $problems] ? ", [join $problems {, }]" : ""}]]
+  check {[llength $problems] == 0} [format "%-18s %3d cells: flops %d, diodes %d, ties %d, gates %2d, used %d%s" \
+    $cluster $total $flops $diodes $ties $gates $used_gates [expr {[llength $problems] ? ", [join $problems {, }]" : ""}]]
 }
 
 foreach master [lsort [dict keys $by_master]] {
@@ -479,6 +508,9 @@ set tied 0
 set untied {}
 set tie_nets [dict create]
 foreach inst [spares_of {flop gate}] {
+  if {[dict exists $used [$inst getName]]} {
+    continue
+  }
   set master [$inst getMaster]
   set pins [expr {[dict get $kind_of [$inst getName]] eq "flop" ? {D} : [signal_pins $master INPUT]}]
   foreach pin $pins {
@@ -504,7 +536,72 @@ foreach inst [spares_of {flop gate}] {
   }
 }
 check {$tied > 0 && [llength $untied] == 0} \
-  "$tied spare gate inputs and flop D pins tied by spare ties[expr {[llength $untied] ? ", [llength $untied] not: [first $untied]" : ""}]"
+  "$tied inputs of free spare gates and flop D pins tied by spare ties[expr {[llength $untied] ? ", [llength $untied] not: [first $untied]" : ""}]"
+
+# Used gates: each input on a functional net or on its own cluster's tie
+set functional 0
+set kept 0
+set misused {}
+dict for {name output} $used {
+  set inst [$block findInst $name]
+  set cluster [dict get $cluster_of $name]
+  set driven 0
+  foreach pin [signal_pins [$inst getMaster] INPUT] {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      lappend misused "$name/$pin open"
+      continue
+    }
+    set drivers {}
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] in {INPUT INOUT}} {
+        lappend drivers [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lappend drivers [list pin [$iterm getInst]]
+      }
+    }
+    lassign [lindex $drivers 0] kind driver
+    if {[llength $drivers] != 1} {
+      lappend misused "$name/$pin on [$net getName], driven by [llength $drivers] pins"
+    } elseif {$kind eq "port" || ![is_tie [$driver getMaster]]} {
+      incr functional
+      incr driven
+    } elseif {[dict exists $kind_of [$driver getName]] && [dict get $kind_of [$driver getName]] eq "tie"
+              && [dict get $cluster_of [$driver getName]] eq $cluster} {
+      incr kept
+      dict set tie_nets [$net getName] $net
+    } else {
+      lappend misused "$name/$pin on [$net getName], tied by [$driver getName], not its cluster's spare tie"
+    }
+  }
+  # A gate on ties alone drives a constant, which no change asks of a spare
+  if {$driven == 0} {
+    lappend misused "$name drives [$output getName] from ties alone"
+  }
+  set output_drivers 0
+  foreach bterm [$output getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      incr output_drivers
+    }
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      incr output_drivers
+    }
+  }
+  if {$output_drivers != 1} {
+    lappend misused "[$output getName] of $name has $output_drivers drivers"
+  }
+}
+if {[dict size $used] > 0} {
+  check {[llength $misused] == 0} [format "%d used spare gates: %d inputs on functional nets, %d on their cluster's tie%s" \
+    [dict size $used] $functional $kept [expr {[llength $misused] ? ", [llength $misused] wrong: [first $misused]" : ""}]]
+} else {
+  detail "no spare gate drives a net with loads"
+}
 
 set most 0
 set foreign {}
@@ -528,6 +625,9 @@ check {$most <= $tie_loads} "a spare tie drives at most $most inputs (limit $tie
 set open 0
 set connected {}
 foreach inst [spares_of {gate}] {
+  if {[dict exists $used [$inst getName]]} {
+    continue
+  }
   foreach pin [signal_pins [$inst getMaster] OUTPUT] {
     set net [[$inst findITerm $pin] getNet]
     if {$net eq "NULL"} {
@@ -538,7 +638,7 @@ foreach inst [spares_of {gate}] {
   }
 }
 check {$open > 0 && [llength $connected] == 0} \
-  "$open spare gate outputs open[expr {[llength $connected] ? ", [llength $connected] connected: [first $connected]" : ""}]"
+  "$open outputs of free spare gates open[expr {[llength $connected] ? ", [llength $connected] connected: [first $connected]" : ""}]"
 
 set free 0
 set diode_nets {}
@@ -693,7 +793,8 @@ check {[llength $missing] == 0} \
 # Logic is every standard cell that is no tie, spare, clock-tree cell or
 # repeater inserted by repair. A cell in a soft blockage (the channels)
 # is reported apart and not judged. Distances run centre to centre to the
-# nearest spare gate or flop.
+# nearest spare gate or flop. The reach to the free gates alone is only
+# reported, as the measure for the clusters of the next base change.
 puts "Reach"
 set blockages {}
 foreach blockage [$block getBlockages] {
@@ -719,14 +820,18 @@ proc in_soft { x y } {
 }
 
 set targets {}
+set free_targets {}
 foreach inst [spares_of {flop gate}] {
   lappend targets [list {*}[centre $inst] [$inst getName]]
+  if {[dict get $kind_of [$inst getName]] eq "gate" && ![dict exists $used [$inst getName]]} {
+    lappend free_targets [lindex $targets end]
+  }
 }
 
-proc nearest { x y } {
+proc nearest { x y targets } {
   set best {}
   set best_d 1e30
-  foreach target $::targets {
+  foreach target $targets {
     lassign $target tx ty name
     set d [expr {hypot($x - $tx, $y - $ty)}]
     if {$d < $best_d} {
@@ -740,6 +845,8 @@ proc nearest { x y } {
 set reach [dict create logic {0 {} {} 0} channel {0 {} {} 0}]
 set counted [dict create logic 0 channel 0]
 set beyond {}
+set free_reach {0 {}}
+set free_beyond 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -750,9 +857,18 @@ foreach inst [$block getInsts] {
   lassign [centre $inst] x y
   set group [expr {[in_soft $x $y] ? "channel" : "logic"}]
   dict incr counted $group
-  lassign [nearest $x $y] d tx ty target
+  lassign [nearest $x $y $targets] d tx ty target
   if {$group eq "logic" && [um $d] > $spare_reach} {
     lappend beyond [list [um $d] $name $target]
+  }
+  if {$group eq "logic" && [llength $free_targets] > 0} {
+    lassign [nearest $x $y $free_targets] free_d free_x free_y free_target
+    if {[um $free_d] > $spare_reach} {
+      incr free_beyond
+    }
+    if {$free_d > [lindex $free_reach 0]} {
+      set free_reach [list $free_d $name $free_target]
+    }
   }
   if {$d > [lindex [dict get $reach $group] 0]} {
     dict set reach $group [list $d $name $target [expr {abs($x - $tx) + abs($y - $ty)}]]
@@ -764,6 +880,13 @@ check {[dict get $counted logic] > 0 && [llength $beyond] == 0} [format \
   [dict get $counted logic] [llength $beyond] $spare_reach $name [um $d] $target [um $manhattan]]
 foreach item [lrange [lsort -real -decreasing -index 0 $beyond] 1 4] {
   detail [format "also %s, %.1f um from %s" [lindex $item 1] [lindex $item 0] [lindex $item 2]]
+}
+if {[llength $free_targets] > 0} {
+  lassign $free_reach d name target
+  detail [format "to the %d free spare gates alone, reported and not judged: %d logic cells farther than %g um, farthest %s, %.1f um from %s" \
+    [llength $free_targets] $free_beyond $spare_reach $name [um $d] $target]
+} else {
+  detail "no free spare gate left, so no reach to the free gates (reported and not judged)"
 }
 lassign [dict get $reach channel] d name target manhattan
 if {[dict get $counted channel] > 0} {
@@ -813,7 +936,7 @@ foreach {kind what} {hard "the keep-out (hard blockages)" partial "the bank mout
 # ----------------------------------------------------------------------------
 if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
   set channel [open $::env(SPARE_LIST) w]
-  puts $channel [join {instance cluster master kind x_um y_um domain chain} \t]
+  puts $channel [join {instance cluster master kind x_um y_um domain chain used} \t]
   set rows {}
   foreach inst $spares {
     regexp {_([0-9]+)$} [$inst getName] -> serial
@@ -824,11 +947,36 @@ if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
     set name [$inst getName]
     lassign [centre $inst] x y
     lassign [expr {[dict exists $flop_rows $name] ? [dict get $flop_rows $name] : {- -}}] domain chain
+    set output [expr {[dict exists $used $name] ? [[dict get $used $name] getName] : "-"}]
     puts $channel [join [list $name [dict get $cluster_of $name] [[$inst getMaster] getName] \
-      [dict get $kind_of $name] [format %.2f [um $x]] [format %.2f [um $y]] $domain $chain] \t]
+      [dict get $kind_of $name] [format %.2f [um $x]] [format %.2f [um $y]] $domain $chain $output] \t]
   }
   close $channel
 }
+
+# ----------------------------------------------------------------------------
+# Used and free gates
+# ----------------------------------------------------------------------------
+set names {}
+foreach cluster $ordered {
+  foreach name [lsort -dictionary [dict keys $used]] {
+    if {[dict get $cluster_of $name] eq $cluster} {
+      lappend names "$name ([[[$block findInst $name] getMaster] getName])"
+    }
+  }
+}
+puts "Used  [dict size $used] spare gates[expr {[dict size $used] ? ": [join $names {, }]" : ""}]"
+set free_masters [dict create]
+foreach inst [spares_of {gate}] {
+  if {![dict exists $used [$inst getName]]} {
+    dict incr free_masters [[$inst getMaster] getName]
+  }
+}
+set names {}
+foreach master [lsort [dict keys $free_masters]] {
+  lappend names "[dict get $free_masters $master] $master"
+}
+puts "Free  [llength $free_targets] of [llength [spares_of {gate}]] spare gates left[expr {[llength $names] ? ": [join $names {, }]" : ""}]"
 
 if {$failures > 0} {
   puts "FAIL  $level: spare cells, $failures failed"

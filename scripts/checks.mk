@@ -181,8 +181,9 @@ phy-report:
 # ----------------------------------------------------------------------------
 # Each level's routed database against the spare settings of its config.mk.
 # The spare count may stray 25% from SPARE_SHARE, and a tie drives at most
-# eight inputs, as the flow ties them. Each run also lists the spares for
-# the tables of the integration notes.
+# eight inputs, as the flow ties them. A gate whose output drives loads is
+# taken as used by a metal-only change and judged by its inputs instead.
+# Each run also lists the spares for the tables of the integration notes.
 SPARE_LEVELS          ?= $(LEVELS)
 SPARE_DIR             ?= $(CHECKS_DIR)/spares
 SPARE_SHARE_TOLERANCE ?= 0.25
@@ -200,7 +201,7 @@ spare-check:
 	  SPARE_LIST=$(SPARE_DIR)/$(level).tsv \
 	  $(PNR_EXE) -threads $(SPARE_THREADS) -no_splash -no_init -exit scripts/check_spares.tcl \
 	    > $(SPARE_DIR)/$(level).log 2>&1 || status=1; \
-	  grep -E '^(Spare|Counts|Ties|Flops|Reach|Placement|ok|FAIL|PASS|      )' $(SPARE_DIR)/$(level).log; \
+	  grep -E '^(Spare|Counts|Ties|Flops|Reach|Placement|Used|Free|ok|FAIL|PASS|      )' $(SPARE_DIR)/$(level).log; \
 	  grep -q '^PASS  $(level): spare cells$$' $(SPARE_DIR)/$(level).log \
 	    || { status=1; grep -q '^FAIL  $(level): spare' $(SPARE_DIR)/$(level).log \
 	         || { tail -n 5 $(SPARE_DIR)/$(level).log; echo "FAIL  $(level): spare check did not finish"; }; };) \

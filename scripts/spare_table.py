@@ -69,7 +69,11 @@ def serial(spare):
     return int(re.search(r"_(\d+)$", spare["instance"]).group(1))
 
 
-def cluster_rows(spares):
+def is_used(spare):
+    return spare.get("used", "-") != "-"
+
+
+def cluster_rows(spares, with_used):
     clusters = {}
     for spare in spares:
         clusters.setdefault(spare["cluster"], []).append(spare)
@@ -86,8 +90,11 @@ def cluster_rows(spares):
         contents = [plural(count["diode"], "diode"), plural(count["tie"], "tie")]
         contents += [f"{number} {master}" if number > 1 else master for master, number in gates.items()]
         flops = [f"{spare['domain']} chain {spare['chain']}" for spare in members if spare["kind"] == "flop"]
-        rows.append([name, f"{x:.1f}, {y:.1f}", str(len(members)),
-                     textwrap.wrap(", ".join(contents), CONTENTS_WIDTH), flops])
+        row = [name, f"{x:.1f}, {y:.1f}", str(len(members)),
+               textwrap.wrap(", ".join(contents), CONTENTS_WIDTH), flops]
+        if with_used:
+            row.append([f"{short(spare['master'])} ({serial(spare)})" for spare in members if is_used(spare)])
+        rows.append(row)
     return rows
 
 
@@ -123,14 +130,23 @@ def main():
         lines = []
         for number, (name, verdict, spares, digest) in enumerate(levels, first):
             clusters = len({spare["cluster"] for spare in spares})
+            gates = sum(spare["kind"] == "gate" for spare in spares)
+            used = sum(is_used(spare) for spare in spares)
+            if used:
+                gate_text = (f"{used} of the {gates} gates are used by a metal-only change, and column Used gives "
+                             f"their cell and serial number. A used gate drives its new net, and each of its "
+                             f"inputs is on a functional net or still on the cluster's tie. The free gates' "
+                             f"outputs are open and their inputs tied low.")
+            else:
+                gate_text = "No gate is used. The gates' outputs are open and their inputs tied low."
             lines += sentence(
                 f"Table {number} lists the {len(spares)} spare cells of {name} in {clusters} clusters, from "
                 f"the routed database of commit {commit} (layout {digest}), as make spare-table writes them "
                 f"(make spare-check: {verdict}). Positions are the mean of the cluster's cell centres. Each "
-                f"flop is given with its clock domain and the scan chain of the level that it lies on. The "
-                f"gates' outputs are open and their inputs tied low.")
-            lines += table(number, f"Spare cells of {name}",
-                           ("Cluster", "x, y (um)", "Cells", "Contents", "Flops"), cluster_rows(spares))
+                f"flop is given with its clock domain and the scan chain of the level that it lies on. "
+                + gate_text)
+            header = ("Cluster", "x, y (um)", "Cells", "Contents", "Flops") + (("Used",) if used else ())
+            lines += table(number, f"Spare cells of {name}", header, cluster_rows(spares, used > 0))
             lines.append("")
         return lines[:-1]
 
