@@ -164,6 +164,54 @@ expect("framing", got, [
 ])
 expect("lost tracks", engine.lost_tracks, 5)
 expect("idle after flush", engine.track_open, False)
+expect("LOST", engine.read(kde.ADDR_LOST), 5)
+expect("RESULTS before the link", engine.read(kde.ADDR_RESULTS), 0)
+expect("taken", engine.take(), 7)
+expect("RESULTS", engine.read(kde.ADDR_RESULTS), 7)
+
+
+# ----------------------------------------------------------------------------
+# Saturating counters
+# ----------------------------------------------------------------------------
+def empty_tracks(first, count):
+    words = []
+    for number in range(first, first + count):
+        words += kde.track_words(number & 0xFF, 0, [0] * 4, [])
+    return words
+
+
+engine = kde.Engine()
+results = engine.run(empty_tracks(0, 0xFFFE))
+expect("empty track result", results[-1], 0xFD0D800000000000)
+expect("taken below the top", engine.take(), 0xFFFE)
+expect("RESULTS at 0xFFFE", engine.read(kde.ADDR_RESULTS), 0xFFFE)
+engine.run(empty_tracks(0xFE, 1))
+engine.take()
+expect("RESULTS 0xFFFE plus one", engine.read(kde.ADDR_RESULTS), 0xFFFF)
+engine.run(empty_tracks(0xFF, 300))
+expect("taken at the top", engine.take(), 300)
+expect("RESULTS past 0xFFFF", engine.read(kde.ADDR_RESULTS), 0xFFFF)
+expect("LOST with no loss", engine.read(kde.ADDR_LOST), 0)
+
+# Four results taken back to back from 0xFFFC
+engine.reset_core()
+expect("RESULTS after core reset", engine.read(kde.ADDR_RESULTS), 0)
+engine.run(empty_tracks(0, 0xFFFC))
+engine.take()
+engine.run(empty_tracks(0xFC, 4))
+expect("burst", engine.take(4), 4)
+expect("RESULTS after a burst across 0xFFFF", engine.read(kde.ADDR_RESULTS), 0xFFFF)
+
+# Headers alone close each track before them with the lost-words flag
+engine = kde.Engine()
+engine.run([kde.h0(k & 0xFF, 0, 1) for k in range(0x10001)])
+expect("LOST past 0xFFFF", engine.read(kde.ADDR_LOST), 0xFFFF)
+expect("lost tracks past 0xFFFF", engine.lost_tracks, 0x10000)
+expect("RESULTS of lost tracks", (engine.take(), engine.read(kde.ADDR_RESULTS)), (0x10000, 0xFFFF))
+engine.reset_core()
+expect("counters after core reset", [engine.read(a) for a in (kde.ADDR_LOST, kde.ADDR_RESULTS)], [0, 0])
+expect("KERNEL and FLOOR after core reset", [engine.read(a) for a in (kde.ADDR_KERNEL, kde.ADDR_FLOOR)],
+       [kde.RESET_SHIFT, kde.RESET_FLOOR])
 
 
 # ----------------------------------------------------------------------------

@@ -17,6 +17,8 @@ TYPE_HEADER12     = 0b11
 
 ADDR_KERNEL       = 0x0002
 ADDR_FLOOR        = 0x0003
+ADDR_LOST         = 0x0005
+ADDR_RESULTS      = 0x0006
 ADDR_MAP          = 0x1000
 ADDR_BANK         = 0x4000
 
@@ -25,6 +27,7 @@ TRACK_SUM_MASK    = (1 << TRACK_SUM_BITS) - 1
 
 RESET_SHIFT       = 8
 RESET_FLOOR       = 1
+COUNT_MAX         = 0xFFFF
 
 RESERVED_HEADER0  = 0x3F00F800
 RESERVED_HEADER12 = 0x30000000
@@ -222,7 +225,7 @@ class Engine:
     """Consumes words as the dispatcher reads them from the hit FIFO.
 
     Memory words that were never loaded are None and raise when a photon
-    reads them.
+    reads them. A closed track's result waits on the link until take().
     """
 
     def __init__(self, pixel_map=None, banks=None, shift=RESET_SHIFT, floor=RESET_FLOOR):
@@ -236,6 +239,9 @@ class Engine:
         self.evaluations = 0
         self.lost_tracks = 0
         self.results = []
+        self.waiting = 0
+        self.lost_count = 0
+        self.result_count = 0
 
     @classmethod
     def from_config(cls, entries):
@@ -316,6 +322,34 @@ class Engine:
     def track_open(self):
         return self.state != IDLE
 
+    # Result link and counters
+    def take(self, count=None):
+        """Takes results on the link, all that wait by default, and returns how many."""
+        waiting = self.waiting if count is None else min(count, self.waiting)
+        self.waiting -= waiting
+        self.result_count = min(COUNT_MAX, self.result_count + waiting)
+        return waiting
+
+    def reset_core(self):
+        """Drops the open track and the results not taken, and clears the core's registers."""
+        self.state = IDLE
+        self.waiting = 0
+        self.shift = RESET_SHIFT
+        self.floor = RESET_FLOOR
+        self.lost_count = 0
+        self.result_count = 0
+
+    def read(self, address):
+        if address == ADDR_KERNEL:
+            return self.shift
+        if address == ADDR_FLOOR:
+            return self.floor
+        if address == ADDR_LOST:
+            return self.lost_count
+        if address == ADDR_RESULTS:
+            return self.result_count
+        raise ValueError("register %04x is not modelled" % address)
+
     def _photon(self, pixel, time):
         index = map_index(self.angle, pixel)
         entry = self.pixel_map[index]
@@ -329,6 +363,8 @@ class Engine:
     def _close(self, lost):
         sums = track_sums(self.photons, self.shift, self.floor)
         self.results.append(result_word(self.track, lost, sums))
+        self.waiting += 1
         if lost:
             self.lost_tracks += 1
+            self.lost_count = min(COUNT_MAX, self.lost_count + 1)
         self.state = IDLE
