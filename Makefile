@@ -101,21 +101,22 @@ release: signoff
 # ----------------------------------------------------------------------------
 # Each run gets its own folder, since a run empties the folder it writes.
 # Coverage runs with the bench.
-bench:
-	$(SIGNOFF) run signoff/kde_engine.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_kde_engine
+bench: eco-synth
+	$(SIGNOFF) run $(kde_engine_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_kde_engine
 	$(SIGNOFF) run signoff/kde_partition.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_kde_partition
 
-mutants:
-	$(SIGNOFF) run signoff/kde_engine.toml --only mutants -j 4 --out $(BUILD)/signoff/mutants_kde_engine
+mutants: eco-synth
+	$(SIGNOFF) run $(kde_engine_CONFIG) --only mutants -j 4 --out $(BUILD)/signoff/mutants_kde_engine
 	$(SIGNOFF) run signoff/kde_partition.toml --only mutants -j 4 --out $(BUILD)/signoff/mutants_kde_partition
 
 # The top is judged on its synthesized netlist, since only the partition is
-# placed in CI.
-early: kde_partition-place $(BUILD)/kde_engine/synth/synth.v
+# placed in CI: the release 1.2 base and the changed RTL of release 1.3.
+early: kde_partition-place $(BUILD)/kde_engine/synth/synth.v eco-synth
 	$(SIGNOFF) run signoff/kde_partition.toml --early $(kde_partition_RESULTS)/3_place.def \
 	  --out $(BUILD)/signoff/early_kde_partition
 	$(SIGNOFF) run signoff/kde_engine.toml --early $(BUILD)/kde_engine/synth/synth.v \
 	  --out $(BUILD)/signoff/early_kde_engine
+	$(SIGNOFF) run $(kde_engine_CONFIG) --early $(ECO_SYNTH) --out $(BUILD)/signoff/early_kde_engine_eco
 
 # ----------------------------------------------------------------------------
 # Continuous integration
