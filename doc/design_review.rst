@@ -247,7 +247,10 @@ layout.
        0.08 pF, some 400 um of wire, in 0.34 ns, so every logic cell lies
        within 200 um of a spare (specification, section 9.4).
      - make spare-check measures the largest distance from a logic cell to a
-       spare on the routed layout of each level.
+       spare on the routed layout of each level. The reach holds for a fix
+       of a few gates only: the change of release 1.3 needed sixteen gates,
+       and the top's clusters hold three each, so it drew on eleven clusters up
+       to 717 um from the counter (open for the next base change).
    * - S4
      - The metal-only change reroutes nets, antenna repair adds diode cells,
        and a new cell breaks the kept base layers.
@@ -255,13 +258,15 @@ layout.
      - Every cluster holds at least two unconnected antenna diodes; the
        change connects them or changes layer, and adds no cell.
      - make spare-check counts the diodes of each cluster on the release 1.2
-       layout. The antenna and frozen checks of the metal-only change belong
-       to release 1.3 and were not run here.
+       layout. In release 1.3 the router mended the rerouted nets' antenna
+       faults with jumpers, so no diode was needed, and sign-off's antenna
+       and frozen checks pass on the changed top with no cell added.
    * - S5
      - A new signal from the dispatcher to a partition runs about 4 mm, past
        a spare buffer's load limit, and the partition has no spare port.
      - medium
      - The metal-only change of release 1.3 stays inside one level; a change
        across the levels is a base change.
-     - Not testable on release 1.2: the change of release 1.3 is to be
-       named inside one level.
+     - The change of release 1.3 (RESULTS saturating) lies inside the top,
+       and sign-off's frozen check on the changed top passes with the
+       partition unchanged.

@@ -621,3 +621,38 @@ low.
    ===============  =============  =====  ==========================================  =================
 
 .. end generated spare cells
+
+11.1 Spares Used by Release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 makes RESULTS saturate at 0xFFFF by metal only in the top
+(specification, section 9.5). It uses the sixteen spare gates of Table 16,
+which decode the full count and OR it into the result counter's enable. The
+partition's spares are all free. At the top, 50 of the 66 spare gates stay
+free: 7 inv_1, 6 inv_2, 7 xor2_1, 6 buf_2, 5 buf_4, 3 mux2_1, 3 nand2_1, 3
+nand3_1, 2 nor2_1, 4 nor3_1, 2 a22oi_1, 1 a21oi_1 and 1 o21ai_1, with every
+spare flop and diode. The free gates alone still lie within 143.3 um of every
+logic cell (make spare-check).
+
+.. table:: Table 16. Spare gates used by release 1.3
+
+   ==========================  ========  ==========================================
+   Spare                       Cell      Function in the change
+   ==========================  ========  ==========================================
+   spare_ranker_2_4            nand2_1   NAND of count bits 0 and 1
+   spare_ranker_0_6            a21oi_1   NAND of bits 2 and 3 (B1 tied low)
+   spare_dispatcher_4_4        a21oi_1   NAND of bits 4 and 5 (B1 tied low)
+   spare_dispatcher_4_5        o21ai_1   NAND of bits 6 and 7 (A2 tied low)
+   spare_dispatcher_6_4        o21ai_1   NAND of bits 8 and 9 (A2 tied low)
+   spare_fifo_control_0_5      nand2_1   NAND of bits 10 and 11
+   spare_result_queue_0_6      a22oi_1   NAND of bits 12 and 13 (B1, B2 tied low)
+   spare_ranker_1_5            nand2_1   NAND of bits 14 and 15
+   spare_ranker_0_4            nor2_1    bits 0 to 3 all ones
+   spare_register_port_2_5     nor2_1    bits 4 to 7 all ones
+   spare_fifo_control_0_6      nor2_1    bits 8 to 11 all ones
+   spare_result_queue_1_6      a22oi_1   bits 12 to 15 all ones (NOR2)
+   spare_register_port_2_7     a21oi_1   NAND of bits 0 to 7 (B1 tied low)
+   spare_fifo_control_1_6      a21oi_1   NAND of bits 8 to 15 (B1 tied low)
+   spare_ranker_2_5            nor2_1    count at 0xFFFF
+   spare_dispatcher_0_4        mux2_1    enable held off at 0xFFFF (OR)
+   ==========================  ========  ==========================================

@@ -28,45 +28,45 @@ asynchronous input bounded by one period and has no hold check (n/a).
    Pin          Setup, slow  Hold, slow  Setup, fast  Hold, fast
    ===========  ===========  ==========  ===========  ==========
    rst_n        7.914        n/a         8.380        n/a
-   rx_data[0]   4.922        0.258       4.886        0.397
-   rx_data[1]   4.916        0.264       4.882        0.401
+   rx_data[0]   4.922        0.257       4.886        0.397
+   rx_data[1]   4.917        0.263       4.882        0.401
    rx_data[2]   4.927        0.253       4.887        0.395
-   rx_data[3]   4.921        0.259       4.884        0.399
+   rx_data[3]   4.922        0.258       4.884        0.399
    rx_data[4]   4.920        0.260       4.883        0.400
-   rx_data[5]   4.920        0.261       4.883        0.400
-   rx_data[6]   4.924        0.255       4.886        0.396
+   rx_data[5]   4.920        0.260       4.883        0.400
+   rx_data[6]   4.925        0.255       4.886        0.396
    rx_data[7]   4.924        0.256       4.886        0.396
-   rx_data[8]   4.915        0.265       4.881        0.401
+   rx_data[8]   4.914        0.266       4.881        0.402
    rx_data[9]   4.922        0.257       4.886        0.397
-   rx_data[10]  4.933        0.246       4.892        0.390
-   rx_data[11]  4.919        0.261       4.884        0.398
+   rx_data[10]  4.938        0.241       4.894        0.388
+   rx_data[11]  4.919        0.260       4.884        0.398
    rx_data[12]  4.912        0.267       4.881        0.402
-   rx_data[13]  4.918        0.262       4.884        0.399
-   rx_data[14]  4.927        0.252       4.890        0.392
-   rx_data[15]  4.925        0.254       4.889        0.393
-   rx_data[16]  4.893        0.285       4.876        0.406
-   rx_data[17]  4.893        0.285       4.877        0.404
-   rx_data[18]  4.917        0.262       4.887        0.395
+   rx_data[13]  4.918        0.261       4.884        0.399
+   rx_data[14]  4.928        0.251       4.891        0.391
+   rx_data[15]  4.926        0.253       4.890        0.392
+   rx_data[16]  4.894        0.284       4.876        0.406
+   rx_data[17]  4.898        0.280       4.879        0.403
+   rx_data[18]  4.918        0.261       4.887        0.395
    rx_data[19]  4.910        0.268       4.884        0.398
-   rx_data[20]  4.920        0.258       4.888        0.394
-   rx_data[21]  4.919        0.260       4.887        0.395
-   rx_data[22]  4.918        0.261       4.887        0.394
-   rx_data[23]  4.918        0.261       4.887        0.395
-   rx_data[24]  4.916        0.262       4.887        0.395
-   rx_data[25]  4.919        0.260       4.887        0.395
+   rx_data[20]  4.925        0.254       4.889        0.393
+   rx_data[21]  4.923        0.255       4.888        0.394
+   rx_data[22]  4.919        0.260       4.888        0.394
+   rx_data[23]  4.918        0.260       4.887        0.395
+   rx_data[24]  4.917        0.261       4.888        0.394
+   rx_data[25]  4.923        0.255       4.888        0.393
    rx_data[26]  4.917        0.262       4.886        0.395
-   rx_data[27]  4.918        0.260       4.887        0.395
-   rx_data[28]  4.917        0.262       4.887        0.395
-   rx_data[29]  4.915        0.263       4.887        0.394
+   rx_data[27]  4.922        0.256       4.888        0.394
+   rx_data[28]  4.921        0.257       4.888        0.394
+   rx_data[29]  4.917        0.262       4.888        0.394
    rx_data[30]  4.919        0.260       4.887        0.395
    rx_data[31]  4.919        0.260       4.887        0.395
-   rx_enable    5.334        1.039       6.254        0.221
+   rx_enable    5.333        1.040       6.254        0.221
    rx_error     4.907        0.271       4.882        0.399
    rx_valid     4.920        0.259       4.888        0.394
    ===========  ===========  ==========  ===========  ==========
 
 In the shift mode the PHY does not run, and its pins are only bounded by one 40 ns period.
-The smallest shift-mode slack there is 36.021 ns.
+The smallest shift-mode slack there is 36.023 ns.
 
 3 Capture Clock
 ---------------
@@ -82,8 +82,8 @@ PHY pin, with the derates, in the functional mode.
    ======  ===============  ===============  =====  ======
    Corner  Early            Late             Bound  Margin
    ======  ===============  ===============  =====  ======
-   slow    0.463 to 0.479   0.517 to 0.535   0.65   0.115
-   fast    0.200 to 0.212   0.225 to 0.237   n/a    n/a
+   slow    0.463 to 0.482   0.518 to 0.539   0.65   0.111
+   fast    0.201 to 0.212   0.225 to 0.238   n/a    n/a
    ======  ===============  ===============  =====  ======
 
 4 Supply

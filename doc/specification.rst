@@ -587,7 +587,7 @@ Interface Specification, section 4, gives the fields.
    0x0003              FLOOR     floor F
    0x0004              DROPPED   words dropped at the FIFO write side
    0x0005              LOST      tracks closed with the lost-words flag
-   0x0006              RESULTS   results taken by the link
+   0x0006              RESULTS   results taken by the link, saturating at 0xFFFF
    0x1000 to 0x13FF    MAP       1,024 pixel-map entries
    0x4000 to 0x5FFF    BANK      2,048 bank words for each of the four hypotheses
    ==================  ========  ===================================================
@@ -835,6 +835,62 @@ dont_touch, because the tree builder stops on a dont_touch sink. Every spare
 is fixed where it is placed and named spare_<cluster>_<n>, and spares count
 apart from the logic in every size figure. The integration notes give the
 table of clusters, generated from the routed databases.
+
+9.5 Metal-Only Change of Release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 makes RESULTS stop at 0xFFFF (Interface Specification, section
+4.7) by a change of the top's metal layers only. The change is made on
+release 1.2's routed top, whose base layers stay as they are, and the
+partition does not change.
+
+Start. The RTL in rtl/, the testbench in tb/ and the flow's scripts and
+settings stay those of release 1.2, so make rebuilds release 1.2's routed
+top from the repository's own files. The change stage runs only on that
+layout: it hashes the top's final DEF and stops unless the SHA-256 is
+814683ba (the value in eco/eco.mk). The RTL and bench changes are patches in
+eco/, which make applies to a copy of rtl/ and tb/ in build/eco/source. The
+copy's design file names the patched files, so sign-off runs the bench,
+coverage, mutants and the rtl check on them, and its equivalence check
+compares the changed layout with the patched RTL's own synthesis. That
+synthesis also runs the whole flow as make kde_engine-next, the start of the
+next base change.
+
+Logic. The synthesized incrementer folds the enable into its carry chain: bit
+0's gate is an XNOR of the bit and the active-low enable (the NAND of res_valid
+and res_ready, buffered), and every carry term holds the enable. A carry into
+the top bit therefore already depends on the enable, and feeding it back
+into the enable would close a loop. The change decodes the full count from
+the sixteen count bits alone, in a tree of eight NAND2, four NOR2, two NAND2
+and one NOR2 gates, and ORs it into the enable at the incrementer's three
+enable pins, through a multiplexer whose select is also its A1 input. The
+dispatcher's credit count, which takes the same enable, keeps the original
+net. The stage finds the counter, the incrementer (every cell whose output
+reaches only the counter's D pins), the enable and its pins by query, and
+stops if the netlist does not have this form.
+
+Spares. Each gate of the tree is served by any free spare whose function it
+can take with its unused inputs left on their tie: nand2, o21ai with A2 low,
+a21oi or a22oi with the OR input low, as NAND2; nor2, nor3 with C low, or an
+AOI with both AND inputs on one net, as NOR2. The choice is by wire: the
+gates are placed one by one from the count bits and then moved or swapped
+while the sum of the patch's net boxes shrinks. Between equal choices the
+register-port clusters come first. A first choice that took the
+register-port clusters first in all cases left nets of about 1 mm on
+single-strength gates and missed setup by 4.87 ns. The used spares keep
+dont_touch, and make spare-check counts them as used.
+
+Wiring. The stage destroys the wires of every net whose pins changed (the
+count bits, the enable, the ties that lost their loads and the new nets),
+routes them incrementally and in detail with antenna faults mended by
+jumpers only, so the router adds no cell, and connects the supplies. The
+spare diodes remain for a fault that a layer change cannot mend. Sign-off's
+frozen check compares the result with the release 1.2 DEF and keeps the base
+layers, the placement, ports, pins, outline and clock tree, and the supply
+layers TopVia2 and TopMetal2. Metal1 to TopMetal1 and their vias change.
+The goals of the changed top's configuration hold the cells added, removed,
+moved and resized at 0. The record of the change gives the spares used, the
+nets rerouted and the slack before and after.
 
 10 Clocking
 -----------

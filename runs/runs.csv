@@ -67,3 +67,6 @@ R10,2026-12-25_release_1_2.rst,eae6096,kde_engine,make release (clean checkout),
 CI1,2026-12-25_release_1_2.rst,edcc05a,kde_partition,.ci/run on a clean clone of af39dab,,,,,,,FAIL placement gate: 460 supply pins of spares and scan port buffers on no net
 CI2,2026-12-25_release_1_2.rst,eae6096,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 276 s
 H7,2026-12-25_release_1_2.rst,eae6096,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,read-back PASS; views within their bounds at every port and corner; handoff 96 s
+E1,2026-12-25_results_saturate_eco.rst,uncommitted (before acab5a2),kde_engine,metal-only change (first decoder: a21oi as AND3),,,,,0,,FAIL rtl and equiv: 16 count registers' next states differ from the RTL
+E2,2026-12-25_results_saturate_eco.rst,acab5a2,kde_engine,metal-only change (13 spares by cluster order),-4.869,-67.11,,,,,FAIL slack and electrical: nets of about 1 mm on single-strength spares; 3.335 ns slew
+E3,2026-12-25_results_saturate_eco.rst,8adda71,kde_engine,metal-only change (16 spares by wire),1.050,0,0.068,,0,,slack and electrical PASS; frozen PASS: cells added/removed/moved/resized 0

@@ -20,6 +20,27 @@ kde_engine,synth_cells,4709
 kde_engine,timed_endpoints,10939
 kde_engine,width_um,4529.76
 kde_engine,wire_length_um,1.21322e+06
+kde_engine_eco,bench_evals_per_kcycle,7784
+kde_engine_eco,bench_lanes,8
+kde_engine_eco,bench_workload_end_ns,79886
+kde_engine_eco,bench_workload_start_ns,50227
+kde_engine_eco,cell_area_um2,142766
+kde_engine_eco,core_area_um2,4.03663e+06
+kde_engine_eco,die_area_um2,4.07515e+06
+kde_engine_eco,excepted_endpoints,10120
+kde_engine_eco,exceptions,39
+kde_engine_eco,height_um,899.64
+kde_engine_eco,hold_slack_ns,0.067901
+kde_engine_eco,lane_efficiency_pct,97.3
+kde_engine_eco,max_delays_ns,107.389
+kde_engine_eco,period_ns,8.695
+kde_engine_eco,power_mw,158.519
+kde_engine_eco,setup_slack_ns,1.05002
+kde_engine_eco,strip_aspect,5.03508
+kde_engine_eco,synth_cells,4684
+kde_engine_eco,timed_endpoints,10939
+kde_engine_eco,width_um,4529.76
+kde_engine_eco,wire_length_um,1.22222e+06
 kde_partition,bench_evals_per_kcycle,7784
 kde_partition,bench_lanes,8
 kde_partition,bench_workload_end_ns,79886
