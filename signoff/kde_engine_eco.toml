@@ -117,7 +117,7 @@ needs   = ["build/kde_partition/results/ihp-sg13g2/kde_partition/base/views/kde_
 
 [[fault]]
 name    = "base_cell_moved"
-build   = "python3 tests/faults/plant.py def-component build/kde_engine/results/ihp-sg13g2/kde_engine/eco/6_final.def spare_ranker_1_7 1406.88 854.28"
+build   = "python3 tests/faults/plant.py def-component build/kde_engine/results/ihp-sg13g2/kde_engine/eco/6_final.def _04498_ 1289.76 476.28"
 fails   = "frozen"
 release = true
 needs   = ["build/kde_engine/results/ihp-sg13g2/kde_engine/eco/6_final.def",
