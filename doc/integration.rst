@@ -56,7 +56,7 @@ serial lanes and the PHY supply on the west edge.
 .. generated pins, table 2
 
 Table 2 lists the signal pins by edge, from the abstract of the hand-off set
-of commit eae6096 (top layout 814683ba). Positions are pin centres in um from
+of commit ba7b0bf (top layout 93ee2b62). Positions are pin centres in um from
 the south-west corner of the outline, a bus range runs over all its bits, and
 sizes are x by y.
 
@@ -144,8 +144,8 @@ clocked at the block's pin edge plus this delay.
 .. generated insertion, table 4
 
 Table 4 gives the late insertion delay of each clock from its pin to the
-block's registers, as the timing views of the hand-off set of commit eae6096
-(top layout 814683ba) state it for a sharp edge at the pin.
+block's registers, as the timing views of the hand-off set of commit ba7b0bf
+(top layout 93ee2b62) state it for a sharp edge at the pin.
 
 .. table:: Table 4. Insertion delay by corner (ns)
 
@@ -269,8 +269,8 @@ synchronizer, and no top chain is longer than a partition's chain.
 .. generated chains, table 7
 
 Table 7 lists the scan chains by port index, with their shift clocks and flop
-counts from the scan stitching of the hand-off set of commit eae6096 (top
-layout 814683ba).
+counts from the scan stitching of the hand-off set of commit ba7b0bf (top
+layout 93ee2b62).
 
 .. table:: Table 7. Scan chains
 
@@ -321,7 +321,7 @@ these pins apart from VDD and VSS.
 .. generated supplies, table 9
 
 Table 9 gives the supply connection points, from the abstract of the hand-off
-set of commit eae6096 (top layout 814683ba). Sizes are x by y, and centres are
+set of commit ba7b0bf (top layout 93ee2b62). Sizes are x by y, and centres are
 in um from the south edge.
 
 .. table:: Table 9. Supply connection points
@@ -361,7 +361,7 @@ the PHY and its keep-out in the outline.
 .. generated keep-out, table 10
 
 Table 10 gives the PHY and its keep-out in the outline, from the routed layout
-of the hand-off set of commit eae6096 (top layout 814683ba).
+of the hand-off set of commit ba7b0bf (top layout 93ee2b62).
 
 .. table:: Table 10. PHY keep-out
 
@@ -525,11 +525,11 @@ to a reach of 200 um from every logic cell to a spare gate or flop.
 .. generated spare cells, tables 14 and 15
 
 Table 14 lists the 222 spare cells of kde_partition in 11 clusters, from the
-routed database of commit eae6096 (layout 1bf8dfb4), as make spare-table
+routed database of commit ba7b0bf (layout 1bf8dfb4), as make spare-table
 writes them (make spare-check: PASS). Positions are the mean of the cluster's
 cell centres. Each flop is given with its clock domain and the scan chain of
-the level that it lies on. The gates' outputs are open and their inputs tied
-low.
+the level that it lies on. No gate is used. The gates' outputs are open and
+their inputs tied low.
 
 .. table:: Table 14. Spare cells of kde_partition
 
@@ -572,33 +572,36 @@ low.
    ===============  ============  =====  ===========================================  ================
 
 Table 15 lists the 168 spare cells of kde_engine in 21 clusters, from the
-routed database of commit eae6096 (layout 814683ba), as make spare-table
+routed database of commit ba7b0bf (layout 93ee2b62), as make spare-table
 writes them (make spare-check: PASS). Positions are the mean of the cluster's
 cell centres. Each flop is given with its clock domain and the scan chain of
-the level that it lies on. The gates' outputs are open and their inputs tied
-low.
+the level that it lies on. 16 of the 66 gates are used by a metal-only change,
+and column Used gives their cell and serial number. A used gate drives its new
+net, and each of its inputs is on a functional net or still on the cluster's
+tie. The free gates' outputs are open and their inputs tied low.
 
 .. table:: Table 15. Spare cells of kde_engine
 
-   ===============  =============  =====  ==========================================  =================
-   Cluster          x, y (um)      Cells  Contents                                    Flops
-   ===============  =============  =====  ==========================================  =================
-   fifo_control_0   949.7, 593.0   8      2 diodes, 1 tie, nand2_1, nor2_1, inv_1     phy_clk chain 16
-                                                                                      core_clk chain 21
-   fifo_control_1   560.4, 638.3   8      2 diodes, 1 tie, inv_1, a21oi_1, xor2_1     phy_clk chain 16
+   ===============  =============  =====  ==========================================  =================  ===========
+   Cluster          x, y (um)      Cells  Contents                                    Flops              Used
+   ===============  =============  =====  ==========================================  =================  ===========
+   fifo_control_0   949.7, 593.0   8      2 diodes, 1 tie, nand2_1, nor2_1, inv_1     phy_clk chain 16   nand2_1 (5)
+                                                                                      core_clk chain 21  nor2_1 (6)
+   fifo_control_1   560.4, 638.3   8      2 diodes, 1 tie, inv_1, a21oi_1, xor2_1     phy_clk chain 16   a21oi_1 (6)
                                                                                       core_clk chain 21
    fifo_control_2   758.1, 642.1   8      3 diodes, 1 tie, nand3_1, nor3_1            phy_clk chain 16
                                                                                       core_clk chain 21
-   dispatcher_0     1154.6, 391.7  8      2 diodes, 1 tie, mux2_1, xor2_1, buf_2,     core_clk chain 19
+   dispatcher_0     1154.6, 391.7  8      2 diodes, 1 tie, mux2_1, xor2_1, buf_2,     core_clk chain 19  mux2_1 (4)
                                           inv_2
    dispatcher_1     615.2, 12.3    8      2 diodes, 1 tie, inv_2, buf_4, nand2_1      core_clk chain 18
                                                                                       core_clk chain 18
    dispatcher_2     907.9, 112.0   8      2 diodes, 2 ties, buf_2, a22oi_1, nand3_1   core_clk chain 18
    dispatcher_3     723.2, 393.1   8      2 diodes, 1 tie, buf_4, nand2_1, nor2_1     core_clk chain 19
                                                                                       core_clk chain 19
-   dispatcher_4     1381.8, 406.8  8      2 diodes, 2 ties, a21oi_1, o21ai_1, mux2_1  core_clk chain 19
+   dispatcher_4     1381.8, 406.8  8      2 diodes, 2 ties, a21oi_1, o21ai_1, mux2_1  core_clk chain 19  a21oi_1 (4)
+                                                                                                         o21ai_1 (5)
    dispatcher_5     1413.3, 40.2   8      2 diodes, 2 ties, a22oi_1, nand3_1, nor3_1  core_clk chain 18
-   dispatcher_6     948.0, 403.0   8      2 diodes, 2 ties, o21ai_1, mux2_1, xor2_1   core_clk chain 19
+   dispatcher_6     948.0, 403.0   8      2 diodes, 2 ties, o21ai_1, mux2_1, xor2_1   core_clk chain 19  o21ai_1 (4)
    dispatcher_7     1129.1, 168.7  8      2 diodes, 1 tie, mux2_1, xor2_1, buf_2,     core_clk chain 18
                                           inv_2
    dispatcher_8     599.8, 396.0   8      2 diodes, 1 tie, inv_2, buf_4, nand2_1      core_clk chain 19
@@ -608,17 +611,17 @@ low.
                                                                                       core_clk chain 18
    register_port_1  1244.8, 37.3   8      2 diodes, 1 tie, nor3_1, inv_2, buf_4       sc_clk chain 17
                                                                                       core_clk chain 18
-   register_port_2  1360.6, 615.7  8      2 diodes, 1 tie, nor2_1, inv_1, a21oi_1     sc_clk chain 17
-                                                                                      core_clk chain 21
-   ranker_0         1284.8, 706.4  8      2 diodes, 1 tie, nor2_1, inv_1, a21oi_1,    core_clk chain 22
-                                          buf_2
-   ranker_1         1410.4, 853.3  8      2 diodes, 1 tie, nand2_1, nor2_1, inv_1     core_clk chain 23
+   register_port_2  1360.6, 615.7  8      2 diodes, 1 tie, nor2_1, inv_1, a21oi_1     sc_clk chain 17    nor2_1 (5)
+                                                                                      core_clk chain 21  a21oi_1 (7)
+   ranker_0         1284.8, 706.4  8      2 diodes, 1 tie, nor2_1, inv_1, a21oi_1,    core_clk chain 22  nor2_1 (4)
+                                          buf_2                                                          a21oi_1 (6)
+   ranker_1         1410.4, 853.3  8      2 diodes, 1 tie, nand2_1, nor2_1, inv_1     core_clk chain 23  nand2_1 (5)
                                                                                       core_clk chain 23
-   ranker_2         1140.6, 589.2  8      2 diodes, 1 tie, nand2_1, nor2_1, inv_1,    core_clk chain 21
-                                          xor2_1
-   result_queue_0   1202.1, 829.7  8      3 diodes, 1 tie, xor2_1, buf_2, a22oi_1     core_clk chain 22
-   result_queue_1   1083.6, 864.2  8      3 diodes, 1 tie, xor2_1, buf_2, a22oi_1     core_clk chain 23
-   ===============  =============  =====  ==========================================  =================
+   ranker_2         1140.6, 589.2  8      2 diodes, 1 tie, nand2_1, nor2_1, inv_1,    core_clk chain 21  nand2_1 (4)
+                                          xor2_1                                                         nor2_1 (5)
+   result_queue_0   1202.1, 829.7  8      3 diodes, 1 tie, xor2_1, buf_2, a22oi_1     core_clk chain 22  a22oi_1 (6)
+   result_queue_1   1083.6, 864.2  8      3 diodes, 1 tie, xor2_1, buf_2, a22oi_1     core_clk chain 23  a22oi_1 (6)
+   ===============  =============  =====  ==========================================  =================  ===========
 
 .. end generated spare cells
 

@@ -70,3 +70,8 @@ H7,2026-12-25_release_1_2.rst,eae6096,kde_engine,make handoff and handoff-compar
 E1,2026-12-25_results_saturate_eco.rst,uncommitted (before acab5a2),kde_engine,metal-only change (first decoder: a21oi as AND3),,,,,0,,FAIL rtl and equiv: 16 count registers' next states differ from the RTL
 E2,2026-12-25_results_saturate_eco.rst,acab5a2,kde_engine,metal-only change (13 spares by cluster order),-4.869,-67.11,,,,,FAIL slack and electrical: nets of about 1 mm on single-strength spares; 3.335 ns slew
 E3,2026-12-25_results_saturate_eco.rst,8adda71,kde_engine,metal-only change (16 spares by wire),1.050,0,0.068,,0,,slack and electrical PASS; frozen PASS: cells added/removed/moved/resized 0
+CI3,2026-12-25_release_1_3.rst,97b71f7,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 296 s
+R11,2026-12-25_release_1_3.rst,97b71f7,kde_engine,make release (clean checkout),1.050,0,0.068,,0,142766,FAIL release faults: base_cell_moved's build refused (a fixed spare); everything else PASS; changed top 93ee2b62
+R12,2026-12-25_release_1_3.rst,ba7b0bf,kde_partition,make release (clean checkout),0.413,0,0.073,,0,155173,SIGNOFF PASS whole and release; faults 5 of 5; final DEF 1bf8dfb4 as in release 1.2
+R13,2026-12-25_release_1_3.rst,ba7b0bf,kde_engine,make release (clean checkout),1.050,0,0.068,,0,142766,SIGNOFF PASS whole and release (kde_engine_eco); faults 8 of 8; changed top 93ee2b62 from 814683ba; 2812 s in all
+H8,2026-12-25_release_1_3.rst,ba7b0bf,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,read-back PASS; changed top's netlist and SPEF equal sign-off's; views within their bounds; handoff 101 s

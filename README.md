@@ -18,105 +18,130 @@ The picture shows the routed top level (4.53 x 0.90 mm): the PHY with its
 40 um keep-out ring at the west end, the hit FIFO above the two pixel-map
 SRAMs in the top region, and the four partitions in a row between the north
 and south channels. It is rendered from the top's final DEF by
-`make doc/layout.png`; the committed picture comes from the release 1.2
-layout (top 6_final.def 814683ba).
+`make doc/layout.png`; the committed picture comes from the release 1.3
+layout (top 6_final.def 93ee2b62), whose change of metal is too small to
+see at this scale.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit eae6096. It adds spare cells to the base layers of both
-levels, so that a late fix of a few gates costs metal masks only, and closes
-four of the five findings of the review of release 1.1. The RTL, the
-testbench and the locked limits are those of release 1.1. `make release` on a
-clean checkout of that commit, with build/ empty, an environment cleared to
-PATH, PDK_ROOT and FLOW_HOME and no home folder, rebuilt both levels to GDS,
-ran the whole sign-off of the partition and of the top, the project's own
-checks, and then `signoff run --release` of each level with every planted
-fault (43 minutes on 8 cores, runs/2026-12-25_release_1_2.rst). `make
-handoff`, `make handoff-compare` and `make handoff-doc` followed in the same
-checkout. The results are:
+Release 1.3 is commit ba7b0bf. RESULTS (0x0006) now stops at 0xFFFF, as
+DROPPED and LOST do, so a count read after a long run is never smaller than
+the true one (Interface Specification, section 4.7). The change was made on
+release 1.2's routed top by its metal layers only: every cell of the top
+stays as placed in release 1.2, spares and fill included, and the partition
+does not change. The RTL in rtl/ and the bench in tb/ stay those of release
+1.2, so that make rebuilds the layout that the change starts from; the
+changes of the RTL and of the bench are patches in eco/, which make applies
+to a copy of the sources (specification, section 9.5).
+
+`make release` on a clean checkout of that commit, with build/ empty, an
+environment cleared to PATH, PDK_ROOT and FLOW_HOME and no home folder,
+rebuilt both levels of release 1.2 to GDS, made the change, ran the whole
+sign-off of the partition and of the changed top, the project's own checks,
+and then `signoff run --release` of each with every planted fault
+(runs/2026-12-25_release_1_3.rst). `make handoff`, `make handoff-compare`
+and `make handoff-doc` followed in the same checkout. The results are:
 
 - kde_partition: SIGNOFF PASS in the whole run and in the release run, with
-  its five planted faults caught.
-- kde_engine: SIGNOFF PASS in the whole run and in the release run, with its
-  seven planted faults caught. The strip is 4,529.76 x 899.64 um
-  (strip_aspect 5.0351) and 4,075,153 um², below the top's 4,164,000 um².
-- The project's own checks passed: floorplan and scan, flat timing (with the
-  broadcast into and the results from every partition, and phy_clk at the
-  capture registers), clock spread, TopMetal2 spacing, the ring-route check
-  on the routed top, the stricter antenna deck on the top's GDS, the scan
-  shift through all 24 chains, the spare-cell check of both routed levels,
-  the PHY report and the four-state simulation.
-- The hand-off set's netlist and SPEF equal sign-off's, and its views lie
-  within their measured bounds at every port and corner.
+  its five planted faults caught. Its final DEF is release 1.2's (1bf8dfb4).
+- kde_engine_eco, the changed top: SIGNOFF PASS in the whole run and in the
+  release run, with its eight planted faults caught, among them a cell moved
+  in the changed layout, which the frozen check fails. The frozen check
+  holds the changed top to release 1.2's routed top: base layers, placement,
+  ports, pins and their order, outline, clock tree, and TopMetal2 and
+  TopVia2 unchanged, and cells added, removed, moved and resized 0.
+  Sign-off counts 47 nets whose wiring changed. The changed top's final DEF
+  is 93ee2b62.
+- The project's own checks passed on the changed top: flat timing, clock
+  spread, TopMetal2 spacing, the ring routes, the stricter antenna deck (0
+  markers), the scan shift through all 24 chains, the spare check with the
+  used spares counted as used, the PHY report and the four-state simulation,
+  which now runs on the patched sources.
+- The hand-off set holds the changed top, and its netlist, SPEF and views
+  agree with the changed top's sign-off within their bounds.
 
-Spare cells. Each level keeps clusters of spare cells where a late fix is most
-likely: in the partition the lanes, adder tree, log unit, accumulators and
-row sequencer (222 cells in 11 clusters, 2.0% of its standard cells), and at
-the top the FIFO control, dispatcher, register port, ranker and result queue
-(168 cells in 21 clusters). Every cluster holds a scan flop with reset for
-each of its clock domains, on the domain's clock tree, reset and scan chain,
-at least two antenna diodes, and gates tied low with open outputs (inverters,
-NAND, NOR, AND-OR-invert, OR-AND-invert, a multiplexer, an exclusive OR and
-buffers of two strengths). Every logic cell lies within 200 um of a spare gate
-or flop (largest 137.5 um in the partition and 140.8 um at the top, `make
-spare-check`). The specification derives them (section 9.4), the integration
-notes list every cluster (section 11, generated from the release's routed
-databases), and runs/2026-12-25_spare_cells.rst records how the flow came to
-make them. Release 1.3 is to connect them by metal only inside one level.
+A first release run, of commit 97b71f7, passed in the same way but for the
+new planted fault, whose planting script moves only placed cells and refused
+the fixed spare that it named. Commit ba7b0bf plants it on a placed logic
+cell, and the release run was made again on it.
 
-The findings of the review of release 1.1:
+The change. `make kde_engine-eco` runs only on a top whose final DEF is
+release 1.2's (sha256 814683ba). It finds the result counter, its
+incrementer and the enable by query. The incrementer folds the enable into
+every carry, so its carry into the top bit cannot serve: the full count is
+decoded from the sixteen count bits by fifteen spare gates and ORed into
+the incrementer's enable by a spare multiplexer. The sixteen spares were
+chosen by the wire they need (runs/2026-12-25_results_saturate_eco.rst):
 
-- F1, closed. The views' fast-hold misses come from the view writer's model
-  of the clock pins (a lumped load and a sharp edge at the pin), not from what
-  the project gives it. `make handoff-compare` now compares the views with the
-  netlist at every budget port and corner, bounded by the error measured on
-  release 1.1 (-14 to +7 ps at slow, -10 to +6 at typ, -8 to +6 at fast),
-  which the integration notes give as a margin for the chip
-  (runs/2026-12-25_handoff_views.rst). It passes on the release 1.2 layout.
-- F2, closed. The floorplan check's two wire rules read nothing. The ring rule
-  now runs on the routed top (`make ring-routes`, 149,786 signal wire shapes
-  read) and fails on a planted wire through the ring; the top-layer rule was
-  dropped, since sign-off's routing check judges it
-  (runs/2026-12-25_ring_routes.rst).
-- F3, open (tb/pending). `make data-slew` measures the worst data-path slew
-  at slow: 1.36 ns in the partition and 2.11 ns at the top (release 1.1: 1.73
-  and 2.18 ns). A 0.75 ns bound, derived in the specification (section 12.1),
-  was met by the partition, but at the top the router estimates the long
-  channel wires at half their extracted capacitance, and the calibrated wire
-  values that met it left the top's global routing congested, so the bound is
-  not in the constraints (runs/2026-12-25_data_path_slew.rst). The top's
-  setup slack is +1.22 ns at slow, against +0.87 ns in release 1.1.
-- F4, closed. `make flat-timing` prints the broadcast into and the results
-  back from every partition and phy_clk's arrival at each capture register,
-  and fails when that arrival passes the specification's 0.65 ns. The capture
-  branch's leaves are stronger and the tree's root cell always moves next to
-  the clock mux: 0.518 to 0.535 ns at slow, 115 ps inside the budget
-  (runs/2026-12-25_flat_capture_clock.rst).
-- F5, closed. `make antenna-strict` writes the stricter deck from the kit's
-  at each run and judges the top's GDS in `make signoff`: 0 markers on the
-  release layout, 1,114 on a top routed without antenna cells
-  (runs/2026-12-25_antenna_strict.rst).
+- Spares used: 16 gates of 11 clusters, the farthest 717 um from the
+  counter. The register-port clusters gave two (a nor2 and an a21oi of
+  register_port_2); the others stand at the south edge, and the rest came
+  from the dispatcher, ranker, FIFO-control and result-queue clusters. 50 of
+  the top's 66 spare gates stay free, with every spare flop and diode
+  (integration notes, section 11.1).
+- Nets rerouted: 45 by the stage (the count bits, the enable, eleven ties and
+  sixteen new nets); their wire grew from 1,435 um to 10,432 um. The router
+  mended two antenna faults with jumpers, so no diode and no cell was added.
+- Slack of the changed paths, the flow's extraction: setup into the counter
+  +1.834 ns before and +1.131 ns after at slow, hold +0.132 and +0.296 ns at
+  fast (+0.244 through the enable, which also feeds the dispatcher's credit
+  count); through the new decoder +1.340 ns setup and +0.783 ns hold. At
+  sign-off the top's setup slack is +1.050 ns at slow (release 1.2: +1.218)
+  and its hold slack +0.068 ns at fast (unchanged).
 
-A first release run, of commit edcc05a, passed in the same way, but CI on
-its successor found the spares' and scan port buffers' supply pins on no net
-in the placed layout (the placement gate), which later stages had connected.
-Commit eae6096 connects them at once; both levels rebuilt with it give the
-same final DEFs (partition 1bf8dfb4, top 814683ba), and the release run was
-made again on it. The commits after eae6096 change documents, run records
-and the generated tables of the integration notes, taken from the release
-checkout. None changes the design, the checks or the sign-off configuration.
+The test. The bench's limits run takes RESULTS past 0xFFFF by 65,832 real
+results of empty tracks (5.25 core cycles a result), reads it at 0xFFFE,
+after four results taken back to back from 0xFFFE and after 300 more, and
+fails on release 1.2's RTL, where the count wraps. All twelve runs took
+2.8 s of simulation in the release run, against the bench's 40 s. Coverage stays at 99.6% of lines and 99.2%
+of branches, with both arms of the new condition taken, and the mutants at
+96.7% and 100% in control. Five mutants of the new condition made by hand
+(a stop at 0xFFFE or 0x7FFF, an inverted or ORed condition, a stop one cycle
+late) each failed the limits run when tried once; sign-off's own mutants drew
+none on it.
 
-Earlier releases: release 1.1 (commit e402716), which first met the strip's
-shape of 4.5 to 5.5, and release 1.0 (commit 95980ae), signed off before the
-strip's shape had a bound. Each still builds from its own commit.
+What changed beyond the design: the changed top has its own sign-off
+configuration, signoff/kde_engine_eco.toml, with the same locked limits,
+a [frozen] table and its own goals; signoff/kde_engine.toml stays the
+release 1.2 top's. The shared settings of both are in
+signoff/kde_engine.common.toml. The whole flow of the changed RTL runs as
+`make kde_engine-next`, the start of the next base change; it reached GDS
+once and was not judged by sign-off.
+
+Earlier releases:
+
+- Release 1.2 (commit eae6096) added the spare cells to both levels' base
+  layers (specification, section 9.4) and closed four findings of the review
+  of release 1.1: the hand-off views' error is bounded by `make
+  handoff-compare` (F1), the ring-route check reads the routed top (F2),
+  flat timing bounds phy_clk at the capture registers (F4), and the stricter
+  antenna deck judges the top's GDS (F5) (runs/2026-12-25_release_1_2.rst).
+- Release 1.1 (commit e402716) first met the strip's shape of 4.5 to 5.5.
+- Release 1.0 (commit 95980ae) was signed off before the strip's shape had a
+  bound.
+
+Each still builds from its own commit.
 
 What stays open:
 
-- The data-path slew bound (F3 above, tb/pending).
+- F3, the data-path slew bound (tb/pending): `make data-slew` measures 1.36
+  ns in the partition and 2.11 ns at the top at slow against the 0.75 ns
+  derived in the specification (section 12.1). The router estimates the
+  top's long channel wires at half their extracted capacitance, and the
+  calibrated wire values that met the bound left global routing congested
+  (runs/2026-12-25_data_path_slew.rst). It changes the base layers, so it
+  waits for the next base change.
+- The top's spare clusters hold three logic gates each, so a change that
+  needs more than a few gates reaches far past the 200 um reach; release
+  1.3's drew on eleven clusters. The next base change is to size them from
+  this (design review, S3).
+- The core clock spread across both levels is 0.232 ns at slow against the
+  project's 0.25 ns (release 1.1: 0.170 ns), since the spares of release 1.2
+  went into the base. It too waits for a base change.
 - The design is smaller than the plan's estimate: 52,388 placed cells
-  (4 x 11,119 and 7,912), of which 1,056 are spares (4 x 222 and 168), against
-  about 72,000. LANES is 8, the largest value the plan allows, and nothing
-  was added to reach a size.
+  (4 x 11,119 and 7,912), of which 1,056 are spares, against about 72,000.
+  LANES is 8, the largest value the plan allows, and nothing was added to
+  reach a size.
 - One mutant of the top survives: the FIFO's write clock edge, which no
   simulation can tell, since the write port's inputs hold for the whole
   cycle. The partition's clock-gate survivors are caught by `make
@@ -135,16 +160,16 @@ What stays open:
 ## Targets and results
 
 Table 1 gives the targets of the statement of work against the measured
-results of the release run of commit eae6096. Figures marked as estimates rest on
-the PHY's own views.
+results of the release run of commit ba7b0bf, where the top is the changed
+top of release 1.3. Figures marked as estimates rest on the PHY's own views.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | 115 MHz (8.695 ns) | setup slack +0.413 ns (partition), +1.218 ns (top), +0.632 ns flat | sign-off; make flat-timing |
+| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | 115 MHz (8.695 ns) | setup slack +0.413 ns (partition), +1.050 ns (top), +0.632 ns flat | sign-off; make flat-timing |
 | hold, fast corner, 50 ps uncertainty | no negative slack | +0.073 ns (partition), +0.068 ns (top and flat) | sign-off; make flat-timing |
 | scan shift, PHY clock replaced by the scan clock | 25 MHz | shift setup +15.15 ns flat, hold +0.068 ns; all 24 chains shift, spare flops included | make flat-timing; make scan-shift |
 | PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.221 ns (rx_enable hold, fast), estimate | make phy-report (doc/phy_report.rst) |
-| phy_clk at the capture registers | about 0.4 ns (plan's guide; 0.65 ns with the scan flop's hold time) | late arrival 0.518 to 0.535 ns slow (bound 0.65 ns), 0.225 to 0.237 ns fast | make flat-timing |
+| phy_clk at the capture registers | about 0.4 ns (plan's guide; 0.65 ns with the scan flop's hold time) | late arrival 0.518 to 0.539 ns slow (bound 0.65 ns), 0.225 to 0.238 ns fast | make flat-timing |
 | hit broadcast and dispatch latency of 6 cycles | met at the strip's distances | bc_ into u_proton, the farthest partition, +1.88 ns setup at slow, results back from it +2.44 ns (flat); the bench's latency assertion holds | make flat-timing; sign-off (bench) |
 | result link, north edge | 3.5 ns out, 3.9 ns on res_ready | met with the budgets as SDC port delays | sign-off (sdc, slack) |
 | register port and clock entry, south edge | 22 ns in and out | met | sign-off (sdc, slack) |
@@ -155,13 +180,14 @@ the PHY's own views.
 | routing layers | partition to Metal5 (supply Metal5, TopMetal1); top to TopMetal1 (supply TopMetal2) | held | sign-off (routing) |
 | static IR drop | 2% in all, 1.0% per level | 0.03% partition, 0.35% top; VDDA and VSSA 0.14% at 25 mA (estimate) | sign-off (ir); make phy-report |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest 8.0 um | make tm2-spacing |
-| core clock spread across both levels | 0.25 ns (the project's limit) | 0.235 ns slow, 0.117 ns fast | make clock-spread |
+| core clock spread across both levels | 0.25 ns (the project's limit) | 0.232 ns slow, 0.116 ns fast | make clock-spread |
 | lane efficiency (locked goal) | at least 95% | 97.3% (7,784 evaluations per 1,000 cycles at 8 lanes) | bench run +test=workload |
 | DRC, LVS, antennas, router | clean, no waiver | 0 at both levels; stricter antenna deck 0 markers on the top | sign-off; make antenna-strict |
 | coverage | 90% of lines and branches | 100% / 100% (partition), 99.6% / 99.2% (top) | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% / 95% (partition), 96.7% / 100% (top) | sign-off |
-| planted faults | each own check fails on its fault | 5 of 5 (partition) and 7 of 7 (top) caught in the release runs | signoff run --release |
-| spare cells (base layers) | about 2% of each level's cells, every logic cell within 200 um | 222 a partition (2.00%), 168 at the top (2.30%); farthest logic cell 137.5 um and 140.8 um | make spare-check |
+| planted faults | each own check fails on its fault | 5 of 5 (partition) and 8 of 8 (changed top, a moved cell among them) caught in the release runs | signoff run --release |
+| spare cells (base layers) | about 2% of each level's cells, every logic cell within 200 um | 222 a partition (2.00%), 168 at the top (2.30%); farthest logic cell 137.5 um and 140.8 um; 16 of the top's 66 spare gates used by release 1.3, the free ones within 143.3 um of every logic cell | make spare-check |
+| metal-only change (release 1.3) | base layers of release 1.2 kept, no cell added | cells added, removed, moved and resized 0; base layers, placement, clock tree, TopMetal2 and TopVia2 unchanged; 47 nets rewired | sign-off (frozen, goals) |
 | PHY keep-out ring | no signal route but the PHY's own, nothing over the macro below TopMetal2 | held: 41 wire shapes in the ring, all of PHY nets | make ring-routes |
 | data-path slew (project's bound, open) | 0.75 ns at slow (specification, section 12.1) | not met: 1.36 ns (partition), 2.11 ns (top) | make data-slew; tb/pending |
 | size | about 72,000 placed cells (15,000 a partition, 12,000 top) | 52,388 placed: 4 x 11,119 and 7,912, of which spares 4 x 222 and 168; without spares 51,332 | sign-off (placement); make spare-check |
@@ -174,7 +200,8 @@ in the partition, against 150 ps).
 ## Hand-off
 
 `make handoff` builds the views that chip integration and the mixed-signal
-team receive into build/handoff/: for kde_engine and kde_partition the GDS,
+team receive into build/handoff/: for kde_engine (the changed top of release
+1.3) and kde_partition the GDS,
 the routed database (6_final.odb, read back to its signed-off DEF), the LEF
 abstract, Liberty at the slow, typical and fast corners (each written in a
 session of its own), the routed netlist, the SPEF of each extraction corner
@@ -186,7 +213,8 @@ netlist against the port budgets; after a whole sign-off in the same build,
 `make handoff-compare` also checks the netlist and SPEF against sign-off's
 files, the port slacks of the netlist and the views against sign-off's
 tables, and the views against the netlist at every budget port and corner.
-The routed databases in the set are the start of a metal-only change.
+The routed databases in the set are the start of a further metal-only
+change; release 1.3's started from release 1.2's.
 doc/integration.rst names every file of the set and gives the outline, pins,
 clocks, resets, budgets, scan, supplies, routing rules and the spare cells.
 
@@ -218,10 +246,12 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the reference model, runs the four-state and random-start
-simulations and the gated-clock check, runs the testbench and the mutant check
-of both levels through the sign-off command, takes the partition through
-global placement with its placement gate, floorplan check and equivalence
-proof, and runs the early sign-off of both levels. Other targets:
+simulations and the gated-clock check on the patched sources of release 1.3,
+runs the testbench and the mutant check of the partition and of the changed
+top through the sign-off command, takes the partition through global
+placement with its placement gate, floorplan check and equivalence proof,
+and runs the early sign-off of both levels and of the changed RTL's
+synthesis. Other targets:
 
 | target | result |
 |---|---|
@@ -230,8 +260,11 @@ proof, and runs the early sign-off of both levels. Other targets:
 | make place | both levels through placement |
 | make kde_partition-final kde_partition-abstract kde_engine-final | both levels to GDS, and the partition's abstract and timing views |
 | make kde_partition-grt, make kde_engine-grt | a level through global routing, to judge a floorplan before detailed routing |
-| make signoff | every level rebuilt to GDS, the whole sign-off of the partition and of the top, the floorplan checks, make final-checks (writing doc/phy_report.rst) and the four-state simulation; with SIGNOFF_RECORD=--record both runs write their figures to runs/signoff.csv |
-| make release | make signoff, then `signoff run --release` of both levels with every planted fault |
+| make eco-source, make eco-synth | the copy of rtl/ and tb/ with the patches of eco/ applied, and its synthesis |
+| make kde_engine-eco | the metal-only change of release 1.3 on release 1.2's routed top (checked by its DEF's hash), to GDS, with the slack of the changed paths before and after |
+| make kde_engine-next | the changed RTL through the whole flow, as the start of the next base change (not signed off) |
+| make signoff | every level rebuilt to GDS and the top changed, the whole sign-off of the partition and of the changed top, the floorplan checks, make final-checks (writing doc/phy_report.rst) and the four-state simulation; with SIGNOFF_RECORD=--record both runs write their figures to runs/signoff.csv |
+| make release | make signoff, then `signoff run --release` of the partition and of the changed top with every planted fault |
 | make handoff | the hand-off set in build/handoff, its read-back check and the read-back of both routed databases |
 | make handoff-compare | after make signoff and make handoff: the set's netlist, SPEF and port slacks (netlist and views) against the top's sign-off run |
 | make handoff-doc | the generated tables of doc/integration.rst, from the hand-off set |
