@@ -75,3 +75,4 @@ R11,2026-12-25_release_1_3.rst,97b71f7,kde_engine,make release (clean checkout),
 R12,2026-12-25_release_1_3.rst,ba7b0bf,kde_partition,make release (clean checkout),0.413,0,0.073,,0,155173,SIGNOFF PASS whole and release; faults 5 of 5; final DEF 1bf8dfb4 as in release 1.2
 R13,2026-12-25_release_1_3.rst,ba7b0bf,kde_engine,make release (clean checkout),1.050,0,0.068,,0,142766,SIGNOFF PASS whole and release (kde_engine_eco); faults 8 of 8; changed top 93ee2b62 from 814683ba; 2812 s in all
 H8,2026-12-25_release_1_3.rst,ba7b0bf,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,read-back PASS; changed top's netlist and SPEF equal sign-off's; views within their bounds; handoff 101 s
+CI4,2026-12-25_release_1_3.rst,81284c4,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 331 s
