@@ -22,13 +22,18 @@ proc fail {text} {
   utl::error FLW 990 "ECO: $text"
 }
 
-proc output_net {inst} {
+proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
+      return $iterm
     }
   }
   return NULL
+}
+
+proc output_net {inst} {
+  set iterm [output_iterm $inst]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
 
 proc driver {net} {
@@ -40,13 +45,8 @@ proc driver {net} {
   return NULL
 }
 
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
+proc cluster_of {name} {
+  return [regsub {_[0-9]+_[0-9]+$} [string range $name 6 end] {}]
 }
 
 proc is_buffer {inst} {
@@ -326,18 +326,20 @@ set spot [dict create]
 set rank [dict create]
 dict for {name inst} $free {
   dict set spot $name [center $inst]
-  set cluster [regsub {_[0-9]+_[0-9]+$} [string range $name 6 end] {}]
-  dict set rank $name [list [expr {$cluster eq $::env(ECO_CLUSTERS_FIRST) ? 0 : 1}] \
+  dict set rank $name [list [expr {[cluster_of $name] eq $::env(ECO_CLUSTERS_FIRST) ? 0 : 1}] \
                             [distance [center $inst] $middle]]
 }
 proc serves_class {name class} {
   return [dict exists [dict get $::serves $class] [[[dict get $::free $name] getMaster] getName]]
 }
+# The rank is {cluster order, distance}, compared field by field
 proc better {cost rank best best_rank} {
-  if {$cost < $best - 0.001} {
-    return 1
+  if {abs($cost - $best) >= 0.001} {
+    return [expr {$cost < $best}]
   }
-  return [expr {$cost < $best + 0.001 && $rank < $best_rank}]
+  lassign $rank first reach
+  lassign $best_rank best_first best_reach
+  return [expr {$first < $best_first || ($first == $best_first && $reach < $best_reach)}]
 }
 
 set class_of [dict create]
@@ -405,9 +407,8 @@ set chosen [dict create]
 foreach {name class inputs} $patch {
   set candidate [dict get $place $name]
   set inst [dict get $free $candidate]
-  set cluster [regsub {_[0-9]+_[0-9]+$} [string range $candidate 6 end] {}]
   dict set chosen $name [list $inst [dict get [dict get $serves $class] [[$inst getMaster] getName]] \
-                              $cluster [distance [center $inst] $middle]]
+                              [cluster_of $candidate] [distance [center $inst] $middle]]
 }
 
 # ============================================================================
@@ -514,7 +515,6 @@ note "antenna violations after routing: $antenna_nets"
 # Fill and supplies
 # ============================================================================
 global_connect
-
 
 if {![design_is_routed]} {
   fail "the design has unrouted nets after the change"
