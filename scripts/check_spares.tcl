@@ -191,6 +191,38 @@ if {[llength $spares] == 0} {
   stop "no spare cell (spare_*) in $::env(SPARE_DB)"
 }
 
+# ----------------------------------------------------------------------------
+# A net's drivers ({port BTERM} or {pin ITERM}) and its load count
+proc net_drivers { net } {
+  set drivers {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      lappend drivers [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      lappend drivers [list pin $iterm]
+    }
+  }
+  return $drivers
+}
+
+proc net_loads { net } {
+  set loads 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {OUTPUT INOUT}} {
+      incr loads
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 proc spares_of { kinds } {
   set found {}
   foreach inst $::spares {
@@ -210,18 +242,7 @@ foreach inst [spares_of {gate}] {
     if {$net eq "NULL"} {
       continue
     }
-    set loads 0
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] in {OUTPUT INOUT}} {
-        incr loads
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        incr loads
-      }
-    }
-    if {$loads > 0} {
+    if {[net_loads $net] > 0} {
       dict set used [$inst getName] $net
     }
   }
@@ -552,18 +573,11 @@ dict for {name output} $used {
       lappend misused "$name/$pin open"
       continue
     }
-    set drivers {}
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] in {INPUT INOUT}} {
-        lappend drivers [list port $bterm]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        lappend drivers [list pin [$iterm getInst]]
-      }
-    }
+    set drivers [net_drivers $net]
     lassign [lindex $drivers 0] kind driver
+    if {$kind eq "pin"} {
+      set driver [$driver getInst]
+    }
     if {[llength $drivers] != 1} {
       lappend misused "$name/$pin on [$net getName], driven by [llength $drivers] pins"
     } elseif {$kind eq "port" || ![is_tie [$driver getMaster]]} {
@@ -581,17 +595,7 @@ dict for {name output} $used {
   if {$driven == 0} {
     lappend misused "$name drives [$output getName] from ties alone"
   }
-  set output_drivers 0
-  foreach bterm [$output getBTerms] {
-    if {[$bterm getIoType] in {INPUT INOUT}} {
-      incr output_drivers
-    }
-  }
-  foreach iterm [$output getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      incr output_drivers
-    }
-  }
+  set output_drivers [llength [net_drivers $output]]
   if {$output_drivers != 1} {
     lappend misused "[$output getName] of $name has $output_drivers drivers"
   }
