@@ -65,9 +65,11 @@ eco-synth: $(ECO_SYNTH)
 kde_engine_ECO_RESULTS := $(kde_engine_WORK)/results/$(LAYOUT_KIT)/kde_engine/eco
 kde_engine_ECO_REPORTS := $(kde_engine_WORK)/reports/$(LAYOUT_KIT)/kde_engine/eco
 ECO_REPORT             := $(kde_engine_ECO_REPORTS)/eco_change.txt
+ECO_COUNTER            := u_regport_core.result_count_q
+ECO_SETTINGS           := ECO_COUNTER=$(ECO_COUNTER) ECO_CLUSTERS_FIRST=register_port
 
 $(BUILD)/kde_engine/stamps/eco: eco/results_saturate.tcl $(kde_engine_FINAL_DEF) FORCE
-	$(call content_stamp,rm -f $(kde_engine_ECO_RESULTS)/6_1_fill.odb)
+	$(call content_stamp,rm -f $(kde_engine_ECO_RESULTS)/6_1_fill.odb,$(ECO_SETTINGS))
 
 $(kde_engine_ECO_RESULTS)/6_1_fill.odb: $(BUILD)/kde_engine/stamps/eco
 	@test "$$(sha256sum < $(kde_engine_FINAL_DEF) | cut -c1-64)" = "$(ECO_START_SHA)" \
@@ -75,8 +77,7 @@ $(kde_engine_ECO_RESULTS)/6_1_fill.odb: $(BUILD)/kde_engine/stamps/eco
 	@echo "eco: start is release 1.2's routed top (sha256 $(ECO_START_SHA))"
 	mkdir -p $(kde_engine_ECO_RESULTS) $(kde_engine_ECO_REPORTS)
 	ECO_START=$(kde_engine_RESULTS)/6_final.odb ECO_START_SDC=$(kde_engine_RESULTS)/6_final.sdc \
-	  ECO_COUNTER=u_regport_core.result_count_q ECO_CLUSTERS_FIRST=register_port \
-	  ECO_REPORT=$(ECO_REPORT) \
+	  $(ECO_SETTINGS) ECO_REPORT=$(ECO_REPORT) \
 	  $(kde_engine_FLOW) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) \
 	    RUN_SCRIPT=$(abspath eco/results_saturate.tcl) RUN_LOG_NAME_STEM=eco_change run
 	cp $(kde_engine_RESULTS)/6_final.sdc $(kde_engine_ECO_RESULTS)/6_1_fill.sdc
@@ -85,7 +86,7 @@ $(kde_engine_ECO_RESULTS)/6_1_fill.odb: $(BUILD)/kde_engine/stamps/eco
 # The slack of the changed paths before and after, with the flow's own
 # extraction of each layout (sign-off's figures are in its reports)
 eco_slack = SLACK_DB=$(1)/6_final.odb SLACK_SDC=$(1)/6_final.sdc SLACK_SPEF=$(1)/6_final.spef \
-  SLACK_OUT=$(kde_engine_ECO_REPORTS)/slack_$(2).txt ECO_COUNTER=u_regport_core.result_count_q \
+  SLACK_OUT=$(kde_engine_ECO_REPORTS)/slack_$(2).txt ECO_COUNTER=$(ECO_COUNTER) \
   ECO_ENABLE_ROOT=$$(sed -n 's/^enable: root \([^ ]*\) .*/\1/p' $(ECO_REPORT)) \
   $(kde_engine_FLOW) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) \
     RUN_SCRIPT=$(abspath eco/changed_slack.tcl) RUN_LOG_NAME_STEM=eco_slack_$(2) run > /dev/null
