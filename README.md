@@ -63,7 +63,12 @@ and `make handoff-doc` followed in the same checkout. The results are:
 A first release run, of commit 97b71f7, passed in the same way but for the
 new planted fault, whose planting script moves only placed cells and refused
 the fixed spare that it named. Commit ba7b0bf plants it on a placed logic
-cell, and the release run was made again on it.
+cell, and the release run was made again on it. The commits after ba7b0bf
+change documents and records, and three tidy the change script, its make
+rules and the spare check without changing what they produce: rerun on the
+release 1.2 top, the stage gave the same report and the same changed top
+(93ee2b62), and the spare check the same logs for both levels. They were not
+taken through another release run.
 
 The change. `make kde_engine-eco` runs only on a top whose final DEF is
 release 1.2's (sha256 814683ba). It finds the result counter, its
