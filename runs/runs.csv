@@ -76,3 +76,4 @@ R12,2026-12-25_release_1_3.rst,ba7b0bf,kde_partition,make release (clean checkou
 R13,2026-12-25_release_1_3.rst,ba7b0bf,kde_engine,make release (clean checkout),1.050,0,0.068,,0,142766,SIGNOFF PASS whole and release (kde_engine_eco); faults 8 of 8; changed top 93ee2b62 from 814683ba; 2812 s in all
 H8,2026-12-25_release_1_3.rst,ba7b0bf,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,read-back PASS; changed top's netlist and SPEF equal sign-off's; views within their bounds; handoff 101 s
 CI4,2026-12-25_release_1_3.rst,81284c4,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 331 s
+CI5,2026-12-25_release_1_3.rst,b92e45f,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 342 s
