@@ -32,7 +32,13 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# The tree is built, so the shift SDC propagates its clocks and counts the
+# port budgets from the registers' mean arrival, as sign-off does. Each stage
+# is a new session, and without the flag the shift mode's clocks stayed ideal
+# here: the routed hold repair saw no skew in shift, and a scan input's hold
+# path read +0.265 ns here against +0.061 ns at sign-off.
 if {[info exists ::env(SHIFT_SDC)]} {
+  set ::clock_tree_built 1
   set_mode shift
   estimate_parasitics -placement
   read_sdc $::env(SHIFT_SDC)
