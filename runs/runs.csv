@@ -105,3 +105,8 @@ CI6,2026-12-26_release_1_4.rst,db7aff7,kde_partition,.ci/run on a clean clone,,,
 CI7,2026-12-26_release_1_4.rst,e744ea6,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 451 s
 CI8,2026-12-26_release_1_4.rst,798b5f3,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 407 s
 CI9,2026-12-26_release_1_4.rst,e2d0801,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 387 s
+G1,2026-12-26_shift_hold.rst,c5eb7cb,kde_engine,router's timer on release 1.4's global-routing database with the routed stage's hook,,,0.265,,,,scan_in[20] hold fast shift with ideal clocks in shift mode (sign-off +0.061)
+G2,2026-12-26_shift_hold.rst,75ab95e,kde_engine,same session with the built-tree flag set in the hook,,,0.143,,,,scan_in[20] with propagated clocks; 5 shift endpoints under 0.2 ns
+W4,2026-12-26_shift_hold.rst,75ab95e,kde_partition,make signoff SIGNOFF_RECORD=--record (whole),0.363,0,0.079,,0,159232,SIGNOFF PASS whole; final DEF b23c0b57 (unchanged)
+W5,2026-12-26_shift_hold.rst,75ab95e,kde_engine,make signoff SIGNOFF_RECORD=--record (whole),1.033,0,0.129,,0,174139,SIGNOFF PASS whole; final DEF f07b1268; every project check passed; flat hold shift fast +0.079; spread 0.165/0.068; 1640 s in all
+X1,2026-12-26_shift_hold.rst,75ab95e,kde_engine,side branch: second buffer beside 35 far res_* pins; signoff --only timing,1.032,0,0.130,,,,spread 0.163; handoff-compare res_* out hold slow +7.3 ps (12 ports); not taken
