@@ -59,7 +59,7 @@ edge, and the serial lanes and the PHY supply on the west edge.
 .. generated pins, table 2
 
 Table 2 lists the signal pins by edge, from the abstract of the hand-off set
-of commit 258bef1 (top layout 2140a083). Positions are pin centres in um from
+of commit c74fc2f (top layout f07b1268). Positions are pin centres in um from
 the south-west corner of the outline, a bus range runs over all its bits, and
 sizes are x by y.
 
@@ -147,16 +147,16 @@ clocked at the block's pin edge plus this delay.
 .. generated insertion, table 4
 
 Table 4 gives the late insertion delay of each clock from its pin to the
-block's registers, as the timing views of the hand-off set of commit 258bef1
-(top layout 2140a083) state it for a sharp edge at the pin.
+block's registers, as the timing views of the hand-off set of commit c74fc2f
+(top layout f07b1268) state it for a sharp edge at the pin.
 
 .. table:: Table 4. Insertion delay by corner (ns)
 
    ========  =====  =======  =====
    Clock     Slow   Typical  Fast
    ========  =====  =======  =====
-   core_clk  2.186  1.372    0.927
-   sc_clk    0.369  0.245    0.177
+   core_clk  2.189  1.374    0.928
+   sc_clk    0.366  0.243    0.176
    ========  =====  =======  =====
 
 .. end generated insertion
@@ -261,9 +261,9 @@ record Hand-Off Views and Their Read-Back). A chip timed with the views must
 therefore leave 7 ps at the slow corner and 6 ps at the typical and fast
 corners of extra setup and hold slack at these ports, or time them from the
 netlist and SPEF of the set. On release 1.4 every port stays within these
-margins but two outputs of the result link, which lie just over +7 ps (+7.0
-ps rounded, res_data[51] the larger) in hold at the slow corner, so 8 ps is
-the margin there (runs/2026-12-26_release_1_4.rst).
+margins but eight outputs of the result link, which lie just over +7 ps
+(+7.1 ps at res_data[14], the largest) in hold at the slow corner, so 8 ps
+is the margin there (runs/2026-12-26_release_1_4.rst).
 
 6 Scan
 ------
@@ -275,8 +275,8 @@ synchronizer, and no top chain is longer than a partition's chain.
 .. generated chains, table 7
 
 Table 7 lists the scan chains by port index, with their shift clocks and flop
-counts from the scan stitching of the hand-off set of commit 258bef1 (top
-layout 2140a083).
+counts from the scan stitching of the hand-off set of commit c74fc2f (top
+layout f07b1268).
 
 .. table:: Table 7. Scan chains
 
@@ -327,7 +327,7 @@ these pins apart from VDD and VSS.
 .. generated supplies, table 9
 
 Table 9 gives the supply connection points, from the abstract of the hand-off
-set of commit 258bef1 (top layout 2140a083). Sizes are x by y, and centres are
+set of commit c74fc2f (top layout f07b1268). Sizes are x by y, and centres are
 in um from the south edge.
 
 .. table:: Table 9. Supply connection points
@@ -367,7 +367,7 @@ the PHY and its keep-out in the outline.
 .. generated keep-out, table 10
 
 Table 10 gives the PHY and its keep-out in the outline, from the routed layout
-of the hand-off set of commit 258bef1 (top layout 2140a083).
+of the hand-off set of commit c74fc2f (top layout f07b1268).
 
 .. table:: Table 10. PHY keep-out
 
@@ -533,7 +533,7 @@ logic cell to a spare gate or flop, and to sixteen free gates of release
 .. generated spare cells, tables 14 and 15
 
 Table 14 lists the 451 spare cells of kde_partition in 11 clusters, from the
-routed database of commit 258bef1 (layout b23c0b57), as make spare-table
+routed database of commit c74fc2f (layout b23c0b57), as make spare-table
 writes them (make spare-check: PASS). Positions are the mean of the cluster's
 cell centres. Each flop is given with its clock domain and the scan chain of
 the level that it lies on. No gate is used. The gates' outputs are open and
@@ -591,7 +591,7 @@ their inputs tied low.
    ===============  ============  =====  ===========================================  ================
 
 Table 15 lists the 625 spare cells of kde_engine in 15 clusters, from the
-routed database of commit 258bef1 (layout 2140a083), as make spare-table
+routed database of commit c74fc2f (layout f07b1268), as make spare-table
 writes them (make spare-check: PASS). Positions are the mean of the cluster's
 cell centres. Each flop is given with its clock domain and the scan chain of
 the level that it lies on. No gate is used. The gates' outputs are open and

@@ -29,36 +29,36 @@ asynchronous input bounded by one period and has no hold check (n/a).
    ===========  ===========  ==========  ===========  ==========
    rst_n        8.207        n/a         8.504        n/a
    rx_data[0]   4.873        0.292       4.867        0.408
-   rx_data[1]   4.866        0.298       4.865        0.411
-   rx_data[2]   4.779        0.377       4.828        0.444
-   rx_data[3]   4.874        0.291       4.867        0.409
-   rx_data[4]   4.862        0.304       4.860        0.416
-   rx_data[5]   4.864        0.302       4.861        0.415
-   rx_data[6]   4.862        0.304       4.861        0.416
+   rx_data[1]   4.867        0.298       4.865        0.410
+   rx_data[2]   4.778        0.377       4.828        0.444
+   rx_data[3]   4.873        0.291       4.867        0.409
+   rx_data[4]   4.861        0.304       4.860        0.416
+   rx_data[5]   4.863        0.303       4.861        0.416
+   rx_data[6]   4.860        0.305       4.860        0.416
    rx_data[7]   4.787        0.369       4.829        0.443
-   rx_data[8]   4.857        0.308       4.857        0.419
-   rx_data[9]   4.860        0.305       4.859        0.417
-   rx_data[10]  4.875        0.290       4.867        0.409
+   rx_data[8]   4.856        0.310       4.857        0.420
+   rx_data[9]   4.859        0.307       4.859        0.417
+   rx_data[10]  4.873        0.292       4.866        0.409
    rx_data[11]  4.868        0.297       4.865        0.411
    rx_data[12]  4.770        0.385       4.823        0.448
-   rx_data[13]  4.866        0.299       4.864        0.411
-   rx_data[14]  4.864        0.300       4.860        0.416
-   rx_data[15]  4.851        0.314       4.856        0.420
+   rx_data[13]  4.866        0.298       4.864        0.411
+   rx_data[14]  4.864        0.301       4.860        0.416
+   rx_data[15]  4.849        0.315       4.855        0.421
    rx_data[16]  4.820        0.341       4.846        0.428
    rx_data[17]  4.855        0.308       4.859        0.416
    rx_data[18]  4.846        0.316       4.856        0.419
-   rx_data[19]  4.857        0.307       4.860        0.415
-   rx_data[20]  4.859        0.305       4.860        0.415
-   rx_data[21]  4.823        0.338       4.846        0.428
+   rx_data[19]  4.854        0.309       4.859        0.416
+   rx_data[20]  4.860        0.303       4.860        0.415
+   rx_data[21]  4.823        0.339       4.846        0.428
    rx_data[22]  4.856        0.307       4.860        0.415
    rx_data[23]  4.861        0.302       4.861        0.414
-   rx_data[24]  4.846        0.317       4.855        0.419
-   rx_data[25]  4.849        0.313       4.857        0.417
-   rx_data[26]  4.848        0.315       4.856        0.418
+   rx_data[24]  4.846        0.317       4.856        0.419
+   rx_data[25]  4.848        0.315       4.857        0.418
+   rx_data[26]  4.846        0.316       4.856        0.419
    rx_data[27]  4.856        0.307       4.859        0.416
    rx_data[28]  4.849        0.315       4.858        0.417
-   rx_data[29]  4.857        0.306       4.861        0.414
-   rx_data[30]  4.848        0.315       4.858        0.417
+   rx_data[29]  4.858        0.305       4.861        0.414
+   rx_data[30]  4.848        0.316       4.857        0.418
    rx_data[31]  4.852        0.312       4.859        0.416
    rx_enable    5.380        1.003       6.262        0.213
    rx_error     4.840        0.323       4.854        0.421
@@ -82,7 +82,7 @@ PHY pin, with the derates, in the functional mode.
    ======  ===============  ===============  =====  ======
    Corner  Early            Late             Bound  Margin
    ======  ===============  ===============  =====  ======
-   slow    0.516 to 0.530   0.571 to 0.588   0.65   0.062
+   slow    0.515 to 0.530   0.570 to 0.588   0.65   0.062
    fast    0.224 to 0.234   0.249 to 0.260   n/a    n/a
    ======  ===============  ===============  =====  ======
 

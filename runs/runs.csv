@@ -110,3 +110,6 @@ G2,2026-12-26_shift_hold.rst,75ab95e,kde_engine,same session with the built-tree
 W4,2026-12-26_shift_hold.rst,75ab95e,kde_partition,make signoff SIGNOFF_RECORD=--record (whole),0.363,0,0.079,,0,159232,SIGNOFF PASS whole; final DEF b23c0b57 (unchanged)
 W5,2026-12-26_shift_hold.rst,75ab95e,kde_engine,make signoff SIGNOFF_RECORD=--record (whole),1.033,0,0.129,,0,174139,SIGNOFF PASS whole; final DEF f07b1268; every project check passed; flat hold shift fast +0.079; spread 0.165/0.068; 1640 s in all
 X1,2026-12-26_shift_hold.rst,75ab95e,kde_engine,side branch: second buffer beside 35 far res_* pins; signoff --only timing,1.032,0,0.130,,,,spread 0.163; handoff-compare res_* out hold slow +7.3 ps (12 ports); not taken
+R18,2026-12-26_release_1_4.rst,c74fc2f,kde_partition,make release (clean checkout),0.363,0,0.079,,0,159232,SIGNOFF PASS whole and release; faults 5 of 5; final DEF b23c0b57
+R19,2026-12-26_release_1_4.rst,c74fc2f,kde_engine,make release (clean checkout),1.033,0,0.129,,0,174139,SIGNOFF PASS whole and release; faults 7 of 7; final DEF f07b1268; flat hold shift fast +0.079; 3048 s in all
+H10,2026-12-26_release_1_4.rst,c74fc2f,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,handoff PASS; handoff-compare FAIL only res_* out hold slow +7.1 ps at res_data[14] (8 ports); listed in tb/pending
