@@ -113,3 +113,4 @@ X1,2026-12-26_shift_hold.rst,75ab95e,kde_engine,side branch: second buffer besid
 R18,2026-12-26_release_1_4.rst,c74fc2f,kde_partition,make release (clean checkout),0.363,0,0.079,,0,159232,SIGNOFF PASS whole and release; faults 5 of 5; final DEF b23c0b57
 R19,2026-12-26_release_1_4.rst,c74fc2f,kde_engine,make release (clean checkout),1.033,0,0.129,,0,174139,SIGNOFF PASS whole and release; faults 7 of 7; final DEF f07b1268; flat hold shift fast +0.079; 3048 s in all
 H10,2026-12-26_release_1_4.rst,c74fc2f,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,handoff PASS; handoff-compare FAIL only res_* out hold slow +7.1 ps at res_data[14] (8 ports); listed in tb/pending
+CI10,2026-12-26_release_1_4.rst,40079b2,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 359 s

@@ -88,8 +88,8 @@ the top, against 150 ps).
   did not lower it (runs/2026-12-26_shift_hold.rst), so the error is the view
   writer's, whose views carry the clock port's net as one capacitance
   (integration notes, section 5). The bound is not loosened; the item
-  stands in tb/pending, and the
-  integration notes give 8 ps as the margin there.
+  stands in tb/pending, and the integration notes give 8 ps as the margin
+  there.
 - The top's clock tree is balanced by the tree builder's estimate, which
   moved the spread by up to 0.1 ns with small changes of placement in the
   runs of release 1.4 (runs/2026-12-26_clock_spread.rst). The release's
