@@ -72,7 +72,8 @@ $$($(1)_STAMPS)/3_3_place_gp:          $$(FLOW_DIR)/common/post_global_place.tcl
                                        $$(wildcard $$(FLOW_DIR)/$(1)/repeaters.tcl $$(FLOW_DIR)/$(1)/port_buffers.tcl)
 $$($(1)_STAMPS)/4_1_cts:               $$(FLOW_DIR)/common/post_cts.tcl $$(wildcard $$(FLOW_DIR)/$(1)/post_cts.tcl) \
                                        $$(FLOW_DIR)/common/pre_cts.tcl $$(FLOW_DIR)/$(1)/clock_rc.tcl \
-                                       $$(wildcard $$(FLOW_DIR)/$(1)/capture_clock.tcl) $$($(1)_SHIFT_SDC)
+                                       $$(wildcard $$(FLOW_DIR)/$(1)/capture_clock.tcl $$(FLOW_DIR)/$(1)/clock_pin_buffers.tcl) \
+                                       $$($(1)_SHIFT_SDC)
 $$($(1)_STAMPS)/5_1_grt:               $$(FLOW_DIR)/common/pre_global_route.tcl $$(FLOW_DIR)/$(1)/layer_rc.tcl \
                                        $$(wildcard $$(FLOW_DIR)/$(1)/diodes.tcl)
 $$($(1)_STAMPS)/5_2_route:             $$(wildcard $$(FLOW_DIR)/$(1)/antennas.tcl)

@@ -124,6 +124,10 @@ export PRE_CTS_TCL              = $(COMMON_DIR)/pre_cts.tcl
 export CLOCK_RC_TCL             = $(LEVEL_DIR)/clock_rc.tcl
 
 export SKIP_CTS_REPAIR_TIMING   = 1
+
+# A buffer beside each clock pin after the tree, for the timing views
+export CLOCK_PIN_BUFFERED_PORTS = core_clk sc_clk
+export CLOCK_PIN_BUFFER         = sg13g2_buf_16
 export POST_CTS_TCL             = $(LEVEL_DIR)/post_cts.tcl
 export LEVEL_SDC                = $(SDC_FILE)
 export SHIFT_SDC                = $(PROJECT_DIR)/constraints/kde_engine.shift.sdc
