@@ -114,3 +114,6 @@ R18,2026-12-26_release_1_4.rst,c74fc2f,kde_partition,make release (clean checkou
 R19,2026-12-26_release_1_4.rst,c74fc2f,kde_engine,make release (clean checkout),1.033,0,0.129,,0,174139,SIGNOFF PASS whole and release; faults 7 of 7; final DEF f07b1268; flat hold shift fast +0.079; 3048 s in all
 H10,2026-12-26_release_1_4.rst,c74fc2f,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,handoff PASS; handoff-compare FAIL only res_* out hold slow +7.1 ps at res_data[14] (8 ports); listed in tb/pending
 CI10,2026-12-26_release_1_4.rst,40079b2,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 359 s
+X2,2026-12-26_clock_pin_views.rst,1231113,kde_engine,side branch: buffer beside the core_clk and sc_clk pins; signoff --only timing; make handoff-compare,1.034,0,0.137,,,,spread 0.170/0.080; handoff-compare PASS (res_* out hold slow -0.6 to +2.4 ps); taken as 029b805
+W6,2026-12-26_clock_pin_views.rst,029b805,kde_partition,make signoff SIGNOFF_RECORD=--record (whole),0.363,0,0.079,,0,159232,SIGNOFF PASS whole; final DEF b23c0b57 (unchanged)
+W7,2026-12-26_clock_pin_views.rst,029b805,kde_engine,make signoff SIGNOFF_RECORD=--record (whole) then make handoff and handoff-compare,1.034,0,0.137,,0,174259,SIGNOFF PASS whole; final DEF 51c98b48; every project check passed; spread 0.170/0.080; handoff-compare PASS; 1629 s

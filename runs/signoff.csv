@@ -3,23 +3,23 @@ kde_engine,bench_evals_per_kcycle,7784
 kde_engine,bench_lanes,8
 kde_engine,bench_workload_end_ns,79886
 kde_engine,bench_workload_start_ns,50227
-kde_engine,cell_area_um2,174139
+kde_engine,cell_area_um2,174259
 kde_engine,core_area_um2,4.03663e+06
 kde_engine,die_area_um2,4.07515e+06
-kde_engine,excepted_endpoints,10156
+kde_engine,excepted_endpoints,10154
 kde_engine,exceptions,39
 kde_engine,height_um,899.64
-kde_engine,hold_slack_ns,0.129296
+kde_engine,hold_slack_ns,0.136516
 kde_engine,lane_efficiency_pct,97.3
 kde_engine,max_delays_ns,107.389
 kde_engine,period_ns,8.695
-kde_engine,power_mw,160.159
-kde_engine,setup_slack_ns,1.0328
+kde_engine,power_mw,160.153
+kde_engine,setup_slack_ns,1.03374
 kde_engine,strip_aspect,5.03508
 kde_engine,synth_cells,4684
-kde_engine,timed_endpoints,10969
+kde_engine,timed_endpoints,10968
 kde_engine,width_um,4529.76
-kde_engine,wire_length_um,1.27337e+06
+kde_engine,wire_length_um,1.27251e+06
 kde_engine_eco,bench_evals_per_kcycle,7784
 kde_engine_eco,bench_lanes,8
 kde_engine_eco,bench_workload_end_ns,79886
