@@ -59,7 +59,7 @@ edge, and the serial lanes and the PHY supply on the west edge.
 .. generated pins, table 2
 
 Table 2 lists the signal pins by edge, from the abstract of the hand-off set
-of commit c74fc2f (top layout f07b1268). Positions are pin centres in um from
+of commit a028291 (top layout 51c98b48). Positions are pin centres in um from
 the south-west corner of the outline, a bus range runs over all its bits, and
 sizes are x by y.
 
@@ -147,16 +147,16 @@ clocked at the block's pin edge plus this delay.
 .. generated insertion, table 4
 
 Table 4 gives the late insertion delay of each clock from its pin to the
-block's registers, as the timing views of the hand-off set of commit c74fc2f
-(top layout f07b1268) state it for a sharp edge at the pin.
+block's registers, as the timing views of the hand-off set of commit a028291
+(top layout 51c98b48) state it for a sharp edge at the pin.
 
 .. table:: Table 4. Insertion delay by corner (ns)
 
    ========  =====  =======  =====
    Clock     Slow   Typical  Fast
    ========  =====  =======  =====
-   core_clk  2.189  1.374    0.928
-   sc_clk    0.366  0.243    0.176
+   core_clk  2.297  1.445    0.983
+   sc_clk    0.464  0.306    0.220
    ========  =====  =======  =====
 
 .. end generated insertion
@@ -245,25 +245,31 @@ cell's delays, and a chip timed without derates reads output paths about 5%
 faster than sign-off (218 ps of setup slack on res_valid at the slow corner).
 
 Each clock pin of the views carries the net from the clock port to the
-first cell of the block's clock tree as one capacitance (61.1 fF at sc_clk
-and 48.4 fF at core_clk), and the views' arcs start from a sharp edge at
-that pin. In sign-off the same net is an RC wire driven from outside, with
-no wire delay counted beyond the driver, so the views clock the block's
-registers up to 7 ps later than sign-off does. Input setup and output hold
-then read better in the views than in sign-off, and input hold and output
-setup worse. With the derates of the set's SDC, the limits' driver on every
-input, clocks included, and the limits' load on every output, the views'
-slack less that of the set's netlist and SPEF, which give sign-off's slack
-to 0.1 ps, lay between -13.8 and +6.6 ps at the slow corner, -9.6 and +5.3
-ps at the typical corner and -7.4 and +5.1 ps at the fast corner, over every
-budget port of release 1.1 in setup and in hold (``make handoff-compare``,
-record Hand-Off Views and Their Read-Back). A chip timed with the views must
-therefore leave 7 ps at the slow corner and 6 ps at the typical and fast
-corners of extra setup and hold slack at these ports, or time them from the
-netlist and SPEF of the set. On release 1.4 every port stays within these
-margins but eight outputs of the result link, which lie just over +7 ps
-(+7.1 ps at res_data[14], the largest) in hold at the slow corner, so 8 ps
-is the margin there (runs/2026-12-26_release_1_4.rst).
+first cell behind it as one capacitance, and the views' arcs start from a
+sharp edge at that pin. In sign-off the same net is an RC wire driven from
+outside, with no wire delay counted beyond the driver, so the longer that
+net, the later the views clock the block's registers against sign-off.
+Input setup and output hold then read better in the views than in sign-off,
+and input hold and output setup worse. On release 1.1, whose clock ports
+reached the tree's first cells over 48.4 fF (core_clk) and 61.1 fF (sc_clk),
+the views' slack less that of the set's netlist and SPEF (with the derates
+of the set's SDC, the limits' driver on every input, clocks included, and
+the limits' load on every output; the netlist and SPEF give sign-off's
+slack to 0.1 ps) lay between -13.8 and +6.6 ps at the slow corner, -9.6 and
++5.3 ps at the typical corner and -7.4 and +5.1 ps at the fast corner, over
+every budget port in setup and in hold (``make handoff-compare``, record
+Hand-Off Views and Their Read-Back). Those figures, rounded out, are the
+bounds that ``make handoff-compare`` holds every release to.
+
+Since release 1.4 a buffer stands beside the core_clk and sc_clk pins, so
+the views' clock pins carry 17.6 fF and 18.6 fF at the slow corner, mostly
+the buffer's input. On release 1.4 the views lie within -9.8 and +2.4 ps of
+the netlist at the slow corner, -6.1 and +2.0 ps at the typical corner and
+-3.6 and +1.4 ps at the fast corner, over every budget port in setup and in
+hold (runs/2026-12-26_clock_pin_views.rst). A chip timed with the views
+should leave 10 ps at the slow corner, 7 ps at the typical corner and 4 ps
+at the fast corner of extra setup and hold slack at these ports, or time
+them from the netlist and SPEF of the set.
 
 6 Scan
 ------
@@ -275,8 +281,8 @@ synchronizer, and no top chain is longer than a partition's chain.
 .. generated chains, table 7
 
 Table 7 lists the scan chains by port index, with their shift clocks and flop
-counts from the scan stitching of the hand-off set of commit c74fc2f (top
-layout f07b1268).
+counts from the scan stitching of the hand-off set of commit a028291 (top
+layout 51c98b48).
 
 .. table:: Table 7. Scan chains
 
@@ -327,7 +333,7 @@ these pins apart from VDD and VSS.
 .. generated supplies, table 9
 
 Table 9 gives the supply connection points, from the abstract of the hand-off
-set of commit c74fc2f (top layout f07b1268). Sizes are x by y, and centres are
+set of commit a028291 (top layout 51c98b48). Sizes are x by y, and centres are
 in um from the south edge.
 
 .. table:: Table 9. Supply connection points
@@ -367,7 +373,7 @@ the PHY and its keep-out in the outline.
 .. generated keep-out, table 10
 
 Table 10 gives the PHY and its keep-out in the outline, from the routed layout
-of the hand-off set of commit c74fc2f (top layout f07b1268).
+of the hand-off set of commit a028291 (top layout 51c98b48).
 
 .. table:: Table 10. PHY keep-out
 
@@ -533,7 +539,7 @@ logic cell to a spare gate or flop, and to sixteen free gates of release
 .. generated spare cells, tables 14 and 15
 
 Table 14 lists the 451 spare cells of kde_partition in 11 clusters, from the
-routed database of commit c74fc2f (layout b23c0b57), as make spare-table
+routed database of commit a028291 (layout b23c0b57), as make spare-table
 writes them (make spare-check: PASS). Positions are the mean of the cluster's
 cell centres. Each flop is given with its clock domain and the scan chain of
 the level that it lies on. No gate is used. The gates' outputs are open and
@@ -591,7 +597,7 @@ their inputs tied low.
    ===============  ============  =====  ===========================================  ================
 
 Table 15 lists the 625 spare cells of kde_engine in 15 clusters, from the
-routed database of commit c74fc2f (layout f07b1268), as make spare-table
+routed database of commit a028291 (layout 51c98b48), as make spare-table
 writes them (make spare-check: PASS). Positions are the mean of the cluster's
 cell centres. Each flop is given with its clock domain and the scan chain of
 the level that it lies on. No gate is used. The gates' outputs are open and

@@ -27,46 +27,46 @@ asynchronous input bounded by one period and has no hold check (n/a).
    ===========  ===========  ==========  ===========  ==========
    Pin          Setup, slow  Hold, slow  Setup, fast  Hold, fast
    ===========  ===========  ==========  ===========  ==========
-   rst_n        8.207        n/a         8.504        n/a
-   rx_data[0]   4.873        0.292       4.867        0.408
-   rx_data[1]   4.867        0.298       4.865        0.410
-   rx_data[2]   4.778        0.377       4.828        0.444
-   rx_data[3]   4.873        0.291       4.867        0.409
-   rx_data[4]   4.861        0.304       4.860        0.416
-   rx_data[5]   4.863        0.303       4.861        0.416
-   rx_data[6]   4.860        0.305       4.860        0.416
-   rx_data[7]   4.787        0.369       4.829        0.443
-   rx_data[8]   4.856        0.310       4.857        0.420
-   rx_data[9]   4.859        0.307       4.859        0.417
-   rx_data[10]  4.873        0.292       4.866        0.409
-   rx_data[11]  4.868        0.297       4.865        0.411
+   rst_n        8.199        n/a         8.502        n/a
+   rx_data[0]   4.871        0.293       4.867        0.409
+   rx_data[1]   4.865        0.299       4.865        0.411
+   rx_data[2]   4.779        0.377       4.828        0.444
+   rx_data[3]   4.876        0.289       4.868        0.408
+   rx_data[4]   4.861        0.305       4.860        0.417
+   rx_data[5]   4.862        0.304       4.860        0.416
+   rx_data[6]   4.860        0.306       4.860        0.416
+   rx_data[7]   4.786        0.370       4.829        0.443
+   rx_data[8]   4.857        0.309       4.857        0.419
+   rx_data[9]   4.858        0.308       4.859        0.417
+   rx_data[10]  4.777        0.379       4.825        0.446
+   rx_data[11]  4.867        0.298       4.865        0.411
    rx_data[12]  4.770        0.385       4.823        0.448
-   rx_data[13]  4.866        0.298       4.864        0.411
-   rx_data[14]  4.864        0.301       4.860        0.416
-   rx_data[15]  4.849        0.315       4.855        0.421
-   rx_data[16]  4.820        0.341       4.846        0.428
-   rx_data[17]  4.855        0.308       4.859        0.416
-   rx_data[18]  4.846        0.316       4.856        0.419
-   rx_data[19]  4.854        0.309       4.859        0.416
-   rx_data[20]  4.860        0.303       4.860        0.415
-   rx_data[21]  4.823        0.339       4.846        0.428
-   rx_data[22]  4.856        0.307       4.860        0.415
-   rx_data[23]  4.861        0.302       4.861        0.414
-   rx_data[24]  4.846        0.317       4.856        0.419
-   rx_data[25]  4.848        0.315       4.857        0.418
-   rx_data[26]  4.846        0.316       4.856        0.419
-   rx_data[27]  4.856        0.307       4.859        0.416
-   rx_data[28]  4.849        0.315       4.858        0.417
-   rx_data[29]  4.858        0.305       4.861        0.414
-   rx_data[30]  4.848        0.316       4.857        0.418
-   rx_data[31]  4.852        0.312       4.859        0.416
-   rx_enable    5.380        1.003       6.262        0.213
-   rx_error     4.840        0.323       4.854        0.421
-   rx_valid     4.839        0.324       4.853        0.421
+   rx_data[13]  4.861        0.303       4.862        0.413
+   rx_data[14]  4.863        0.301       4.860        0.416
+   rx_data[15]  4.853        0.312       4.857        0.419
+   rx_data[16]  4.838        0.325       4.853        0.421
+   rx_data[17]  4.853        0.311       4.858        0.417
+   rx_data[18]  4.860        0.304       4.861        0.414
+   rx_data[19]  4.847        0.316       4.855        0.420
+   rx_data[20]  4.861        0.302       4.861        0.414
+   rx_data[21]  4.845        0.319       4.856        0.419
+   rx_data[22]  4.858        0.306       4.861        0.414
+   rx_data[23]  4.855        0.308       4.858        0.417
+   rx_data[24]  4.852        0.311       4.858        0.417
+   rx_data[25]  4.853        0.310       4.859        0.416
+   rx_data[26]  4.855        0.309       4.859        0.416
+   rx_data[27]  4.860        0.303       4.860        0.415
+   rx_data[28]  4.845        0.319       4.856        0.419
+   rx_data[29]  4.855        0.308       4.860        0.415
+   rx_data[30]  4.845        0.319       4.856        0.419
+   rx_data[31]  4.851        0.313       4.859        0.416
+   rx_enable    5.386        0.997       6.264        0.211
+   rx_error     4.838        0.325       4.853        0.422
+   rx_valid     4.841        0.322       4.854        0.420
    ===========  ===========  ==========  ===========  ==========
 
 In the shift mode the PHY does not run, and its pins are only bounded by one 40 ns period.
-The smallest shift-mode slack there is 35.848 ns.
+The smallest shift-mode slack there is 35.849 ns.
 
 3 Capture Clock
 ---------------
@@ -82,7 +82,7 @@ PHY pin, with the derates, in the functional mode.
    ======  ===============  ===============  =====  ======
    Corner  Early            Late             Bound  Margin
    ======  ===============  ===============  =====  ======
-   slow    0.515 to 0.530   0.570 to 0.588   0.65   0.062
+   slow    0.514 to 0.530   0.569 to 0.587   0.65   0.063
    fast    0.224 to 0.234   0.249 to 0.260   n/a    n/a
    ======  ===============  ===============  =====  ======
 

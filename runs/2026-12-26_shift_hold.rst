@@ -100,3 +100,6 @@ comparison read +4.1 to +7.3 ps (12 ports outside) in the same column. The
 error is common to every output of the result link and does not come from
 the port's wire, so the change was not taken, and the tb/pending row now
 gives this reason.
+
+The common cause was then found at the clock pins, and buffers beside them
+bring the views within bounds (runs/2026-12-26_clock_pin_views.rst).

@@ -117,3 +117,6 @@ CI10,2026-12-26_release_1_4.rst,40079b2,kde_partition,.ci/run on a clean clone,,
 X2,2026-12-26_clock_pin_views.rst,1231113,kde_engine,side branch: buffer beside the core_clk and sc_clk pins; signoff --only timing; make handoff-compare,1.034,0,0.137,,,,spread 0.170/0.080; handoff-compare PASS (res_* out hold slow -0.6 to +2.4 ps); taken as 029b805
 W6,2026-12-26_clock_pin_views.rst,029b805,kde_partition,make signoff SIGNOFF_RECORD=--record (whole),0.363,0,0.079,,0,159232,SIGNOFF PASS whole; final DEF b23c0b57 (unchanged)
 W7,2026-12-26_clock_pin_views.rst,029b805,kde_engine,make signoff SIGNOFF_RECORD=--record (whole) then make handoff and handoff-compare,1.034,0,0.137,,0,174259,SIGNOFF PASS whole; final DEF 51c98b48; every project check passed; spread 0.170/0.080; handoff-compare PASS; 1629 s
+R20,2026-12-26_release_1_4.rst,a028291,kde_partition,make release (clean checkout),0.363,0,0.079,,0,159232,SIGNOFF PASS whole and release; faults 5 of 5; final DEF b23c0b57
+R21,2026-12-26_release_1_4.rst,a028291,kde_engine,make release (clean checkout),1.034,0,0.137,,0,174259,SIGNOFF PASS whole and release; faults 7 of 7; final DEF 51c98b48; every project check passed; 3137 s in all
+H11,2026-12-26_release_1_4.rst,a028291,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,handoff PASS; handoff-compare PASS (views -9.8 to +2.4 ps slow)

@@ -21,19 +21,22 @@ PHY with its 40 um keep-out ring at the west end, the hit FIFO above the two
 pixel-map SRAMs in the top region with the dispatcher and the register port
 between them, and the four partitions in a row between the north and south
 channels, whose bus repeaters run along them. `make doc/layout.png` renders
-it from the top's final DEF (6_final.def f07b1268).
+it from the top's final DEF (6_final.def 51c98b48).
 
 ## Releases
 
 Each release builds from its own commit, and its record gives the release
-run. Release 1.4 was first made at 258bef1, whose flat hold in shift mode
-came out 4 ps short of the project's margin; c74fc2f mends the flow's
-shift-mode hold repair (runs/2026-12-26_shift_hold.rst) and is release 1.4.
-The commits after it change documents and records only.
+run. Release 1.4 was made three times: at 258bef1, whose flat hold in shift
+mode came out 4 ps short of the project's margin; at c74fc2f, which mends the
+flow's shift-mode hold repair (runs/2026-12-26_shift_hold.rst) but whose
+hand-off views of the result link lay just outside their bound; and at
+a028291, which puts a buffer beside each clock pin for the views
+(runs/2026-12-26_clock_pin_views.rst) and is release 1.4. The commits after
+it change documents and records only.
 
 | release | commit | change | record |
 |---|---|---|---|
-| 1.4 | c74fc2f | new base layers: release 1.3's RESULTS saturation built from the RTL, the data-path slew bound met, spare clusters sized for release 1.3's change, core clock spread back under 0.20 ns | runs/2026-12-26_release_1_4.rst |
+| 1.4 | a028291 | new base layers: release 1.3's RESULTS saturation built from the RTL, the data-path slew bound met, spare clusters sized for release 1.3's change, core clock spread back under 0.20 ns | runs/2026-12-26_release_1_4.rst |
 | 1.3 | ba7b0bf | RESULTS stops at 0xFFFF, made by a metal-only change of release 1.2's routed top, with the RTL and bench changes as patches applied to a copy | runs/2026-12-25_release_1_3.rst |
 | 1.2 | eae6096 | spare cells in the base layers of both levels; hand-off views bounded, ring routes, capture clock and the stricter antenna deck checked | runs/2026-12-25_release_1_2.rst |
 | 1.1 | e402716 | the strip at about 5:1 (pinwheel partition, channels sized from the buses) | runs/2026-12-25_release_1_1.rst |
@@ -42,21 +45,21 @@ The commits after it change documents and records only.
 ## Targets and results
 
 Table 1 gives the targets of the statement of work and the project's own
-bounds against the release run of release 1.4 (commit c74fc2f, runs/2026-12-26_release_1_4.rst). Figures marked as
+bounds against the release run of release 1.4 (commit a028291, runs/2026-12-26_release_1_4.rst). Figures marked as
 estimates rest on the PHY's own views.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | 115 MHz (8.695 ns); the project keeps +0.30 ns | setup slack +0.363 ns (partition), +1.033 ns (top), +1.072 ns flat | sign-off; make flat-timing |
-| hold, fast corner, 50 ps uncertainty | no negative slack; the project keeps +0.050 ns | +0.079 ns (partition), +0.129 ns (top, shift mode; +0.178 ns in function mode); flat +0.079 ns in both modes | sign-off; make flat-timing |
+| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | 115 MHz (8.695 ns); the project keeps +0.30 ns | setup slack +0.363 ns (partition), +1.034 ns (top), +1.074 ns flat | sign-off; make flat-timing |
+| hold, fast corner, 50 ps uncertainty | no negative slack; the project keeps +0.050 ns | +0.079 ns (partition), +0.137 ns (top, shift mode; +0.178 ns in function mode); flat +0.079 ns in both modes | sign-off; make flat-timing |
 | scan shift, PHY clock replaced by the scan clock | 25 MHz | shift setup +14.47 ns flat, hold +0.079 ns; all 24 chains shift, spare flops included | make flat-timing; make scan-shift |
-| PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.213 ns (rx_enable hold, fast), estimate | make phy-report (doc/phy_report.rst) |
-| phy_clk at the capture registers | about 0.4 ns (plan's guide; 0.65 ns with the scan flop's hold time) | late arrival 0.571 to 0.588 ns slow (bound 0.65 ns), 0.249 to 0.260 ns fast | make flat-timing |
-| hit broadcast and dispatch latency of 6 cycles | met at the strip's distances | bc_ into u_proton, the farthest partition, +3.99 ns setup at slow, results back from it +4.51 ns (flat); the bench's latency assertion holds | make flat-timing; sign-off (bench) |
+| PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.211 ns (rx_enable hold, fast), estimate | make phy-report (doc/phy_report.rst) |
+| phy_clk at the capture registers | about 0.4 ns (plan's guide; 0.65 ns with the scan flop's hold time) | late arrival 0.569 to 0.587 ns slow (bound 0.65 ns), 0.249 to 0.260 ns fast | make flat-timing |
+| hit broadcast and dispatch latency of 6 cycles | met at the strip's distances | bc_ into u_proton, the farthest partition, +4.09 ns setup at slow, results back from it +4.50 ns (flat); the bench's latency assertion holds | make flat-timing; sign-off (bench) |
 | result link, north edge | 3.5 ns out, 3.9 ns on res_ready | met with the budgets as SDC port delays | sign-off (sdc, slack) |
 | register port and clock entry, south edge | 22 ns in and out | met | sign-off (sdc, slack) |
-| data-path slew (specification, section 12.1) | 0.75 ns at slow | 0.532 ns (partition), 0.685 ns (top), channel repeaters' segments at most 0.498 ns; set in both functional SDCs, so sign-off's electrical check holds it too | make data-slew; sign-off (electrical) |
-| core clock spread across both levels | 0.20 ns (the project's limit) | 0.165 ns slow, 0.068 ns fast | make clock-spread |
+| data-path slew (specification, section 12.1) | 0.75 ns at slow | 0.532 ns (partition), 0.675 ns (top), channel repeaters' segments at most 0.498 ns; set in both functional SDCs, so sign-off's electrical check holds it too | make data-slew; sign-off (electrical) |
+| core clock spread across both levels | 0.20 ns (the project's limit) | 0.170 ns slow, 0.080 ns fast | make clock-spread |
 | strip shape (locked goal) | about 5:1, 4.5 to 5.5 | 5.04:1 (5.0351), 4,529.76 x 899.64 um | sign-off (goals: strip_aspect) |
 | area (locked goals) | partition at most 576,000 um², top at most 4,164,000 um² | 567,181 um² (750.24 x 756.00 um), 4,075,153 um² | sign-off (goals) |
 | partition starting utilization | 52% | 51.41% (rounded to whole sites and rows) | floorplan run; make check |
@@ -67,12 +70,13 @@ estimates rest on the PHY's own views.
 | PHY keep-out ring | no signal route but the PHY's own, nothing over the macro below TopMetal2 | held: 41 wire shapes in the ring, all of PHY nets | make ring-routes |
 | lane efficiency (locked goal) | at least 95% | 97.3% (7,784 evaluations per 1,000 cycles at 8 lanes) | bench run +test=workload |
 | DRC, LVS, antennas, router | clean, no waiver | 0 at both levels; stricter antenna deck 0 markers on the top | sign-off; make antenna-strict |
+| hand-off timing views of the top | within release 1.1's measured writer error of the netlist (-14 to +7 ps slow, -10 to +6 typical, -8 to +6 fast) at every port | result link -3.8 to +2.4 ps at slow, register port -9.8 to +2.2 ps; every port within bounds | make handoff-compare |
 | coverage | 90% of lines and branches | 100% / 100% (partition), 99.6% / 99.2% (top) | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% / 95% (partition), 96.7% / 100% (top) | sign-off |
 | planted faults | each own check fails on its fault | 5 of 5 (partition) and 7 of 7 (top) caught in the release runs | signoff run --release |
 | spare cells (base layers) | every logic cell within 200 um of a spare, with 16 free gates of release 1.3's mix | 451 a partition in 11 clusters, 625 at the top in 15; farthest logic cell 130.1 um and 126.3 um; at least 29 free gates of the mix near every logic cell | make spare-check |
 | spare reach of release 1.3's change | release 1.3's decode tree within 200 um | 2 clusters, farthest gate 101.9 um from the RESULTS counter | make eco-spare-choice |
-| size | about 72,000 placed cells (15,000 a partition, 12,000 top) | 56,206 placed: 4 x 11,636 and 9,662, of which spares 4 x 451 and 625 and channel repeaters 784 | sign-off (placement); make spare-check |
+| size | about 72,000 placed cells (15,000 a partition, 12,000 top) | 56,217 placed: 4 x 11,636 and 9,673, of which spares 4 x 451 and 625 and channel repeaters 784 | sign-off (placement); make spare-check |
 
 No SDC limits the slew on clock paths (set_max_transition -clock_path), so the
 project measures no clock-path slew of its own; sign-off's clock check holds
@@ -81,21 +85,12 @@ the top, against 150 ps).
 
 ## Open items
 
-- `make handoff-compare` fails on the result link's outputs, whose views
-  read up to +7.1 ps from the netlist in hold at the slow corner
-  (res_data[14], 8 ports, against a bound of +7 ps). Every output of the
-  link reads +4.1 ps or more there, and a second buffer beside each far pin
-  did not lower it (runs/2026-12-26_shift_hold.rst), so the error is the view
-  writer's, whose views carry the clock port's net as one capacitance
-  (integration notes, section 5). The bound is not loosened; the item
-  stands in tb/pending, and the integration notes give 8 ps as the margin
-  there.
 - The top's clock tree is balanced by the tree builder's estimate, which
   moved the spread by up to 0.1 ns with small changes of placement in the
   runs of release 1.4 (runs/2026-12-26_clock_spread.rst). The release's
-  0.165 ns holds for this layout only; a change of the top should run
+  0.170 ns holds for this layout only; a change of the top should run
   `make clock-spread` before anything else.
-- The design is smaller than the plan's estimate: 56,206 placed cells, of
+- The design is smaller than the plan's estimate: 56,217 placed cells, of
   which 2,429 are spares and 784 channel repeaters, against about 72,000. LANES is 8, the largest value the plan allows, and
   nothing was added to reach a size.
 - One mutant of the top survives: the FIFO's write clock edge, which no
