@@ -120,3 +120,4 @@ W7,2026-12-26_clock_pin_views.rst,029b805,kde_engine,make signoff SIGNOFF_RECORD
 R20,2026-12-26_release_1_4.rst,a028291,kde_partition,make release (clean checkout),0.363,0,0.079,,0,159232,SIGNOFF PASS whole and release; faults 5 of 5; final DEF b23c0b57
 R21,2026-12-26_release_1_4.rst,a028291,kde_engine,make release (clean checkout),1.034,0,0.137,,0,174259,SIGNOFF PASS whole and release; faults 7 of 7; final DEF 51c98b48; every project check passed; 3137 s in all
 H11,2026-12-26_release_1_4.rst,a028291,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,handoff PASS; handoff-compare PASS (views -9.8 to +2.4 ps slow)
+CI11,2026-12-26_release_1_4.rst,13bfbab,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 396 s
