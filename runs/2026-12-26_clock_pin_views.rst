@@ -35,8 +35,12 @@ Every register of a clock gets the same added delay, so the tree's balance
 is kept. The partition is unchanged.
 
 Figures on the new top, from ``signoff run signoff/kde_engine.toml --only
-timing`` and the project's checks on its parasitics, on a side branch with
-the same inputs as main:
+timing``, ``make handoff-compare`` and the project's checks on its
+parasitics, first on a side branch from 1231113 (runs.csv X2) and then in the
+whole sign-off with --record at 029b805, the same change on main (runs.csv
+W7), which gave the same figures and the same final DEF (51c98b48); the left
+column is the whole sign-off at 75ab95e (runs.csv W5) and the release run of
+c74fc2f:
 
 .. code-block:: text
 

@@ -56,7 +56,8 @@ before, when it repaired functional paths only against an unskewed shift
 mode). The top's new final DEF is f07b1268.
 
 Timing by ``signoff run signoff/kde_engine.toml --only timing`` on the new
-layout, and the project's flat checks on its parasitics:
+layout at 75ab95e, and the project's flat checks on its parasitics; the
+whole sign-off at the same commit (runs.csv W5) gave the same figures:
 
 .. code-block:: text
 
@@ -78,7 +79,8 @@ endpoints of the flat design at the fast corner are now scan_in[19]
 that had bound the figure read +0.147 ns (scan_in[20]) and +0.166 ns
 (scan_in[21]). These are from an OpenSTA session on the flat design as
 ``make flat-timing`` builds it, listing the worst hold endpoint of each
-path group.
+path group, on layout f07b1268 with the parasitics of the whole sign-off at
+75ab95e (runs.csv W4 and W5).
 
 The repair aims at 0.2 ns in the flow's estimate and sign-off reads less
 than that on the repaired paths, because the SDC's helper picks a later
