@@ -121,3 +121,4 @@ R20,2026-12-26_release_1_4.rst,a028291,kde_partition,make release (clean checkou
 R21,2026-12-26_release_1_4.rst,a028291,kde_engine,make release (clean checkout),1.034,0,0.137,,0,174259,SIGNOFF PASS whole and release; faults 7 of 7; final DEF 51c98b48; every project check passed; 3137 s in all
 H11,2026-12-26_release_1_4.rst,a028291,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,handoff PASS; handoff-compare PASS (views -9.8 to +2.4 ps slow)
 CI11,2026-12-26_release_1_4.rst,13bfbab,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 396 s
+CI12,2026-12-26_release_1_4.rst,3a3b157,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 426 s
