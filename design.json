@@ -26,7 +26,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "core_clk", "period_ns": 8.000, "target_ns": 8.000},
     {"port": "sc_clk", "period_ns": 50.0, "target_ns": 50.0},
     {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
   ],

@@ -6,7 +6,10 @@ source /opt/signoff/sdc.tcl
 # -----------------------------------------------------------------------------
 # Clock
 # -----------------------------------------------------------------------------
-create_clock -name core_clk -period 8.695 [get_ports clk]
+# The core clock's period, given once: 125 MHz at the slow corner. Every
+# bound below that follows the core clock is derived from it.
+set core_period 8.000
+create_clock -name core_clk -period $core_period [get_ports clk]
 
 set_clock_uncertainty -setup 0.30 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
@@ -40,9 +43,9 @@ set_load 0.020 [all_outputs]
 set outside [at_mean_arrival core_clk]
 
 # Broadcast, reset and scan inputs
-set_input_delay  {*}$outside -max 6.087 [get_ports {rst_n bc_* scan_en scan_in[*]}]
+set_input_delay  {*}$outside -max [expr {0.7 * $core_period}] [get_ports {rst_n bc_* scan_en scan_in[*]}]
 set_input_delay  {*}$outside -min 0.000 [get_ports {rst_n bc_* scan_en scan_in[*]}]
 
 # Results and scan outputs
-set_output_delay {*}$outside -max 6.087 [get_ports {out_* scan_out[*]}]
+set_output_delay {*}$outside -max [expr {0.7 * $core_period}] [get_ports {out_* scan_out[*]}]
 set_output_delay {*}$outside -min 0.000 [get_ports {out_* scan_out[*]}]
