@@ -37,15 +37,15 @@ proc um { value } {
 # ----------------------------------------------------------------------------
 # Logic cells
 # ----------------------------------------------------------------------------
-# The logic is every standard cell that no soft blockage covers. At the top
-# the soft blockages are the channels, whose repeaters and bus gates are not
-# where a late fix is made.
-set soft_boxes {}
+# The logic is every standard cell that no blockage covers. At the top the
+# soft blockages are the channels, whose repeaters and bus gates are not where
+# a late fix is made. Global placement can still leave a cell over a hard
+# blockage, which legalization then moves, and a cluster drawn to it would
+# find no free site.
+set blocked_boxes {}
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend soft_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+  set box [$blockage getBBox]
+  lappend blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 proc in_boxes { x y boxes } {
@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set x [expr {$x + [$master getWidth] / 2}]
   set y [expr {$y + [$master getHeight] / 2}]
-  if {[in_boxes $x $y $soft_boxes]} {
+  if {[in_boxes $x $y $blocked_boxes]} {
     continue
   }
   lappend logic [list $x $y [$inst getName]]
