@@ -69,10 +69,15 @@ $$($(1)_STAMPS)/2_4_floorplan_pdn:     $$(FLOW_DIR)/$(1)/pdn.tcl $$(wildcard $$(
 $$($(1)_STAMPS)/3_2_place_iop:         $$(FLOW_DIR)/$(1)/pins.tcl
 $$($(1)_STAMPS)/3_3_place_gp:          $$(FLOW_DIR)/common/post_global_place.tcl $$(FLOW_DIR)/common/spares.tcl \
                                        $$(FLOW_DIR)/common/scan_stitch.tcl \
-                                       $$(wildcard $$(FLOW_DIR)/$(1)/repeaters.tcl $$(FLOW_DIR)/$(1)/port_buffers.tcl)
+                                       $$(FLOW_DIR)/common/beside_pin.tcl \
+                                       $$(wildcard $$(FLOW_DIR)/$(1)/repeaters.tcl $$(FLOW_DIR)/$(1)/port_buffers.tcl \
+                                                   $$(FLOW_DIR)/$(1)/pin_cells.tcl)
 $$($(1)_STAMPS)/4_1_cts:               $$(FLOW_DIR)/common/post_cts.tcl $$(wildcard $$(FLOW_DIR)/$(1)/post_cts.tcl) \
                                        $$(FLOW_DIR)/common/pre_cts.tcl $$(FLOW_DIR)/$(1)/clock_rc.tcl \
-                                       $$(wildcard $$(FLOW_DIR)/$(1)/capture_clock.tcl $$(FLOW_DIR)/$(1)/clock_pin_buffers.tcl) \
+                                       $$(wildcard $$(FLOW_DIR)/$(1)/capture_clock.tcl $$(FLOW_DIR)/$(1)/clock_pin_buffers.tcl \
+                                                   $$(FLOW_DIR)/$(1)/pre_cts.tcl $$(FLOW_DIR)/$(1)/bank_clock_lead.tcl \
+                                                   $$(FLOW_DIR)/$(1)/partition_clock.tcl) \
+                                       $$(FLOW_DIR)/common/beside_pin.tcl \
                                        $$($(1)_SHIFT_SDC)
 $$($(1)_STAMPS)/5_1_grt:               $$(FLOW_DIR)/common/pre_global_route.tcl $$(FLOW_DIR)/$(1)/layer_rc.tcl \
                                        $$(wildcard $$(FLOW_DIR)/$(1)/diodes.tcl)
@@ -155,6 +160,12 @@ PARTITION_VIEWS     := $(kde_partition_RESULTS)/views
 PARTITION_LEF       := $(PARTITION_VIEWS)/kde_partition.lef
 PARTITION_LIBS      := $(PARTITION_VIEWS)/kde_partition_slow.lib $(PARTITION_VIEWS)/kde_partition_typ.lib \
                        $(PARTITION_VIEWS)/kde_partition_fast.lib
+PARTITION_INSERTION := $(PARTITION_VIEWS)/kde_partition_slow.insertion $(PARTITION_VIEWS)/kde_partition_typ.insertion \
+                       $(PARTITION_VIEWS)/kde_partition_fast.insertion
+
+# The top drives each partition's clock pin from this cell beside the pin,
+# and the partition's register insertion is taken with it
+PARTITION_PIN_DRIVER := sg13g2_buf_16
 
 # Sign-off counts a partition input's gate on every layer and leaves out the
 # block's own wiring, where the abstract puts the gate on the layer at which
@@ -168,8 +179,9 @@ $(PARTITION_SIGNOFF_LEF): $(PARTITION_LEF)
 	  -e 's/^( *ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' \
 	  -e '/^ *ANTENNAPARTIAL[A-Z]*AREA /d' $< >$@
 
-kde_engine_BLOCKS   := $(PARTITION_LEF) $(PARTITION_LIBS) $(PARTITION_SIGNOFF_LEF)
-kde_engine_SETTINGS := PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_SIGNOFF_LEF=$(PARTITION_SIGNOFF_LEF)
+kde_engine_BLOCKS   := $(PARTITION_LEF) $(PARTITION_LIBS) $(PARTITION_INSERTION) $(PARTITION_SIGNOFF_LEF)
+kde_engine_SETTINGS := PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_SIGNOFF_LEF=$(PARTITION_SIGNOFF_LEF) \
+                       PARTITION_PIN_DRIVER=$(PARTITION_PIN_DRIVER)
 
 # The PHY's views, and the shift-mode SDC read by the top's clock tree step
 kde_engine_VIEWS     := $(abspath views/rx_phy/rx_phy.lef views/rx_phy/rx_phy_slow.lib views/rx_phy/rx_phy_fast.lib)
@@ -195,14 +207,14 @@ kde_engine-check: kde_partition-check
 kde_partition-abstract: $(PARTITION_LEF)
 
 $(kde_partition_STAMPS)/abstract: constraints/kde_partition.views.sdc $(FLOW_DIR)/common/abstract.tcl FORCE
-	$(call content_stamp,,$(ABSTRACT_STAGE))
+	$(call content_stamp,,$(ABSTRACT_STAGE) $(PARTITION_PIN_DRIVER))
 
-$(PARTITION_LEF) $(PARTITION_LIBS) &: $(kde_partition_RESULTS)/$(ABSTRACT_STAGE).odb $(kde_partition_STAMPS)/abstract
+$(PARTITION_LEF) $(PARTITION_LIBS) $(PARTITION_INSERTION) &: $(kde_partition_RESULTS)/$(ABSTRACT_STAGE).odb $(kde_partition_STAMPS)/abstract
 	mkdir -p $(PARTITION_VIEWS)
 	for corner in slow:1.12 typ:1 fast:0.88; do \
 	  scale=$${corner#*:}; corner=$${corner%:*}; \
 	  ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_SDC=$(abspath constraints/kde_partition.views.sdc) \
-	  ABSTRACT_C_SCALE=$$scale \
+	  ABSTRACT_C_SCALE=$$scale PARTITION_PIN_DRIVER=$(PARTITION_PIN_DRIVER) \
 	  ABSTRACT_DIR=$(PARTITION_VIEWS) \
 	  $(kde_partition_FLOW) OPENROAD_EXE=$(PNR_EXE) CORNERS=$$corner \
 	    RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run \

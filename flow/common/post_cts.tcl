@@ -2,6 +2,11 @@
 # post_cts.tcl : port budgets against the built tree, then repair
 # ----------------------------------------------------------------------------
 
+# A level's own clock branches, priced with the tree's wire values
+if {[info exists ::env(LEVEL_POST_CTS_TCL)]} {
+  source $::env(LEVEL_POST_CTS_TCL)
+}
+
 # Repairs price wire as at placement
 source $::env(PLATFORM_DIR)/setRC.tcl
 

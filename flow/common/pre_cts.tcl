@@ -7,3 +7,7 @@
 # 0.1 to 0.2 ns apart at sign-off's extraction. The values fitted to the
 # routed clock nets are used instead.
 source $::env(CLOCK_RC_TCL)
+
+if {[info exists ::env(LEVEL_PRE_CTS_TCL)]} {
+  source $::env(LEVEL_PRE_CTS_TCL)
+}

@@ -9,7 +9,12 @@
 # added delay, so the tree's balance is kept.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
+source [file join [file dirname [info script]] .. common beside_pin.tcl]
+
+set master [[ord::get_db] findMaster $::env(CLOCK_PIN_BUFFER)]
+if {$master eq "NULL"} {
+  utl::error FLW 992 "No cell $::env(CLOCK_PIN_BUFFER) for the clock pin buffers (CLOCK_PIN_BUFFER)."
+}
 
 foreach port $::env(CLOCK_PIN_BUFFERED_PORTS) {
   set bterm [$block findBTerm $port]
@@ -18,12 +23,7 @@ foreach port $::env(CLOCK_PIN_BUFFERED_PORTS) {
   }
   set net    [$bterm getNet]
   set rule   [$net getNonDefaultRule]
-  set master [[ord::get_db] findMaster $::env(CLOCK_PIN_BUFFER)]
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  lassign [location_beside_pin $bterm $master] x y
   set name clock_pin_$port
   set buffer [insert_buffer -net [get_nets $port] -buffer_cell $::env(CLOCK_PIN_BUFFER) \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \

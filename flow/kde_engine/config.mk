@@ -125,6 +125,26 @@ export CLOCK_RC_TCL             = $(LEVEL_DIR)/clock_rc.tcl
 
 export SKIP_CTS_REPAIR_TIMING   = 1
 
+# The partitions hang on a trunk of equal branches in the south channel,
+# tapped from the tree where their registers, by the insertion delay of the
+# partition's slow extraction, meet the middle of the top's registers
+# (specification, section 10). PARTITION_PIN_DRIVER comes from the flow's
+# make rules, since the partition's insertion is taken with it.
+export LEVEL_PRE_CTS_TCL         = $(LEVEL_DIR)/pre_cts.tcl
+export PARTITIONS                = u_electron u_pion u_kaon u_proton
+export PARTITION_CLOCK           = core_clk
+export PARTITION_CLOCK_PORT      = core_clk
+export PARTITION_CLOCK_PIN       = clk
+export PARTITION_CLOCK_NET       = partition_clock
+export PARTITION_INSERTION       = $(PARTITION_VIEWS)/kde_partition_slow.insertion
+export PARTITION_TRUNK_CELL      = sg13g2_buf_16
+export PARTITION_TRUNK_DEPTH     = 20
+export PARTITION_TAP_CELLS       = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export PARTITION_TAP_TRIALS      = 6
+export PARTITION_CLOCK_TOLERANCE = 0.03
+export PARTITION_ALIGN_CELL      = sg13g2_buf_16
+export PARTITION_ALIGN_LIMIT     = 4
+
 # A buffer beside each clock pin after the tree, for the timing views
 export CLOCK_PIN_BUFFERED_PORTS = core_clk sc_clk
 export CLOCK_PIN_BUFFER         = sg13g2_buf_16

@@ -9,7 +9,7 @@
 # from the netlist's. Each buffer of the named ports now stands beside its
 # pin and drives the long wire itself.
 set block [ord::get_db_block]
-set core  [$block getCoreArea]
+source [file join [file dirname [info script]] .. common beside_pin.tcl]
 
 # The buffer that a port's net reaches alone, or none for an output that a
 # tie cell holds at a constant
@@ -44,12 +44,7 @@ foreach bterm [$block getBTerms] {
   if {$buffer eq ""} {
     continue
   }
-  set box    [$bterm getBBox]
-  set master [$buffer getMaster]
-  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  lassign [location_beside_pin $bterm [$buffer getMaster]] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr moved

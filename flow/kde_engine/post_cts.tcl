@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] capture_clock.tcl]
 source [file join [file dirname [info script]] clock_pin_buffers.tcl]
+source [file join [file dirname [info script]] partition_clock.tcl]
 
 # Repairs price wire as at placement
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -48,6 +48,15 @@ export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY_LB_ADDON        = 0.2
 export POST_GLOBAL_PLACE_TCL         = $(COMMON_DIR)/post_global_place.tcl
+
+# Bank read capture and the clock gate beside their pins
+export PIN_CELLS_TCL                 = $(LEVEL_DIR)/pin_cells.tcl
+export BANK_CAPTURE_PATTERN          = bank_data_q*
+# Halo and half the mouth in front of a bank's pin edge
+export BANK_CAPTURE_DEPTH            = 12.5
+export CLOCK_GATE_CELL               = u_clock_gate.u_cell
+export CLOCK_GATE_CLOCK_PORT         = clk
+export CLOCK_GATE_ENABLE_PORT        = scan_en
 export SCAN_CHAINS                   = core_clk 0 4
 
 # Spare cells, by cluster: name, register names and clock domains
@@ -86,6 +95,20 @@ export CTS_BUF_LIST             = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_
 export PRE_CTS_TCL              = $(COMMON_DIR)/pre_cts.tcl
 export CLOCK_RC_TCL             = $(LEVEL_DIR)/clock_rc.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
+
+# The banks are clocked ahead of their capture registers, by a branch of
+# their own off the gated tree (specification, section 10)
+export LEVEL_PRE_CTS_TCL          = $(LEVEL_DIR)/pre_cts.tcl
+export LEVEL_POST_CTS_TCL         = $(LEVEL_DIR)/bank_clock_lead.tcl
+export BANK_CLOCK_NET             = bank_clock
+export BANK_CLOCK_PIN             = A_CLK
+# The most that the gated branch gives without moving the gated registers:
+# the gate's own output gave 0.59 ns by the estimate but made every gated
+# register 0.12 ns later
+export BANK_CLOCK_LEAD            = 0.45
+export BANK_CLOCK_LEAD_TOLERANCE  = 0.08
+export BANK_CLOCK_SHIFT_LIMIT     = 0.02
+export BANK_CLOCK_CELL            = sg13g2_buf_16
 export POST_CTS_TCL             = $(COMMON_DIR)/post_cts.tcl
 export LEVEL_SDC                = $(SDC_FILE)
 
