@@ -99,9 +99,13 @@ export CHANNEL_BUSES                 = out_* bc_*
 export CHANNEL_REPEATER              = sg13g2_buf_8
 export CHANNEL_REPEATER_PITCH        = 850
 
-# The register port's port buffers stand beside their pins
+# The register port's port buffers and res_ready's with its gates stand
+# beside their pins
 export PORT_BUFFER_TCL               = $(LEVEL_DIR)/port_buffers.tcl
-export PIN_BUFFERED_PORTS            = cfg_*
+export PIN_BUFFERED_PORTS            = cfg_* res_ready
+export PIN_CONE_PORTS                = res_ready
+export PIN_CONE_DEPTH                = 4
+export PIN_CONE_FANOUT               = 8
 
 export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_V                   = Metal2 Metal4

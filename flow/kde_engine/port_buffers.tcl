@@ -50,3 +50,46 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 puts "Port buffers beside their pins: $moved"
+
+# Input cones
+# res_ready reaches the result queue's load enable and pop in the same cycle,
+# 3.9 ns after the clock, and on release 1.4's layout its path kept the
+# margin by about 40 ps. The gates behind the port's buffer, up to
+# PIN_CONE_DEPTH levels and short of any register, stand beside the pin too.
+# A net of more than PIN_CONE_FANOUT loads fans out to the registers, so the
+# gates that it reaches stay beside them.
+set coned 0
+foreach port $::env(PIN_CONE_PORTS) {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 989 "No port $port for its input cone."
+  }
+  set level [list [port_buffer $bterm]]
+  for {set depth 1} {$depth <= $::env(PIN_CONE_DEPTH)} {incr depth} {
+    set next {}
+    foreach inst $level {
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set loads [[$output getNet] getITerms]
+      if {[llength $loads] > $::env(PIN_CONE_FANOUT) + 1} {
+        continue
+      }
+      foreach iterm $loads {
+        set load [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || [$load isFixed] || [[$load getMaster] isSequential]
+            || [[$load getMaster] getType] ne "CORE" || $load in $next} {
+          continue
+        }
+        lassign [location_beside_pin $bterm [$load getMaster]] x y
+        $load setLocation $x $y
+        $load setPlacementStatus PLACED
+        lappend next $load
+        incr coned
+      }
+    }
+    set level $next
+  }
+}
+puts "Input cone cells beside their pins: $coned"
