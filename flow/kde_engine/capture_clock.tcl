@@ -14,6 +14,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set phy       [$block findInst u_rx_phy]
 set mux       [$block findInst u_phy_clock_mux.u_cell]
+$mux setDoNotTouch 0
 set phy_clock [[$mux findITerm X] getNet]
 
 # Clock mux at the PHY's word_clk pin, outside the keep-out ring. Placement

@@ -133,7 +133,8 @@ export SKIP_CTS_REPAIR_TIMING   = 1
 # tapped from the tree where their registers, by the insertion delay of the
 # partition's slow extraction, meet the middle of the top's registers
 # (specification, section 10). PARTITION_PIN_DRIVER comes from the flow's
-# make rules, since the partition's insertion is taken with it.
+# make rules, since the partition's insertion is taken with it. The PHY's
+# clock mux is held through the tree, so it is not copied.
 export LEVEL_PRE_CTS_TCL         = $(LEVEL_DIR)/pre_cts.tcl
 export PARTITIONS                = u_electron u_pion u_kaon u_proton
 export PARTITION_CLOCK           = core_clk
@@ -148,6 +149,7 @@ export PARTITION_TAP_TRIALS      = 6
 export PARTITION_CLOCK_TOLERANCE = 0.03
 export PARTITION_ALIGN_CELL      = sg13g2_buf_16
 export PARTITION_ALIGN_LIMIT     = 4
+export PHY_CLOCK_MUX             = u_phy_clock_mux.u_cell
 
 # A buffer beside each clock pin after the tree, for the timing views
 export CLOCK_PIN_BUFFERED_PORTS = core_clk sc_clk

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# pre_cts.tcl : partitions' clock pins off the tree builder's net
+# pre_cts.tcl : partitions off the tree, clock mux held
 # ----------------------------------------------------------------------------
 # The partitions are clocked by a trunk of their own (partition_clock.tcl),
 # balanced against their registers' extracted insertion delay, so the tree
@@ -22,3 +22,14 @@ foreach name $::env(PARTITIONS) {
   incr detached
 }
 puts "Partition clock pins held off the tree: $detached"
+
+# Clock mux
+# Given its way, the tree builder copied the scan clock mux four times across
+# the PHY domain and put two inverters between word_clk and the mux, which
+# made the capture branch 0.16 ns later (capture_clock.tcl). The mux stays as
+# it is through the tree.
+set mux [$block findInst $::env(PHY_CLOCK_MUX)]
+if {$mux eq "NULL"} {
+  utl::error FLW 1003 "No clock mux $::env(PHY_CLOCK_MUX)."
+}
+$mux setDoNotTouch 1
