@@ -16,6 +16,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+repair_timing -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose

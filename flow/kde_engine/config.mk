@@ -166,8 +166,10 @@ export HOLD_SLACK_MARGIN        = 0.2
 export SKIP_BUFFER_REMOVAL      = 1
 
 # Repairs aim under the data-path slew bound, since the slow corner's
-# extraction can still read above the router's estimate
-export SLEW_MARGIN              = 15
+# extraction can still read above the router's estimate. At 15% the top's
+# drive-1 slew buffers on the register port's read data came within 3 ps of
+# the bound at 8.000 ns.
+export SLEW_MARGIN              = 25
 
 # From global routing on, the router prices wire with values fitted to
 # sign-off's extraction. Placement keeps the kit's.

@@ -116,6 +116,11 @@ export LEVEL_SDC                = $(SDC_FILE)
 # sign-off's extraction puts some clock pins later than the flow's estimate
 export HOLD_SLACK_MARGIN        = 0.15
 
+# Setup repairs aim over sign-off's margin of 0.30 ns, since the port paths
+# (reset recovery and scan enable within 30% of the period) came out 15 ps
+# short at 8.000 ns with no margin
+export SETUP_SLACK_MARGIN       = 0.40
+
 # Timing repair keeps the port buffers that sign-off asks for
 export SKIP_BUFFER_REMOVAL      = 1
 
