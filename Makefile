@@ -66,10 +66,6 @@ layout: kde_partition-final kde_partition-abstract kde_engine-final
 handoff: layout
 	$(MAKE) --no-print-directory handoff-set
 
-# The README's picture, rendered from the signed-off top's final DEF
-doc/layout.png: kde_engine-picture
-	cp $(kde_engine_REPORTS)/6_final.png $@
-
 # Each run empties its own folder, so the checks of the routed layouts and the
 # planted faults read a copy of the extracted corners.
 keep_parasitics = rm -rf $(BUILD)/parasitics/$(1) && mkdir -p $(BUILD)/parasitics/$(1) && \
@@ -91,10 +87,14 @@ signoff: layout
 	$(MAKE) --no-print-directory xcheck
 
 # The release bars of both levels after a whole sign-off, with every planted
-# fault, the layout's included
+# fault, the layout's included, and the README's picture of the signed-off
+# top. Like the PHY report, the picture stays in build/ until make handoff-doc
+# copies it, because a file changed in the checkout would mark the hand-off
+# set as built from uncommitted changes.
 release: signoff
 	$(SIGNOFF) run $(kde_partition_CONFIG) --release -j 8 --out $(BUILD)/signoff/release_kde_partition
 	$(SIGNOFF) run $(kde_engine_CONFIG) --release -j 8 --out $(BUILD)/signoff/release_kde_engine
+	$(MAKE) --no-print-directory kde_engine-picture
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used while working

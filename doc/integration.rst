@@ -12,8 +12,9 @@ Specification gives the block's function and the Interface Specification its
 ports and registers.
 
 Tables that come from the layout are written by ``make handoff-doc`` from the
-hand-off set and name the commit and the layout they were read from. They
-must be written again whenever the layout is rebuilt.
+hand-off set and from sign-off's run on its layouts, and name the commit and
+the layout they were read from. They must be written again whenever the
+layout is rebuilt.
 
 1 Outline and Placement
 -----------------------
@@ -355,9 +356,15 @@ The engine's static IR-drop budget is 2% of the supply, shared evenly between
 the partition and the top (1.0% each), because their drops add. Both are
 measured with the strap ends of Table 9 as ideal sources, so the drop in the
 chip's grid up to the strap ends lies outside the engine's budget and is left
-to the chip. The release run of release 1.1 measured 0.03% in the
-partition and 0.35% at the top, 0.38 points of the 2%. VDDA and VSSA have a
-budget of 1.0% at 25 mA inside the block.
+to the chip. VDDA and VSSA have a budget of 1.0% at 25 mA inside the block.
+
+.. generated ir-drop
+
+Sign-off's run on the layouts of the hand-off set of commit a028291 (partition
+layout b23c0b57, top layout 51c98b48) measured 0.03% in the partition and
+0.40% at the top, 0.43 points of the 2%.
+
+.. end generated ir-drop
 
 The kit's TopMetal2 spacing rule TM2.bR (lines wider than 5 um keep 5 um from
 a neighbour that runs beside them for over 50 um) also applies where the
@@ -419,18 +426,27 @@ The figures of Table 12 rest on these views and are estimates until the
 mixed-signal team's own views replace them. The port budgets of section 5 do
 not pass through the PHY.
 
+.. generated phy-figures, table 12
+
+Table 12 gives them for the layout of the hand-off set of commit a028291 (top
+layout 51c98b48), from sign-off's run on that layout and the PHY report
+written from it.
+
 .. table:: Table 12. Figures that rest on the PHY's views
 
-   ================================  ===========================================  =================================================
-   Figure                            Value                                        Source
-   ================================  ===========================================  =================================================
-   slack at the PHY pins             +0.153 ns at the worst (rx_data[21] hold,    Receive PHY Interface: Timing and Supply,
-                                     slow corner)                                 release run of release 1.1
-   static drop on VDDA and VSSA      1.631 mV each (0.136%) at 25 mA along the    Receive PHY Interface: Timing and Supply,
-                                     feed; sign-off's grid model 1.45 mV (0.12%)  release run of release 1.1
-   power of the top                  158.2 mW, typical corner, workload window,   sign-off's power check, release run of
-                                     the PHY by its Liberty view                  release 1.1
-   ================================  ===========================================  =================================================
+   ============================  ============================================  =========================================
+   Figure                        Value                                         Source
+   ============================  ============================================  =========================================
+   slack at the PHY pins         +0.211 ns at the worst (rx_enable hold, fast  Receive PHY Interface: Timing and Supply,
+                                 corner)                                       Table 1
+   static drop on VDDA and VSSA  1.631 mV each (0.136%) at 25 mA along the     Receive PHY Interface: Timing and Supply,
+                                 feed; sign-off's grid model 1.45 mV each      Table 3, and sign-off's IR check
+                                 (0.12%)
+   power of the top              160.153 mW, typical corner, workload window,  sign-off's power check
+                                 the PHY by its Liberty view
+   ============================  ============================================  =========================================
+
+.. end generated phy-figures
 
 10 Hand-Off Set
 ---------------

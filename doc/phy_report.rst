@@ -1,5 +1,5 @@
-.. Written by scripts/phy_report.py in make signoff from the routed layouts and
-   sign-off's extracted corners. Do not edit.
+.. Written by scripts/phy_report.py in make signoff from the routed layouts (top layout 51c98b48)
+   and sign-off's extracted corners, and copied here by make handoff-doc. Do not edit.
 
 ========================================
 Receive PHY Interface: Timing and Supply

@@ -125,12 +125,15 @@ $(1)-route: $(1)-cts
 $(1)-final: $(1)-route
 	$$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) finish
 
+# The hash of the layout drawn is kept beside the picture for make handoff-doc
 .PHONY: $(1)-picture
 $(1)-picture: $(1)-final
+	rm -f $$($(1)_REPORTS)/6_final.png.layout
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$($(1)_SIGNED)/6_final.def LAYOUT_WIDTH=1400 \
 	  LAYOUT_IMAGE=$$($(1)_REPORTS)/6_final.png \
 	  $$($(1)_FLOW) OPENROAD_EXE=$$(PICTURE_EXE) RUN_SCRIPT=$$(FLOW_DIR)/common/picture.tcl \
 	  RUN_LOG_NAME_STEM=6_picture run
+	echo "6_final.def $$$$(sha256sum < $$($(1)_SIGNED)/6_final.def | cut -d' ' -f1)" > $$($(1)_REPORTS)/6_final.png.layout
 
 .PHONY: $(1)-gate
 $(1)-gate: $(1)-place

@@ -245,13 +245,20 @@ handoff-compare:
 	  --signoff $(HANDOFF_SIGNOFF)
 
 # ----------------------------------------------------------------------------
-# Layout tables of the integration notes
+# Documents of the release
 # ----------------------------------------------------------------------------
-# Written from the set that make handoff left, whose manifest names the
-# commit and the layout. Run after make handoff, then commit the notes.
+# The integration notes' tables are written from the set that make handoff
+# left, whose manifest names the commit and the layouts, and from sign-off's
+# run on those layouts. The PHY report and the README's picture are copied
+# from build/ once the script has found both of the set's top layout. Run
+# after make handoff, then commit the documents.
 .PHONY: handoff-doc
 handoff-doc:
 	$(PYTHON) scripts/handoff_tables.py --doc doc/integration.rst --views $(kde_engine_HANDOFF) \
 	  --top kde_engine --manifest $(HANDOFF)/MANIFEST.txt --def $(kde_engine_SIGNED)/6_final.def \
 	  --phy-lef $(PHY_LEF) --keep-out u_rx_phy:$(HANDOFF_PHY_RING) \
-	  --chains $(kde_engine_REPORTS)/scan_chains.txt --partition-chains $(kde_partition_REPORTS)/scan_chains.txt
+	  --chains $(kde_engine_REPORTS)/scan_chains.txt --partition-chains $(kde_partition_REPORTS)/scan_chains.txt \
+	  --signoff $(kde_engine_SIGNOFF) --partition-signoff $(kde_partition_SIGNOFF) \
+	  --phy-report $(PHY_REPORT) --picture $(kde_engine_REPORTS)/6_final.png
+	cp $(PHY_REPORT) doc/phy_report.rst
+	cp $(kde_engine_REPORTS)/6_final.png doc/layout.png

@@ -173,8 +173,9 @@ scan-shift:
 # ----------------------------------------------------------------------------
 # PHY interface report
 # ----------------------------------------------------------------------------
-# The report to the mixed-signal team is a committed document
-PHY_REPORT ?= doc/phy_report.rst
+# The report to the mixed-signal team is written into the build, and make
+# handoff-doc copies it into doc/ once the hand-off set names its layout.
+PHY_REPORT ?= $(CHECKS_DIR)/phy_report.rst
 
 phy-report:
 	$(PYTHON) scripts/phy_report.py $(PHY_REPORT) $(FLAT_DIR) $(FLAT_TOP).def $(KIT_TECH_LEF) $(PHY_LEF)

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 """Usage: phy_report.py OUT.rst TIMING_DIR LAYOUT.def TECH.lef MACRO.lef ..."""
 
+import hashlib
 import os
 import re
 import sys
@@ -108,8 +109,9 @@ def main():
     text = []
     add = text.append
     title = "Receive PHY Interface: Timing and Supply"
-    add(".. Written by scripts/phy_report.py in make signoff from the routed layouts and")
-    add("   sign-off's extracted corners. Do not edit.")
+    digest = hashlib.sha256(open(layout, "rb").read()).hexdigest()[:8]
+    add(f".. Written by scripts/phy_report.py in make signoff from the routed layouts (top layout {digest})")
+    add("   and sign-off's extracted corners, and copied here by make handoff-doc. Do not edit.")
     add("")
     add("=" * len(title))
     add(title)

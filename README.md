@@ -20,8 +20,9 @@ The picture shows the routed top level of release 1.4 (4.53 x 0.90 mm): the
 PHY with its 40 um keep-out ring at the west end, the hit FIFO above the two
 pixel-map SRAMs in the top region with the dispatcher and the register port
 between them, and the four partitions in a row between the north and south
-channels, whose bus repeaters run along them. `make doc/layout.png` renders
-it from the top's final DEF (6_final.def 51c98b48).
+channels, whose bus repeaters run along them. The release run renders it
+from the top's final DEF (6_final.def 51c98b48), and `make handoff-doc`
+copies it here.
 
 ## Releases
 
@@ -139,11 +140,11 @@ targets:
 | make place | both levels through placement |
 | make kde_partition-final kde_partition-abstract kde_engine-final | both levels to GDS, and the partition's abstract and timing views |
 | make kde_partition-grt, make kde_engine-grt | a level through global routing, to judge a floorplan before detailed routing |
-| make signoff | every level rebuilt to GDS, the whole sign-off of the partition and the top, the floorplan checks, make final-checks (writing doc/phy_report.rst) and the four-state simulation; with SIGNOFF_RECORD=--record both runs write their figures to runs/signoff.csv |
-| make release | make signoff, then `signoff run --release` of both levels with every planted fault |
+| make signoff | every level rebuilt to GDS, the whole sign-off of the partition and the top, the floorplan checks, make final-checks (writing the PHY report to build/checks/phy_report.rst) and the four-state simulation; with SIGNOFF_RECORD=--record both runs write their figures to runs/signoff.csv |
+| make release | make signoff, then `signoff run --release` of both levels with every planted fault, and the top's picture in build/ |
 | make handoff | the hand-off set in build/handoff, its read-back check and the read-back of both routed databases (doc/integration.rst names every file) |
 | make handoff-compare | after make signoff and make handoff: the set's netlist, SPEF and port slacks (netlist and views) against the top's sign-off run |
-| make handoff-doc | the generated tables of doc/integration.rst, from the hand-off set |
+| make handoff-doc | the generated tables and IR-drop figures of doc/integration.rst, from the hand-off set and sign-off's run on its layouts, and doc/phy_report.rst and doc/layout.png copied from build/ |
 | make final-checks | the checks of the routed layouts that make signoff runs after sign-off: flat timing, clock spread, TopMetal2 spacing, the ring routes, the stricter antenna deck, the scan shift, the spare cells, the data-path slew, the spare-choice dry run and the PHY report |
 | make data-slew | the worst data-path slew of each routed level at slow, against 0.75 ns |
 | make clock-spread | core_clk's late arrival over every flop of both levels, against 0.20 ns |
@@ -152,6 +153,12 @@ targets:
 | make eco-spare-choice | dry run of the change library's spare choice: release 1.3's decode tree at the RESULTS counter placed on the routed top, which is only read; fails beyond the 200 um spare reach |
 | make kde_engine-eco ECO_CHANGE=eco/NAME.tcl ECO_START_SHA=HASH | a metal-only change of the routed top by a change script on eco/eco_lib.tcl, only if the start's final DEF has that hash; the eco variant to GDS with the slack of the changed paths before and after, signed off with signoff/kde_engine_eco.toml (specification, section 9.5) |
 | make gate-check | the testbench's runs of design.json with a checker of each partition's gated datapath clock |
+
+A release runs make release, make handoff, make handoff-compare, make
+spare-table SPARE_DOC=doc/integration.rst and make handoff-doc in that order,
+in one clean checkout. Only the last two write into the checkout, and both
+refuse a set or a checkout with uncommitted changes, so that the documents
+name the commit that the layouts were built from.
 
 build/ is a working folder and is never committed. Each stage of synthesis
 and layout is redone when the content of its inputs changes, not their dates.
