@@ -270,6 +270,50 @@ gate-check:
 	done; \
 	exit $$failed
 
+# -----------------------------------------------------------------------------
+# Bench at the 115 MHz grade
+# -----------------------------------------------------------------------------
+# The bench's runs of design.json on the RTL with core_clk at the slower
+# grade's period, so that one release serves both grades. A run passes with
+# exit status 0, the bench's pass line and the bench's own note of the core
+# period given. That note is checked because the bench's default period is
+# 8.695 ns, so a misspelt plusarg would otherwise pass at the default.
+BENCH_ALT_PERIOD_NS := 8.695
+BENCH_ALT_DIR       ?= $(BUILD)/kde_engine/bench_$(BENCH_ALT_PERIOD_NS)ns
+BENCH_ALT_WALL_S    ?= 300
+
+.PHONY: bench-115
+bench-115:
+	@mkdir -p $(BENCH_ALT_DIR)
+	@core=$$(printf '%.3f' '$(BENCH_ALT_PERIOD_NS)' 2>/dev/null) \
+	  && awk 'BEGIN { exit !($(BENCH_ALT_PERIOD_NS) + 0 > 0) }' </dev/null \
+	  || { echo "bench-115: FAIL, '$(BENCH_ALT_PERIOD_NS)' is not a period in ns"; exit 1; }; \
+	runs=$$($(GATE_RUNS_READ)) && [ -n "$$runs" ] \
+	  || { echo "bench-115: FAIL, the bench's runs could not be read from design.json"; exit 1; }; \
+	failed=0; \
+	for run in $$runs; do \
+	  args="$$(echo $$run | tr , ' ') +period_ns=$(BENCH_ALT_PERIOD_NS)"; \
+	  test=$${run#+test=}; test=$${test%%,*}; \
+	  log=$(BENCH_ALT_DIR)/$$test.log; \
+	  timeout $(BENCH_ALT_WALL_S) $(SIM_RUN) $(SIM_FLAGS) --top kde_tb \
+	    $(SIM_SOURCES) $(SIM_ROOT)/tb/kde_tb.sv $$args > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log \
+	     && grep -q "\] test $$test, .*, core $$core ns," $$log; then \
+	    echo "bench-115 $$args: pass"; \
+	    grep '^FIGURE' $$log | sed 's/^/  /'; \
+	  else \
+	    failed=1; \
+	    echo "bench-115 $$args: FAIL, exit status $$status, $$log"; \
+	    grep -q "\] test $$test, .*, core $$core ns," $$log \
+	      || echo "  no note of test $$test at core $$core ns"; \
+	    if grep -q -E '^(ERROR|BENCH FAIL)' $$log; \
+	    then grep -A1 -E '^(ERROR|BENCH FAIL)' $$log | head -n 20; \
+	    else tail -n 10 $$log; fi; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # =============================================================================
 # Scan shift through the routed netlists
 # =============================================================================

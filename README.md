@@ -153,6 +153,7 @@ targets:
 | make eco-spare-choice | dry run of the change library's spare choice: release 1.3's decode tree at the RESULTS counter placed on the routed top, which is only read; fails beyond the 200 um spare reach |
 | make kde_engine-eco ECO_CHANGE=eco/NAME.tcl ECO_START_SHA=HASH | a metal-only change of the routed top by a change script on eco/eco_lib.tcl, only if the start's final DEF has that hash; the eco variant to GDS with the slack of the changed paths before and after, signed off with signoff/kde_engine_eco.toml (specification, section 9.5) |
 | make gate-check | the testbench's runs of design.json with a checker of each partition's gated datapath clock |
+| make bench-115 | the testbench's runs of design.json on the RTL with core_clk at 8.695 ns, the 115 MHz grade, which the release must also serve (BENCH_ALT_PERIOD_NS sets another period) |
 
 A release runs make release, make handoff, make handoff-compare, make
 spare-table SPARE_DOC=doc/integration.rst and make handoff-doc in that order,
