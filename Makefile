@@ -87,13 +87,15 @@ signoff: layout
 	$(MAKE) --no-print-directory xcheck
 
 # The release bars of both levels after a whole sign-off, with every planted
-# fault, the layout's included, and the README's picture of the signed-off
+# fault, the layout's included, the bench at the 115 MHz grade's period, which
+# the release serves too, and the README's picture of the signed-off
 # top. Like the PHY report, the picture stays in build/ until make handoff-doc
 # copies it, because a file changed in the checkout would mark the hand-off
 # set as built from uncommitted changes.
 release: signoff
 	$(SIGNOFF) run $(kde_partition_CONFIG) --release -j 8 --out $(BUILD)/signoff/release_kde_partition
 	$(SIGNOFF) run $(kde_engine_CONFIG) --release -j 8 --out $(BUILD)/signoff/release_kde_engine
+	$(MAKE) --no-print-directory bench-115
 	$(MAKE) --no-print-directory kde_engine-picture
 
 # ----------------------------------------------------------------------------
@@ -120,7 +122,7 @@ early: kde_partition-place $(BUILD)/kde_engine/synth/synth.v
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: check-model sram-sources xcheck random-start gate-check bench mutants ci-flow early
+ci: check-model sram-sources xcheck random-start gate-check bench bench-115 mutants ci-flow early
 
 # The partition through global placement, its placement gate and floorplan
 # check, and the proof that its placed netlist equals the RTL
