@@ -31,6 +31,10 @@ export NUM_CORES           ?= 8
 # Floorplan
 # ----------------------------------------------------------------------------
 export START_UTILIZATION    = 52
+# Release 1.4's core (die 750.24 x 756.00 um), which the 125 MHz grade keeps
+export CORE_SIZE            = 745.44 748.44
+export CORE_SIZE_UTILIZATION_MIN = 51
+export CORE_SIZE_UTILIZATION_MAX = 53
 export CORE_MARGIN          = 2.0
 export MACRO_PLACE_HALO     = 5 5
 export BANK_MOUTH           = 15

@@ -57,7 +57,19 @@ if {$core_width < $min_side} {
 }
 set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
+
+# A later grade keeps an earlier release's outline, so that a chip keeps its
+# slot. The utilization that it gives must stay within the floorplan's band.
+set rounded [list $core_width $core_height]
+if {[info exists ::env(CORE_SIZE)]} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
 set actual_utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+if {[info exists ::env(CORE_SIZE)] && ($actual_utilization < $::env(CORE_SIZE_UTILIZATION_MIN) / 100.0
+    || $actual_utilization > $::env(CORE_SIZE_UTILIZATION_MAX) / 100.0)} {
+  utl::error FLW 903 [format "The held core gives %.2f%% utilization, outside %s%% to %s%%." \
+    [expr {100 * $actual_utilization}] $::env(CORE_SIZE_UTILIZATION_MIN) $::env(CORE_SIZE_UTILIZATION_MAX)]
+}
 
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width - 1e-6) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height - 1e-6) * $row_height}]
@@ -69,7 +81,10 @@ puts [format "  standard cells      %8d cells, %12.1f um2" $cell_count $cell_are
 puts [format "  banks               4 x %.2f x %.2f um = %.1f um2" $bank_width $bank_height $macro_area]
 puts [format "  core area           %.1f / %.2f + %.1f = %.1f um2" $cell_area $utilization $macro_area $core_area]
 puts [format "  core                sqrt(%.1f) = %.2f um, to %.2f x %.2f um in %d rows" $core_area \
-  [expr {sqrt($core_area)}] $core_width $core_height [expr {round($core_height / $row_height)}]]
+  [expr {sqrt($core_area)}] {*}$rounded [expr {round([lindex $rounded 1] / $row_height)}]]
+if {[info exists ::env(CORE_SIZE)]} {
+  puts [format "  core held at        %.2f x %.2f um (CORE_SIZE)" $core_width $core_height]
+}
 puts [format "  utilization         %.2f %% after rounding" [expr {100 * $actual_utilization}]]
 puts [format "  die                 %.2f x %.2f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 
