@@ -186,12 +186,16 @@ proc eco::input_cone {block flops} {
 }
 
 # The enable of a counter whose bit 0 toggles with it: the gate at bit 0's
-# D pin is an XOR or XNOR of the bit and the enable. Returned as a dict of
-# the gate, the net at the gate, its root behind buffers, the root's nets,
-# their pins in the cone and their other loads.
+# D pin, behind any buffers that the slew repair put there, is an XOR or XNOR
+# of the bit and the enable. Returned as a dict of the gate, the net at the
+# gate, its root behind buffers, the root's nets, their pins in the cone and
+# their other loads.
 proc eco::counter_enable {flops cone} {
   set bit_net [[[dict get $flops 0] findITerm Q] getNet]
   set gate [driver [[[dict get $flops 0] findITerm D] getNet]]
+  while {$gate ne "NULL" && [is_buffer $gate]} {
+    set gate [driver [[$gate findITerm A] getNet]]
+  }
   if {$gate eq "NULL" || ![regexp {^sg13g2_x(n)?or2_} [[$gate getMaster] getName]]} {
     fail "bit 0's D pin is not driven by an XOR or XNOR gate"
   }
@@ -332,14 +336,20 @@ proc eco::better {cost rank best best_rank} {
 # nets' bounding boxes. The gates are first placed one by one in the patch's
 # order, and then moved or swapped while that shortens the wire. Between
 # equal choices the cluster named first comes first, then the spares nearest
-# the origin.
+# the origin. Only spares within reach of the origin are taken: where a term
+# comes from far away, the patch's gate would otherwise follow it out of the
+# reach, and the wire to the term is as long either way.
 #   sources  term -> points of the netlist's pins on an input term
 #   loads    gate -> points of the netlist's pins that its output takes over
 # Returns a dict: place (gate -> spare), gates (gate -> spare instance, its
 # pins by input, cluster, distance from the origin), nets and spot (the
 # patch's nets and the spares' places), and the wire figures.
-proc eco::choose_spares {patch sources loads free origin first_cluster} {
+proc eco::choose_spares {patch sources loads free origin first_cluster reach} {
   variable serves
+
+  set free [dict filter $free script {name inst} {
+    expr {[distance [center $inst] $origin] <= $reach}
+  }]
 
   # Nets of the patch
   set nets [dict create]

@@ -75,7 +75,7 @@ set gates [dict filter $free script {name inst} {expr {[eco::output_iterm $inst]
 set free_clusters [lsort -unique [lmap name [dict keys $gates] {cluster_name $name}]]
 eco::note "free spare gates: [dict size $gates] in [llength $free_clusters] clusters"
 
-set choice [eco::choose_spares $patch $sources $loads $free $middle $::env(ECO_CLUSTERS_FIRST)]
+set choice [eco::choose_spares $patch $sources $loads $free $middle $::env(ECO_CLUSTERS_FIRST) $reach]
 set nets [dict get $choice nets]
 set spot [dict get $choice spot]
 set place [dict get $choice place]
