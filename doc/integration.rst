@@ -129,7 +129,7 @@ each clock needs from the chip.
    ========  ======================  ========================  ======================  ============================================
    Clock     Source                  Function mode             Test mode               Registers
    ========  ======================  ========================  ======================  ============================================
-   core_clk  chip clock              8.695 ns (115 MHz)        40 ns (25 MHz)          dispatcher, partitions, ranker, registers
+   core_clk  chip clock              8.000 ns (125 MHz)        40 ns (25 MHz)          dispatcher, partitions, ranker, registers
    sc_clk    slow-control block      50 ns (20 MHz)            40 ns (25 MHz)          sc side of the register port
    scan_clk  tester                  stopped                   40 ns (25 MHz)          PHY domain in place of the word clock
    ========  ======================  ========================  ======================  ============================================
@@ -137,8 +137,10 @@ each clock needs from the chip.
 Every clock was signed off with a 50% duty cycle, 0.3 ns of setup and 0.05 ns
 of hold uncertainty, and 5% OCV derates, so the chip's clock jitter must fit
 within that uncertainty. Each clock pin is driven in sign-off by sg13g2_buf_4.
-core_clk runs from its pin along the south channel as a buffered trunk to the
-top region and to each partition, whose own tree the top balances against.
+core_clk feeds the top's tree from its pin, and a trunk of equal branches
+along the south channel to each partition, balanced against the partition's
+extracted insertion delay. The engine also serves the 115 MHz grade (8.695 ns)
+on the same layout, since a longer period changes no hold check.
 
 The port budgets of section 5 count from the arrival of the clock at the
 block's registers, which the timing views give as the late insertion delay of
@@ -225,9 +227,9 @@ in which sign-off holds them, at every corner.
    res_data, res_valid                     core_clk  3.5 ns output, 0 ns min   function and test
    cfg_req, cfg_we, cfg_addr, cfg_wdata    sc_clk    22 ns input, 0 ns min     function and test
    cfg_ack, cfg_rdata, cfg_err             sc_clk    22 ns output, 0 ns min    function and test
-   scan_en                                 all       16 ns input, 0 ns min     test (8.694 ns bound in function mode)
-   scan_in                                 chain's   16 ns input, 0 ns min     test (8.694 ns bound in function mode)
-   scan_out                                chain's   16 ns output, 0 ns min    test (8.694 ns bound in function mode)
+   scan_en                                 all       16 ns input, 0 ns min     test (8.000 ns bound in function mode)
+   scan_in                                 chain's   16 ns input, 0 ns min     test (8.000 ns bound in function mode)
+   scan_out                                chain's   16 ns output, 0 ns min    test (8.000 ns bound in function mode)
    core_rst_n, phy_rst_n, sc_rst_n         none      one period of the domain  asynchronous, no hold check
    lane_p, lane_n                          none      analog                    no timing
    ======================================  ========  ========================  =======================================
@@ -314,7 +316,7 @@ Table 8 gives the settings of the test ports and clocks in each mode.
    scan_in             may be tied to 0             chain inputs, 16 ns budget
    scan_out            carry no function data       chain outputs, 16 ns budget
    scan_clk            stopped                      25 MHz, replaces the PHY word clock
-   core_clk, sc_clk    115 MHz and 20 MHz           25 MHz, each from its own pin
+   core_clk, sc_clk    125 MHz and 20 MHz           25 MHz, each from its own pin
    resets              through their synchronizers  act directly from their ports
    clock gates         opened by their enables      held open by the test enable
    ==================  ===========================  =================================================

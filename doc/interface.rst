@@ -78,8 +78,8 @@ Specification, section 3.3, gives.
 
 The test ports are on the south edge. Table 4 lists them with their budgets
 in shift mode, which are 40% of the 40 ns period. In func mode scan_mode is
-held at 0, and scan_en and the chain ends are only bounded by one period of
-phy_clk (8.694 ns). The chain numbering is given in the Specification,
+held at 0, and scan_en and the chain ends are only bounded by the shortest
+period, that of core_clk (8.000 ns). The chain numbering is given in the Specification,
 section 13.
 
 .. table:: Table 4. Test ports

@@ -13,18 +13,19 @@ logarithm of the density plus a background floor, and adds it to one
 log-likelihood per hypothesis. When the track ends, the four sums are ranked
 and one 64-bit result is sent on a valid/ready link.
 
-The engine is built in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125
-C). It holds about 42,000 standard cells, 19 SRAM macros and the receive PHY
-of the mixed-signal team, which is a black box. Track headers and hits arrive
-as 32-bit words on two 2.3 Gb/s 8b/10b lanes. The PHY decodes them, and a
-two-clock hit FIFO brings them into the core clock domain. A dispatcher looks
-up each hit's pixel in the pixel map, which returns the support points of the
-photon as a start word and a count, and broadcasts one photon descriptor to
-four identical partitions, one per hypothesis. Each partition reads its
-support-point banks into its kernel lanes and keeps the track's sum. A ranker
-at the top orders the four sums and queues the result. A four-phase register
-port on the slow-control clock sets the engine up and loads the pixel map and
-the banks between runs.
+The engine is built in IHP SG13G2 for 125 MHz at the slow corner (1.08 V, 125
+C), and the same layout serves the 115 MHz grade (section 3.1). It holds about
+42,000 standard cells, 19 SRAM macros and the receive PHY of the mixed-signal
+team, which is a black box. Track headers and hits arrive as 32-bit words on
+two 2.3 Gb/s 8b/10b lanes. The PHY decodes them, and a two-clock hit FIFO
+brings them into the core clock domain. A dispatcher looks up each hit's pixel
+in the pixel map, which returns the support points of the photon as a start
+word and a count, and broadcasts one photon descriptor to four identical
+partitions, one per hypothesis. Each partition reads its support-point banks
+into its kernel lanes and keeps the track's sum. A ranker at the top orders
+the four sums and queues the result. A four-phase register port on the
+slow-control clock sets the engine up and loads the pixel map and the banks
+between runs.
 
 2 Levels and Parameters
 -----------------------
@@ -76,7 +77,7 @@ three-stage synchronizers.
    =========  ============================================  ====================  ============  =============================================
    Clock      Source                                        func period           shift period  Registers
    =========  ============================================  ====================  ============  =============================================
-   core_clk   port, south edge at mid-strip                 8.695 ns (115 MHz)    40 ns         dispatcher, partitions, ranker, registers
+   core_clk   port, south edge at mid-strip                 8.000 ns (125 MHz)    40 ns         dispatcher, partitions, ranker, registers
    phy_clk    PHY pin u_rx_phy/word_clk, through the scan   8.694 ns (115 MHz     replaced by   PHY capture, FIFO write side
               clock mux                                     plus 100 ppm)         scan_clk
    sc_clk     port, south edge                              50 ns (20 MHz)        40 ns         sc side of the register port
@@ -85,6 +86,23 @@ three-stage synchronizers.
 
 The PHY word clock may run at 115 MHz plus or minus 100 ppm. Timing is closed
 at the fast end.
+
+The core clock runs at 125 MHz, faster than the PHY's words. With photons of
+eight support points or fewer, a hit takes one core cycle and a track header
+up to three, so the dispatcher uses 93% of its cycles on tracks of 20 to 60
+photons (section 4.4). At a core clock equal to the word clock, 115 MHz, such
+a track therefore only just keeps pace with the PHY, and the hit FIFO takes
+up the difference over a burst. At 125 MHz it handles 0.93 x 125 / 115 = 1.01
+words in each word period, so it keeps pace with some margin. Photons of more
+than eight points take two cycles a hit at eight lanes and would need about
+230 MHz to keep pace, so they gain throughput but never keep pace. The
+workload of the testbench, with its 16-point photons, measures the lane
+efficiency and not this margin.
+
+The design is timed at 8.000 ns. A longer period changes no hold check and
+leaves more time on every setup path, so the same layout serves the 115 MHz
+grade (8.695 ns), and the testbench passes at both periods (``make bench`` at
+8.000 ns, ``make bench-115`` at 8.695 ns).
 
 3.2 Modes
 ~~~~~~~~~
@@ -370,8 +388,9 @@ rules leave the bus idle for one or two cycles at each boundary, 1.5 on
 average. The lane efficiency of at least 95% (section 14) therefore holds for
 tracks of 20 photons or more. Tracks of 21 photons are the worst case, at
 95.5% in a cycle-level model of the rules. The bench run +test=workload
-measured 7,784 kernel evaluations per 1,000 cycles at LANES = 8, which is
-97.3%, and the figure is recorded in runs/. With photons of 8 points or fewer,
+measured 7,781 kernel evaluations per 1,000 cycles at LANES = 8 with the core
+at 8.000 ns, which is 97.3% (7,784 at 8.695 ns), and the figures are recorded
+in runs/. With photons of 8 points or fewer,
 each hit takes one read and one bus cycle, so a header costs up to three
 cycles, and the model uses 93% of the bus slots on tracks of 20 to 60 photons.
 
@@ -818,7 +837,7 @@ port and repeaters along about 4 mm of channel, which only a base change
 gives.
 
 Reach. A spare put to use adds the wire from the logic to it and back. The
-trial placement keeps 5% of the period (0.43 ns, section 12) as margin, and
+trial placement keeps 5% of the period (0.40 ns, section 12) as margin, and
 a fix may take most of it. At the slow corner an sg13g2_buf_2 with a 0.17 ns
 input slew drives 0.078 pF in 0.34 ns, and at about 0.17 fF a micron of
 routed wire, less the pins it drives, that is roughly 400 um of wire. So
@@ -1003,27 +1022,53 @@ it used two clusters, the farthest gate 101.9 um from the counter.
 10 Clocking
 -----------
 
-core_clk enters at mid-strip on the south edge and runs east and west as a
-buffered trunk in the south channel to five taps, which are the top region and
-the clk pin of each partition on its south edge. Each partition has a separate
-tree. The top balances its registers against the partitions' insertion delay
-from their Liberty views, and the project's scripts measure skew and insertion
-delay on the flat design. ``make clock-spread`` holds the spread of core_clk's
-late arrivals over every flop of both levels to 0.20 ns at slow and fast.
+core_clk enters at mid-strip on the south edge, where a buffer beside the pin
+drives the top's tree. The tree builder builds that tree for the top's
+registers and SRAMs only. The clk pins of the four partitions, on their south
+edges, hang on a trunk in the south channel that the flow builds after the
+tree (flow/kde_engine/partition_clock.tcl): a buffer beside each pin, a
+branch buffer midway between the two pins of each pair, a repeater halfway
+from each branch buffer to the root, and the root midway between the pairs.
+Every way from the root to a pin passes the same cells and the same lengths
+of wire, so the four pins arrive together whatever the placement. A tap
+buffer feeds the root, beside the clock port or from a net of the top's tree,
+and the flow takes the tap, and adds buffers at the root of the top's tree if
+even the port is too late, so that the partitions' registers meet the middle
+of the top's registers within 0.03 ns by the estimate after the tree. The
+partitions' registers are counted at the pins' arrival plus the insertion
+delay of the partition's extracted layout, with the same sg13g2_buf_16 at its
+clk pin (written by the partition's abstract step). In release 1.4 the tree
+builder balanced the pins by its own estimate of the top's wires, and a small
+change of placement moved the partitions 0.13 ns apart. ``make clock-spread``
+holds the spread of core_clk's late arrivals over every flop of both levels
+to 0.20 ns at slow and fast, and lists the earliest and latest flops.
 
-Three settings keep the tree builder's balance true at sign-off's extraction.
-It prices clock wire by the capacitance that the previous release's routed
-clock nets show (0.118 fF/um at the top, 0.122 in the partition, typical),
-since the tree's wider spacing makes them lighter than signal nets. The top's
-tree is built from buffers and inverters of drive 4 and up, and the channels
-between partitions hold no cells: given every size, the builder had strung
-delay chains of drive-1 cells on 150 to 310 um wires up and down those
-channels, whose delays came out 0.1 to 0.25 ns from its reckoning. The
-partition's timing view of each corner reads the routed extraction with the
-capacitance scale of sign-off's extraction at that corner, so the insertion
-delay that the top balances against is the one that sign-off sees. Release
-1.3's spread was 0.232 ns, after the spare flops of release 1.2 had turned
-the top's tree to one family of buffers.
+The tree builder prices clock wire by the capacitance that the previous
+layouts' routed clock nets show (0.122 fF/um at the top and 0.123 in the
+partition, typical), since the tree's wider spacing makes them lighter than
+signal nets. The top's tree is built from buffers and inverters of drive 4
+and up, and the channels between partitions hold no cells: given every size,
+the builder had strung delay chains of drive-1 cells on 150 to 310 um wires up
+and down those channels, whose delays came out 0.1 to 0.25 ns from its
+reckoning. The PHY's clock mux is held as it stands through the tree, because
+the builder otherwise copied it four times across the PHY domain and put two
+inverters ahead of it, which made the capture branch 0.16 ns later. Net names
+of the trunk never equal a cell's name, since the extraction's name map would
+then read the net's nodes as that cell's pins.
+
+In each partition the clock gate stands beside the clk pin and the OR of
+scan_en and scan_mode beside the scan_en pin (section 12). The tree builder
+builds the partition's tree from the pin and the gate's output, without the
+four banks. A flow script then clocks the banks from one sg13g2_buf_16 that it
+hangs on the gated tree (flow/kde_partition/bank_clock_lead.tcl), at the
+net that gives the stated lead of the banks over their capture registers,
+0.45 ns at slow, among the nets that leave the gated registers within 0.02 ns
+of where the tree put them. The lead takes time from the address and enable
+paths out of the row sequencer into the banks and gives it to the read into
+bank_data_q (section 12). It sits on macro clock pins, so it does not enter
+the spread. The gate's own output would give about 0.59 ns, but the buffer's
+load there made every gated register 0.12 ns later than the free ones, and a
+lead of 0.7 ns would need a tap ahead of the gate.
 
 phy_clk leaves the east face of the PHY on word_clk and passes the scan clock
 mux (kde_clock_mux), which sits at the word_clk pin just outside the keep-out
@@ -1082,11 +1127,11 @@ with OCV and uncertainty.
    * - Path
      - Budget
    * - SRAM read data to register
-     - 6.4 ns inside the 1P macro, flop at the pin edge
+     - 6.4 ns inside the 1P macro, flop at the pin edge, banks clocked 0.45 ns ahead of it
    * - FIFO read data through the hit decode to the pixel-map address
      - 5.3 ns inside the 2P macro, about 2.2 ns left for the decode and the wire
    * - pixel-map register through the bank select to the ``bc_`` pin of u_proton (about 4.0 mm)
-     - 70% of the period (6.09 ns) at the top, 30% (2.61 ns) in the partition
+     - 70% of the period (5.60 ns) at the top, 30% (2.40 ns) in the partition
    * - ``out_`` pin of u_proton to the ranker's register (about 4.0 mm)
      - 70% of the period at the top, 30% in the partition
    * - PHY data to capture register
@@ -1094,26 +1139,36 @@ with OCV and uncertainty.
    * - PHY control inputs
      - launched on phy_clk, 1.5 ns setup and 0.3 ns hold at the pins
    * - res_ready to the output register's load enable and the queue's pop
-     - 3.9 ns input delay leaves about 4.3 ns
+     - 3.9 ns input delay leaves about 3.6 ns
    * - clock-domain crossings and reset ports
-     - one period of the receiving clock, or of the reset's own domain, without clock latency
-       (set_max_delay -ignore_clock_latency), and no hold check
+     - the shorter period of the two clocks, or one period of the reset's own domain, without
+       clock latency (set_max_delay -ignore_clock_latency), and no hold check; into sc_clk one
+       period of sc_clk
 
 The derivations are as follows.
 
 * The slow-corner clock-to-output of the 1P macro is 6.4 ns. With a 5% derate
-  and 0.3 ns of uncertainty, 8.695 - 0.3 - 6.72 = 1.7 ns is left, or about 1.5
-  ns after the capturing flop's setup. This leaves no room for logic, so read
-  data go straight to a flop at the macro's pin edge.
-* The clock-to-output of the 2P macro is 5.3 ns, which leaves 8.695 - 0.3 -
-  5.57 = 2.8 ns after derate and uncertainty. About 0.6 ns of it is kept for
-  the clock skew between the FIFO and the pixel-map macros, and about 2.2 ns
+  and 0.3 ns of uncertainty, 8.000 - 0.3 - 6.72 = 0.98 ns is left, or about
+  0.6 ns after the capturing flop's setup. This leaves no room for logic, and
+  in release 1.4's layout wire, setup and the gated tree's skew took 1.3 ns
+  beyond the macro's arc. So each capture register of bank_data_q stands in
+  the mouth in front of its bank output (flow/kde_partition/pin_cells.tcl),
+  and the banks are clocked 0.45 ns ahead of it (section 10). The address and
+  enable paths into the banks give up that time. The dispatch chain of six
+  cycles has no room for a further stage.
+* The clock-to-output of the 2P macro is 5.3 ns, which leaves 8.000 - 0.3 -
+  5.57 = 2.1 ns after derate and uncertainty. About 0.6 ns of it is kept for
+  the clock skew between the FIFO and the pixel-map macros, and about 1.5 ns
   remains for the hit decode and the wire. The two macros therefore face each
   other across the dispatcher.
 * A path across the partition boundary is split 70/30. The partition's
   constraints give each ``bc_`` input and ``out_`` output 70% of the period
-  (6.09 ns) as external delay, so the partition keeps 2.61 ns, which covers a
-  wire to the first flop or from the last. The top owns the 70%, which covers
+  (5.60 ns) as external delay, so the partition keeps 2.40 ns, which covers a
+  wire to the first flop or from the last. Its reset and scan_en inputs have
+  the same budget, which must reach the recovery checks and scan enables of
+  every register and the clock gate's test enable. So the gate and the OR
+  that drives its test enable stand beside the clk and scan_en pins, and the
+  partition's setup repair keeps 0.40 ns in hand. The top owns the 70%, which covers
   the 4.0 mm of repeated wire in the channel. The top is timed against the
   partition's Liberty views, and the flat run times both levels together.
 * The PHY's outputs are valid 3.4 ns after word_clk rises at its pin and held
@@ -1133,14 +1188,23 @@ The derivations are as follows.
 * The control inputs of the PHY need 1.5 ns setup and 0.3 ns hold to word_clk.
   They are launched from flops on phy_clk near the PHY, whose small insertion
   delay and clock-to-output cover the hold.
-* res_ready has a 3.9 ns input delay. 8.695 - 3.9 - 0.3 = 4.5 ns, and about
-  4.3 ns is left after setup and derate for the wire from the north edge, the
+* res_ready has a 3.9 ns input delay. 8.000 - 3.9 - 0.3 = 3.8 ns, and about
+  3.6 ns is left after setup and derate for the wire from the north edge, the
   load enable of the output register and the pop of the queue. This is why the
-  result queue sits at the north edge.
+  result queue sits at the north edge, and why res_ready's port buffer and the
+  gates behind it, up to four levels and short of the nets that fan out to the
+  64 registers, stand beside its pin (flow/kde_engine/port_buffers.tcl).
+* A Gray-coded pointer steps once in every cycle of its source clock, so a
+  crossing between core_clk and phy_clk is bounded by the shorter of the two
+  periods, 8.000 ns, in both directions. Bounded by the PHY's 8.694 ns, two
+  bits of the hit FIFO's commit pointer (core_clk into phy_clk) could arrive a
+  whole step apart and the write side would decode a torn pointer. The
+  request and acknowledge into sc_clk hold until they are answered and keep
+  the sc_clk period.
 
 The trial placement is accepted when the worst slow-corner setup slack, with
 scan flops, clock gates, OCV and uncertainty in, is within 5% of the period
-(0.43 ns).
+(0.40 ns).
 
 12.1 Data-Path Slew
 ~~~~~~~~~~~~~~~~~~~
@@ -1222,7 +1286,7 @@ budgets are given in the Interface Specification, section 1.
    =================================  ===============================================================
    Target                             Value
    =================================  ===============================================================
-   clock periods                      core_clk 8.695 ns, phy_clk 8.694 ns, sc_clk 50 ns, all clocks
+   clock periods                      core_clk 8.000 ns, phy_clk 8.694 ns, sc_clk 50 ns, all clocks
                                       40 ns in shift
    uncertainty                        0.3 ns setup, 0.05 ns hold, slow and fast corners, 5% OCV,
                                       extracted parasitics
