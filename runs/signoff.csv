@@ -1,25 +1,25 @@
 name,figure,value
-kde_engine,bench_evals_per_kcycle,7784
+kde_engine,bench_evals_per_kcycle,7781
 kde_engine,bench_lanes,8
-kde_engine,bench_workload_end_ns,79886
-kde_engine,bench_workload_start_ns,50227
-kde_engine,cell_area_um2,174259
+kde_engine,bench_workload_end_ns,75957
+kde_engine,bench_workload_start_ns,48631
+kde_engine,cell_area_um2,173865
 kde_engine,core_area_um2,4.03663e+06
 kde_engine,die_area_um2,4.07515e+06
-kde_engine,excepted_endpoints,10154
+kde_engine,excepted_endpoints,10172
 kde_engine,exceptions,39
 kde_engine,height_um,899.64
-kde_engine,hold_slack_ns,0.136516
-kde_engine,lane_efficiency_pct,97.3
-kde_engine,max_delays_ns,107.389
-kde_engine,period_ns,8.695
-kde_engine,power_mw,160.153
-kde_engine,setup_slack_ns,1.03374
+kde_engine,hold_slack_ns,0.133723
+kde_engine,lane_efficiency_pct,97.2625
+kde_engine,max_delays_ns,106.694
+kde_engine,period_ns,8
+kde_engine,power_mw,168.503
+kde_engine,setup_slack_ns,0.616961
 kde_engine,strip_aspect,5.03508
-kde_engine,synth_cells,4684
-kde_engine,timed_endpoints,10968
+kde_engine,synth_cells,4699
+kde_engine,timed_endpoints,10985
 kde_engine,width_um,4529.76
-kde_engine,wire_length_um,1.27251e+06
+kde_engine,wire_length_um,1.27258e+06
 kde_engine_eco,bench_evals_per_kcycle,7784
 kde_engine_eco,bench_lanes,8
 kde_engine_eco,bench_workload_end_ns,79886
@@ -41,19 +41,19 @@ kde_engine_eco,synth_cells,4684
 kde_engine_eco,timed_endpoints,10939
 kde_engine_eco,width_um,4529.76
 kde_engine_eco,wire_length_um,1.22222e+06
-kde_partition,bench_evals_per_kcycle,7784
+kde_partition,bench_evals_per_kcycle,7781
 kde_partition,bench_lanes,8
-kde_partition,bench_workload_end_ns,79886
-kde_partition,bench_workload_start_ns,50227
-kde_partition,cell_area_um2,159232
+kde_partition,bench_workload_end_ns,75957
+kde_partition,bench_workload_start_ns,48631
+kde_partition,cell_area_um2,159885
 kde_partition,core_area_um2,557917
 kde_partition,die_area_um2,567181
 kde_partition,excepted_endpoints,0
 kde_partition,exceptions,4
-kde_partition,hold_slack_ns,0.078908
-kde_partition,period_ns,8.695
-kde_partition,power_mw,26.7793
-kde_partition,setup_slack_ns,0.362975
-kde_partition,synth_cells,9233
-kde_partition,timed_endpoints,6467
-kde_partition,wire_length_um,462150
+kde_partition,hold_slack_ns,0.135329
+kde_partition,period_ns,8
+kde_partition,power_mw,28.7064
+kde_partition,setup_slack_ns,0.429349
+kde_partition,synth_cells,9220
+kde_partition,timed_endpoints,6479
+kde_partition,wire_length_um,465754
