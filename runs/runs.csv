@@ -122,3 +122,17 @@ R21,2026-12-26_release_1_4.rst,a028291,kde_engine,make release (clean checkout),
 H11,2026-12-26_release_1_4.rst,a028291,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,handoff PASS; handoff-compare PASS (views -9.8 to +2.4 ps slow)
 CI11,2026-12-26_release_1_4.rst,13bfbab,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 396 s
 CI12,2026-12-26_release_1_4.rst,3a3b157,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 426 s
+Q1,2026-12-26_grade_125.rst,28663a3,kde_partition,release 1.4's flow with the constraints at 8.000 ns; signoff --only timing,0.201,0,0.091,,,,worst rst_n recovery; scan_en into the clock gate +0.233; bank read +0.711
+Q1,2026-12-26_grade_125.rst,28663a3,kde_engine,release 1.4's flow with the constraints at 8.000 ns; signoff --only timing; make clock-spread flat-timing,0.566,0,0.132,,,,pixel-map read worst; capture branch 0.807 ns against 0.65 (flat timing FAIL); spread 0.152/0.088
+Q2,2026-12-26_grade_125.rst,scratch,kde_partition,bank capture registers at the pins; bank clock tapped at the gate's output; signoff --only timing,0.353,0,0.139,,,,lead 0.604 ns slow; gated registers 0.12 ns later; partition spread 0.180
+Q3,2026-12-26_grade_125.rst,88048f5,kde_partition,bank lead 0.45 ns from the tap that keeps the gated registers; signoff --only timing,0.330,0,0.139,,,,lead 0.473 slow / 0.216 fast; bank read +0.983; partition spread 0.060; layout of the partition's wire fit
+Q4,2026-12-26_grade_125.rst,5eddb15,kde_engine,partition trunk; res_ready's gates at the pin; clock mux held; signoff --only timing; make clock-spread flat-timing data-slew,0.587,0,0.140,,,,spread 0.104/0.091; capture branch 0.574-0.600; layout of the top's wire fit
+Q5,2026-12-26_grade_125.rst,a659ca7,kde_partition,wire values refitted; signoff --only timing,0.285,0,0.152,,,,rst_n recovery under the +0.30 margin
+Q5,2026-12-26_grade_125.rst,a659ca7,kde_engine,wire values refitted; signoff --only timing; make clock-spread flat-timing data-slew,0.541,0,0.138,,,,spread 0.197/0.099; data slew 0.714 (drive-1 slew buffers)
+Q6,2026-12-26_grade_125.rst,c531f67,kde_partition,setup repair keeps 0.40 ns; signoff --only timing,0.555,0,0.145,,,,
+Q6,2026-12-26_grade_125.rst,c531f67,kde_engine,slew repairs 25% under the bound; signoff --only timing; make clock-spread flat-timing data-slew,0.629,0,0.147,,,,spread 0.163/0.165; data slew 0.607
+Q7,2026-12-26_grade_125.rst,768a3e0,kde_partition,release 1.4's core held (CORE_SIZE); signoff --only timing,0.429,0,0.135,,,567181,die 750.24 x 756.00; lead 0.448 slow / 0.200 fast; final DEF 12df91c4
+Q7,2026-12-26_grade_125.rst,768a3e0,kde_engine,signoff --only timing; make clock-spread flat-timing data-slew,0.617,0,0.134,,,4075153,spread 0.101/0.064; flat setup +0.617 hold +0.134; final DEF 374f2545
+Q8,2026-12-26_grade_125.rst,cf3e53f,kde_engine,Q7 with the result link's 61 port buffers beside their pins (scratch build); signoff --only timing; make clock-spread,0.612,0,0.135,,,,spread 0.122/0.087; final DEF 86cf8b7e
+W8,2026-12-26_grade_125.rst,cf3e53f,kde_partition,make signoff SIGNOFF_RECORD=--record (whole),0.429,0,0.135,,0,159885,SIGNOFF PASS whole; final DEF 12df91c4
+W9,2026-12-26_grade_125.rst,cf3e53f,kde_engine,make signoff SIGNOFF_RECORD=--record (whole),0.617,0,0.134,,0,173865,SIGNOFF PASS whole; every project check passed; spread 0.101/0.064; 1513 s
