@@ -218,7 +218,7 @@ HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
 HANDOFF_LIMITS    ?= signoff/kde_engine.limits.toml
 HANDOFF_PHY_RING  ?= 40
 
-HANDOFF_CHECK_ARGS = --limits $(HANDOFF_LIMITS) --views $(kde_engine_HANDOFF) --top kde_engine --sta $(STA_EXE) \
+HANDOFF_CHECK_ARGS = --limits $(HANDOFF_LIMITS) --design design.json --views $(kde_engine_HANDOFF) --top kde_engine --sta $(STA_EXE) \
   --slow-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_slow).lib \
   --typ-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_typ).lib \
   --fast-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_fast).lib \

@@ -5,6 +5,7 @@
 import argparse
 import fnmatch
 import hashlib
+import json
 import re
 import subprocess
 import sys
@@ -285,6 +286,14 @@ def sta_script(args, groups, clocks, insertion, driver, load_ff, verilog):
 
 
 def timing(args, limits, failures):
+    design_periods = {}
+    if args.design:
+        with open(args.design) as file:
+            for clock in json.load(file).get("clocks", []):
+                if clock.get("period_ns") is not None:
+                    design_periods[clock["port"]] = float(clock["period_ns"])
+        if not design_periods:
+            failures.fail(f"{args.design} gives no clock period")
     pins = {}
     delays = {}
     for corner in ("slow", "fast"):
@@ -306,7 +315,10 @@ def timing(args, limits, failures):
         if entry is None:
             failures.fail(f"limits give no func period for clock {group['clock']}")
             continue
-        clocks[group["clock"]] = {"period": entry["period_ns"],
+        # The limits bound a clock's period; the design description gives the
+        # period that the block was built and signed off at.
+        period = design_periods.get(group["clock"], entry["period_ns"])
+        clocks[group["clock"]] = {"period": period,
                                   "uncertainty": entry.get("uncertainty_ns", [0.0, 0.0])}
     insertion = {}
     for name, clock in clocks.items():
@@ -957,6 +969,7 @@ def abstract(args, failures):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--design", help="design description, whose clock periods the views are timed at")
     parser.add_argument("--views", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--work", required=True)
