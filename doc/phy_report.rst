@@ -1,4 +1,4 @@
-.. Written by scripts/phy_report.py in make signoff from the routed layouts (top layout 51c98b48)
+.. Written by scripts/phy_report.py in make signoff from the routed layouts (top layout 374f2545)
    and sign-off's extracted corners, and copied here by make handoff-doc. Do not edit.
 
 ========================================
@@ -27,46 +27,46 @@ asynchronous input bounded by one period and has no hold check (n/a).
    ===========  ===========  ==========  ===========  ==========
    Pin          Setup, slow  Hold, slow  Setup, fast  Hold, fast
    ===========  ===========  ==========  ===========  ==========
-   rst_n        8.199        n/a         8.502        n/a
-   rx_data[0]   4.871        0.293       4.867        0.409
-   rx_data[1]   4.865        0.299       4.865        0.411
-   rx_data[2]   4.779        0.377       4.828        0.444
-   rx_data[3]   4.876        0.289       4.868        0.408
-   rx_data[4]   4.861        0.305       4.860        0.417
-   rx_data[5]   4.862        0.304       4.860        0.416
-   rx_data[6]   4.860        0.306       4.860        0.416
-   rx_data[7]   4.786        0.370       4.829        0.443
-   rx_data[8]   4.857        0.309       4.857        0.419
-   rx_data[9]   4.858        0.308       4.859        0.417
-   rx_data[10]  4.777        0.379       4.825        0.446
-   rx_data[11]  4.867        0.298       4.865        0.411
-   rx_data[12]  4.770        0.385       4.823        0.448
-   rx_data[13]  4.861        0.303       4.862        0.413
-   rx_data[14]  4.863        0.301       4.860        0.416
-   rx_data[15]  4.853        0.312       4.857        0.419
-   rx_data[16]  4.838        0.325       4.853        0.421
-   rx_data[17]  4.853        0.311       4.858        0.417
-   rx_data[18]  4.860        0.304       4.861        0.414
-   rx_data[19]  4.847        0.316       4.855        0.420
-   rx_data[20]  4.861        0.302       4.861        0.414
-   rx_data[21]  4.845        0.319       4.856        0.419
-   rx_data[22]  4.858        0.306       4.861        0.414
-   rx_data[23]  4.855        0.308       4.858        0.417
-   rx_data[24]  4.852        0.311       4.858        0.417
-   rx_data[25]  4.853        0.310       4.859        0.416
-   rx_data[26]  4.855        0.309       4.859        0.416
-   rx_data[27]  4.860        0.303       4.860        0.415
-   rx_data[28]  4.845        0.319       4.856        0.419
-   rx_data[29]  4.855        0.308       4.860        0.415
-   rx_data[30]  4.845        0.319       4.856        0.419
-   rx_data[31]  4.851        0.313       4.859        0.416
-   rx_enable    5.386        0.997       6.264        0.211
-   rx_error     4.838        0.325       4.853        0.422
-   rx_valid     4.841        0.322       4.854        0.420
+   rst_n        7.866        n/a         8.368        n/a
+   rx_data[0]   4.625        0.495       4.756        0.500
+   rx_data[1]   4.636        0.485       4.761        0.494
+   rx_data[2]   4.638        0.483       4.762        0.494
+   rx_data[3]   4.640        0.481       4.762        0.493
+   rx_data[4]   4.627        0.494       4.756        0.499
+   rx_data[5]   4.629        0.493       4.757        0.499
+   rx_data[6]   4.700        0.431       4.793        0.468
+   rx_data[7]   4.609        0.507       4.749        0.504
+   rx_data[8]   4.629        0.491       4.758        0.497
+   rx_data[9]   4.636        0.485       4.762        0.494
+   rx_data[10]  4.631        0.489       4.760        0.495
+   rx_data[11]  4.630        0.489       4.758        0.497
+   rx_data[12]  4.627        0.493       4.756        0.499
+   rx_data[13]  4.620        0.498       4.754        0.500
+   rx_data[14]  4.620        0.498       4.754        0.500
+   rx_data[15]  4.591        0.520       4.740        0.511
+   rx_data[16]  4.581        0.526       4.736        0.514
+   rx_data[17]  4.708        0.424       4.797        0.463
+   rx_data[18]  4.705        0.427       4.795        0.465
+   rx_data[19]  4.704        0.427       4.794        0.466
+   rx_data[20]  4.618        0.499       4.752        0.501
+   rx_data[21]  4.716        0.418       4.800        0.461
+   rx_data[22]  4.705        0.427       4.795        0.465
+   rx_data[23]  4.714        0.421       4.798        0.463
+   rx_data[24]  4.707        0.425       4.796        0.464
+   rx_data[25]  4.695        0.434       4.791        0.468
+   rx_data[26]  4.601        0.511       4.746        0.506
+   rx_data[27]  4.703        0.427       4.794        0.465
+   rx_data[28]  4.707        0.426       4.796        0.464
+   rx_data[29]  4.707        0.424       4.796        0.464
+   rx_data[30]  4.708        0.424       4.797        0.463
+   rx_data[31]  4.626        0.493       4.758        0.497
+   rx_enable    5.299        1.069       6.236        0.234
+   rx_error     4.685        0.441       4.786        0.472
+   rx_valid     4.692        0.436       4.790        0.469
    ===========  ===========  ==========  ===========  ==========
 
 In the shift mode the PHY does not run, and its pins are only bounded by one 40 ns period.
-The smallest shift-mode slack there is 35.849 ns.
+The smallest shift-mode slack there is 35.660 ns.
 
 3 Capture Clock
 ---------------
@@ -82,8 +82,8 @@ PHY pin, with the derates, in the functional mode.
    ======  ===============  ===============  =====  ======
    Corner  Early            Late             Bound  Margin
    ======  ===============  ===============  =====  ======
-   slow    0.514 to 0.530   0.569 to 0.587   0.65   0.063
-   fast    0.224 to 0.234   0.249 to 0.260   n/a    n/a
+   slow    0.519 to 0.528   0.575 to 0.585   0.65   0.065
+   fast    0.226 to 0.231   0.252 to 0.257   n/a    n/a
    ======  ===============  ===============  =====  ======
 
 4 Supply

@@ -136,3 +136,10 @@ Q7,2026-12-26_grade_125.rst,768a3e0,kde_engine,signoff --only timing; make clock
 Q8,2026-12-26_grade_125.rst,cf3e53f,kde_engine,Q7 with the result link's 61 port buffers beside their pins (scratch build); signoff --only timing; make clock-spread,0.612,0,0.135,,,,spread 0.122/0.087; final DEF 86cf8b7e
 W8,2026-12-26_grade_125.rst,cf3e53f,kde_partition,make signoff SIGNOFF_RECORD=--record (whole),0.429,0,0.135,,0,159885,SIGNOFF PASS whole; final DEF 12df91c4
 W9,2026-12-26_grade_125.rst,cf3e53f,kde_engine,make signoff SIGNOFF_RECORD=--record (whole),0.617,0,0.134,,0,173865,SIGNOFF PASS whole; every project check passed; spread 0.101/0.064; 1513 s
+CI13,2026-12-26_release_1_5.rst,7b31d9b,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 365 s
+R22,2026-12-26_release_1_5.rst,7b31d9b,kde_partition,make release (clean checkout),0.429,0,0.135,,0,159885,SIGNOFF PASS whole and release; faults 5 of 5; final DEF 12df91c4
+R23,2026-12-26_release_1_5.rst,7b31d9b,kde_engine,make release (clean checkout),0.617,0,0.134,,0,173865,SIGNOFF PASS whole and release; faults 7 of 7; bench-115 12 of 12; final DEF 374f2545; 3135 s
+H12,2026-12-26_release_1_5.rst,7b31d9b,kde_engine,make handoff and handoff-compare (release checkout),,,,,,,handoff PASS; handoff-compare FAIL: views timed at the limits' 8.695 ns (+0.695 ns on the result link); superseded
+R24,2026-12-26_release_1_5.rst,273a3d9,kde_partition,make release (clean checkout),0.429,0,0.135,,0,159885,SIGNOFF PASS whole and release; faults 5 of 5; final DEF 12df91c4
+R25,2026-12-26_release_1_5.rst,273a3d9,kde_engine,make release (clean checkout),0.617,0,0.134,,0,173865,SIGNOFF PASS whole and release; faults 7 of 7; bench-115 12 of 12; final DEF 374f2545; 2911 s
+H13,2026-12-26_release_1_5.rst,273a3d9,kde_engine,make handoff handoff-compare spare-table handoff-doc (release checkout),,,,,,,all passed; views -11.3 to +2.9 ps slow; nothing set aside

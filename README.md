@@ -1,7 +1,8 @@
 # EAVES-PID kernel-density likelihood engine
 
 This repository holds the kernel-density likelihood engine of a DIRC
-particle-identification processor, from RTL to GDS, in IHP SG13G2 at 115 MHz.
+particle-identification processor, from RTL to GDS, in IHP SG13G2 at 125 MHz,
+whose layout also serves the 115 MHz grade.
 The engine scores every Cherenkov photon of a track against simulated support
 points for four mass hypotheses (electron, pion, kaon, proton), sums a
 Gaussian kernel per photon, takes the logarithm against a background floor,
@@ -16,28 +17,35 @@ and runs/ the table of runs with a record of each run that decided something.
 
 ![Routed top level](doc/layout.png)
 
-The picture shows the routed top level of release 1.4 (4.53 x 0.90 mm): the
+The picture shows the routed top level of release 1.5 (4.53 x 0.90 mm): the
 PHY with its 40 um keep-out ring at the west end, the hit FIFO above the two
 pixel-map SRAMs in the top region with the dispatcher and the register port
 between them, and the four partitions in a row between the north and south
 channels, whose bus repeaters run along them. The release run renders it
-from the top's final DEF (6_final.def 51c98b48), and `make handoff-doc`
+from the top's final DEF (6_final.def 374f2545), and `make handoff-doc`
 copies it here.
 
 ## Releases
 
-Each release builds from its own commit, and its record gives the release
-run. Release 1.4 was made three times: at 258bef1, whose flat hold in shift
-mode came out 4 ps short of the project's margin; at c74fc2f, which mends the
+Each release builds from its own commit, and its record gives the release run.
+Release 1.5 is the 125 MHz grade of release 1.4's block: the same RTL, bench,
+ports and outlines with the core clock at 8.000 ns, and its layout serves
+115 MHz too. Release 1.4 stays the 115 MHz base and builds from its commit.
+Release 1.5 was made twice: at 7b31d9b every check of the release passed, but
+the read-back of the hand-off views timed them at the limits' core period of
+8.695 ns and `make handoff-compare` failed, which 273a3d9 mends; the commits
+after it change documents and records only (runs/2026-12-26_release_1_5.rst).
+Release 1.4 was made three times: at 258bef1, whose flat hold in shift mode
+came out 4 ps short of the project's margin; at c74fc2f, which mends the
 flow's shift-mode hold repair (runs/2026-12-26_shift_hold.rst) but whose
 hand-off views of the result link lay just outside their bound; and at
 a028291, which puts a buffer beside each clock pin for the views
-(runs/2026-12-26_clock_pin_views.rst) and is release 1.4. The commits after
-it change documents and records only.
+(runs/2026-12-26_clock_pin_views.rst) and is release 1.4.
 
 | release | commit | change | record |
 |---|---|---|---|
-| 1.4 | a028291 | new base layers: release 1.3's RESULTS saturation built from the RTL, the data-path slew bound met, spare clusters sized for release 1.3's change, core clock spread back under 0.20 ns | runs/2026-12-26_release_1_4.rst |
+| 1.5 | 273a3d9 | the 125 MHz grade (core clock 8.000 ns): bank capture registers at the banks' pins and the banks clocked 0.45 ns ahead, a trunk of equal branches to the partitions balanced against their extracted insertion, crossings bounded by the shorter period; serves 115 MHz | runs/2026-12-26_release_1_5.rst |
+| 1.4 | a028291 | the 115 MHz base; new base layers: release 1.3's RESULTS saturation built from the RTL, the data-path slew bound met, spare clusters sized for release 1.3's change, core clock spread back under 0.20 ns | runs/2026-12-26_release_1_4.rst |
 | 1.3 | ba7b0bf | RESULTS stops at 0xFFFF, made by a metal-only change of release 1.2's routed top, with the RTL and bench changes as patches applied to a copy | runs/2026-12-25_release_1_3.rst |
 | 1.2 | eae6096 | spare cells in the base layers of both levels; hand-off views bounded, ring routes, capture clock and the stricter antenna deck checked | runs/2026-12-25_release_1_2.rst |
 | 1.1 | e402716 | the strip at about 5:1 (pinwheel partition, channels sized from the buses) | runs/2026-12-25_release_1_1.rst |
@@ -46,54 +54,65 @@ it change documents and records only.
 ## Targets and results
 
 Table 1 gives the targets of the statement of work and the project's own
-bounds against the release run of release 1.4 (commit a028291, runs/2026-12-26_release_1_4.rst). Figures marked as
-estimates rest on the PHY's own views.
+bounds against the release run of release 1.5 (commit 273a3d9,
+runs/2026-12-26_release_1_5.rst). Figures marked as estimates rest on the
+PHY's own views.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | 115 MHz (8.695 ns); the project keeps +0.30 ns | setup slack +0.363 ns (partition), +1.034 ns (top), +1.074 ns flat | sign-off; make flat-timing |
-| hold, fast corner, 50 ps uncertainty | no negative slack; the project keeps +0.050 ns | +0.079 ns (partition), +0.137 ns (top, shift mode; +0.178 ns in function mode); flat +0.079 ns in both modes | sign-off; make flat-timing |
-| scan shift, PHY clock replaced by the scan clock | 25 MHz | shift setup +14.47 ns flat, hold +0.079 ns; all 24 chains shift, spare flops included | make flat-timing; make scan-shift |
-| PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.211 ns (rx_enable hold, fast), estimate | make phy-report (doc/phy_report.rst) |
-| phy_clk at the capture registers | about 0.4 ns (plan's guide; 0.65 ns with the scan flop's hold time) | late arrival 0.569 to 0.587 ns slow (bound 0.65 ns), 0.249 to 0.260 ns fast | make flat-timing |
-| hit broadcast and dispatch latency of 6 cycles | met at the strip's distances | bc_ into u_proton, the farthest partition, +4.09 ns setup at slow, results back from it +4.50 ns (flat); the bench's latency assertion holds | make flat-timing; sign-off (bench) |
-| result link, north edge | 3.5 ns out, 3.9 ns on res_ready | met with the budgets as SDC port delays | sign-off (sdc, slack) |
+| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | 125 MHz (8.000 ns); the project keeps +0.30 ns | setup slack +0.429 ns (partition), +0.617 ns (top), +0.617 ns flat | sign-off; make flat-timing |
+| the 115 MHz grade | served by the same layout | a longer period changes no hold check; the testbench passes at 8.695 ns (12 of 12 runs) | make bench-115 |
+| hold, fast corner, 50 ps uncertainty | no negative slack; the project keeps +0.050 ns | +0.135 ns (partition), +0.134 ns (top, function and shift modes); flat +0.134 ns in both modes | sign-off; make flat-timing |
+| scan shift, PHY clock replaced by the scan clock | 25 MHz | shift setup +14.30 ns flat, hold +0.134 ns; all 24 chains shift, spare flops included | make flat-timing; make scan-shift |
+| PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.234 ns (rx_enable hold, fast), estimate | make phy-report (doc/phy_report.rst) |
+| phy_clk at the capture registers | about 0.4 ns (plan's guide; 0.65 ns with the scan flop's hold time) | late arrival 0.575 to 0.585 ns slow (bound 0.65 ns), 0.252 to 0.257 ns fast | make flat-timing |
+| bank read (review T2) | +0.30 ns at 8.000 ns | +0.969 ns, capture registers at the banks' outputs, banks clocked 0.448 ns ahead at slow (0.200 ns at fast); bank address and enable +2.37 ns and more | sign-off (slack); runs/2026-12-26_grade_125.rst |
+| hit broadcast and dispatch latency of 6 cycles | met at the strip's distances | bc_ into u_proton, the farthest partition, +3.45 ns setup at slow, results back from it +3.22 ns (flat); the bench's latency assertion holds | make flat-timing; sign-off (bench) |
+| commit pointer of the hit FIFO, core_clk into phy_clk (review T1) | the shorter of the two periods, 8.000 ns | bound 8.000 ns as sign-off reads the constraints, slack +7.28 ns | sign-off (exceptions, slack) |
+| result link, north edge | 3.5 ns out, 3.9 ns on res_ready | met with the budgets as SDC port delays; res_ready into the result queue +1.03 ns | sign-off (sdc, slack) |
 | register port and clock entry, south edge | 22 ns in and out | met | sign-off (sdc, slack) |
-| data-path slew (specification, section 12.1) | 0.75 ns at slow | 0.532 ns (partition), 0.675 ns (top), channel repeaters' segments at most 0.498 ns; set in both functional SDCs, so sign-off's electrical check holds it too | make data-slew; sign-off (electrical) |
-| core clock spread across both levels | 0.20 ns (the project's limit) | 0.170 ns slow, 0.080 ns fast | make clock-spread |
+| data-path slew (specification, section 12.1) | 0.75 ns at slow | 0.488 ns (partition), 0.667 ns (top); set in both functional SDCs, so sign-off's electrical check holds it too | make data-slew; sign-off (electrical) |
+| core clock spread across both levels | 0.20 ns (the project's limit) | 0.101 ns slow, 0.064 ns fast; 0.122 and 0.087 ns with the result link's port buffers moved to their pins (run Q8) | make clock-spread |
 | strip shape (locked goal) | about 5:1, 4.5 to 5.5 | 5.04:1 (5.0351), 4,529.76 x 899.64 um | sign-off (goals: strip_aspect) |
-| area (locked goals) | partition at most 576,000 um², top at most 4,164,000 um² | 567,181 um² (750.24 x 756.00 um), 4,075,153 um² | sign-off (goals) |
-| partition starting utilization | 52% | 51.41% (rounded to whole sites and rows) | floorplan run; make check |
+| area (locked goals) | partition at most 576,000 um², top at most 4,164,000 um² | 567,181 um² (750.24 x 756.00 um), 4,075,153 um², release 1.4's outlines | sign-off (goals) |
+| partition starting utilization | 52%, between 51% and 53% with release 1.4's outline | 51.33% | floorplan run; make check |
 | channels between partitions | at most 30 um | 20 um, no cells | make check |
 | routing layers | partition to Metal5 (supply Metal5, TopMetal1); top to TopMetal1 (supply TopMetal2) | held | sign-off (routing) |
 | static IR drop | 2% in all, 1.0% per level | 0.03% partition, 0.40% top; VDDA and VSSA 0.14% at 25 mA (estimate) | sign-off (ir); make phy-report |
+| power, typical corner, workload window | recorded beside release 1.4's | 28.706 mW a partition and 168.503 mW at the top, against 26.779 and 160.153 mW at 115 MHz (groups in the release record) | sign-off (power) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest 8.0 um | make tm2-spacing |
 | PHY keep-out ring | no signal route but the PHY's own, nothing over the macro below TopMetal2 | held: 41 wire shapes in the ring, all of PHY nets | make ring-routes |
-| lane efficiency (locked goal) | at least 95% | 97.3% (7,784 evaluations per 1,000 cycles at 8 lanes) | bench run +test=workload |
+| lane efficiency (locked goal) | at least 95% | 97.3% (7,781 evaluations per 1,000 cycles at 8 lanes, core at 8.000 ns) | bench run +test=workload |
 | DRC, LVS, antennas, router | clean, no waiver | 0 at both levels; stricter antenna deck 0 markers on the top | sign-off; make antenna-strict |
-| hand-off timing views of the top | within release 1.1's measured writer error of the netlist (-14 to +7 ps slow, -10 to +6 typical, -8 to +6 fast) at every port | result link -3.8 to +2.4 ps at slow, register port -9.8 to +2.2 ps; every port within bounds | make handoff-compare |
-| coverage | 90% of lines and branches | 100% / 100% (partition), 99.6% / 99.2% (top) | sign-off |
+| hand-off timing views of the top | within release 1.1's measured writer error of the netlist (-14 to +7 ps slow, -10 to +6 typical, -8 to +6 fast) at every port | within -11.3 to +2.9 ps at slow, -6.8 to +1.8 ps typical, -4.0 to +1.5 ps fast over every budget port; netlist and SPEF equal sign-off's | make handoff-compare |
+| coverage | 90% of lines and branches | 100% / 100% (partition), 99.6% / 99.4% (top) | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% / 95% (partition), 96.7% / 100% (top) | sign-off |
 | planted faults | each own check fails on its fault | 5 of 5 (partition) and 7 of 7 (top) caught in the release runs | signoff run --release |
-| spare cells (base layers) | every logic cell within 200 um of a spare, with 16 free gates of release 1.3's mix | 451 a partition in 11 clusters, 625 at the top in 15; farthest logic cell 130.1 um and 126.3 um; at least 29 free gates of the mix near every logic cell | make spare-check |
-| spare reach of release 1.3's change | release 1.3's decode tree within 200 um | 2 clusters, farthest gate 101.9 um from the RESULTS counter | make eco-spare-choice |
-| size | about 72,000 placed cells (15,000 a partition, 12,000 top) | 56,217 placed: 4 x 11,636 and 9,673, of which spares 4 x 451 and 625 and channel repeaters 784 | sign-off (placement); make spare-check |
+| spare cells (base layers) | every logic cell within 200 um of a spare, with 16 free gates of release 1.3's mix | 492 a partition in 12 clusters, 668 at the top in 16; farthest logic cell 127.8 um and 133.9 um; at least 29 free gates of the mix near every logic cell | make spare-check |
+| spare reach of release 1.3's change | release 1.3's decode tree within 200 um | 2 clusters, farthest gate 94.2 um from the RESULTS counter | make eco-spare-choice |
+| size | about 72,000 placed cells (15,000 a partition, 12,000 top) | 55,938 placed: 4 x 11,528 and 9,826, of which spares 4 x 492 and 668 and channel repeaters 793 | sign-off (placement); make spare-check |
 
 No SDC limits the slew on clock paths (set_max_transition -clock_path), so the
 project measures no clock-path slew of its own; sign-off's clock check holds
-the clock-pin slew at the typical corner (58 ps in the partition and at
+the clock-pin slew at the typical corner (52 ps in the partition and 50 ps at
 the top, against 150 ps).
 
 ## Open items
 
-- The top's clock tree is balanced by the tree builder's estimate, which
-  moved the spread by up to 0.1 ns with small changes of placement in the
-  runs of release 1.4 (runs/2026-12-26_clock_spread.rst). The release's
-  0.170 ns holds for this layout only; a change of the top should run
-  `make clock-spread` before anything else.
-- The design is smaller than the plan's estimate: 56,217 placed cells, of
-  which 2,429 are spares and 784 channel repeaters, against about 72,000. LANES is 8, the largest value the plan allows, and
-  nothing was added to reach a size.
+- The banks lead their capture registers by 0.45 ns, not the plan's 0.7 ns.
+  Inside the gated branch, a tap at the gate's own output gives about
+  0.59 ns but makes every gated register 0.12 ns later than the free ones,
+  and more would need a tap ahead of the gate. With the capture registers at
+  the banks' outputs the read keeps +0.969 ns (runs/2026-12-26_grade_125.rst).
+- The partition trunk is tapped so that the partitions meet the top's
+  registers at slow; the fast corner is not balanced by it (0.064 ns of
+  spread at fast in the release, up to 0.165 ns in run Q6). The top's own
+  tree is still built by the tree builder, whose own spread varied between
+  0.05 and 0.20 ns across this grade's runs.
+- The design is smaller than the plan's estimate: 55,938 placed cells, of
+  which 2,636 are spares and 793 channel repeaters, against about 72,000.
+  LANES is 8, the largest value the plan allows, and nothing was added to
+  reach a size.
 - One mutant of the top survives: the FIFO's write clock edge, which no
   simulation can tell, since the write port's inputs hold for the whole
   cycle. The partition's clock-gate survivors are caught by `make
@@ -107,8 +126,8 @@ the top, against 150 ps).
 - The stricter antenna deck was not seen to fail on a top that lacked only the
   project's own diodes and repair; it fails on a top without any antenna
   cells.
-- The wire values of the router and of the clock tree are fitted to release
-  1.3's layouts; they are not fitted again to release 1.4's.
+- The wire values of the router and of the clock tree are fitted to this
+  grade's layouts of runs Q3 and Q4, one fit before the release's layouts.
 
 ## Tools
 
@@ -128,7 +147,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the reference model, runs the four-state and random-start
 simulations and the gated-clock check, runs the testbench and the mutant
-check of both levels through the sign-off command, takes the partition
+check of both levels through the sign-off command, runs the testbench on the
+RTL at the 115 MHz grade's period, takes the partition
 through global placement with its placement gate, floorplan check and
 equivalence proof, and runs the early sign-off of both levels. Other
 targets:
