@@ -18,7 +18,7 @@ the PHY report and the picture into build/, and ``make handoff-doc`` copies
 them into doc/ with the integration notes' tables.
 
 The first release run, on commit 7b31d9b, passed every check of the release
-(3,134 s) but ``make handoff-compare`` failed: the read-back timed the top's
+(3,135 s) but ``make handoff-compare`` failed: the read-back timed the top's
 views at the limits' core period, 8.695 ns, the longest that the limits
 allow, and put every result-link slack 0.695 ns above the netlist's. Commit
 273a3d9 times them at the design description's periods; on that run's
