@@ -143,3 +143,4 @@ H12,2026-12-26_release_1_5.rst,7b31d9b,kde_engine,make handoff and handoff-compa
 R24,2026-12-26_release_1_5.rst,273a3d9,kde_partition,make release (clean checkout),0.429,0,0.135,,0,159885,SIGNOFF PASS whole and release; faults 5 of 5; final DEF 12df91c4
 R25,2026-12-26_release_1_5.rst,273a3d9,kde_engine,make release (clean checkout),0.617,0,0.134,,0,173865,SIGNOFF PASS whole and release; faults 7 of 7; bench-115 12 of 12; final DEF 374f2545; 2911 s
 H13,2026-12-26_release_1_5.rst,273a3d9,kde_engine,make handoff handoff-compare spare-table handoff-doc (release checkout),,,,,,,all passed; views -11.3 to +2.9 ps slow; nothing set aside
+CI14,2026-12-26_release_1_5.rst,d33a837,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 359 s
