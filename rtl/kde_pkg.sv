@@ -12,12 +12,23 @@ package kde_pkg;
   localparam int HYPOTHESES   = 4;
 
   // ---------------------------------------------------------------------------
+  // Bank depth
+  // ---------------------------------------------------------------------------
+  // The deep-bank derivative is elaborated with KDE_DEEP_BANKS defined: its
+  // banks hold 1,024 rows, so a hypothesis holds 4,096 words instead of 2,048.
+`ifdef KDE_DEEP_BANKS
+  localparam int BANK_ROW_WIDTH = 10;
+`else
+  localparam int BANK_ROW_WIDTH = 9;
+`endif
+  localparam bit DEEP_BANKS     = BANK_ROW_WIDTH > 9;
+
+  // ---------------------------------------------------------------------------
   // Field widths
   // ---------------------------------------------------------------------------
   localparam int TIME_WIDTH      = 16;
   localparam int OFFSET_WIDTH    = 14;
-  localparam int WORD_ADDR_WIDTH = 11;
-  localparam int BANK_ROW_WIDTH  = 9;
+  localparam int WORD_ADDR_WIDTH = BANK_ROW_WIDTH + $clog2(BANKS);
   localparam int COUNT_WIDTH     = 8;
   localparam int SHIFT_WIDTH     = 4;
   localparam int FLOOR_WIDTH     = 16;
@@ -47,5 +58,17 @@ package kde_pkg;
   localparam logic [1:0] TYPE_LOSS     = 2'b01;
   localparam logic [1:0] TYPE_HEADER0  = 2'b10;
   localparam logic [1:0] TYPE_HEADER12 = 2'b11;
+
+  // ---------------------------------------------------------------------------
+  // Pixel-map entry
+  // ---------------------------------------------------------------------------
+  // Start word in bits [10:0], its bit 11 in bit 19 (derivative), count in [18:11]
+  function automatic logic [WORD_ADDR_WIDTH-1:0] entry_start(logic [DATA_WIDTH-1:0] entry);
+    return WORD_ADDR_WIDTH'({entry[19], entry[10:0]});
+  endfunction
+
+  function automatic logic [COUNT_WIDTH-1:0] entry_count(logic [DATA_WIDTH-1:0] entry);
+    return entry[18:11];
+  endfunction
 
 endpackage

@@ -1,7 +1,11 @@
 // ----------------------------------------------------------------------------
 // kde_partition.sv : likelihood partition for one hypothesis
 // ----------------------------------------------------------------------------
+`ifdef KDE_DEEP_BANKS
+module kde_deep_partition
+`else
 module kde_partition
+`endif
   import kde_pkg::*;
 (
   input  logic                                clk,
@@ -129,10 +133,16 @@ module kde_partition
   // ---------------------------------------------------------------------------
   // Support-point banks
   // ---------------------------------------------------------------------------
+`ifdef KDE_DEEP_BANKS
+  `define KDE_BANK_WRAPPER kde_sram_1p1024x32
+`else
+  `define KDE_BANK_WRAPPER kde_sram_1p512x32
+`endif
+
   logic [BANKS-1:0][DATA_WIDTH-1:0] bank_rdata;
   logic [BANKS-1:0][DATA_WIDTH-1:0] bank_data_q;
 
-  kde_sram_1p512x32 u_bank_0 (
+  `KDE_BANK_WRAPPER u_bank_0 (
     .clk          (gated_clk),
     .enable       (bank_enable[0]),
     .write_enable (bank_write_enable[0]),
@@ -141,7 +151,7 @@ module kde_partition
     .rdata        (bank_rdata[0])
   );
 
-  kde_sram_1p512x32 u_bank_1 (
+  `KDE_BANK_WRAPPER u_bank_1 (
     .clk          (gated_clk),
     .enable       (bank_enable[1]),
     .write_enable (bank_write_enable[1]),
@@ -150,7 +160,7 @@ module kde_partition
     .rdata        (bank_rdata[1])
   );
 
-  kde_sram_1p512x32 u_bank_2 (
+  `KDE_BANK_WRAPPER u_bank_2 (
     .clk          (gated_clk),
     .enable       (bank_enable[2]),
     .write_enable (bank_write_enable[2]),
@@ -159,7 +169,7 @@ module kde_partition
     .rdata        (bank_rdata[2])
   );
 
-  kde_sram_1p512x32 u_bank_3 (
+  `KDE_BANK_WRAPPER u_bank_3 (
     .clk          (gated_clk),
     .enable       (bank_enable[3]),
     .write_enable (bank_write_enable[3]),
@@ -361,3 +371,5 @@ module kde_partition
   assign scan_out = '0;
 
 endmodule
+
+`undef KDE_BANK_WRAPPER

@@ -32,14 +32,14 @@ module kde_dispatcher
   input  logic        bank_req,
   input  logic        bank_we,
   input  logic [1:0]  bank_part,
-  input  logic [10:0] bank_word,
+  input  logic [WORD_ADDR_WIDTH-1:0] bank_word,
   input  logic [31:0] bank_wdata,
   // broadcast bus
   output logic        bc_valid,
   output logic [1:0]  bc_op,
   output logic        bc_end,
   output logic [15:0] bc_time,
-  output logic [10:0] bc_addr,
+  output logic [WORD_ADDR_WIDTH-1:0] bc_addr,
   output logic [7:0]  bc_count,
   output logic [55:0] bc_offset,
   output logic [1:0]  bc_part,
@@ -100,7 +100,7 @@ module kde_dispatcher
   logic [15:0]                  lookup_time_q;
   logic                         lookup_macro_q;
 
-  logic [10:0]                  hold_addr_q;
+  logic [WORD_ADDR_WIDTH-1:0]   hold_addr_q;
   logic [7:0]                   hold_count_q;
   logic                         bus_valid_q;
   logic [1:0]                   bus_op_q;
@@ -129,19 +129,19 @@ module kde_dispatcher
   // ---------------------------------------------------------------------------
   // Broadcast bus
   // ---------------------------------------------------------------------------
-  logic [10:0] lookup_addr;
-  logic [7:0]  lookup_count;
+  logic [WORD_ADDR_WIDTH-1:0] lookup_addr;
+  logic [7:0]                 lookup_count;
 
-  assign lookup_addr  = lookup_macro_q ? map_data_q[1][10:0] : map_data_q[0][10:0];
-  assign lookup_count = lookup_macro_q ? map_data_q[1][18:11] : map_data_q[0][18:11];
+  assign lookup_addr  = lookup_macro_q ? entry_start(map_data_q[1]) : entry_start(map_data_q[0]);
+  assign lookup_count = lookup_macro_q ? entry_count(map_data_q[1]) : entry_count(map_data_q[0]);
 
   // One-hot select, all zero while the bus is quiet or carries an end-only descriptor
-  assign bc_addr = ({11{bus_from_hold_q}} & hold_addr_q)
-                 | ({11{bus_from_map_q[0]}} & map_data_q[0][10:0])
-                 | ({11{bus_from_map_q[1]}} & map_data_q[1][10:0]);
+  assign bc_addr = ({WORD_ADDR_WIDTH{bus_from_hold_q}} & hold_addr_q)
+                 | ({WORD_ADDR_WIDTH{bus_from_map_q[0]}} & entry_start(map_data_q[0]))
+                 | ({WORD_ADDR_WIDTH{bus_from_map_q[1]}} & entry_start(map_data_q[1]));
   assign bc_count = ({8{bus_from_hold_q}} & hold_count_q)
-                  | ({8{bus_from_map_q[0]}} & map_data_q[0][18:11])
-                  | ({8{bus_from_map_q[1]}} & map_data_q[1][18:11]);
+                  | ({8{bus_from_map_q[0]}} & entry_count(map_data_q[0]))
+                  | ({8{bus_from_map_q[1]}} & entry_count(map_data_q[1]));
 
   assign bc_valid  = bus_valid_q;
   assign bc_op     = bus_op_q;

@@ -1,7 +1,11 @@
 // ----------------------------------------------------------------------------
 // kde_engine.sv : likelihood engine top level
 // ----------------------------------------------------------------------------
+`ifdef KDE_DEEP_BANKS
+module kde_deep_engine
+`else
 module kde_engine
+`endif
   import kde_pkg::*;
 (
   input  logic        core_clk,
@@ -293,10 +297,16 @@ module kde_engine
   // ==========================================================================
   // Partitions
   // ==========================================================================
+`ifdef KDE_DEEP_BANKS
+  `define KDE_PARTITION_LEVEL kde_deep_partition
+`else
+  `define KDE_PARTITION_LEVEL kde_partition
+`endif
+
   logic [HYPOTHESES-1:0][TRACK_SUM_WIDTH-1:0] part_out_sum;
   logic [HYPOTHESES-1:0][3:0]                 part_scan_out;
 
-  kde_partition u_electron (
+  `KDE_PARTITION_LEVEL u_electron (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
     .part_id    (2'd0),
@@ -320,7 +330,7 @@ module kde_engine
     .scan_out   (part_scan_out[0])
   );
 
-  kde_partition u_pion (
+  `KDE_PARTITION_LEVEL u_pion (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
     .part_id    (2'd1),
@@ -344,7 +354,7 @@ module kde_engine
     .scan_out   (part_scan_out[1])
   );
 
-  kde_partition u_kaon (
+  `KDE_PARTITION_LEVEL u_kaon (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
     .part_id    (2'd2),
@@ -368,7 +378,7 @@ module kde_engine
     .scan_out   (part_scan_out[2])
   );
 
-  kde_partition u_proton (
+  `KDE_PARTITION_LEVEL u_proton (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
     .part_id    (2'd3),
@@ -432,3 +442,5 @@ module kde_engine
                      2'b00,  link_data[TRACK_SUM_WIDTH-1:0]};
 
 endmodule
+
+`undef KDE_PARTITION_LEVEL

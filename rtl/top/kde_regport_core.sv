@@ -112,7 +112,11 @@ module kde_regport_core
   assign hit_writable = hit_ctrl || hit_kernel || hit_floor;
   assign hit_register = hit_writable || hit_status || hit_dropped || hit_lost || hit_results;
   assign hit_map      = request_addr[15:10] == 6'b000100;
+`ifdef KDE_DEEP_BANKS
+  assign hit_bank     = request_addr[15:14] == 2'b01;
+`else
   assign hit_bank     = request_addr[15:13] == 3'b010;
+`endif
 
   // --------------------------------------------------------------------------
   // Configuration registers
@@ -184,7 +188,7 @@ module kde_regport_core
         register_rdata[1:0] = {rx_enable_q, run_q};
       end
       if (hit_status) begin
-        register_rdata[2:0] = {fifo_empty, track_open, idle};
+        register_rdata[3:0] = {DEEP_BANKS, fifo_empty, track_open, idle};
       end
       if (hit_kernel) begin
         register_rdata[SHIFT_WIDTH-1:0] = kernel_shift_q;
@@ -344,7 +348,7 @@ module kde_regport_core
   assign bank_req   = bank_req_q;
   assign bank_we    = request_we;
   assign bank_part  = request_addr[12:11];
-  assign bank_word  = request_addr[WORD_ADDR_WIDTH-1:0];
+  assign bank_word  = WORD_ADDR_WIDTH'({request_addr[13], request_addr[10:0]});
   assign bank_wdata = request_wdata;
 
 endmodule
