@@ -2,7 +2,8 @@
 # synth.tcl : gatesyn synthesis of one level
 # -----------------------------------------------------------------------------
 # tools.mk sets SYNTH_TOP, SYNTH_RTL, SYNTH_SDC, SYNTH_OUT, SYNTH_CELL_LIB,
-# SYNTH_MACRO_LIBS, SYNTH_LEFS, SYNTH_BLACKBOXES and SYNTH_RESETS.
+# SYNTH_MACRO_LIBS, SYNTH_LEFS, SYNTH_BLACKBOXES, SYNTH_RESETS and
+# SYNTH_DEFINES.
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
 
@@ -45,6 +46,9 @@ set_reset_inputs $::env(SYNTH_RESETS)
 set read_command [list read_rtl -top $top]
 foreach box $::env(SYNTH_BLACKBOXES) {
   lappend read_command -blackbox $box
+}
+foreach name $::env(SYNTH_DEFINES) {
+  lappend read_command -define $name
 }
 {*}$read_command {*}$::env(SYNTH_RTL)
 

@@ -29,6 +29,8 @@ SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_1P       := RM_IHPSG13_1P_512x32_c2_bm_bist
 SRAM_2P       := RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_1P_SLOW  := $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+SRAM_1P_DEEP  := RM_IHPSG13_1P_1024x32_c2_bm_bist
+SRAM_1P_DEEP_SLOW := $(SRAM_DIR)/lib/$(SRAM_1P_DEEP)_slow_1p08V_125C.lib
 SRAM_2P_SLOW  := $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
 
 PHY_SLOW_LIB := views/rx_phy/rx_phy_slow.lib
@@ -44,6 +46,7 @@ ENGINE_RTL    := $(PARTITION_RTL) $(sort $(wildcard rtl/top/*.sv))
 # The partition's slow view, once it exists, times the top's side of the
 # broadcast and result buses.
 PARTITION_SLOW_LIB ?=
+DEEP_PARTITION_SLOW_LIB ?=
 
 # Settings by level: sources, macro views, black boxes, clocks and resets
 kde_partition_RTL    := $(PARTITION_RTL)
@@ -60,6 +63,23 @@ kde_engine_BOXES  := kde_partition rx_phy
 kde_engine_CLOCKS := core_clk sc_clk scan_clk
 kde_engine_RESETS := core_rst_n phy_rst_n sc_rst_n
 
+# The deep-bank derivative: the same sources elaborated with KDE_DEEP_BANKS
+kde_deep_partition_RTL     := $(PARTITION_RTL)
+kde_deep_partition_LIBS    := $(SRAM_1P_DEEP_SLOW)
+kde_deep_partition_LEFS    := $(SRAM_DIR)/lef/$(SRAM_1P_DEEP).lef
+kde_deep_partition_BOXES   :=
+kde_deep_partition_CLOCKS  := clk
+kde_deep_partition_RESETS  := rst_n
+kde_deep_partition_DEFINES := KDE_DEEP_BANKS
+
+kde_deep_engine_RTL     := $(ENGINE_RTL)
+kde_deep_engine_LIBS    := $(SRAM_1P_SLOW) $(SRAM_2P_SLOW) $(PHY_SLOW_LIB) $(DEEP_PARTITION_SLOW_LIB)
+kde_deep_engine_LEFS    := $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef $(PHY_LEF)
+kde_deep_engine_BOXES   := kde_deep_partition rx_phy
+kde_deep_engine_CLOCKS  := $(kde_engine_CLOCKS)
+kde_deep_engine_RESETS  := $(kde_engine_RESETS)
+kde_deep_engine_DEFINES := KDE_DEEP_BANKS
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
@@ -72,7 +92,8 @@ synth_settings = SYNTH_TOP=$(1) \
 	SYNTH_MACRO_LIBS="$($(1)_LIBS)" \
 	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $($(1)_LEFS)" \
 	SYNTH_BLACKBOXES="$($(1)_BOXES)" \
-	SYNTH_RESETS="$($(1)_RESETS)"
+	SYNTH_RESETS="$($(1)_RESETS)" \
+	SYNTH_DEFINES="$($(1)_DEFINES)"
 
 define synthesize_level
 	@mkdir -p $(@D)
@@ -82,18 +103,19 @@ define synthesize_level
 	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth_results.txt
 endef
 
-$(BUILD)/kde_partition/stamps/synth: $(PARTITION_RTL) constraints/kde_partition.func.sdc tools/synth.tcl FORCE
-	$(call content_stamp,,$(call synth_settings,kde_partition))
+#   $(1) level, $(2) further inputs
+define synth_rules
+$$(BUILD)/$(1)/stamps/synth: $$($(1)_RTL) constraints/$(1).func.sdc tools/synth.tcl $(2) FORCE
+	$$(call content_stamp,,$$(call synth_settings,$(1)))
 
-$(BUILD)/kde_partition/synth/synth.v: $(BUILD)/kde_partition/stamps/synth
-	$(call synthesize_level,kde_partition)
+$$(BUILD)/$(1)/synth/synth.v: $$(BUILD)/$(1)/stamps/synth
+	$$(call synthesize_level,$(1))
+endef
 
-$(BUILD)/kde_engine/stamps/synth: $(ENGINE_RTL) constraints/kde_engine.func.sdc tools/synth.tcl \
-    $(PHY_SLOW_LIB) $(PHY_LEF) FORCE
-	$(call content_stamp,,$(call synth_settings,kde_engine))
-
-$(BUILD)/kde_engine/synth/synth.v: $(BUILD)/kde_engine/stamps/synth
-	$(call synthesize_level,kde_engine)
+$(eval $(call synth_rules,kde_partition))
+$(eval $(call synth_rules,kde_engine,$(PHY_SLOW_LIB) $(PHY_LEF)))
+$(eval $(call synth_rules,kde_deep_partition))
+$(eval $(call synth_rules,kde_deep_engine,$(PHY_SLOW_LIB) $(PHY_LEF)))
 
 # -----------------------------------------------------------------------------
 # Equivalence of a netlist with the RTL
@@ -122,6 +144,7 @@ equiv: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH_EXE) ref --top $(EQ_TOP) $(foreach lib,$(eq_libs),--lib $(lib)) \
+	  $(foreach name,$($(EQ_TOP)_DEFINES),-D $(name)) \
 	  $(foreach box,$($(EQ_TOP)_BOXES),--blackbox $(box)) --remove-port scan_out \
 	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $($(EQ_TOP)_RTL) \
 	  > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
