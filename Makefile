@@ -29,7 +29,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all model check-model sram-sources synth bench mutants early place check layout handoff signoff release ci ci-flow clean
+.PHONY: all model check-model constraints check-constraints sram-sources synth bench mutants early place check layout handoff signoff release ci ci-flow clean
 
 all: handoff
 
@@ -42,6 +42,13 @@ model:
 
 check-model:
 	python3 model/check_model.py
+
+# The derivative's functional and view constraints follow the base's
+constraints:
+	python3 scripts/deep_constraints.py
+
+check-constraints:
+	python3 scripts/deep_constraints.py --check
 
 # ----------------------------------------------------------------------------
 # Synthesis and placement of both levels
@@ -122,7 +129,7 @@ early: kde_partition-place $(BUILD)/kde_engine/synth/synth.v
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: check-model sram-sources xcheck random-start gate-check bench bench-115 mutants ci-flow early
+ci: check-model check-constraints sram-sources xcheck random-start gate-check bench bench-115 mutants ci-flow early
 
 # The partition through global placement, its placement gate and floorplan
 # check, and the proof that its placed netlist equals the RTL

@@ -16,7 +16,11 @@ create_clock -name sc_clk   -period 50.000 [get_ports sc_clk]
 # The PHY generates the word clock itself, at 115 MHz + 100 ppm whatever the
 # core's period. It starts at the macro's output pin and reaches the capture
 # and FIFO write registers through the scan clock mux.
-create_clock -name phy_clk  -period  8.694 [get_pins u_rx_phy/word_clk]
+set phy_period 8.694
+create_clock -name phy_clk  -period $phy_period [get_pins u_rx_phy/word_clk]
+
+# The shorter of the core and PHY periods bounds their crossings
+set short_period [expr {min($core_period, $phy_period)}]
 
 set_clock_uncertainty -setup 0.30 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
@@ -80,7 +84,7 @@ set_output_delay {*}$outside -min  0.000 [get_ports {cfg_ack cfg_rdata[*] cfg_er
 # slow-control clock (20 MHz), which do not change with the core's.
 set_max_delay  $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay  8.694 -ignore_clock_latency -from [get_ports phy_rst_n]
+set_max_delay  $phy_period -ignore_clock_latency -from [get_ports phy_rst_n]
 set_false_path -hold -from [get_ports phy_rst_n]
 set_max_delay 50.000 -ignore_clock_latency -from [get_ports sc_rst_n]
 set_false_path -hold -from [get_ports sc_rst_n]
@@ -91,14 +95,14 @@ set_false_path -hold -from [get_ports sc_rst_n]
 # Gray pointers and the dropped-word count of the hit FIFO, the synchronized
 # resets and the running and rx_enable flags cross through synchronizers. A
 # Gray pointer steps once in every cycle of its source clock, so a crossing is
-# bounded by the shorter of the two periods, the core's, in both directions
+# bounded by the shorter of the two periods in both directions
 # and without clock latency (set_max_delay -ignore_clock_latency, OpenSTA's
 # datapath-only form); bounded by the PHY's longer period, two bits of the
 # commit pointer (u_hit_fifo, core_clk into phy_clk) could arrive a whole step
 # apart. Hold is not checked.
-set_max_delay  $core_period -ignore_clock_latency -from [get_clocks phy_clk] -to [get_clocks core_clk]
+set_max_delay  $short_period -ignore_clock_latency -from [get_clocks phy_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks core_clk]
-set_max_delay  $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_clk]
+set_max_delay  $short_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy_clk]
 
 # -----------------------------------------------------------------------------
@@ -121,9 +125,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sc_clk]
 # -----------------------------------------------------------------------------
 # Scan enable and the chain ends carry no data in functional operation and are
 # timed in the shift mode. Here they are bounded like asynchronous ports by the
-# shortest period, the core's, so that the enable tree is still built and kept
+# shorter of the core and PHY periods, so that the enable tree is still built and kept
 # short, and their hold is not checked.
-set_max_delay  $core_period -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}]
+set_max_delay  $short_period -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_en scan_in[*]}]
-set_max_delay  $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay  $short_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
