@@ -26,7 +26,7 @@ $(1)_VARIANT := base
 $(1)_CONFIG  := signoff/$(1).toml
 $(1)_SIGNOFF := $$(BUILD)/signoff/$(1)
 $(1)_SDC     ?= constraints/$(1).func.sdc
-$(1)_SOURCES := $$(wildcard $$(FLOW_DIR)/$(1)/* $$(FLOW_DIR)/common/*) $$($(1)_VIEWS)
+$(1)_SOURCES := $$(wildcard $$(FLOW_DIR)/$(1)/* $$(FLOW_DIR)/common/*) $$($(1)_SHARED) $$($(1)_VIEWS)
 $(1)_FLOW     = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$$(FLOW_DIR)/$(1)/config.mk \
                 WORK_HOME=$$($(1)_WORK) \
@@ -83,7 +83,8 @@ $$($(1)_STAMPS)/5_1_grt:               $$(FLOW_DIR)/common/pre_global_route.tcl 
                                        $$(wildcard $$(FLOW_DIR)/$(1)/diodes.tcl)
 $$($(1)_STAMPS)/5_2_route:             $$(wildcard $$(FLOW_DIR)/$(1)/antennas.tcl)
 
-$$($(1)_HOOKS): FORCE
+# Scripts shared with another level count for every stage
+$$($(1)_HOOKS): $$($(1)_SHARED) FORCE
 	$$(call content_stamp,rm -f $$($(1)_RESULTS)/$$(@F).odb)
 
 .PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
@@ -145,84 +146,103 @@ $(1)-gate: $(1)-place
 $(1)-check:
 	LAYOUT_LEVEL=$(1) LAYOUT_CONFIG=$$(FLOW_DIR)/$(1)/config.mk \
 	  LAYOUT_DEF=$$($(1)_PLACED_DEF) LAYOUT_SDC=$$($(1)_RESULTS)/3_place.sdc \
-	  PARTITION_CHAINS=$$(kde_partition_REPORTS)/scan_chains.txt \
+	  PARTITION_CHAINS=$$($$($(1)_PARTITION)_REPORTS)/scan_chains.txt \
 	  LAYOUT_NETLIST=$$(abspath $$(BUILD)/$(1)/synth/synth.v) \
 	  LAYOUT_CHAINS=$$($(1)_REPORTS)/scan_chains.txt \
 	  $$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) RUN_SCRIPT=$$(abspath scripts/check_floorplan.tcl) \
 	  RUN_LOG_NAME_STEM=check_floorplan run
 endef
 
-# Both levels have a hook before global routing
-kde_partition_ROUTE_HOOKS := 5_1_grt
-
-$(eval $(call level_rules,kde_partition))
-
-# The top places the partition by its abstract and timing views
-ABSTRACT_STAGE      ?= 6_final
-PARTITION_VIEWS     := $(kde_partition_RESULTS)/views
-PARTITION_LEF       := $(PARTITION_VIEWS)/kde_partition.lef
-PARTITION_LIBS      := $(PARTITION_VIEWS)/kde_partition_slow.lib $(PARTITION_VIEWS)/kde_partition_typ.lib \
-                       $(PARTITION_VIEWS)/kde_partition_fast.lib
-PARTITION_INSERTION := $(PARTITION_VIEWS)/kde_partition_slow.insertion $(PARTITION_VIEWS)/kde_partition_typ.insertion \
-                       $(PARTITION_VIEWS)/kde_partition_fast.insertion
+# ----------------------------------------------------------------------------
+# Parts
+# ----------------------------------------------------------------------------
+# A part is a partition and the top that places four copies of it: the base
+# and the deep-bank derivative. The top places the partition by its abstract
+# and timing views.
+ABSTRACT_STAGE ?= 6_final
 
 # The top drives each partition's clock pin from this cell beside the pin,
 # and the partition's register insertion is taken with it
 PARTITION_PIN_DRIVER := sg13g2_buf_16
 
+# The derivative's partition runs the base's scripts for the bank capture
+# registers, the clock gate and the banks' clock lead
+kde_deep_partition_SHARED := $(addprefix $(FLOW_DIR)/kde_partition/,pin_cells.tcl pre_cts.tcl bank_clock_lead.tcl)
+
+#   $(1) partition, $(2) top
+define part_rules
+# Both levels have a hook before global routing
+$(1)_ROUTE_HOOKS := 5_1_grt
+
+$$(eval $$(call level_rules,$(1)))
+
+$(1)_VIEWS_DIR := $$($(1)_RESULTS)/views
+$(1)_VIEW_LEF       := $$($(1)_VIEWS_DIR)/$(1).lef
+$(1)_VIEW_LIBS      := $$(foreach corner,slow typ fast,$$($(1)_VIEWS_DIR)/$(1)_$$(corner).lib)
+$(1)_VIEW_INSERTION := $$(foreach corner,slow typ fast,$$($(1)_VIEWS_DIR)/$(1)_$$(corner).insertion)
+
 # Sign-off counts a partition input's gate on every layer and leaves out the
 # block's own wiring, where the abstract puts the gate on the layer at which
 # that wiring reaches it. The top's routing repairs antennas against a copy
 # in sign-off's terms as well, under a name of its own.
-PARTITION_SIGNOFF_LEF := $(abspath $(BUILD)/kde_engine/views/kde_partition_signoff.lef)
+$(1)_SIGNOFF_LEF := $$(abspath $$(BUILD)/$(2)/views/$(1)_signoff.lef)
 
-$(PARTITION_SIGNOFF_LEF): $(PARTITION_LEF)
-	mkdir -p $(@D)
-	sed -E -e 's/^(MACRO|END) kde_partition$$/\1 kde_partition_signoff/' \
+$$($(1)_SIGNOFF_LEF): $$($(1)_VIEW_LEF)
+	mkdir -p $$(@D)
+	sed -E -e 's/^(MACRO|END) $(1)$$$$/\1 $(1)_signoff/' \
 	  -e 's/^( *ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' \
-	  -e '/^ *ANTENNAPARTIAL[A-Z]*AREA /d' $< >$@
+	  -e '/^ *ANTENNAPARTIAL[A-Z]*AREA /d' $$< >$$@
 
-kde_engine_BLOCKS   := $(PARTITION_LEF) $(PARTITION_LIBS) $(PARTITION_INSERTION) $(PARTITION_SIGNOFF_LEF)
-kde_engine_SETTINGS := PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_SIGNOFF_LEF=$(PARTITION_SIGNOFF_LEF) \
-                       PARTITION_PIN_DRIVER=$(PARTITION_PIN_DRIVER)
+$(2)_PARTITION := $(1)
+$(2)_BLOCKS    := $$($(1)_VIEW_LEF) $$($(1)_VIEW_LIBS) $$($(1)_VIEW_INSERTION) $$($(1)_SIGNOFF_LEF)
+$(2)_SETTINGS  := PARTITION_MASTER=$(1) PARTITION_VIEWS=$$($(1)_VIEWS_DIR) \
+                  PARTITION_SIGNOFF_LEF=$$($(1)_SIGNOFF_LEF) PARTITION_PIN_DRIVER=$$(PARTITION_PIN_DRIVER)
 
 # The PHY's views, and the shift-mode SDC read by the top's clock tree step
-kde_engine_VIEWS     := $(abspath views/rx_phy/rx_phy.lef views/rx_phy/rx_phy_slow.lib views/rx_phy/rx_phy_fast.lib)
-kde_engine_SHIFT_SDC := $(abspath constraints/kde_engine.shift.sdc)
+$(2)_VIEWS     := $$(abspath views/rx_phy/rx_phy.lef views/rx_phy/rx_phy_slow.lib views/rx_phy/rx_phy_fast.lib)
+$(2)_SHIFT_SDC := $$(abspath constraints/kde_engine.shift.sdc)
 
 # The top also has a hook after detailed routing
-kde_engine_ROUTE_HOOKS := 5_1_grt 5_2_route
+$(2)_ROUTE_HOOKS := 5_1_grt 5_2_route
 
-$(eval $(call level_rules,kde_engine))
-$(kde_engine_STAMPS)/5_2_route: $(PARTITION_SIGNOFF_LEF)
+$$(eval $$(call level_rules,$(2)))
+$$($(2)_STAMPS)/5_2_route: $$($(1)_SIGNOFF_LEF)
 
 # The top's check compares its chains with the partition's
-kde_engine-check: kde_partition-check
+$(2)-check: $(1)-check
 
-# ----------------------------------------------------------------------------
-# Partition views for the top
-# ----------------------------------------------------------------------------
 # Each corner's timing view is written in a session of its own, because a
 # session holding both corners gives the fast view the slow clock-to-output.
 # Each reads the routed extraction with the capacitance scale of sign-off's
 # extraction at that corner.
-.PHONY: kde_partition-abstract
-kde_partition-abstract: $(PARTITION_LEF)
+.PHONY: $(1)-abstract
+$(1)-abstract: $$($(1)_VIEW_LEF)
 
-$(kde_partition_STAMPS)/abstract: constraints/kde_partition.views.sdc $(FLOW_DIR)/common/abstract.tcl FORCE
-	$(call content_stamp,,$(ABSTRACT_STAGE) $(PARTITION_PIN_DRIVER))
+$$($(1)_STAMPS)/abstract: constraints/$(1).views.sdc $$(FLOW_DIR)/common/abstract.tcl FORCE
+	$$(call content_stamp,,$$(ABSTRACT_STAGE) $$(PARTITION_PIN_DRIVER))
 
-$(PARTITION_LEF) $(PARTITION_LIBS) $(PARTITION_INSERTION) &: $(kde_partition_RESULTS)/$(ABSTRACT_STAGE).odb $(kde_partition_STAMPS)/abstract
-	mkdir -p $(PARTITION_VIEWS)
+$$($(1)_VIEW_LEF) $$($(1)_VIEW_LIBS) $$($(1)_VIEW_INSERTION) &: $$($(1)_RESULTS)/$$(ABSTRACT_STAGE).odb $$($(1)_STAMPS)/abstract
+	mkdir -p $$($(1)_VIEWS_DIR)
 	for corner in slow:1.12 typ:1 fast:0.88; do \
-	  scale=$${corner#*:}; corner=$${corner%:*}; \
-	  ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_SDC=$(abspath constraints/kde_partition.views.sdc) \
-	  ABSTRACT_C_SCALE=$$scale PARTITION_PIN_DRIVER=$(PARTITION_PIN_DRIVER) \
-	  ABSTRACT_DIR=$(PARTITION_VIEWS) \
-	  $(kde_partition_FLOW) OPENROAD_EXE=$(PNR_EXE) CORNERS=$$corner \
-	    RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run \
+	  scale=$$$${corner#*:}; corner=$$$${corner%:*}; \
+	  ABSTRACT_STAGE=$$(ABSTRACT_STAGE) ABSTRACT_SDC=$$(abspath constraints/$(1).views.sdc) \
+	  ABSTRACT_C_SCALE=$$$$scale PARTITION_PIN_DRIVER=$$(PARTITION_PIN_DRIVER) \
+	  ABSTRACT_DIR=$$($(1)_VIEWS_DIR) \
+	  $$($(1)_FLOW) OPENROAD_EXE=$$(PNR_EXE) CORNERS=$$$$corner \
+	    RUN_SCRIPT=$$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner run \
 	    || exit 1; \
 	done
 
-$(kde_partition_RESULTS)/6_final.odb:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) kde_partition-final
+$$($(1)_RESULTS)/6_final.odb:
+	$$(MAKE) -f $$(firstword $$(MAKEFILE_LIST)) $(1)-final
+endef
+
+$(eval $(call part_rules,kde_partition,kde_engine))
+$(eval $(call part_rules,kde_deep_partition,kde_deep_engine))
+
+# The base's names, used by the checks and the hand-off
+PARTITION_VIEWS     := $(kde_partition_VIEWS_DIR)
+PARTITION_LEF       := $(kde_partition_VIEW_LEF)
+PARTITION_LIBS      := $(kde_partition_VIEW_LIBS)
+PARTITION_INSERTION := $(kde_partition_VIEW_INSERTION)
+PARTITION_SIGNOFF_LEF := $(kde_partition_SIGNOFF_LEF)

@@ -1,16 +1,13 @@
 # ----------------------------------------------------------------------------
-# kde_engine.common.toml : engine top settings shared by its configurations
+# kde_engine.common.toml : top settings shared by both parts
 # ----------------------------------------------------------------------------
-# The partition's views, from its own layout run
-[vars]
-partition = "build/kde_partition/results/ihp-sg13g2/kde_partition/base"
-
 # ============================================================================
 # Modes
 # ============================================================================
+# Each part's functional constraints, and one shift mode for both
 [[mode]]
 name = "func"
-sdc  = ["constraints/kde_engine.func.sdc"]
+sdc  = ["constraints/$top.func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -30,12 +27,6 @@ name  = "rx_phy"
 lef   = "views/rx_phy/rx_phy.lef"
 lib   = { slow = "views/rx_phy/rx_phy_slow.lib", typical = "views/rx_phy/rx_phy_typ.lib", fast = "views/rx_phy/rx_phy_fast.lib" }
 model = ["tb/kde_tb_pkg.sv", "views/rx_phy/rx_phy_model.sv"]
-
-[[macro]]
-name = "kde_partition"
-lef  = "$partition/views/kde_partition.lef"
-gds  = "$partition/6_final.gds"
-lib  = { slow = "$partition/views/kde_partition_slow.lib", typical = "$partition/views/kde_partition_typ.lib", fast = "$partition/views/kde_partition_fast.lib" }
 
 # ============================================================================
 # Port budgets in shift mode

@@ -5,10 +5,24 @@ include  = ["signoff/kde_engine.limits.toml", "signoff/kde_engine.common.toml"]
 design   = "design.json"
 patience = 4
 
+[vars]
+top       = "kde_engine"
+partition = "build/kde_partition/results/ihp-sg13g2/kde_partition/base"
+
 [files]
 synth = "build/kde_engine/synth/synth.v"
 def   = "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.def"
 gds   = "build/kde_engine/results/ihp-sg13g2/kde_engine/base/6_final.gds"
+
+# ============================================================================
+# Partition
+# ============================================================================
+# The partition's views, from its own layout run
+[[macro]]
+name = "kde_partition"
+lef  = "$partition/views/kde_partition.lef"
+gds  = "$partition/6_final.gds"
+lib  = { slow = "$partition/views/kde_partition_slow.lib", typical = "$partition/views/kde_partition_typ.lib", fast = "$partition/views/kde_partition_fast.lib" }
 
 # ============================================================================
 # Planted faults

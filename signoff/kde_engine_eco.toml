@@ -10,12 +10,24 @@ patience = 4
 
 # The start is the base variant unless -D start=FOLDER names another.
 [vars]
-start = "build/kde_engine/results/ihp-sg13g2/kde_engine/base"
+start     = "build/kde_engine/results/ihp-sg13g2/kde_engine/base"
+top       = "kde_engine"
+partition = "build/kde_partition/results/ihp-sg13g2/kde_partition/base"
 
 [files]
 synth = "build/kde_engine/synth/synth.v"
 def   = "build/kde_engine/results/ihp-sg13g2/kde_engine/eco/6_final.def"
 gds   = "build/kde_engine/results/ihp-sg13g2/kde_engine/eco/6_final.gds"
+
+# ============================================================================
+# Partition
+# ============================================================================
+# The partition's views, from its own layout run
+[[macro]]
+name = "kde_partition"
+lef  = "$partition/views/kde_partition.lef"
+gds  = "$partition/6_final.gds"
+lib  = { slow = "$partition/views/kde_partition_slow.lib", typical = "$partition/views/kde_partition_typ.lib", fast = "$partition/views/kde_partition_fast.lib" }
 
 # ============================================================================
 # Metal-only change

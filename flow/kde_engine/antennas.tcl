@@ -8,8 +8,8 @@
 # partitions take the copy in sign-off's terms for more rounds of repair,
 # and their own master again for a last round against the abstract.
 read_lef -library $::env(PARTITION_SIGNOFF_LEF)
-set own     [[ord::get_db] findMaster kde_partition]
-set signoff [[ord::get_db] findMaster kde_partition_signoff]
+set own     [[ord::get_db] findMaster $::env(PARTITION_MASTER)]
+set signoff [[ord::get_db] findMaster $::env(PARTITION_MASTER)_signoff]
 
 set partitions {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -19,7 +19,7 @@ proc pins_of { master patterns } {
   }
   return $count
 }
-set partition_master [[ord::get_db] findMaster kde_partition]
+set partition_master [[ord::get_db] findMaster $::env(PARTITION_MASTER)]
 set north_wires [expr {4 * [pins_of $partition_master {out_*}]}]
 set south_wires [expr {[pins_of $partition_master {bc_*}] + 4 * [pins_of $partition_master {scan_in* scan_out*}] \
   + [pins_of $partition_master {scan_en scan_mode rst_n clk}]}]

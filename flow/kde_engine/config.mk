@@ -8,7 +8,8 @@ PROJECT_DIR     := $(abspath $(LEVEL_DIR)/../..)
 PDK_ROOT        ?= /opt/pdk
 SRAM_DIR         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PHY_DIR          = $(PROJECT_DIR)/views/rx_phy
-PARTITION_VIEWS ?= $(PROJECT_DIR)/build/kde_partition/results/ihp-sg13g2/kde_partition/base/views
+export PARTITION_MASTER ?= kde_partition
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/$(PARTITION_MASTER)/results/ihp-sg13g2/$(PARTITION_MASTER)/base/views
 PARTITION_GDS   ?= $(PARTITION_VIEWS)/../6_final.gds
 
 # ----------------------------------------------------------------------------
@@ -22,15 +23,15 @@ export SDC_FILE            ?= $(PROJECT_DIR)/constraints/kde_engine.func.sdc
 export FIFO_MASTER          = RM_IHPSG13_2P_256x32_c2_bm_bist
 export MAP_MASTER           = RM_IHPSG13_1P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(FIFO_MASTER).lef $(SRAM_DIR)/lef/$(MAP_MASTER).lef \
-                              $(PHY_DIR)/rx_phy.lef $(PARTITION_VIEWS)/kde_partition.lef
+                              $(PHY_DIR)/rx_phy.lef $(PARTITION_VIEWS)/$(PARTITION_MASTER).lef
 export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(FIFO_MASTER).gds $(SRAM_DIR)/gds/$(MAP_MASTER).gds \
                               $(PARTITION_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(FIFO_MASTER)_slow_1p08V_125C.lib \
                               $(SRAM_DIR)/lib/$(MAP_MASTER)_slow_1p08V_125C.lib \
-                              $(PHY_DIR)/rx_phy_slow.lib $(PARTITION_VIEWS)/kde_partition_slow.lib
+                              $(PHY_DIR)/rx_phy_slow.lib $(PARTITION_VIEWS)/$(PARTITION_MASTER)_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(FIFO_MASTER)_fast_1p32V_m55C.lib \
                               $(SRAM_DIR)/lib/$(MAP_MASTER)_fast_1p32V_m55C.lib \
-                              $(PHY_DIR)/rx_phy_fast.lib $(PARTITION_VIEWS)/kde_partition_fast.lib
+                              $(PHY_DIR)/rx_phy_fast.lib $(PARTITION_VIEWS)/$(PARTITION_MASTER)_fast.lib
 export CORNERS              = slow fast
 
 # The PHY's layout comes from the mixed-signal team, so the merge leaves
@@ -141,7 +142,7 @@ export PARTITION_CLOCK           = core_clk
 export PARTITION_CLOCK_PORT      = core_clk
 export PARTITION_CLOCK_PIN       = clk
 export PARTITION_CLOCK_NET       = partition_clock
-export PARTITION_INSERTION       = $(PARTITION_VIEWS)/kde_partition_slow.insertion
+export PARTITION_INSERTION       = $(PARTITION_VIEWS)/$(PARTITION_MASTER)_slow.insertion
 export PARTITION_TRUNK_CELL      = sg13g2_buf_16
 export PARTITION_TRUNK_DEPTH     = 20
 export PARTITION_TAP_CELLS       = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 
 set count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "kde_partition"} {
+  if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
     continue
   }
   set box [$inst getBBox]

@@ -56,7 +56,7 @@ set row_y0  [snap [expr {$core_y0 + $south}] $row_height]
 set partitions {}
 foreach name {u_electron u_pion u_kaon u_proton} {
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "kde_partition"} {
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
     utl::error FLW 961 "No partition $name."
   }
   lappend partitions $inst

@@ -15,7 +15,7 @@ proc master_size { name } {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-lassign [master_size kde_partition]                   partition_width partition_height
+lassign [master_size $::env(PARTITION_MASTER)]                   partition_width partition_height
 lassign [master_size rx_phy]                          phy_width phy_height
 lassign [master_size $::env(FIFO_MASTER)]             fifo_width fifo_height
 lassign [master_size $::env(MAP_MASTER)]              map_width map_height

@@ -43,6 +43,6 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 # The partitions' supply pins are their TopMetal1 stripes
-define_pdn_grid -name partition -macro -cells kde_partition -voltage_domains CORE
+define_pdn_grid -name partition -macro -cells $::env(PARTITION_MASTER) -voltage_domains CORE
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 

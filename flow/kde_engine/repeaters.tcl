@@ -23,7 +23,7 @@ proc middle_of { box } {
 # ----------------------------------------------------------------------------
 set partitions {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "kde_partition"} {
+  if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
     lappend partitions $inst
   }
 }
@@ -94,7 +94,7 @@ proc net_pins { net } {
 proc channel_of { net } {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "kde_partition"} {
+    if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
       lassign [middle_of [$iterm getBBox]] x y
       lassign [middle_of [$inst getBBox]] center_x center_y
       return [expr {$y > $center_y ? "north" : "south"}]
@@ -126,7 +126,7 @@ foreach name [lsort [dict keys $bus_nets]] {
   set channel [channel_of $net]
   lassign [dict get $::channels $channel] channel_y0 channel_y1
   set start_x $driver_x
-  set from_top [expr {[$driver getIoType] ne "OUTPUT" || [[[$driver getInst] getMaster] getName] ne "kde_partition"}]
+  set from_top [expr {[$driver getIoType] ne "OUTPUT" || [[[$driver getInst] getMaster] getName] ne $::env(PARTITION_MASTER)}]
   if {$from_top} {
     set start_x $row_x0
   }

@@ -1,0 +1,28 @@
+# Deep-bank hypothesis partition: limits from the statement of work
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 19000                      # as the base partition: twice its synthesized 9,375 cells; the check allows 1.5 times this
+
+[limits]
+ir_drop_pct = 1.0                  # half of the 2% shared with the top
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 8.695                  # 115 MHz
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0                   # scan shift at 25 MHz
+uncertainty_ns = [0.05, 0.3]
+
+# Area no larger than the derived outline (four 1024x32 banks, 52% starting utilization, about 810,000 um²) and 3%
+[[goal]]
+figure = "die_area_um2"
+max = 835000
