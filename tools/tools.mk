@@ -175,6 +175,51 @@ equiv: $(EQ_NETLIST)
 	} > $(EQ_DIR)/job.yaml
 	cd "$$(realpath $(EQ_DIR))" && $(EQ_EXE) --config job.yaml
 
+# -----------------------------------------------------------------------------
+# Equivalence of the base's netlists with a release's
+# -----------------------------------------------------------------------------
+# make equiv-release: the release's sources, taken from its commit, are
+# synthesized in their own folder, and each base level's netlist is proved
+# equal to that release's, register by register. The black boxes' ports come
+# from the reference writer, as in make equiv.
+EQ_RELEASE        ?= 273a3d9
+EQ_RELEASE_DIR    ?= $(BUILD)/release_$(EQ_RELEASE)
+EQ_RELEASE_LEVELS ?= kde_partition kde_engine
+
+.PHONY: equiv-release
+equiv-release: $(foreach level,$(EQ_RELEASE_LEVELS),$(BUILD)/$(level)/synth/synth.v)
+	rm -rf $(EQ_RELEASE_DIR) && mkdir -p $(EQ_RELEASE_DIR)/project
+	git archive $(EQ_RELEASE) | tar -x -C $(EQ_RELEASE_DIR)/project
+	$(MAKE) --no-print-directory -C $(EQ_RELEASE_DIR)/project \
+	  $(foreach level,$(EQ_RELEASE_LEVELS),build/$(level)/synth/synth.v) > $(EQ_RELEASE_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(EQ_RELEASE_DIR)/synth.log; exit 1; }
+	$(foreach level,$(EQ_RELEASE_LEVELS),$(call equiv_release_level,$(level)) &&) true
+
+#   $(1) level
+define equiv_release_level
+	mkdir -p $(EQ_RELEASE_DIR)/$(1)/in && \
+	$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(KIT_SLOW_LIB) $($(1)_LIBS),--lib $(lib)) \
+	  $(foreach box,$($(1)_BOXES),--blackbox $(box)) \
+	  -o $(EQ_RELEASE_DIR)/$(1)/in/ref.v $($(1)_RTL) > $(EQ_RELEASE_DIR)/$(1)/ref.log 2>&1 && \
+	cp $(EQ_RELEASE_DIR)/project/build/$(1)/synth/synth.v $(EQ_RELEASE_DIR)/$(1)/in/release.v && \
+	cp $(BUILD)/$(1)/synth/synth.v $(EQ_RELEASE_DIR)/$(1)/in/head.v && \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/release.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/head.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: $(call eq_list,$(abspath $(KIT_SLOW_LIB) $($(1)_LIBS)))"; \
+	  echo "clock: $(call eq_list,$($(1)_CLOCKS))"; \
+	  $(if $(word 2,$($(1)_CLOCKS)),echo "control_rule: off";) \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; \
+	} > $(EQ_RELEASE_DIR)/$(1)/job.yaml && \
+	( cd "$$(realpath $(EQ_RELEASE_DIR)/$(1))" && $(EQ_EXE) --config job.yaml ) && \
+	echo "PASS  $(1): netlist equivalent to release $(EQ_RELEASE)'s"
+endef
+
 # =============================================================================
 # Simulation checks of the engine
 # =============================================================================
@@ -188,6 +233,7 @@ CELL_VERILOG_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 SIM_KIT_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                   $(SRAM_DIR)/verilog/$(SRAM_1P).v \
+                  $(SRAM_DIR)/verilog/$(SRAM_1P_DEEP).v \
                   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                   $(SRAM_DIR)/verilog/$(SRAM_2P).v \
                   $(CELL_VERILOG_DIR)/sg13g2_udp.v \
@@ -346,9 +392,10 @@ bench-115:
 #   $(2) netlists
 #   $(3) chain lengths, one hex value a line
 #   $(4) log
+#   $(5) defines of the part
 SCAN_SIM_WALL_S ?= 600
 
-scan_shift_sim = timeout $(SCAN_SIM_WALL_S) $(SIM_RUN) +define+FUNCTIONAL -nospecify \
+scan_shift_sim = timeout $(SCAN_SIM_WALL_S) $(SIM_RUN) +define+FUNCTIONAL $(foreach name,$(5),+define+$(name)) -nospecify \
   --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   --top scan_shift_tb -G ENGINE=$(1) $(SIM_KIT_MODELS) $(2) rtl/top/rx_phy.sv \
   scripts/scan_shift_tb.sv +lengths=$(3) > $(4) 2>&1
