@@ -3,7 +3,26 @@
 # ----------------------------------------------------------------------------
 BUILD   := build
 SIGNOFF := signoff
-LEVELS  := kde_partition kde_engine
+LEVELS  := kde_partition kde_engine kde_deep_partition kde_deep_engine
+
+# ----------------------------------------------------------------------------
+# Parts
+# ----------------------------------------------------------------------------
+# The base and the deep-bank derivative, each a partition and the top that
+# places four copies of it. Layout, checks and hand-off serve the part that
+# PART names; release builds both.
+PARTS          := base deep
+base_PARTITION := kde_partition
+base_TOP       := kde_engine
+deep_PARTITION := kde_deep_partition
+deep_TOP       := kde_deep_engine
+PART           ?= base
+ifeq ($(filter $(PART),$(PARTS)),)
+  $(error PART is one of $(PARTS), not '$(PART)')
+endif
+PARTITION_LEVEL := $($(PART)_PARTITION)
+TOP_LEVEL       := $($(PART)_TOP)
+PART_LEVELS     := $(PARTITION_LEVEL) $(TOP_LEVEL)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -51,23 +70,22 @@ check-constraints:
 	python3 scripts/deep_constraints.py --check
 
 # ----------------------------------------------------------------------------
-# Synthesis and placement of both levels
+# Synthesis of every level, placement of the part's
 # ----------------------------------------------------------------------------
-synth: $(BUILD)/kde_partition/synth/synth.v $(BUILD)/kde_engine/synth/synth.v
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/synth.v)
 
 # No flop with a live reset may drive an SRAM's write address or data
 sram-sources: synth
-	python3 scripts/check_sram_sources.py $(BUILD)/kde_partition/synth/synth.v
-	python3 scripts/check_sram_sources.py $(BUILD)/kde_engine/synth/synth.v
+	$(foreach level,$(LEVELS),python3 scripts/check_sram_sources.py $(BUILD)/$(level)/synth/synth.v &&) true
 
-place: kde_partition-place kde_engine-place
+place: $(PARTITION_LEVEL)-place $(TOP_LEVEL)-place
 
-check: kde_partition-check kde_engine-check
+check: $(PARTITION_LEVEL)-check $(TOP_LEVEL)-check
 
 # ----------------------------------------------------------------------------
 # Layout to GDS and hand-off views
 # ----------------------------------------------------------------------------
-layout: kde_partition-final kde_partition-abstract kde_engine-final
+layout: $(PARTITION_LEVEL)-final $(PARTITION_LEVEL)-abstract $(TOP_LEVEL)-final
 
 # The hand-off set of both levels and the PHY, and its read-back check
 handoff: layout
@@ -78,64 +96,71 @@ handoff: layout
 keep_parasitics = rm -rf $(BUILD)/parasitics/$(1) && mkdir -p $(BUILD)/parasitics/$(1) && \
   cp $($(1)_SIGNOFF)/parasitics/*.spef $(BUILD)/parasitics/$(1)/
 
-# Both levels rebuilt to GDS, then the whole sign-off of each, partition first,
-# since the top's levels check reads the partition's report, and then the
-# project's own checks: the floorplan checks, which also list the scan chains,
-# and the checks of the routed layouts, which read sign-off's parasitics.
-# SIGNOFF_RECORD=--record writes both runs' figures to runs/signoff.csv.
+# The part's levels rebuilt to GDS, then the whole sign-off of each, partition
+# first, since the top's levels check reads the partition's report, and then
+# the project's own checks: the floorplan checks, which also list the scan
+# chains, and the checks of the routed layouts, which read sign-off's
+# parasitics. SIGNOFF_RECORD=--record writes the runs' figures to
+# runs/signoff.csv.
 SIGNOFF_RECORD ?=
 signoff: layout
-	$(SIGNOFF) run $(kde_partition_CONFIG) -j 8 $(SIGNOFF_RECORD)
-	$(call keep_parasitics,kde_partition)
-	$(SIGNOFF) run $(kde_engine_CONFIG) -j 8 $(SIGNOFF_RECORD)
-	$(call keep_parasitics,kde_engine)
+	$(SIGNOFF) run $($(PARTITION_LEVEL)_CONFIG) -j 8 $(SIGNOFF_RECORD)
+	$(call keep_parasitics,$(PARTITION_LEVEL))
+	$(SIGNOFF) run $($(TOP_LEVEL)_CONFIG) -j 8 $(SIGNOFF_RECORD)
+	$(call keep_parasitics,$(TOP_LEVEL))
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory final-checks
 	$(MAKE) --no-print-directory xcheck
 
-# The release bars of both levels after a whole sign-off, with every planted
-# fault, the layout's included, the bench at the 115 MHz grade's period, which
-# the release serves too, and the README's picture of the signed-off
-# top. Like the PHY report, the picture stays in build/ until make handoff-doc
-# copies it, because a file changed in the checkout would mark the hand-off
-# set as built from uncommitted changes.
-release: signoff
-	$(SIGNOFF) run $(kde_partition_CONFIG) --release -j 8 --out $(BUILD)/signoff/release_kde_partition
-	$(SIGNOFF) run $(kde_engine_CONFIG) --release -j 8 --out $(BUILD)/signoff/release_kde_engine
+# Both parts signed off whole, then the release bars of the four levels, with
+# every planted fault, the layout's included, the base's bench at the 115 MHz
+# grade's period, which the release serves too, and the pictures of both
+# signed-off tops. Like the PHY report, a picture stays in build/ until make
+# handoff-doc copies it, because a file changed in the checkout would mark the
+# hand-off set as built from uncommitted changes.
+release:
+	$(MAKE) --no-print-directory signoff PART=base
+	$(MAKE) --no-print-directory signoff PART=deep
+	$(foreach level,$(LEVELS),$(SIGNOFF) run $($(level)_CONFIG) --release -j 8 --out $(BUILD)/signoff/release_$(level) &&) true
 	$(MAKE) --no-print-directory bench-115
-	$(MAKE) --no-print-directory kde_engine-picture
+	$(MAKE) --no-print-directory kde_engine-picture kde_deep_engine-picture
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used while working
 # ----------------------------------------------------------------------------
 # Each run gets its own folder, since a run empties the folder it writes.
-# Coverage runs with the bench.
+# Coverage runs with the bench. Every level's configuration runs the bench of
+# its part, the partition's with the partition as the instance judged.
 bench:
-	$(SIGNOFF) run $(kde_engine_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_kde_engine
-	$(SIGNOFF) run signoff/kde_partition.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_kde_partition
+	$(foreach level,$(LEVELS),$(SIGNOFF) run $($(level)_CONFIG) --only lock,design,bench,coverage \
+	  --out $(BUILD)/signoff/bench_$(level) &&) true
 
 mutants:
-	$(SIGNOFF) run $(kde_engine_CONFIG) --only mutants -j 4 --out $(BUILD)/signoff/mutants_kde_engine
-	$(SIGNOFF) run signoff/kde_partition.toml --only mutants -j 4 --out $(BUILD)/signoff/mutants_kde_partition
+	$(foreach level,$(LEVELS),$(SIGNOFF) run $($(level)_CONFIG) --only mutants -j 4 \
+	  --out $(BUILD)/signoff/mutants_$(level) &&) true
 
-# The top is judged on its synthesized netlist, since only the partition is
+# A top is judged on its synthesized netlist, since only the partitions are
 # placed in CI.
-early: kde_partition-place $(BUILD)/kde_engine/synth/synth.v
-	$(SIGNOFF) run signoff/kde_partition.toml --early $(kde_partition_RESULTS)/3_place.def \
-	  --out $(BUILD)/signoff/early_kde_partition
-	$(SIGNOFF) run signoff/kde_engine.toml --early $(BUILD)/kde_engine/synth/synth.v \
-	  --out $(BUILD)/signoff/early_kde_engine
+early: $(foreach part,$(PARTS),$($(part)_PARTITION)-place $(BUILD)/$($(part)_TOP)/synth/synth.v)
+	$(foreach part,$(PARTS), \
+	  $(SIGNOFF) run $($($(part)_PARTITION)_CONFIG) --early $($($(part)_PARTITION)_RESULTS)/3_place.def \
+	    --out $(BUILD)/signoff/early_$($(part)_PARTITION) && \
+	  $(SIGNOFF) run $($($(part)_TOP)_CONFIG) --early $(BUILD)/$($(part)_TOP)/synth/synth.v \
+	    --out $(BUILD)/signoff/early_$($(part)_TOP) &&) true
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: check-model check-constraints sram-sources xcheck random-start gate-check bench bench-115 mutants ci-flow early
+ci: check-model check-constraints sram-sources equiv-release xcheck random-start gate-check bench bench-115 mutants ci-flow early
 
-# The partition through global placement, its placement gate and floorplan
-# check, and the proof that its placed netlist equals the RTL
-ci-flow: kde_partition-gate kde_partition-check
-	$(MAKE) --no-print-directory equiv EQ_TOP=kde_partition \
-	  EQ_NETLIST=$(kde_partition_RESULTS)/3_place.v
+# Each partition through global placement, its placement gate and floorplan
+# check, and the proof that its placed netlist equals the RTL; the proof that
+# each top's synthesized netlist equals the RTL
+ci-flow: $(foreach part,$(PARTS),$($(part)_PARTITION)-gate $($(part)_PARTITION)-check)
+	$(foreach part,$(PARTS), \
+	  $(MAKE) --no-print-directory equiv EQ_TOP=$($(part)_PARTITION) \
+	    EQ_NETLIST=$($($(part)_PARTITION)_RESULTS)/3_place.v && \
+	  $(MAKE) --no-print-directory equiv EQ_TOP=$($(part)_TOP) &&) true
 
 clean:
 	rm -rf $(BUILD)/*

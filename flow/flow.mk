@@ -17,6 +17,7 @@ LAYOUT_KIT     := ihp-sg13g2
 # merge, so it is declared old too, or every call would merge again.
 #   $(1) level name
 define level_rules
+$(1)_LEVEL_DIR ?= $$(FLOW_DIR)/$(1)
 $(1)_WORK    := $$(abspath $$(BUILD)/$(1))
 $(1)_RESULTS := $$($(1)_WORK)/results/$$(LAYOUT_KIT)/$(1)/base
 $(1)_REPORTS := $$($(1)_WORK)/reports/$$(LAYOUT_KIT)/$(1)/base
@@ -26,7 +27,7 @@ $(1)_VARIANT := base
 $(1)_CONFIG  := signoff/$(1).toml
 $(1)_SIGNOFF := $$(BUILD)/signoff/$(1)
 $(1)_SDC     ?= constraints/$(1).func.sdc
-$(1)_SOURCES := $$(wildcard $$(FLOW_DIR)/$(1)/* $$(FLOW_DIR)/common/*) $$($(1)_SHARED) $$($(1)_VIEWS)
+$(1)_SOURCES := $$(sort $$(wildcard $$(FLOW_DIR)/$(1)/* $$($(1)_LEVEL_DIR)/* $$(FLOW_DIR)/common/*)) $$($(1)_SHARED) $$($(1)_VIEWS)
 $(1)_FLOW     = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$$(FLOW_DIR)/$(1)/config.mk \
                 WORK_HOME=$$($(1)_WORK) \
@@ -59,29 +60,29 @@ $(1)_HOOKS := $$(addprefix $$($(1)_STAMPS)/,1_synth 2_1_floorplan 2_2_floorplan_
               2_3_floorplan_tapcell 2_4_floorplan_pdn 3_2_place_iop 3_3_place_gp 4_1_cts \
               $$($(1)_ROUTE_HOOKS))
 
-$$($(1)_STAMPS)/1_synth:               $$(FLOW_DIR)/$(1)/config.mk $$($(1)_VIEWS)
-$$($(1)_STAMPS)/2_1_floorplan:         $$(FLOW_DIR)/$(1)/outline.tcl $$(wildcard $$(FLOW_DIR)/$(1)/channels.tcl) \
+$$($(1)_STAMPS)/1_synth:               $$(sort $$(FLOW_DIR)/$(1)/config.mk $$($(1)_LEVEL_DIR)/config.mk) $$($(1)_VIEWS)
+$$($(1)_STAMPS)/2_1_floorplan:         $$($(1)_LEVEL_DIR)/outline.tcl $$(wildcard $$($(1)_LEVEL_DIR)/channels.tcl) \
                                        $$(FLOW_DIR)/common/scan_replace.tcl \
                                        $$(FLOW_DIR)/common/tracks.tcl $$(FLOW_DIR)/common/fastroute.tcl
-$$($(1)_STAMPS)/2_2_floorplan_macro:   $$(FLOW_DIR)/$(1)/macros.tcl $$(wildcard $$(FLOW_DIR)/$(1)/channels.tcl)
+$$($(1)_STAMPS)/2_2_floorplan_macro:   $$($(1)_LEVEL_DIR)/macros.tcl $$(wildcard $$($(1)_LEVEL_DIR)/channels.tcl)
 $$($(1)_STAMPS)/2_3_floorplan_tapcell: $$(FLOW_DIR)/common/rows.tcl
-$$($(1)_STAMPS)/2_4_floorplan_pdn:     $$(FLOW_DIR)/$(1)/pdn.tcl $$(wildcard $$(FLOW_DIR)/$(1)/supply.tcl)
-$$($(1)_STAMPS)/3_2_place_iop:         $$(FLOW_DIR)/$(1)/pins.tcl
+$$($(1)_STAMPS)/2_4_floorplan_pdn:     $$($(1)_LEVEL_DIR)/pdn.tcl $$(wildcard $$($(1)_LEVEL_DIR)/supply.tcl)
+$$($(1)_STAMPS)/3_2_place_iop:         $$($(1)_LEVEL_DIR)/pins.tcl
 $$($(1)_STAMPS)/3_3_place_gp:          $$(FLOW_DIR)/common/post_global_place.tcl $$(FLOW_DIR)/common/spares.tcl \
                                        $$(FLOW_DIR)/common/scan_stitch.tcl \
                                        $$(FLOW_DIR)/common/beside_pin.tcl \
-                                       $$(wildcard $$(FLOW_DIR)/$(1)/repeaters.tcl $$(FLOW_DIR)/$(1)/port_buffers.tcl \
-                                                   $$(FLOW_DIR)/$(1)/pin_cells.tcl)
-$$($(1)_STAMPS)/4_1_cts:               $$(FLOW_DIR)/common/post_cts.tcl $$(wildcard $$(FLOW_DIR)/$(1)/post_cts.tcl) \
-                                       $$(FLOW_DIR)/common/pre_cts.tcl $$(FLOW_DIR)/$(1)/clock_rc.tcl \
-                                       $$(wildcard $$(FLOW_DIR)/$(1)/capture_clock.tcl $$(FLOW_DIR)/$(1)/clock_pin_buffers.tcl \
-                                                   $$(FLOW_DIR)/$(1)/pre_cts.tcl $$(FLOW_DIR)/$(1)/bank_clock_lead.tcl \
-                                                   $$(FLOW_DIR)/$(1)/partition_clock.tcl) \
+                                       $$(wildcard $$($(1)_LEVEL_DIR)/repeaters.tcl $$($(1)_LEVEL_DIR)/port_buffers.tcl \
+                                                   $$($(1)_LEVEL_DIR)/pin_cells.tcl)
+$$($(1)_STAMPS)/4_1_cts:               $$(FLOW_DIR)/common/post_cts.tcl $$(wildcard $$($(1)_LEVEL_DIR)/post_cts.tcl) \
+                                       $$(FLOW_DIR)/common/pre_cts.tcl $$($(1)_LEVEL_DIR)/clock_rc.tcl \
+                                       $$(wildcard $$($(1)_LEVEL_DIR)/capture_clock.tcl $$($(1)_LEVEL_DIR)/clock_pin_buffers.tcl \
+                                                   $$($(1)_LEVEL_DIR)/pre_cts.tcl $$($(1)_LEVEL_DIR)/bank_clock_lead.tcl \
+                                                   $$($(1)_LEVEL_DIR)/partition_clock.tcl) \
                                        $$(FLOW_DIR)/common/beside_pin.tcl \
                                        $$($(1)_SHIFT_SDC)
-$$($(1)_STAMPS)/5_1_grt:               $$(FLOW_DIR)/common/pre_global_route.tcl $$(FLOW_DIR)/$(1)/layer_rc.tcl \
-                                       $$(wildcard $$(FLOW_DIR)/$(1)/diodes.tcl)
-$$($(1)_STAMPS)/5_2_route:             $$(wildcard $$(FLOW_DIR)/$(1)/antennas.tcl)
+$$($(1)_STAMPS)/5_1_grt:               $$(FLOW_DIR)/common/pre_global_route.tcl $$($(1)_LEVEL_DIR)/layer_rc.tcl \
+                                       $$(wildcard $$($(1)_LEVEL_DIR)/diodes.tcl)
+$$($(1)_STAMPS)/5_2_route:             $$(wildcard $$($(1)_LEVEL_DIR)/antennas.tcl)
 
 # Scripts shared with another level count for every stage
 $$($(1)_HOOKS): $$($(1)_SHARED) FORCE
@@ -144,7 +145,8 @@ $(1)-gate: $(1)-place
 
 .PHONY: $(1)-check
 $(1)-check:
-	LAYOUT_LEVEL=$(1) LAYOUT_CONFIG=$$(FLOW_DIR)/$(1)/config.mk \
+	LAYOUT_LEVEL=$(1) LAYOUT_ROLE=$$($(1)_ROLE) LAYOUT_PARTITION=$$($(1)_PARTITION) \
+	  LAYOUT_CONFIG=$$(FLOW_DIR)/$(1)/config.mk \
 	  LAYOUT_DEF=$$($(1)_PLACED_DEF) LAYOUT_SDC=$$($(1)_RESULTS)/3_place.sdc \
 	  PARTITION_CHAINS=$$($$($(1)_PARTITION)_REPORTS)/scan_chains.txt \
 	  LAYOUT_NETLIST=$$(abspath $$(BUILD)/$(1)/synth/synth.v) \
@@ -165,12 +167,20 @@ ABSTRACT_STAGE ?= 6_final
 # and the partition's register insertion is taken with it
 PARTITION_PIN_DRIVER := sg13g2_buf_16
 
+# The derivative's top runs the base top's scripts, with settings of its own
+kde_deep_engine_LEVEL_DIR := $(FLOW_DIR)/kde_engine
+
 # The derivative's partition runs the base's scripts for the bank capture
 # registers, the clock gate and the banks' clock lead
 kde_deep_partition_SHARED := $(addprefix $(FLOW_DIR)/kde_partition/,pin_cells.tcl pre_cts.tcl bank_clock_lead.tcl)
 
 #   $(1) partition, $(2) top
 define part_rules
+$(1)_ROLE      := partition
+$(1)_PARTITION := $(1)
+$(2)_ROLE      := top
+$(2)_PARTITION := $(1)
+
 # Both levels have a hook before global routing
 $(1)_ROUTE_HOOKS := 5_1_grt
 
@@ -193,14 +203,13 @@ $$($(1)_SIGNOFF_LEF): $$($(1)_VIEW_LEF)
 	  -e 's/^( *ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' \
 	  -e '/^ *ANTENNAPARTIAL[A-Z]*AREA /d' $$< >$$@
 
-$(2)_PARTITION := $(1)
 $(2)_BLOCKS    := $$($(1)_VIEW_LEF) $$($(1)_VIEW_LIBS) $$($(1)_VIEW_INSERTION) $$($(1)_SIGNOFF_LEF)
 $(2)_SETTINGS  := PARTITION_MASTER=$(1) PARTITION_VIEWS=$$($(1)_VIEWS_DIR) \
                   PARTITION_SIGNOFF_LEF=$$($(1)_SIGNOFF_LEF) PARTITION_PIN_DRIVER=$$(PARTITION_PIN_DRIVER)
 
 # The PHY's views, and the shift-mode SDC read by the top's clock tree step
 $(2)_VIEWS     := $$(abspath views/rx_phy/rx_phy.lef views/rx_phy/rx_phy_slow.lib views/rx_phy/rx_phy_fast.lib)
-$(2)_SHIFT_SDC := $$(abspath constraints/kde_engine.shift.sdc)
+$(2)_SHIFT_SDC := $$(abspath constraints/$(2).shift.sdc)
 
 # The top also has a hook after detailed routing
 $(2)_ROUTE_HOOKS := 5_1_grt 5_2_route

@@ -36,27 +36,35 @@ proc box_um { box } {
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-foreach name {LAYOUT_LEVEL LAYOUT_CONFIG LAYOUT_DEF LAYOUT_SDC LAYOUT_NETLIST LAYOUT_CHAINS TECH_LEF SC_LEF SLOW_LIB_FILES} {
+foreach name {LAYOUT_LEVEL LAYOUT_ROLE LAYOUT_PARTITION LAYOUT_CONFIG LAYOUT_DEF LAYOUT_SDC LAYOUT_NETLIST LAYOUT_CHAINS TECH_LEF SC_LEF SLOW_LIB_FILES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
 }
-set level $::env(LAYOUT_LEVEL)
+set level     $::env(LAYOUT_LEVEL)
+set role      $::env(LAYOUT_ROLE)
+set partition $::env(LAYOUT_PARTITION)
 foreach file [list $::env(LAYOUT_CONFIG) $::env(LAYOUT_DEF) $::env(LAYOUT_SDC) $::env(LAYOUT_NETLIST)] {
   if {![file readable $file]} {
     stop "cannot read $file"
   }
 }
 
-# Flow settings, as written in the level's configuration
-set settings [dict create]
-set config [open $::env(LAYOUT_CONFIG)]
-foreach line [split [read $config] \n] {
-  if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
+# Flow settings, as written in the level's configuration and the one it
+# includes from beside it
+proc read_settings { path } {
+  set config [open $path]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$} $line -> included]} {
+      read_settings [file join [file dirname $path] $included]
+    } elseif {[regexp {^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
+      dict set ::settings $key $value
+    }
   }
+  close $config
 }
-close $config
+set settings [dict create]
+read_settings $::env(LAYOUT_CONFIG)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -102,7 +110,7 @@ proc macros_of { master_name } {
 # ----------------------------------------------------------------------------
 # Flow settings
 # ----------------------------------------------------------------------------
-set top_layer [expr {$level eq "kde_partition" ? "Metal5" : "TopMetal1"}]
+set top_layer [expr {$role eq "partition" ? "Metal5" : "TopMetal1"}]
 check {[dict exists $settings MAX_ROUTING_LAYER] && [dict get $settings MAX_ROUTING_LAYER] eq $top_layer} \
   "signal routing ends on $top_layer"
 check {[dict exists $settings MIN_ROUTING_LAYER] && [dict get $settings MIN_ROUTING_LAYER] eq "Metal2"} \
@@ -151,7 +159,7 @@ check {$synth_area > 0} "synthesized netlist holds standard cells"
 set start_utilization [expr {100.0 * $synth_area / $free_area}]
 set placed_utilization [expr {100.0 * $cell_area / $free_area}]
 puts [format "      utilization %.2f %% at the start, %.2f %% placed" $start_utilization $placed_utilization]
-if {$level eq "kde_partition"} {
+if {$role eq "partition"} {
   check {abs($start_utilization - 52.0) <= 1.0} [format "starting utilization %.2f %% is 52 %% within 1 point" $start_utilization]
 }
 
@@ -489,8 +497,8 @@ set summary [open $::env(LAYOUT_CHAINS) w]
 # ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
-if {$level eq "kde_partition"} {
-  set banks [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist]
+if {$role eq "partition"} {
+  set banks [macros_of [dict get $settings BANK_MASTER]]
   check {[llength $banks] == 4} "four support-point banks ([llength $banks] found)"
   set middle_x [expr {($core_x0 + $core_x1) / 2}]
   set middle_y [expr {($core_y0 + $core_y1) / 2}]
@@ -605,7 +613,7 @@ proc obstructed_share { layer_name region } {
   return [expr {$total ? double($inside) / $total : 0.0}]
 }
 
-if {$level eq "kde_engine"} {
+if {$role eq "top"} {
   # PHY at the west end and its ring
   set phy [instance u_rx_phy]
   lassign [box_um [$phy getBBox]] px0 py0 px1 py1
@@ -685,7 +693,7 @@ if {$level eq "kde_engine"} {
   set partitions {}
   foreach name {u_electron u_pion u_kaon u_proton} {
     set inst [instance $name]
-    check {[[$inst getMaster] getName] eq "kde_partition"} "$name is a kde_partition"
+    check {[[$inst getMaster] getName] eq $partition} "$name is a $partition"
     check {[$inst getOrient] eq "R0"} "$name is R0"
     lappend partitions $inst
   }
@@ -789,8 +797,8 @@ if {$level eq "kde_engine"} {
   }
 }
 
-if {$level ni {kde_partition kde_engine}} {
-  fail "unknown level $level"
+if {$role ni {partition top}} {
+  fail "unknown role $role of $level"
 }
 
 # ----------------------------------------------------------------------------

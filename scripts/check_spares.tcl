@@ -58,16 +58,22 @@ foreach file [list $::env(SPARE_DB) $::env(SPARE_CONFIG) $::env(SPARE_SDC)] {
   }
 }
 
-# Spare settings of the level, continuation lines joined
-set channel [open $::env(SPARE_CONFIG)]
-set text [string map [list "\\\n" " "] [read $channel]]
-close $channel
-set settings [dict create]
-foreach line [split $text \n] {
-  if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key [regsub -all {\s+} $value " "]
+# Spare settings of the level, continuation lines joined, after those of
+# the configuration it includes from beside it
+proc read_settings { path } {
+  set channel [open $path]
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  foreach line [split $text \n] {
+    if {[regexp {^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$} $line -> included]} {
+      read_settings [file join [file dirname $path] $included]
+    } elseif {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
+      dict set ::settings $key [regsub -all {\s+} $value " "]
+    }
   }
 }
+set settings [dict create]
+read_settings $::env(SPARE_CONFIG)
 foreach key {SPARE_CLUSTERS SPARE_FLOP SPARE_DIODE SPARE_DIODES SPARE_MIX SPARE_ORDER SPARE_REACH} {
   if {![dict exists $settings $key] || [dict get $settings $key] eq ""} {
     stop "$::env(SPARE_CONFIG) sets no $key"

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # Included by the Makefile after tools/tools.mk and flow/flow.mk.
 
-CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks$(if $(filter deep,$(PART)),_deep)
 STA_EXE    ?= sta
 PYTHON     ?= python3
 
@@ -26,24 +26,25 @@ final-checks:
 # every corner from the final layout (slow with the maximum and fast with the
 # minimum capacitance), as make signoff keeps them. The flow's own SPEF holds
 # the nominal values only.
-FLAT_TOP_SPEFS       ?= $(BUILD)/parasitics/kde_engine
-FLAT_PARTITION_SPEFS ?= $(BUILD)/parasitics/kde_partition
-FLAT_TOP             ?= $(kde_engine_SIGNED)/6_final
-FLAT_PARTITION       ?= $(kde_partition_RESULTS)/6_final
+FLAT_TOP_SPEFS       ?= $(BUILD)/parasitics/$(TOP_LEVEL)
+FLAT_PARTITION_SPEFS ?= $(BUILD)/parasitics/$(PARTITION_LEVEL)
+FLAT_TOP             ?= $($(TOP_LEVEL)_SIGNED)/6_final
+FLAT_PARTITION       ?= $($(PARTITION_LEVEL)_RESULTS)/6_final
 FLAT_DIR             ?= $(CHECKS_DIR)/flat_timing
 
 slow_EXTRACTION := slow_1p08V_125C
 fast_EXTRACTION := fast_1p32V_m40C
 slow_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-             $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib \
+             $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_1P_DEEP)_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib views/rx_phy/rx_phy_slow.lib
 fast_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-             $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib \
+             $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(SRAM_1P_DEEP)_fast_1p32V_m55C.lib \
              $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib views/rx_phy/rx_phy_fast.lib
 
 #   $(1) mode, $(2) corner
 flat_design = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$($(2)_LIBS)" \
-  FLAT_SDC=constraints/kde_engine.$(1).sdc \
+  FLAT_SDC=constraints/$(TOP_LEVEL).$(1).sdc \
+  FLAT_TOP_NAME=$(TOP_LEVEL) FLAT_PARTITION_NAME=$(PARTITION_LEVEL) \
   FLAT_TOP_NETLIST=$(FLAT_TOP).v FLAT_TOP_DEF=$(FLAT_TOP).def \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEFS)/$($(2)_EXTRACTION).spef \
   FLAT_PARTITION_NETLIST=$(FLAT_PARTITION).v FLAT_PARTITION_DEF=$(FLAT_PARTITION).def \
@@ -118,17 +119,17 @@ data_slew = SLEW_LEVEL=$(1) SLEW_LIBS="$(slow_LIBS) $(4)" SLEW_SDC=constraints/$
 data-slew:
 	@mkdir -p $(DATA_SLEW_DIR)
 	@status=0; \
-	$(call data_slew,kde_partition,$(FLAT_PARTITION),$(FLAT_PARTITION_SPEFS)) || status=1; \
-	grep -E '^FAIL|^PASS' $(DATA_SLEW_DIR)/kde_partition.log || { tail -n 5 $(DATA_SLEW_DIR)/kde_partition.log; status=1; }; \
-	$(call data_slew,kde_engine,$(FLAT_TOP),$(FLAT_TOP_SPEFS),$(PARTITION_VIEWS)/kde_partition_slow.lib) || status=1; \
-	grep -E '^FAIL|^PASS' $(DATA_SLEW_DIR)/kde_engine.log || { tail -n 5 $(DATA_SLEW_DIR)/kde_engine.log; status=1; }; \
+	$(call data_slew,$(PARTITION_LEVEL),$(FLAT_PARTITION),$(FLAT_PARTITION_SPEFS)) || status=1; \
+	grep -E '^FAIL|^PASS' $(DATA_SLEW_DIR)/$(PARTITION_LEVEL).log || { tail -n 5 $(DATA_SLEW_DIR)/$(PARTITION_LEVEL).log; status=1; }; \
+	$(call data_slew,$(TOP_LEVEL),$(FLAT_TOP),$(FLAT_TOP_SPEFS),$(filter %_slow.lib,$($(PARTITION_LEVEL)_VIEW_LIBS))) || status=1; \
+	grep -E '^FAIL|^PASS' $(DATA_SLEW_DIR)/$(TOP_LEVEL).log || { tail -n 5 $(DATA_SLEW_DIR)/$(TOP_LEVEL).log; status=1; }; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # TopMetal2 wide-line spacing
 # ----------------------------------------------------------------------------
 TM2_DEF  ?= $(FLAT_TOP).def
-TM2_LEFS := $(PHY_LEF) $(PARTITION_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef
+TM2_LEFS := $(PHY_LEF) $($(PARTITION_LEVEL)_VIEW_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef
 
 tm2-spacing:
 	$(PYTHON) scripts/tm2_spacing.py $(TM2_DEF) $(TM2_LEFS)
@@ -154,8 +155,8 @@ ring-routes:
 # Chains 0 to 15 of the engine are the partitions' chains in part_id order,
 # then come the top's own chains.
 SCAN_DIR              ?= $(CHECKS_DIR)/scan_shift
-SCAN_PARTITION_CHAINS ?= $(kde_partition_REPORTS)/scan_chains.txt
-SCAN_ENGINE_CHAINS    ?= $(kde_engine_REPORTS)/scan_chains.txt
+SCAN_PARTITION_CHAINS ?= $($(PARTITION_LEVEL)_REPORTS)/scan_chains.txt
+SCAN_ENGINE_CHAINS    ?= $($(TOP_LEVEL)_REPORTS)/scan_chains.txt
 
 scan-shift:
 	@mkdir -p $(SCAN_DIR)
@@ -163,9 +164,9 @@ scan-shift:
 	for part in 0 1 2 3; do cat $(SCAN_DIR)/partition.hex; done > $(SCAN_DIR)/engine.hex
 	awk '$$1 == "chain" { printf "%x\n", $$3 }' $(SCAN_ENGINE_CHAINS) >> $(SCAN_DIR)/engine.hex
 	@status=0; \
-	$(call scan_shift_sim,0,$(FLAT_PARTITION).v,$(SCAN_DIR)/partition.hex,$(SCAN_DIR)/partition.log) || status=1; \
+	$(call scan_shift_sim,0,$(FLAT_PARTITION).v,$(SCAN_DIR)/partition.hex,$(SCAN_DIR)/partition.log,$($(TOP_LEVEL)_DEFINES)) || status=1; \
 	grep -E 'SCAN' $(SCAN_DIR)/partition.log || { tail -n 20 $(SCAN_DIR)/partition.log; status=1; }; \
-	$(call scan_shift_sim,1,$(FLAT_PARTITION).v $(FLAT_TOP).v,$(SCAN_DIR)/engine.hex,$(SCAN_DIR)/engine.log) || status=1; \
+	$(call scan_shift_sim,1,$(FLAT_PARTITION).v $(FLAT_TOP).v,$(SCAN_DIR)/engine.hex,$(SCAN_DIR)/engine.log,$($(TOP_LEVEL)_DEFINES)) || status=1; \
 	grep -E 'SCAN' $(SCAN_DIR)/engine.log || { tail -n 20 $(SCAN_DIR)/engine.log; status=1; }; \
 	grep -q '^SCAN PASS' $(SCAN_DIR)/partition.log && grep -q '^SCAN PASS' $(SCAN_DIR)/engine.log || status=1; \
 	exit $$status
@@ -191,7 +192,7 @@ phy-report:
 # reach (specification, section 9.4). SPARE_STAGE=3_place checks the placed
 # database instead. Each run also lists the spares for the tables of the
 # integration notes.
-SPARE_LEVELS          ?= $(LEVELS)
+SPARE_LEVELS          ?= $(PART_LEVELS)
 SPARE_DIR             ?= $(CHECKS_DIR)/spares
 SPARE_STAGE           ?= 6_final
 SPARE_TIE_LOADS       ?= 8
@@ -242,7 +243,7 @@ spare-table:
 ANTENNA_DECKS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DIR     ?= $(CHECKS_DIR)/antenna_strict
 ANTENNA_GDS     ?= $(FLAT_TOP).gds
-ANTENNA_TOP     ?= kde_engine
+ANTENNA_TOP     ?= $(TOP_LEVEL)
 ANTENNA_THREADS ?= $(LAYOUT_THREADS)
 ANTENNA_TIMEOUT ?= 1200
 KLAYOUT_EXE     ?= klayout

@@ -9,7 +9,7 @@ proc stop { message } {
   exit 1
 }
 
-foreach name {FLAT_MODE FLAT_CORNER FLAT_LIBS FLAT_SDC FLAT_TOP_NETLIST FLAT_TOP_DEF FLAT_TOP_SPEF
+foreach name {FLAT_MODE FLAT_CORNER FLAT_LIBS FLAT_SDC FLAT_TOP_NAME FLAT_PARTITION_NAME FLAT_TOP_NETLIST FLAT_TOP_DEF FLAT_TOP_SPEF
               FLAT_PARTITION_NETLIST FLAT_PARTITION_DEF FLAT_PARTITION_SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
@@ -44,14 +44,14 @@ foreach lib $::env(FLAT_LIBS) {
 if {[catch {
   read_verilog $::env(FLAT_PARTITION_NETLIST)
   read_verilog $::env(FLAT_TOP_NETLIST)
-  link_design kde_engine
+  link_design $::env(FLAT_TOP_NAME)
 } message]} {
-  stop "cannot link kde_engine: $message"
+  stop "cannot link $::env(FLAT_TOP_NAME): $message"
 }
 
-set partitions [lsort [lmap cell [get_cells -filter "ref_name == kde_partition" *] {get_full_name $cell}]]
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == $::env(FLAT_PARTITION_NAME)" *] {get_full_name $cell}]]
 if {[llength $partitions] != 4} {
-  stop "expected four kde_partition instances, found [llength $partitions]"
+  stop "expected four $::env(FLAT_PARTITION_NAME) instances, found [llength $partitions]"
 }
 
 # ----------------------------------------------------------------------------

@@ -24,7 +24,11 @@ module scan_shift_tb #(
   // Device in test mode, every clock from the tester clock
   // --------------------------------------------------------------------------
   if (ENGINE) begin : g_engine
+`ifdef KDE_DEEP_BANKS
+    kde_deep_engine dut (
+`else
     kde_engine dut (
+`endif
       .core_clk   (clock),
       .sc_clk     (clock),
       .scan_clk   (clock),
@@ -49,7 +53,11 @@ module scan_shift_tb #(
       .lane_n     (2'b00)
     );
   end else begin : g_partition
+`ifdef KDE_DEEP_BANKS
+    kde_deep_partition dut (
+`else
     kde_partition dut (
+`endif
       .clk        (clock),
       .rst_n      (1'b1),
       .part_id    (2'd0),

@@ -19,7 +19,7 @@ sdc  = ["constraints/kde_deep_partition.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/kde_partition.shift.sdc"]
+sdc  = ["constraints/kde_deep_partition.shift.sdc"]
 
 # ============================================================================
 # Macros

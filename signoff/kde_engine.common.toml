@@ -4,14 +4,14 @@
 # ============================================================================
 # Modes
 # ============================================================================
-# Each part's functional constraints, and one shift mode for both
+# Each part's own constraints
 [[mode]]
 name = "func"
 sdc  = ["constraints/$top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/kde_engine.shift.sdc"]
+sdc  = ["constraints/$top.shift.sdc"]
 
 # ============================================================================
 # Macros

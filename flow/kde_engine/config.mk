@@ -157,7 +157,7 @@ export CLOCK_PIN_BUFFERED_PORTS = core_clk sc_clk
 export CLOCK_PIN_BUFFER         = sg13g2_buf_16
 export POST_CTS_TCL             = $(LEVEL_DIR)/post_cts.tcl
 export LEVEL_SDC                = $(SDC_FILE)
-export SHIFT_SDC                = $(PROJECT_DIR)/constraints/kde_engine.shift.sdc
+export SHIFT_SDC                = $(PROJECT_DIR)/constraints/$(DESIGN_NAME).shift.sdc
 
 # Hold into the SRAMs and from the scan ports needs the extra margin, since
 # sign-off's extraction puts some clock pins later than the flow's estimate
