@@ -246,13 +246,13 @@ SIM_BENCH_BASE  = $(SIM_ROOT)/tb/kde_tb_pkg.sv views/rx_phy/rx_phy_model.sv
 SIM_SOURCES     = $(SIM_KIT_MODELS) $(SIM_ENGINE_RTL) $(SIM_BENCH_BASE)
 
 SIM_THREADS := 4
-SIM_FLAGS    = +define+FUNCTIONAL -nospecify --timescale 1ns/1ps \
+SIM_FLAGS    = +define+FUNCTIONAL $(foreach name,$($(TOP_LEVEL)_DEFINES),+define+$(name)) -nospecify --timescale 1ns/1ps \
                --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # -----------------------------------------------------------------------------
 # Unknown outputs after reset
 # -----------------------------------------------------------------------------
-XCHECK_DIR    ?= $(BUILD)/kde_engine/xcheck
+XCHECK_DIR    ?= $(BUILD)/$(TOP_LEVEL)/xcheck
 XCHECK_WALL_S ?= 60
 
 .PHONY: xcheck
@@ -270,7 +270,7 @@ xcheck:
 # Every register of the engine starts from a value drawn by the seed
 # instead of x. A run passes only with exit status 0 and the bench's pass
 # line, so an assertion that fires ahead of the bench's own checks fails it.
-RANDOM_START_DIR    ?= $(BUILD)/kde_engine/random_start
+RANDOM_START_DIR    ?= $(BUILD)/$(TOP_LEVEL)/random_start
 RANDOM_START_TESTS  ?= reset_all reset_core
 RANDOM_START_SEEDS  ?= 1 2 3
 RANDOM_START_WALL_S ?= 300
@@ -283,7 +283,7 @@ random-start:
 	  for seed in $(RANDOM_START_SEEDS); do \
 	    log=$(RANDOM_START_DIR)/$$test.seed$$seed.log; \
 	    timeout $(RANDOM_START_WALL_S) $(SIM_RUN) $(SIM_FLAGS) --top kde_tb \
-	      --two-state=random:$$seed --two-state-module kde_engine \
+	      --two-state=random:$$seed --two-state-module $(TOP_LEVEL) \
 	      $(SIM_SOURCES) $(SIM_ROOT)/tb/kde_tb.sv +test=$$test > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
@@ -305,21 +305,22 @@ random-start:
 # The bench's runs with tb/kde_gate_check.sv bound into every partition,
 # which counts the edges of its gated clock against the operations at its
 # ports. The runs and their arguments are the bench's own, read from
-# design.json, so that the two lists cannot drift; an unreadable or empty list
+# the part's design description, so that the two lists cannot drift; an unreadable or empty list
 # fails. A run passes with exit status 0, the bench's pass line and one pass
 # line from each of the four partitions. A mutated module can stand in for
 # its RTL through SIM_ENGINE_RTL.
-GATE_DIR    ?= $(BUILD)/kde_engine/gate_check
+GATE_DIR    ?= $(BUILD)/$(TOP_LEVEL)/gate_check
 GATE_WALL_S ?= 300
-GATE_RUNS_READ = python3 -c 'import json; runs = json.load(open("$(SIM_ROOT)/design.json"))["bench"]["plusargs"]; \
+bench_runs_read = python3 -c 'import json; runs = json.load(open("$(SIM_ROOT)/$(1)"))["bench"]["plusargs"]; \
   assert runs and all(r.startswith("+test=") and "," not in r for r in runs); \
   print(" ".join(r.replace(" ", ",") for r in runs))'
+GATE_RUNS_READ = $(call bench_runs_read,$(PART_DESIGN))
 
 .PHONY: gate-check
 gate-check:
 	@mkdir -p $(GATE_DIR)
 	@runs=$$($(GATE_RUNS_READ)) && [ -n "$$runs" ] \
-	  || { echo "gate-check: FAIL, the bench's runs could not be read from design.json"; exit 1; }; \
+	  || { echo "gate-check: FAIL, the bench's runs could not be read from $(PART_DESIGN)"; exit 1; }; \
 	failed=0; \
 	for run in $$runs; do \
 	  args=$$(echo $$run | tr , ' '); \
@@ -357,7 +358,7 @@ bench-115:
 	@core=$$(printf '%.3f' '$(BENCH_ALT_PERIOD_NS)' 2>/dev/null) \
 	  && awk 'BEGIN { exit !($(BENCH_ALT_PERIOD_NS) + 0 > 0) }' </dev/null \
 	  || { echo "bench-115: FAIL, '$(BENCH_ALT_PERIOD_NS)' is not a period in ns"; exit 1; }; \
-	runs=$$($(GATE_RUNS_READ)) && [ -n "$$runs" ] \
+	runs=$$($(call bench_runs_read,design.json)) && [ -n "$$runs" ] \
 	  || { echo "bench-115: FAIL, the bench's runs could not be read from design.json"; exit 1; }; \
 	failed=0; \
 	for run in $$runs; do \
