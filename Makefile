@@ -14,14 +14,17 @@ LEVELS  := kde_partition kde_engine kde_deep_partition kde_deep_engine
 PARTS          := base deep
 base_PARTITION := kde_partition
 base_TOP       := kde_engine
+base_DESIGN    := design.json
 deep_PARTITION := kde_deep_partition
 deep_TOP       := kde_deep_engine
+deep_DESIGN    := designs/kde_deep_engine.json
 PART           ?= base
 ifeq ($(filter $(PART),$(PARTS)),)
   $(error PART is one of $(PARTS), not '$(PART)')
 endif
 PARTITION_LEVEL := $($(PART)_PARTITION)
 TOP_LEVEL       := $($(PART)_TOP)
+PART_DESIGN     := $($(PART)_DESIGN)
 PART_LEVELS     := $(PARTITION_LEVEL) $(TOP_LEVEL)
 
 # ----------------------------------------------------------------------------
