@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
-# handoff.mk : hand-off set of both levels and its read-back check
+# handoff.mk : hand-off set of a part and its read-back check
 # ----------------------------------------------------------------------------
 # Included by the Makefile after flow/flow.mk. The Makefile's handoff target
-# builds the layout first and then handoff-set.
+# builds the layout first and then handoff-set, for the part that PART names.
 
-HANDOFF         := $(BUILD)/handoff
+HANDOFF         := $(BUILD)/handoff$(if $(filter deep,$(PART)),_deep)
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
@@ -25,9 +25,12 @@ HANDOFF_SRAMS_fast      := fast_1p32V_m55C
 
 # Liberty of each level's macros and cells at each corner
 #   $(1) level, $(2) corner
-handoff_macro_libs = $(SRAM_DIR)/lib/$(SRAM_1P)_$(HANDOFF_SRAMS_$(2)).lib \
-  $(if $(filter kde_engine,$(1)),$(SRAM_DIR)/lib/$(SRAM_2P)_$(HANDOFF_SRAMS_$(2)).lib \
-    views/rx_phy/rx_phy_$(2).lib $(PARTITION_VIEWS)/kde_partition_$(2).lib)
+HANDOFF_BANK_kde_partition      := $(SRAM_1P)
+HANDOFF_BANK_kde_deep_partition := $(SRAM_1P_DEEP)
+handoff_macro_libs = $(if $(filter top,$($(1)_ROLE)), \
+  $(SRAM_DIR)/lib/$(SRAM_1P)_$(HANDOFF_SRAMS_$(2)).lib $(SRAM_DIR)/lib/$(SRAM_2P)_$(HANDOFF_SRAMS_$(2)).lib \
+    views/rx_phy/rx_phy_$(2).lib $($($(1)_PARTITION)_VIEWS_DIR)/$($(1)_PARTITION)_$(2).lib, \
+  $(SRAM_DIR)/lib/$(HANDOFF_BANK_$(1))_$(HANDOFF_SRAMS_$(2)).lib)
 handoff_libs = $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_$(2)).lib $(call handoff_macro_libs,$(1),$(2))
 
 .PHONY: handoff-set handoff-check handoff-extraction
@@ -43,7 +46,7 @@ define handoff_extraction
 $(1)_EXTRACTION := $$(BUILD)/signoff/handoff_$(1)
 
 $$($(1)_EXTRACTION)/report.json: $$($(1)_SIGNED)/6_final.def $$($(1)_SIGNED)/6_final.gds \
-    | $$(if $$(filter kde_engine,$(1)),$$(BUILD)/signoff/handoff_kde_partition/report.json)
+    | $$(if $$(filter top,$$($(1)_ROLE)),$$(BUILD)/signoff/handoff_$$($(1)_PARTITION)/report.json)
 	$$(SIGNOFF) run $$($(1)_CONFIG) --only parasitics -j $$(HANDOFF_THREADS) --out $$(@D)
 	$$(foreach corner,$$(HANDOFF_CORNERS),test -s $$(@D)/parasitics/$$(HANDOFF_EXTRACTION_$$(corner)).spef &&) \
 	  test -s $$(@D)/layout/final.v && test -s $$(@D)/layout/final.pg.v
@@ -96,15 +99,18 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 # layout's LEF and DEF, as sign-off reads the layout; the router picked a
 # neighbouring register at the slow corner (tools/README.rst).
 #   $(1) level, $(2) mode, $(3) corner
-HANDOFF_LEFS_kde_partition := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef
-HANDOFF_LEFS_kde_engine    := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef \
-  $(SRAM_DIR)/lef/$(SRAM_2P).lef $(PHY_LEF) $(PARTITION_LEF)
+HANDOFF_LEFS_kde_partition      := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef
+HANDOFF_LEFS_kde_deep_partition := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P_DEEP).lef
+HANDOFF_LEFS_kde_engine         := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef \
+  $(SRAM_DIR)/lef/$(SRAM_2P).lef $(PHY_LEF) $(kde_partition_VIEW_LEF)
+HANDOFF_LEFS_kde_deep_engine    := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef \
+  $(SRAM_DIR)/lef/$(SRAM_2P).lef $(PHY_LEF) $(kde_deep_partition_VIEW_LEF)
 OPENROAD_STA_EXE ?= openroad
 
 define handoff_sdc
 $$($(1)_HANDOFF)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl \
     $$($(1)_SIGNED)/6_final.def $$($(1)_HANDOFF)/$(1)_$(3).spef $$(HANDOFF_LEFS_$(1)) \
-    $$(if $$(filter kde_engine,$(1)),$$(PARTITION_LIBS))
+    $$(if $$(filter top,$$($(1)_ROLE)),$$($$($(1)_PARTITION)_VIEW_LIBS))
 	HANDOFF_TOP=$(1) HANDOFF_LEFS="$$(HANDOFF_LEFS_$(1))" HANDOFF_DEF=$$($(1)_SIGNED)/6_final.def \
 	  HANDOFF_LIBS="$$(call handoff_libs,$(1),$(3))" HANDOFF_SPEF=$$($(1)_HANDOFF)/$(1)_$(3).spef \
 	  HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
@@ -144,39 +150,42 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_database,$(level))))
 
 # ----------------------------------------------------------------------------
-# Partition views, as the top was built and signed off with them
+# Views of each part's levels
 # ----------------------------------------------------------------------------
-kde_partition_HANDOFF_VIEWS := $(kde_partition_HANDOFF)/kde_partition.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(kde_partition_HANDOFF)/kde_partition_$(corner).lib)
+# The partition's views are handed over as the top was built and signed off
+# with them. Each corner's timing view of the top is written in a session of
+# its own, because a session holding several corners gives the fast view the
+# slow clock-to-output. The top's own settings name no typical library, so
+# the typical corner gets its macros' views here.
+#   $(1) partition, $(2) top
+define handoff_views
+$(1)_HANDOFF_VIEWS := $$($(1)_HANDOFF)/$(1).lef \
+  $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1)_$$(corner).lib)
 
-$(kde_partition_HANDOFF_VIEWS) &: $(PARTITION_LEF) $(PARTITION_LIBS)
-	mkdir -p $(kde_partition_HANDOFF)
-	cp $(PARTITION_LEF) $(PARTITION_LIBS) $(kde_partition_HANDOFF)/
+$$($(1)_HANDOFF_VIEWS) &: $$($(1)_VIEW_LEF) $$($(1)_VIEW_LIBS)
+	mkdir -p $$($(1)_HANDOFF)
+	cp $$($(1)_VIEW_LEF) $$($(1)_VIEW_LIBS) $$($(1)_HANDOFF)/
 
-# ----------------------------------------------------------------------------
-# Top views
-# ----------------------------------------------------------------------------
-# Each corner's timing view is written in a session of its own, because a
-# session holding several corners gives the fast view the slow clock-to-output.
-# The top's own settings name no typical library, so the typical corner gets
-# its macros' views here.
-kde_engine_HANDOFF_VIEWS := $(kde_engine_HANDOFF)/kde_engine.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(kde_engine_HANDOFF)/kde_engine_$(corner).lib)
+$(2)_HANDOFF_VIEWS := $$($(2)_HANDOFF)/$(2).lef \
+  $$(foreach corner,$$(HANDOFF_CORNERS),$$($(2)_HANDOFF)/$(2)_$$(corner).lib)
 
-$(kde_engine_HANDOFF_VIEWS) &: $(kde_engine_SIGNED)/6_final.odb constraints/kde_engine.views.sdc \
-    $(FLOW_DIR)/common/handoff_views.tcl $(kde_engine_EXTRACTION)/report.json $(PARTITION_LIBS)
-	rm -f $(kde_engine_HANDOFF_VIEWS)
-	mkdir -p $(kde_engine_HANDOFF)
-	$(foreach corner,$(HANDOFF_CORNERS), \
-	  VIEWS_SDC=$(abspath constraints/kde_engine.views.sdc) VIEWS_DIR=$(abspath $(kde_engine_HANDOFF)) \
-	  VIEWS_SPEF=$(abspath $(kde_engine_EXTRACTION)/parasitics/$(HANDOFF_EXTRACTION_$(corner)).spef) \
-	  $(kde_engine_FLOW) FLOW_VARIANT=$(kde_engine_VARIANT) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(HANDOFF_THREADS) CORNERS=$(corner) \
-	    ADDITIONAL_TYP_LIBS="$(abspath $(call handoff_macro_libs,kde_engine,typ))" \
-	    RUN_SCRIPT=$(FLOW_DIR)/common/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views_$(corner) run \
+$$($(2)_HANDOFF_VIEWS) &: $$($(2)_SIGNED)/6_final.odb constraints/$(2).views.sdc \
+    $$(FLOW_DIR)/common/handoff_views.tcl $$($(2)_EXTRACTION)/report.json $$($(1)_VIEW_LIBS)
+	rm -f $$($(2)_HANDOFF_VIEWS)
+	mkdir -p $$($(2)_HANDOFF)
+	$$(foreach corner,$$(HANDOFF_CORNERS), \
+	  VIEWS_SDC=$$(abspath constraints/$(2).views.sdc) VIEWS_DIR=$$(abspath $$($(2)_HANDOFF)) \
+	  VIEWS_SPEF=$$(abspath $$($(2)_EXTRACTION)/parasitics/$$(HANDOFF_EXTRACTION_$$(corner)).spef) \
+	  $$($(2)_FLOW) FLOW_VARIANT=$$($(2)_VARIANT) OPENROAD_EXE=$$(PNR_EXE) NUM_CORES=$$(HANDOFF_THREADS) CORNERS=$$(corner) \
+	    ADDITIONAL_TYP_LIBS="$$(abspath $$(call handoff_macro_libs,$(2),typ))" \
+	    RUN_SCRIPT=$$(FLOW_DIR)/common/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views_$$(corner) run \
 	    > /dev/null; \
-	  test -s $(kde_engine_HANDOFF)/kde_engine_$(corner).lib \
-	    || { tail -n 20 $(kde_engine_WORK)/logs/$(LAYOUT_KIT)/kde_engine/$(kde_engine_VARIANT)/handoff_views_$(corner).log; exit 1; };)
-	test -s $(kde_engine_HANDOFF)/kde_engine.lef
+	  test -s $$($(2)_HANDOFF)/$(2)_$$(corner).lib \
+	    || { tail -n 20 $$($(2)_WORK)/logs/$$(LAYOUT_KIT)/$(2)/$$($(2)_VARIANT)/handoff_views_$$(corner).log; exit 1; };)
+	test -s $$($(2)_HANDOFF)/$(2).lef
+endef
+
+$(foreach part,$(PARTS),$(eval $(call handoff_views,$($(part)_PARTITION),$($(part)_TOP))))
 
 # ----------------------------------------------------------------------------
 # PHY views
@@ -196,17 +205,17 @@ $(HANDOFF)/rx_phy/kde_tb_pkg.sv: tb/kde_tb_pkg.sv
 # ----------------------------------------------------------------------------
 # Whole set and its read-back
 # ----------------------------------------------------------------------------
-HANDOFF_FILES := $(kde_engine_HANDOFF_FILES) $(kde_engine_HANDOFF_VIEWS) \
-  $(kde_partition_HANDOFF_FILES) $(kde_partition_HANDOFF_VIEWS) $(rx_phy_HANDOFF_FILES)
+HANDOFF_FILES := $($(TOP_LEVEL)_HANDOFF_FILES) $($(TOP_LEVEL)_HANDOFF_VIEWS) \
+  $($(PARTITION_LEVEL)_HANDOFF_FILES) $($(PARTITION_LEVEL)_HANDOFF_VIEWS) $(rx_phy_HANDOFF_FILES)
 
 handoff-set: $(HANDOFF_FILES)
 	rm -f $(HANDOFF)/MANIFEST.txt
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check \
-	  $(foreach level,$(LEVELS),handoff-database-$(level))
-	$(foreach level,$(LEVELS),schema_$(level)=$$($(PYTHON) scripts/odb_schema.py $($(level)_HANDOFF)/$(level).odb) &&) \
+	  $(foreach level,$(PART_LEVELS),handoff-database-$(level))
+	$(foreach level,$(PART_LEVELS),schema_$(level)=$$($(PYTHON) scripts/odb_schema.py $($(level)_HANDOFF)/$(level).odb) &&) \
 	{ echo "source $$(git describe --always --dirty --abbrev=40)"; \
-	  $(foreach level,$(LEVELS),echo "layout $(level) 6_final.def $$(sha256sum < $($(level)_SIGNED)/6_final.def | cut -d' ' -f1)";) \
-	  $(foreach level,$(LEVELS),echo "database $(level) $(level)/$(level).odb schema $$schema_$(level)";) \
+	  $(foreach level,$(PART_LEVELS),echo "layout $(level) 6_final.def $$(sha256sum < $($(level)_SIGNED)/6_final.def | cut -d' ' -f1)";) \
+	  $(foreach level,$(PART_LEVELS),echo "database $(level) $(level)/$(level).odb schema $$schema_$(level)";) \
 	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)); } > $(HANDOFF)/MANIFEST.txt
 
 # The top's port budgets, read back from its slow and fast views and from its
@@ -214,17 +223,17 @@ handoff-set: $(HANDOFF_FILES)
 # OpenSTA, because the router counts an output budget from the early arrival
 # at its reference register, and its netlist slacks then missed sign-off's by
 # up to 146 ps (tools/README.rst, section 8).
-HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
-HANDOFF_LIMITS    ?= signoff/kde_engine.limits.toml
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check$(if $(filter deep,$(PART)),_deep)
+HANDOFF_LIMITS    ?= signoff/$(TOP_LEVEL).limits.toml
 HANDOFF_PHY_RING  ?= 40
 
-HANDOFF_CHECK_ARGS = --limits $(HANDOFF_LIMITS) --design design.json --views $(kde_engine_HANDOFF) --top kde_engine --sta $(STA_EXE) \
+HANDOFF_CHECK_ARGS = --limits $(HANDOFF_LIMITS) --design $(PART_DESIGN) --views $($(TOP_LEVEL)_HANDOFF) --top $(TOP_LEVEL) --sta $(STA_EXE) \
   --slow-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_slow).lib \
   --typ-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_typ).lib \
   --fast-cells $(KIT_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_fast).lib \
-  --def $(kde_engine_SIGNED)/6_final.def --keep-out u_rx_phy:$(HANDOFF_PHY_RING) --phy-lef $(PHY_LEF) \
-  --libs-slow $(call handoff_libs,kde_engine,slow) --libs-typ $(call handoff_libs,kde_engine,typ) \
-  --libs-fast $(call handoff_libs,kde_engine,fast)
+  --def $($(TOP_LEVEL)_SIGNED)/6_final.def --keep-out u_rx_phy:$(HANDOFF_PHY_RING) --phy-lef $(PHY_LEF) \
+  --libs-slow $(call handoff_libs,$(TOP_LEVEL),slow) --libs-typ $(call handoff_libs,$(TOP_LEVEL),typ) \
+  --libs-fast $(call handoff_libs,$(TOP_LEVEL),fast)
 
 handoff-check:
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_CHECK_DIR)
@@ -236,7 +245,7 @@ handoff-check:
 # sign-off's conditions within the measured bounds of the views' model. The
 # views and the netlist are also compared at every budget port and corner.
 # Run after make signoff and make handoff.
-HANDOFF_SIGNOFF ?= $(kde_engine_SIGNOFF)
+HANDOFF_SIGNOFF ?= $($(TOP_LEVEL)_SIGNOFF)
 
 .PHONY: handoff-compare
 handoff-compare:
@@ -253,12 +262,17 @@ handoff-compare:
 # from build/ once the script has found both of the set's top layout. Run
 # after make handoff, then commit the documents.
 .PHONY: handoff-doc
+handoff_doc_base := doc/integration.rst doc/phy_report.rst doc/layout.png
+handoff_doc_deep := doc/integration_deep.rst doc/phy_report_deep.rst doc/layout_deep.png
+handoff_doc       = $(word $(1),$(handoff_doc_$(PART)))
+
 handoff-doc:
-	$(PYTHON) scripts/handoff_tables.py --doc doc/integration.rst --views $(kde_engine_HANDOFF) \
-	  --top kde_engine --manifest $(HANDOFF)/MANIFEST.txt --def $(kde_engine_SIGNED)/6_final.def \
+	$(PYTHON) scripts/handoff_tables.py --doc $(call handoff_doc,1) --views $($(TOP_LEVEL)_HANDOFF) \
+	  --top $(TOP_LEVEL) --partition $(PARTITION_LEVEL) --manifest $(HANDOFF)/MANIFEST.txt \
+	  --def $($(TOP_LEVEL)_SIGNED)/6_final.def \
 	  --phy-lef $(PHY_LEF) --keep-out u_rx_phy:$(HANDOFF_PHY_RING) \
-	  --chains $(kde_engine_REPORTS)/scan_chains.txt --partition-chains $(kde_partition_REPORTS)/scan_chains.txt \
-	  --signoff $(kde_engine_SIGNOFF) --partition-signoff $(kde_partition_SIGNOFF) \
-	  --phy-report $(PHY_REPORT) --picture $(kde_engine_REPORTS)/6_final.png
-	cp $(PHY_REPORT) doc/phy_report.rst
-	cp $(kde_engine_REPORTS)/6_final.png doc/layout.png
+	  --chains $($(TOP_LEVEL)_REPORTS)/scan_chains.txt --partition-chains $($(PARTITION_LEVEL)_REPORTS)/scan_chains.txt \
+	  --signoff $($(TOP_LEVEL)_SIGNOFF) --partition-signoff $($(PARTITION_LEVEL)_SIGNOFF) \
+	  --phy-report $(PHY_REPORT) --picture $($(TOP_LEVEL)_REPORTS)/6_final.png
+	cp $(PHY_REPORT) $(call handoff_doc,2)
+	cp $($(TOP_LEVEL)_REPORTS)/6_final.png $(call handoff_doc,3)

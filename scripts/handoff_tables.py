@@ -330,9 +330,9 @@ def phy_table(number, source, phy, grid, power):
     return lines + table(number, "Figures that rest on the PHY's views", ("Figure", "Value", "Source"), rows)
 
 
-def ir_paragraph(commit, layouts, partition, top):
+def ir_paragraph(commit, layouts, partition, top, names):
     return sentence(f"Sign-off's run on the layouts of the hand-off set of commit {commit} (partition layout "
-                    f"{layouts['kde_partition'][:8]}, top layout {layouts['kde_engine'][:8]}) measured "
+                    f"{layouts[names[0]][:8]}, top layout {layouts[names[1]][:8]}) measured "
                     f"{partition}% in the partition and {top}% at the top, {partition + top} points of the 2%.")[:-1]
 
 
@@ -344,6 +344,7 @@ def main():
     parser.add_argument("--doc", required=True)
     parser.add_argument("--views", required=True, help="the top's folder of the hand-off set")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--partition", default="kde_partition")
     parser.add_argument("--manifest", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--phy-lef", required=True)
@@ -359,7 +360,7 @@ def main():
     manifest = read_text(args.manifest, "the manifest")
     commit = re.search(r"^source (\S+)", manifest, re.M)
     layouts = dict(re.findall(r"^layout (\w+) 6_final\.def (\w+)$", manifest, re.M))
-    if commit is None or set(layouts) != {"kde_partition", args.top}:
+    if commit is None or set(layouts) != {args.partition, args.top}:
         raise SystemExit(f"{args.manifest} names no source commit or not both layouts")
     if commit.group(1).endswith("-dirty"):
         raise SystemExit("the hand-off set was built from a checkout with uncommitted changes")
@@ -377,7 +378,7 @@ def main():
     if pictured != ["6_final.def", layout]:
         raise SystemExit(f"{args.picture} is not a picture of the set's top layout {layout[:8]}")
     top_report = signoff_report(args.signoff, args.top, layout)
-    signoff_report(args.partition_signoff, "kde_partition", layouts["kde_partition"])
+    signoff_report(args.partition_signoff, args.partition, layouts[args.partition])
     phy = phy_figures(args.phy_report, layout)
     grid = {}
     for net in ("VDDA", "VSSA"):
@@ -396,7 +397,7 @@ def main():
         "insertion": lambda number: insertion_table(number, source, args.views, args.top),
         "chains": lambda number: chain_table(number, source, args.chains, args.partition_chains),
         "phy-figures": lambda number: phy_table(number, source, phy, grid, power),
-        "ir-drop": lambda number: ir_paragraph(commit.group(1)[:7], layouts, *drops),
+        "ir-drop": lambda number: ir_paragraph(commit.group(1)[:7], layouts, *drops, (args.partition, args.top)),
     }
 
     text = Path(args.doc).read_text()
