@@ -7,6 +7,12 @@ through a four-phase register port on sc_clk, and returns one 64-bit result
 per track on a valid/ready link on core_clk. The results are computed as the
 Specification, section 5, defines.
 
+The base (kde_engine) and the deep-bank derivative (kde_deep_engine) have the
+same ports. Their register maps differ only in the bank region, the
+pixel-map entry's start field and one STATUS bit, which section 4 gives for
+both. The derivative's map is a superset of the base's, so software written
+for the base loads either part.
+
 1 Ports
 -------
 
@@ -192,7 +198,8 @@ CTRL starts and stops the engine, as Table 8 shows.
 ~~~~~~~~~~~~~~~~~~~
 
 STATUS shows the state of the data flow, as Table 9 shows. It has no reset
-value. After power-up, before any word is stored, it reads 0x00000005.
+value. After power-up, before any word is stored, it reads 0x00000005 in the
+base and 0x0000000D in the derivative.
 
 .. table:: Table 9. STATUS
 
@@ -205,6 +212,7 @@ value. After power-up, before any word is stored, it reads 0x00000005.
                                 descriptor of the track has left the dispatcher's bus registers
    [2]     fifo_empty   R       1 when the committed read pointer equals the write pointer, so a
                                 word read ahead but not consumed still counts as present
+   [3]     deep_banks   R       0 in the base, 1 in the derivative, whose banks hold 1,024 rows
    ======  ===========  ======  ===================================================================
 
 4.3 KERNEL (0x0002)
@@ -290,33 +298,39 @@ let the count wrap from 0xFFFF to 0.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Address bits [9:0] select the pixel-map entry m = {angle bin, pixel}. Table 15
-gives an entry. Entries are read and written only while STATUS.idle is 1.
+gives an entry for both parts. The derivative's start word has 12 bits, the
+twelfth in bit 19, so an entry written with bit 19 clear addresses the same
+word in both parts. Entries are read and written only while STATUS.idle is 1.
 
 .. table:: Table 15. Pixel-map entry
 
-   ========  ==========  ======  =====  ==========================================================
-   Bits      Field       Access  Reset  Description
-   ========  ==========  ======  =====  ==========================================================
-   [10:0]    start       R/W     none   start word s of the photon's support points
-   [18:11]   count       R/W     none   support-point count c (0 to 255)
-   [31:19]   reserved    R/W     none   stored and read back, not used
-   ========  ==========  ======  =====  ==========================================================
+   ========  ==========  ======  =====  ========================================  ========================================
+   Bits      Field       Access  Reset  Base                                      Derivative
+   ========  ==========  ======  =====  ========================================  ========================================
+   [10:0]    start       R/W     none   start word s of the photon's points       bits [10:0] of the start word s
+   [18:11]   count       R/W     none   support-point count c (0 to 255)          support-point count c (0 to 255)
+   [19]      start_11    R/W     none   stored and read back, not used            bit 11 of the start word s
+   [31:20]   reserved    R/W     none   stored and read back, not used            stored and read back, not used
+   ========  ==========  ======  =====  ========================================  ========================================
 
-4.9 BANK (0x4000 to 0x5FFF)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+4.9 BANK (0x4000 to 0x5FFF, derivative 0x4000 to 0x7FFF)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Address bits [12:11] select the hypothesis h, and with it the partition, and
-bits [10:0] the word index w. Table 16 gives a bank word. Words are read and
+Address bits [12:11] select the hypothesis h, and with it the partition. The
+word index w comes from the address bits of Table 16, which also gives a bank
+word. In the base, 0x6000 to 0x7FFF lies outside the map. Words are read and
 written only while STATUS.idle is 1.
 
-.. table:: Table 16. Bank word
+.. table:: Table 16. Bank address and word
 
-   ========  ==========  ======  =====  ==========================================================
-   Bits      Field       Access  Reset  Description
-   ========  ==========  ======  =====  ==========================================================
-   [15:0]    point 2w    R/W     none   support-point time, 16-bit unsigned
-   [31:16]   point 2w+1  R/W     none   support-point time, 16-bit unsigned
-   ========  ==========  ======  =====  ==========================================================
+   ==================  ==========  ======  =====  =================================================
+   Bits                Field       Access  Reset  Description
+   ==================  ==========  ======  =====  =================================================
+   address [10:0]      w           none    none   word index bits [10:0], base w = 0 to 2,047
+   address [13]        w           none    none   derivative only: word index bit 11, w = 0 to 4,095
+   data [15:0]         point 2w    R/W     none   support-point time, 16-bit unsigned
+   data [31:16]        point 2w+1  R/W     none   support-point time, 16-bit unsigned
+   ==================  ==========  ======  =====  =================================================
 
 4.10 Access Outcomes
 ~~~~~~~~~~~~~~~~~~~~
@@ -335,6 +349,7 @@ returns.
    read of MAP or BANK                        idle       none     entry or word   0
    write of MAP or BANK                       idle       written  0               0
    MAP or BANK access                         not idle   none     0               1
+   0x6000 to 0x7FFF in the base               always     none     0               1
    any other address                          always     none     0               1
    =========================================  =========  =======  ==============  =======
 

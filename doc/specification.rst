@@ -1316,3 +1316,96 @@ each PHY pin, TopMetal2 spacing, clock-path slew where the constraints limit
 it, a scan shift simulation through all chains, and a four-state simulation in
 which no control output is unknown after reset. Figures that rest on the PHY's
 abstract are estimates until the mixed-signal team's views replace it.
+
+15 Deep-Bank Derivative
+-----------------------
+
+The deep-bank derivative holds 8,192 support points per hypothesis instead of
+4,096. Each partition's four banks are RM_IHPSG13_1P_1024x32_c2_bm_bist, so a
+bank row has 10 bits and a start word 12. The pixel map keeps its 1,024
+entries on two 512x32 macros, so a pixel and angle bin holds eight points on
+average instead of four, for bar boxes whose simulation samples the ring more
+finely. A photon of c points still takes ceil(c/8) cycles, and the dispatch
+latency stays six cycles. The macro count stays 19. Everything in sections 1
+to 14 holds for the derivative except where this section says otherwise.
+
+15.1 Levels and Names
+~~~~~~~~~~~~~~~~~~~~~
+
+Table 17 gives the derivative's levels. As in the base, the level, module and
+sign-off configuration names are equal, and the instance names, ports and
+port prefixes are the base's.
+
+.. table:: Table 17. Levels of the derivative
+
+   ===================  ==========================================  ======  =============================================
+   Level                Instances                                   Cells   Macros
+   ===================  ==========================================  ======  =============================================
+   kde_deep_engine      1 (top)                                     4,718   as kde_engine
+   kde_deep_partition   u_electron, u_pion, u_kaon, u_proton        9,220   u_bank_0 to u_bank_3 (1P 1024x32), 16 in all
+   ===================  ==========================================  ======  =============================================
+
+The derivative is elaborated from the base's source files with the macro
+KDE_DEEP_BANKS defined. The define sets BANK_ROW_WIDTH in kde_pkg to 10, from
+which WORD_ADDR_WIDTH and every width that follows the depth are derived, so
+the depth is set in one place. The same define gives the two level modules
+their names, kde_deep_partition and kde_deep_engine, and selects the bank
+wrapper kde_sram_1p1024x32 and the partition module that the top
+instantiates. A define was chosen over a parameter because a parameter cannot
+rename a module, and over a wrapper level because a wrapper puts every
+instance one level down (u_x.u_electron), which would break the layout
+scripts, the planted faults and the testbench binds, which name the base's
+paths. With the define, each compile holds one part, and the instance paths
+below each top are the base's. Synthesis, the equivalence checker, the
+testbench and sign-off read the define from each level's design description,
+so they all see the same modules. Without the define, both base levels
+synthesize to netlists equal to release 1.5's (make equiv-release).
+
+15.2 Function
+~~~~~~~~~~~~~
+
+Word w lies in bank w mod 4 at row w div 4, rows 0 to 1,023, and word indices
+wrap modulo 4,096. The derivative's register map is a superset of the base's,
+so that slow-control software written for the base loads a derivative
+correctly. Table 18 gives the parts of the map that differ; the Interface
+Specification, section 4, gives the fields.
+
+.. table:: Table 18. Address map of both parts
+
+   ===================  ===============================================  ===============================================
+   Item                 Base (kde_engine)                                Derivative (kde_deep_engine)
+   ===================  ===============================================  ===============================================
+   BANK region          0x4000 to 0x5FFF, 2,048 words a hypothesis       0x4000 to 0x7FFF, 4,096 words a hypothesis
+   bank word index      address bits [10:0]                              address bit 13, then bits [10:0]
+   hypothesis           address bits [12:11]                             address bits [12:11]
+   0x6000 to 0x7FFF     outside the map, refused with cfg_err            bank words 2,048 to 4,095
+   map entry start      bits [10:0]                                      bit 19, then bits [10:0]
+   map entry count      bits [18:11]                                     bits [18:11]
+   STATUS bit 3         0                                                1 (1,024-row banks)
+   ===================  ===============================================  ===============================================
+
+A table loaded in the base's layout, with words below 2,048 and bit 19 of
+every entry clear, gives the base's results on the derivative.
+
+15.3 Clocks
+~~~~~~~~~~~
+
+The derivative is a 115 MHz part: core_clk 8.695 ns, phy_clk 8.694 ns, sc_clk
+50 ns and 40 ns in shift, with the base's uncertainty and OCV. Its functional
+and view constraints are the base's with the core period replaced
+(scripts/deep_constraints.py, make constraints), so every bound derived from
+the core period follows it. The crossings between core_clk and phy_clk and the
+scan ports are bounded by the shorter of the two periods, here the PHY's
+8.694 ns. The 1024x32 macro gives its read data 7.25 ns after the clock at
+slow, 0.87 ns later than the 512x32, so the banks keep release 1.5's clock
+lead and the capture registers at their pins (section 10). The 125 MHz grade
+is not a target of the derivative, since it would need a lead of about 0.7 ns.
+
+15.4 Test
+~~~~~~~~~
+
+The model and the case generator take the depth and write the derivative a
+full case set of its own in tests/cases/deep, for every run of the base's
+testbench. Each case states its depth, and the testbench reads STATUS bit 3
+after reset and stops when the case's depth differs from the design's. A case
+that states no depth, as the base's cases, is a 512-row case.
