@@ -78,8 +78,9 @@ check-constraints:
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/synth.v)
 
 # No flop with a live reset may drive an SRAM's write address or data
-sram-sources: synth
-	$(foreach level,$(LEVELS),python3 scripts/check_sram_sources.py $(BUILD)/$(level)/synth/synth.v &&) true
+SRAM_LEVELS ?= $(LEVELS)
+sram-sources: $(foreach level,$(SRAM_LEVELS),$(BUILD)/$(level)/synth/synth.v)
+	$(foreach level,$(SRAM_LEVELS),python3 scripts/check_sram_sources.py $(BUILD)/$(level)/synth/synth.v &&) true
 
 place: $(PARTITION_LEVEL)-place $(TOP_LEVEL)-place
 
