@@ -2,9 +2,12 @@
 # ----------------------------------------------------------------------------
 # check_model.py : self-check of the reference model
 # ----------------------------------------------------------------------------
+import os
 import sys
 
 import kde_model as kde
+
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
 failures = []
 
@@ -212,6 +215,156 @@ engine.reset_core()
 expect("counters after core reset", [engine.read(a) for a in (kde.ADDR_LOST, kde.ADDR_RESULTS)], [0, 0])
 expect("KERNEL and FLOOR after core reset", [engine.read(a) for a in (kde.ADDR_KERNEL, kde.ADDR_FLOOR)],
        [kde.RESET_SHIFT, kde.RESET_FLOOR])
+
+
+# ----------------------------------------------------------------------------
+# Bank depth
+# ----------------------------------------------------------------------------
+BASE, DEEP = kde.BASE, kde.DEEP
+
+expect("words of 512 rows", BASE.words, 2048)
+expect("words of 1,024 rows", DEEP.words, 4096)
+expect("STATUS depth bit", (BASE.status_bits(), DEEP.status_bits()), (0, 8))
+try:
+    kde.depth(2048)
+    failures.append("banks of 2,048 rows accepted")
+except ValueError:
+    pass
+
+# Entries: start bit 11 in bit 19, reserved bits above it
+expect("deep entry at 4095", DEEP.map_entry(16, 4095), 0x000887FF)
+expect("deep fields at 4095", DEEP.map_fields(0x000887FF), (16, 4095))
+expect("base fields ignore bit 19", BASE.map_fields(0x000887FF), (16, 2047))
+expect("base entry of 16 at 100", DEEP.map_fields(BASE.map_entry(16, 100)), (16, 100))
+expect("deep reserved bits", DEEP.map_entry(0, 0, reserved=0xFFF), 0xFFF00000)
+expect("deep reserved fields", DEEP.map_fields(0xFFF00000), (0, 0))
+
+# Bank addresses: word bit 11 in address bit 13
+expect("pion word 0", (BASE.bank_address(1, 0), DEEP.bank_address(1, 0)), (0x4800, 0x4800))
+expect("deep word 2048", DEEP.bank_address(0, 2048), 0x6000)
+expect("deep word 4095", DEEP.bank_address(3, 4095), 0x7FFF)
+expect("deep place 0x7fff", DEEP.bank_place(0x7FFF), (3, 4095))
+expect("deep place 0x5800", DEEP.bank_place(0x5800), (3, 0))
+expect("deep place 0x8000", DEEP.bank_place(0x8000), None)
+expect("base place 0x6000", BASE.bank_place(0x6000), None)
+for h in range(kde.HYPOTHESES):
+    for w in (0, 2047, 2048, 4095):
+        expect("deep round trip %d/%d" % (h, w), DEEP.bank_place(DEEP.bank_address(h, w)), (h, w))
+
+engine = kde.Engine(rows=kde.DEEP_ROWS)
+engine.write(0x7FFF, 0x12345678)
+engine.write(0x4800, 0x9ABCDEF0)
+expect("deep write 0x7fff", engine.banks[3][4095], 0x12345678)
+expect("deep write 0x4800", engine.banks[1][0], 0x9ABCDEF0)
+try:
+    kde.Engine().write(0x6000, 0)
+    failures.append("base engine took a write to 0x6000")
+except ValueError:
+    pass
+
+
+# A photon that wraps at word 4,095, and one that runs from row 511 into
+# row 512, give the photon above. The base's wrap at word 2,047 does not carry
+# over: the deep part reads word 2,048 there.
+def deep_photon_engine(start, words=None):
+    if words is None:
+        words = [(start + i) % DEEP.words for i in range(3)]
+    pixel_map = [kde.map_entry(0, 0)] * kde.MAP_ENTRIES
+    pixel_map[kde.map_index(1, 5)] = DEEP.map_entry(5, start, reserved=0xFFF)
+    bank = [kde.bank_word(0, 0)] * DEEP.words
+    bank[words[0]] = kde.bank_word(4800, 4672)
+    bank[words[1]] = kde.bank_word(4736, 4619)
+    bank[words[2]] = kde.bank_word(0, 4800)
+    return kde.Engine(pixel_map, [bank] * 4, shift=8, floor=1, rows=kde.DEEP_ROWS)
+
+
+PHOTON_TRACK = kde.track_words(0x5A, 1, [200, FAR, FAR, FAR], [(5, 5000)])
+for start in (4095, 2047, 2046):
+    expect("deep photon at %d" % start, deep_photon_engine(start).run(PHOTON_TRACK), [0x5A0D8008AE00115C])
+expect("base wrap on the deep part", deep_photon_engine(2047, [2047, 0, 1]).run(PHOTON_TRACK),
+       [0x5A0D800849001092])
+
+
+# ----------------------------------------------------------------------------
+# Base tables on the deep part
+# ----------------------------------------------------------------------------
+# A locked case is in the base's layout when no map entry sets bit 19 and no
+# photon runs past word 2,047. Those give the base's results on the deep
+# part, and the others (a photon wrapping at 2,047) must not.
+def read_hex(path):
+    with open(path) as handle:
+        values = [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+    if values[0] != len(values) - 1:
+        raise ValueError("%s holds %d values, its count says %d" % (path, len(values) - 1, values[0]))
+    return values[1:]
+
+
+def read_case(folder):
+    config = [(value >> 32, value & 0xFFFFFFFF) for value in read_hex(os.path.join(folder, "config.hex"))]
+    return config, read_hex(os.path.join(folder, "words.hex")), read_hex(os.path.join(folder, "expected.hex"))
+
+
+def case_results(config, words, rows):
+    try:
+        return kde.Engine.from_config(config, rows).run(words)
+    except ValueError as error:
+        return str(error)
+
+
+def differs(got, wanted):
+    if isinstance(got, str):
+        return got
+    if len(got) != len(wanted):
+        return "%d results, expected %d" % (len(got), len(wanted))
+    for k, (result, value) in enumerate(zip(got, wanted)):
+        if result != value:
+            return "result %d is %016x, expected %016x" % (k, result, value)
+    return None
+
+
+def expect_results(name, got, wanted, same=True):
+    difference = differs(got, wanted)
+    if same and difference:
+        failures.append("%s: %s" % (name, difference))
+    if not same and not difference:
+        failures.append("%s: gives the base's results" % name)
+
+
+def base_layout(config, words):
+    pixel_map = dict((address & 0x3FF, data) for address, data in config
+                     if kde.ADDR_MAP <= address < kde.ADDR_MAP + kde.MAP_ENTRIES)
+    if any(entry & (1 << 19) for entry in pixel_map.values()):
+        return False
+    angle = 0
+    for word in words:
+        if word >> 30 == kde.TYPE_HEADER0:
+            angle = (word >> 8) & 7
+        elif word >> 30 == kde.TYPE_HIT:
+            count, start = BASE.map_fields(pixel_map[kde.map_index(angle, word >> 16)])
+            if start + (count + 1) // 2 > BASE.words:
+                return False
+    return True
+
+
+layouts = []
+for name in ("basic", "workload", "random", "short", "fullmap", "limits"):
+    config, words, expected = read_case(os.path.join(CASES, name))
+    layouts.append(base_layout(config, words))
+    expect_results("base model on base %s" % name, case_results(config, words, kde.BASE_ROWS), expected)
+    expect_results("deep model on base %s" % name, case_results(config, words, kde.DEEP_ROWS), expected,
+                   layouts[-1])
+expect("base cases in the base's layout", layouts, [True, True, False, True, False, True])
+
+# Every deep case states its depth, and the one in the base's layout gives the
+# base's results
+for name in ("basic", "workload", "random", "short", "fullmap", "limits"):
+    folder = os.path.join(CASES, "deep", name)
+    config, words, expected = read_case(folder)
+    expect("depth of deep %s" % name, read_hex(os.path.join(folder, "depth.hex")), [kde.DEEP_ROWS])
+    expect_results("deep model on deep %s" % name, case_results(config, words, kde.DEEP_ROWS), expected)
+config, words, expected = read_case(os.path.join(CASES, "deep", "short"))
+expect("deep short in the base's layout", base_layout(config, words), True)
+expect_results("deep short on the base model", case_results(config, words, kde.BASE_ROWS), expected)
 
 
 # ----------------------------------------------------------------------------

@@ -18,35 +18,44 @@ def clamp16(value):
     return max(0, min(0xFFFF, value))
 
 
-def loaded_words(start, count):
+def loaded_words(start, count, words=kde.BANK_WORDS):
     # The banks read four consecutive words per row whatever the count, so the
     # words after a short photon are read too and are loaded to keep them defined.
-    return [(start + i) % kde.BANK_WORDS for i in range(max((count + 1) // 2, 1) + 3)]
+    return [(start + i) % words for i in range(max((count + 1) // 2, 1) + 3)]
 
 
 class Case:
-    def __init__(self, name, seed, shift, floor):
+    def __init__(self, name, seed, shift, floor, rows=kde.BASE_ROWS):
         self.name = name
+        self.depth = kde.depth(rows)
         self.rng = random.Random(seed)
         self.shift = shift
         self.floor = floor
-        self.points = [[self.rng.randrange(0x10000) for _ in range(2 * kde.BANK_WORDS)] for _ in range(kde.HYPOTHESES)]
+        self.points = [[self.rng.randrange(0x10000) for _ in range(2 * self.depth.words)] for _ in range(kde.HYPOTHESES)]
         self.pixel_map = {}
+        self.reach = set()
         self.words = []
         self.tracks = []
 
     def entry(self, angle, pixel, count, start, reserved=0):
         index = kde.map_index(angle, pixel)
         assert index not in self.pixel_map
-        self.pixel_map[index] = kde.map_entry(count, start, reserved)
+        self.pixel_map[index] = self.depth.map_entry(count, start, reserved)
         return index
 
+    def fields(self, index):
+        return self.depth.map_fields(self.pixel_map[index])
+
     def entry_points(self, index, h):
-        count, start = kde.map_fields(self.pixel_map[index])
-        return [self.points[h][(2 * start + i) % (2 * kde.BANK_WORDS)] for i in range(count)]
+        count, start = self.fields(index)
+        return [self.points[h][(2 * start + i) % (2 * self.depth.words)] for i in range(count)]
 
     def set_point(self, h, word, half, time):
-        self.points[h][2 * (word % kde.BANK_WORDS) + half] = clamp16(time)
+        self.points[h][2 * (word % self.depth.words) + half] = clamp16(time)
+
+    def photon_words(self, index):
+        count, start = self.fields(index)
+        return [(start + i) % self.depth.words for i in range((count + 1) // 2)]
 
     def aimed_time(self, index, h, offsets, spread):
         points = self.entry_points(index, h)
@@ -72,17 +81,19 @@ class Case:
 
     def config(self):
         banks = [{} for _ in range(kde.HYPOTHESES)]
+        loaded = set(self.reach)
         for entry in self.pixel_map.values():
-            count, start = kde.map_fields(entry)
-            for w in loaded_words(start, count):
-                for h in range(kde.HYPOTHESES):
-                    banks[h][w] = kde.bank_word(self.points[h][2 * w], self.points[h][2 * w + 1])
-        return kde.config_load(self.shift, self.floor, self.pixel_map, banks)
+            count, start = self.depth.map_fields(entry)
+            loaded.update(loaded_words(start, count, self.depth.words))
+        for w in loaded:
+            for h in range(kde.HYPOTHESES):
+                banks[h][w] = kde.bank_word(self.points[h][2 * w], self.points[h][2 * w + 1])
+        return kde.config_load(self.shift, self.floor, self.pixel_map, banks, self.depth.rows)
 
 
 def cluster(case, index, base, delays, step, spread):
-    count, start = kde.map_fields(case.pixel_map[index])
-    for i in range(2 * len(loaded_words(start, count))):
+    count, start = case.fields(index)
+    for i in range(2 * len(loaded_words(start, count, case.depth.words))):
         for h in range(kde.HYPOTHESES):
             time = base + delays[h] + step * i + case.rng.randint(-spread, spread)
             case.set_point(h, start + i // 2, i & 1, time)
@@ -309,6 +320,249 @@ def case_limits():
 
 
 # ----------------------------------------------------------------------------
+# Deep-bank cases
+# ----------------------------------------------------------------------------
+# Each run of the bench has a case of the deep part's own, and the cases
+# together reach every row of every bank.
+ROW_BOUNDARY = 2048
+
+
+def crossing(case, index):
+    words = case.photon_words(index)
+    return ROW_BOUNDARY - 1 in words and ROW_BOUNDARY in words
+
+
+def wrapping(case, index):
+    words = case.photon_words(index)
+    return case.depth.words - 1 in words and 0 in words
+
+
+def reach_rows():
+    rows = {kde.DEEP_ROWS // 2, kde.DEEP_ROWS - 1}
+    rows |= {kde.DEEP_ROWS // 2 | (1 << bit) for bit in range(9)}
+    rows |= {(kde.DEEP_ROWS - 1) ^ (1 << bit) for bit in range(9)}
+    return sorted(rows)
+
+
+def deep_basic():
+    case = Case("basic", 21, kde.RESET_SHIFT, kde.RESET_FLOOR, kde.DEEP_ROWS)
+    rng = case.rng
+    layout = [(2, 3, 1), (2, 17, 2), (2, 42, 3), (2, 64, 5), (2, 90, 8), (2, 101, 9), (2, 127, 13),
+              (5, 0, 16), (5, 8, 17), (5, 77, 20), (5, 55, 0)]
+    delays = [0, 90, 200, 330]
+
+    # Photons from row 508 across row 511 into the upper half
+    entries = {}
+    start = 2032
+    for k, (angle, pixel, count) in enumerate(layout):
+        index = case.entry(angle, pixel, count, start)
+        cluster(case, index, 4000 + 400 * k, delays, 30, 15)
+        entries[(angle, pixel)] = index
+        start += (count + 1) // 2 + (k & 1)
+
+    # Upper rows with every row bit set and cleared, each beside the row 512
+    # below it, in every bank of every hypothesis
+    for row in reach_rows():
+        for bank in range(kde.BANKS):
+            case.reach.add(kde.BANKS * row + bank)
+            case.reach.add(kde.BANKS * (row - kde.DEEP_ROWS // 2) + bank)
+
+    plan = [
+        (0x21, 2, 0, [3, 17, 42, 64, 90]),
+        (0x22, 5, 1, [0, 55, 8, 77]),
+        (0x23, 5, 0, []),
+        (0x24, 2, 2, [101, 127, 3, 42]),
+        (0x25, 5, 3, [77, 0, 8]),
+    ]
+    for number, angle, true_hypothesis, pixels in plan:
+        offsets = near_offsets(rng, 500, 3000, 40)
+        hits = [(p, case.aimed_time(entries[(angle, p)], true_hypothesis, offsets, 20)) for p in pixels]
+        case.track(number, angle, offsets, hits)
+    assert any(crossing(case, index) for index in case.entries_hit())
+    return case
+
+
+def deep_workload():
+    case = Case("workload", 22, kde.RESET_SHIFT, kde.RESET_FLOOR, kde.DEEP_ROWS)
+    rng = case.rng
+    delays = [0, 45, 95, 150]
+    pool = 1996
+
+    # The pool spans rows 499 to 524
+    for w in range(104):
+        for half in range(2):
+            for h in range(kde.HYPOTHESES):
+                case.set_point(h, pool + w, half, 2000 + 37 * (2 * w + half) + delays[h] + rng.randint(-10, 10))
+
+    pixels = {}
+    for angle in range(8):
+        pixels[angle] = rng.sample(range(128), 8)
+        for pixel in pixels[angle]:
+            case.entry(angle, pixel, 16, pool + rng.randrange(0, 93))
+
+    for number in range(42):
+        angle = rng.randrange(8)
+        true_hypothesis = rng.randrange(kde.HYPOTHESES)
+        offsets = near_offsets(rng, 1000, 8000, 20)
+        hits = []
+        for _ in range(rng.randint(20, 60)):
+            pixel = rng.choice(pixels[angle])
+            index = kde.map_index(angle, pixel)
+            hits.append((pixel, case.aimed_time(index, true_hypothesis, offsets, 30)))
+        case.track(0x40 + number, angle, offsets, hits)
+    assert any(crossing(case, index) for index in case.entries_hit())
+    return case
+
+
+def deep_random():
+    case = Case("random", 23, 6, 0, kde.DEEP_ROWS)
+    rng = case.rng
+    words = case.depth.words
+    region_start = 1980
+    region_words = 140
+
+    # The region runs from row 495 into row 529, and photons forced to start
+    # in the last word of row 511 and the first of row 512 meet the boundary.
+    counts = [0, 1, 2, 3, 7, 8, 9, 15, 16, 17, 24, 31, 33, 64, 100, 127, 128, 200, 254, 255]
+    places = rng.sample([(a, p) for a in range(8) for p in range(1, 127)], len(counts))
+    places[counts.index(24)] = (0, 0)
+    forced_starts = {255: rng.randint(0, 8), 8: ROW_BOUNDARY - 1 - region_start, 9: ROW_BOUNDARY - region_start,
+                     17: ROW_BOUNDARY - 3 - region_start}
+
+    by_angle = {}
+    for count, (angle, pixel) in zip(counts, places):
+        span = max((count + 1) // 2, 1) + 3
+        offset = forced_starts.get(count, rng.randint(0, region_words - span))
+        reserved = rng.randrange(0x1000) if rng.randrange(2) else 0
+        index = case.entry(angle, pixel, count, region_start + offset, reserved)
+        by_angle.setdefault(angle, []).append(index)
+
+    # Extreme times in the last row, and a photon that wraps at word 4,095
+    extreme = case.entry(7, 127, 4, words - 2)
+    for h in range(kde.HYPOTHESES):
+        case.set_point(h, words - 2, 0, 0)
+        case.set_point(h, words - 2, 1, 0xFFFF)
+        case.set_point(h, words - 1, 0, 0xFFFF)
+        case.set_point(h, words - 1, 1, 0)
+    by_angle.setdefault(7, []).append(extreme)
+    wrap = case.entry(6, 127, 16, words - 2, rng.randrange(0x1000))
+    by_angle.setdefault(6, []).append(wrap)
+
+    numbers = [0, 255] + rng.sample(range(1, 255), 28)
+    angles = sorted(by_angle)
+    hit_counts = [rng.randint(1, 12) for _ in numbers]
+    hit_counts[5] = 255
+    for i in rng.sample([i for i in range(2, len(numbers)) if i != 5], 4):
+        hit_counts[i] = 0
+
+    pending = set(case.pixel_map)
+    for i, number in enumerate(numbers):
+        angle = angles[i % len(angles)]
+        fill = rng.randrange(1 << 32) if rng.randrange(2) else 0
+        true_hypothesis = rng.randrange(kde.HYPOTHESES)
+        offsets = [rng.randrange(0x4000) for _ in range(kde.HYPOTHESES)]
+        hits = []
+        for _ in range(hit_counts[i]):
+            index = rng.choice(by_angle[angle])
+            if pending & set(by_angle[angle]):
+                index = min(pending & set(by_angle[angle]))
+            pending.discard(index)
+            if rng.randrange(5) == 0:
+                time = rng.choice([0, 0xFFFF, rng.randrange(0x10000)])
+            else:
+                time = case.aimed_time(index, true_hypothesis, offsets, 40)
+            hits.append((index & 0x7F, time))
+        case.track(number, angle, offsets, hits, fill)
+
+    # The wrapping photon aimed at each of its points after the wrap
+    offsets = [rng.randrange(0x4000) for _ in range(kde.HYPOTHESES)]
+    hits = []
+    for i in range(4, 16):
+        h = i % kde.HYPOTHESES
+        hits.append((127, clamp16(offsets[h] + case.entry_points(wrap, h)[i] + rng.randint(-8, 8))))
+    case.track(0x66, 6, offsets, hits)
+
+    extremes = [(127, 0), (127, 0xFFFF), (127, 0x8000)]
+    extremes += [(index & 0x7F, rng.randrange(0x10000)) for index in sorted(pending) if index >> 7 == 7]
+    case.track(0x77, 7, [0x3FFF, 0, 0x3FFF, 0], extremes)
+    assert case.entries_hit() == set(case.pixel_map)
+    assert wrapping(case, wrap)
+    assert sum(crossing(case, index) for index in case.pixel_map) >= 3
+    return case
+
+
+def deep_short():
+    # The base's table, in the base's layout
+    return case_short()
+
+
+def deep_fullmap():
+    case = Case("fullmap", 25, 4, 2, kde.DEEP_ROWS)
+    rng = case.rng
+    words = case.depth.words
+
+    # Starts one past a row tile all 4,096 words with four-word photons that
+    # each read two rows, and the last one wraps. The kernel shift of 4 gives
+    # every point within about 128 of the hit a share, so that nearly every
+    # word read from a wrong row changes its photon's log.
+    order = list(range(kde.MAP_ENTRIES))
+    rng.shuffle(order)
+    bases = []
+    for index in range(kde.MAP_ENTRIES):
+        start = (4 * order[index] + 1) % words
+        case.entry(index >> 7, index & 0x7F, 8, start)
+        base = rng.randint(1000, 60000)
+        bases.append(base)
+        for h in range(kde.HYPOTHESES):
+            delay = rng.randint(0, 60)
+            for i in range(8):
+                case.set_point(h, start + i // 2, i & 1, base + delay + 6 * i + rng.randint(-4, 4))
+
+    for angle in range(8):
+        offsets = near_offsets(rng, 0, 4000, 10)
+        pixels = list(range(128))
+        rng.shuffle(pixels)
+        hits = [(p, clamp16(offsets[0] + bases[kde.map_index(angle, p)] + rng.randint(-20, 60))) for p in pixels]
+        case.track(0xF0 + angle, angle, offsets, hits)
+    covered = set()
+    for index in case.pixel_map:
+        covered.update(case.photon_words(index))
+    assert len(covered) == words
+    return case
+
+
+def deep_limits():
+    case = Case("limits", 26, kde.RESET_SHIFT, 0xFFFF, kde.DEEP_ROWS)
+    rng = case.rng
+    words = case.depth.words
+    peak_time = 0x4000
+
+    # 255 points at the hit time, from the last 64 words across the wrap
+    full_start = words - 64
+    full = case.entry(0, 1, 255, full_start)
+    for i in range(2 * len(loaded_words(full_start, 255, words))):
+        for h in range(kde.HYPOTHESES):
+            case.set_point(h, full_start + i // 2, i & 1, peak_time)
+    wide = case.entry(0, 2, 40, ROW_BOUNDARY - 10)
+    cluster(case, wide, 9000, [0, 20, 40, 60], 12, 6)
+    narrow = case.entry(0, 3, 8, 3000)
+    cluster(case, narrow, 12000, [0, 30, 60, 90], 10, 4)
+
+    case.track(0xA0, 0, [0, 0, 0, 0], [(1, peak_time)] * 255)
+    case.track(0xA1, 0, [48, 32, 16, 0], [(1, peak_time)] * 255)
+
+    for number, pixel in ((0xA2, 2), (0xA4, 1)):
+        offsets = near_offsets(rng, 0, 200, 30)
+        first = case.aimed_time(wide if pixel == 2 else full, 3, offsets, 10)
+        last = case.aimed_time(narrow, 1, offsets, 10)
+        case.track(number, 0, offsets, [(pixel, first), (3, last)])
+        offsets = near_offsets(rng, 0, 200, 30)
+        case.track(number + 1, 0, offsets, [(3, case.aimed_time(narrow, 2, offsets, 10))])
+    assert wrapping(case, full) and crossing(case, wide)
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 def write_hex(path, digits, values, what):
@@ -320,11 +574,17 @@ def write_hex(path, digits, values, what):
         handle.write("\n".join(lines) + "\n")
 
 
-def write_case(case, out_dir):
+def write_case(case, out_dir, rows=None):
+    """rows: the depth that the case states, none for the base's own cases."""
     config = case.config()
-    engine = kde.Engine.from_config(config)
+    engine = kde.Engine.from_config(config, rows or kde.BASE_ROWS)
     results = engine.run(case.words)
     assert not engine.track_open
+
+    # A table in the base's layout must give the base's results
+    if rows is not None and rows != case.depth.rows:
+        base = kde.Engine.from_config(config, case.depth.rows)
+        assert base.run(case.words) == results and base.evaluations == engine.evaluations
     assert [kde.split_result(r)["track"] for r in results] == case.tracks
     assert len(set(case.tracks)) == len(case.tracks)
 
@@ -335,6 +595,8 @@ def write_case(case, out_dir):
     write_hex(os.path.join(folder, "words.hex"), 8, case.words, "PHY words in arrival order")
     write_hex(os.path.join(folder, "expected.hex"), 16, results, "result words in track order")
     write_hex(os.path.join(folder, "evals.hex"), 8, [engine.evaluations], "support points scored per hypothesis")
+    if rows is not None:
+        write_hex(os.path.join(folder, "depth.hex"), 8, [rows], "bank rows")
     return len(config), len(case.words), len(results), engine.evaluations
 
 
@@ -344,11 +606,15 @@ def main():
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
     args = parser.parse_args()
 
-    print("%-10s %8s %8s %8s %8s" % ("case", "config", "words", "results", "evals"))
+    print("%-15s %8s %8s %8s %8s" % ("case", "config", "words", "results", "evals"))
     for build in (case_basic, case_workload, case_random, case_short, case_fullmap, case_limits):
         case = build()
         counts = write_case(case, args.out)
-        print("%-10s %8d %8d %8d %8d" % ((case.name,) + counts))
+        print("%-15s %8d %8d %8d %8d" % ((case.name,) + counts))
+    for build in (deep_basic, deep_workload, deep_random, deep_short, deep_fullmap, deep_limits):
+        case = build()
+        counts = write_case(case, os.path.join(args.out, "deep"), kde.DEEP_ROWS)
+        print("%-15s %8d %8d %8d %8d" % (("deep/" + case.name,) + counts))
 
 
 if __name__ == "__main__":

@@ -7,14 +7,18 @@ import math
 # Constants
 # ----------------------------------------------------------------------------
 HYPOTHESES        = 4
+BANKS             = 4
 MAP_ENTRIES       = 1024
-BANK_WORDS        = 2048
+BASE_ROWS         = 512
+DEEP_ROWS         = 1024
+BANK_WORDS        = BANKS * BASE_ROWS
 
 TYPE_HIT          = 0b00
 TYPE_LOSS         = 0b01
 TYPE_HEADER0      = 0b10
 TYPE_HEADER12     = 0b11
 
+ADDR_STATUS       = 0x0001
 ADDR_KERNEL       = 0x0002
 ADDR_FLOOR        = 0x0003
 ADDR_LOST         = 0x0005
@@ -24,6 +28,8 @@ ADDR_BANK         = 0x4000
 
 TRACK_SUM_BITS    = 21
 TRACK_SUM_MASK    = (1 << TRACK_SUM_BITS) - 1
+
+STATUS_DEEP       = 0x8
 
 RESET_SHIFT       = 8
 RESET_FLOOR       = 1
@@ -117,18 +123,74 @@ def split_result(word):
 
 
 # ----------------------------------------------------------------------------
+# Bank depth
+# ----------------------------------------------------------------------------
+class Depth:
+    """Bank rows and the register map that follows them.
+
+    The deep part's map holds the base's: start bit 11 of a map entry sits in
+    bit 19, and word bit 11 of a bank address in address bit 13.
+    """
+
+    def __init__(self, rows):
+        self.rows = rows
+        self.deep = rows == DEEP_ROWS
+        self.words = BANKS * rows
+        self.bank_end = ADDR_BANK + HYPOTHESES * self.words
+
+    def map_entry(self, count, start, reserved=0):
+        entry = ((count & 0xFF) << 11) | (start & 0x7FF)
+        if self.deep:
+            return entry | (((start >> 11) & 1) << 19) | ((reserved & 0xFFF) << 20)
+        return entry | ((reserved & 0x1FFF) << 19)
+
+    def map_fields(self, entry):
+        count = (entry >> 11) & 0xFF
+        start = entry & 0x7FF
+        if self.deep:
+            start |= ((entry >> 19) & 1) << 11
+        return count, start
+
+    def bank_address(self, h, w):
+        if not 0 <= w < self.words:
+            raise ValueError("word %d is outside banks of %d rows" % (w, self.rows))
+        return ADDR_BANK | ((w >> 11) << 13) | ((h & 3) << 11) | (w & 0x7FF)
+
+    def bank_place(self, address):
+        """Hypothesis and word of a bank address, None outside the banks."""
+        if not ADDR_BANK <= address < self.bank_end:
+            return None
+        return (address >> 11) & 3, ((address >> 13) & 1) << 11 | (address & 0x7FF)
+
+    def status_bits(self):
+        """STATUS bits that the depth sets, read-only."""
+        return STATUS_DEEP if self.deep else 0
+
+
+BASE   = Depth(BASE_ROWS)
+DEEP   = Depth(DEEP_ROWS)
+DEPTHS = {BASE_ROWS: BASE, DEEP_ROWS: DEEP}
+
+
+def depth(rows):
+    if rows not in DEPTHS:
+        raise ValueError("banks of %r rows are not built" % (rows,))
+    return DEPTHS[rows]
+
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 def map_index(angle, pixel):
     return ((angle & 7) << 7) | (pixel & 0x7F)
 
 
-def map_entry(count, start, reserved=0):
-    return ((reserved & 0x1FFF) << 19) | ((count & 0xFF) << 11) | (start & 0x7FF)
+def map_entry(count, start, reserved=0, rows=BASE_ROWS):
+    return depth(rows).map_entry(count, start, reserved)
 
 
-def map_fields(entry):
-    return (entry >> 11) & 0xFF, entry & 0x7FF
+def map_fields(entry, rows=BASE_ROWS):
+    return depth(rows).map_fields(entry)
 
 
 def bank_word(low, high):
@@ -138,9 +200,10 @@ def bank_word(low, high):
 def photon_points(bank, start, count):
     points = []
     for i in range(count):
-        word = bank[(start + i // 2) % BANK_WORDS]
+        index = (start + i // 2) % len(bank)
+        word = bank[index]
         if word is None:
-            raise ValueError("bank word %d read before it was loaded" % ((start + i // 2) % BANK_WORDS))
+            raise ValueError("bank word %d read before it was loaded" % index)
         points.append((word >> (16 * (i & 1))) & 0xFFFF)
     return points
 
@@ -194,16 +257,16 @@ def config_map(index, entry):
     return (ADDR_MAP | (index & 0x3FF), entry & 0xFFFFFFFF)
 
 
-def config_bank(h, w, data):
-    return (ADDR_BANK | ((h & 3) << 11) | (w & 0x7FF), data & 0xFFFFFFFF)
+def config_bank(h, w, data, rows=BASE_ROWS):
+    return (depth(rows).bank_address(h, w), data & 0xFFFFFFFF)
 
 
-def config_load(shift, floor, pixel_map, banks):
+def config_load(shift, floor, pixel_map, banks, rows=BASE_ROWS):
     """pixel_map: {index: entry}. banks: one {word index: data} per hypothesis."""
     entries = [config_kernel(shift), config_floor(floor)]
     entries += [config_map(index, pixel_map[index]) for index in sorted(pixel_map)]
     for h in range(HYPOTHESES):
-        entries += [config_bank(h, w, banks[h][w]) for w in sorted(banks[h])]
+        entries += [config_bank(h, w, banks[h][w], rows) for w in sorted(banks[h])]
     return entries
 
 
@@ -228,10 +291,13 @@ class Engine:
     reads them. A closed track's result waits on the link until take().
     """
 
-    def __init__(self, pixel_map=None, banks=None, shift=RESET_SHIFT, floor=RESET_FLOOR):
+    def __init__(self, pixel_map=None, banks=None, shift=RESET_SHIFT, floor=RESET_FLOOR, rows=BASE_ROWS):
+        self.depth = depth(rows)
         self.pixel_map = list(pixel_map) if pixel_map is not None else [None] * MAP_ENTRIES
         if banks is None:
-            banks = [[None] * BANK_WORDS for _ in range(HYPOTHESES)]
+            banks = [[None] * self.depth.words for _ in range(HYPOTHESES)]
+        if any(len(bank) != self.depth.words for bank in banks):
+            raise ValueError("banks of %d rows hold %d words each" % (self.depth.rows, self.depth.words))
         self.banks = [list(bank) for bank in banks]
         self.shift = shift & 0xF
         self.floor = floor & 0xFFFF
@@ -244,21 +310,22 @@ class Engine:
         self.result_count = 0
 
     @classmethod
-    def from_config(cls, entries):
-        engine = cls()
+    def from_config(cls, entries, rows=BASE_ROWS):
+        engine = cls(rows=rows)
         for entry in entries:
             engine.write(*entry)
         return engine
 
     def write(self, address, data):
+        place = self.depth.bank_place(address)
         if address == ADDR_KERNEL:
             self.shift = data & 0xF
         elif address == ADDR_FLOOR:
             self.floor = data & 0xFFFF
         elif ADDR_MAP <= address < ADDR_MAP + MAP_ENTRIES:
             self.pixel_map[address & 0x3FF] = data & 0xFFFFFFFF
-        elif ADDR_BANK <= address < ADDR_BANK + HYPOTHESES * BANK_WORDS:
-            self.banks[(address >> 11) & 3][address & 0x7FF] = data & 0xFFFFFFFF
+        elif place is not None:
+            self.banks[place[0]][place[1]] = data & 0xFFFFFFFF
         else:
             raise ValueError("config address %04x is not a load register" % address)
 
@@ -355,7 +422,7 @@ class Engine:
         entry = self.pixel_map[index]
         if entry is None:
             raise ValueError("map entry %d read before it was loaded" % index)
-        count, start = map_fields(entry)
+        count, start = self.depth.map_fields(entry)
         points = [photon_points(self.banks[h], start, count) for h in range(HYPOTHESES)]
         self.photons.append((time, list(self.offsets), points))
         self.evaluations += count

@@ -195,7 +195,13 @@ endmodule
 
 // The sign-off bench may not reach inside the design, so the simulator's gate
 // check binds this checker into every partition beside the bench.
-bind kde_partition kde_gate_check u_gate_check (
+`ifdef KDE_DEEP_BANKS
+`define KDE_GATE_CHECKED kde_deep_partition
+`else
+`define KDE_GATE_CHECKED kde_partition
+`endif
+
+bind `KDE_GATE_CHECKED kde_gate_check u_gate_check (
   .clk        (clk),
   .rst_n      (rst_n),
   .part_id    (part_id),
@@ -210,3 +216,5 @@ bind kde_partition kde_gate_check u_gate_check (
   .out_rvalid (out_rvalid),
   .gated_clk  (gated_clk)
 );
+
+`undef KDE_GATE_CHECKED

@@ -12,7 +12,7 @@ module kde_tb;
   // Constants
   // ==========================================================================
   localparam int  MAX_WORDS    = 131072;
-  localparam int  MAX_CONFIG   = 16384;
+  localparam int  MAX_CONFIG   = 32768;
   localparam int  MAX_TRACKS   = 256;
   localparam int  FIFO_LIMIT   = 224;
   localparam int  QUIET_CYCLES = 64;
@@ -23,6 +23,17 @@ module kde_tb;
   localparam real PHY_NS       = 8.694;
   localparam real DRIVE_NS     = 1.0;
   localparam real LANE_NS      = 4.0;
+  localparam int  BASE_ROWS    = 512;
+  localparam int  DEEP_ROWS    = 1024;
+
+  // Bank depth of the part under test, and the folder of its cases
+`ifdef KDE_DEEP_BANKS
+  localparam bit    DEEP_PART  = 1'b1;
+  localparam string CASE_ROOT  = "tests/cases/deep";
+`else
+  localparam bit    DEEP_PART  = 1'b0;
+  localparam string CASE_ROOT  = "tests/cases";
+`endif
 
   localparam logic [15:0] ADDR_CTRL    = 16'h0000;
   localparam logic [15:0] ADDR_STATUS  = 16'h0001;
@@ -70,7 +81,11 @@ module kde_tb;
   logic [1:0]  lane_p     = 2'b01;
   logic [1:0]  lane_n     = 2'b10;
 
+`ifdef KDE_DEEP_BANKS
+  kde_deep_engine dut (
+`else
   kde_engine dut (
+`endif
     .core_clk   (core_clk),
     .sc_clk     (sc_clk),
     .scan_clk   (scan_clk),
@@ -100,6 +115,8 @@ module kde_tb;
   // ==========================================================================
   string   test_name    = "";
   string   case_name    = "";
+  string   case_root    = CASE_ROOT;
+  string   case_dir     = "";
   int      seed         = 1;
   int      errors       = 0;
   bit      checks_on    = 1'b0;
@@ -121,6 +138,7 @@ module kde_tb;
   logic [31:0] words_mem    [0:MAX_WORDS];
   logic [63:0] expected_mem [0:MAX_TRACKS];
   logic [31:0] evals_mem    [0:1];
+  logic [31:0] depth_mem    [0:1];
 
   int        config_count = 0;
   int        word_count   = 0;
@@ -131,6 +149,8 @@ module kde_tb;
   int        case_flagged = 0;
   logic [31:0] case_kernel = 32'd8;
   logic [31:0] case_floor  = 32'd1;
+  int        case_rows    = BASE_ROWS;
+  int        design_rows  = BASE_ROWS;
 
   int        track_first  [MAX_TRACKS];
   int        track_length [MAX_TRACKS];
@@ -690,11 +710,25 @@ module kde_tb;
     int          entry;
     longint      evals;
 
-    dir = {"tests/cases/", name, "/"};
+    case_dir = {case_root, "/", name};
+    dir = {case_dir, "/"};
     if (!file_exists({dir, "config.hex"}) || !file_exists({dir, "words.hex"})
         || !file_exists({dir, "expected.hex"})) begin
       fail($sformatf("case %s is incomplete or missing", dir));
       return;
+    end
+
+    // A case that states no depth was written for banks of 512 rows
+    case_rows = BASE_ROWS;
+    if (file_exists({dir, "depth.hex"})) begin
+      depth_mem[0] = 'x;
+      depth_mem[1] = 'x;
+      $readmemh({dir, "depth.hex"}, depth_mem);
+      if (depth_mem[0] !== 32'd1 || (depth_mem[1] !== 32'(BASE_ROWS) && depth_mem[1] !== 32'(DEEP_ROWS))) begin
+        fail($sformatf("case %s states a depth of %h rows, not 512 or 1024", dir, depth_mem[1]));
+        return;
+      end
+      case_rows = int'(depth_mem[1]);
     end
     $readmemh({dir, "config.hex"}, config_mem);
     $readmemh({dir, "words.hex"}, words_mem);
@@ -793,10 +827,25 @@ module kde_tb;
     end
     if (have_evals && longint'(evals_mem[1]) != case_evals)
       fail($sformatf("evals.hex gives %0d evaluations, the map and words give %0d", evals_mem[1], case_evals));
-    note($sformatf("case %s: %0d writes, %0d words, %0d tracks, %0d evaluations",
-                   name, config_count, word_count, track_count, case_evals));
+    note($sformatf("case %s: %0d-row banks, %0d writes, %0d words, %0d tracks, %0d evaluations",
+                   case_dir, case_rows, config_count, word_count, track_count, case_evals));
     if (!case_clean)
       note("case contains words outside well-formed tracks");
+  endtask
+
+  // The design shows 1,024-row banks in STATUS bit 3. A case written for
+  // another depth loads its words at the wrong addresses, so the run stops.
+  task automatic check_depth();
+    logic [31:0] status;
+    cfg_read(ADDR_STATUS, status, 1'b0);
+    if ($isunknown(status[3])) begin
+      fail($sformatf("STATUS %h after reset does not show the bank depth", status));
+      return;
+    end
+    design_rows = status[3] ? DEEP_ROWS : BASE_ROWS;
+    if (design_rows != case_rows)
+      fail($sformatf("depth mismatch: case %s states %0d-row banks, the design shows %0d-row banks (STATUS %h)",
+                     case_dir, case_rows, design_rows, status));
   endtask
 
   // ==========================================================================
@@ -1154,8 +1203,10 @@ module kde_tb;
   task automatic check_status(input bit run, input string where);
     logic [31:0] status;
     cfg_read(ADDR_STATUS, status, 1'b0);
-    if (status[31:3] !== '0)
-      fail($sformatf("%s: STATUS %h has bits set above bit 2", where, status));
+    if (status[31:4] !== '0)
+      fail($sformatf("%s: STATUS %h has bits set above bit 3", where, status));
+    if (status[3] !== (design_rows == DEEP_ROWS))
+      fail($sformatf("%s: STATUS %h, the depth bit changed since reset", where, status));
     if (status[2] !== 1'b1)
       fail($sformatf("%s: STATUS %h does not show the FIFO empty", where, status));
     if (status[1] !== 1'b0)
@@ -1990,31 +2041,49 @@ module kde_tb;
   // ==========================================================================
   // Run: regport
   // ==========================================================================
+  function automatic int config_index(input logic [15:0] addr);
+    for (int k = 1; k <= config_count; k++)
+      if (config_mem[k][47:32] == addr)
+        return k;
+    return -1;
+  endfunction
+
   task automatic test_regport();
-    logic [15:0] unmapped[12];
+    logic [15:0] unmapped[11];
+    logic [15:0] upper_edges[2];
     logic [31:0] data;
     logic [15:0] addr;
+    logic [15:0] bank_top;
     int          loaded_entry;
     int          bank_entry;
+    int          upper_entry;
     int          partial;
+    int          index;
 
     unmapped = '{16'h0007, 16'h0008, 16'h00FF, 16'h0FFF, 16'h1400, 16'h17FF,
-                 16'h2000, 16'h3FFF, 16'h6000, 16'h8000, 16'hC002, 16'hFFFF};
+                 16'h2000, 16'h3FFF, 16'h8000, 16'hC002, 16'hFFFF};
+    upper_edges = '{16'h6000, 16'h7FFF};
+    bank_top = case_rows == DEEP_ROWS ? 16'h8000 : 16'h6000;
 
-    // Reset values
+    // Reset values, with the part's bank depth in STATUS bit 3
     expect_read(ADDR_CTRL, 32'h0);
-    expect_read(ADDR_STATUS, 32'h5);
+    expect_read(ADDR_STATUS, {28'h0, DEEP_PART, 3'b101});
     expect_read(ADDR_KERNEL, 32'h8);
     expect_read(ADDR_FLOOR, 32'h1);
     expect_read(ADDR_DROPPED, 32'h0);
     expect_read(ADDR_LOST, 32'h0);
     expect_read(ADDR_RESULTS, 32'h0);
 
-    // Unmapped addresses
+    // Unmapped addresses, with the upper bank half in 512-row banks
     foreach (unmapped[k]) begin
       expect_refused(1'b0, unmapped[k]);
       expect_refused(1'b1, unmapped[k]);
     end
+    if (case_rows == BASE_ROWS)
+      foreach (upper_edges[k]) begin
+        expect_refused(1'b0, upper_edges[k]);
+        expect_refused(1'b1, upper_edges[k]);
+      end
 
     // Register fields
     cfg_write(ADDR_KERNEL, 32'hFFFF_FFF5, 1'b0);
@@ -2039,15 +2108,30 @@ module kde_tb;
     expect_read(ADDR_KERNEL, case_kernel);
     expect_read(ADDR_FLOOR, case_floor);
 
+    // 1,024-row banks hold word bit 11 in address bit 13, up to 0x7FFF
+    if (case_rows == DEEP_ROWS)
+      foreach (upper_edges[k]) begin
+        index = config_index(upper_edges[k]);
+        if (index < 0)
+          fail($sformatf("case loads no bank word at %h", upper_edges[k]));
+        else
+          expect_read(upper_edges[k], config_mem[index][31:0]);
+      end
+
     // Aliases of the mapped ranges change nothing
     loaded_entry = -1;
     bank_entry   = -1;
+    upper_entry  = -1;
     for (int k = 1; k <= config_count; k++) begin
       if (loaded_entry < 0 && config_mem[k][47:32] >= ADDR_MAP && config_mem[k][47:32] < ADDR_MAP + 16'h0400)
         loaded_entry = k;
       if (bank_entry < 0 && config_mem[k][47:32] >= ADDR_BANK && config_mem[k][47:32] < 16'h6000)
         bank_entry = k;
+      if (upper_entry < 0 && config_mem[k][47:32] >= 16'h6000 && config_mem[k][47:32] < bank_top)
+        upper_entry = k;
     end
+    if (case_rows == DEEP_ROWS && upper_entry < 0)
+      fail("case loads no bank word from 0x6000 to 0x7FFF");
     if (loaded_entry > 0) begin
       expect_refused(1'b1, config_mem[loaded_entry][47:32] + 16'h0400);
       expect_refused(1'b1, config_mem[loaded_entry][47:32] ^ 16'h2000);
@@ -2055,9 +2139,14 @@ module kde_tb;
       expect_read(config_mem[loaded_entry][47:32], config_mem[loaded_entry][31:0]);
     end
     if (bank_entry > 0) begin
-      expect_refused(1'b1, config_mem[bank_entry][47:32] ^ 16'h2000);
+      if (case_rows == BASE_ROWS)
+        expect_refused(1'b1, config_mem[bank_entry][47:32] ^ 16'h2000);
       expect_refused(1'b1, config_mem[bank_entry][47:32] | 16'h8000);
       expect_read(config_mem[bank_entry][47:32], config_mem[bank_entry][31:0]);
+    end
+    if (upper_entry > 0) begin
+      expect_refused(1'b1, config_mem[upper_entry][47:32] | 16'h8000);
+      expect_read(config_mem[upper_entry][47:32], config_mem[upper_entry][31:0]);
     end
     expect_refused(1'b1, ADDR_KERNEL | 16'h0400);
     expect_refused(1'b1, ADDR_FLOOR | 16'h8000);
@@ -2084,7 +2173,7 @@ module kde_tb;
     wait_fed(10000);
     wait_cycles(100);
     if (track_hits[0] >= 2)
-      expect_read(ADDR_STATUS, 32'h6);
+      expect_read(ADDR_STATUS, {28'h0, DEEP_PART, 3'b110});
 
     // Map and bank accesses are refused while running
     push_tracks(track_count);
@@ -2099,6 +2188,10 @@ module kde_tb;
       expect_refused(1'b1, config_mem[bank_entry][47:32]);
       expect_refused(1'b0, config_mem[bank_entry][47:32]);
     end
+    if (upper_entry > 0) begin
+      expect_refused(1'b1, config_mem[upper_entry][47:32]);
+      expect_refused(1'b0, config_mem[upper_entry][47:32]);
+    end
     expect_refused(1'b1, ADDR_MAP + 16'(spare_entry));
     wait_quiet(400000);
 
@@ -2109,6 +2202,8 @@ module kde_tb;
       expect_read(config_mem[loaded_entry][47:32], config_mem[loaded_entry][31:0]);
     if (bank_entry > 0)
       expect_read(config_mem[bank_entry][47:32], config_mem[bank_entry][31:0]);
+    if (upper_entry > 0)
+      expect_read(config_mem[upper_entry][47:32], config_mem[upper_entry][31:0]);
     expect_read(ADDR_MAP + 16'(spare_entry), 32'hFFF8_0000);
     final_checks(1'b0, case_flagged == 0);
   endtask
@@ -2116,14 +2211,17 @@ module kde_tb;
   // ==========================================================================
   // Run: fullmap
   // ==========================================================================
+  // Entries of four points fill 512-row banks, of eight points 1,024-row ones
   task automatic test_fullmap();
     int loaded;
+    int points;
     loaded = 0;
+    points = case_rows / 128;
     for (int m = 0; m < 1024; m++)
-      if (map_loaded[m] && map_count[m] == 4)
+      if (map_loaded[m] && map_count[m] == points)
         loaded++;
     if (loaded != 1024)
-      fail($sformatf("fullmap case loads %0d map entries of 4 points, not 1024", loaded));
+      fail($sformatf("fullmap case loads %0d map entries of %0d points, not 1024", loaded, points));
     ready_mode = READY_HIGH;
     cfg_write(ADDR_CTRL, 32'h3, 1'b0);
     run_all_tracks(400000);
@@ -2315,10 +2413,11 @@ module kde_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("sc_ns=%f", sc_period));
     sc_period_in_use = sc_period;
-    note($sformatf("test %s, case %s, seed %0d, core %0.3f ns, phy %0.5f ns, sc %0.1f ns",
-                   test_name, case_name, seed, core_period, phy_period_ns, sc_period));
+    note($sformatf("test %s, case %s/%s, seed %0d, core %0.3f ns, phy %0.5f ns, sc %0.1f ns",
+                   test_name, case_root, case_name, seed, core_period, phy_period_ns, sc_period));
 
     fork
       begin
@@ -2330,6 +2429,8 @@ module kde_tb;
 
     power_up();
     load_case(case_name);
+    if (errors == 0)
+      check_depth();
     if (errors == 0) begin
       begin_pass();
       waiting_for = "configuration";

@@ -29,6 +29,12 @@ module kde_xcheck_tb;
   localparam logic [15:0] ADDR_FLOOR   = 16'h0003;
   localparam logic [15:0] ADDR_RESULTS = 16'h0006;
 
+`ifdef KDE_DEEP_BANKS
+  localparam string CASE_ROOT = "tests/cases/deep";
+`else
+  localparam string CASE_ROOT = "tests/cases";
+`endif
+
   // ==========================================================================
   // Ports of the engine
   // ==========================================================================
@@ -55,7 +61,11 @@ module kde_xcheck_tb;
   logic [1:0]  lane_p     = 2'b01;
   logic [1:0]  lane_n     = 2'b10;
 
+`ifdef KDE_DEEP_BANKS
+  kde_deep_engine dut (
+`else
   kde_engine dut (
+`endif
     .core_clk   (core_clk),
     .sc_clk     (sc_clk),
     .scan_clk   (scan_clk),
@@ -84,6 +94,7 @@ module kde_xcheck_tb;
   // Run state
   // ==========================================================================
   string       case_name    = "basic";
+  string       case_root    = CASE_ROOT;
   int          errors       = 0;
   bit          checking     = 1'b0;
   longint      edges        = 0;
@@ -247,7 +258,8 @@ module kde_xcheck_tb;
 
     // Case files
     void'($value$plusargs("case=%s", case_name));
-    dir = {"tests/cases/", case_name, "/"};
+    void'($value$plusargs("cases=%s", case_root));
+    dir = {case_root, "/", case_name, "/"};
     $readmemh({dir, "config.hex"}, config_mem);
     $readmemh({dir, "words.hex"}, words_mem);
     $readmemh({dir, "expected.hex"}, expected_mem);
@@ -272,7 +284,7 @@ module kde_xcheck_tb;
     sc_rst_n   = 1'b1;
     checking   = 1'b1;
     res_ready  = 1'b1;
-    $display("[%0.3f ns] resets released, case %s", $realtime, case_name);
+    $display("[%0.3f ns] resets released, case %s/%s", $realtime, case_root, case_name);
 
     // One write and its read-back
     cfg_write(ADDR_FLOOR, 32'h0000_5A3C);
