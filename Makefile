@@ -51,7 +51,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all model check-model constraints check-constraints sram-sources synth bench mutants early place check layout handoff signoff release ci ci-flow clean
+.PHONY: all model check-model constraints check-constraints ci-deep-sim sram-sources synth bench mutants early place check layout handoff signoff release ci ci-flow clean
 
 all: handoff
 
@@ -155,7 +155,12 @@ early: $(foreach part,$(PARTS),$($(part)_PARTITION)-place $(BUILD)/$($(part)_TOP
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: check-model check-constraints sram-sources equiv-release xcheck random-start gate-check bench bench-115 mutants ci-flow early
+ci: check-model check-constraints sram-sources equiv-release xcheck random-start gate-check ci-deep-sim \
+    bench bench-115 mutants ci-flow early
+
+# The four-state, random-start and gated-clock simulations of the derivative
+ci-deep-sim:
+	$(MAKE) --no-print-directory xcheck random-start gate-check PART=deep
 
 # Each partition through global placement, its placement gate and floorplan
 # check, and the proof that its placed netlist equals the RTL; the proof that

@@ -26,3 +26,26 @@ lib  = { slow = "$partition/views/kde_deep_partition_slow.lib", typical = "$part
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+# Each fault must make one of the project's own checks fail on the
+# derivative. Those that damage a copy of the layout run only with --release.
+[[fault]]
+name    = "queue_count_reset"
+patch   = "tests/faults/queue_count_reset.patch"
+command = "make xcheck PART=deep"
+says    = "res_valid is x"
+
+[[fault]]
+name    = "fifo_address_reset"
+patch   = "tests/faults/fifo_address_reset.patch"
+command = "make sram-sources SRAM_LEVELS=kde_deep_engine"
+says    = "write pins reach u_hit_fifo.wr_addr_q["
+
+[[fault]]
+name    = "case_depth_mismatch"
+patch   = "tests/faults/case_depth_mismatch.patch"
+command = "make gate-check PART=deep"
+says    = "depth mismatch: case tests/cases/basic states 512-row banks"

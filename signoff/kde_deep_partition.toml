@@ -69,3 +69,14 @@ load_ff    = 20
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan flops and chains are inserted after the floorplan"
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+# Each fault must make one of the project's own checks fail on the
+# derivative. Those that damage a copy of the layout run only with --release.
+[[fault]]
+name    = "bank_address_reset"
+patch   = "tests/faults/bank_address_reset.patch"
+command = "make sram-sources SRAM_LEVELS=kde_deep_partition"
+says    = "write pins reach addr_q["
