@@ -580,7 +580,12 @@ module kde_tb;
   // ==========================================================================
   // A transfer is abandoned when sc_rst_n is asserted, as a master reset with
   // the port would do. A new transfer waits for the reset to end and starts
-  // in the first sc_clk cycle after it.
+  // in the first sc_clk cycle after it. With cfg_chain set, a transfer that
+  // follows another raises cfg_req just after the edge at which cfg_ack was
+  // seen at 0, one cycle earlier than otherwise.
+  bit      cfg_chain     = 1'b0;
+  realtime cfg_free_edge = -1.0;
+
   task automatic cfg_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic err, output bit aborted);
     int waited;
@@ -589,7 +594,8 @@ module kde_tb;
     aborted = 1'b0;
     while (sc_rst_n !== 1'b1)
       @(posedge sc_rst_n);
-    @(posedge sc_clk);
+    if (!cfg_chain || cfg_free_edge != $realtime)
+      @(posedge sc_clk);
     #(DRIVE_NS);
     if (sc_rst_n !== 1'b1) begin
       aborted = 1'b1;
@@ -629,8 +635,12 @@ module kde_tb;
     waited  = 0;
     forever begin
       @(posedge sc_clk or negedge sc_rst_n);
-      if (sc_rst_n !== 1'b1 || cfg_ack === 1'b0)
+      if (sc_rst_n !== 1'b1)
         break;
+      if (cfg_ack === 1'b0) begin
+        cfg_free_edge = $realtime;
+        break;
+      end
       waited++;
       if (waited > CFG_TIMEOUT) begin
         fail($sformatf("cfg_ack stuck high after address %h", addr));
@@ -2048,6 +2058,50 @@ module kde_tb;
     return -1;
   endfunction
 
+  // Every row of the upper bank half
+  function automatic logic [15:0] bank_address(input int hypothesis, input int word);
+    return {2'b01, 1'(word >> 11), 2'(hypothesis), 11'(word)};
+  endfunction
+
+  function automatic logic [31:0] sweep_value(input int hypothesis, input int word);
+    return {4'hC, 2'(hypothesis), 12'(word), ~2'(hypothesis), ~12'(word)};
+  endfunction
+
+  // The lower rows are written after the upper ones and before these are
+  // read back, so that an address bit lost between the halves shows in the
+  // read. The case is loaded over both afterwards.
+  task automatic sweep_upper_rows();
+    logic [31:0] data;
+    int          wrong;
+    int          upper;
+    upper = case_rows * kde_pkg::BANKS / 2;
+    wrong = 0;
+    cfg_chain = 1'b1;
+    for (int h = 0; h < kde_pkg::HYPOTHESES; h++)
+      for (int w = upper; w < 2 * upper; w++)
+        cfg_write(bank_address(h, w), sweep_value(h, w), 1'b0);
+    for (int h = 0; h < kde_pkg::HYPOTHESES; h++)
+      for (int w = 0; w < upper; w++)
+        cfg_write(bank_address(h, w), sweep_value(h, w), 1'b0);
+
+    for (int h = 0; h < kde_pkg::HYPOTHESES; h++)
+      for (int w = upper; w < 2 * upper; w++) begin
+        cfg_read(bank_address(h, w), data, 1'b0);
+        if (data !== sweep_value(h, w)) begin
+          wrong++;
+          if (wrong <= 4)
+            fail($sformatf("sweep of hypothesis %0d word %0d at %h (bank %0d row %0d): expected %h, got %h",
+                           h, w, bank_address(h, w), w % kde_pkg::BANKS, w / kde_pkg::BANKS,
+                           sweep_value(h, w), data));
+        end
+      end
+    cfg_chain = 1'b0;
+    if (wrong > 4)
+      fail($sformatf("sweep read %0d of %0d upper words wrong", wrong, kde_pkg::HYPOTHESES * upper));
+    note($sformatf("swept rows %0d to %0d of %0d banks in %0d hypotheses, %0d words wrong",
+                   case_rows / 2, case_rows - 1, kde_pkg::BANKS, kde_pkg::HYPOTHESES, wrong));
+  endtask
+
   task automatic test_regport();
     logic [15:0] unmapped[11];
     logic [15:0] upper_edges[2];
@@ -2094,6 +2148,9 @@ module kde_tb;
     expect_read(ADDR_CTRL, 32'h0);
     cfg_write(ADDR_CTRL, 32'h0000_0002, 1'b0);
     expect_read(ADDR_CTRL, 32'h2);
+
+    if (case_rows == DEEP_ROWS)
+      sweep_upper_rows();
 
     // Load and read back everything
     load_configuration();
@@ -2393,6 +2450,9 @@ module kde_tb;
     // limits counts RESULTS past 0xFFFF in 3.2 ms
     if (test_name == "limits")
       watchdog_ns = 5000000;
+    // regport sweeps the upper half of 1,024-row banks in some 9 ms
+    if (test_name == "regport" && DEEP_PART)
+      watchdog_ns = 20000000;
     sc_period = SC_FAST_NS;
     case (test_name)
       "workload": phy_period_ns = PHY_NS / 1.0001;
