@@ -54,18 +54,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_electron",
     "plusargs": [
-      "+test=workload +cases=tests/cases/deep",
-      "+test=random +seed=1 +cases=tests/cases/deep",
-      "+test=regport +cases=tests/cases/deep",
-      "+test=backpressure +cases=tests/cases/deep",
-      "+test=stall +cases=tests/cases/deep",
-      "+test=overflow +cases=tests/cases/deep",
-      "+test=reset_core +cases=tests/cases/deep",
-      "+test=reset_phy +cases=tests/cases/deep",
-      "+test=reset_sc +cases=tests/cases/deep",
-      "+test=reset_all +cases=tests/cases/deep",
-      "+test=fullmap +cases=tests/cases/deep",
-      "+test=limits +cases=tests/cases/deep"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=regport",
+      "+test=backpressure",
+      "+test=stall",
+      "+test=overflow",
+      "+test=reset_core",
+      "+test=reset_phy",
+      "+test=reset_sc",
+      "+test=reset_all",
+      "+test=fullmap",
+      "+test=limits"
     ],
     "defines": [
       "KDE_DEEP_BANKS"

@@ -85,8 +85,9 @@ $$($(1)_STAMPS)/5_1_grt:               $$(FLOW_DIR)/common/pre_global_route.tcl 
 $$($(1)_STAMPS)/5_2_route:             $$(wildcard $$($(1)_LEVEL_DIR)/antennas.tcl)
 
 # Scripts shared with another level count for every stage
+# A bank arrangement given on make's command line counts as a setting.
 $$($(1)_HOOKS): $$($(1)_SHARED) FORCE
-	$$(call content_stamp,rm -f $$($(1)_RESULTS)/$$(@F).odb)
+	$$(call content_stamp,rm -f $$($(1)_RESULTS)/$$(@F).odb,$$(BANK_ARRANGEMENT))
 
 .PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
 $(1)-floorplan: $$($(1)_INPUTS) $$($(1)_HOOKS) $$($(1)_BLOCKS)
