@@ -14,3 +14,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../kde_engine/config.mk
 export DESIGN_NAME         = kde_deep_engine
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/kde_deep_engine/synth/synth.v
 export SDC_FILE            = $(PROJECT_DIR)/constraints/kde_deep_engine.func.sdc
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The core reset synchronizer stands beside core_rst_n, as global placement
+# left it in the base strip
+export PIN_CELLS_TCL         = $(LEVEL_DIR)/pin_cells.tcl
+export RESET_SYNC_BESIDE_PIN = core_rst_n:u_core_reset_sync*
