@@ -49,3 +49,56 @@ name    = "case_depth_mismatch"
 patch   = "tests/faults/case_depth_mismatch.patch"
 command = "make gate-check PART=deep"
 says    = "depth mismatch: case tests/cases/basic states 512-row banks"
+
+[[fault]]
+name    = "clock_leaf_detour"
+build   = "python3 tests/faults/plant.py spef-net build/parasitics/kde_deep_engine clknet_leaf_9_core_clk 20"
+command = "make clock-spread PART=deep"
+says    = "FAIL  core_clk spread over 0.20 ns at slow"
+release = true
+needs   = ["build/kde_deep_partition/results/ihp-sg13g2/kde_deep_partition/base/6_final.v",
+           "build/kde_deep_partition/results/ihp-sg13g2/kde_deep_partition/base/6_final.def",
+           "build/kde_deep_engine/results/ihp-sg13g2/kde_deep_engine/base/6_final.v",
+           "build/kde_deep_engine/results/ihp-sg13g2/kde_deep_engine/base/6_final.def",
+           "build/parasitics/kde_deep_partition/slow_1p08V_125C.spef", "build/parasitics/kde_deep_partition/fast_1p32V_m40C.spef",
+           "build/parasitics/kde_deep_engine/slow_1p08V_125C.spef", "build/parasitics/kde_deep_engine/fast_1p32V_m40C.spef"]
+
+[[fault]]
+name    = "strap_off_track"
+build   = "python3 tests/faults/plant.py def-stripe build/kde_deep_engine/results/ihp-sg13g2/kde_deep_engine/base/6_final.def VDD TopMetal2 12 1000 438.78 1060 438.78"
+command = "make tm2-spacing PART=deep"
+says    = "TM2.bR: 1 pairs under 5.0 um"
+release = true
+needs   = ["build/kde_deep_engine/results/ihp-sg13g2/kde_deep_engine/base/6_final.def"]
+
+[[fault]]
+name    = "analog_feed_narrow"
+build   = "python3 tests/faults/plant.py def-width build/kde_deep_engine/results/ihp-sg13g2/kde_deep_engine/base/6_final.def VDDA TopMetal2 1"
+command = "make flat-timing phy-report PART=deep"
+says    = "PHY interface: VDDA drop"
+release = true
+needs   = ["build/kde_deep_partition/results/ihp-sg13g2/kde_deep_partition/base/6_final.v",
+           "build/kde_deep_partition/results/ihp-sg13g2/kde_deep_partition/base/6_final.def",
+           "build/kde_deep_engine/results/ihp-sg13g2/kde_deep_engine/base/6_final.v",
+           "build/kde_deep_engine/results/ihp-sg13g2/kde_deep_engine/base/6_final.def",
+           "build/parasitics/kde_deep_partition/slow_1p08V_125C.spef", "build/parasitics/kde_deep_partition/fast_1p32V_m40C.spef",
+           "build/parasitics/kde_deep_engine/slow_1p08V_125C.spef", "build/parasitics/kde_deep_engine/fast_1p32V_m40C.spef"]
+
+[[fault]]
+name    = "buffer_in_ring"
+build   = "python3 tests/faults/plant.py def-component build/kde_deep_engine/results/ihp-sg13g2/kde_deep_engine/base/3_place.def 'u_capture.word_valid_q$_DFF_PN0_' 520.8 669.06"
+command = "make kde_deep_engine-check"
+says    = "no cell in the PHY and its 40 um ring (1 found)"
+release = true
+needs   = ["build/kde_deep_partition/results/ihp-sg13g2/kde_deep_partition/base/3_place.def",
+           "build/kde_deep_partition/synth/synth.v",
+           "build/kde_deep_engine/results/ihp-sg13g2/kde_deep_engine/base/3_place.def"]
+
+[[fault]]
+name    = "wire_through_ring"
+build   = "python3 tests/faults/plant.py def-wire build/kde_deep_engine/results/ihp-sg13g2/kde_deep_engine/base/6_final.def core_rst_n Metal3 500 700 560 700"
+command = "make ring-routes PART=deep"
+says    = "FAIL  wire shapes of other nets in the PHY and its 40 um ring below TopMetal2: 1"
+release = true
+needs   = ["build/kde_deep_partition/results/ihp-sg13g2/kde_deep_partition/base/views/kde_deep_partition.lef",
+           "build/kde_deep_engine/results/ihp-sg13g2/kde_deep_engine/base/6_final.def"]
