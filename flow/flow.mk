@@ -147,7 +147,7 @@ $(1)-gate: $(1)-place
 .PHONY: $(1)-check
 $(1)-check:
 	LAYOUT_LEVEL=$(1) LAYOUT_ROLE=$$($(1)_ROLE) LAYOUT_PARTITION=$$($(1)_PARTITION) \
-	  LAYOUT_CONFIG=$$(FLOW_DIR)/$(1)/config.mk \
+	  LAYOUT_CONFIG=$$(FLOW_DIR)/$(1)/config.mk LAYOUT_SCRIPTS=$$($(1)_LEVEL_DIR) \
 	  LAYOUT_DEF=$$($(1)_PLACED_DEF) LAYOUT_SDC=$$($(1)_RESULTS)/3_place.sdc \
 	  PARTITION_CHAINS=$$($$($(1)_PARTITION)_REPORTS)/scan_chains.txt \
 	  LAYOUT_NETLIST=$$(abspath $$(BUILD)/$(1)/synth/synth.v) \

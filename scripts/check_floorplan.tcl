@@ -36,7 +36,7 @@ proc box_um { box } {
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-foreach name {LAYOUT_LEVEL LAYOUT_ROLE LAYOUT_PARTITION LAYOUT_CONFIG LAYOUT_DEF LAYOUT_SDC LAYOUT_NETLIST LAYOUT_CHAINS TECH_LEF SC_LEF SLOW_LIB_FILES} {
+foreach name {LAYOUT_LEVEL LAYOUT_ROLE LAYOUT_PARTITION LAYOUT_CONFIG LAYOUT_SCRIPTS LAYOUT_DEF LAYOUT_SDC LAYOUT_NETLIST LAYOUT_CHAINS TECH_LEF SC_LEF SLOW_LIB_FILES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
@@ -710,7 +710,7 @@ if {$role eq "top"} {
   }
   set north_channel [expr {$core_y1 - $row_y1}]
   set south_channel [expr {$row_y0 - $core_y0}]
-  source [file join [file dirname $::env(LAYOUT_CONFIG)] channels.tcl]
+  source [file join $::env(LAYOUT_SCRIPTS) channels.tcl]
   check {abs($north_channel - $north) < 0.01} \
     [format "north channel is %.2f um, as derived for %d wires (%.2f)" $north_channel $north_wires $north]
   check {abs($south_channel - $south) < 0.01} \

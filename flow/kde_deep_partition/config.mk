@@ -43,9 +43,6 @@ export CORE_SIZE_UTILIZATION_MAX = 53
 export CORE_MARGIN          = 2.0
 export MACRO_PLACE_HALO     = 5 5
 export BANK_MOUTH           = 15
-# Each bank's two lanes in an inclusive region beyond its mouth, at this fill
-export LANE_NAME            = g_lane
-export LANE_FILL            = 71
 
 export PRE_FLOORPLAN_TCL    = $(LEVEL_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(COMMON_DIR)/scan_replace.tcl

@@ -92,8 +92,3 @@ foreach index {0 1 2 3} {
   }
   create_blockage -region $region -max_density 50
 }
-
-# ----------------------------------------------------------------------------
-# Lane regions
-# ----------------------------------------------------------------------------
-source [file join [file dirname [info script]] lanes.tcl]
