@@ -85,12 +85,12 @@ $(kde_engine_FINAL_DEF): kde_engine-final
 # Release 1.3's decode tree of the RESULTS counter, placed by the library's
 # spare choice on a routed top that is only read. It fails where the counter
 # or enough free spares are missing, or the farthest gate lies beyond the
-# spare reach (specification, section 9.4).
-ECO_SPARE_DB       ?= $(kde_engine_SIGNED)/6_final.odb
+# spare reach (specification, section 9.4). PART names the top.
+ECO_SPARE_DB       ?= $($(TOP_LEVEL)_SIGNED)/6_final.odb
 ECO_COUNTER        ?= u_regport_core.result_count_q
 ECO_CLUSTERS_FIRST ?= register_port
 ECO_REACH          ?= 200
-ECO_SPARE_REPORT   ?= $(kde_engine_ECO_REPORTS)/spare_choice.txt
+ECO_SPARE_REPORT   ?= $($(TOP_LEVEL)_WORK)/reports/$(LAYOUT_KIT)/$(TOP_LEVEL)/eco/spare_choice.txt
 
 .PHONY: eco-spare-choice
 eco-spare-choice:
