@@ -136,8 +136,8 @@ equivalence checker named in tools/README.rst, which also holds every command
 line that names them. The open tools on the machine do the rest: OpenROAD and
 its flow scripts, Yosys, Verilator, KLayout and Magic. The `signoff` command
 is the project's sign-off, configured in signoff/ for each level, and
-`signoff lock` holds the limits in signoff/*.limits.toml and the bench in tb/
-to the specification's.
+`signoff lock` holds the limits in signoff/*.limits.toml and the base's cases
+in tests/cases to the specification's.
 
 ## Building and testing
 
@@ -145,26 +145,32 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks the reference model, runs the four-state and random-start
-simulations and the gated-clock check, runs the testbench and the mutant
-check of both levels through the sign-off command, runs the testbench on the
-RTL at the 115 MHz grade's period, takes the partition
+It checks the reference model and the derivative's derived constraints,
+runs the SRAM source check on all four levels, proves the base's synthesized
+netlists equal to release 1.5's, runs the four-state and random-start
+simulations and the gated-clock check of both parts, runs the testbench and
+the mutant check of all four levels through the sign-off command, runs the
+base's testbench at the 115 MHz grade's period, takes each partition
 through global placement with its placement gate, floorplan check and
-equivalence proof, and runs the early sign-off of both levels. Other
-targets:
+equivalence proof, proves each top's synthesized netlist equal to its RTL,
+and runs the early sign-off of all four levels. Layout, checks and hand-off
+serve one part at a time, the base unless PART=deep names the derivative
+(kde_deep_partition and kde_deep_engine). Other targets:
 
 | target | result |
 |---|---|
-| make model | regenerates tests/cases from model/gen_cases.py and checks the model |
-| make synth | synthesized netlists of both levels |
-| make place | both levels through placement |
-| make kde_partition-final kde_partition-abstract kde_engine-final | both levels to GDS, and the partition's abstract and timing views |
+| make model | regenerates tests/cases (the base's set and tests/cases/deep) from model/gen_cases.py and checks the model |
+| make constraints | writes the derivative's constraints from the base's (scripts/deep_constraints.py); make check-constraints compares them |
+| make synth | synthesized netlists of all four levels |
+| make equiv-release | the base's synthesized netlists proved equal to those of release 1.5's sources (EQ_RELEASE names another commit) |
+| make place | the part's two levels through placement |
+| make kde_partition-final kde_partition-abstract kde_engine-final | the base's levels to GDS, and the partition's abstract and timing views; kde_deep_partition and kde_deep_engine likewise |
 | make kde_partition-grt, make kde_engine-grt | a level through global routing, to judge a floorplan before detailed routing |
-| make signoff | every level rebuilt to GDS, the whole sign-off of the partition and the top, the floorplan checks, make final-checks (writing the PHY report to build/checks/phy_report.rst) and the four-state simulation; with SIGNOFF_RECORD=--record both runs write their figures to runs/signoff.csv |
-| make release | make signoff, then `signoff run --release` of both levels with every planted fault, and the top's picture in build/ |
-| make handoff | the hand-off set in build/handoff, its read-back check and the read-back of both routed databases (doc/integration.rst names every file) |
+| make signoff | the part's levels rebuilt to GDS, the whole sign-off of the partition and the top, the floorplan checks, make final-checks (writing the PHY report to build/checks/phy_report.rst, build/checks_deep/ for the derivative) and the four-state simulation; with SIGNOFF_RECORD=--record both runs write their figures to runs/signoff.csv |
+| make release | make signoff of both parts, then `signoff run --release` of all four levels with every planted fault, the base's testbench at 8.695 ns, and both tops' pictures in build/ |
+| make handoff | the part's hand-off set in build/handoff (build/handoff_deep), its read-back check and the read-back of both routed databases (doc/integration.rst and doc/integration_deep.rst name every file) |
 | make handoff-compare | after make signoff and make handoff: the set's netlist, SPEF and port slacks (netlist and views) against the top's sign-off run |
-| make handoff-doc | the generated tables and IR-drop figures of doc/integration.rst, from the hand-off set and sign-off's run on its layouts, and doc/phy_report.rst and doc/layout.png copied from build/ |
+| make handoff-doc | the generated tables and IR-drop figures of the part's integration notes, from the hand-off set and sign-off's run on its layouts, and its PHY report and picture copied from build/ (doc/phy_report.rst and doc/layout.png; doc/phy_report_deep.rst and doc/layout_deep.png) |
 | make final-checks | the checks of the routed layouts that make signoff runs after sign-off: flat timing, clock spread, TopMetal2 spacing, the ring routes, the stricter antenna deck, the scan shift, the spare cells, the data-path slew, the spare-choice dry run and the PHY report |
 | make data-slew | the worst data-path slew of each routed level at slow, against 0.75 ns |
 | make clock-spread | core_clk's late arrival over every flop of both levels, against 0.20 ns |
@@ -172,12 +178,13 @@ targets:
 | make spare-table SPARE_DOC=doc/integration.rst | the tables of spare clusters, from the routed databases, into the integration notes |
 | make eco-spare-choice | dry run of the change library's spare choice: release 1.3's decode tree at the RESULTS counter placed on the routed top, which is only read; fails beyond the 200 um spare reach |
 | make kde_engine-eco ECO_CHANGE=eco/NAME.tcl ECO_START_SHA=HASH | a metal-only change of the routed top by a change script on eco/eco_lib.tcl, only if the start's final DEF has that hash; the eco variant to GDS with the slack of the changed paths before and after, signed off with signoff/kde_engine_eco.toml (specification, section 9.5) |
-| make gate-check | the testbench's runs of design.json with a checker of each partition's gated datapath clock |
+| make gate-check | the testbench's runs of the part's design description with a checker of each partition's gated datapath clock |
 | make bench-115 | the testbench's runs of design.json on the RTL with core_clk at 8.695 ns, the 115 MHz grade, which the release must also serve (BENCH_ALT_PERIOD_NS sets another period) |
 
-A release runs make release, make handoff, make handoff-compare, make
-spare-table SPARE_DOC=doc/integration.rst and make handoff-doc in that order,
-in one clean checkout. Only the last two write into the checkout, and both
+A release runs make release, then for each part make handoff, make
+handoff-compare, make spare-table SPARE_DOC=doc/integration.rst (or
+doc/integration_deep.rst) and make handoff-doc, with PART=deep for the
+derivative, in one clean checkout. Only the last two write into the checkout, and both
 refuse a set or a checkout with uncommitted changes, so that the documents
 name the commit that the layouts were built from.
 
