@@ -1409,3 +1409,37 @@ full case set of its own in tests/cases/deep, for every run of the base's
 testbench. Each case states its depth, and the testbench reads STATUS bit 3
 after reset and stops when the case's depth differs from the design's. A case
 that states no depth, as the base's cases, is a 512-row case.
+
+15.5 Floorplan
+~~~~~~~~~~~~~~
+
+The partition keeps the base's pinwheel: one 1024x32 bank along each edge,
+turned alternately so that every pin edge faces the cross-shaped logic, the
+capture registers at the DOUT pins and the clock gate beside clk. At 52%
+starting utilization (52.10%) the core is 892.80 x 892.08 um and the die
+897.60 x 899.64 um (807,517 um2, within 835,000 um2). Two columns of two and
+a central spine were judged against it at global route and overflowed on
+four and two and a half times as many edges, with less setup slack. Guides
+that held each bank's lanes in front of it made the layout fail its margins,
+so the lanes are placed freely (runs/2026-12-26_deep_partition.rst).
+
+The strip is the base's with the taller partitions: the PHY with its ring
+(530 um), the top region (918.72 um) and four partitions with three 20 um
+channels, 5,119.20 x 1,043.28 um (4.91:1, 5.341 mm2, within 5,510,000 um2).
+The broadcast to u_proton runs about 4.6 mm. Its repeaters keep the base's
+sg13g2_buf_8 at 850 um, because the pitch follows from the 0.75 ns
+data-path slew of one segment, not from the bus's length, so the longer bus
+only takes more segments of the same slew. Against the top's 70% budget of
+6.09 ns at 8.695 ns, the broadcast into u_proton keeps +3.667 ns at slow on
+the routed strip, and the top's worst data-path slew is 0.644 ns. The
+dispatch latency stays six cycles.
+
+15.6 Timing and Clock
+~~~~~~~~~~~~~~~~~~~~~
+
+The banks are clocked ahead of their capture registers by the base's bank
+clock lead (section 10), stated at 0.45 ns. The 1024x32 macro's address and
+enable setup equal the 512x32's, and those paths keep about 3 ns at slow, so
+the lead costs them nothing that matters. The core reset synchronizer of the
+derivative's top stands beside core_rst_n by script, since global placement
+left it at the far end of the longer strip.
