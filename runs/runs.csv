@@ -144,3 +144,13 @@ R24,2026-12-26_release_1_5.rst,273a3d9,kde_partition,make release (clean checkou
 R25,2026-12-26_release_1_5.rst,273a3d9,kde_engine,make release (clean checkout),0.617,0,0.134,,0,173865,SIGNOFF PASS whole and release; faults 7 of 7; bench-115 12 of 12; final DEF 374f2545; 2911 s
 H13,2026-12-26_release_1_5.rst,273a3d9,kde_engine,make handoff handoff-compare spare-table handoff-doc (release checkout),,,,,,,all passed; views -11.3 to +2.9 ps slow; nothing set aside
 CI14,2026-12-26_release_1_5.rst,d33a837,kde_partition,.ci/run on a clean clone,,,,,,,PASS in 359 s
+U1,2026-12-26_deep_partition.rst,2cf632d,kde_deep_partition,global route pinwheel (4 threads),0.515,,0.104,193,,807517,overflow 305 tracks; wire 693661 um; bank read +0.737; chosen
+U2,2026-12-26_deep_partition.rst,2cf632d,kde_deep_partition,global route two columns of two (4 threads),0.431,,0.118,806,,807517,overflow 1668 tracks; 68 setup buffers; address/enable +1.567
+U3,2026-12-26_deep_partition.rst,2cf632d,kde_deep_partition,global route central spine (4 threads),0.423,,0.148,479,,807517,overflow 638 tracks; 100 setup buffers; run with a corrected spare script copy
+U4,2026-12-26_deep_partition.rst,e1ec582,kde_deep_partition,final + signoff --only timing,0.633,0,0.125,,0,807517,bank lead 0.466 slow / 0.206 fast; bank read +0.764
+U5,2026-12-26_deep_partition.rst,e1ec582,kde_deep_partition,global route lanes in regions 71% fill,0.007,,0.012,1485,,807517,overflow 2564 tracks; not adopted
+U6,2026-12-26_deep_partition.rst,e1ec582,kde_deep_partition,global route lanes in regions 78% fill,-0.078,,0.008,1569,,807517,overflow 2286 tracks; not adopted
+U7,2026-12-26_deep_partition.rst,e1ec582,kde_deep_partition,cts one region a lane,,,,,,807517,stopped FLW-927 bank lead 0.564 ns
+U8,2026-12-26_deep_partition.rst,e1ec582,kde_deep_partition,placement compact regions inner / outer end,,,,,,807517,both stopped FLW-954 at the spare cells
+U9,2026-12-26_release_1_6.rst,e1ec582,kde_deep_engine,placement,,,,,,,stopped FLW-955: core reset synchronizer placed at the strip's east end
+U10,2026-12-26_release_1_6.rst,2eea746,kde_deep_engine,final + signoff --only timing,0.883,0,0.140,,0,5340740,flat +0.764 / +0.125; spread 0.154 slow 0.066 fast

@@ -1,4 +1,41 @@
 name,figure,value
+kde_deep_engine,bench_evals_per_kcycle,7803
+kde_deep_engine,bench_lanes,8
+kde_deep_engine,bench_workload_end_ns,79017
+kde_deep_engine,bench_workload_start_ns,48322
+kde_deep_engine,cell_area_um2,177515
+kde_deep_engine,core_area_um2,5.29709e+06
+kde_deep_engine,die_area_um2,5.34076e+06
+kde_deep_engine,excepted_endpoints,10160
+kde_deep_engine,exceptions,39
+kde_deep_engine,height_um,1043.28
+kde_deep_engine,hold_slack_ns,0.140084
+kde_deep_engine,lane_efficiency_pct,97.5375
+kde_deep_engine,max_delays_ns,107.389
+kde_deep_engine,period_ns,8.695
+kde_deep_engine,power_mw,179.492
+kde_deep_engine,setup_slack_ns,0.882722
+kde_deep_engine,strip_aspect,4.90683
+kde_deep_engine,synth_cells,4710
+kde_deep_engine,timed_endpoints,10976
+kde_deep_engine,width_um,5119.2
+kde_deep_engine,wire_length_um,1.45826e+06
+kde_deep_partition,bench_evals_per_kcycle,7803
+kde_deep_partition,bench_lanes,8
+kde_deep_partition,bench_workload_end_ns,79017
+kde_deep_partition,bench_workload_start_ns,48322
+kde_deep_partition,cell_area_um2,160738
+kde_deep_partition,core_area_um2,796449
+kde_deep_partition,die_area_um2,807517
+kde_deep_partition,excepted_endpoints,0
+kde_deep_partition,exceptions,4
+kde_deep_partition,hold_slack_ns,0.124847
+kde_deep_partition,period_ns,8.695
+kde_deep_partition,power_mw,31.7598
+kde_deep_partition,setup_slack_ns,0.633223
+kde_deep_partition,synth_cells,9216
+kde_deep_partition,timed_endpoints,6487
+kde_deep_partition,wire_length_um,502260
 kde_engine,bench_evals_per_kcycle,7781
 kde_engine,bench_lanes,8
 kde_engine,bench_workload_end_ns,75957
