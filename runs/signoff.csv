@@ -38,8 +38,8 @@ kde_deep_partition,timed_endpoints,6487
 kde_deep_partition,wire_length_um,502260
 kde_engine,bench_evals_per_kcycle,7781
 kde_engine,bench_lanes,8
-kde_engine,bench_workload_end_ns,75957
-kde_engine,bench_workload_start_ns,48631
+kde_engine,bench_workload_end_ns,76053
+kde_engine,bench_workload_start_ns,48724
 kde_engine,cell_area_um2,173865
 kde_engine,core_area_um2,4.03663e+06
 kde_engine,die_area_um2,4.07515e+06
@@ -80,8 +80,8 @@ kde_engine_eco,width_um,4529.76
 kde_engine_eco,wire_length_um,1.22222e+06
 kde_partition,bench_evals_per_kcycle,7781
 kde_partition,bench_lanes,8
-kde_partition,bench_workload_end_ns,75957
-kde_partition,bench_workload_start_ns,48631
+kde_partition,bench_workload_end_ns,76053
+kde_partition,bench_workload_start_ns,48724
 kde_partition,cell_area_um2,159885
 kde_partition,core_area_um2,557917
 kde_partition,die_area_um2,567181
