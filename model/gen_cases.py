@@ -337,6 +337,11 @@ def wrapping(case, index):
     return case.depth.words - 1 in words and 0 in words
 
 
+# A photon whose word 1 of its row lies in bank 1, which lane 2 reads
+LONE_START = 2200
+LANE_2_WORD = 1
+
+
 def reach_rows():
     rows = {kde.DEEP_ROWS // 2, kde.DEEP_ROWS - 1}
     rows |= {kde.DEEP_ROWS // 2 | (1 << bit) for bit in range(9)}
@@ -345,7 +350,7 @@ def reach_rows():
 
 
 def deep_basic():
-    case = Case("basic", 21, kde.RESET_SHIFT, kde.RESET_FLOOR, kde.DEEP_ROWS)
+    case = Case("basic", 21, 0, kde.RESET_FLOOR, kde.DEEP_ROWS)
     rng = case.rng
     layout = [(2, 3, 1), (2, 17, 2), (2, 42, 3), (2, 64, 5), (2, 90, 8), (2, 101, 9), (2, 127, 13),
               (5, 0, 16), (5, 8, 17), (5, 77, 20), (5, 55, 0)]
@@ -378,6 +383,21 @@ def deep_basic():
         offsets = near_offsets(rng, 500, 3000, 40)
         hits = [(p, case.aimed_time(entries[(angle, p)], true_hypothesis, offsets, 20)) for p in pixels]
         case.track(number, angle, offsets, hits)
+
+    # Even distances below 8 to the one point of lane 2 in a one-row photon,
+    # with every other point out of reach. Bit 0 of such a square is 0, and
+    # only a kernel shift of 0 keeps it in the table index.
+    lone = case.entry(2, 50, 8, LONE_START)
+    offsets = near_offsets(rng, 500, 3000, 40)
+    peak = 30000
+    spread = [0, 2, 4, 6]
+    for h in range(kde.HYPOTHESES):
+        for i in range(2 * len(loaded_words(LONE_START, 8, case.depth.words))):
+            case.set_point(h, LONE_START + i // 2, i & 1, peak - offsets[h] + 1000 + 50 * i)
+        case.set_point(h, LONE_START + LANE_2_WORD, 0, peak - offsets[h] - spread[h])
+    hits = [(50, peak + step) for step in (0, -2, -4, -6, 0, 2)]
+    case.track(0x26, 2, offsets, hits)
+    assert case.entry_points(lone, 0)[2 * LANE_2_WORD] == peak - offsets[0]
     assert any(crossing(case, index) for index in case.entries_hit())
     return case
 

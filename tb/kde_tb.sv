@@ -1678,9 +1678,15 @@ module kde_tb;
   // way to the link. Frozen: in scan_mode, where the reset bypasses its
   // synchronizer, core_clk stops after that edge and starts again only after
   // the reset, so every pipeline flag must be cleared by the reset itself.
-  task automatic end_episode(input int cycles, input bit frozen, output int latency);
-    int      target;
-    longint  launched;
+  // Settled: the rest of the track has left the pipeline before its last
+  // word goes out alone at a fixed word_clk phase, so the end takes the same
+  // number of cycles in every episode and the sweep meets each stage once.
+  task automatic end_episode(input int cycles, input bit frozen, input bit settled, output int latency);
+    int          target;
+    int          last;
+    int          polls;
+    logic [31:0] status;
+    longint      launched;
 
     latency = -1;
     need_tracks(5);
@@ -1695,9 +1701,28 @@ module kde_tb;
       return;
     end
 
-    phy_trigger_tag = track_first[target] + track_length[target] - 1;
+    last = track_first[target] + track_length[target] - 1;
+    phy_trigger_tag = last;
     waiting_for = $sformatf("last word of track %0d", track_number[target]);
-    push_tracks(target - next_track + ((frozen || cycles < 0) ? 1 : 3));
+    push_tracks(target - next_track + ((frozen || cycles < 0 || settled) ? 1 : 3));
+
+    // Last word held back until the FIFO and the pipeline are empty
+    if (settled) begin
+      feed_end = last;
+      wait_fed(10000);
+      polls = 0;
+      do begin
+        cfg_read(ADDR_STATUS, status, 1'b0);
+        polls++;
+      end while (status[2] !== 1'b1 && polls < 200);
+      if (status[2] !== 1'b1)
+        fail($sformatf("STATUS %h: the FIFO did not empty ahead of the last word of track %0d",
+                       status, track_number[target]));
+      wait_cycles(QUIET_CYCLES);
+      set_phy_phase(4, 8);
+      #(DRIVE_NS);
+      push_words(last + 1);
+    end
     @(kde_tb_pkg::phy_trigger);
     phy_trigger_tag = -1;
     launched = core_cycles;
@@ -1750,17 +1775,18 @@ module kde_tb;
     check_counters(1'b0);
   endtask
 
-  task automatic end_sweep(input bit frozen);
+  task automatic end_sweep(input bit frozen, input bit settled);
     int latency;
-    end_episode(-1, frozen, latency);
+    end_episode(-1, frozen, settled, latency);
     if (latency < 0) begin
       fail("no result came back to time the end episodes");
       return;
     end
-    note($sformatf("%0d core cycles from the last word of a track to its result", latency));
+    note($sformatf("%0d core cycles from the last word of a %strack to its result",
+                   latency, settled ? "settled " : ""));
     for (int c = 0; c <= latency + 2; c++) begin
       int unused;
-      end_episode(c, frozen, unused);
+      end_episode(c, frozen, settled, unused);
     end
   endtask
 
@@ -1820,9 +1846,11 @@ module kde_tb;
       word_episode(1'b1, 1'b0, 1'b0, p, (p * 2.9) - $floor(p * 2.9 / PHY_NS) * PHY_NS,
                    RESET_NS + (p % 3) * 47.0, p % 8);
 
-    // Each cycle around the end of a track, running and frozen
-    end_sweep(1'b0);
-    end_sweep(1'b1);
+    // Each cycle around the end of a track, running and frozen, and frozen
+    // once more behind a settled last word
+    end_sweep(1'b0, 1'b0);
+    end_sweep(1'b1, 1'b0);
+    end_sweep(1'b1, 1'b1);
 
     // FIFO empty and one word, at several phases
     for (int k = 0; k < 8; k++) begin
