@@ -60,7 +60,7 @@ edge, and the serial lanes and the PHY supply on the west edge.
 .. generated pins, table 2
 
 Table 2 lists the signal pins by edge, from the abstract of the hand-off set
-of commit 273a3d9 (top layout 374f2545). Positions are pin centres in um from
+of commit 5c3f107 (top layout 374f2545). Positions are pin centres in um from
 the south-west corner of the outline, a bus range runs over all its bits, and
 sizes are x by y.
 
@@ -150,7 +150,7 @@ clocked at the block's pin edge plus this delay.
 .. generated insertion, table 4
 
 Table 4 gives the late insertion delay of each clock from its pin to the
-block's registers, as the timing views of the hand-off set of commit 273a3d9
+block's registers, as the timing views of the hand-off set of commit 5c3f107
 (top layout 374f2545) state it for a sharp edge at the pin.
 
 .. table:: Table 4. Insertion delay by corner (ns)
@@ -284,7 +284,7 @@ synchronizer, and no top chain is longer than a partition's chain.
 .. generated chains, table 7
 
 Table 7 lists the scan chains by port index, with their shift clocks and flop
-counts from the scan stitching of the hand-off set of commit 273a3d9 (top
+counts from the scan stitching of the hand-off set of commit 5c3f107 (top
 layout 374f2545).
 
 .. table:: Table 7. Scan chains
@@ -336,7 +336,7 @@ these pins apart from VDD and VSS.
 .. generated supplies, table 9
 
 Table 9 gives the supply connection points, from the abstract of the hand-off
-set of commit 273a3d9 (top layout 374f2545). Sizes are x by y, and centres are
+set of commit 5c3f107 (top layout 374f2545). Sizes are x by y, and centres are
 in um from the south edge.
 
 .. table:: Table 9. Supply connection points
@@ -362,7 +362,7 @@ to the chip. VDDA and VSSA have a budget of 1.0% at 25 mA inside the block.
 
 .. generated ir-drop
 
-Sign-off's run on the layouts of the hand-off set of commit 273a3d9 (partition
+Sign-off's run on the layouts of the hand-off set of commit 5c3f107 (partition
 layout 12df91c4, top layout 374f2545) measured 0.03% in the partition and
 0.40% at the top, 0.43 points of the 2%.
 
@@ -382,7 +382,7 @@ the PHY and its keep-out in the outline.
 .. generated keep-out, table 10
 
 Table 10 gives the PHY and its keep-out in the outline, from the routed layout
-of the hand-off set of commit 273a3d9 (top layout 374f2545).
+of the hand-off set of commit 5c3f107 (top layout 374f2545).
 
 .. table:: Table 10. PHY keep-out
 
@@ -430,7 +430,7 @@ not pass through the PHY.
 
 .. generated phy-figures, table 12
 
-Table 12 gives them for the layout of the hand-off set of commit 273a3d9 (top
+Table 12 gives them for the layout of the hand-off set of commit 5c3f107 (top
 layout 374f2545), from sign-off's run on that layout and the PHY report
 written from it.
 
@@ -557,7 +557,7 @@ logic cell to a spare gate or flop, and to sixteen free gates of release
 .. generated spare cells, tables 14 and 15
 
 Table 14 lists the 492 spare cells of kde_partition in 12 clusters, from the
-routed database of commit 273a3d9 (layout 12df91c4), as make spare-table
+routed database of commit 5c3f107 (layout 12df91c4), as make spare-table
 writes them (make spare-check: PASS). Positions are the mean of the cluster's
 cell centres. Each flop is given with its clock domain and the scan chain of
 the level that it lies on. No gate is used. The gates' outputs are open and
@@ -619,7 +619,7 @@ their inputs tied low.
    ===============  ============  =====  ===========================================  ================
 
 Table 15 lists the 668 spare cells of kde_engine in 16 clusters, from the
-routed database of commit 273a3d9 (layout 374f2545), as make spare-table
+routed database of commit 5c3f107 (layout 374f2545), as make spare-table
 writes them (make spare-check: PASS). Positions are the mean of the cluster's
 cell centres. Each flop is given with its clock domain and the scan chain of
 the level that it lies on. No gate is used. The gates' outputs are open and
