@@ -52,6 +52,41 @@ The pins lie on the same edges and in the same order as the base's. Their
 positions along the north and south edges follow the longer strip.
 
 .. generated pins, table 2
+
+Table 2 lists the signal pins by edge, from the abstract of the hand-off set
+of commit 5c3f107 (top layout 6207a961). Positions are pin centres in um from
+the south-west corner of the outline, a bus range runs over all its bits, and
+sizes are x by y.
+
+.. table:: Table 2. Signal pins by edge
+
+   =====  ==============  ==============  ==========  ====================
+   Edge   Ports           Layers          Size (um)   Position (um)
+   =====  ==============  ==============  ==========  ====================
+   north  res_data (64)   Metal2, Metal4  0.2 x 0.72  x 1238.40 to 1446.24
+   north  res_ready       Metal2          0.2 x 0.72  x 1265.28
+   north  res_valid       Metal2          0.2 x 0.72  x 1266.24
+   south  scan_in (24)    Metal2, Metal4  0.2 x 0.72  x 530.40 to 1445.76
+   south  phy_rst_n       Metal4          0.2 x 0.72  x 612.00
+   south  scan_en         Metal2          0.2 x 0.72  x 612.00
+   south  scan_clk        Metal2          0.2 x 0.72  x 763.68
+   south  scan_mode       Metal2          0.2 x 0.72  x 857.76
+   south  core_rst_n      Metal2          0.2 x 0.72  x 940.80
+   south  sc_clk          Metal4          0.2 x 0.72  x 991.20
+   south  sc_rst_n        Metal2          0.2 x 0.72  x 991.20
+   south  cfg_wdata (32)  Metal2, Metal4  0.2 x 0.72  x 991.68 to 999.36
+   south  cfg_we          Metal2          0.2 x 0.72  x 991.68
+   south  cfg_req         Metal4          0.2 x 0.72  x 999.36
+   south  cfg_rdata (32)  Metal2, Metal4  0.2 x 0.72  x 999.84 to 1007.04
+   south  cfg_addr (16)   Metal2, Metal4  0.2 x 0.72  x 1007.52 to 1011.36
+   south  cfg_err         Metal2          0.2 x 0.72  x 1007.52
+   south  cfg_ack         Metal4          0.2 x 0.72  x 1011.36
+   south  scan_out (24)   Metal2, Metal4  0.2 x 0.72  x 1436.64 to 1441.92
+   south  core_clk        Metal2          0.2 x 0.72  x 2555.04
+   west   lane_p (2)      Metal3          1 x 0.2     y 665.28 to 678.72
+   west   lane_n (2)      Metal3          1 x 0.2     y 668.64 to 682.08
+   =====  ==============  ==============  ==========  ====================
+
 .. end generated pins
 
 3 Clocks
@@ -75,6 +110,20 @@ after the clock at slow, and the read keeps its margin at 8.695 ns only with
 the banks clocked ahead of their capture registers.
 
 .. generated insertion, table 4
+
+Table 4 gives the late insertion delay of each clock from its pin to the
+block's registers, as the timing views of the hand-off set of commit 5c3f107
+(top layout 6207a961) state it for a sharp edge at the pin.
+
+.. table:: Table 4. Insertion delay by corner (ns)
+
+   ========  =====  =======  =====
+   Clock     Slow   Typical  Fast
+   ========  =====  =======  =====
+   core_clk  1.936  1.197    0.796
+   sc_clk    0.481  0.308    0.215
+   ========  =====  =======  =====
+
 .. end generated insertion
 
 4 Register Map
@@ -106,6 +155,25 @@ base's results on the derivative.
 The derivative has the base's 24 scan ports and chain numbering.
 
 .. generated chains, table 6
+
+Table 6 lists the scan chains by port index, with their shift clocks and flop
+counts from the scan stitching of the hand-off set of commit 5c3f107 (top
+layout 6207a961).
+
+.. table:: Table 6. Scan chains
+
+   =================  =========================================  ===========  =====
+   scan_in, scan_out  Chain                                      Shift clock  Flops
+   =================  =========================================  ===========  =====
+   0, 4, 8, 12        partition chain 0, u_electron to u_proton  core_clk     242
+   1, 5, 9, 13        partition chain 1, u_electron to u_proton  core_clk     241
+   2, 6, 10, 14       partition chain 2, u_electron to u_proton  core_clk     241
+   3, 7, 11, 15       partition chain 3, u_electron to u_proton  core_clk     241
+   16                 top (phy_clk domain)                       scan_clk     177
+   17                 top                                        sc_clk       92
+   18 to 23           top                                        core_clk     180
+   =================  =========================================  ===========  =====
+
 .. end generated chains
 
 6 Supplies and Power
@@ -117,9 +185,32 @@ IR-drop budget is the base's: 1.0% in the partition and 1.0% at the top, and
 1.0% on VDDA and VSSA at 25 mA.
 
 .. generated supplies, table 7
+
+Table 7 gives the supply connection points, from the abstract of the hand-off
+set of commit 5c3f107 (top layout 6207a961). Sizes are x by y, and centres are
+in um from the south edge.
+
+.. table:: Table 7. Supply connection points
+
+   ====  ====  ====  =========  =========  ==============================================
+   Net   Edge  Pins  Layer      Size (um)  Centres (um)
+   ====  ====  ====  =========  =========  ==============================================
+   VDD   west  15    TopMetal2  20 x 12    y 33.78 to 433.78, 913.78 to 1033.78, every 40
+   VDD   east  26    TopMetal2  20 x 12    y 33.78 to 1033.78, every 40
+   VSS   west  16    TopMetal2  20 x 12    y 13.78 to 453.78, 893.78 to 1013.78, every 40
+   VSS   east  26    TopMetal2  20 x 12    y 13.78 to 1013.78, every 40
+   VDDA  west  1     TopMetal2  10 x 10    y 564.08
+   VSSA  west  1     TopMetal2  10 x 10    y 784.08
+   ====  ====  ====  =========  =========  ==============================================
+
 .. end generated supplies
 
 .. generated ir-drop
+
+Sign-off's run on the layouts of the hand-off set of commit 5c3f107 (partition
+layout 9b5b9f8b, top layout 6207a961) measured 0.03% in the partition and
+0.37% at the top, 0.40 points of the 2%.
+
 .. end generated ir-drop
 
 7 PHY Keep-Out
@@ -129,6 +220,19 @@ The PHY and its 40 um keep-out ring stand at the west end, as in the base,
 centred on the taller strip.
 
 .. generated keep-out, table 8
+
+Table 8 gives the PHY and its keep-out in the outline, from the routed layout
+of the hand-off set of commit 5c3f107 (top layout 6207a961).
+
+.. table:: Table 8. PHY keep-out
+
+   =====================  ===========  ===============  ================
+   Area                   Orientation  x (um)           y (um)
+   =====================  ===========  ===============  ================
+   PHY (u_rx_phy)         R0           40.00 to 490.00  514.08 to 834.08
+   keep-out (40 um ring)               0.00 to 530.00   474.08 to 874.08
+   =====================  ===========  ===============  ================
+
 .. end generated keep-out
 
 8 PHY Figures and Estimates
@@ -139,6 +243,25 @@ Integration Notes, Table 11, so every figure of Table 9 is an estimate until
 the mixed-signal team's views replace them.
 
 .. generated phy-figures, table 9
+
+Table 9 gives them for the layout of the hand-off set of commit 5c3f107 (top
+layout 6207a961), from sign-off's run on that layout and the PHY report
+written from it.
+
+.. table:: Table 9. Figures that rest on the PHY's views
+
+   ============================  ============================================  =========================================
+   Figure                        Value                                         Source
+   ============================  ============================================  =========================================
+   slack at the PHY pins         +0.249 ns at the worst (rx_enable hold, fast  Receive PHY Interface: Timing and Supply,
+                                 corner)                                       Table 1
+   static drop on VDDA and VSSA  1.631 mV each (0.136%) at 25 mA along the     Receive PHY Interface: Timing and Supply,
+                                 feed; sign-off's grid model 1.46 mV each      Table 3, and sign-off's IR check
+                                 (0.12%)
+   power of the top              179.492 mW, typical corner, workload window,  sign-off's power check
+                                 the PHY by its Liberty view
+   ============================  ============================================  =========================================
+
 .. end generated phy-figures
 
 9 Hand-Off Set
@@ -186,4 +309,137 @@ Both derivative levels hold the base's spare clusters and rules
 (Integration Notes, section 11).
 
 .. generated spare cells, tables 11 and 12
+
+Table 11 lists the 451 spare cells of kde_deep_partition in 11 clusters, from
+the routed database of commit 45637ba (layout 9b5b9f8b), as make spare-table
+writes them (make spare-check: PASS). Positions are the mean of the cluster's
+cell centres. Each flop is given with its clock domain and the scan chain of
+the level that it lies on. No gate is used. The gates' outputs are open and
+their inputs tied low.
+
+.. table:: Table 11. Spare cells of kde_deep_partition
+
+   ===============  ============  =====  ===========================================  ================
+   Cluster          x, y (um)     Cells  Contents                                     Flops
+   ===============  ============  =====  ===========================================  ================
+   lanes_0          454.7, 479.9  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 2
+                                         nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 2
+                                         o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
+                                         nor3_1, inv_2, buf_4
+   lanes_1          856.0, 420.7  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 2
+                                         nor2_2, 2 mux2_1, inv_2, buf_4, nor2_1,      core_clk chain 2
+                                         inv_1, a21oi_1, o21ai_1, xor2_1, buf_2,
+                                         a22oi_1, nand3_1, nor3_1
+   lanes_2          39.5, 481.5   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 2
+                                         nor2_2, 2 mux2_1, inv_1, a21oi_1, o21ai_1,   core_clk chain 2
+                                         xor2_1, buf_2, a22oi_1, nand3_1, nor3_1,
+                                         inv_2, buf_4, nor2_1
+   lanes_3          645.0, 398.1  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 1
+                                         nor2_2, 2 mux2_1, buf_4, nor2_1, inv_1,      core_clk chain 1
+                                         a21oi_1, o21ai_1, xor2_1, buf_2, a22oi_1,
+                                         nand3_1, nor3_1, inv_2
+   lanes_4          246.3, 470.0  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 2
+                                         nor2_2, 2 mux2_1, a21oi_1, o21ai_1, xor2_1,  core_clk chain 2
+                                         buf_2, a22oi_1, nand3_1, nor3_1, inv_2,
+                                         buf_4, nor2_1, inv_1
+   adder_tree_0     410.9, 314.9  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 1
+                                         nor2_2, 2 mux2_1, xor2_1, buf_2, a22oi_1,    core_clk chain 1
+                                         nand3_1, nor3_1, inv_2, buf_4, nor2_1,
+                                         inv_1, a21oi_1, o21ai_1
+   log_unit_0       447.0, 659.6  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 3
+                                         nor2_2, 2 mux2_1, nor3_1, inv_2, buf_4,      core_clk chain 3
+                                         nor2_1, inv_1, a21oi_1, o21ai_1, xor2_1,
+                                         buf_2, a22oi_1, nand3_1
+   accumulators_0   441.6, 540.6  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 2
+                                         nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 2
+                                         o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
+                                         nor3_1, inv_2, buf_4
+   accumulators_1   494.9, 863.7  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 3
+                                         nor2_2, 2 mux2_1, buf_2, a22oi_1, nand3_1,   core_clk chain 3
+                                         nor3_1, inv_2, buf_4, nor2_1, inv_1,
+                                         a21oi_1, o21ai_1, xor2_1
+   row_sequencer_0  414.7, 187.2  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 0
+                                         nor2_2, 2 mux2_1, xor2_1, buf_2, a22oi_1,    core_clk chain 0
+                                         nand3_1, nor3_1, inv_2, buf_4, nor2_1,
+                                         inv_1, a21oi_1, o21ai_1
+   row_sequencer_1  441.1, 34.5   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 0
+                                         nor2_2, 2 mux2_1, a22oi_1, nand3_1, nor3_1,  core_clk chain 0
+                                         inv_2, buf_4, nor2_1, inv_1, a21oi_1,
+                                         o21ai_1, xor2_1, buf_2
+   ===============  ============  =====  ===========================================  ================
+
+Table 12 lists the 623 spare cells of kde_deep_engine in 15 clusters, from the
+routed database of commit 45637ba (layout 6207a961), as make spare-table
+writes them (make spare-check: PASS). Positions are the mean of the cluster's
+cell centres. Each flop is given with its clock domain and the scan chain of
+the level that it lies on. No gate is used. The gates' outputs are open and
+their inputs tied low.
+
+.. table:: Table 12. Spare cells of kde_deep_engine
+
+   ===============  ==============  =====  ===========================================  =================
+   Cluster          x, y (um)       Cells  Contents                                     Flops
+   ===============  ==============  =====  ===========================================  =================
+   fifo_control_0   900.4, 738.7    43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
+                                           nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 21
+                                           o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,    phy_clk chain 16
+                                           nor3_1, inv_2, buf_4
+   fifo_control_1   551.3, 769.0    43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
+                                           nor2_2, 2 mux2_1, inv_2, buf_4, nor2_1,      core_clk chain 21
+                                           inv_1, a21oi_1, o21ai_1, xor2_1, buf_2,      phy_clk chain 16
+                                           a22oi_1, nand3_1, nor3_1
+   fifo_control_2   1042.7, 800.3   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
+                                           nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 21
+                                           o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,    phy_clk chain 16
+                                           nor3_1, inv_2, buf_4
+   dispatcher_0     1107.4, 583.3   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 19
+                                           nor2_2, 2 mux2_1, xor2_1, buf_2, a22oi_1,    core_clk chain 18
+                                           nand3_1, nor3_1, inv_2, buf_4, nor2_1,
+                                           inv_1, a21oi_1, o21ai_1
+   dispatcher_1     1396.0, 576.0   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 19
+                                           nor2_2, 2 mux2_1, inv_1, a21oi_1, o21ai_1,   core_clk chain 19
+                                           xor2_1, buf_2, a22oi_1, nand3_1, nor3_1,
+                                           inv_2, buf_4, nor2_1
+   dispatcher_2     698.4, 550.0    41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
+                                           nor2_2, 2 mux2_1, buf_2, a22oi_1, nand3_1,   core_clk chain 18
+                                           nor3_1, inv_2, buf_4, nor2_1, inv_1,
+                                           a21oi_1, o21ai_1, xor2_1
+   dispatcher_3     982.5, 386.7    41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
+                                           nor2_2, 2 mux2_1, buf_4, nor2_1, inv_1,      core_clk chain 18
+                                           a21oi_1, o21ai_1, xor2_1, buf_2, a22oi_1,
+                                           nand3_1, nor3_1, inv_2
+   dispatcher_4     902.7, 567.3    41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
+                                           nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 18
+                                           o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
+                                           nor3_1, inv_2, buf_4
+   dispatcher_5     738.9, 786.7    41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 21
+                                           nor2_2, 2 mux2_1, nand3_1, nor3_1, inv_2,    core_clk chain 21
+                                           buf_4, nor2_1, inv_1, a21oi_1, o21ai_1,
+                                           xor2_1, buf_2, a22oi_1
+   register_port_0  1079.4, 640.5   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
+                                           nor2_2, 2 mux2_1, nor3_1, inv_2, buf_4,      core_clk chain 19
+                                           nor2_1, inv_1, a21oi_1, o21ai_1, xor2_1,     sc_clk chain 17
+                                           buf_2, a22oi_1, nand3_1
+   ranker_0         1313.8, 877.0   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 22
+                                           nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 22
+                                           o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
+                                           nor3_1, inv_2, buf_4
+   ranker_1         1417.9, 1007.5  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 23
+                                           nor2_2, 2 mux2_1, a21oi_1, o21ai_1, xor2_1,  core_clk chain 23
+                                           buf_2, a22oi_1, nand3_1, nor3_1, inv_2,
+                                           buf_4, nor2_1, inv_1
+   ranker_2         1251.5, 700.8   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 20
+                                           nor2_2, 2 mux2_1, o21ai_1, xor2_1, buf_2,    core_clk chain 20
+                                           a22oi_1, nand3_1, nor3_1, inv_2, buf_4,
+                                           nor2_1, inv_1, a21oi_1
+   result_queue_0   1209.8, 979.3   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 22
+                                           nor2_2, 2 mux2_1, xor2_1, buf_2, a22oi_1,    core_clk chain 23
+                                           nand3_1, nor3_1, inv_2, buf_4, nor2_1,
+                                           inv_1, a21oi_1, o21ai_1
+   result_queue_1   1044.0, 1006.0  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 23
+                                           nor2_2, 2 mux2_1, a22oi_1, nand3_1, nor3_1,  core_clk chain 23
+                                           inv_2, buf_4, nor2_1, inv_1, a21oi_1,
+                                           o21ai_1, xor2_1, buf_2
+   ===============  ==============  =====  ===========================================  =================
+
 .. end generated spare cells
