@@ -154,3 +154,10 @@ U7,2026-12-26_deep_partition.rst,e1ec582,kde_deep_partition,cts one region a lan
 U8,2026-12-26_deep_partition.rst,e1ec582,kde_deep_partition,placement compact regions inner / outer end,,,,,,807517,both stopped FLW-954 at the spare cells
 U9,2026-12-26_release_1_6.rst,e1ec582,kde_deep_engine,placement,,,,,,,stopped FLW-955: core reset synchronizer placed at the strip's east end
 U10,2026-12-26_release_1_6.rst,2eea746,kde_deep_engine,final + signoff --only timing,0.883,0,0.140,,0,5340740,flat +0.764 / +0.125; spread 0.154 slow 0.066 fast
+CI15,2026-12-26_release_1_6.rst,5c3f107,kde_engine,.ci/run on a clean clone,,,,,,,PASS in 924 s
+R26,2026-12-26_release_1_6.rst,5c3f107,kde_partition,make release (clean checkout),0.429,0,0.135,,0,159885,SIGNOFF PASS whole and release; faults 5 of 5; final DEF 12df91c4 (release 1.5's)
+R27,2026-12-26_release_1_6.rst,5c3f107,kde_engine,make release (clean checkout),0.617,0,0.134,,0,173865,SIGNOFF PASS whole and release; faults 7 of 7; bench-115 12 of 12; final DEF 374f2545 (release 1.5's)
+R28,2026-12-26_release_1_6.rst,5c3f107,kde_deep_partition,make release (clean checkout),0.633,0,0.125,,0,160738,SIGNOFF PASS whole and release; faults 5 of 5; final DEF 9b5b9f8b
+R29,2026-12-26_release_1_6.rst,5c3f107,kde_deep_engine,make release (clean checkout),0.883,0,0.140,,0,177515,SIGNOFF PASS whole and release; faults 8 of 8; final DEF 6207a961; 7022 s
+H14,2026-12-26_release_1_6.rst,5c3f107,kde_engine,make handoff handoff-compare spare-table handoff-doc (release checkout),,,,,,,all passed; views -11.3 to +2.9 ps slow
+H15,2026-12-26_release_1_6.rst,45637ba,kde_deep_engine,make handoff handoff-compare spare-table handoff-doc PART=deep (release checkout),,,,,,,all passed; views -10.3 to +2.7 ps slow; spare tables after the base's notes were committed

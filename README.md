@@ -1,8 +1,10 @@
 # EAVES-PID kernel-density likelihood engine
 
 This repository holds the kernel-density likelihood engine of a DIRC
-particle-identification processor, from RTL to GDS, in IHP SG13G2 at 125 MHz,
-whose layout also serves the 115 MHz grade.
+particle-identification processor, from RTL to GDS, in IHP SG13G2, in two
+parts built from the same sources: the base, at 125 MHz with its layout also
+serving the 115 MHz grade, and the deep-bank derivative at 115 MHz, whose
+banks hold twice the support points.
 The engine scores every Cherenkov photon of a track against simulated support
 points for four mass hypotheses (electron, pion, kaon, proton), sums a
 Gaussian kernel per photon, takes the logarithm against a background floor,
@@ -11,23 +13,31 @@ link. It serves one bar box of the detector. The top level `kde_engine` holds
 the receive PHY (a black box), a two-clock hit FIFO, the dispatcher with the
 pixel map, the register port and the ranker, and places one hardened
 partition `kde_partition` four times, once per hypothesis, each with four
-support-point banks and eight kernel lanes. doc/ holds the specification,
-the interface specification, the integration notes and the design review,
+support-point banks and eight kernel lanes. The derivative's levels,
+`kde_deep_engine` and `kde_deep_partition`, are elaborated from the same
+sources with KDE_DEEP_BANKS defined, which gives 1,024-row banks
+(specification, section 15). doc/ holds the specification, the interface
+specification, the integration notes of both parts and the design review,
 and runs/ the table of runs with a record of each run that decided something.
 
-![Routed top level](doc/layout.png)
+![Routed top level of the base](doc/layout.png)
 
-The picture shows the routed top level of release 1.5 (4.53 x 0.90 mm): the
+The picture shows the routed top level of the base (4.53 x 0.90 mm): the
 PHY with its 40 um keep-out ring at the west end, the hit FIFO above the two
 pixel-map SRAMs in the top region with the dispatcher and the register port
 between them, and the four partitions in a row between the north and south
-channels, whose bus repeaters run along them. The release run renders it
-from the top's final DEF (6_final.def 374f2545), and `make handoff-doc`
-copies it here.
+channels, whose bus repeaters run along them. The derivative's strip
+(5.12 x 1.04 mm, doc/layout_deep.png) has the same plan round taller
+partitions. The release run renders both from the tops' final DEFs, and
+`make handoff-doc` copies them here.
 
 ## Releases
 
 Each release builds from its own commit, and its record gives the release run.
+Release 1.6 adds the deep-bank derivative beside the base and releases the
+base again from the same sources: the base's netlists are proved equal to
+release 1.5's and its layouts rebuild to release 1.5's final DEFs, so the
+base of release 1.6 is release 1.5's 125 MHz grade.
 Release 1.5 is the 125 MHz grade of release 1.4's block: the same RTL, bench,
 ports and outlines with the core clock at 8.000 ns, and its layout serves
 115 MHz too. Release 1.4 stays the 115 MHz base and builds from its commit.
@@ -44,6 +54,7 @@ a028291, which puts a buffer beside each clock pin for the views
 
 | release | commit | change | record |
 |---|---|---|---|
+| 1.6 | 5c3f107 | the deep-bank derivative (kde_deep_partition, kde_deep_engine: 1024x32 banks, 8,192 points a hypothesis, 115 MHz) built beside the base from the same RTL, with its own cases, floorplan and sign-off; the base equal to release 1.5 | runs/2026-12-26_release_1_6.rst |
 | 1.5 | 273a3d9 | the 125 MHz grade (core clock 8.000 ns): bank capture registers at the banks' pins and the banks clocked 0.45 ns ahead, a trunk of equal branches to the partitions balanced against their extracted insertion, crossings bounded by the shorter period; serves 115 MHz | runs/2026-12-26_release_1_5.rst |
 | 1.4 | a028291 | the 115 MHz base; new base layers: release 1.3's RESULTS saturation built from the RTL, the data-path slew bound met, spare clusters sized for release 1.3's change, core clock spread back under 0.20 ns | runs/2026-12-26_release_1_4.rst |
 | 1.3 | ba7b0bf | RESULTS stops at 0xFFFF, made by a metal-only change of release 1.2's routed top, with the RTL and bench changes as patches applied to a copy | runs/2026-12-25_release_1_3.rst |
@@ -54,80 +65,84 @@ a028291, which puts a buffer beside each clock pin for the views
 ## Targets and results
 
 Table 1 gives the targets of the statement of work and the project's own
-bounds against the release run of release 1.5 (commit 273a3d9,
-runs/2026-12-26_release_1_5.rst). Figures marked as estimates rest on the
+bounds against the release run of release 1.6 (commit 5c3f107,
+runs/2026-12-26_release_1_6.rst), for the base (kde_partition and
+kde_engine, core 8.000 ns) and the derivative (kde_deep_partition and
+kde_deep_engine, core 8.695 ns). Figures marked as estimates rest on the
 PHY's own views.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | 125 MHz (8.000 ns); the project keeps +0.30 ns | setup slack +0.429 ns (partition), +0.617 ns (top), +0.617 ns flat | sign-off; make flat-timing |
-| the 115 MHz grade | served by the same layout | a longer period changes no hold check; the testbench passes at 8.695 ns (12 of 12 runs) | make bench-115 |
-| hold, fast corner, 50 ps uncertainty | no negative slack; the project keeps +0.050 ns | +0.135 ns (partition), +0.134 ns (top, function and shift modes); flat +0.134 ns in both modes | sign-off; make flat-timing |
-| scan shift, PHY clock replaced by the scan clock | 25 MHz | shift setup +14.30 ns flat, hold +0.134 ns; all 24 chains shift, spare flops included | make flat-timing; make scan-shift |
-| PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.234 ns (rx_enable hold, fast), estimate | make phy-report (doc/phy_report.rst) |
-| phy_clk at the capture registers | about 0.4 ns (plan's guide; 0.65 ns with the scan flop's hold time) | late arrival 0.575 to 0.585 ns slow (bound 0.65 ns), 0.252 to 0.257 ns fast | make flat-timing |
-| bank read (review T2) | +0.30 ns at 8.000 ns | +0.969 ns, capture registers at the banks' outputs, banks clocked 0.448 ns ahead at slow (0.200 ns at fast); bank address and enable +2.37 ns and more | sign-off (slack); runs/2026-12-26_grade_125.rst |
-| hit broadcast and dispatch latency of 6 cycles | met at the strip's distances | bc_ into u_proton, the farthest partition, +3.45 ns setup at slow, results back from it +3.22 ns (flat); the bench's latency assertion holds | make flat-timing; sign-off (bench) |
-| commit pointer of the hit FIFO, core_clk into phy_clk (review T1) | the shorter of the two periods, 8.000 ns | bound 8.000 ns as sign-off reads the constraints, slack +7.28 ns | sign-off (exceptions, slack) |
-| result link, north edge | 3.5 ns out, 3.9 ns on res_ready | met with the budgets as SDC port delays; res_ready into the result queue +1.03 ns | sign-off (sdc, slack) |
-| register port and clock entry, south edge | 22 ns in and out | met | sign-off (sdc, slack) |
-| data-path slew (specification, section 12.1) | 0.75 ns at slow | 0.488 ns (partition), 0.667 ns (top); set in both functional SDCs, so sign-off's electrical check holds it too | make data-slew; sign-off (electrical) |
-| core clock spread across both levels | 0.20 ns (the project's limit) | 0.101 ns slow, 0.064 ns fast; 0.122 and 0.087 ns with the result link's port buffers moved to their pins (run Q8) | make clock-spread |
-| strip shape (locked goal) | about 5:1, 4.5 to 5.5 | 5.04:1 (5.0351), 4,529.76 x 899.64 um | sign-off (goals: strip_aspect) |
-| area (locked goals) | partition at most 576,000 um², top at most 4,164,000 um² | 567,181 um² (750.24 x 756.00 um), 4,075,153 um², release 1.4's outlines | sign-off (goals) |
-| partition starting utilization | 52%, between 51% and 53% with release 1.4's outline | 51.33% | floorplan run; make check |
-| channels between partitions | at most 30 um | 20 um, no cells | make check |
-| routing layers | partition to Metal5 (supply Metal5, TopMetal1); top to TopMetal1 (supply TopMetal2) | held | sign-off (routing) |
-| static IR drop | 2% in all, 1.0% per level | 0.03% partition, 0.40% top; VDDA and VSSA 0.14% at 25 mA (estimate) | sign-off (ir); make phy-report |
-| power, typical corner, workload window | recorded beside release 1.4's | 28.706 mW a partition and 168.503 mW at the top, against 26.779 and 160.153 mW at 115 MHz (groups in the release record) | sign-off (power) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest 8.0 um | make tm2-spacing |
-| PHY keep-out ring | no signal route but the PHY's own, nothing over the macro below TopMetal2 | held: 41 wire shapes in the ring, all of PHY nets | make ring-routes |
-| lane efficiency (locked goal) | at least 95% | 97.3% (7,781 evaluations per 1,000 cycles at 8 lanes, core at 8.000 ns) | bench run +test=workload |
-| DRC, LVS, antennas, router | clean, no waiver | 0 at both levels; stricter antenna deck 0 markers on the top | sign-off; make antenna-strict |
-| hand-off timing views of the top | within release 1.1's measured writer error of the netlist (-14 to +7 ps slow, -10 to +6 typical, -8 to +6 fast) at every port | within -11.3 to +2.9 ps at slow, -6.8 to +1.8 ps typical, -4.0 to +1.5 ps fast over every budget port; netlist and SPEF equal sign-off's | make handoff-compare |
-| coverage | 90% of lines and branches | 100% / 100% (partition), 99.6% / 99.4% (top) | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% / 95% (partition), 96.7% / 100% (top) | sign-off |
-| planted faults | each own check fails on its fault | 5 of 5 (partition) and 7 of 7 (top) caught in the release runs | signoff run --release |
-| spare cells (base layers) | every logic cell within 200 um of a spare, with 16 free gates of release 1.3's mix | 492 a partition in 12 clusters, 668 at the top in 16; farthest logic cell 127.8 um and 133.9 um; at least 29 free gates of the mix near every logic cell | make spare-check |
-| spare reach of release 1.3's change | release 1.3's decode tree within 200 um | 2 clusters, farthest gate 94.2 um from the RESULTS counter | make eco-spare-choice |
-| size | about 72,000 placed cells (15,000 a partition, 12,000 top) | 55,938 placed: 4 x 11,528 and 9,826, of which spares 4 x 492 and 668 and channel repeaters 793 | sign-off (placement); make spare-check |
+| target | specification | base | derivative | source |
+|---|---|---|---|---|
+| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | base 125 MHz, derivative 115 MHz; the project keeps +0.30 ns | setup +0.429 ns (partition), +0.617 ns (top), +0.617 ns flat | setup +0.633 ns (partition), +0.883 ns (top), +0.764 ns flat | sign-off; make flat-timing |
+| the base at 115 MHz | served by the same layout | sign-off's timing group on release 1.5's layouts at 8.695 ns: setup +0.638 / +1.312 ns, hold unchanged; the testbench passes at 8.695 ns (12 of 12) | (a 115 MHz part) | runs/2026-12-26_release_1_6.rst; make bench-115 |
+| hold, fast corner, 50 ps uncertainty | no negative slack; the project keeps +0.050 ns | +0.135 ns (partition), +0.134 ns (top, both modes); flat +0.134 ns in both modes | +0.125 ns (partition), +0.140 ns (top, both modes); flat +0.125 ns in both modes | sign-off; make flat-timing |
+| scan shift, PHY clock replaced by the scan clock | 25 MHz | all 24 chains shift, spare flops included | all 24 chains shift | make flat-timing; make scan-shift |
+| PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.234 ns (rx_enable hold, fast), estimate | worst +0.249 ns (rx_enable hold, fast), estimate | make phy-report |
+| phy_clk at the capture registers | 0.65 ns with the scan flop's hold time | late 0.575 to 0.585 ns slow | late 0.577 to 0.585 ns slow | make flat-timing |
+| bank read (reviews T2 and U1) | +0.30 ns | +0.969 ns, banks 0.448 ns ahead at slow (0.200 ns at fast) | +0.764 ns, banks 0.466 ns ahead at slow (0.206 ns at fast); the 1024x32 reads 7.71 ns after its clock | sign-off (slack); release record |
+| bank address and enable | +0.30 ns with the lead taken from them | +2.37 ns and more | +3.40 ns and more | sign-off (slack) |
+| broadcast and dispatch latency of 6 cycles | met at the strip's distances | into u_proton +3.45 ns | into u_proton, about 4.6 mm, +3.67 ns | release record; sign-off (bench) |
+| commit pointer of the hit FIFO (review T1) | the shorter of the two periods | bound 8.000 ns, slack +7.28 ns | bound 8.694 ns, slack +7.92 ns | sign-off (exceptions, slack) |
+| data-path slew (specification, section 12.1) | 0.75 ns at slow | 0.488 ns (partition), 0.667 ns (top) | 0.586 ns (partition), 0.644 ns (top) | make data-slew; sign-off (electrical) |
+| core clock spread across both levels | 0.20 ns (the project's limit) | 0.101 ns slow, 0.064 ns fast | 0.154 ns slow, 0.066 ns fast | make clock-spread |
+| strip shape (locked goal) | 4.5 to 5.5 | 5.04:1, 4,529.76 x 899.64 um | 4.91:1, 5,119.20 x 1,043.28 um | sign-off (goals) |
+| area (locked goals) | base at most 576,000 / 4,164,000 um2; derivative at most 835,000 / 5,510,000 um2 | 567,181 um2 (750.24 x 756.00 um), 4,075,153 um2 | 807,517 um2 (897.60 x 899.64 um), 5,340,759 um2 | sign-off (goals) |
+| partition starting utilization | 51% to 53% | 51.33% | 52.10% | floorplan run; make check |
+| channels between partitions | at most 30 um | 20 um, no cells | 20 um, no cells | make check |
+| routing layers | partition to Metal5, top to TopMetal1 | held | held | sign-off (routing) |
+| static IR drop | 1.0% per level, 1.0% on VDDA/VSSA | 0.03% partition, 0.40% top; VDDA/VSSA 0.14% (estimate) | 0.03% partition, 0.37% top; VDDA/VSSA 0.14% (estimate) | sign-off (ir); make phy-report |
+| power, typical corner, workload window | recorded beside release 1.4's at 115 MHz | 28.706 mW a partition, 168.503 mW at the top (125 MHz) | 31.760 mW a partition, 179.492 mW at the top (115 MHz), against release 1.4's 26.779 and 160.153 mW | sign-off (power); release record, section 5 |
+| TopMetal2 spacing (TM2.bR) and PHY keep-out ring | 5 um beside lines over 5 um wide; no other route in the ring | held; 41 ring shapes, all of PHY nets | held; 41 ring shapes, all of PHY nets | make tm2-spacing; make ring-routes |
+| lane efficiency (locked goal) | at least 95% | 97.3% | 97.5% (at 8.695 ns) | bench run +test=workload |
+| DRC, LVS, antennas, router | clean, no waiver | 0 at both levels; stricter antenna deck 0 markers | 0 at both levels; stricter antenna deck 0 markers | sign-off; make antenna-strict |
+| hand-off views of the top | within release 1.1's measured writer error | within -11.3 to +2.9 ps at slow, -6.8 to +1.8 typical, -4.0 to +1.5 fast; netlist and SPEF equal sign-off's | within -10.3 to +2.7 ps at slow, -6.5 to +1.9 typical, -3.9 to +1.8 fast; netlist and SPEF equal sign-off's | make handoff-compare |
+| coverage | 90% of lines and branches | 100% / 100% (partition), 99.6% / 99.2% (top) | 100% / 100% (partition), 99.6% / 99.2% (top) | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | release run: 90.0% / 95% (partition), 96.7% / 100% (top); 28 of 30 and 19 of 20 in the partition with the tests of aba8be0 | release run: 86.7% / 90% (partition), 96.7% / 100% (top); 28 of 30 and 19 of 20 in the partition with the tests of aba8be0 | sign-off |
+| planted faults | each own check fails on its fault | 5 of 5 (partition), 7 of 7 (top) | 5 of 5 (partition), 8 of 8 (top, the depth check included) | signoff run --release |
+| register map (review U3) | derivative a superset of the base | STATUS bit 3 reads 0; 0x6000 to 0x7FFF refused | STATUS bit 3 reads 1; 0x6000 to 0x7FFF mapped; the base's table gives the base's results | testbench (regport, stall, backpressure) |
+| cases (review U1) | a full case set of the derivative, depth stated | the locked cases, 512-row | tests/cases/deep, every run; a base case stops at the depth check | sign-off (bench, faults) |
+| spare cells | every logic cell within 200 um of a spare, 16 free gates of release 1.3's mix | 492 a partition in 12 clusters, 668 at the top in 16; fewest 29 free gates | 451 a partition in 11 clusters, 623 at the top in 15; fewest 29 free gates | make spare-check |
+| spare reach of release 1.3's change | within 200 um | 2 clusters, farthest gate 94.2 um | 2 clusters, farthest gate 140.5 um | make eco-spare-choice |
+| size | about 72,000 placed cells | 55,938 placed (4 x 11,528 and 9,826) | 56,353 placed (4 x 11,600 and 9,953) | sign-off (placement) |
 
 No SDC limits the slew on clock paths (set_max_transition -clock_path), so the
 project measures no clock-path slew of its own; sign-off's clock check holds
-the clock-pin slew at the typical corner (52 ps in the partition and 50 ps at
-the top, against 150 ps).
+the clock-pin slew at the typical corner (52 to 55 ps against 150 ps).
 
 ## Open items
 
-- The banks lead their capture registers by 0.45 ns, not the plan's 0.7 ns.
-  Inside the gated branch, a tap at the gate's own output gives about
-  0.59 ns but makes every gated register 0.12 ns later than the free ones,
-  and more would need a tap ahead of the gate. With the capture registers at
-  the banks' outputs the read keeps +0.969 ns (runs/2026-12-26_grade_125.rst).
-- The partition trunk is tapped so that the partitions meet the top's
-  registers at slow; the fast corner is not balanced by it (0.064 ns of
-  spread at fast in the release, up to 0.165 ns in run Q6). The top's own
-  tree is still built by the tree builder, whose own spread varied between
-  0.05 and 0.20 ns across this grade's runs.
-- The design is smaller than the plan's estimate: 55,938 placed cells, of
-  which 2,636 are spares and 793 channel repeaters, against about 72,000.
-  LANES is 8, the largest value the plan allows, and nothing was added to
-  reach a size.
-- One mutant of the top survives: the FIFO's write clock edge, which no
-  simulation can tell, since the write port's inputs hold for the whole
-  cycle. The partition's clock-gate survivors are caught by `make
-  gate-check`, which sign-off's mutant check does not run
-  (runs/2026-12-25_mutant_tests.rst).
+- The lanes of the deep partition are not all beside their banks, as the
+  plan asks: on the unguided pinwheel only lanes 0, 2 and 5 lie in front of
+  their own bank. Four placement guides that held them there broke the
+  margins or stopped the flow (runs/2026-12-26_deep_partition.rst, section
+  2); the row stands in tb/pending.
+- The banks lead their capture registers by 0.45 ns, not the plan's 0.7 ns,
+  in both parts; the reads keep +0.969 ns (base, 8.000 ns) and +0.764 ns
+  (derivative, 8.695 ns).
+- The partition trunk is balanced at slow only, and the top's own tree comes
+  from the tree builder, whose spread varied between 0.05 and 0.20 ns across
+  the 125 MHz grade's runs.
+- The derivative's router and clock wire values are the base's, not fitted to
+  its own layouts. The base's are fitted to the 125 MHz grade's runs Q3 and
+  Q4.
+- The design is smaller than the plan's estimate: 55,938 placed cells in the
+  base and 56,353 in the derivative, against about 72,000. LANES is 8, the
+  largest value the plan allows, and nothing was added to reach a size.
+- Mutants: the top's survivor is the FIFO's write clock edge, which no
+  simulation can tell. Three partition survivors (#13, #18, #109 of the
+  draw) only change the datapath clock gate's enable where no register that
+  is read changes; the output hashes of all runs of both parts equal the
+  unmutated design's. The tests of commit aba8be0, after the release run,
+  catch the other survivors of the release run (#11, #22, #105).
 - The PHY's views, its power and its supply drop are the project's model of
   the stated figures, so every figure at the PHY is an estimate
-  (doc/phy_report.rst lists what the mixed-signal team must confirm).
-- The top's timing views carry no on-chip variation in their delay arcs: a
+  (doc/phy_report.rst and doc/phy_report_deep.rst list what the
+  mixed-signal team must confirm).
+- The tops' timing views carry no on-chip variation in their delay arcs: a
   chip must apply its derates to them (doc/integration.rst, section 5).
 - The stricter antenna deck was not seen to fail on a top that lacked only the
   project's own diodes and repair; it fails on a top without any antenna
   cells.
-- The wire values of the router and of the clock tree are fitted to this
-  grade's layouts of runs Q3 and Q4, one fit before the release's layouts.
 
 ## Tools
 
@@ -184,7 +199,9 @@ serve one part at a time, the base unless PART=deep names the derivative
 A release runs make release, then for each part make handoff, make
 handoff-compare, make spare-table SPARE_DOC=doc/integration.rst (or
 doc/integration_deep.rst) and make handoff-doc, with PART=deep for the
-derivative, in one clean checkout. Only the last two write into the checkout, and both
+derivative, in one clean checkout. make spare-table refuses a checkout with
+uncommitted changes, so the base's notes are committed in that checkout
+before the derivative's spare tables are written, as release 1.6 did. Only the last two write into the checkout, and both
 refuse a set or a checkout with uncommitted changes, so that the documents
 name the commit that the layouts were built from.
 
