@@ -38,6 +38,10 @@ Release 1.6 adds the deep-bank derivative beside the base and releases the
 base again from the same sources: the base's netlists are proved equal to
 release 1.5's and its layouts rebuild to release 1.5's final DEFs, so the
 base of release 1.6 is release 1.5's 125 MHz grade.
+After 5c3f107, commit aba8be0 adds tests that catch three partition mutants
+that survived the release run, without a change to the RTL or the layouts;
+the other commits after it change documents and records only
+(runs/2026-12-26_release_1_6.rst).
 Release 1.5 is the 125 MHz grade of release 1.4's block: the same RTL, bench,
 ports and outlines with the core clock at 8.000 ns, and its layout serves
 115 MHz too. Release 1.4 stays the 115 MHz base and builds from its commit.
