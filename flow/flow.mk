@@ -66,21 +66,21 @@ $$($(1)_STAMPS)/2_1_floorplan:         $$($(1)_LEVEL_DIR)/outline.tcl $$(wildcar
                                        $$(FLOW_DIR)/common/tracks.tcl $$(FLOW_DIR)/common/fastroute.tcl
 $$($(1)_STAMPS)/2_2_floorplan_macro:   $$($(1)_LEVEL_DIR)/macros.tcl $$(wildcard $$($(1)_LEVEL_DIR)/channels.tcl)
 $$($(1)_STAMPS)/2_3_floorplan_tapcell: $$(FLOW_DIR)/common/rows.tcl
-$$($(1)_STAMPS)/2_4_floorplan_pdn:     $$($(1)_LEVEL_DIR)/pdn.tcl $$(wildcard $$($(1)_LEVEL_DIR)/supply.tcl)
-$$($(1)_STAMPS)/3_2_place_iop:         $$($(1)_LEVEL_DIR)/pins.tcl
+$$($(1)_STAMPS)/2_4_floorplan_pdn:     $$(wildcard $$($(1)_LEVEL_DIR)/pdn.tcl $$($(1)_LEVEL_DIR)/supply.tcl)
+$$($(1)_STAMPS)/3_2_place_iop:         $$(wildcard $$($(1)_LEVEL_DIR)/pins.tcl)
 $$($(1)_STAMPS)/3_3_place_gp:          $$(FLOW_DIR)/common/post_global_place.tcl $$(FLOW_DIR)/common/spares.tcl \
                                        $$(FLOW_DIR)/common/scan_stitch.tcl \
                                        $$(FLOW_DIR)/common/beside_pin.tcl \
                                        $$(wildcard $$($(1)_LEVEL_DIR)/repeaters.tcl $$($(1)_LEVEL_DIR)/port_buffers.tcl \
                                                    $$($(1)_LEVEL_DIR)/pin_cells.tcl)
 $$($(1)_STAMPS)/4_1_cts:               $$(FLOW_DIR)/common/post_cts.tcl $$(wildcard $$($(1)_LEVEL_DIR)/post_cts.tcl) \
-                                       $$(FLOW_DIR)/common/pre_cts.tcl $$($(1)_LEVEL_DIR)/clock_rc.tcl \
+                                       $$(FLOW_DIR)/common/pre_cts.tcl $$(wildcard $$($(1)_LEVEL_DIR)/clock_rc.tcl) \
                                        $$(wildcard $$($(1)_LEVEL_DIR)/capture_clock.tcl $$($(1)_LEVEL_DIR)/clock_pin_buffers.tcl \
                                                    $$($(1)_LEVEL_DIR)/pre_cts.tcl $$($(1)_LEVEL_DIR)/bank_clock_lead.tcl \
                                                    $$($(1)_LEVEL_DIR)/partition_clock.tcl) \
                                        $$(FLOW_DIR)/common/beside_pin.tcl \
                                        $$($(1)_SHIFT_SDC)
-$$($(1)_STAMPS)/5_1_grt:               $$(FLOW_DIR)/common/pre_global_route.tcl $$($(1)_LEVEL_DIR)/layer_rc.tcl \
+$$($(1)_STAMPS)/5_1_grt:               $$(FLOW_DIR)/common/pre_global_route.tcl $$(wildcard $$($(1)_LEVEL_DIR)/layer_rc.tcl) \
                                        $$(wildcard $$($(1)_LEVEL_DIR)/diodes.tcl)
 $$($(1)_STAMPS)/5_2_route:             $$(wildcard $$($(1)_LEVEL_DIR)/antennas.tcl)
 
@@ -172,8 +172,10 @@ PARTITION_PIN_DRIVER := sg13g2_buf_16
 kde_deep_engine_LEVEL_DIR := $(FLOW_DIR)/kde_engine
 
 # The derivative's partition runs the base's scripts for the bank capture
-# registers, the clock gate and the banks' clock lead
-kde_deep_partition_SHARED := $(addprefix $(FLOW_DIR)/kde_partition/,pin_cells.tcl pre_cts.tcl bank_clock_lead.tcl)
+# registers, the clock gate, the banks' clock lead, the grid and the pins,
+# and the base's wire values, which are not yet fitted to its own layouts
+kde_deep_partition_SHARED := $(addprefix $(FLOW_DIR)/kde_partition/,pin_cells.tcl pre_cts.tcl bank_clock_lead.tcl \
+                               pdn.tcl pins.tcl clock_rc.tcl layer_rc.tcl)
 
 #   $(1) partition, $(2) top
 define part_rules

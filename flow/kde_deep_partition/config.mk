@@ -50,7 +50,7 @@ export MAKE_TRACKS          = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL        = $(COMMON_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
 export TAPCELL_TCL          = $(COMMON_DIR)/rows.tcl
-export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
+export PDN_TCL              = $(BASE_DIR)/pdn.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -85,7 +85,7 @@ export SPARE_STEP                    = 5
 export SPARE_REACH                   = 200
 export SPARE_SLACK                   = 50
 
-export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/pins.tcl
+export PRE_IO_PLACEMENT_TCL          = $(BASE_DIR)/pins.tcl
 export IO_PLACER_V                   = Metal2 Metal4
 export IO_PLACER_H                   = Metal3
 export PLACE_PINS_ARGS               = -min_distance 1 -min_distance_in_tracks
@@ -99,7 +99,7 @@ export CTS_BUF_DISTANCE         = 100
 export CTS_BUF_LIST             = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
                                   sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export PRE_CTS_TCL              = $(COMMON_DIR)/pre_cts.tcl
-export CLOCK_RC_TCL             = $(LEVEL_DIR)/clock_rc.tcl
+export CLOCK_RC_TCL             = $(BASE_DIR)/clock_rc.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
 
 # The banks are clocked ahead of their capture registers, by a branch of
@@ -120,7 +120,9 @@ export SETUP_SLACK_MARGIN       = 0.40
 export SKIP_BUFFER_REMOVAL      = 1
 export SLEW_MARGIN              = 15
 
-export LAYER_RC_TCL             = $(LEVEL_DIR)/layer_rc.tcl
+# The base partition's fitted wire values, for the same layers and cells,
+# until this level's routed layout is fitted
+export LAYER_RC_TCL             = $(BASE_DIR)/layer_rc.tcl
 export PRE_GLOBAL_ROUTE_TCL     = $(COMMON_DIR)/pre_global_route.tcl
 
 export MIN_ROUTING_LAYER        = Metal2
