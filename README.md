@@ -39,8 +39,10 @@ base again from the same sources: the base's netlists are proved equal to
 release 1.5's and its layouts rebuild to release 1.5's final DEFs, so the
 base of release 1.6 is release 1.5's 125 MHz grade.
 After 5c3f107, commit aba8be0 adds tests that catch three partition mutants
-that survived the release run, without a change to the RTL or the layouts;
-the other commits after it change documents and records only
+that survived the release run, and 1ba5f93 has the deep partition read the
+base partition's grid, pin and wire-value scripts instead of copies of them;
+neither changes the RTL or a layout (all four final DEFs rebuild unchanged).
+The other commits after it change documents and records only
 (runs/2026-12-26_release_1_6.rst).
 Release 1.5 is the 125 MHz grade of release 1.4's block: the same RTL, bench,
 ports and outlines with the core clock at 8.000 ns, and its layout serves
