@@ -251,10 +251,3 @@ endef
 
 $(eval $(call part_rules,kde_partition,kde_engine))
 $(eval $(call part_rules,kde_deep_partition,kde_deep_engine))
-
-# The base's names, used by the checks and the hand-off
-PARTITION_VIEWS     := $(kde_partition_VIEWS_DIR)
-PARTITION_LEF       := $(kde_partition_VIEW_LEF)
-PARTITION_LIBS      := $(kde_partition_VIEW_LIBS)
-PARTITION_INSERTION := $(kde_partition_VIEW_INSERTION)
-PARTITION_SIGNOFF_LEF := $(kde_partition_SIGNOFF_LEF)
