@@ -162,3 +162,4 @@ R29,2026-12-26_release_1_6.rst,5c3f107,kde_deep_engine,make release (clean check
 H14,2026-12-26_release_1_6.rst,5c3f107,kde_engine,make handoff handoff-compare spare-table handoff-doc (release checkout),,,,,,,all passed; views -11.3 to +2.9 ps slow
 H15,2026-12-26_release_1_6.rst,45637ba,kde_deep_engine,make handoff handoff-compare spare-table handoff-doc PART=deep (release checkout),,,,,,,all passed; views -10.3 to +2.7 ps slow; spare tables after the base's notes were committed
 CI16,2026-12-26_release_1_6.rst,d96db81,kde_engine,.ci/run on a clean clone,,,,,,,PASS in 844 s
+CI16b,2026-12-26_release_1_6.rst,bcb841f,kde_engine,.ci/run on a clean clone,,,,,,,PASS in 864 s (after the shared deep partition scripts)

@@ -42,6 +42,7 @@ After 5c3f107, commit aba8be0 adds tests that catch three partition mutants
 that survived the release run, and 1ba5f93 has the deep partition read the
 base partition's grid, pin and wire-value scripts instead of copies of them;
 neither changes the RTL or a layout (all four final DEFs rebuild unchanged).
+The flow's make rules also lost aliases that nothing read.
 The other commits after it change documents and records only
 (runs/2026-12-26_release_1_6.rst).
 Release 1.5 is the 125 MHz grade of release 1.4's block: the same RTL, bench,
