@@ -82,3 +82,8 @@ figure = "strip_aspect"
 value = "die_width_um / die_height_um"
 min = 4.5
 max = 5.5
+
+# Busy power at least 3% below release 1.6's 179.492 mW (115 MHz, typical, workload window)
+[[goal]]
+figure = "power_mw"
+max = 174.1

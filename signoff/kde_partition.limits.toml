@@ -26,3 +26,8 @@ uncertainty_ns = [0.05, 0.3]
 [[goal]]
 figure = "die_area_um2"
 max = 576000
+
+# Busy power at most 0.5% above release 1.6's 28.706 mW, the spread of a rebuilt layout (125 MHz, typical, workload window)
+[[goal]]
+figure = "power_mw"
+max = 28.85
