@@ -304,13 +304,19 @@ random-start:
 # -----------------------------------------------------------------------------
 # The bench's runs with tb/kde_gate_check.sv bound into every partition,
 # which counts the edges of its gated clock against the operations at its
-# ports. The runs and their arguments are the bench's own, read from
+# ports, and tb/kde_gate_watch.sv, which holds every other clock gate to its
+# load condition. The runs and their arguments are the bench's own, read from
 # the part's design description, so that the two lists cannot drift; an unreadable or empty list
-# fails. A run passes with exit status 0, the bench's pass line and one pass
-# line from each of the four partitions. A mutated module can stand in for
-# its RTL through SIM_ENGINE_RTL.
-GATE_DIR    ?= $(BUILD)/$(TOP_LEVEL)/gate_check
-GATE_WALL_S ?= 300
+# fails. A run passes with exit status 0, the bench's pass line, no failure
+# line and exactly GATE_PASSES pass lines: two from each of the four
+# partitions (datapath and capture gates) and one from each of the top's 16
+# gates (5 in the dispatcher, 3 in the ranker, 3 entries and the output
+# register of the result queue, 4 in the register port). A mutated module can
+# stand in for its RTL through SIM_ENGINE_RTL.
+GATE_DIR      ?= $(BUILD)/$(TOP_LEVEL)/gate_check
+GATE_WALL_S   ?= 300
+GATE_PASSES   := 24
+GATE_CHECKERS := $(SIM_ROOT)/tb/kde_gate_check.sv $(SIM_ROOT)/tb/kde_gate_watch.sv
 bench_runs_read = python3 -c 'import json; runs = json.load(open("$(SIM_ROOT)/$(1)"))["bench"]["plusargs"]; \
   assert runs and all(r.startswith("+test=") and "," not in r for r in runs); \
   print(" ".join(r.replace(" ", ",") for r in runs))'
@@ -327,14 +333,15 @@ gate-check:
 	  test=$${run#+test=}; test=$${test%%,*}; \
 	  log=$(GATE_DIR)/$$test.log; \
 	  timeout $(GATE_WALL_S) $(SIM_RUN) $(SIM_FLAGS) --top kde_tb \
-	    $(SIM_SOURCES) $(SIM_ROOT)/tb/kde_tb.sv $(SIM_ROOT)/tb/kde_gate_check.sv $$args > $$log 2>&1; \
+	    $(SIM_SOURCES) $(SIM_ROOT)/tb/kde_tb.sv $(GATE_CHECKERS) $$args > $$log 2>&1; \
 	  status=$$?; \
+	  passes=$$(grep -c '^GATE PASS' $$log); \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log \
-	     && [ "$$(grep -c '^GATE PASS' $$log)" -eq 4 ] && ! grep -q 'GATE FAIL' $$log; then \
-	    echo "gate-check $$args: pass"; \
+	     && [ "$$passes" -eq $(GATE_PASSES) ] && ! grep -q 'GATE FAIL' $$log; then \
+	    echo "gate-check $$args: pass, $$passes gates"; \
 	  else \
 	    failed=1; \
-	    echo "gate-check $$args: FAIL, exit status $$status, $$log"; \
+	    echo "gate-check $$args: FAIL, exit status $$status, $$passes of $(GATE_PASSES) gates passed, $$log"; \
 	    grep -E '^(GATE FAIL|BENCH FAIL)' $$log | head -n 10; \
 	  fi; \
 	done; \
@@ -383,6 +390,140 @@ bench-115:
 	  fi; \
 	done; \
 	exit $$failed
+
+# -----------------------------------------------------------------------------
+# Outputs against a release, cycle by cycle
+# -----------------------------------------------------------------------------
+# make output-compare: each of the part's bench runs, with
+# tb/kde_output_trace.sv bound into the top and the four partitions, on the
+# sources under test and on the RTL of the release's commit. Both sides run
+# the current bench and cases. A run passes when both sides exit with status
+# 0 and the bench's pass line, each prints one TRACE line for each of the
+# top's two clock domains and for each partition, all with edges counted, and
+# the two sides agree on every instance's edge count and hash. Missing,
+# unparsed or extra lines and time-outs fail. A run that differs is repeated
+# on both sides with per-edge dumps, which give the first edge that differs.
+# A mutated copy of the sources can stand in through SIM_ENGINE_RTL.
+OUTPUT_RELEASE     ?= 5c3f107
+OUTPUT_RELEASE_DIR ?= $(BUILD)/release_$(OUTPUT_RELEASE)
+OUTPUT_DIR         ?= $(BUILD)/$(TOP_LEVEL)/output_compare
+OUTPUT_WALL_S      ?= 300
+OUTPUT_JOBS        ?= 3
+OUTPUT_TRACES      := 6
+OUTPUT_PARTITIONS  := 4
+
+#   $(1) folder that holds rtl/
+output_rtl = $(1)/rtl/kde_pkg.sv $(sort $(wildcard $(1)/rtl/common/*.sv)) \
+  $(sort $(wildcard $(1)/rtl/partition/*.sv)) \
+  $(filter-out %/rtl/top/rx_phy.sv,$(sort $(wildcard $(1)/rtl/top/*.sv)))
+
+#   $(1) RTL sources
+output_sim = timeout $(OUTPUT_WALL_S) $(SIM_RUN) $(SIM_FLAGS) --top kde_tb \
+  $(SIM_KIT_MODELS) $(1) $(SIM_BENCH_BASE) $(SIM_ROOT)/tb/kde_tb.sv $(SIM_ROOT)/tb/kde_output_trace.sv
+
+# Only rtl/ is taken from the release. The wildcards of output_rtl are
+# expanded after this has run.
+.PHONY: output-release-rtl
+output-release-rtl:
+	rm -rf $(OUTPUT_RELEASE_DIR)/rtl && mkdir -p $(OUTPUT_RELEASE_DIR)
+	git archive --format=tar -o $(OUTPUT_RELEASE_DIR)/rtl.tar $(OUTPUT_RELEASE) rtl
+	tar -x -f $(OUTPUT_RELEASE_DIR)/rtl.tar -C $(OUTPUT_RELEASE_DIR) && rm $(OUTPUT_RELEASE_DIR)/rtl.tar
+	@test -f $(OUTPUT_RELEASE_DIR)/rtl/kde_pkg.sv \
+	  || { echo "output-compare: FAIL, no RTL extracted from $(OUTPUT_RELEASE)"; exit 1; }
+
+.PHONY: output-compare
+output-compare: output-release-rtl
+	@rm -rf $(OUTPUT_DIR) && mkdir -p $(OUTPUT_DIR)/head $(OUTPUT_DIR)/release
+	@runs=$$($(call bench_runs_read,$(PART_DESIGN))) && [ -n "$$runs" ] \
+	  || { echo "output-compare: FAIL, the bench's runs could not be read from $(PART_DESIGN)"; exit 1; }; \
+	simulate() { \
+	  if [ "$$1" = head ]; \
+	  then $(call output_sim,$(SIM_ENGINE_RTL)) $$3 > $$2.log 2>&1; \
+	  else $(call output_sim,$(call output_rtl,$(OUTPUT_RELEASE_DIR))) $$3 > $$2.log 2>&1; fi; \
+	  echo $$? > $$2.status; \
+	}; \
+	run_name() { echo "$$1" | sed 's/^+test=//; s/,+/./g; s/=//g'; }; \
+	\
+	started=0; \
+	for run in $$runs; do \
+	  name=$$(run_name $$run); \
+	  for side in head release; do \
+	    simulate $$side $(OUTPUT_DIR)/$$side/$$name "$$(echo $$run | tr , ' ')" & \
+	    started=$$((started + 1)); \
+	    if [ $$((started % $(OUTPUT_JOBS))) -eq 0 ]; then wait; fi; \
+	  done; \
+	done; \
+	wait; \
+	\
+	failed=0; passed=0; \
+	for run in $$runs; do \
+	  args=$$(echo $$run | tr , ' '); \
+	  name=$$(run_name $$run); \
+	  problems=""; \
+	  for side in release head; do \
+	    base=$(OUTPUT_DIR)/$$side/$$name; \
+	    status=$$(cat $$base.status 2>/dev/null); \
+	    case "$$status" in \
+	      0) ;; \
+	      124) problems="$$problems|$$side timed out after $(OUTPUT_WALL_S) s, $$base.log";; \
+	      *) problems="$$problems|$$side exit status $${status:-missing}, $$base.log";; \
+	    esac; \
+	    grep -q '^BENCH PASS' $$base.log 2>/dev/null \
+	      || problems="$$problems|$$side has no BENCH PASS, $$base.log"; \
+	    grep '^TRACE' $$base.log 2>/dev/null | sort > $$base.trace; \
+	    lines=$$(wc -l < $$base.trace); \
+	    partitions=$$(grep -c -E '^TRACE [^ ]+\.u_output_trace ' $$base.trace); \
+	    [ "$$lines" -eq $(OUTPUT_TRACES) ] && [ "$$partitions" -eq $(OUTPUT_PARTITIONS) ] \
+	      || problems="$$problems|$$side has $$lines TRACE lines ($$partitions of partitions), $(OUTPUT_TRACES) ($(OUTPUT_PARTITIONS)) expected"; \
+	    grep -v -E '^TRACE [^ ]+ edges [1-9][0-9]* hash [0-9a-f]{16}$$' $$base.trace > $$base.unparsed; \
+	    [ -s $$base.unparsed ] \
+	      && problems="$$problems|$$side has an unparsed TRACE line: $$(head -n 1 $$base.unparsed)"; \
+	  done; \
+	  awk 'NR == FNR { release[$$2] = $$4 " " $$6; next } \
+	       { seen[$$2] = 1 } \
+	       !($$2 in release) { print $$2 " only in head"; next } \
+	       release[$$2] != $$4 " " $$6 { split(release[$$2], value, " "); \
+	         print $$2 " differs, release edges " value[1] " hash " value[2] ", head edges " $$4 " hash " $$6 } \
+	       END { for (path in release) if (!(path in seen)) print path " only in release" }' \
+	    $(OUTPUT_DIR)/release/$$name.trace $(OUTPUT_DIR)/head/$$name.trace > $(OUTPUT_DIR)/$$name.diff; \
+	  if [ -z "$$problems" ] && [ ! -s $(OUTPUT_DIR)/$$name.diff ]; then \
+	    passed=$$((passed + 1)); \
+	    echo "output-compare $$args: pass, $$(wc -l < $(OUTPUT_DIR)/head/$$name.trace) instances equal"; \
+	    continue; \
+	  fi; \
+	  failed=$$((failed + 1)); \
+	  echo "output-compare $$args: FAIL"; \
+	  echo "$$problems" | tr '|' '\n' | sed '/^$$/d; s/^/  /'; \
+	  sed 's/^/  /' $(OUTPUT_DIR)/$$name.diff; \
+	  [ -s $(OUTPUT_DIR)/$$name.diff ] || continue; \
+	  \
+	  mkdir -p $(OUTPUT_DIR)/dump/head $(OUTPUT_DIR)/dump/release; \
+	  for side in head release; do \
+	    simulate $$side $(OUTPUT_DIR)/dump/$$side/$$name "$$args +trace_dump=$(OUTPUT_DIR)/dump/$$side/$$name." & \
+	  done; \
+	  wait; \
+	  for path in $$(awk '{ print $$1 }' $(OUTPUT_DIR)/$$name.diff); do \
+	    release_dump=$(OUTPUT_DIR)/dump/release/$$name.$$path.trace; \
+	    head_dump=$(OUTPUT_DIR)/dump/head/$$name.$$path.trace; \
+	    if [ ! -s $$release_dump ] || [ ! -s $$head_dump ]; then \
+	      echo "  $$path: no per-edge dump on both sides"; continue; \
+	    fi; \
+	    awk -v path=$$path 'NR == FNR { release[FNR] = $$0; count = FNR; next } \
+	      FNR == 1 { names = $$0; sub(/^# edge /, "", names); next } \
+	      FNR > count || release[FNR] != $$0 { \
+	        print "  " path ": first difference at edge " $$1; \
+	        print "    edge    " names; \
+	        print "    release " (FNR > count ? "ended" : release[FNR]); \
+	        print "    head    " $$0; found = 1; exit } \
+	      END { if (!found && FNR < count) \
+	              print "  " path ": head ended before edge " (FNR) ", release goes on"; \
+	            else if (!found) print "  " path ": the dumps do not differ" }' \
+	      $$release_dump $$head_dump; \
+	  done; \
+	done > $(OUTPUT_DIR)/summary.txt; \
+	echo "output-compare PART=$(PART) against $(OUTPUT_RELEASE): $$passed runs equal, $$failed failed" >> $(OUTPUT_DIR)/summary.txt; \
+	cat $(OUTPUT_DIR)/summary.txt; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # =============================================================================
 # Scan shift through the routed netlists
