@@ -54,14 +54,29 @@ module kde_partition
     end
   end
 
+  // The operation's fields are taken only with bc_valid. The kernel shift and
+  // the floor stay on the free clock, so that a register write reaches the
+  // datapath without waiting for the next operation.
+  logic capture_clk;
+
+  kde_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (bc_valid),
+    .test_enable (scan_en | scan_mode),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    op_q     <= bc_op;
+    end_q    <= bc_end;
+    time_q   <= bc_time;
+    addr_q   <= bc_addr;
+    count_q  <= bc_count;
+    offset_q <= bc_offset;
+    part_q   <= bc_part;
+  end
+
   always_ff @(posedge clk) begin
-    op_q      <= bc_op;
-    end_q     <= bc_end;
-    time_q    <= bc_time;
-    addr_q    <= bc_addr;
-    count_q   <= bc_count;
-    offset_q  <= bc_offset;
-    part_q    <= bc_part;
     shift_q   <= bc_shift;
     floor_q   <= bc_floor;
     part_id_q <= part_id;

@@ -6,6 +6,7 @@ module kde_dispatcher
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   // hit FIFO read port
   output logic        fifo_rd_en,
   output logic [7:0]  fifo_rd_addr,
@@ -125,6 +126,62 @@ module kde_dispatcher
   logic                         info_lost_q;
   logic                         lost_pulse_q;
   logic                         idle_q;
+
+  // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+  // Each gate opens in the cycles in which its registers may load. The
+  // enables come from registers on the free clock. The registers keep their
+  // own load conditions, since scan_mode opens every gate while the core
+  // clock runs. A gate in front of registers with a reset also opens during
+  // the reset, so that the reset meets a clock edge, as it does on the free
+  // clock; a simulation that starts with the reset low sees no falling edge.
+  logic [1:0] map_read_q;
+  logic       parse_stage_enable;
+  logic       offset_enable;
+  logic [1:0] map_data_clk;
+  logic       map_access_clk;
+  logic       parse_stage_clk;
+  logic       offset_clk;
+
+  assign parse_stage_enable = fetch_valid_q | parse_valid_q | loss_pending_q | lookup_wait_q | bank_req | !rst_n;
+  assign offset_enable      = (parse_valid_q & ((track_state_q == TRACK_HEADER1) | (track_state_q == TRACK_HEADER2)))
+                            | (bank_req & bank_we);
+
+  kde_clock_gate u_map_data_gate_0 (
+    .clk         (clk),
+    .enable      (map_read_q[0]),
+    .test_enable (test_enable),
+    .gated_clk   (map_data_clk[0])
+  );
+
+  kde_clock_gate u_map_data_gate_1 (
+    .clk         (clk),
+    .enable      (map_read_q[1]),
+    .test_enable (test_enable),
+    .gated_clk   (map_data_clk[1])
+  );
+
+  kde_clock_gate u_map_access_gate (
+    .clk         (clk),
+    .enable      (map_req),
+    .test_enable (test_enable),
+    .gated_clk   (map_access_clk)
+  );
+
+  kde_clock_gate u_parse_stage_gate (
+    .clk         (clk),
+    .enable      (parse_stage_enable),
+    .test_enable (test_enable),
+    .gated_clk   (parse_stage_clk)
+  );
+
+  kde_clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (offset_enable),
+    .test_enable (test_enable),
+    .gated_clk   (offset_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Broadcast bus
@@ -386,14 +443,19 @@ module kde_dispatcher
   // Pixel map
   // ---------------------------------------------------------------------------
   // The lookup address comes from the FIFO read data without a register, so the
-  // map is read one cycle after the word. Both macros are read and the entry is
-  // selected after the pin registers.
-  logic [8:0] map_row;
-  logic [1:0] map_enable;
+  // map is read one cycle after the word. Only the macro that the angle bin
+  // selects is read, and only for a word that the parse stage takes. The word's
+  // type stays off the enable, since it arrives too late for the enable pins.
+  logic        fetch_taken;
+  logic [8:0]  map_row;
+  logic [1:0]  map_lookup;
+  logic [1:0]  map_enable;
   logic [31:0] map_rdata_raw [2];
 
-  assign map_row    = map_select_q ? map_row_q : {angle_q[1:0], fifo_rd_data[22:16]};
-  assign map_enable = map_enable_q | {2{fetch_valid_q}};
+  assign fetch_taken = fetch_valid_q & ~word_reject & ~wr_side_reset;
+  assign map_row     = map_select_q ? map_row_q : {angle_q[1:0], fifo_rd_data[22:16]};
+  assign map_lookup  = {angle_q[2], ~angle_q[2]} & {2{fetch_taken}};
+  assign map_enable  = map_enable_q | map_lookup;
 
   kde_sram_1p512x32 u_pixel_map_0 (
     .clk          (clk),
@@ -413,20 +475,34 @@ module kde_dispatcher
     .rdata        (map_rdata_raw[1])
   );
 
-  // Read data registered at the pins
-  always_ff @(posedge clk) begin
+  // Read data registered at the pins after each access
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_read_q <= '0;
+    end else begin
+      map_read_q <= map_enable;
+    end
+  end
+
+  always_ff @(posedge map_data_clk[0]) begin
     map_data_q[0] <= map_rdata_raw[0];
+  end
+
+  always_ff @(posedge map_data_clk[1]) begin
     map_data_q[1] <= map_rdata_raw[1];
   end
 
   // Register-port access, address and data flops without reset
   always_ff @(posedge clk) begin
     map_select_q <= map_req;
+    map_macro_q  <= {map_macro_q[1:0], map_req & map_addr[9]};
+  end
+
+  always_ff @(posedge map_access_clk) begin
     if (map_req) begin
       map_row_q   <= map_addr[8:0];
       map_wdata_q <= map_wdata;
     end
-    map_macro_q <= {map_macro_q[1:0], map_req & map_addr[9]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -451,8 +527,11 @@ module kde_dispatcher
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     parse_type_q  <= fifo_rd_data[31:30];
-    parse_data_q  <= fifo_rd_data[27:0];
     parse_macro_q <= angle_q[2];
+  end
+
+  always_ff @(posedge parse_stage_clk) begin
+    parse_data_q <= fifo_rd_data[27:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -469,8 +548,6 @@ module kde_dispatcher
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       track_state_q  <= TRACK_IDLE;
-      hits_left_q    <= '0;
-      track_q        <= '0;
       loss_pending_q <= 1'b0;
       credit_q       <= CREDIT_WIDTH'(RESULT_DEPTH);
       sums_pending_q <= '0;
@@ -479,13 +556,6 @@ module kde_dispatcher
         track_state_q <= TRACK_HEADER1;
       end else begin
         track_state_q <= track_state_next;
-      end
-
-      if (track_start) begin
-        hits_left_q <= parse_data_q[7:0];
-        track_q     <= parse_data_q[23:16];
-      end else if (hit_taken) begin
-        hits_left_q <= hits_left_q - 8'd1;
       end
 
       if (parse_virtual && !slot_block) begin
@@ -508,12 +578,31 @@ module kde_dispatcher
     end
   end
 
-  // Angle bin drives the map address, offsets double as bank write data
-  always_ff @(posedge clk) begin
-    if (track_start) begin
+  // Track header fields
+  always_ff @(posedge parse_stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hits_left_q <= '0;
+      track_q     <= '0;
+    end else if (track_start) begin
+      hits_left_q <= parse_data_q[7:0];
+      track_q     <= parse_data_q[23:16];
+    end else if (hit_taken) begin
+      hits_left_q <= hits_left_q - 8'd1;
+    end
+  end
+
+  // Angle bin drives the map address and selects the macro. It is reset, since
+  // the header words of the first track are looked up before it is loaded.
+  always_ff @(posedge parse_stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_q <= '0;
+    end else if (track_start) begin
       angle_q <= parse_data_q[10:8];
     end
+  end
 
+  // Offsets double as bank write data
+  always_ff @(posedge offset_clk) begin
     if (header1_load) begin
       offset_q[27:0] <= parse_data_q;
     end else if (bank_req && bank_we) begin
@@ -528,7 +617,7 @@ module kde_dispatcher
   // ---------------------------------------------------------------------------
   // Lookup stage and bus registers
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge parse_stage_clk) begin
     lookup_end_only_q <= descriptor_end_only;
     lookup_end_q      <= descriptor_end;
     lookup_time_q     <= parse_data_q[15:0];
@@ -575,7 +664,7 @@ module kde_dispatcher
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge parse_stage_clk) begin
     if (lookup_wait_q) begin
       bus_time_q   <= lookup_time_q;
       hold_addr_q  <= lookup_addr;

@@ -46,6 +46,10 @@ module kde_engine
   logic core_reset_n;
   logic phy_reset_n;
   logic sc_reset_n;
+  logic test_enable;
+
+  // Clock gates open for scan shift and capture
+  assign test_enable = scan_en | scan_mode;
 
   kde_clock_mux u_phy_clock_mux (
     .clk0    (word_clk),
@@ -205,6 +209,7 @@ module kde_engine
   kde_regport_core u_regport_core (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_enable    (test_enable),
     .request        (request),
     .request_we     (request_we),
     .request_addr   (request_addr),
@@ -257,6 +262,7 @@ module kde_engine
   kde_dispatcher u_dispatch (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_enable     (test_enable),
     .fifo_rd_en      (fifo_rd_en),
     .fifo_rd_addr    (fifo_rd_addr),
     .fifo_rd_data    (fifo_rd_data),
@@ -416,6 +422,7 @@ module kde_engine
   kde_ranker u_ranker (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .test_enable (test_enable),
     .out_valid   (part_out_valid),
     .out_sum     (part_out_sum),
     .info_push   (info_push),
@@ -428,6 +435,7 @@ module kde_engine
   kde_result_queue u_result_queue (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .test_enable   (test_enable),
     .push          (result_push),
     .push_data     (result_data),
     .res_data      (link_data),

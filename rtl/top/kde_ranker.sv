@@ -6,6 +6,7 @@ module kde_ranker
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 test_enable,
 
   input  logic [HYPOTHESES-1:0]                out_valid,
   input  logic [HYPOTHESES-1:0][TRACK_SUM_WIDTH-1:0] out_sum,
@@ -24,23 +25,60 @@ module kde_ranker
   localparam logic [SLOT_WIDTH:0] INFO_FULL = (SLOT_WIDTH + 1)'(RESULT_DEPTH);
 
   // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+  // The gates open during reset, so that the registers' reset meets a clock
+  // edge as on the free clock.
+  logic sum_valid_q;
+  logic ranked_valid_q;
+  logic sum_clk;
+  logic rank_clk;
+  logic info_clk;
+
+  kde_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (out_valid[0] | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  kde_clock_gate u_rank_gate (
+    .clk         (clk),
+    .enable      (sum_valid_q | ranked_valid_q | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (rank_clk)
+  );
+
+  kde_clock_gate u_info_gate (
+    .clk         (clk),
+    .enable      (info_push),
+    .test_enable (test_enable),
+    .gated_clk   (info_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Partition sums
   // --------------------------------------------------------------------------
   // The out_ buses come from as far as the last partition of the row. They
   // are registered with no logic in front to leave the wire its budget.
-  logic                                       sum_valid_q;
   logic [HYPOTHESES-1:0][TRACK_SUM_WIDTH-1:0] sum_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid_q <= 1'b0;
-      sum_q       <= '0;
     end else begin
       sum_valid_q <= out_valid[0];
-      sum_q       <= out_sum;
 
       // Partitions in lockstep
       assert (out_valid == '0 || out_valid == '1);
+    end
+  end
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_q <= '0;
+    end else begin
+      sum_q <= out_sum;
     end
   end
 
@@ -93,7 +131,6 @@ module kde_ranker
     end
   end
 
-  logic                                   ranked_valid_q;
   logic [HYPOTHESES-1:0][INDEX_WIDTH-1:0] order_q;
   logic [TRACK_SUM_WIDTH-1:0]             best_q;
   logic [TRACK_SUM_WIDTH-1:0]             second_q;
@@ -106,7 +143,7 @@ module kde_ranker
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rank_clk or negedge rst_n) begin
     if (!rst_n) begin
       order_q  <= '0;
       best_q   <= '0;
@@ -127,7 +164,7 @@ module kde_ranker
   logic [SLOT_WIDTH-1:0]                    info_read_q;
   logic [SLOT_WIDTH:0]                      info_count_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge info_clk) begin
     if (info_push) begin
       info_track_q[info_write_q] <= info_track;
       info_lost_q[info_write_q]  <= info_lost;
@@ -177,7 +214,7 @@ module kde_ranker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rank_clk) begin
     if (ranked_valid_q) begin
       result_q <= {info_track_q[info_read_q],
                    info_lost_q[info_read_q],

@@ -6,6 +6,7 @@ module kde_regport_core
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   test_enable,
 
   input  logic                                   request,
   input  logic                                   request_we,
@@ -126,10 +127,20 @@ module kde_regport_core
   logic [SHIFT_WIDTH-1:0] kernel_shift_q;
   logic [FLOOR_WIDTH-1:0] floor_q;
   logic                   register_write;
+  logic                   control_clk;
 
   assign register_write = start && request_we;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // This gate and those below open during reset too, so that the registers'
+  // reset meets a clock edge as on the free clock
+  kde_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (register_write | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_q          <= 1'b0;
       rx_enable_q    <= 1'b0;
@@ -159,8 +170,16 @@ module kde_regport_core
   // --------------------------------------------------------------------------
   logic [15:0] lost_count_q;
   logic [15:0] result_count_q;
+  logic        lost_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  kde_clock_gate u_lost_gate (
+    .clk         (clk),
+    .enable      (lost_pulse | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (lost_clk)
+  );
+
+  always_ff @(posedge lost_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_count_q <= '0;
     end else if (lost_pulse && lost_count_q != '1) begin
@@ -219,10 +238,8 @@ module kde_regport_core
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_q <= 1'b0;
-      read_data_q  <= '0;
     end else begin
       read_valid_q <= |out_rvalid;
-      read_data_q  <= out_rdata[0] | out_rdata[1] | out_rdata[2] | out_rdata[3];
     end
   end
 
@@ -244,6 +261,24 @@ module kde_regport_core
   logic          response_err_q;
 
   assign start = request_sync && state_q == IDLE;
+
+  // Bank read data is taken only while a bank read is outstanding
+  logic read_data_clk;
+
+  kde_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (state_q == BANK_WAIT || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data_q <= '0;
+    end else begin
+      read_data_q <= out_rdata[0] | out_rdata[1] | out_rdata[2] | out_rdata[3];
+    end
+  end
 
   // A map or bank access that ends after the request fell is not
   // acknowledged. The acknowledge is then never up without a request, and
@@ -326,7 +361,16 @@ module kde_regport_core
   // Response holding registers are not reset. The sc side samples them only
   // after the acknowledge, and a core reset right after the acknowledge must
   // not change the data that it is sampling.
-  always_ff @(posedge clk) begin
+  logic response_clk;
+
+  kde_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load),
+    .test_enable (test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (response_load) begin
       response_rdata_q <= response_rdata_next;
       response_err_q   <= response_err_next;

@@ -6,6 +6,7 @@ module kde_result_queue
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
 
   input  logic                    push,
   input  logic [RESULT_WIDTH-1:0] push_data,
@@ -28,7 +29,7 @@ module kde_result_queue
   // --------------------------------------------------------------------------
   // Entries behind the output register
   // --------------------------------------------------------------------------
-  logic [ENTRIES-1:0][RESULT_WIDTH-1:0] entry_q;
+  logic [RESULT_WIDTH-1:0]               entry_q [ENTRIES];
   logic [SLOT_WIDTH-1:0]                 write_q;
   logic [SLOT_WIDTH-1:0]                 read_q;
   logic [FILL_WIDTH-1:0]                 count_q;
@@ -48,9 +49,20 @@ module kde_result_queue
   // A pushed word is written at the write slot even when it bypasses the
   // entries. That slot is free or being popped, and the entry enables stay
   // off the res_ready path.
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_q[write_q] <= push_data;
+  logic [ENTRIES-1:0] entry_clk;
+
+  for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_entry
+    kde_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_q == SLOT_WIDTH'(slot)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk[slot])
+    );
+
+    always_ff @(posedge entry_clk[slot]) begin
+      if (push && write_q == SLOT_WIDTH'(slot)) begin
+        entry_q[slot] <= push_data;
+      end
     end
   end
 
@@ -82,6 +94,19 @@ module kde_result_queue
   // --------------------------------------------------------------------------
   logic                    res_valid_q;
   logic [RESULT_WIDTH-1:0] res_data_q;
+  logic                    output_load;
+  logic                    output_clk;
+
+  // The gate's enable takes res_ready, as the data register's load did. It
+  // also opens during reset, so that the reset meets a clock edge.
+  assign output_load = load && (stored || push);
+
+  kde_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,10 +116,10 @@ module kde_result_queue
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_data_q <= '0;
-    end else if (load && (stored || push)) begin
+    end else if (output_load) begin
       res_data_q <= stored ? entry_q[read_q] : push_data;
     end
   end
