@@ -55,7 +55,8 @@ $(1)_FINAL_DEF  := $$($(1)_RESULTS)/6_final.def
 
 # Stage hooks: each stamp holds the hash of the files its stage reads beyond
 # the stock flow's own, and a change removes the stage's database, so the
-# stock flow restarts from that stage.
+# stock flow restarts from that stage. Wire values are read from the level's
+# own folder, even where its scripts are another level's.
 $(1)_HOOKS := $$(addprefix $$($(1)_STAMPS)/,1_synth 2_1_floorplan 2_2_floorplan_macro \
               2_3_floorplan_tapcell 2_4_floorplan_pdn 3_2_place_iop 3_3_place_gp 4_1_cts \
               $$($(1)_ROUTE_HOOKS))
@@ -74,13 +75,13 @@ $$($(1)_STAMPS)/3_3_place_gp:          $$(FLOW_DIR)/common/post_global_place.tcl
                                        $$(wildcard $$($(1)_LEVEL_DIR)/repeaters.tcl $$($(1)_LEVEL_DIR)/port_buffers.tcl \
                                                    $$($(1)_LEVEL_DIR)/pin_cells.tcl)
 $$($(1)_STAMPS)/4_1_cts:               $$(FLOW_DIR)/common/post_cts.tcl $$(wildcard $$($(1)_LEVEL_DIR)/post_cts.tcl) \
-                                       $$(FLOW_DIR)/common/pre_cts.tcl $$(wildcard $$($(1)_LEVEL_DIR)/clock_rc.tcl) \
+                                       $$(FLOW_DIR)/common/pre_cts.tcl $$(FLOW_DIR)/$(1)/clock_rc.tcl \
                                        $$(wildcard $$($(1)_LEVEL_DIR)/capture_clock.tcl $$($(1)_LEVEL_DIR)/clock_pin_buffers.tcl \
                                                    $$($(1)_LEVEL_DIR)/pre_cts.tcl $$($(1)_LEVEL_DIR)/bank_clock_lead.tcl \
                                                    $$($(1)_LEVEL_DIR)/partition_clock.tcl) \
                                        $$(FLOW_DIR)/common/beside_pin.tcl \
                                        $$($(1)_SHIFT_SDC)
-$$($(1)_STAMPS)/5_1_grt:               $$(FLOW_DIR)/common/pre_global_route.tcl $$(wildcard $$($(1)_LEVEL_DIR)/layer_rc.tcl) \
+$$($(1)_STAMPS)/5_1_grt:               $$(FLOW_DIR)/common/pre_global_route.tcl $$(FLOW_DIR)/$(1)/layer_rc.tcl \
                                        $$(wildcard $$($(1)_LEVEL_DIR)/diodes.tcl)
 $$($(1)_STAMPS)/5_2_route:             $$(wildcard $$($(1)_LEVEL_DIR)/antennas.tcl)
 
@@ -172,10 +173,9 @@ PARTITION_PIN_DRIVER := sg13g2_buf_16
 kde_deep_engine_LEVEL_DIR := $(FLOW_DIR)/kde_engine
 
 # The derivative's partition runs the base's scripts for the bank capture
-# registers, the clock gate, the banks' clock lead, the grid and the pins,
-# and the base's wire values, which are not yet fitted to its own layouts
+# registers, the clock gate, the banks' clock lead, the grid and the pins
 kde_deep_partition_SHARED := $(addprefix $(FLOW_DIR)/kde_partition/,pin_cells.tcl pre_cts.tcl bank_clock_lead.tcl \
-                               pdn.tcl pins.tcl clock_rc.tcl layer_rc.tcl)
+                               pdn.tcl pins.tcl)
 
 #   $(1) partition, $(2) top
 define part_rules

@@ -142,8 +142,11 @@ proc nearest_site { cx cy width } {
       set found 0
       foreach x [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
         if {$x >= $rx0 && $x + $width <= $rx1 && [span_free $x [expr {$x + $width}] $used]} {
-          set best [list $index $x]
-          set best_d [expr {hypot($step * $site_width, $dy)}]
+          set distance [expr {hypot($step * $site_width, $dy)}]
+          if {$distance < $best_d} {
+            set best [list $index $x]
+            set best_d $distance
+          }
           set found 1
           break
         }

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # The derivative's top is the base's strip round four deep-bank partitions.
 # Its outline follows from the partition's abstract, so the base top's
-# scripts and settings serve it, with the names below.
+# scripts and settings serve it, with the names and wire values below.
 export PARTITION_MASTER = kde_deep_partition
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../kde_engine/config.mk
@@ -16,9 +16,8 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/kde_deep_engine/synth/synth.v
 export SDC_FILE            = $(PROJECT_DIR)/constraints/kde_deep_engine.func.sdc
 
 # ----------------------------------------------------------------------------
-# Placement
+# Clock tree and routing
 # ----------------------------------------------------------------------------
-# The core reset synchronizer stands beside core_rst_n, as global placement
-# left it in the base strip
-export PIN_CELLS_TCL         = $(LEVEL_DIR)/pin_cells.tcl
-export RESET_SYNC_BESIDE_PIN = core_rst_n:u_core_reset_sync*
+# Wire values fitted to the derivative's own layout and extraction
+export CLOCK_RC_TCL        = $(PROJECT_DIR)/flow/kde_deep_engine/clock_rc.tcl
+export LAYER_RC_TCL        = $(PROJECT_DIR)/flow/kde_deep_engine/layer_rc.tcl

@@ -99,7 +99,7 @@ export CTS_BUF_DISTANCE         = 100
 export CTS_BUF_LIST             = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
                                   sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export PRE_CTS_TCL              = $(COMMON_DIR)/pre_cts.tcl
-export CLOCK_RC_TCL             = $(BASE_DIR)/clock_rc.tcl
+export CLOCK_RC_TCL             = $(LEVEL_DIR)/clock_rc.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
 
 # The banks are clocked ahead of their capture registers, by a branch of
@@ -120,9 +120,9 @@ export SETUP_SLACK_MARGIN       = 0.40
 export SKIP_BUFFER_REMOVAL      = 1
 export SLEW_MARGIN              = 15
 
-# The base partition's fitted wire values, for the same layers and cells,
-# until this level's routed layout is fitted
-export LAYER_RC_TCL             = $(BASE_DIR)/layer_rc.tcl
+# From global routing on, the router prices wire with values fitted to
+# sign-off's extraction. Placement keeps the kit's.
+export LAYER_RC_TCL             = $(LEVEL_DIR)/layer_rc.tcl
 export PRE_GLOBAL_ROUTE_TCL     = $(COMMON_DIR)/pre_global_route.tcl
 
 export MIN_ROUTING_LAYER        = Metal2

@@ -77,6 +77,10 @@ export GPL_KEEP_OVERFLOW             = 0
 export POST_GLOBAL_PLACE_TCL         = $(COMMON_DIR)/post_global_place.tcl
 export SCAN_CHAINS                   = phy_clk 16 1 sc_clk 17 1 core_clk 18 6
 
+# Core reset synchronizer beside core_rst_n
+export PIN_CELLS_TCL                 = $(LEVEL_DIR)/pin_cells.tcl
+export RESET_SYNC_BESIDE_PIN         = core_rst_n:u_core_reset_sync*
+
 # Spare cells, by cluster: name, register names and clock domains
 export SPARE_CLUSTERS                = fifo_control:u_hit_fifo:phy_clk,core_clk dispatcher:u_dispatch:core_clk \
                                        register_port:u_regport_sc,u_regport_core:sc_clk,core_clk \
