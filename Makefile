@@ -51,7 +51,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all model check-model constraints check-constraints ci-deep-sim sram-sources synth bench mutants early place check layout handoff signoff release ci ci-flow clean
+.PHONY: all model check-model constraints check-constraints ci-deep-sim sram-sources synth bench mutants early place check layout handoff signoff idle-power release ci ci-flow clean
 
 all: handoff
 
@@ -128,6 +128,25 @@ release:
 	$(foreach level,$(LEVELS),$(SIGNOFF) run $($(level)_CONFIG) --release -j 8 --out $(BUILD)/signoff/release_$(level) &&) true
 	$(MAKE) --no-print-directory bench-115
 	$(MAKE) --no-print-directory kde_engine-picture kde_deep_engine-picture
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+# Power over the idle window of the part's layouts, and the tables by unit,
+# busy and idle. The partition's idle run checks lvs beside power, because
+# the top takes a partition's power only from a report that read its GDS.
+# The busy tables need the whole sign-off's folders. POWER_TABLES names
+# where the tables go.
+POWER_TABLES ?= $(BUILD)/power/$(PART).rst
+idle-power:
+	$(SIGNOFF) run signoff/$(PARTITION_LEVEL)_idle.toml --only power,lvs -j 8 \
+	  --out $(BUILD)/signoff/$(PARTITION_LEVEL)_idle
+	$(SIGNOFF) run signoff/$(TOP_LEVEL)_idle.toml --only power -j 8 \
+	  -D idle_run=$(BUILD)/signoff/$(PARTITION_LEVEL)_idle --out $(BUILD)/signoff/$(TOP_LEVEL)_idle
+	@mkdir -p $(dir $(POWER_TABLES))
+	$(PYTHON) scripts/power_table.py --title 'Power by unit, busy and idle' --sram --digital --by-register 15 \
+	  $(foreach level,$(PART_LEVELS),$(BUILD)/signoff/$(level)) \
+	  $(foreach level,$(PART_LEVELS),$(BUILD)/signoff/$(level)_idle) > $(POWER_TABLES)
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used while working

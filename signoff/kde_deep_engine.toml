@@ -28,6 +28,16 @@ lib  = { slow = "$partition/views/kde_deep_partition_slow.lib", typical = "$part
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 # ============================================================================
+# Power
+# ============================================================================
+# The power run keeps sc_clk at its signed-off 50 ns from the start, and the
+# window leaves out the table load.
+[power]
+workload = "test=workload +sc_ns=50"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ============================================================================
 # Planted faults
 # ============================================================================
 # Each fault must make one of the project's own checks fail on the
@@ -49,6 +59,12 @@ name    = "case_depth_mismatch"
 patch   = "tests/faults/case_depth_mismatch.patch"
 command = "make gate-check PART=deep"
 says    = "depth mismatch: case tests/cases/basic states 512-row banks"
+
+[[fault]]
+name    = "gate_enable_widened"
+patch   = "tests/faults/gate_enable_widened.patch"
+command = "make gate-check PART=deep"
+says    = "[kde_tb.dut.u_ranker.u_info_watch]: info_clk ran at edge"
 
 [[fault]]
 name    = "clock_leaf_detour"

@@ -83,16 +83,6 @@ names  = ["res_data[21]", "res_data[22]", "res_data[44]", "res_data[45]", "res_d
 reason = "T[r0] and the margin are 21 bits wide, zero-extended into the result word's 24-bit and 23-bit fields"
 
 # ============================================================================
-# Power
-# ============================================================================
-# The power run keeps sc_clk at its signed-off 50 ns from the start, and the
-# window leaves out the table load.
-[power]
-workload = "test=workload +sc_ns=50"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
-
-# ============================================================================
 # Clock-domain crossings
 # ============================================================================
 [[crossing]]

@@ -25,6 +25,16 @@ gds  = "$partition/6_final.gds"
 lib  = { slow = "$partition/views/kde_partition_slow.lib", typical = "$partition/views/kde_partition_typ.lib", fast = "$partition/views/kde_partition_fast.lib" }
 
 # ============================================================================
+# Power
+# ============================================================================
+# The power run keeps sc_clk at its signed-off 50 ns from the start, and the
+# window leaves out the table load.
+[power]
+workload = "test=workload +sc_ns=50"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ============================================================================
 # Planted faults
 # ============================================================================
 # Each fault must make one of the project's own checks fail. Those that
@@ -40,6 +50,12 @@ name    = "fifo_address_reset"
 patch   = "tests/faults/fifo_address_reset.patch"
 command = "make sram-sources"
 says    = "write pins reach u_hit_fifo.wr_addr_q["
+
+[[fault]]
+name    = "gate_enable_widened"
+patch   = "tests/faults/gate_enable_widened.patch"
+command = "make gate-check"
+says    = "[kde_tb.dut.u_ranker.u_info_watch]: info_clk ran at edge"
 
 [[fault]]
 name    = "clock_leaf_detour"

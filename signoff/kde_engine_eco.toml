@@ -61,6 +61,16 @@ max    = 0
 figure = "nets_rerouted"
 
 # ============================================================================
+# Power
+# ============================================================================
+# The power run keeps sc_clk at its signed-off 50 ns from the start, and the
+# window leaves out the table load.
+[power]
+workload = "test=workload +sc_ns=50"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ============================================================================
 # Planted faults
 # ============================================================================
 # Each fault must make one of the project's own checks fail. Those that
