@@ -259,7 +259,7 @@ XCHECK_WALL_S ?= 60
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	timeout $(XCHECK_WALL_S) $(SIM_RUN) $(SIM_FLAGS) --top kde_xcheck_tb \
-	  $(SIM_SOURCES) $(SIM_ROOT)/tb/kde_xcheck_tb.sv > $(XCHECK_DIR)/sim.log 2>&1 \
+	  $(SIM_SOURCES) $(SIM_ROOT)/tb/kde_xcheck_tb.sv $(SIM_ROOT)/tb/kde_xcheck_enables.sv > $(XCHECK_DIR)/sim.log 2>&1 \
 	  || { tail -n 30 $(XCHECK_DIR)/sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(XCHECK_DIR)/sim.log || { tail -n 30 $(XCHECK_DIR)/sim.log; exit 1; }
 	@grep -E '^(\[|BENCH)' $(XCHECK_DIR)/sim.log
