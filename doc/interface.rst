@@ -13,6 +13,11 @@ pixel-map entry's start field and one STATUS bit, which section 4 gives for
 both. The derivative's map is a superset of the base's, so software written
 for the base loads either part.
 
+Release 1.7 lowers the power with clock gates and fewer pixel-map reads. It
+changes no port, register, budget or result, and no output moves in time:
+every output of the engine and of its partitions equals release 1.6's in
+every cycle of every testbench run of both parts.
+
 1 Ports
 -------
 
