@@ -88,7 +88,8 @@ module kde_dispatcher
   track_state_t                 track_state_q;
   logic [7:0]                   hits_left_q;
   logic [7:0]                   track_q;
-  logic [2:0]                   angle_q;
+  logic [1:0]                   angle_q;
+  logic                         angle_macro_q;
   logic [55:0]                  offset_q;
   logic                         loss_pending_q;
   logic [CREDIT_WIDTH-1:0]      credit_q;
@@ -454,7 +455,7 @@ module kde_dispatcher
 
   assign fetch_taken = fetch_valid_q & ~word_reject & ~wr_side_reset;
   assign map_row     = map_select_q ? map_row_q : {angle_q[1:0], fifo_rd_data[22:16]};
-  assign map_lookup  = {angle_q[2], ~angle_q[2]} & {2{fetch_taken}};
+  assign map_lookup  = {angle_macro_q, ~angle_macro_q} & {2{fetch_taken}};
   assign map_enable  = map_enable_q | map_lookup;
 
   kde_sram_1p512x32 u_pixel_map_0 (
@@ -527,7 +528,7 @@ module kde_dispatcher
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     parse_type_q  <= fifo_rd_data[31:30];
-    parse_macro_q <= angle_q[2];
+    parse_macro_q <= angle_macro_q;
   end
 
   always_ff @(posedge parse_stage_clk) begin
@@ -591,13 +592,21 @@ module kde_dispatcher
     end
   end
 
-  // Angle bin drives the map address and selects the macro. It is reset, since
-  // the header words of the first track are looked up before it is loaded.
+  // The angle bin's low bits drive the map address, and its top bit selects
+  // the macro. Only the select is reset, since the header words of the first
+  // track are looked up before it is loaded, and no reset flop may reach a
+  // map address.
+  always_ff @(posedge parse_stage_clk) begin
+    if (track_start) begin
+      angle_q <= parse_data_q[9:8];
+    end
+  end
+
   always_ff @(posedge parse_stage_clk or negedge rst_n) begin
     if (!rst_n) begin
-      angle_q <= '0;
+      angle_macro_q <= 1'b0;
     end else if (track_start) begin
-      angle_q <= parse_data_q[10:8];
+      angle_macro_q <= parse_data_q[10];
     end
   end
 
