@@ -485,13 +485,19 @@ module kde_dispatcher
     end
   end
 
+  logic [31:0] map_data_0_q;
+  logic [31:0] map_data_1_q;
+
   always_ff @(posedge map_data_clk[0]) begin
-    map_data_q[0] <= map_rdata_raw[0];
+    map_data_0_q <= map_rdata_raw[0];
   end
 
   always_ff @(posedge map_data_clk[1]) begin
-    map_data_q[1] <= map_rdata_raw[1];
+    map_data_1_q <= map_rdata_raw[1];
   end
+
+  assign map_data_q[0] = map_data_0_q;
+  assign map_data_q[1] = map_data_1_q;
 
   // Register-port access, address and data flops without reset
   always_ff @(posedge clk) begin

@@ -29,7 +29,7 @@ module kde_result_queue
   // --------------------------------------------------------------------------
   // Entries behind the output register
   // --------------------------------------------------------------------------
-  logic [RESULT_WIDTH-1:0]               entry_q [ENTRIES];
+  logic [ENTRIES-1:0][RESULT_WIDTH-1:0] entry_word;
   logic [SLOT_WIDTH-1:0]                 write_q;
   logic [SLOT_WIDTH-1:0]                 read_q;
   logic [FILL_WIDTH-1:0]                 count_q;
@@ -59,11 +59,15 @@ module kde_result_queue
       .gated_clk   (entry_clk[slot])
     );
 
+    logic [RESULT_WIDTH-1:0] entry_q;
+
     always_ff @(posedge entry_clk[slot]) begin
       if (push && write_q == SLOT_WIDTH'(slot)) begin
-        entry_q[slot] <= push_data;
+        entry_q <= push_data;
       end
     end
+
+    assign entry_word[slot] = entry_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,7 +124,7 @@ module kde_result_queue
     if (!rst_n) begin
       res_data_q <= '0;
     end else if (output_load) begin
-      res_data_q <= stored ? entry_q[read_q] : push_data;
+      res_data_q <= stored ? entry_word[read_q] : push_data;
     end
   end
 
