@@ -280,8 +280,9 @@ the RTL of the dispatcher checks this.
    Edge    Event
    ======  ===================================================================================
    E0      FIFO port B captures the read address of the hit
-   E1      the map macro captures the pixel-map address, decoded from the FIFO's read data
-           with no register between, and the FIFO word is registered in parallel
+   E1      the map macro that the track's angle bin selects captures the pixel-map address,
+           decoded from the FIFO's read data with no register between, and the FIFO word is
+           registered in parallel
    E2      start word and count are registered at the pixel-map pins
    E3      the descriptor is registered at the ``bc_`` inputs of all four partitions (E4 after a
            one-cycle wait)
@@ -1082,7 +1083,9 @@ paths from the capture registers into the write side is repaired inside the
 domain. sc_clk feeds the sc side of the register port only.
 
 Clock gates (kde_clock_gate, an sg13g2_slgcp_1) stop each partition's datapath
-while no operation is in flight. Their test enable is scan_en or scan_mode.
+while no operation is in flight, its bus capture registers between operations,
+and the top's register groups while they hold (section 16). Their test enable
+is scan_en or scan_mode.
 
 11 Power
 --------
@@ -1299,6 +1302,9 @@ budgets are given in the Interface Specification, section 1.
    TopMetal2 spacing                  TM2.bR in straps and rings
    DRC and LVS                        clean, no waiver
    lane efficiency                    at least 95% (lane_efficiency_pct)
+   busy power (power_mw)              typical corner, workload window: kde_engine 163.4 mW at
+                                      125 MHz, kde_deep_engine 174.1 mW at 115 MHz, kde_partition
+                                      28.85 mW, kde_deep_partition 31.92 mW
    =================================  ===============================================================
 
 The lane efficiency is measured by the workload run of the testbench, which
@@ -1440,6 +1446,101 @@ dispatch latency stays six cycles.
 The banks are clocked ahead of their capture registers by the base's bank
 clock lead (section 10), stated at 0.45 ns. The 1024x32 macro's address and
 enable setup equal the 512x32's, and those paths keep about 3 ns at slow, so
-the lead costs them nothing that matters. The core reset synchronizer of the
-derivative's top stands beside core_rst_n by script, since global placement
-left it at the far end of the longer strip.
+the lead costs them nothing that matters. The core reset synchronizer stands
+beside core_rst_n by script at both tops, since global placement left it at
+the far end of the derivative's longer strip.
+
+16 Power Recovery
+-----------------
+
+Release 1.7 lowers the busy and idle power of both parts without changing the
+function, the ports, the register map, the outlines, the clocks or the
+dispatch latency. The pixel maps are read only where a lookup can be used,
+and clock gates stop the register groups that hold in most cycles. Every
+register behind a gate keeps its own load condition, so that a gate opened by
+its test enable changes nothing. The figures of this section come from the
+sign-off runs that the release record names.
+
+16.1 SRAM Enables
+~~~~~~~~~~~~~~~~~
+
+Table 19 gives the condition under which each SRAM is enabled. The pixel-map
+macro is chosen by the top bit of the track's angle bin, which is held in a
+register from the track's H0 word. The enable uses registers only. The word's
+type is not decoded on it, because the type comes from the FIFO's read data,
+5.57 ns after the clock at the slow corner, while the enable pins need up to
+0.97 ns of setup. A word that the parse stage takes gets a lookup even when it
+is a header, and the lookup of a word that is read again (section 4.4) is
+repeated with it.
+
+.. table:: Table 19. SRAM enables
+
+   ======================  ==========================================================================
+   SRAM                    Enabled in a cycle in which
+   ======================  ==========================================================================
+   hit FIFO, write port    a word from the PHY is written
+   hit FIFO, read port     the dispatcher fetches a word (the read-ahead of section 4.4)
+   pixel map 0 and 1       a register-port access addresses that macro, or a word fetched in the cycle
+                           before is taken by the parse stage (not refused, and the write side not in
+                           reset) and the angle bin's top bit selects that macro
+   banks                   a row of a photon has points in that bank, or a bank access of the register
+                           port addresses it
+   ======================  ==========================================================================
+
+16.2 Clock Gates
+~~~~~~~~~~~~~~~~
+
+Table 20 gives every clock gate, the registers behind it and its enable. Each
+gate is a kde_clock_gate with the test enable scan_en or scan_mode, and its
+enable is sampled before the clock edge that it passes. The enables come from
+registers on the free clock, apart from the result queue's output gate, which
+takes res_ready as the output register's load did, the ranker's sum gate,
+which takes out_valid of the first partition, and the partition's capture
+gate, which takes bc_valid. A gate in front of registers with a reset also
+opens while the reset is applied. Synchronizers, the registers that decide an
+enable, and the partition's kernel shift and floor stay on the free clock, so
+that a register write reaches the datapath without waiting for an operation.
+
+.. table:: Table 20. Clock gates
+
+   ========================================  ============================================  ======  ========================================================
+   Gate                                      Registers                                     Flops   Enable
+   ========================================  ============================================  ======  ========================================================
+   u_dispatch.u_map_data_gate_0 and _1       read data of pixel map 0 or 1 at its pins     2 x 32  that macro was enabled in the cycle before
+   u_dispatch.u_map_access_gate              register-port map address and write data      41      a register-port map request
+   u_dispatch.u_parse_stage_gate             parse data, hit count, track number, angle    101     a word fetched or at the parse stage, a pending loss, a
+                                             bin, lookup stage, bus time and hold                  waiting lookup, a bank request, or reset
+                                             registers
+   u_dispatch.u_offset_gate                  track offsets, which carry bank write data    56      a word at the parse stage while H1 or H2 is expected, or
+                                                                                                   a bank write
+   u_ranker.u_sum_gate                       partition sums                                84      out_valid of the first partition, or reset
+   u_ranker.u_rank_gate                      order, best and second sums, result word      109     sums or ranking valid, or reset
+   u_ranker.u_info_gate                      track-information queue                       36      a track-information push
+   u_result_queue.g_entry[k].u_entry_gate    result-queue entry k (three entries)          3 x 59  a push with the write pointer at k
+   u_result_queue.u_output_gate              link output register                          59      the output register loads (free or taken, and a result
+                                                                                                   stored or pushed), or reset
+   u_regport_core.u_control_gate             CTRL, KERNEL and FLOOR                        22      a register write starts, or reset
+   u_regport_core.u_lost_gate                LOST counter                                  16      a lost-track pulse, or reset
+   u_regport_core.u_read_data_gate           merged bank read data                         32      a bank read is outstanding, or reset
+   u_regport_core.u_response_gate            response data and error                       33      the response loads
+   u_capture_gate (each partition)           operation, end, time, word, count, offsets    96      bc_valid
+                                             and hypothesis of the bus
+   u_clock_gate (each partition)             the datapath                                  820     an operation in flight (section 10)
+   ========================================  ============================================  ======  ========================================================
+
+In the base's busy run at 125 MHz the top's gates take 3.59 mW off the
+registers behind them and the one-macro lookup 7.0 mW off the pixel maps,
+which the release record gives by gate and by unit. The testbench's gate
+check holds every gate to its enable in every run of both parts.
+
+16.3 Idle Power
+~~~~~~~~~~~~~~~
+
+The engine is idle when every clock runs and no word comes from the PHY. The
+testbench has no run that only idles, so idle power is taken over the table
+load of the workload run, from 20 us to the start of the workload, in which
+the PHY sends nothing, CTRL.run is 0 and one register write reaches the core
+in about 50 cycles. A top counts each partition with that partition's own
+idle run (signoff/NAME_idle.toml, make idle-power). The digital power is the
+total less the PHY's model, and its aim is half of release 1.6's at each
+level.
