@@ -7,7 +7,7 @@ CHECKS_DIR ?= $(BUILD)/checks$(if $(filter deep,$(PART)),_deep)
 STA_EXE    ?= sta
 PYTHON     ?= python3
 
-.PHONY: final-checks flat-timing clock-spread tm2-spacing ring-routes scan-shift phy-report spare-check spare-table antenna-strict data-slew
+.PHONY: final-checks flat-timing path-classes clock-spread tm2-spacing ring-routes scan-shift phy-report spare-check spare-table antenna-strict data-slew
 
 # Every check runs, even after one has failed. The PHY report reads the flat
 # timing results, so it comes last.
@@ -49,6 +49,21 @@ flat_design = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$($(2)_LIBS)" \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEFS)/$($(2)_EXTRACTION).spef \
   FLAT_PARTITION_NETLIST=$(FLAT_PARTITION).v FLAT_PARTITION_DEF=$(FLAT_PARTITION).def \
   FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEFS)/$($(2)_EXTRACTION).spef
+
+# ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+# The worst flat setup slack at slow in func mode into the SRAM enables and
+# addresses and into every clock gate's enable, for the release record.
+CLASS_DIR ?= $(CHECKS_DIR)/path_classes
+
+path-classes:
+	@mkdir -p $(CLASS_DIR)
+	$(call flat_design,func,slow) CLASS_RESULTS=$(CLASS_DIR)/func_slow.tsv \
+	  $(STA_EXE) -no_splash -exit scripts/path_classes.tcl > $(CLASS_DIR)/func_slow.log 2>&1 \
+	  || { tail -n 20 $(CLASS_DIR)/func_slow.log; exit 1; }
+	@grep -q '^SCRIPT FINISHED' $(CLASS_DIR)/func_slow.log || { tail -n 20 $(CLASS_DIR)/func_slow.log; exit 1; }
+	@grep -E '^func ' $(CLASS_DIR)/func_slow.log
 
 # ----------------------------------------------------------------------------
 # Flat timing
