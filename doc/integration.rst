@@ -372,6 +372,34 @@ The kit's TopMetal2 spacing rule TM2.bR (lines wider than 5 um keep 5 um from
 a neighbour that runs beside them for over 50 um) also applies where the
 chip's TopMetal2 meets the strap ends and the VDDA/VSSA pins.
 
+7.1 Power and Clock Gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Table 9a gives the engine's power at the typical corner from sign-off's runs
+on the layouts of release 1.7 (commit 5f49fd0): busy over the testbench's
+workload window and idle over its table load, in which every clock runs and
+the PHY sends nothing. A top counts each partition with that partition's own
+run. The top's figures include the PHY's model, 30.0 mW from VDDA (its 25 mA
+at 1.2 V), which is an estimate.
+
+.. table:: Table 9a. Power, typical corner
+
+   ==============  =================  ==============  ===========================
+   Level           Busy, 125 MHz      Idle            Idle less the PHY's model
+   ==============  =================  ==============  ===========================
+   kde_partition   28.395 mW          0.378 mW        0.378 mW
+   kde_engine      156.348 mW         36.456 mW       6.363 mW
+   ==============  =================  ==============  ===========================
+
+The block has one logic supply, VDD and VSS, beside the PHY's VDDA and VSSA,
+and no power switch, isolation or retention. Its clock gates are latch-based
+integrated clock gates (sg13g2_slgcp_1) on VDD: sixteen at the top, and in
+each partition one for the datapath and one for the bus capture registers
+(specification, section 16). They stop clocks only, so a chip's power intent
+needs no entry for them. Every gate opens with scan_en or scan_mode, so the
+chip's scan and test modes need nothing further, and each gate sits in the
+clock tree that the core clock spread of section 3 covers.
+
 8 PHY Keep-Out and Routing over the Strip
 -----------------------------------------
 

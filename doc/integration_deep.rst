@@ -213,6 +213,30 @@ layout 9b5b9f8b, top layout 6207a961) measured 0.03% in the partition and
 
 .. end generated ir-drop
 
+6.1 Power and Clock Gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Table 7a gives the derivative's power at the typical corner from sign-off's
+runs on the layouts of release 1.7 (commit 5f49fd0): busy over the
+testbench's workload window and idle over its table load, in which every
+clock runs and the PHY sends nothing. A top counts each partition with that
+partition's own run. The top's figures include the PHY's model, 30.0 mW
+from VDDA, which is an estimate.
+
+.. table:: Table 7a. Power, typical corner
+
+   ==================  =================  ==============  ===========================
+   Level               Busy, 115 MHz      Idle            Idle less the PHY's model
+   ==================  =================  ==============  ===========================
+   kde_deep_partition  31.404 mW          0.374 mW        0.374 mW
+   kde_deep_engine     167.831 mW         36.126 mW       6.035 mW
+   ==================  =================  ==============  ===========================
+
+The clock gates are the base's: sixteen at the top, and in each partition
+one for the datapath and one for the bus capture registers, all
+sg13g2_slgcp_1 on VDD, opened by scan_en or scan_mode. They stop clocks
+only, so a chip's power intent needs no entry for them.
+
 7 PHY Keep-Out
 --------------
 

@@ -34,6 +34,13 @@ partitions. The release run renders both from the tops' final DEFs, and
 ## Releases
 
 Each release builds from its own commit, and its record gives the release run.
+Release 1.7 is a new base of both parts with lower power and the same
+function: the pixel maps are read only where a lookup can be used, and
+clock gates stop the register groups that hold (specification, section 16).
+Every output of the engine and of its partitions equals release 1.6's in
+every cycle of every testbench run of both parts (make output-compare). The
+commits after 5f49fd0 add make path-classes, which only reports, and change
+documents and records (runs/2026-12-26_release_1_7.rst).
 Release 1.6 adds the deep-bank derivative beside the base and releases the
 base again from the same sources: the base's netlists are proved equal to
 release 1.5's and its layouts rebuild to release 1.5's final DEFs, so the
@@ -61,6 +68,7 @@ a028291, which puts a buffer beside each clock pin for the views
 
 | release | commit | change | record |
 |---|---|---|---|
+| 1.7 | 5f49fd0 | power recovery in both parts: one-macro pixel-map lookups, sixteen clock gates at the top and a bus capture gate in each partition; busy power 7.2% (base) and 6.5% (derivative) lower at the tops, idle digital power at 38% to 46% of release 1.6's; outputs equal release 1.6's edge by edge | runs/2026-12-26_release_1_7.rst |
 | 1.6 | 5c3f107 | the deep-bank derivative (kde_deep_partition, kde_deep_engine: 1024x32 banks, 8,192 points a hypothesis, 115 MHz) built beside the base from the same RTL, with its own cases, floorplan and sign-off; the base equal to release 1.5 | runs/2026-12-26_release_1_6.rst |
 | 1.5 | 273a3d9 | the 125 MHz grade (core clock 8.000 ns): bank capture registers at the banks' pins and the banks clocked 0.45 ns ahead, a trunk of equal branches to the partitions balanced against their extracted insertion, crossings bounded by the shorter period; serves 115 MHz | runs/2026-12-26_release_1_5.rst |
 | 1.4 | a028291 | the 115 MHz base; new base layers: release 1.3's RESULTS saturation built from the RTL, the data-path slew bound met, spare clusters sized for release 1.3's change, core clock spread back under 0.20 ns | runs/2026-12-26_release_1_4.rst |
@@ -129,18 +137,23 @@ the clock-pin slew at the typical corner (52 to 55 ps against 150 ps).
 - The partition trunk is balanced at slow only, and the top's own tree comes
   from the tree builder, whose spread varied between 0.05 and 0.20 ns across
   the 125 MHz grade's runs.
-- The derivative's router and clock wire values are the base's, not fitted to
-  its own layouts. The base's are fitted to the 125 MHz grade's runs Q3 and
-  Q4.
+- The derivative's router and clock wire values are fitted to release 1.6's
+  derivative layouts, the base's to the 125 MHz grade's runs Q3 and Q4;
+  neither was fitted again to release 1.7's layouts.
+- Idle power is taken over the table load of the workload run, since the
+  locked testbench has no run that only idles; one register write reaches
+  the core in about 50 cycles there. The hit FIFO's write side on phy_clk
+  stays ungated, so as not to delay the capture of the PHY's outputs.
+- The base partition's setup margin is +0.312 ns, 12 ps above the
+  project's +0.30 ns, on scan_en into the datapath gate's test enable.
 - The design is smaller than the plan's estimate: 55,938 placed cells in the
   base and 56,353 in the derivative, against about 72,000. LANES is 8, the
   largest value the plan allows, and nothing was added to reach a size.
 - Mutants: the top's survivor is the FIFO's write clock edge, which no
-  simulation can tell. Three partition survivors (#13, #18, #109 of the
-  draw) only change the datapath clock gate's enable where no register that
-  is read changes; the output hashes of all runs of both parts equal the
-  unmutated design's. The tests of commit aba8be0, after the release run,
-  catch the other survivors of the release run (#11, #22, #105).
+  simulation can tell. Of release 1.6's three partition survivors, which
+  change only the datapath gate's enable, make gate-check catches #18 and
+  #109 in every run and #13 in three of twelve; in the other nine #13's term
+  is always covered by another term of the enable.
 - The PHY's views, its power and its supply drop are the project's model of
   the stated figures, so every figure at the PHY is an estimate
   (doc/phy_report.rst and doc/phy_report_deep.rst list what the
@@ -168,9 +181,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the reference model and the derivative's derived constraints,
-runs the SRAM source check on all four levels, proves the base's synthesized
-netlists equal to release 1.5's, runs the four-state and random-start
-simulations and the gated-clock check of both parts, runs the testbench and
+runs the SRAM source check on all four levels, runs the four-state and
+random-start simulations, the clock-gate check and the edge-by-edge output
+comparison with release 1.6 of both parts, runs the testbench and
 the mutant check of all four levels through the sign-off command, runs the
 base's testbench at the 115 MHz grade's period, takes each partition
 through global placement with its placement gate, floorplan check and
@@ -184,7 +197,10 @@ serve one part at a time, the base unless PART=deep names the derivative
 | make model | regenerates tests/cases (the base's set and tests/cases/deep) from model/gen_cases.py and checks the model |
 | make constraints | writes the derivative's constraints from the base's (scripts/deep_constraints.py); make check-constraints compares them |
 | make synth | synthesized netlists of all four levels |
-| make equiv-release | the base's synthesized netlists proved equal to those of release 1.5's sources (EQ_RELEASE names another commit) |
+| make equiv-release | the base's synthesized netlists proved equal to those of release 1.5's sources (EQ_RELEASE names another commit); release 1.7's RTL differs from release 1.5's, so it now fails and CI no longer runs it |
+| make output-compare | every testbench run of the part on the RTL and on release 1.6's RTL, with a hash of every output of the engine and each partition at every edge; passes only when all are equal |
+| make idle-power | sign-off's power check of the part's layouts over the idle window (signoff/NAME_idle.toml, the partition first), then the tables by unit, busy and idle, into build/power/PART.rst (scripts/power_table.py) |
+| make path-classes | the worst flat setup slack at slow into the SRAM enables and addresses and every clock-gate enable |
 | make place | the part's two levels through placement |
 | make kde_partition-final kde_partition-abstract kde_engine-final | the base's levels to GDS, and the partition's abstract and timing views; kde_deep_partition and kde_deep_engine likewise |
 | make kde_partition-grt, make kde_engine-grt | a level through global routing, to judge a floorplan before detailed routing |
@@ -200,7 +216,7 @@ serve one part at a time, the base unless PART=deep names the derivative
 | make spare-table SPARE_DOC=doc/integration.rst | the tables of spare clusters, from the routed databases, into the integration notes |
 | make eco-spare-choice | dry run of the change library's spare choice: release 1.3's decode tree at the RESULTS counter placed on the routed top, which is only read; fails beyond the 200 um spare reach |
 | make kde_engine-eco ECO_CHANGE=eco/NAME.tcl ECO_START_SHA=HASH | a metal-only change of the routed top by a change script on eco/eco_lib.tcl, only if the start's final DEF has that hash; the eco variant to GDS with the slack of the changed paths before and after, signed off with signoff/kde_engine_eco.toml (specification, section 9.5) |
-| make gate-check | the testbench's runs of the part's design description with a checker of each partition's gated datapath clock |
+| make gate-check | the testbench's runs of the part's design description with a checker of each partition's gated datapath clock and a watcher of every other clock gate against its load condition |
 | make bench-115 | the testbench's runs of design.json on the RTL with core_clk at 8.695 ns, the 115 MHz grade, which the release must also serve (BENCH_ALT_PERIOD_NS sets another period) |
 
 A release runs make release, then for each part make handoff, make
