@@ -163,3 +163,13 @@ H14,2026-12-26_release_1_6.rst,5c3f107,kde_engine,make handoff handoff-compare s
 H15,2026-12-26_release_1_6.rst,45637ba,kde_deep_engine,make handoff handoff-compare spare-table handoff-doc PART=deep (release checkout),,,,,,,all passed; views -10.3 to +2.7 ps slow; spare tables after the base's notes were committed
 CI16,2026-12-26_release_1_6.rst,d96db81,kde_engine,.ci/run on a clean clone,,,,,,,PASS in 844 s
 CI16b,2026-12-26_release_1_6.rst,bcb841f,kde_engine,.ci/run on a clean clone,,,,,,,PASS in 864 s (after the shared deep partition scripts)
+V1,2026-12-26_release_1_7.rst,5c3f107,kde_partition,idle power (release 1.6 layouts; --only power lvs),,,,,,,1.004 mW idle; busy 28.706 mW from the release run
+V2,2026-12-26_release_1_7.rst,5c3f107,kde_engine,idle power (release 1.6 layouts; --only power),,,,,,,44.156 mW idle; 14.059 mW less the PHY model
+V3,2026-12-26_release_1_7.rst,5c3f107,kde_deep_partition,idle power (release 1.6 layouts; --only power lvs),,,,,,,0.961 mW idle
+V4,2026-12-26_release_1_7.rst,5c3f107,kde_deep_engine,idle power (release 1.6 layouts; --only power),,,,,,,43.317 mW idle; 13.212 mW less the PHY model
+V5,2026-12-26_release_1_7.rst,3661769,kde_partition,make signoff (working build),0.312,0,0.131,,0,567181,failed bench regport and gatesim (gated control registers missed the reset) and the stale bank_address_reset patch; power 28.395 mW
+V6,2026-12-26_release_1_7.rst,9679922,kde_engine,make signoff (working build),,,,,,,stopped at the partition (sram-sources: a reset angle bin reached the pixel-map address)
+V7,2026-12-26_release_1_7.rst,5f49fd0,kde_partition,make signoff SIGNOFF_RECORD=--record (working build),0.312,0,0.131,,0,567181,SIGNOFF PASS; power 28.395 mW; idle 0.378 mW
+V8,2026-12-26_release_1_7.rst,5f49fd0,kde_engine,signoff run --record (working build),0.594,0,0.135,,0,4075153,all passed but levels (partition report older than the top RTL); power 156.348 mW; idle 6.363 mW less the PHY
+V9,2026-12-26_release_1_7.rst,5f49fd0,kde_deep_partition,make signoff PART=deep SIGNOFF_RECORD=--record (working build),0.604,0,0.118,,0,807517,SIGNOFF PASS; power 31.404 mW; idle 0.374 mW
+V10,2026-12-26_release_1_7.rst,5f49fd0,kde_deep_engine,make signoff PART=deep SIGNOFF_RECORD=--record (working build),1.259,0,0.117,,0,5340759,SIGNOFF PASS; power 167.831 mW; idle 6.035 mW less the PHY
