@@ -185,6 +185,42 @@ proc eco::input_cone {block flops} {
   return $cone
 }
 
+# Synthesis can also build bit 0 from AND-OR gates, with no XOR. The enable is
+# then the one net, not a count bit, that enters the incrementer from outside
+# it, behind any buffers.
+proc eco::boundary_enable {flops cone} {
+  set block [[dict get $flops 0] getBlock]
+  set count_nets [dict create]
+  dict for {bit flop} $flops {
+    dict set count_nets [[[$flop findITerm Q] getNet] getName] 1
+  }
+  set roots [dict create]
+  dict for {name unused} $cone {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set source [driver $net]
+      if {($source ne "NULL" && [dict exists $cone [$source getName]])
+          || [dict exists $count_nets [$net getName]]} {
+        continue
+      }
+      while {$source ne "NULL" && [is_buffer $source]} {
+        set net [[$source findITerm A] getNet]
+        set source [driver $net]
+      }
+      dict set roots [$net getName] $net
+    }
+  }
+  if {[dict size $roots] != 1} {
+    fail "bit 0's D pin is not driven by an XOR or XNOR gate, and [dict size $roots]\
+      nets enter the incrementer from outside it ([join [dict keys $roots] {, }])"
+  }
+  return [lindex [dict values $roots] 0]
+}
+
 # The enable of a counter whose bit 0 toggles with it: the gate at bit 0's
 # D pin, behind any buffers that the slew repair put there, is an XOR or XNOR
 # of the bit and the enable. Returned as a dict of the gate, the net at the
@@ -196,18 +232,22 @@ proc eco::counter_enable {flops cone} {
   while {$gate ne "NULL" && [is_buffer $gate]} {
     set gate [driver [[$gate findITerm A] getNet]]
   }
-  if {$gate eq "NULL" || ![regexp {^sg13g2_x(n)?or2_} [[$gate getMaster] getName]]} {
-    fail "bit 0's D pin is not driven by an XOR or XNOR gate"
+  if {$gate eq "NULL"} {
+    fail "bit 0's D pin has no driver"
   }
   set enable NULL
-  foreach pin {A B} {
-    set net [[$gate findITerm $pin] getNet]
-    if {$net ne $bit_net} {
-      set enable $net
+  if {[regexp {^sg13g2_x(n)?or2_} [[$gate getMaster] getName]]} {
+    foreach pin {A B} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne $bit_net} {
+        set enable $net
+      }
     }
-  }
-  if {$enable eq "NULL"} {
-    fail "bit 0's gate has no input besides the count bit"
+    if {$enable eq "NULL"} {
+      fail "bit 0's gate has no input besides the count bit"
+    }
+  } else {
+    set enable [boundary_enable $flops $cone]
   }
 
   set root $enable
