@@ -46,6 +46,14 @@ class_slack "pixel-map write enable"    {u_dispatch.u_pixel_map_*.u_macro/A_WEN}
 class_slack "hit FIFO read port"        {u_hit_fifo.u_ram.u_macro/B_*}
 
 # ----------------------------------------------------------------------------
+# Banks and the broadcast
+# ----------------------------------------------------------------------------
+class_slack "bank read into bank_data_q"  [list $partition/bank_data_q*/D]
+class_slack "bank address and enable"    [list $partition/u_bank_*.u_macro/A_ADDR* $partition/u_bank_*.u_macro/A_MEN]
+class_slack "broadcast into the last partition" [list [lindex $partitions end]/op_valid_q*/D [lindex $partitions end]/time_q*/D [lindex $partitions end]/offset_q*/D]
+class_slack "commit pointer, core into phy_clk" {u_hit_fifo.g_commit_sync*stage_q[0]*/D}
+
+# ----------------------------------------------------------------------------
 # Clock-gate enables
 # ----------------------------------------------------------------------------
 class_slack "top clock-gate enables"    {u_dispatch.*gate*/GATE u_ranker.*gate*/GATE u_result_queue.*gate*/GATE u_regport_core.*gate*/GATE}
