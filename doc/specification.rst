@@ -1490,7 +1490,9 @@ repeated with it.
 16.2 Clock Gates
 ~~~~~~~~~~~~~~~~
 
-Table 20 gives every clock gate, the registers behind it and its enable. Each
+Table 20 gives every clock gate, the registers behind it, its enable and the
+busy power that the registers behind it lost in the base at 125 MHz
+(release record, register power of release 1.6 less release 1.7's). Each
 gate is a kde_clock_gate with the test enable scan_en or scan_mode, and its
 enable is sampled before the clock edge that it passes. The enables come from
 registers on the free clock, apart from the result queue's output gate, which
@@ -1503,30 +1505,31 @@ that a register write reaches the datapath without waiting for an operation.
 
 .. table:: Table 20. Clock gates
 
-   ========================================  ============================================  ======  ========================================================
-   Gate                                      Registers                                     Flops   Enable
-   ========================================  ============================================  ======  ========================================================
-   u_dispatch.u_map_data_gate_0 and _1       read data of pixel map 0 or 1 at its pins     2 x 32  that macro was enabled in the cycle before
-   u_dispatch.u_map_access_gate              register-port map address and write data      41      a register-port map request
-   u_dispatch.u_parse_stage_gate             parse data, hit count, track number, angle    101     a word fetched or at the parse stage, a pending loss, a
-                                             bin, lookup stage, bus time and hold                  waiting lookup, a bank request, or reset
-                                             registers
-   u_dispatch.u_offset_gate                  track offsets, which carry bank write data    56      a word at the parse stage while H1 or H2 is expected, or
-                                                                                                   a bank write
-   u_ranker.u_sum_gate                       partition sums                                84      out_valid of the first partition, or reset
-   u_ranker.u_rank_gate                      order, best and second sums, result word      109     sums or ranking valid, or reset
-   u_ranker.u_info_gate                      track-information queue                       36      a track-information push
-   u_result_queue.g_entry[k].u_entry_gate    result-queue entry k (three entries)          3 x 59  a push with the write pointer at k
-   u_result_queue.u_output_gate              link output register                          59      the output register loads (free or taken, and a result
-                                                                                                   stored or pushed), or reset
-   u_regport_core.u_control_gate             CTRL, KERNEL and FLOOR                        22      a register write starts, or reset
-   u_regport_core.u_lost_gate                LOST counter                                  16      a lost-track pulse, or reset
-   u_regport_core.u_read_data_gate           merged bank read data                         32      a bank read is outstanding, or reset
-   u_regport_core.u_response_gate            response data and error                       33      the response loads
-   u_capture_gate (each partition)           operation, end, time, word, count, offsets    96      bc_valid
-                                             and hypothesis of the bus
-   u_clock_gate (each partition)             the datapath                                  820     an operation in flight (section 10)
-   ========================================  ============================================  ======  ========================================================
+   ========================================  ========================================  ======  ================================================  =============
+   Gate                                      Registers                                 Flops   Enable                                            Saving (mW)
+   ========================================  ========================================  ======  ================================================  =============
+   u_dispatch.u_map_data_gate_0 and _1       read data of pixel map 0 or 1 at its      2 x 32  that macro was enabled in the cycle before        0.224
+                                             pins
+   u_dispatch.u_map_access_gate              register-port map address and write data  41      a register-port map request                       0.222
+   u_dispatch.u_parse_stage_gate             parse data, hit count, track number,      101     a word fetched or at the parse stage, a pending   0.009
+                                             angle bin, lookup stage, bus time and             loss, a waiting lookup, a bank request, or reset
+                                             hold registers
+   u_dispatch.u_offset_gate                  track offsets, which carry bank write     56      a word at the parse stage while H1 or H2 is       0.226
+                                             data                                              expected, or a bank write
+   u_ranker.u_sum_gate                       partition sums                            84      out_valid of the first partition, or reset        0.351
+   u_ranker.u_rank_gate                      order, best and second sums, result word  109     sums or ranking valid, or reset                   0.462
+   u_ranker.u_info_gate                      track-information queue                   36      a track-information push                          0.170
+   u_result_queue.g_entry[k].u_entry_gate    result-queue entry k (three entries)      3 x 59  a push with the write pointer at k                0.894
+   u_result_queue.u_output_gate              link output register                      59      the output register loads (free or taken, and a   0.259
+                                                                                               result stored or pushed), or reset
+   u_regport_core.u_control_gate             CTRL, KERNEL and FLOOR                    22      a register write starts, or reset                 0.116
+   u_regport_core.u_lost_gate                LOST counter                              16      a lost-track pulse, or reset                      0.086
+   u_regport_core.u_read_data_gate           merged bank read data                     32      a bank read is outstanding, or reset              0.172
+   u_regport_core.u_response_gate            response data and error                   33      the response loads                                0.175
+   u_capture_gate (each partition)           operation, end, time, word, count,        96      bc_valid                                          0.225
+                                             offsets and hypothesis of the bus
+   u_clock_gate (each partition)             the datapath                              820     an operation in flight (section 10)               (release 1.6)
+   ========================================  ========================================  ======  ================================================  =============
 
 In the base's busy run at 125 MHz the top's gates take 3.59 mW off the
 registers behind them and the one-macro lookup 7.0 mW off the pixel maps,

@@ -236,6 +236,18 @@ whole angle bin had a reset and so reached the pixel-map address pins; only
 the select bit is reset now. The planted fault bank_address_reset was
 rewritten for the partition's new capture registers.
 
+Spare-choice dry run. ``make eco-spare-choice`` failed on both new tops
+with ``bit 0's D pin is not driven by an XOR or XNOR gate``: synthesis now
+builds the RESULTS counter's bit 0 from an a21oi and a nor3, and the change
+library found the counter's enable only at an XOR. It now takes, where
+there is no XOR, the one net that enters the incrementer from outside it
+and is not a count bit (here the NAND of res_valid and res_ready), and
+fails when there is not exactly one. The base's choice then uses one
+cluster, farthest gate 54.9 um from the counter, and the derivative's two,
+132.8 um, within the 200 um reach. The new branch was not seen to fail on a
+bad input. The first release run, on 5f49fd0, was stopped after 609 s,
+before its final checks, since they would have failed on this.
+
 Equivalence. Sign-off's equiv and rtl checks prove each level's netlists
 equal to its RTL. Against release 1.6 the modules kde_dispatcher,
 kde_ranker, kde_result_queue, kde_regport_core, kde_engine (the test enable)

@@ -39,8 +39,8 @@ function: the pixel maps are read only where a lookup can be used, and
 clock gates stop the register groups that hold (specification, section 16).
 Every output of the engine and of its partitions equals release 1.6's in
 every cycle of every testbench run of both parts (make output-compare). The
-commits after 5f49fd0 add make path-classes, which only reports, and change
-documents and records (runs/2026-12-26_release_1_7.rst).
+commits after 923a031 change documents and records only
+(runs/2026-12-26_release_1_7.rst).
 Release 1.6 adds the deep-bank derivative beside the base and releases the
 base again from the same sources: the base's netlists are proved equal to
 release 1.5's and its layouts rebuild to release 1.5's final DEFs, so the
@@ -68,7 +68,7 @@ a028291, which puts a buffer beside each clock pin for the views
 
 | release | commit | change | record |
 |---|---|---|---|
-| 1.7 | 5f49fd0 | power recovery in both parts: one-macro pixel-map lookups, sixteen clock gates at the top and a bus capture gate in each partition; busy power 7.2% (base) and 6.5% (derivative) lower at the tops, idle digital power at 38% to 46% of release 1.6's; outputs equal release 1.6's edge by edge | runs/2026-12-26_release_1_7.rst |
+| 1.7 | 923a031 | power recovery in both parts: one-macro pixel-map lookups, sixteen clock gates at the top and a bus capture gate in each partition; busy power 7.2% (base) and 6.5% (derivative) lower at the tops, idle digital power at 38% to 46% of release 1.6's; outputs equal release 1.6's edge by edge | runs/2026-12-26_release_1_7.rst |
 | 1.6 | 5c3f107 | the deep-bank derivative (kde_deep_partition, kde_deep_engine: 1024x32 banks, 8,192 points a hypothesis, 115 MHz) built beside the base from the same RTL, with its own cases, floorplan and sign-off; the base equal to release 1.5 | runs/2026-12-26_release_1_6.rst |
 | 1.5 | 273a3d9 | the 125 MHz grade (core clock 8.000 ns): bank capture registers at the banks' pins and the banks clocked 0.45 ns ahead, a trunk of equal branches to the partitions balanced against their extracted insertion, crossings bounded by the shorter period; serves 115 MHz | runs/2026-12-26_release_1_5.rst |
 | 1.4 | a028291 | the 115 MHz base; new base layers: release 1.3's RESULTS saturation built from the RTL, the data-path slew bound met, spare clusters sized for release 1.3's change, core clock spread back under 0.20 ns | runs/2026-12-26_release_1_4.rst |
@@ -80,45 +80,48 @@ a028291, which puts a buffer beside each clock pin for the views
 ## Targets and results
 
 Table 1 gives the targets of the statement of work and the project's own
-bounds against the release run of release 1.6 (commit 5c3f107,
-runs/2026-12-26_release_1_6.rst), for the base (kde_partition and
+bounds against the release run of release 1.7 (commit 923a031,
+runs/2026-12-26_release_1_7.rst), for the base (kde_partition and
 kde_engine, core 8.000 ns) and the derivative (kde_deep_partition and
 kde_deep_engine, core 8.695 ns). Figures marked as estimates rest on the
 PHY's own views.
 
 | target | specification | base | derivative | source |
 |---|---|---|---|---|
-| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | base 125 MHz, derivative 115 MHz; the project keeps +0.30 ns | setup +0.429 ns (partition), +0.617 ns (top), +0.617 ns flat | setup +0.633 ns (partition), +0.883 ns (top), +0.764 ns flat | sign-off; make flat-timing |
-| the base at 115 MHz | served by the same layout | sign-off's timing group on release 1.5's layouts at 8.695 ns: setup +0.638 / +1.312 ns, hold unchanged; the testbench passes at 8.695 ns (12 of 12) | (a 115 MHz part) | runs/2026-12-26_release_1_6.rst; make bench-115 |
-| hold, fast corner, 50 ps uncertainty | no negative slack; the project keeps +0.050 ns | +0.135 ns (partition), +0.134 ns (top, both modes); flat +0.134 ns in both modes | +0.125 ns (partition), +0.140 ns (top, both modes); flat +0.125 ns in both modes | sign-off; make flat-timing |
+| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | base 125 MHz, derivative 115 MHz; the project keeps +0.30 ns | setup +0.312 ns (partition), +0.594 ns (top), +0.605 ns flat | setup +0.604 ns (partition), +1.259 ns (top), +0.766 ns flat | sign-off; make flat-timing |
+| the base at 115 MHz | served by the same layout | the testbench passes at 8.695 ns (12 of 12); sign-off's timing at 8.695 ns was last run on release 1.5's layouts (setup +0.638 / +1.312 ns) and not on release 1.7's | (a 115 MHz part) | make bench-115; runs/2026-12-26_release_1_6.rst |
+| hold, fast corner, 50 ps uncertainty | no negative slack; the project keeps +0.050 ns | +0.131 ns (partition), +0.135 ns (top, both modes); flat +0.131 ns in both modes | +0.118 ns (partition), +0.117 ns (top, both modes); flat +0.118 ns func, +0.114 ns shift | sign-off; make flat-timing |
 | scan shift, PHY clock replaced by the scan clock | 25 MHz | all 24 chains shift, spare flops included | all 24 chains shift | make flat-timing; make scan-shift |
-| PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.234 ns (rx_enable hold, fast), estimate | worst +0.249 ns (rx_enable hold, fast), estimate | make phy-report |
-| phy_clk at the capture registers | 0.65 ns with the scan flop's hold time | late 0.575 to 0.585 ns slow | late 0.577 to 0.585 ns slow | make flat-timing |
-| bank read (reviews T2 and U1) | +0.30 ns | +0.969 ns, banks 0.448 ns ahead at slow (0.200 ns at fast) | +0.764 ns, banks 0.466 ns ahead at slow (0.206 ns at fast); the 1024x32 reads 7.71 ns after its clock | sign-off (slack); release record |
-| bank address and enable | +0.30 ns with the lead taken from them | +2.37 ns and more | +3.40 ns and more | sign-off (slack) |
-| broadcast and dispatch latency of 6 cycles | met at the strip's distances | into u_proton +3.45 ns | into u_proton, about 4.6 mm, +3.67 ns | release record; sign-off (bench) |
-| commit pointer of the hit FIFO (review T1) | the shorter of the two periods | bound 8.000 ns, slack +7.28 ns | bound 8.694 ns, slack +7.92 ns | sign-off (exceptions, slack) |
-| data-path slew (specification, section 12.1) | 0.75 ns at slow | 0.488 ns (partition), 0.667 ns (top) | 0.586 ns (partition), 0.644 ns (top) | make data-slew; sign-off (electrical) |
-| core clock spread across both levels | 0.20 ns (the project's limit) | 0.101 ns slow, 0.064 ns fast | 0.154 ns slow, 0.066 ns fast | make clock-spread |
+| PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.256 ns, estimate | worst +0.213 ns, estimate | make phy-report |
+| phy_clk at the capture registers | 0.65 ns with the scan flop's hold time | late 0.594 to 0.605 ns slow | late 0.590 to 0.600 ns slow | make flat-timing |
+| bank read (reviews T2 and U1) | +0.30 ns | +1.012 ns flat, banks 0.469 ns ahead at slow by the flow's estimate | +0.766 ns flat, banks 0.446 ns ahead; the 1024x32 reads 7.71 ns after its clock | make path-classes; flow log |
+| bank address and enable | +0.30 ns with the lead taken from them | +2.11 ns | +2.71 ns | make path-classes |
+| broadcast and dispatch latency of 6 cycles | met at the strip's distances | into u_proton +4.41 ns | into u_proton, about 4.6 mm, +4.98 ns | make path-classes; sign-off (bench) |
+| commit pointer of the hit FIFO (review T1) | the shorter of the two periods | bound 8.000 ns, slack +7.24 ns | bound 8.694 ns, slack +7.96 ns | sign-off (exceptions); make path-classes |
+| data-path slew (specification, section 12.1) | 0.75 ns at slow | 0.505 ns (partition), 0.614 ns (top) | 0.590 ns (partition), 0.578 ns (top) | make data-slew; sign-off (electrical) |
+| core clock spread across both levels, gated flops included | 0.20 ns (the project's limit) | 0.149 ns slow, 0.052 ns fast | 0.163 ns slow, 0.071 ns fast | make clock-spread |
 | strip shape (locked goal) | 4.5 to 5.5 | 5.04:1, 4,529.76 x 899.64 um | 4.91:1, 5,119.20 x 1,043.28 um | sign-off (goals) |
 | area (locked goals) | base at most 576,000 / 4,164,000 um2; derivative at most 835,000 / 5,510,000 um2 | 567,181 um2 (750.24 x 756.00 um), 4,075,153 um2 | 807,517 um2 (897.60 x 899.64 um), 5,340,759 um2 | sign-off (goals) |
-| partition starting utilization | 51% to 53% | 51.33% | 52.10% | floorplan run; make check |
+| partition starting utilization | 51% to 53% | 51.40% | 52.10% | floorplan run; make check |
 | channels between partitions | at most 30 um | 20 um, no cells | 20 um, no cells | make check |
 | routing layers | partition to Metal5, top to TopMetal1 | held | held | sign-off (routing) |
-| static IR drop | 1.0% per level, 1.0% on VDDA/VSSA | 0.03% partition, 0.40% top; VDDA/VSSA 0.14% (estimate) | 0.03% partition, 0.37% top; VDDA/VSSA 0.14% (estimate) | sign-off (ir); make phy-report |
-| power, typical corner, workload window | recorded beside release 1.4's at 115 MHz | 28.706 mW a partition, 168.503 mW at the top (125 MHz) | 31.760 mW a partition, 179.492 mW at the top (115 MHz), against release 1.4's 26.779 and 160.153 mW | sign-off (power); release record, section 5 |
+| static IR drop | 1.0% per level, 1.0% on VDDA/VSSA | 0.03% partition, 0.35% top; VDDA/VSSA 0.14% (estimate) | 0.03% partition, 0.34% top; VDDA/VSSA 0.14% (estimate) | sign-off (ir); make phy-report |
+| busy power, typical corner, workload window (locked goals) | base top at most 163.4 mW, partition 28.85 mW; derivative top 174.1 mW, partition 31.92 mW | 28.395 mW a partition, 156.348 mW at the top (125 MHz; release 1.6: 28.706 and 168.503) | 31.404 mW a partition, 167.831 mW at the top (115 MHz; release 1.6: 31.760 and 179.492) | sign-off (power, goals) |
+| idle power less the PHY's model | half of release 1.6's or less | 0.378 mW a partition (1.004), 6.363 mW at the top (14.059) | 0.374 mW a partition (0.961), 6.035 mW at the top (13.212) | make idle-power |
 | TopMetal2 spacing (TM2.bR) and PHY keep-out ring | 5 um beside lines over 5 um wide; no other route in the ring | held; 41 ring shapes, all of PHY nets | held; 41 ring shapes, all of PHY nets | make tm2-spacing; make ring-routes |
 | lane efficiency (locked goal) | at least 95% | 97.3% | 97.5% (at 8.695 ns) | bench run +test=workload |
+| outputs against release 1.6 | every engine and partition output equal in every cycle | 12 of 12 runs equal, 6 instances each | 12 of 12 runs equal | make output-compare |
+| clock gates and SRAM enables | each gate closed in every cycle in which its registers may not load; no enable unknown after reset | 24 watchers pass in 12 of 12 runs; four-state run passes | same | make gate-check; make xcheck |
 | DRC, LVS, antennas, router | clean, no waiver | 0 at both levels; stricter antenna deck 0 markers | 0 at both levels; stricter antenna deck 0 markers | sign-off; make antenna-strict |
 | hand-off views of the top | within release 1.1's measured writer error | within -11.3 to +2.9 ps at slow, -6.8 to +1.8 typical, -4.0 to +1.5 fast; netlist and SPEF equal sign-off's | within -10.3 to +2.7 ps at slow, -6.5 to +1.9 typical, -3.9 to +1.8 fast; netlist and SPEF equal sign-off's | make handoff-compare |
 | coverage | 90% of lines and branches | 100% / 100% (partition), 99.6% / 99.2% (top) | 100% / 100% (partition), 99.6% / 99.2% (top) | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | release run: 90.0% / 95% (partition), 96.7% / 100% (top); 28 of 30 and 19 of 20 in the partition with the tests of aba8be0 | release run: 86.7% / 90% (partition), 96.7% / 100% (top); 28 of 30 and 19 of 20 in the partition with the tests of aba8be0 | sign-off |
-| planted faults | each own check fails on its fault | 5 of 5 (partition), 7 of 7 (top) | 5 of 5 (partition), 8 of 8 (top, the depth check included) | signoff run --release |
+| mutants | 26 of 30, 14 of 20 in control | 93.3% / 95% (partition), 96.7% / 95% (top) | 93.3% / 95% (partition), 96.7% / 95% (top) | sign-off |
+| planted faults | each own check fails on its fault | 5 of 5 (partition), 8 of 8 (top, the gate check's included) | 5 of 5 (partition), 9 of 9 (top, the depth and gate checks included) | signoff run --release |
 | register map (review U3) | derivative a superset of the base | STATUS bit 3 reads 0; 0x6000 to 0x7FFF refused | STATUS bit 3 reads 1; 0x6000 to 0x7FFF mapped; the base's table gives the base's results | testbench (regport, stall, backpressure) |
 | cases (review U1) | a full case set of the derivative, depth stated | the locked cases, 512-row | tests/cases/deep, every run; a base case stops at the depth check | sign-off (bench, faults) |
-| spare cells | every logic cell within 200 um of a spare, 16 free gates of release 1.3's mix | 492 a partition in 12 clusters, 668 at the top in 16; fewest 29 free gates | 451 a partition in 11 clusters, 623 at the top in 15; fewest 29 free gates | make spare-check |
-| spare reach of release 1.3's change | within 200 um | 2 clusters, farthest gate 94.2 um | 2 clusters, farthest gate 140.5 um | make eco-spare-choice |
-| size | about 72,000 placed cells | 55,938 placed (4 x 11,528 and 9,826) | 56,353 placed (4 x 11,600 and 9,953) | sign-off (placement) |
+| spare cells | every logic cell within 200 um of a spare, 16 free gates of release 1.3's mix | 451 a partition in 11 clusters, 670 at the top in 16; fewest 29 free gates | 451 a partition in 11 clusters, 586 at the top in 14; fewest 29 free gates | make spare-check |
+| spare reach of release 1.3's change | within 200 um | 1 cluster, farthest gate 54.9 um | 2 clusters, farthest gate 132.8 um | make eco-spare-choice |
+| size | about 72,000 placed cells | 56,814 placed (4 x 11,665 and 10,154) | 57,098 placed (4 x 11,722 and 10,210) | sign-off (placement) |
 
 No SDC limits the slew on clock paths (set_max_transition -clock_path), so the
 project measures no clock-path slew of its own; sign-off's clock check holds
