@@ -13,8 +13,8 @@ the changes chosen from it and the saving of each, the checks, and the
 release run.
 
 Figures marked W come from the working build's runs on the same commits as
-the release; the release run's figures are in section 6, and its final DEFs
-equal the working build's (section 6).
+the release; the release run's figures are in section 5, and its final DEFs
+equal the working build's.
 
 1 Power of Release 1.6
 ----------------------
@@ -262,7 +262,7 @@ of its own.
 ---------
 
 Table 6 gives the targets of section 4 of the release's scope for both
-parts from the working build (W) and the release run (section 6).
+parts from the working build (W) and the release run (section 5).
 
 .. table:: Table 6. Targets, working build (W)
 
@@ -280,13 +280,40 @@ parts from the working build (W) and the release run (section 6).
    core clock spread at most 0.20 ns   0.149 slow, 0.052 fast  0.163 slow, 0.071 fast
    ==================================  ======================  ======================
 
+The base's layouts also serve 115 MHz. Sign-off's timing group on the
+working build's base layouts with the core period alone set to 8.695 ns (in
+a scratch copy of the commit whose constraints and design descriptions
+differ only there) passed at both levels, 8 checks each: setup +0.520 ns
+(partition) and +1.289 ns (top), hold +0.131 and +0.135 ns as at 8.000 ns.
+
 The base partition's setup fell from +0.429 to +0.312 ns. Its worst path is
 scan_en into the datapath gate's test enable in func mode, whose 70% input
 budget is measured from the mean arrival of the clock at the registers, and
 that mean rose from 1.04 to 1.28 ns with the capture gate's tree. It meets
 the margin by 12 ps.
 
-5 Not Done or Left Open
+5 Release Run
+-------------
+
+``make release`` ran on a clean clone of 923a031 with build/ empty and the
+environment cleared to PATH, PDK_ROOT and FLOW_HOME (HOME pointing at no
+folder): RELEASE_RESULT. The whole runs signed off all four levels: SIGNOFF
+PASS at kde_partition (31 checks), kde_engine (32), kde_deep_partition (31)
+and kde_deep_engine (32), each comparing its figures with runs/signoff.csv.
+RELEASE_RUNS Every project check of both parts passed after the whole runs
+(floorplan, flat timing in four sessions, clock spread, TopMetal2 spacing,
+ring routes, the stricter antenna deck, scan shift, spare cells, data-path
+slew, the spare-choice dry run, the PHY report and the four-state run). The
+final DEFs are 61c63ff0 and f99fb128 (base partition and top) and fd95e295
+and 3ee5ebbc (derivative), equal to the working build's, so the figures
+marked W above are the release's. The idle runs were repeated in the
+release checkout (make idle-power's commands) and gave the same figures;
+runs/2026-12-26_power_release_1_7.rst holds the tables of the release
+checkout's busy and idle runs.
+
+HANDOFF
+
+6 Not Done or Left Open
 -----------------------
 
 - The hit FIFO's write side on phy_clk and the capture registers stay

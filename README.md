@@ -89,7 +89,7 @@ PHY's own views.
 | target | specification | base | derivative | source |
 |---|---|---|---|---|
 | core clock, slow corner, 0.3 ns uncertainty, 5% OCV | base 125 MHz, derivative 115 MHz; the project keeps +0.30 ns | setup +0.312 ns (partition), +0.594 ns (top), +0.605 ns flat | setup +0.604 ns (partition), +1.259 ns (top), +0.766 ns flat | sign-off; make flat-timing |
-| the base at 115 MHz | served by the same layout | the testbench passes at 8.695 ns (12 of 12); sign-off's timing at 8.695 ns was last run on release 1.5's layouts (setup +0.638 / +1.312 ns) and not on release 1.7's | (a 115 MHz part) | make bench-115; runs/2026-12-26_release_1_6.rst |
+| the base at 115 MHz | served by the same layout | sign-off's timing group on release 1.7's layouts at 8.695 ns: setup +0.520 / +1.289 ns, hold unchanged; the testbench passes at 8.695 ns (12 of 12) | (a 115 MHz part) | runs/2026-12-26_release_1_7.rst; make bench-115 |
 | hold, fast corner, 50 ps uncertainty | no negative slack; the project keeps +0.050 ns | +0.131 ns (partition), +0.135 ns (top, both modes); flat +0.131 ns in both modes | +0.118 ns (partition), +0.117 ns (top, both modes); flat +0.118 ns func, +0.114 ns shift | sign-off; make flat-timing |
 | scan shift, PHY clock replaced by the scan clock | 25 MHz | all 24 chains shift, spare flops included | all 24 chains shift | make flat-timing; make scan-shift |
 | PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.256 ns, estimate | worst +0.213 ns, estimate | make phy-report |
