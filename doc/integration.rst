@@ -376,7 +376,7 @@ chip's TopMetal2 meets the strap ends and the VDDA/VSSA pins.
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Table 9a gives the engine's power at the typical corner from sign-off's runs
-on the layouts of release 1.7 (commit 923a031): busy over the testbench's
+on the layouts of release 1.7 (commit 196016e): busy over the testbench's
 workload window and idle over its table load, in which every clock runs and
 the PHY sends nothing. A top counts each partition with that partition's own
 run. The top's figures include the PHY's model, 30.0 mW from VDDA (its 25 mA

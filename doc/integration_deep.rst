@@ -217,7 +217,7 @@ layout 9b5b9f8b, top layout 6207a961) measured 0.03% in the partition and
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Table 7a gives the derivative's power at the typical corner from sign-off's
-runs on the layouts of release 1.7 (commit 923a031): busy over the
+runs on the layouts of release 1.7 (commit 196016e): busy over the
 testbench's workload window and idle over its table load, in which every
 clock runs and the PHY sends nothing. A top counts each partition with that
 partition's own run. The top's figures include the PHY's model, 30.0 mW

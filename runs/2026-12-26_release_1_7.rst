@@ -295,9 +295,20 @@ the margin by 12 ps.
 5 Release Run
 -------------
 
-``make release`` ran on a clean clone of 923a031 with build/ empty and the
-environment cleared to PATH, PDK_ROOT and FLOW_HOME (HOME pointing at no
-folder): RELEASE_RESULT. The whole runs signed off all four levels: SIGNOFF
+Release 1.7 was made three times. The run on 5f49fd0 was stopped after
+609 s (section 3). The run on 923a031 signed off all four levels whole and
+kde_partition's release run, and then failed kde_engine's release run on one
+planted fault: clock_leaf_detour, which multiplies the R and C of
+clknet_leaf_9_core_clk by 20, no longer moved any flop, because on the new
+layout that net is a 0.5 fF stub, and make clock-spread passed. Commit
+196016e plants the detour on the heaviest leaf net of each top instead
+(clknet_leaf_44_core_clk, 53.9 fF, and clknet_leaf_53_core_clk of the
+derivative, 63.9 fF), with which the check fails by 2.095 ns and 2.246 ns
+at slow. Nothing else changed, and the layouts are the same.
+
+``make release`` then ran on a clean clone of 196016e with build/ empty and
+the environment cleared to PATH, PDK_ROOT and FLOW_HOME (HOME pointing at
+no folder): RELEASE_RESULT. The whole runs signed off all four levels: SIGNOFF
 PASS at kde_partition (31 checks), kde_engine (32), kde_deep_partition (31)
 and kde_deep_engine (32), each comparing its figures with runs/signoff.csv.
 RELEASE_RUNS Every project check of both parts passed after the whole runs

@@ -173,3 +173,5 @@ V7,2026-12-26_release_1_7.rst,5f49fd0,kde_partition,make signoff SIGNOFF_RECORD=
 V8,2026-12-26_release_1_7.rst,5f49fd0,kde_engine,signoff run --record (working build),0.594,0,0.135,,0,4075153,all passed but levels (partition report older than the top RTL); power 156.348 mW; idle 6.363 mW less the PHY
 V9,2026-12-26_release_1_7.rst,5f49fd0,kde_deep_partition,make signoff PART=deep SIGNOFF_RECORD=--record (working build),0.604,0,0.118,,0,807517,SIGNOFF PASS; power 31.404 mW; idle 0.374 mW
 V10,2026-12-26_release_1_7.rst,5f49fd0,kde_deep_engine,make signoff PART=deep SIGNOFF_RECORD=--record (working build),1.259,0,0.117,,0,5340759,SIGNOFF PASS; power 167.831 mW; idle 6.035 mW less the PHY
+R30,2026-12-26_release_1_7.rst,5f49fd0,kde_engine,make release (clean checkout),,,,,,,stopped after 609 s: the spare-choice dry run of the final checks would fail (no XOR at the RESULTS counter's bit 0)
+R31,2026-12-26_release_1_7.rst,923a031,kde_engine,make release (clean checkout),0.594,0,0.135,,0,4075153,whole runs SIGNOFF PASS at all four levels and kde_partition --release PASS; kde_engine --release FAIL on the planted fault clock_leaf_detour (leaf 9 a 0.5 fF stub); final DEFs 61c63ff0 f99fb128 fd95e295 3ee5ebbc

@@ -38,9 +38,13 @@ Release 1.7 is a new base of both parts with lower power and the same
 function: the pixel maps are read only where a lookup can be used, and
 clock gates stop the register groups that hold (specification, section 16).
 Every output of the engine and of its partitions equals release 1.6's in
-every cycle of every testbench run of both parts (make output-compare). The
-commits after 923a031 change documents and records only
-(runs/2026-12-26_release_1_7.rst).
+every cycle of every testbench run of both parts (make output-compare).
+Release 1.7 was made three times: at 5f49fd0, stopped before the
+spare-choice dry run, which could not read the new RESULTS counter; at
+923a031, whose release run of the base top missed one planted fault that
+the new layout had made harmless; and at 196016e, which plants it on a
+heavier clock net. The commits after 196016e change documents and records
+only (runs/2026-12-26_release_1_7.rst).
 Release 1.6 adds the deep-bank derivative beside the base and releases the
 base again from the same sources: the base's netlists are proved equal to
 release 1.5's and its layouts rebuild to release 1.5's final DEFs, so the
@@ -68,7 +72,7 @@ a028291, which puts a buffer beside each clock pin for the views
 
 | release | commit | change | record |
 |---|---|---|---|
-| 1.7 | 923a031 | power recovery in both parts: one-macro pixel-map lookups, sixteen clock gates at the top and a bus capture gate in each partition; busy power 7.2% (base) and 6.5% (derivative) lower at the tops, idle digital power at 38% to 46% of release 1.6's; outputs equal release 1.6's edge by edge | runs/2026-12-26_release_1_7.rst |
+| 1.7 | 196016e | power recovery in both parts: one-macro pixel-map lookups, sixteen clock gates at the top and a bus capture gate in each partition; busy power 7.2% (base) and 6.5% (derivative) lower at the tops, idle digital power at 38% to 46% of release 1.6's; outputs equal release 1.6's edge by edge | runs/2026-12-26_release_1_7.rst |
 | 1.6 | 5c3f107 | the deep-bank derivative (kde_deep_partition, kde_deep_engine: 1024x32 banks, 8,192 points a hypothesis, 115 MHz) built beside the base from the same RTL, with its own cases, floorplan and sign-off; the base equal to release 1.5 | runs/2026-12-26_release_1_6.rst |
 | 1.5 | 273a3d9 | the 125 MHz grade (core clock 8.000 ns): bank capture registers at the banks' pins and the banks clocked 0.45 ns ahead, a trunk of equal branches to the partitions balanced against their extracted insertion, crossings bounded by the shorter period; serves 115 MHz | runs/2026-12-26_release_1_5.rst |
 | 1.4 | a028291 | the 115 MHz base; new base layers: release 1.3's RESULTS saturation built from the RTL, the data-path slew bound met, spare clusters sized for release 1.3's change, core clock spread back under 0.20 ns | runs/2026-12-26_release_1_4.rst |
@@ -80,7 +84,7 @@ a028291, which puts a buffer beside each clock pin for the views
 ## Targets and results
 
 Table 1 gives the targets of the statement of work and the project's own
-bounds against the release run of release 1.7 (commit 923a031,
+bounds against the release run of release 1.7 (commit 196016e,
 runs/2026-12-26_release_1_7.rst), for the base (kde_partition and
 kde_engine, core 8.000 ns) and the derivative (kde_deep_partition and
 kde_deep_engine, core 8.695 ns). Figures marked as estimates rest on the
