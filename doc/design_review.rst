@@ -12,7 +12,9 @@ or run that covers each. Table 2 lists the findings on the plan's spare cells
 and metal-only changes (Implementation Plan, section 13), numbered S1 to S5
 within that table, with the test or run that covers each on the release 1.2
 layout. Table 3 lists the findings on the release 1.3 layout that only new
-base layers could take, G1 and G2, which release 1.4 closes.
+base layers could take, G1 and G2, which release 1.4 closes. Table 4 lists
+the findings on the power-recovery plan of release 1.7 (Implementation Plan,
+section 17), V1 to V5.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -306,3 +308,65 @@ base layers could take, G1 and G2, which release 1.4 closes.
        sign-off's corner scaling (specification, section 10).
      - make clock-spread, now held to 0.20 ns
        (runs/2026-12-26_clock_spread.rst).
+
+.. list-table:: Table 4. Findings on the power-recovery plan
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - Reading each FIFO word once breaks either the six-cycle dispatch
+       latency (a 16-point photon's word held two cycles for its slot has
+       its bank data seven cycles after its only read) or the lane
+       efficiency (waiting for the count passes a 2-row photon every three
+       cycles).
+     - high
+     - The second read of a word whose slot is two or more cycles away
+       stays. The lookup enables one macro, and none for a fetch that the
+       parse stage drops.
+     - The testbench's latency assertion and workload (97.3% and 97.5%);
+       FIFO reads 2.04 a hit before and after, map reads 4.08 to 1.56 a hit
+       (runs/2026-12-26_release_1_7.rst, Table 2).
+   * - V2
+     - The lookup change alone gives about 4.8 of the 5.1 mW needed at the
+       base top (4.4 of 5.4 in the derivative), and a partition allowed 1%
+       more would take 1.2 mW of it.
+     - medium
+     - The partitions are held to a rebuilt layout's 0.5%, and the rest
+       comes from the top's clock gates, measured by gate.
+     - Sign-off's power goals at all four levels; the record's tables by
+       unit and by gate.
+   * - V3
+     - An idle window at the top still counts each partition at its busy
+       run, so the top's idle power cannot halve or show the partitions'
+       gating.
+     - medium
+     - Idle configurations at each level; the top's take the partitions'
+       idle runs.
+     - make idle-power; idle power of all four levels for releases 1.6 and
+       1.7 in the record.
+   * - V4
+     - Taking the word's type from the FIFO's read data onto the map
+       enable leaves 0.2 to 0.7 ns at slow for the decode and 300 um of
+       wire, for about 0.27 mW.
+     - medium
+     - The macro is chosen from the registered angle bit and the fetch's
+       registered state only.
+     - Sign-off's setup at slow; make path-classes gives the map enable
+       +2.046 ns and the address +1.651 ns (base).
+   * - V5
+     - The track-offset register also carries the bank write data; gated by
+       the header condition alone, every bank word would be written with
+       the last track's offsets. A synchronizer behind a gate that its own
+       output opens never sees its input.
+     - medium
+     - Every function of a gated register is in its enable (bank writes open
+       the offset gate); synchronizers and enable registers stay on the free
+       clock.
+     - The register-port and reset runs of both parts; make gate-check on
+       every gate.
+

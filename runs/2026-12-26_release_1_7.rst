@@ -55,7 +55,11 @@ tables. Table 1 gives the units that the changes aim at.
 
 Both pixel maps were enabled in 96% of the workload's cycles and read 3,272
 times each (base) against 1,604 hits, because every fetched word was looked
-up in both maps. Almost all of the logic units' power is in their
+up in both maps. The FIFO took 1,730 writes for the case's 1,730 words
+(1,792 in the derivative). Each bank was read 3,208 times (3,332 in the
+derivative), which is the workload's 25,664 evaluations (26,656) over the
+eight points of a row: one read for each row that the function uses, as in
+release 1.7. Almost all of the logic units' power is in their
 flip-flops' clock pins, and at idle the partition is mostly its bus capture
 registers and the clock tree to them.
 
