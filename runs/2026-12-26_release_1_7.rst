@@ -326,7 +326,14 @@ release checkout (make idle-power's commands) and gave the same figures;
 runs/2026-12-26_power_release_1_7.rst holds the tables of the release
 checkout's busy and idle runs.
 
-HANDOFF
+In the same checkout, with nothing changed in it, make handoff and make
+handoff-compare passed for both parts (hand-off sets from source 196016e):
+the views of the base top lie within -10.1 to +2.7 ps of the netlist at
+slow, -6.1 to +1.7 typical and -3.1 to +1.3 fast, and the derivative's
+within -10.2 to +3.2, -6.4 to +2.6 and -3.7 to +1.8 ps; both netlists and
+SPEFs equal sign-off's. make spare-table and make handoff-doc then wrote
+the integration notes of each part, committed in the release checkout
+between the two parts because make spare-table refuses a changed checkout.
 
 6 Not Done or Left Open
 -----------------------

@@ -117,7 +117,7 @@ PHY's own views.
 | outputs against release 1.6 | every engine and partition output equal in every cycle | 12 of 12 runs equal, 6 instances each | 12 of 12 runs equal | make output-compare |
 | clock gates and SRAM enables | each gate closed in every cycle in which its registers may not load; no enable unknown after reset | 24 watchers pass in 12 of 12 runs; four-state run passes | same | make gate-check; make xcheck |
 | DRC, LVS, antennas, router | clean, no waiver | 0 at both levels; stricter antenna deck 0 markers | 0 at both levels; stricter antenna deck 0 markers | sign-off; make antenna-strict |
-| hand-off views of the top | within release 1.1's measured writer error | within -11.3 to +2.9 ps at slow, -6.8 to +1.8 typical, -4.0 to +1.5 fast; netlist and SPEF equal sign-off's | within -10.3 to +2.7 ps at slow, -6.5 to +1.9 typical, -3.9 to +1.8 fast; netlist and SPEF equal sign-off's | make handoff-compare |
+| hand-off views of the top | within release 1.1's measured writer error | within -10.1 to +2.7 ps at slow, -6.1 to +1.7 typical, -3.1 to +1.3 fast; netlist and SPEF equal sign-off's | within -10.2 to +3.2 ps at slow, -6.4 to +2.6 typical, -3.7 to +1.8 fast; netlist and SPEF equal sign-off's | make handoff-compare |
 | coverage | 90% of lines and branches | 100% / 100% (partition), 99.6% / 99.2% (top) | 100% / 100% (partition), 99.6% / 99.2% (top) | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 93.3% / 95% (partition), 96.7% / 95% (top) | 93.3% / 95% (partition), 96.7% / 95% (top) | sign-off |
 | planted faults | each own check fails on its fault | 5 of 5 (partition), 8 of 8 (top, the gate check's included) | 5 of 5 (partition), 9 of 9 (top, the depth and gate checks included) | signoff run --release |
