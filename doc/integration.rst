@@ -60,7 +60,7 @@ edge, and the serial lanes and the PHY supply on the west edge.
 .. generated pins, table 2
 
 Table 2 lists the signal pins by edge, from the abstract of the hand-off set
-of commit 5c3f107 (top layout 374f2545). Positions are pin centres in um from
+of commit 196016e (top layout f99fb128). Positions are pin centres in um from
 the south-west corner of the outline, a bus range runs over all its bits, and
 sizes are x by y.
 
@@ -75,9 +75,9 @@ sizes are x by y.
    south  scan_in (24)    Metal2, Metal4  0.2 x 0.72  x 530.40 to 1445.76
    south  phy_rst_n       Metal4          0.2 x 0.72  x 612.00
    south  scan_en         Metal2          0.2 x 0.72  x 612.00
-   south  scan_clk        Metal4          0.2 x 0.72  x 745.44
+   south  scan_clk        Metal4          0.2 x 0.72  x 707.52
    south  scan_mode       Metal2          0.2 x 0.72  x 857.76
-   south  core_rst_n      Metal2          0.2 x 0.72  x 902.40
+   south  core_rst_n      Metal2          0.2 x 0.72  x 899.52
    south  sc_clk          Metal4          0.2 x 0.72  x 991.20
    south  sc_rst_n        Metal2          0.2 x 0.72  x 991.20
    south  cfg_wdata (32)  Metal2, Metal4  0.2 x 0.72  x 991.68 to 999.36
@@ -150,16 +150,16 @@ clocked at the block's pin edge plus this delay.
 .. generated insertion, table 4
 
 Table 4 gives the late insertion delay of each clock from its pin to the
-block's registers, as the timing views of the hand-off set of commit 5c3f107
-(top layout 374f2545) state it for a sharp edge at the pin.
+block's registers, as the timing views of the hand-off set of commit 196016e
+(top layout f99fb128) state it for a sharp edge at the pin.
 
 .. table:: Table 4. Insertion delay by corner (ns)
 
    ========  =====  =======  =====
    Clock     Slow   Typical  Fast
    ========  =====  =======  =====
-   core_clk  1.738  1.121    0.782
-   sc_clk    0.552  0.347    0.235
+   core_clk  2.059  1.286    0.873
+   sc_clk    0.580  0.375    0.265
    ========  =====  =======  =====
 
 .. end generated insertion
@@ -284,22 +284,21 @@ synchronizer, and no top chain is longer than a partition's chain.
 .. generated chains, table 7
 
 Table 7 lists the scan chains by port index, with their shift clocks and flop
-counts from the scan stitching of the hand-off set of commit 5c3f107 (top
-layout 374f2545).
+counts from the scan stitching of the hand-off set of commit 196016e (top
+layout f99fb128).
 
 .. table:: Table 7. Scan chains
 
    =================  =========================================  ===========  =====
    scan_in, scan_out  Chain                                      Shift clock  Flops
    =================  =========================================  ===========  =====
-   0, 4, 8, 12        partition chain 0, u_electron to u_proton  core_clk     242
+   0, 4, 8, 12        partition chain 0, u_electron to u_proton  core_clk     241
    1, 5, 9, 13        partition chain 1, u_electron to u_proton  core_clk     241
    2, 6, 10, 14       partition chain 2, u_electron to u_proton  core_clk     241
-   3, 7, 11, 15       partition chain 3, u_electron to u_proton  core_clk     241
-   16                 top (phy_clk domain)                       scan_clk     175
-   17                 top                                        sc_clk       98
-   18 to 22           top                                        core_clk     180
-   23                 top                                        core_clk     179
+   3, 7, 11, 15       partition chain 3, u_electron to u_proton  core_clk     240
+   16                 top (phy_clk domain)                       scan_clk     179
+   17                 top                                        sc_clk       96
+   18 to 23           top                                        core_clk     180
    =================  =========================================  ===========  =====
 
 .. end generated chains
@@ -336,7 +335,7 @@ these pins apart from VDD and VSS.
 .. generated supplies, table 9
 
 Table 9 gives the supply connection points, from the abstract of the hand-off
-set of commit 5c3f107 (top layout 374f2545). Sizes are x by y, and centres are
+set of commit 196016e (top layout f99fb128). Sizes are x by y, and centres are
 in um from the south edge.
 
 .. table:: Table 9. Supply connection points
@@ -362,9 +361,9 @@ to the chip. VDDA and VSSA have a budget of 1.0% at 25 mA inside the block.
 
 .. generated ir-drop
 
-Sign-off's run on the layouts of the hand-off set of commit 5c3f107 (partition
-layout 12df91c4, top layout 374f2545) measured 0.03% in the partition and
-0.40% at the top, 0.43 points of the 2%.
+Sign-off's run on the layouts of the hand-off set of commit 196016e (partition
+layout 61c63ff0, top layout f99fb128) measured 0.03% in the partition and
+0.35% at the top, 0.38 points of the 2%.
 
 .. end generated ir-drop
 
@@ -410,7 +409,7 @@ the PHY and its keep-out in the outline.
 .. generated keep-out, table 10
 
 Table 10 gives the PHY and its keep-out in the outline, from the routed layout
-of the hand-off set of commit 5c3f107 (top layout 374f2545).
+of the hand-off set of commit 196016e (top layout f99fb128).
 
 .. table:: Table 10. PHY keep-out
 
@@ -458,8 +457,8 @@ not pass through the PHY.
 
 .. generated phy-figures, table 12
 
-Table 12 gives them for the layout of the hand-off set of commit 5c3f107 (top
-layout 374f2545), from sign-off's run on that layout and the PHY report
+Table 12 gives them for the layout of the hand-off set of commit 196016e (top
+layout f99fb128), from sign-off's run on that layout and the PHY report
 written from it.
 
 .. table:: Table 12. Figures that rest on the PHY's views
@@ -467,12 +466,12 @@ written from it.
    ============================  ============================================  =========================================
    Figure                        Value                                         Source
    ============================  ============================================  =========================================
-   slack at the PHY pins         +0.234 ns at the worst (rx_enable hold, fast  Receive PHY Interface: Timing and Supply,
+   slack at the PHY pins         +0.256 ns at the worst (rx_enable hold, fast  Receive PHY Interface: Timing and Supply,
                                  corner)                                       Table 1
    static drop on VDDA and VSSA  1.631 mV each (0.136%) at 25 mA along the     Receive PHY Interface: Timing and Supply,
-                                 feed; sign-off's grid model 1.46 mV each      Table 3, and sign-off's IR check
+                                 feed; sign-off's grid model 1.45 mV each      Table 3, and sign-off's IR check
                                  (0.12%)
-   power of the top              168.503 mW, typical corner, workload window,  sign-off's power check
+   power of the top              156.348 mW, typical corner, workload window,  sign-off's power check
                                  the PHY by its Liberty view
    ============================  ============================================  =========================================
 
@@ -584,8 +583,8 @@ logic cell to a spare gate or flop, and to sixteen free gates of release
 
 .. generated spare cells, tables 14 and 15
 
-Table 14 lists the 492 spare cells of kde_partition in 12 clusters, from the
-routed database of commit 5c3f107 (layout 12df91c4), as make spare-table
+Table 14 lists the 451 spare cells of kde_partition in 11 clusters, from the
+routed database of commit 196016e (layout 61c63ff0), as make spare-table
 writes them (make spare-check: PASS). Positions are the mean of the cluster's
 cell centres. Each flop is given with its clock domain and the scan chain of
 the level that it lies on. No gate is used. The gates' outputs are open and
@@ -596,58 +595,54 @@ their inputs tied low.
    ===============  ============  =====  ===========================================  ================
    Cluster          x, y (um)     Cells  Contents                                     Flops
    ===============  ============  =====  ===========================================  ================
-   lanes_0          379.3, 396.8  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 2
+   lanes_0          386.9, 402.3  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 2
                                          nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 2
                                          o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
                                          nor3_1, inv_2, buf_4
-   lanes_1          704.8, 280.9  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 1
-                                         nor2_2, 2 mux2_1, inv_2, buf_4, nor2_1,      core_clk chain 1
+   lanes_1          38.6, 490.1   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 2
+                                         nor2_2, 2 mux2_1, inv_2, buf_4, nor2_1,      core_clk chain 2
                                          inv_1, a21oi_1, o21ai_1, xor2_1, buf_2,
                                          a22oi_1, nand3_1, nor3_1
-   lanes_2          41.9, 481.5   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 3
-                                         nor2_2, 2 mux2_1, inv_1, a21oi_1, o21ai_1,   core_clk chain 3
+   lanes_2          710.8, 284.9  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 1
+                                         nor2_2, 2 mux2_1, inv_1, a21oi_1, o21ai_1,   core_clk chain 1
                                          xor2_1, buf_2, a22oi_1, nand3_1, nor3_1,
                                          inv_2, buf_4, nor2_1
-   lanes_3          531.3, 258.2  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 1
-                                         nor2_2, 2 mux2_1, buf_4, nor2_1, inv_1,      core_clk chain 1
-                                         a21oi_1, o21ai_1, xor2_1, buf_2, a22oi_1,
-                                         nand3_1, nor3_1, inv_2
-   lanes_4          209.3, 516.1  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 3
-                                         nor2_2, 2 mux2_1, a21oi_1, o21ai_1, xor2_1,  core_clk chain 3
-                                         buf_2, a22oi_1, nand3_1, nor3_1, inv_2,
-                                         buf_4, nor2_1, inv_1
-   lanes_5          500.6, 454.1  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 2
+   lanes_3          249.6, 346.1  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 2
                                          nor2_2, 2 mux2_1, a22oi_1, nand3_1, nor3_1,  core_clk chain 2
                                          inv_2, buf_4, nor2_1, inv_1, a21oi_1,
                                          o21ai_1, xor2_1, buf_2
-   lanes_6          243.2, 363.2  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 2
-                                         nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 2
-                                         o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
-                                         nor3_1, inv_2, buf_4
-   adder_tree_0     348.5, 258.2  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 1
+   adder_tree_0     521.5, 232.0  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 1
                                          nor2_2, 2 mux2_1, xor2_1, buf_2, a22oi_1,    core_clk chain 1
                                          nand3_1, nor3_1, inv_2, buf_4, nor2_1,
                                          inv_1, a21oi_1, o21ai_1
-   log_unit_0       453.2, 614.3  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 3
+   log_unit_0       446.9, 538.9  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 3
                                          nor2_2, 2 mux2_1, nor3_1, inv_2, buf_4,      core_clk chain 3
                                          nor2_1, inv_1, a21oi_1, o21ai_1, xor2_1,
                                          buf_2, a22oi_1, nand3_1
-   accumulators_0   368.2, 468.8  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 2
+   accumulators_0   402.2, 458.5  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 2
                                          nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 2
                                          o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
                                          nor3_1, inv_2, buf_4
-   row_sequencer_0  278.8, 187.2  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 0
+   accumulators_1   477.6, 713.0  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 3
+                                         nor2_2, 2 mux2_1, buf_2, a22oi_1, nand3_1,   core_clk chain 3
+                                         nor3_1, inv_2, buf_4, nor2_1, inv_1,
+                                         a21oi_1, o21ai_1, xor2_1
+   accumulators_2   226.6, 500.5  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 2
+                                         nor2_2, 2 mux2_1, a21oi_1, o21ai_1, xor2_1,  core_clk chain 2
+                                         buf_2, a22oi_1, nand3_1, nor3_1, inv_2,
+                                         buf_4, nor2_1, inv_1
+   row_sequencer_0  260.6, 191.5  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 0
                                          nor2_2, 2 mux2_1, xor2_1, buf_2, a22oi_1,    core_clk chain 0
                                          nand3_1, nor3_1, inv_2, buf_4, nor2_1,
                                          inv_1, a21oi_1, o21ai_1
-   row_sequencer_1  250.1, 39.7   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 0
-                                         nor2_2, 2 mux2_1, buf_2, a22oi_1, nand3_1,   core_clk chain 0
-                                         nor3_1, inv_2, buf_4, nor2_1, inv_1,
-                                         a21oi_1, o21ai_1, xor2_1
+   row_sequencer_1  288.1, 36.6   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 0
+                                         nor2_2, 2 mux2_1, buf_4, nor2_1, inv_1,      core_clk chain 0
+                                         a21oi_1, o21ai_1, xor2_1, buf_2, a22oi_1,
+                                         nand3_1, nor3_1, inv_2
    ===============  ============  =====  ===========================================  ================
 
-Table 15 lists the 668 spare cells of kde_engine in 16 clusters, from the
-routed database of commit 5c3f107 (layout 374f2545), as make spare-table
+Table 15 lists the 670 spare cells of kde_engine in 16 clusters, from the
+routed database of commit 196016e (layout f99fb128), as make spare-table
 writes them (make spare-check: PASS). Positions are the mean of the cluster's
 cell centres. Each flop is given with its clock domain and the scan chain of
 the level that it lies on. No gate is used. The gates' outputs are open and
@@ -658,67 +653,67 @@ their inputs tied low.
    ===============  =============  =====  ===========================================  =================
    Cluster          x, y (um)      Cells  Contents                                     Flops
    ===============  =============  =====  ===========================================  =================
-   fifo_control_0   905.6, 606.4   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
+   fifo_control_0   897.0, 609.6   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
                                           nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 21
                                           o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,    phy_clk chain 16
                                           nor3_1, inv_2, buf_4
-   fifo_control_1   621.9, 644.2   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
+   fifo_control_1   574.6, 646.8   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
                                           nor2_2, 2 mux2_1, buf_2, a22oi_1, nand3_1,   core_clk chain 21
                                           nor3_1, inv_2, buf_4, nor2_1, inv_1,         phy_clk chain 16
                                           a21oi_1, o21ai_1, xor2_1
-   dispatcher_0     1129.0, 451.0  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 19
+   fifo_control_2   1108.8, 661.2  43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
+                                          nor2_2, 2 mux2_1, o21ai_1, xor2_1, buf_2,    core_clk chain 21
+                                          a22oi_1, nand3_1, nor3_1, inv_2, buf_4,      phy_clk chain 16
+                                          nor2_1, inv_1, a21oi_1
+   fifo_control_3   751.1, 647.1   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
+                                          nor2_2, 2 mux2_1, nand3_1, nor3_1, inv_2,    core_clk chain 21
+                                          buf_4, nor2_1, inv_1, a21oi_1, o21ai_1,      phy_clk chain 16
+                                          xor2_1, buf_2, a22oi_1
+   dispatcher_0     1136.3, 447.5  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 19
                                           nor2_2, 2 mux2_1, xor2_1, buf_2, a22oi_1,    core_clk chain 19
                                           nand3_1, nor3_1, inv_2, buf_4, nor2_1,
                                           inv_1, a21oi_1, o21ai_1
-   dispatcher_1     604.6, 397.3   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
+   dispatcher_1     588.4, 393.0   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
                                           nor2_2, 2 mux2_1, inv_2, buf_4, nor2_1,      core_clk chain 18
                                           inv_1, a21oi_1, o21ai_1, xor2_1, buf_2,
                                           a22oi_1, nand3_1, nor3_1
-   dispatcher_2     1400.8, 428.6  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
+   dispatcher_2     1402.0, 424.8  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
                                           nor2_2, 2 mux2_1, inv_1, a21oi_1, o21ai_1,   core_clk chain 18
                                           xor2_1, buf_2, a22oi_1, nand3_1, nor3_1,
                                           inv_2, buf_4, nor2_1
-   dispatcher_3     857.2, 408.7   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
-                                          nor2_2, 2 mux2_1, a22oi_1, nand3_1, nor3_1,  core_clk chain 18
-                                          inv_2, buf_4, nor2_1, inv_1, a21oi_1,
-                                          o21ai_1, xor2_1, buf_2
-   register_port_0  1034.7, 447.8  43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
+   dispatcher_3     851.0, 402.2   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
+                                          nor2_2, 2 mux2_1, a21oi_1, o21ai_1, xor2_1,  core_clk chain 18
+                                          buf_2, a22oi_1, nand3_1, nor3_1, inv_2,
+                                          buf_4, nor2_1, inv_1
+   dispatcher_4     1227.5, 579.8  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 20
+                                          nor2_2, 2 mux2_1, xor2_1, buf_2, a22oi_1,    core_clk chain 20
+                                          nand3_1, nor3_1, inv_2, buf_4, nor2_1,
+                                          inv_1, a21oi_1, o21ai_1
+   register_port_0  1057.5, 441.0  43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
                                           nor2_2, 2 mux2_1, nor3_1, inv_2, buf_4,      core_clk chain 19
                                           nor2_1, inv_1, a21oi_1, o21ai_1, xor2_1,     sc_clk chain 17
                                           buf_2, a22oi_1, nand3_1
-   register_port_1  983.5, 232.2   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
+   register_port_1  984.0, 228.9   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
                                           nor2_2, 2 mux2_1, buf_4, nor2_1, inv_1,      core_clk chain 18
                                           a21oi_1, o21ai_1, xor2_1, buf_2, a22oi_1,    sc_clk chain 17
                                           nand3_1, nor3_1, inv_2
-   register_port_2  1090.7, 614.1  43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
-                                          nor2_2, 2 mux2_1, o21ai_1, xor2_1, buf_2,    core_clk chain 21
-                                          a22oi_1, nand3_1, nor3_1, inv_2, buf_4,      sc_clk chain 17
-                                          nor2_1, inv_1, a21oi_1
-   register_port_3  1368.7, 648.2  43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
-                                          nor2_2, 2 mux2_1, xor2_1, buf_2, a22oi_1,    core_clk chain 21
-                                          nand3_1, nor3_1, inv_2, buf_4, nor2_1,       sc_clk chain 17
-                                          inv_1, a21oi_1, o21ai_1
-   ranker_0         1309.0, 725.8  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 22
+   register_port_2  1379.9, 658.7  43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
+                                          nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 21
+                                          o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,    sc_clk chain 17
+                                          nor3_1, inv_2, buf_4
+   ranker_0         1297.9, 723.1  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 22
                                           nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 22
                                           o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
                                           nor3_1, inv_2, buf_4
-   ranker_1         1404.8, 869.7  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 23
-                                          nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 23
-                                          o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
-                                          nor3_1, inv_2, buf_4
-   ranker_2         1213.1, 571.3  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 20
-                                          nor2_2, 2 mux2_1, nand3_1, nor3_1, inv_2,    core_clk chain 20
-                                          buf_4, nor2_1, inv_1, a21oi_1, o21ai_1,
-                                          xor2_1, buf_2, a22oi_1
-   result_queue_0   1252.5, 722.9  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 22
+   ranker_1         1405.5, 867.8  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 23
+                                          nor2_2, 2 mux2_1, a22oi_1, nand3_1, nor3_1,  core_clk chain 23
+                                          inv_2, buf_4, nor2_1, inv_1, a21oi_1,
+                                          o21ai_1, xor2_1, buf_2
+   result_queue_0   1253.3, 761.0  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 22
                                           nor2_2, 2 mux2_1, xor2_1, buf_2, a22oi_1,    core_clk chain 22
                                           nand3_1, nor3_1, inv_2, buf_4, nor2_1,
                                           inv_1, a21oi_1, o21ai_1
-   result_queue_1   1102.1, 867.6  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 23
-                                          nor2_2, 2 mux2_1, a21oi_1, o21ai_1, xor2_1,  core_clk chain 23
-                                          buf_2, a22oi_1, nand3_1, nor3_1, inv_2,
-                                          buf_4, nor2_1, inv_1
-   result_queue_2   1252.4, 865.5  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 23
+   result_queue_1   1106.7, 860.2  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 23
                                           nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 23
                                           o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
                                           nor3_1, inv_2, buf_4
