@@ -12,9 +12,9 @@ new layouts. This record gives release 1.6's power by unit, busy and idle,
 the changes chosen from it and the saving of each, the checks, and the
 release run.
 
-Figures marked W come from the working build's runs on the same commits as
-the release; the release run's figures are in section 5, and its final DEFs
-equal the working build's.
+Figures marked W come from the working build's runs on commits whose RTL,
+flow and constraints equal the release's; the release run's figures are in
+section 5, and its final DEFs equal the working build's.
 
 1 Power of Release 1.6
 ----------------------
@@ -312,19 +312,24 @@ at slow. Nothing else changed, and the layouts are the same.
 
 ``make release`` then ran on a clean clone of 196016e with build/ empty and
 the environment cleared to PATH, PDK_ROOT and FLOW_HOME (HOME pointing at
-no folder): RELEASE_RESULT. The whole runs signed off all four levels: SIGNOFF
-PASS at kde_partition (31 checks), kde_engine (32), kde_deep_partition (31)
+no folder): 8,093 s, exit status 0. The whole runs signed off all four
+levels: SIGNOFF PASS at kde_partition (31 checks), kde_engine (32), kde_deep_partition (31)
 and kde_deep_engine (32), each comparing its figures with runs/signoff.csv.
-RELEASE_RUNS Every project check of both parts passed after the whole runs
-(floorplan, flat timing in four sessions, clock spread, TopMetal2 spacing,
+The release runs (``signoff run --release``) passed at the same four
+levels with every planted fault caught: 5 of 5 at each partition, 8 of 8 at
+the base top and 9 of 9 at the derivative's top (the depth check's and the
+gate check's faults included), and the base's testbench passed all twelve
+runs at 8.695 ns (make bench-115). Every project check of both parts
+passed after the whole runs (floorplan, flat timing in four sessions, clock spread, TopMetal2 spacing,
 ring routes, the stricter antenna deck, scan shift, spare cells, data-path
 slew, the spare-choice dry run, the PHY report and the four-state run). The
 final DEFs are 61c63ff0 and f99fb128 (base partition and top) and fd95e295
 and 3ee5ebbc (derivative), equal to the working build's, so the figures
-marked W above are the release's. The idle runs were repeated in the
-release checkout (make idle-power's commands) and gave the same figures;
-runs/2026-12-26_power_release_1_7.rst holds the tables of the release
-checkout's busy and idle runs.
+marked W above are the release's. The idle runs were repeated with make
+idle-power's commands in the checkout of 923a031, whose layouts equal
+196016e's, and gave the working build's figures;
+runs/2026-12-26_power_release_1_7.rst holds the tables of that checkout's
+busy and idle runs.
 
 In the same checkout, with nothing changed in it, make handoff and make
 handoff-compare passed for both parts (hand-off sets from source 196016e):
@@ -334,6 +339,15 @@ within -10.2 to +3.2, -6.4 to +2.6 and -3.7 to +1.8 ps; both netlists and
 SPEFs equal sign-off's. make spare-table and make handoff-doc then wrote
 the integration notes of each part, committed in the release checkout
 between the two parts because make spare-table refuses a changed checkout.
+
+The last lines of the release log:
+
+.. code-block:: text
+
+   SIGNOFF PASS kde_partition: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS kde_engine: 32 passed; not applicable: frozen, rebuilt
+   SIGNOFF PASS kde_deep_partition: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS kde_deep_engine: 32 passed; not applicable: frozen, rebuilt
 
 6 Not Done or Left Open
 -----------------------

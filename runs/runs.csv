@@ -175,3 +175,11 @@ V9,2026-12-26_release_1_7.rst,5f49fd0,kde_deep_partition,make signoff PART=deep 
 V10,2026-12-26_release_1_7.rst,5f49fd0,kde_deep_engine,make signoff PART=deep SIGNOFF_RECORD=--record (working build),1.259,0,0.117,,0,5340759,SIGNOFF PASS; power 167.831 mW; idle 6.035 mW less the PHY
 R30,2026-12-26_release_1_7.rst,5f49fd0,kde_engine,make release (clean checkout),,,,,,,stopped after 609 s: the spare-choice dry run of the final checks would fail (no XOR at the RESULTS counter's bit 0)
 R31,2026-12-26_release_1_7.rst,923a031,kde_engine,make release (clean checkout),0.594,0,0.135,,0,4075153,whole runs SIGNOFF PASS at all four levels and kde_partition --release PASS; kde_engine --release FAIL on the planted fault clock_leaf_detour (leaf 9 a 0.5 fF stub); final DEFs 61c63ff0 f99fb128 fd95e295 3ee5ebbc
+R32,2026-12-26_release_1_7.rst,196016e,kde_partition,make release (clean checkout),0.312,0,0.131,,0,567181,SIGNOFF PASS whole and release; faults 5 of 5; final DEF 61c63ff0
+R33,2026-12-26_release_1_7.rst,196016e,kde_engine,make release (clean checkout),0.594,0,0.135,,0,4075153,SIGNOFF PASS whole and release; faults 8 of 8; final DEF f99fb128; power 156.348 mW
+R34,2026-12-26_release_1_7.rst,196016e,kde_deep_partition,make release (clean checkout),0.604,0,0.118,,0,807517,SIGNOFF PASS whole and release; faults 5 of 5; final DEF fd95e295
+R35,2026-12-26_release_1_7.rst,196016e,kde_deep_engine,make release (clean checkout),1.259,0,0.117,,0,5340759,SIGNOFF PASS whole and release; faults 9 of 9; final DEF 3ee5ebbc; power 167.831 mW; 8093 s
+H16,2026-12-26_release_1_7.rst,196016e,kde_engine,make handoff handoff-compare spare-table handoff-doc (release checkout),,,,,,,all passed; views -10.1 to +2.7 ps slow
+H17,2026-12-26_release_1_7.rst,71a204e,kde_deep_engine,make handoff handoff-compare (at 196016e) spare-table handoff-doc PART=deep (release checkout),,,,,,,all passed; views -10.2 to +3.2 ps slow
+CI17,2026-12-26_release_1_7.rst,afd5402,kde_engine,.ci/run on a clean clone,,,,,,,PASS in 1352 s (beside a release run)
+CI18,2026-12-26_release_1_7.rst,677e74b,kde_engine,.ci/run on a clean clone,,,,,,,PASS in 1710 s (beside the release run)
