@@ -286,7 +286,7 @@ parts from the working build (W) and the release run (section 5).
 
 The base's layouts also serve 115 MHz. Sign-off's timing group on the
 working build's base layouts with the core period alone set to 8.695 ns (in
-a scratch copy of the commit whose constraints and design descriptions
+a scratch copy of commit cdde5da whose constraints and design descriptions
 differ only there) passed at both levels, 8 checks each: setup +0.520 ns
 (partition) and +1.289 ns (top), hold +0.131 and +0.135 ns as at 8.000 ns.
 

@@ -183,3 +183,6 @@ H16,2026-12-26_release_1_7.rst,196016e,kde_engine,make handoff handoff-compare s
 H17,2026-12-26_release_1_7.rst,71a204e,kde_deep_engine,make handoff handoff-compare (at 196016e) spare-table handoff-doc PART=deep (release checkout),,,,,,,all passed; views -10.2 to +3.2 ps slow
 CI17,2026-12-26_release_1_7.rst,afd5402,kde_engine,.ci/run on a clean clone,,,,,,,PASS in 1352 s (beside a release run)
 CI18,2026-12-26_release_1_7.rst,677e74b,kde_engine,.ci/run on a clean clone,,,,,,,PASS in 1710 s (beside the release run)
+V11,2026-12-26_release_1_7.rst,cdde5da,kde_engine,signoff --only timing at 8.695 ns (base layouts; scratch copy with the core period alone changed),1.289,0,0.135,,,,partition +0.520 / hold +0.131; top +1.289 / +0.135; 8 checks each passed
+V12,2026-12-26_release_1_7.rst,cdde5da,kde_engine,make path-classes PART=base and PART=deep (working build),,,,,,,pixel-map enable +2.046 / +2.744; address +1.651 / +2.372; res_ready into the output gate +1.136 / +1.710; bank read +1.012 / +0.766 ns
+V13,2026-12-26_release_1_7.rst,923a031,kde_engine,idle power of all four levels (release checkout of 923a031; layouts equal 196016e's),,,,,,,0.378 / 6.363 (base) and 0.374 / 6.035 (derivative) mW less the PHY model

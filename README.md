@@ -88,7 +88,9 @@ bounds against the release run of release 1.7 (commit 196016e,
 runs/2026-12-26_release_1_7.rst), for the base (kde_partition and
 kde_engine, core 8.000 ns) and the derivative (kde_deep_partition and
 kde_deep_engine, core 8.695 ns). Figures marked as estimates rest on the
-PHY's own views.
+PHY's own views. The rows from make path-classes, make idle-power and the
+base's timing at 8.695 ns come from runs on the working build, whose final
+DEFs equal the release run's (the record names each run and commit).
 
 | target | specification | base | derivative | source |
 |---|---|---|---|---|
