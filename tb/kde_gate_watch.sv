@@ -320,22 +320,23 @@ bind kde_regport_core kde_gate_watch #(.NAME("lost_clk")) u_lost_watch (
 bind kde_regport_core kde_gate_watch #(.NAME("read_data_clk")) u_read_data_watch (
   .clk         (clk),
   .rst_n       (rst_n),
-  .expected    (state_q == BANK_WAIT),
+  .expected    (state_q == BANK_WAIT && !bank_write_q),
   .test_enable (test_enable),
   .gated_clk   (read_data_clk)
 );
 
-// A response is formed for a request that is neither a map access nor a bank
-// read while idle, at the end of a map access and when bank read data returns
+// A response is formed for a request that is neither a map nor a bank access
+// while idle, at the end of a map access, when bank read data returns and one
+// edge after a bank write
 bind kde_regport_core kde_gate_watch #(.NAME("response_clk")) u_response_watch (
   .clk         (clk),
   .rst_n       (rst_n),
   .expected    ((state_q == IDLE && request_sync
                  && !(idle && ((request_addr >= 16'h1000 && request_addr <= 16'h13FF)
-                               || (request_addr >= 16'h4000 && request_addr <= `KDE_WATCH_BANK_LAST
-                                   && !request_we))))
+                               || (request_addr >= 16'h4000 && request_addr <= `KDE_WATCH_BANK_LAST))))
                 || (state_q == MAP_WAIT && map_done)
-                || (state_q == BANK_WAIT && read_valid_q)),
+                || (state_q == BANK_WAIT && !bank_write_q && read_valid_q)
+                || (state_q == BANK_WAIT && bank_write_q && bank_wait_q == 2'd3)),
   .test_enable (test_enable),
   .gated_clk   (response_clk)
 );

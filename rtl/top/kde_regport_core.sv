@@ -262,12 +262,24 @@ module kde_regport_core
 
   assign start = request_sync && state_q == IDLE;
 
+  // A bank write is acknowledged only after the bank has taken the word, one
+  // edge after its write edge, so that a core reset up to and including that
+  // edge leaves the request unanswered and it is performed again. The word
+  // reaches the bank three edges after the request to the dispatcher.
+  localparam logic [1:0] BANK_WRITE_EDGES = 2'd3;
+
+  logic       bank_write_q;
+  logic [1:0] bank_wait_q;
+  logic       bank_written;
+
+  assign bank_written = bank_write_q && bank_wait_q == BANK_WRITE_EDGES;
+
   // Bank read data is taken only while a bank read is outstanding
   logic read_data_clk;
 
   kde_clock_gate u_read_data_gate (
     .clk         (clk),
-    .enable      (state_q == BANK_WAIT || !rst_n),
+    .enable      ((state_q == BANK_WAIT && !bank_write_q) || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (read_data_clk)
   );
@@ -300,13 +312,7 @@ module kde_regport_core
             state_next   = MAP_WAIT;
           end else if (hit_bank && idle) begin
             bank_req_next = 1'b1;
-            if (request_we) begin
-              response_load    = 1'b1;
-              acknowledge_next = 1'b1;
-              state_next       = DONE;
-            end else begin
-              state_next = BANK_WAIT;
-            end
+            state_next    = BANK_WAIT;
           end else begin
             response_load       = 1'b1;
             response_rdata_next = register_rdata;
@@ -327,9 +333,9 @@ module kde_regport_core
       end
 
       BANK_WAIT: begin
-        if (read_valid_q) begin
+        if (bank_written || (!bank_write_q && read_valid_q)) begin
           response_load       = 1'b1;
-          response_rdata_next = read_data_q;
+          response_rdata_next = bank_write_q ? '0 : read_data_q;
           acknowledge_next    = request_sync;
           state_next          = request_sync ? DONE : IDLE;
         end
@@ -355,6 +361,19 @@ module kde_regport_core
       acknowledge_q <= acknowledge_next;
       map_req_q     <= map_req_next;
       bank_req_q    <= bank_req_next;
+    end
+  end
+
+  // Write flag and edge count of a bank access
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_write_q <= 1'b0;
+      bank_wait_q  <= '0;
+    end else if (bank_req_next) begin
+      bank_write_q <= request_we;
+      bank_wait_q  <= '0;
+    end else if (state_q == BANK_WAIT && bank_wait_q != BANK_WRITE_EDGES) begin
+      bank_wait_q  <= bank_wait_q + 2'd1;
     end
   end
 

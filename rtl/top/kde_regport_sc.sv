@@ -56,8 +56,8 @@ module kde_regport_sc (
 
   // A new request waits until the core has dropped the previous acknowledge.
   // An acknowledge left over from a transfer cut short by an sc reset is
-  // never taken for the next one.
-  assign accept   = cfg_req && !cfg_ack_q && !request_q && !acknowledge_sync;
+  // never taken for the next one, and no request is taken during the reset.
+  assign accept   = rst_n && cfg_req && !cfg_ack_q && !request_q && !acknowledge_sync;
   assign complete = request_q && acknowledge_sync && core_running_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -70,13 +70,10 @@ module kde_regport_sc (
     end
   end
 
-  // Command held stable while the request is up
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_we_q    <= 1'b0;
-      request_addr_q  <= '0;
-      request_wdata_q <= '0;
-    end else if (accept) begin
+  // Command held until the next request is taken. The core may still decode
+  // it for a few core cycles after an sc reset, so it has no reset.
+  always_ff @(posedge clk) begin
+    if (accept) begin
       request_we_q    <= cfg_we;
       request_addr_q  <= cfg_addr;
       request_wdata_q <= cfg_wdata;
