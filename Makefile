@@ -51,7 +51,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all model check-model constraints check-constraints ci-deep-sim sram-sources synth bench mutants early place check layout handoff signoff idle-power release ci ci-flow clean
+.PHONY: all model check-model constraints check-constraints ci-deep-sim sram-sources crossing-resets synth bench mutants early place check layout handoff signoff idle-power release ci ci-flow clean
 
 all: handoff
 
@@ -81,6 +81,12 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/synth.v)
 SRAM_LEVELS ?= $(LEVELS)
 sram-sources: $(foreach level,$(SRAM_LEVELS),$(BUILD)/$(level)/synth/synth.v)
 	$(foreach level,$(SRAM_LEVELS),python3 scripts/check_sram_sources.py $(BUILD)/$(level)/synth/synth.v &&) true
+
+# No source of a qualified crossing may carry a reset
+CROSSING_TOPS ?= $(foreach part,$(PARTS),$($(part)_TOP))
+crossing-resets: $(foreach level,$(CROSSING_TOPS),$(BUILD)/$(level)/synth/synth.v)
+	$(foreach level,$(CROSSING_TOPS),python3 scripts/check_crossing_resets.py signoff/kde_engine.common.toml \
+	  $(BUILD)/$(level)/synth/synth.v &&) true
 
 place: $(PARTITION_LEVEL)-place $(TOP_LEVEL)-place
 
@@ -174,7 +180,7 @@ early: $(foreach part,$(PARTS),$($(part)_PARTITION)-place $(BUILD)/$($(part)_TOP
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: check-model check-constraints sram-sources xcheck random-start gate-check output-compare ci-deep-sim \
+ci: check-model check-constraints sram-sources crossing-resets xcheck random-start gate-check output-compare ci-deep-sim \
     bench bench-115 mutants ci-flow early
 
 # The four-state, random-start, gated-clock and output-compare simulations of
