@@ -146,6 +146,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks scan_clk]
 # -----------------------------------------------------------------------------
 # The register port's request and acknowledge cross through synchronizers. The
 # address, write data and response they qualify are held while they cross.
+# They have no reset, so a reset of either side leaves them as they were.
 # Each crossing is bounded by one period of the receiving clock without clock
 # latency (set_max_delay -ignore_clock_latency, OpenSTA's datapath-only form),
 # and its hold is not checked.

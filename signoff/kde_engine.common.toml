@@ -104,7 +104,7 @@ reason = "each domain's in-reset flag, cleared by its own reset, reaches the oth
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regport_sc.request_addr_q", "u_regport_sc.request_we_q", "u_regport_sc.request_wdata_q"]
-reason = "request fields are held by the four-phase handshake and used only after the synchronized request rises"
+reason = "request fields have no reset, are held by the four-phase handshake until the next request is taken and are used only after the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
