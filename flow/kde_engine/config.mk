@@ -139,7 +139,10 @@ export SKIP_CTS_REPAIR_TIMING   = 1
 # partition's slow extraction, meet the middle of the top's registers
 # (specification, section 10). PARTITION_PIN_DRIVER comes from the flow's
 # make rules, since the partition's insertion is taken with it. The PHY's
-# clock mux is held through the tree, so it is not copied.
+# clock mux is held through the tree, so it is not copied. The base top's
+# tree of 17 levels puts its registers 1.46 to 1.56 ns after the port, 0.55 ns
+# earlier than the partitions' registers behind a trunk tapped at the port,
+# and each root delay buffer adds about 0.1 ns, so up to eight are allowed.
 export LEVEL_PRE_CTS_TCL         = $(LEVEL_DIR)/pre_cts.tcl
 export PARTITIONS                = u_electron u_pion u_kaon u_proton
 export PARTITION_CLOCK           = core_clk
@@ -153,7 +156,7 @@ export PARTITION_TAP_CELLS       = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export PARTITION_TAP_TRIALS      = 6
 export PARTITION_CLOCK_TOLERANCE = 0.03
 export PARTITION_ALIGN_CELL      = sg13g2_buf_16
-export PARTITION_ALIGN_LIMIT     = 4
+export PARTITION_ALIGN_LIMIT     = 8
 export PHY_CLOCK_MUX             = u_phy_clock_mux.u_cell
 
 # A buffer beside each clock pin after the tree, for the timing views
