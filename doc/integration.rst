@@ -307,18 +307,18 @@ Table 8 gives the settings of the test ports and clocks in each mode.
 
 .. table:: Table 8. Test-mode settings
 
-   ==================  ===========================  =================================================
-   Signal              Function mode                Shift and capture
-   ==================  ===========================  =================================================
-   scan_mode           tied to 0                    held at 1
-   scan_en             tied to 0                    1 in shift, 0 in capture
-   scan_in             may be tied to 0             chain inputs, 16 ns budget
-   scan_out            carry no function data       chain outputs, 16 ns budget
-   scan_clk            stopped                      25 MHz, replaces the PHY word clock
-   core_clk, sc_clk    125 MHz and 20 MHz           25 MHz, each from its own pin
-   resets              through their synchronizers  act directly from their ports
-   clock gates         opened by their enables      held open by the test enable
-   ==================  ===========================  =================================================
+   ==================  =============================  =================================================
+   Signal              Function mode                  Shift and capture
+   ==================  =============================  =================================================
+   scan_mode           tied to 0                      held at 1
+   scan_en             tied to 0                      1 in shift, 0 in capture
+   scan_in             any value (may be tied to 0)   chain inputs, 16 ns budget
+   scan_out            carry no function data         chain outputs, 16 ns budget
+   scan_clk            stopped                        25 MHz, replaces the PHY word clock
+   core_clk, sc_clk    125 MHz and 20 MHz             25 MHz, each from its own pin
+   resets              through their synchronizers    act directly from their ports
+   clock gates         opened by their enables        held open by the test enable
+   ==================  =============================  =================================================
 
 7 Supplies
 ----------

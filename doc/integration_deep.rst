@@ -146,8 +146,8 @@ what differs; the Interface Specification, section 4, gives the fields.
    ===================  ===============================================  ===============================================
 
 Software can read STATUS bit 3 to tell the parts apart. A table loaded in the
-base's layout (words below 2,048, bit 19 of every entry clear) gives the
-base's results on the derivative.
+base's layout (words below 2,048, bit 19 of every entry clear and no photon
+whose words run past word 2,047) gives the base's results on the derivative.
 
 5 Scan
 ------

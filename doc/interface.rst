@@ -13,11 +13,6 @@ pixel-map entry's start field and one STATUS bit, which section 4 gives for
 both. The derivative's map is a superset of the base's, so software written
 for the base loads either part.
 
-Release 1.7 lowers the power with clock gates and fewer pixel-map reads. It
-changes no port, register, budget or result, and no output moves in time:
-every output of the engine and of its partitions equals release 1.6's in
-every cycle of every testbench run of both parts.
-
 1 Ports
 -------
 
@@ -126,7 +121,14 @@ ports of the RTL.
 ---------------------------
 
 The PHY decodes the lanes into 32-bit words and delivers at most one word per
-word-clock cycle. In simulation the PHY model delivers the words directly.
+word-clock cycle. The lane coding is the PHY's own and is not specified here.
+In simulation the PHY model takes one entry (valid, error, data) from the
+queue phy_queue of the package kde_tb_pkg at each word_clk edge at which
+rx_enable is 1 or rst_n is low, and discards the entries taken while rst_n is
+low. A word taken while a lane pair is not driven differentially, or has not
+toggled since the previous edge, goes out with rx_error set, so on static
+lanes every word is dropped.
+
 Bits 31 and 30 give the word type, as Table 6 shows.
 
 .. table:: Table 6. Word formats
@@ -389,9 +391,16 @@ The following rules hold at the port.
 * The master drops cfg_req only after it has seen cfg_ack at 1. cfg_ack falls
   only after cfg_req has fallen. The master raises cfg_req again only after it
   has seen cfg_ack at 0.
-* Each request is answered, refused ones included. The time to answer is not
-  fixed, because it includes two synchronizers and the access itself, and it
-  grows without bound while the core is held in reset.
+* Each request is answered, refused ones included. Outside a core reset,
+  cfg_ack rises at most 5 sc_clk edges after cfg_req rises, 6 after the
+  release of core_rst_n and 7 after the release of sc_rst_n, whichever is
+  latest, where the first edge after the event is the first. The bound holds
+  with sc_clk at 50 ns and core_clk at 8.695 ns or faster. It counts three
+  core_clk cycles to synchronize and start the request (five after the
+  release of core_rst_n), at most seven for the access (a bank read), three
+  sc_clk edges for the acknowledge synchronizer and the cfg_ack flop, and two
+  edges for the synchronizer of sc_rst_n. While the core is held in reset the
+  time to answer grows without bound.
 * Only one transfer is outstanding at a time. The effect of a write is in
   place before the next transfer is performed, so a read that follows a write
   to the same address returns the written value.
@@ -474,9 +483,9 @@ leaves the same state.
      - cfg_ack falls with the reset, and the transfer is complete.
      - No effect.
    * - core_rst_n
-     - cfg_ack can still rise in the first sc_clk cycles of the reset,
-       before the reset has passed the synchronizer, and then only for an
-       access that the core completed before the reset. Otherwise cfg_ack
+     - cfg_ack can still rise at the first two sc_clk edges after the
+       assertion, and then only for an access that the core completed
+       before the reset. Otherwise cfg_ack
        stays 0 until the core has left reset, and the held request is then
        performed and acknowledged.
      - cfg_ack stays 1 until cfg_req falls, and cfg_rdata and cfg_err

@@ -134,12 +134,13 @@ flop of one domain is cleared asynchronously by another domain's reset.
    ==========  ==============================================  ==================================================  ==========
    core_rst_n  dispatcher, partitions, ranker, result queue,   FIFO write side drops and counts words, clears      200 ns
                output register, FIFO read side, registers      its pointer and waits for a header. The sc side
-               other than DROPPED, core half of the register   holds cfg_ack from rising.
-               port except its response registers
+               other than DROPPED, core half of the register   holds cfg_ack from rising once the flag has
+               port except its response registers              passed its synchronizer.
    phy_rst_n   PHY (from the port), capture registers, FIFO    core side flushes the dispatcher and empties the    200 ns
                write side and its pointer, DROPPED, rx_enable  FIFO (write side in reset), and DROPPED reads 0
                path
-   sc_rst_n    sc side of the register port                    core side sees the request fall                     200 ns
+   sc_rst_n    sc side of the register port except its         core side sees the request fall                     200 ns
+               request fields
    ==========  ==============================================  ==================================================  ==========
 
 A core reset alone discards all tracks and results in the engine, and no
@@ -169,11 +170,10 @@ outcome of each reset at each phase of a register-port transfer.
 Each reset must be held for at least 200 ns. The length is set by the slowest
 clock. The core's flag reaches the sc side only through a two-stage
 synchronizer on sc_clk, and 200 ns spans four sc_clk periods. The flag is then
-seen at two edges or more whatever its phase, and an acknowledge that was
-already in flight leaves the sc side's acknowledge synchronizer while the flag
-still holds cfg_ack. The same length covers more than twenty core_clk and
-phy_clk cycles. That is far beyond the three-stage pointer synchronizers, so
-they carry the cleared pointers before the flag that masks them is released.
+seen at two edges or more whatever its phase. The same length covers more
+than twenty core_clk and phy_clk cycles. That is far beyond the three-stage
+pointer synchronizers, so they carry the cleared pointers before the flag
+that masks them is released.
 Because all crossings go through a synchronizer, the clocks of the other
 domains must run while a reset is asserted. In particular a core reset alone
 reaches the write side only while the PHY word clock runs.
@@ -203,10 +203,10 @@ rx_error set is not stored. In NORMAL a word that arrives while the FIFO is
 full, or with rx_error set, is dropped. A loss marker then becomes pending and
 the write side goes to SKIP.
 
-A pending loss marker is written into the first free entry before any later
-word is stored. In the cycle in which the marker is written, an arriving word
-is discarded. If that word was an H0, the write side stays in SKIP, so the
-marker always comes before the next stored header. Each word that is dropped
+A pending loss marker is written in the next cycle in which the FIFO has a
+free entry, before any later word is stored. In the cycle in which the marker
+is written, an arriving word is discarded. If that word was an H0, the write
+side stays in SKIP, so the marker always comes before the next stored header. Each word that is dropped
 or discarded increments the DROPPED counter, which saturates. A word of type
 loss marker that comes from the PHY is stored like any other word and acts as
 a loss marker in the dispatcher.
@@ -473,10 +473,20 @@ specified in the Interface Specification, section 5.
 The sc side registers cfg_we, cfg_addr and cfg_wdata when it accepts a
 request, and it withdraws the request to the core as soon as the acknowledge
 returns. It accepts the next request only after it has seen the core's
-acknowledge fall. The core acknowledges an access only while the request is
-still present, so an access whose request was withdrawn by an sc reset is not
-acknowledged. The core's response registers have no reset, so a core reset
-just after the acknowledge cannot change the data that the sc side samples.
+acknowledge fall, and never while sc_rst_n is asserted. These request fields
+have no reset, because the core can still decode a request for a few
+core_clk cycles after an sc reset. The core acknowledges an access only while
+the request is still present, so an access whose request was withdrawn by an
+sc reset is not acknowledged. The core's response registers have no reset,
+so a core reset just after the acknowledge cannot change the data that the
+sc side samples.
+
+The core acknowledges a register access at the edge at which it performs it,
+a map access after the map's done flag and a bank read when the read data
+returns. A bank write is acknowledged one core_clk cycle after the bank's
+write, four cycles after the core started it, so a core reset that cuts the
+write also withholds the acknowledge, and the held request is performed
+again after the reset.
 The sc side loads cfg_rdata and cfg_err at the edge at which cfg_ack rises and
 holds them until the next transfer completes, and sc_rst_n clears them to 0.
 
@@ -1390,8 +1400,9 @@ Specification, section 4, gives the fields.
    STATUS bit 3         0                                                1 (1,024-row banks)
    ===================  ===============================================  ===============================================
 
-A table loaded in the base's layout, with words below 2,048 and bit 19 of
-every entry clear, gives the base's results on the derivative.
+A table loaded in the base's layout, with words below 2,048, bit 19 of every
+entry clear and no photon whose words run past word 2,047, gives the base's
+results on the derivative.
 
 15.3 Clocks
 ~~~~~~~~~~~

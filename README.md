@@ -123,7 +123,7 @@ DEFs equal the release run's (the record names each run and commit).
 | coverage | 90% of lines and branches | 100% / 100% (partition), 99.6% / 99.2% (top) | 100% / 100% (partition), 99.6% / 99.2% (top) | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 93.3% / 95% (partition), 96.7% / 95% (top) | 93.3% / 95% (partition), 96.7% / 95% (top) | sign-off |
 | planted faults | each own check fails on its fault | 5 of 5 (partition), 8 of 8 (top, the gate check's included) | 5 of 5 (partition), 9 of 9 (top, the depth and gate checks included) | signoff run --release |
-| register map (review U3) | derivative a superset of the base | STATUS bit 3 reads 0; 0x6000 to 0x7FFF refused | STATUS bit 3 reads 1; 0x6000 to 0x7FFF mapped; the base's table gives the base's results | testbench (regport, stall, backpressure) |
+| register map (review U3) | derivative a superset of the base | STATUS bit 3 reads 0; 0x6000 to 0x7FFF refused | STATUS bit 3 reads 1; 0x6000 to 0x7FFF mapped; the base's table gives the base's results when no photon's words run past word 2,047 | testbench (regport, stall, backpressure) |
 | cases (review U1) | a full case set of the derivative, depth stated | the locked cases, 512-row | tests/cases/deep, every run; a base case stops at the depth check | sign-off (bench, faults) |
 | spare cells | every logic cell within 200 um of a spare, 16 free gates of release 1.3's mix | 451 a partition in 11 clusters, 670 at the top in 16; fewest 29 free gates | 451 a partition in 11 clusters, 586 at the top in 14; fewest 29 free gates | make spare-check |
 | spare reach of release 1.3's change | within 200 um | 1 cluster, farthest gate 54.9 um | 2 clusters, farthest gate 132.8 um | make eco-spare-choice |
