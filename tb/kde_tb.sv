@@ -273,7 +273,10 @@ module kde_tb;
   end
 
   // The slow-control period may change between transfers. The change takes
-  // effect at a falling edge, so no phase is shortened.
+  // effect at a falling edge, so no phase is shortened. A stretch lengthens
+  // one low phase, which moves the later edges against core_clk.
+  real sc_stretch_ns = 0.0;
+
   initial begin : sc_clock
     realtime origin;
     longint  half;
@@ -290,6 +293,10 @@ module kde_tb;
         origin = $realtime;
         half   = 0;
         sc_period_in_use = sc_period;
+      end
+      if (!sc_clk && sc_stretch_ns > 0.0) begin
+        origin        = origin + sc_stretch_ns;
+        sc_stretch_ns = 0.0;
       end
     end
   end
@@ -574,6 +581,12 @@ module kde_tb;
     if (checks_on && sc_rst_n === 1'b0 && cfg_ack !== 1'b0)
       fail("cfg_ack did not fall with sc_rst_n");
   end
+
+  // Last rise of cfg_ack
+  realtime cfg_ack_rose = -1.0;
+
+  always @(posedge cfg_ack)
+    cfg_ack_rose = $realtime;
 
   // ==========================================================================
   // Register port master
@@ -1667,6 +1680,126 @@ module kde_tb;
       check_skip_count($sformatf("transfer cut in cycle %0d", cycle));
   endtask
 
+  // A BANK write cut by a core reset just after a chosen sc_clk edge of its
+  // transfer, edge 0 being the one that takes the request. A core reset keeps
+  // the banks, so once the transfer has completed the word must read back the
+  // written data, whether cfg_ack rose during the reset or after it.
+  int bank_reset_index = -1;
+  int bank_reset_count = 0;
+
+  // Time from a given instant to the next core_clk edge
+  function automatic real core_lag(input realtime from);
+    real since;
+    since = from - core_last_edge;
+    return core_period * $ceil(since / core_period) - since;
+  endfunction
+
+  // Called at an sc_clk edge. One low phase of sc_clk is stretched so that
+  // the edge two cycles on comes lag ns before a core_clk edge, and a request
+  // raised in the next cycle is taken at that edge.
+  task automatic steer_sc_edge(input real lag);
+    real stretch;
+    stretch = core_lag($realtime + 2.0 * sc_period_in_use) - lag;
+    if (stretch < 0.0)
+      stretch += core_period;
+    sc_stretch_ns = stretch;
+  endtask
+
+  task automatic bank_reset_episode(input real lag, input int edge_number, input real delay,
+                                    output bit acked);
+    logic [15:0] addr;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] readback;
+    logic        err;
+    bit          aborted;
+    real         taken_lag;
+    string       ack_time;
+
+    addr  = config_mem[bank_reset_index][47:32];
+    value = config_mem[bank_reset_index][31:0] ^ {8'hA5, 8'(bank_reset_count + 1), 16'h5AC3};
+    bank_reset_count++;
+
+    // The last transfer's acknowledge has cleared the synchronizer
+    repeat (4) @(posedge sc_clk);
+    steer_sc_edge(lag);
+    fork
+      cfg_access(1'b1, addr, value, data, err, aborted);
+      begin
+        @(posedge cfg_req);
+        @(posedge sc_clk);
+        taken_lag = core_lag($realtime);
+        repeat (edge_number) @(posedge sc_clk);
+        #(delay);
+        apply_reset(1'b1, 1'b0, 1'b0, RESET_NS);
+      end
+    join
+    acked = cfg_ack_rose >= core_fall_time && cfg_ack_rose <= core_rise_time;
+    if (acked)
+      ack_time = "during the reset";
+    else if (cfg_ack_rose < core_fall_time)
+      ack_time = $sformatf("%0.2f ns before the reset", core_fall_time - cfg_ack_rose);
+    else
+      ack_time = "after the reset";
+
+    if (aborted || err !== 1'b0)
+      fail($sformatf("BANK write to %h cut by core_rst_n after sc_clk edge %0d: %s", addr, edge_number,
+                     aborted ? "abandoned" : "refused while idle"));
+    cfg_read(addr, readback, 1'b0);
+    if (readback !== value)
+      fail($sformatf("BANK write of %h to %h taken %0.2f ns before a core_clk edge, core_rst_n %0.1f ns after sc_clk edge %0d, cfg_ack rose %s: the word reads %h",
+                     value, addr, taken_lag, delay, edge_number, ack_time, readback));
+
+    #(6.0 * phy_period_ns);
+    close_disturbance();
+    restore_control(32'h0);
+  endtask
+
+  // At the run's sc_clk period the reset follows each edge of the transfer,
+  // at eight phases of the request edge against core_clk. At the rated 50 ns
+  // it follows edge 1, at sixteen phases, since a write taken late in a
+  // core_clk cycle is then still on its way to the bank.
+  task automatic bank_reset_sweep(input int edges);
+    real         previous;
+    int          acked_run;
+    int          acked_rated;
+    bit          acked;
+    logic [15:0] addr;
+
+    for (int k = 1; k <= config_count && bank_reset_index < 0; k++)
+      if (config_mem[k][47:32] >= ADDR_BANK && config_mem[k][47:32] < 16'h6000)
+        bank_reset_index = k;
+    if (bank_reset_index < 0) begin
+      fail("case loads no bank word from 0x4000 to 0x5FFF for the core reset episodes");
+      return;
+    end
+    addr = config_mem[bank_reset_index][47:32];
+
+    acked_run = 0;
+    for (int p = 0; p < 8; p++)
+      for (int e = 0; e <= edges; e++) begin
+        bank_reset_episode((p + 0.5) * core_period / 8.0, e, 0.3, acked);
+        acked_run += acked;
+      end
+    note($sformatf("BANK writes cut by core_rst_n, sc_clk %0.1f ns: %0d episodes, %0d acknowledged during the reset",
+                   sc_period_in_use, 8 * (edges + 1), acked_run));
+
+    previous = sc_period;
+    set_sc_period(SC_SLOW_NS);
+    acked_rated = 0;
+    for (int p = 0; p < 16; p++) begin
+      bank_reset_episode((p + 0.5) * core_period / 16.0, 1, 0.3, acked);
+      acked_rated += acked;
+    end
+    note($sformatf("BANK writes cut by core_rst_n, sc_clk %0.1f ns: 16 episodes, %0d acknowledged during the reset",
+                   sc_period_in_use, acked_rated));
+    set_sc_period(previous);
+
+    // The case's word back in place
+    cfg_write(addr, config_mem[bank_reset_index][31:0], 1'b0);
+    expect_read(addr, config_mem[bank_reset_index][31:0]);
+  endtask
+
   // Middle of a word_clk low phase
   task automatic word_clock_low();
     @(kde_tb_pkg::phy_edge);
@@ -1864,6 +1997,9 @@ module kde_tb;
     measure_transfer(cycles);
     for (int c = 0; c <= cycles + 1; c++)
       transfer_episode(1'b1, 1'b0, 1'b0, c, 1'b0, RESET_NS + (c % 2) * 100.0);
+
+    // BANK writes cut by a core reset
+    bank_reset_sweep(cycles);
     restore_control(32'h3);
     for (int c = 0; c <= cycles + 1; c += 2)
       transfer_episode(1'b1, 1'b0, 1'b0, c, 1'b1, RESET_NS);
