@@ -348,6 +348,54 @@ gate-check:
 	exit $$failed
 
 # -----------------------------------------------------------------------------
+# Register-port request held while the core reads it
+# -----------------------------------------------------------------------------
+# The bench's register-port and reset runs with tb/kde_request_hold.sv bound
+# into the core side of the register port. It fails when the request's write
+# flag, address or data change in a core cycle that may read them: one that
+# begins with the synchronized request up, an access under way or a map or
+# bank request out to the dispatcher. Each run named must be one of the
+# part's bench runs in its design description. A run passes with exit status
+# 0, the bench's pass line, exactly HOLD_PASSES pass lines (one core side)
+# and no failure line. A mutated module can stand in for its RTL through
+# SIM_ENGINE_RTL.
+HOLD_DIR     ?= $(BUILD)/$(TOP_LEVEL)/request_hold
+HOLD_WALL_S  ?= 300
+HOLD_RUNS    ?= +test=regport +test=reset_core +test=reset_sc +test=reset_all
+HOLD_PASSES  := 1
+HOLD_CHECKER := $(SIM_ROOT)/tb/kde_request_hold.sv
+
+.PHONY: request-hold
+request-hold:
+	@mkdir -p $(HOLD_DIR)
+	@runs=$$($(call bench_runs_read,$(PART_DESIGN))) && [ -n "$$runs" ] \
+	  || { echo "request-hold: FAIL, the bench's runs could not be read from $(PART_DESIGN)"; exit 1; }; \
+	[ -n "$(strip $(HOLD_RUNS))" ] || { echo "request-hold: FAIL, HOLD_RUNS names no run"; exit 1; }; \
+	failed=0; \
+	for run in $(HOLD_RUNS); do \
+	  case " $$runs " in \
+	    *" $$run "*) ;; \
+	    *) failed=1; echo "request-hold $$run: FAIL, not a bench run of $(PART_DESIGN)"; continue;; \
+	  esac; \
+	  args=$$(echo $$run | tr , ' '); \
+	  test=$${run#+test=}; test=$${test%%,*}; \
+	  log=$(HOLD_DIR)/$$test.log; \
+	  timeout $(HOLD_WALL_S) $(SIM_RUN) $(SIM_FLAGS) --top kde_tb \
+	    $(SIM_SOURCES) $(SIM_ROOT)/tb/kde_tb.sv $(HOLD_CHECKER) $$args > $$log 2>&1; \
+	  status=$$?; \
+	  passes=$$(grep -c '^HOLD PASS' $$log); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log \
+	     && [ "$$passes" -eq $(HOLD_PASSES) ] && ! grep -q -E '(HOLD|BENCH) FAIL' $$log; then \
+	    echo "request-hold $$args: pass, $$(grep '^HOLD PASS' $$log | sed 's/^[^]]*\]: //')"; \
+	  else \
+	    failed=1; \
+	    echo "request-hold $$args: FAIL, exit status $$status, $$passes of $(HOLD_PASSES) pass lines, $$log"; \
+	    grep -E '^(HOLD FAIL|BENCH FAIL)' $$log | head -n 10; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# -----------------------------------------------------------------------------
 # Bench at the 115 MHz grade
 # -----------------------------------------------------------------------------
 # The bench's runs of design.json on the RTL with core_clk at the slower
