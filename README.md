@@ -191,8 +191,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the reference model and the derivative's derived constraints,
 runs the SRAM source check on all four levels, runs the four-state and
-random-start simulations, the clock-gate check and the edge-by-edge output
-comparison with release 1.6 of both parts, runs the testbench and
+random-start simulations, the clock-gate check, the register-port request
+check and the edge-by-edge output comparison with release 1.6 of both parts, runs the testbench and
 the mutant check of all four levels through the sign-off command, runs the
 base's testbench at the 115 MHz grade's period, takes each partition
 through global placement with its placement gate, floorplan check and
@@ -226,6 +226,7 @@ serve one part at a time, the base unless PART=deep names the derivative
 | make eco-spare-choice | dry run of the change library's spare choice: release 1.3's decode tree at the RESULTS counter placed on the routed top, which is only read; fails beyond the 200 um spare reach |
 | make kde_engine-eco ECO_CHANGE=eco/NAME.tcl ECO_START_SHA=HASH | a metal-only change of the routed top by a change script on eco/eco_lib.tcl, only if the start's final DEF has that hash; the eco variant to GDS with the slack of the changed paths before and after, signed off with signoff/kde_engine_eco.toml (specification, section 9.5) |
 | make gate-check | the testbench's runs of the part's design description with a checker of each partition's gated datapath clock and a watcher of every other clock gate against its load condition |
+| make request-hold | the testbench's regport, reset_core, reset_sc and reset_all runs of the part with a checker bound into the register port's core side; fails when the request's write flag, address or data change in a core cycle that may read them |
 | make bench-115 | the testbench's runs of design.json on the RTL with core_clk at 8.695 ns, the 115 MHz grade, which the release must also serve (BENCH_ALT_PERIOD_NS sets another period) |
 
 A release runs make release, then for each part make handoff, make
