@@ -181,12 +181,12 @@ early: $(foreach part,$(PARTS),$($(part)_PARTITION)-place $(BUILD)/$($(part)_TOP
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci: check-model check-constraints sram-sources crossing-resets xcheck random-start gate-check request-hold \
-    output-compare ci-deep-sim bench bench-115 mutants ci-flow early
+    ci-deep-sim bench bench-115 mutants ci-flow early
 
-# The four-state, random-start, gated-clock, request-hold and output-compare
-# simulations of the derivative
+# The four-state, random-start, gated-clock and request-hold simulations of
+# the derivative
 ci-deep-sim:
-	$(MAKE) --no-print-directory xcheck random-start gate-check request-hold output-compare PART=deep
+	$(MAKE) --no-print-directory xcheck random-start gate-check request-hold PART=deep
 
 # Each partition through global placement, its placement gate and floorplan
 # check, and the proof that its placed netlist equals the RTL; the proof that

@@ -190,11 +190,11 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the reference model and the derivative's derived constraints,
-runs the SRAM source check on all four levels, runs the four-state and
-random-start simulations, the clock-gate check, the register-port request
-check and the edge-by-edge output comparison with release 1.6 of both parts, runs the testbench and
-the mutant check of all four levels through the sign-off command, runs the
-base's testbench at the 115 MHz grade's period, takes each partition
+runs the SRAM source check on all four levels and the crossing-reset check
+on both tops, runs the four-state and random-start simulations, the
+clock-gate check and the register-port request check of both parts, runs
+the testbench and the mutant check of all four levels through the sign-off
+command, runs the base's testbench at the 115 MHz grade's period, takes each partition
 through global placement with its placement gate, floorplan check and
 equivalence proof, proves each top's synthesized netlist equal to its RTL,
 and runs the early sign-off of all four levels. Layout, checks and hand-off
@@ -207,7 +207,8 @@ serve one part at a time, the base unless PART=deep names the derivative
 | make constraints | writes the derivative's constraints from the base's (scripts/deep_constraints.py); make check-constraints compares them |
 | make synth | synthesized netlists of all four levels |
 | make equiv-release | the base's synthesized netlists proved equal to those of release 1.5's sources (EQ_RELEASE names another commit); release 1.7's RTL differs from release 1.5's, so it now fails and CI no longer runs it |
-| make output-compare | every testbench run of the part on the RTL and on release 1.6's RTL, with a hash of every output of the engine and each partition at every edge; passes only when all are equal |
+| make output-compare | every testbench run of the part on the RTL and on release 1.6's RTL (OUTPUT_RELEASE names another commit), with a hash of every output of the engine and each partition at every edge; passes only when all are equal. Retired from CI at release 1.8, whose BANK writes are answered four core cycles later, so that no run is equal edge by edge to an earlier release |
+| make crossing-resets | no flop that a qualified crossing of the tops' sign-off configuration names carries a reset or set in either top's synthesized netlist |
 | make idle-power | sign-off's power check of the part's layouts over the idle window (signoff/NAME_idle.toml, the partition first), then the tables by unit, busy and idle, into build/power/PART.rst (scripts/power_table.py) |
 | make path-classes | the worst flat setup slack at slow into the SRAM enables and addresses and every clock-gate enable |
 | make place | the part's two levels through placement |
