@@ -89,11 +89,15 @@ section 17), V1 to V5.
      - medium
      - The core reset reaches the sc side through a synchronizer, and once
        it has passed, cfg_ack does not rise until the core leaves reset. A
-       request still held then is performed and acknowledged. A refused
-       access completes with cfg_err (S5). Map and bank accesses are made
-       only while STATUS.idle is 1.
-     - Bench runs +test=reset_core, +test=reset_sc, +test=reset_all and
-       +test=regport.
+       request still held then is performed and acknowledged. Every access
+       is acknowledged only after it has been performed, a bank write one
+       core_clk cycle after the bank's write, and the request fields have no
+       reset, so an sc reset cannot change them while the core decodes them.
+       A refused access completes with cfg_err (S5). Map and bank accesses
+       are made only while STATUS.idle is 1.
+     - Bench runs +test=reset_core (bank writes cut after each sc_clk edge),
+       +test=reset_sc, +test=reset_all and +test=regport; make request-hold
+       and make crossing-resets.
    * - R7
      - With 8-point photons the FIFO's single read port is busy with one hit
        per cycle, so a three-word header idles the lanes three cycles per
