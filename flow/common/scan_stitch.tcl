@@ -5,9 +5,10 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# A chain must never end on the first stage of a synchronizer, because the
-# scan output would then fan out from a node that can go metastable.
-set first_stage_pattern {stage_q\\?\[0\\?\]}
+# A chain must never end on a synchronizer stage that feeds a later stage,
+# the first of two or either of the first two of three, because the scan
+# output would then fan out from a node that can still be settling.
+set stage_pattern {^(.*stage_q\\?\[)([0-9]+)(\\?\].*)$}
 set strip_height 25.0
 
 proc scan_port { block name } {
@@ -169,6 +170,22 @@ if {[llength $unassigned] > 0} {
   utl::error FLW 943 "[llength $unassigned] scan flops in no chain's clock domain, such as [lindex $unassigned 0]."
 }
 
+# Synchronizer stages by name, without their flop suffix
+set stages [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $stage_pattern [$inst getName] -> head stage tail]} {
+    dict set stages "$head$stage[lindex [split $tail {$}] 0]" 1
+  }
+}
+
+proc feeds_stage { inst } {
+  upvar stages stages stage_pattern stage_pattern
+  if {![regexp $stage_pattern [$inst getName] -> head stage tail]} {
+    return 0
+  }
+  return [dict exists $stages "$head[expr {$stage + 1}][lindex [split $tail {$}] 0]"]
+}
+
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
@@ -198,12 +215,12 @@ foreach {clock first count flops} $groups {
     incr start $length
 
     for {set last [expr {$length - 1}]} {$last >= 0} {incr last -1} {
-      if {![regexp $first_stage_pattern [[lindex $members $last] getName]]} {
+      if {![feeds_stage [lindex $members $last]]} {
         break
       }
     }
     if {$last < 0} {
-      utl::error FLW 945 "Chain [expr {$first + $chain}] holds only synchronizer first stages."
+      utl::error FLW 945 "Chain [expr {$first + $chain}] holds only synchronizer stages that feed later ones."
     }
     set tail [lindex $members $last]
     set members [lreplace $members $last $last]
