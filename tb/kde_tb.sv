@@ -532,9 +532,11 @@ module kde_tb;
   bit          cfg_last_reset = 1'b1;
   bit          sc_fell        = 1'b0;
 
+  // cfg_ack may still rise at the first two sc_clk edges after core_rst_n
+  // falls, for an access that the core completed before the reset
   function automatic bit core_reset_window(input realtime launch);
     realtime late;
-    late = core_fall_time + 3.0 * sc_period_in_use;
+    late = core_fall_time + 2.0 * sc_period_in_use;
     if (launch <= late)
       return 1'b0;
     if (core_rise_time < core_fall_time)
