@@ -68,7 +68,7 @@ says    = "[kde_tb.dut.u_ranker.u_info_watch]: info_clk ran at edge"
 
 [[fault]]
 name    = "clock_leaf_detour"
-build   = "python3 tests/faults/plant.py spef-net build/parasitics/kde_deep_engine clknet_leaf_53_core_clk 20"
+build   = "python3 tests/faults/plant.py spef-heaviest build/parasitics/kde_deep_engine 'clknet_leaf_*_core_clk' 20"
 command = "make clock-spread PART=deep"
 says    = "FAIL  core_clk spread over 0.20 ns at slow"
 release = true

@@ -4,6 +4,8 @@
 # ----------------------------------------------------------------------------
 """Usage:
   plant.py spef-net FOLDER NET FACTOR                  R and C of NET times FACTOR in every corner
+  plant.py spef-heaviest FOLDER PATTERN FACTOR         spef-net on the net matching PATTERN (a glob)
+                                                       with the largest capacitance over all corners
   plant.py def-component DEF INSTANCE X Y              INSTANCE placed at X Y (um)
   plant.py def-pin DEF PIN X Y                         PIN placed at X Y (um)
   plant.py def-stripe DEF NET LAYER WIDTH X0 Y0 X1 Y1  stripe of NET added (um)
@@ -17,6 +19,7 @@ Only ever run on a scratch copy of the build. Each edit must apply exactly
 once, so a name that no longer exists stops the fault instead of leaving the
 layout clean."""
 
+import fnmatch
 import glob
 import os
 import re
@@ -94,6 +97,26 @@ def spef_net(folder, net, factor):
         body = f"*D_NET {key} {total:g}\n" + "\n".join(lines) + "*END"
         write(path, text[:match.start()] + body + text[match.end():])
         print(f"{path}: {net} R and C times {factor:g}, {total:g} in all")
+
+
+def spef_heaviest(folder, pattern, factor):
+    paths = sorted(glob.glob(os.path.join(folder, "*.spef")))
+    if not paths:
+        fail(f"no SPEF in {folder}")
+    totals = {}
+    for path in paths:
+        text = read(path)
+        names = {index: name for index, name in re.findall(r"^(\*\d+) (\S+)$", text, re.M)}
+        for key, total in re.findall(r"^\*D_NET (\S+) (\S+)$", text, re.M):
+            name = names.get(key, key)
+            if fnmatch.fnmatchcase(name, pattern):
+                totals[name] = totals.get(name, 0.0) + float(total)
+    if not totals:
+        fail(f"no net in {folder} matches {pattern}")
+    net = max(sorted(totals), key=lambda name: totals[name])
+    print(f"{folder}: {net} is the heaviest of {len(totals)} nets matching {pattern}, "
+          f"{totals[net]:g} over {len(paths)} corners")
+    spef_net(folder, net, factor)
 
 
 # ----------------------------------------------------------------------------
@@ -248,6 +271,7 @@ def odb_open_pin(path, instance, pin):
 
 COMMANDS = {
     "spef-net": (spef_net, 3),
+    "spef-heaviest": (spef_heaviest, 3),
     "def-component": (def_component, 4),
     "def-pin": (def_pin, 4),
     "def-stripe": (def_stripe, 8),
