@@ -60,7 +60,7 @@ edge, and the serial lanes and the PHY supply on the west edge.
 .. generated pins, table 2
 
 Table 2 lists the signal pins by edge, from the abstract of the hand-off set
-of commit 196016e (top layout f99fb128). Positions are pin centres in um from
+of commit 433c3d5 (top layout 9e4916d0). Positions are pin centres in um from
 the south-west corner of the outline, a bus range runs over all its bits, and
 sizes are x by y.
 
@@ -70,14 +70,14 @@ sizes are x by y.
    Edge   Ports           Layers          Size (um)   Position (um)
    =====  ==============  ==============  ==========  ====================
    north  res_data (64)   Metal2, Metal4  0.2 x 0.72  x 1238.40 to 1446.24
-   north  res_ready       Metal4          0.2 x 0.72  x 1243.68
-   north  res_valid       Metal2          0.2 x 0.72  x 1243.68
+   north  res_valid       Metal4          0.2 x 0.72  x 1240.32
+   north  res_ready       Metal2          0.2 x 0.72  x 1240.80
    south  scan_in (24)    Metal2, Metal4  0.2 x 0.72  x 530.40 to 1445.76
    south  phy_rst_n       Metal4          0.2 x 0.72  x 612.00
    south  scan_en         Metal2          0.2 x 0.72  x 612.00
-   south  scan_clk        Metal4          0.2 x 0.72  x 707.52
+   south  scan_clk        Metal2          0.2 x 0.72  x 725.28
    south  scan_mode       Metal2          0.2 x 0.72  x 857.76
-   south  core_rst_n      Metal2          0.2 x 0.72  x 899.52
+   south  core_rst_n      Metal2          0.2 x 0.72  x 897.12
    south  sc_clk          Metal4          0.2 x 0.72  x 991.20
    south  sc_rst_n        Metal2          0.2 x 0.72  x 991.20
    south  cfg_wdata (32)  Metal2, Metal4  0.2 x 0.72  x 991.68 to 999.36
@@ -150,16 +150,16 @@ clocked at the block's pin edge plus this delay.
 .. generated insertion, table 4
 
 Table 4 gives the late insertion delay of each clock from its pin to the
-block's registers, as the timing views of the hand-off set of commit 196016e
-(top layout f99fb128) state it for a sharp edge at the pin.
+block's registers, as the timing views of the hand-off set of commit 433c3d5
+(top layout 9e4916d0) state it for a sharp edge at the pin.
 
 .. table:: Table 4. Insertion delay by corner (ns)
 
    ========  =====  =======  =====
    Clock     Slow   Typical  Fast
    ========  =====  =======  =====
-   core_clk  2.059  1.286    0.873
-   sc_clk    0.580  0.375    0.265
+   core_clk  2.023  1.282    0.885
+   sc_clk    0.514  0.326    0.228
    ========  =====  =======  =====
 
 .. end generated insertion
@@ -284,8 +284,8 @@ synchronizer, and no top chain is longer than a partition's chain.
 .. generated chains, table 7
 
 Table 7 lists the scan chains by port index, with their shift clocks and flop
-counts from the scan stitching of the hand-off set of commit 196016e (top
-layout f99fb128).
+counts from the scan stitching of the hand-off set of commit 433c3d5 (top
+layout 9e4916d0).
 
 .. table:: Table 7. Scan chains
 
@@ -296,9 +296,10 @@ layout f99fb128).
    1, 5, 9, 13        partition chain 1, u_electron to u_proton  core_clk     241
    2, 6, 10, 14       partition chain 2, u_electron to u_proton  core_clk     241
    3, 7, 11, 15       partition chain 3, u_electron to u_proton  core_clk     240
-   16                 top (phy_clk domain)                       scan_clk     179
+   16                 top (phy_clk domain)                       scan_clk     177
    17                 top                                        sc_clk       96
-   18 to 23           top                                        core_clk     180
+   18 to 19           top                                        core_clk     181
+   20 to 23           top                                        core_clk     180
    =================  =========================================  ===========  =====
 
 .. end generated chains
@@ -335,7 +336,7 @@ these pins apart from VDD and VSS.
 .. generated supplies, table 9
 
 Table 9 gives the supply connection points, from the abstract of the hand-off
-set of commit 196016e (top layout f99fb128). Sizes are x by y, and centres are
+set of commit 433c3d5 (top layout 9e4916d0). Sizes are x by y, and centres are
 in um from the south edge.
 
 .. table:: Table 9. Supply connection points
@@ -361,9 +362,9 @@ to the chip. VDDA and VSSA have a budget of 1.0% at 25 mA inside the block.
 
 .. generated ir-drop
 
-Sign-off's run on the layouts of the hand-off set of commit 196016e (partition
-layout 61c63ff0, top layout f99fb128) measured 0.03% in the partition and
-0.35% at the top, 0.38 points of the 2%.
+Sign-off's run on the layouts of the hand-off set of commit 433c3d5 (partition
+layout 61c63ff0, top layout 9e4916d0) measured 0.03% in the partition and
+0.36% at the top, 0.39 points of the 2%.
 
 .. end generated ir-drop
 
@@ -409,7 +410,7 @@ the PHY and its keep-out in the outline.
 .. generated keep-out, table 10
 
 Table 10 gives the PHY and its keep-out in the outline, from the routed layout
-of the hand-off set of commit 196016e (top layout f99fb128).
+of the hand-off set of commit 433c3d5 (top layout 9e4916d0).
 
 .. table:: Table 10. PHY keep-out
 
@@ -457,8 +458,8 @@ not pass through the PHY.
 
 .. generated phy-figures, table 12
 
-Table 12 gives them for the layout of the hand-off set of commit 196016e (top
-layout f99fb128), from sign-off's run on that layout and the PHY report
+Table 12 gives them for the layout of the hand-off set of commit 433c3d5 (top
+layout 9e4916d0), from sign-off's run on that layout and the PHY report
 written from it.
 
 .. table:: Table 12. Figures that rest on the PHY's views
@@ -466,12 +467,12 @@ written from it.
    ============================  ============================================  =========================================
    Figure                        Value                                         Source
    ============================  ============================================  =========================================
-   slack at the PHY pins         +0.256 ns at the worst (rx_enable hold, fast  Receive PHY Interface: Timing and Supply,
+   slack at the PHY pins         +0.176 ns at the worst (rx_enable hold, fast  Receive PHY Interface: Timing and Supply,
                                  corner)                                       Table 1
    static drop on VDDA and VSSA  1.631 mV each (0.136%) at 25 mA along the     Receive PHY Interface: Timing and Supply,
-                                 feed; sign-off's grid model 1.45 mV each      Table 3, and sign-off's IR check
+                                 feed; sign-off's grid model 1.46 mV each      Table 3, and sign-off's IR check
                                  (0.12%)
-   power of the top              156.348 mW, typical corner, workload window,  sign-off's power check
+   power of the top              156.139 mW, typical corner, workload window,  sign-off's power check
                                  the PHY by its Liberty view
    ============================  ============================================  =========================================
 
@@ -584,7 +585,7 @@ logic cell to a spare gate or flop, and to sixteen free gates of release
 .. generated spare cells, tables 14 and 15
 
 Table 14 lists the 451 spare cells of kde_partition in 11 clusters, from the
-routed database of commit 196016e (layout 61c63ff0), as make spare-table
+routed database of commit 433c3d5 (layout 61c63ff0), as make spare-table
 writes them (make spare-check: PASS). Positions are the mean of the cluster's
 cell centres. Each flop is given with its clock domain and the scan chain of
 the level that it lies on. No gate is used. The gates' outputs are open and
@@ -641,8 +642,8 @@ their inputs tied low.
                                          nand3_1, nor3_1, inv_2
    ===============  ============  =====  ===========================================  ================
 
-Table 15 lists the 670 spare cells of kde_engine in 16 clusters, from the
-routed database of commit 196016e (layout f99fb128), as make spare-table
+Table 15 lists the 627 spare cells of kde_engine in 15 clusters, from the
+routed database of commit 433c3d5 (layout 9e4916d0), as make spare-table
 writes them (make spare-check: PASS). Positions are the mean of the cluster's
 cell centres. Each flop is given with its clock domain and the scan chain of
 the level that it lies on. No gate is used. The gates' outputs are open and
@@ -653,67 +654,63 @@ their inputs tied low.
    ===============  =============  =====  ===========================================  =================
    Cluster          x, y (um)      Cells  Contents                                     Flops
    ===============  =============  =====  ===========================================  =================
-   fifo_control_0   897.0, 609.6   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
+   fifo_control_0   898.9, 632.3   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
                                           nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 21
                                           o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,    phy_clk chain 16
                                           nor3_1, inv_2, buf_4
-   fifo_control_1   574.6, 646.8   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
+   fifo_control_1   573.2, 658.1   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
                                           nor2_2, 2 mux2_1, buf_2, a22oi_1, nand3_1,   core_clk chain 21
                                           nor3_1, inv_2, buf_4, nor2_1, inv_1,         phy_clk chain 16
                                           a21oi_1, o21ai_1, xor2_1
-   fifo_control_2   1108.8, 661.2  43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
-                                          nor2_2, 2 mux2_1, o21ai_1, xor2_1, buf_2,    core_clk chain 21
-                                          a22oi_1, nand3_1, nor3_1, inv_2, buf_4,      phy_clk chain 16
-                                          nor2_1, inv_1, a21oi_1
-   fifo_control_3   751.1, 647.1   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
+   fifo_control_2   736.2, 658.5   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
                                           nor2_2, 2 mux2_1, nand3_1, nor3_1, inv_2,    core_clk chain 21
                                           buf_4, nor2_1, inv_1, a21oi_1, o21ai_1,      phy_clk chain 16
                                           xor2_1, buf_2, a22oi_1
-   dispatcher_0     1136.3, 447.5  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 19
+   dispatcher_0     1100.8, 439.9  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 19
                                           nor2_2, 2 mux2_1, xor2_1, buf_2, a22oi_1,    core_clk chain 19
                                           nand3_1, nor3_1, inv_2, buf_4, nor2_1,
                                           inv_1, a21oi_1, o21ai_1
-   dispatcher_1     588.4, 393.0   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
+   dispatcher_1     584.1, 393.0   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
                                           nor2_2, 2 mux2_1, inv_2, buf_4, nor2_1,      core_clk chain 18
                                           inv_1, a21oi_1, o21ai_1, xor2_1, buf_2,
                                           a22oi_1, nand3_1, nor3_1
-   dispatcher_2     1402.0, 424.8  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
+   dispatcher_2     1403.9, 417.2  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
                                           nor2_2, 2 mux2_1, inv_1, a21oi_1, o21ai_1,   core_clk chain 18
                                           xor2_1, buf_2, a22oi_1, nand3_1, nor3_1,
                                           inv_2, buf_4, nor2_1
-   dispatcher_3     851.0, 402.2   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
+   dispatcher_3     824.3, 394.2   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
                                           nor2_2, 2 mux2_1, a21oi_1, o21ai_1, xor2_1,  core_clk chain 18
                                           buf_2, a22oi_1, nand3_1, nor3_1, inv_2,
                                           buf_4, nor2_1, inv_1
-   dispatcher_4     1227.5, 579.8  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 20
-                                          nor2_2, 2 mux2_1, xor2_1, buf_2, a22oi_1,    core_clk chain 20
-                                          nand3_1, nor3_1, inv_2, buf_4, nor2_1,
-                                          inv_1, a21oi_1, o21ai_1
-   register_port_0  1057.5, 441.0  43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
+   dispatcher_4     1212.0, 496.8  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 19
+                                          nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 19
+                                          o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
+                                          nor3_1, inv_2, buf_4
+   register_port_0  1049.8, 441.0  43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
                                           nor2_2, 2 mux2_1, nor3_1, inv_2, buf_4,      core_clk chain 19
                                           nor2_1, inv_1, a21oi_1, o21ai_1, xor2_1,     sc_clk chain 17
                                           buf_2, a22oi_1, nand3_1
-   register_port_1  984.0, 228.9   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
+   register_port_1  982.1, 225.1   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
                                           nor2_2, 2 mux2_1, buf_4, nor2_1, inv_1,      core_clk chain 18
                                           a21oi_1, o21ai_1, xor2_1, buf_2, a22oi_1,    sc_clk chain 17
                                           nand3_1, nor3_1, inv_2
-   register_port_2  1379.9, 658.7  43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
+   register_port_2  1116.7, 651.3  43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
+                                          nor2_2, 2 mux2_1, o21ai_1, xor2_1, buf_2,    core_clk chain 21
+                                          a22oi_1, nand3_1, nor3_1, inv_2, buf_4,      sc_clk chain 17
+                                          nor2_1, inv_1, a21oi_1
+   ranker_0         1304.6, 689.1  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 21
                                           nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 21
-                                          o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,    sc_clk chain 17
-                                          nor3_1, inv_2, buf_4
-   ranker_0         1297.9, 723.1  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 22
-                                          nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 22
                                           o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
                                           nor3_1, inv_2, buf_4
-   ranker_1         1405.5, 867.8  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 23
-                                          nor2_2, 2 mux2_1, a22oi_1, nand3_1, nor3_1,  core_clk chain 23
-                                          inv_2, buf_4, nor2_1, inv_1, a21oi_1,
-                                          o21ai_1, xor2_1, buf_2
-   result_queue_0   1253.3, 761.0  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 22
+   result_queue_0   1253.3, 810.2  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 22
                                           nor2_2, 2 mux2_1, xor2_1, buf_2, a22oi_1,    core_clk chain 22
                                           nand3_1, nor3_1, inv_2, buf_4, nor2_1,
                                           inv_1, a21oi_1, o21ai_1
-   result_queue_1   1106.7, 860.2  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 23
+   result_queue_1   1074.3, 864.0  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 23
+                                          nor2_2, 2 mux2_1, a22oi_1, nand3_1, nor3_1,  core_clk chain 23
+                                          inv_2, buf_4, nor2_1, inv_1, a21oi_1,
+                                          o21ai_1, xor2_1, buf_2
+   result_queue_2   1402.9, 867.8  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 23
                                           nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 23
                                           o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
                                           nor3_1, inv_2, buf_4

@@ -1,4 +1,4 @@
-.. Written by scripts/phy_report.py in make signoff from the routed layouts (top layout f99fb128)
+.. Written by scripts/phy_report.py in make signoff from the routed layouts (top layout 9e4916d0)
    and sign-off's extracted corners, and copied here by make handoff-doc. Do not edit.
 
 ========================================
@@ -27,46 +27,46 @@ asynchronous input bounded by one period and has no hold check (n/a).
    ===========  ===========  ==========  ===========  ==========
    Pin          Setup, slow  Hold, slow  Setup, fast  Hold, fast
    ===========  ===========  ==========  ===========  ==========
-   rst_n        7.806        n/a         8.338        n/a
-   rx_data[0]   4.649        0.471       4.765        0.491
-   rx_data[1]   4.645        0.474       4.763        0.492
-   rx_data[2]   4.644        0.474       4.764        0.491
-   rx_data[3]   4.654        0.467       4.766        0.490
-   rx_data[4]   4.349        0.746       4.641        0.612
-   rx_data[5]   4.647        0.473       4.764        0.492
-   rx_data[6]   4.649        0.471       4.764        0.491
-   rx_data[7]   4.648        0.473       4.765        0.492
-   rx_data[8]   4.655        0.466       4.768        0.488
-   rx_data[9]   4.643        0.476       4.761        0.495
-   rx_data[10]  4.648        0.471       4.766        0.490
-   rx_data[11]  4.640        0.478       4.762        0.493
-   rx_data[12]  4.639        0.479       4.762        0.493
-   rx_data[13]  4.625        0.490       4.756        0.498
-   rx_data[14]  4.629        0.486       4.756        0.498
-   rx_data[15]  4.626        0.489       4.756        0.498
-   rx_data[16]  4.634        0.483       4.760        0.495
-   rx_data[17]  4.626        0.488       4.755        0.499
-   rx_data[18]  4.624        0.490       4.756        0.498
-   rx_data[19]  4.624        0.489       4.756        0.498
-   rx_data[20]  4.641        0.477       4.762        0.494
-   rx_data[21]  4.641        0.476       4.763        0.492
-   rx_data[22]  4.625        0.489       4.755        0.499
-   rx_data[23]  4.640        0.476       4.762        0.492
-   rx_data[24]  4.629        0.486       4.758        0.496
-   rx_data[25]  4.637        0.479       4.761        0.493
-   rx_data[26]  4.606        0.504       4.748        0.504
-   rx_data[27]  4.640        0.477       4.761        0.494
-   rx_data[28]  4.633        0.484       4.759        0.496
-   rx_data[29]  4.650        0.470       4.766        0.490
-   rx_data[30]  4.649        0.470       4.766        0.489
-   rx_data[31]  4.640        0.476       4.762        0.492
-   rx_enable    5.258        1.110       6.214        0.256
-   rx_error     4.607        0.502       4.747        0.503
-   rx_valid     4.613        0.497       4.751        0.501
+   rst_n        7.894        n/a         8.378        n/a
+   rx_data[0]   4.650        0.471       4.767        0.488
+   rx_data[1]   4.645        0.474       4.766        0.488
+   rx_data[2]   4.631        0.489       4.761        0.494
+   rx_data[3]   4.342        0.754       4.640        0.611
+   rx_data[4]   4.643        0.480       4.765        0.491
+   rx_data[5]   4.656        0.465       4.771        0.484
+   rx_data[6]   4.652        0.470       4.768        0.488
+   rx_data[7]   4.648        0.472       4.766        0.489
+   rx_data[8]   4.630        0.488       4.760        0.495
+   rx_data[9]   4.638        0.483       4.763        0.492
+   rx_data[10]  4.625        0.493       4.757        0.497
+   rx_data[11]  4.642        0.476       4.765        0.489
+   rx_data[12]  4.634        0.482       4.761        0.492
+   rx_data[13]  4.623        0.491       4.756        0.496
+   rx_data[14]  4.632        0.483       4.760        0.493
+   rx_data[15]  4.614        0.498       4.751        0.501
+   rx_data[16]  4.603        0.505       4.747        0.503
+   rx_data[17]  4.610        0.501       4.749        0.502
+   rx_data[18]  4.604        0.507       4.747        0.504
+   rx_data[19]  4.666        0.453       4.783        0.472
+   rx_data[20]  4.614        0.497       4.753        0.498
+   rx_data[21]  4.590        0.515       4.743        0.506
+   rx_data[22]  4.612        0.498       4.751        0.500
+   rx_data[23]  4.690        0.434       4.793        0.464
+   rx_data[24]  4.675        0.449       4.786        0.470
+   rx_data[25]  4.572        0.529       4.735        0.512
+   rx_data[26]  4.571        0.532       4.734        0.515
+   rx_data[27]  4.602        0.508       4.747        0.503
+   rx_data[28]  4.608        0.503       4.748        0.502
+   rx_data[29]  4.617        0.497       4.754        0.497
+   rx_data[30]  4.705        0.424       4.798        0.461
+   rx_data[31]  4.700        0.428       4.798        0.461
+   rx_enable    5.476        0.915       6.303        0.176
+   rx_error     4.693        0.433       4.793        0.464
+   rx_valid     4.695        0.432       4.795        0.463
    ===========  ===========  ==========  ===========  ==========
 
 In the shift mode the PHY does not run, and its pins are only bounded by one 40 ns period.
-The smallest shift-mode slack there is 35.409 ns.
+The smallest shift-mode slack there is 35.404 ns.
 
 3 Capture Clock
 ---------------
@@ -82,8 +82,8 @@ PHY pin, with the derates, in the functional mode.
    ======  ===============  ===============  =====  ======
    Corner  Early            Late             Bound  Margin
    ======  ===============  ===============  =====  ======
-   slow    0.537 to 0.547   0.594 to 0.605   0.65   0.045
-   fast    0.232 to 0.239   0.258 to 0.265   n/a    n/a
+   slow    0.529 to 0.544   0.585 to 0.602   0.65   0.048
+   fast    0.232 to 0.240   0.258 to 0.267   n/a    n/a
    ======  ===============  ===============  =====  ======
 
 4 Supply
