@@ -54,7 +54,7 @@ positions along the north and south edges follow the longer strip.
 .. generated pins, table 2
 
 Table 2 lists the signal pins by edge, from the abstract of the hand-off set
-of commit 196016e (top layout 3ee5ebbc). Positions are pin centres in um from
+of commit 433c3d5 (top layout a4432966). Positions are pin centres in um from
 the south-west corner of the outline, a bus range runs over all its bits, and
 sizes are x by y.
 
@@ -64,14 +64,14 @@ sizes are x by y.
    Edge   Ports           Layers          Size (um)   Position (um)
    =====  ==============  ==============  ==========  ====================
    north  res_data (64)   Metal2, Metal4  0.2 x 0.72  x 1238.40 to 1446.24
-   north  res_ready       Metal2          0.2 x 0.72  x 1243.68
-   north  res_valid       Metal4          0.2 x 0.72  x 1243.68
+   north  res_ready       Metal4          0.2 x 0.72  x 1245.12
+   north  res_valid       Metal2          0.2 x 0.72  x 1245.12
    south  scan_in (24)    Metal2, Metal4  0.2 x 0.72  x 530.40 to 1445.76
    south  phy_rst_n       Metal4          0.2 x 0.72  x 612.00
    south  scan_en         Metal2          0.2 x 0.72  x 612.00
-   south  scan_clk        Metal4          0.2 x 0.72  x 729.60
+   south  scan_clk        Metal2          0.2 x 0.72  x 723.36
+   south  core_rst_n      Metal2          0.2 x 0.72  x 845.28
    south  scan_mode       Metal2          0.2 x 0.72  x 857.76
-   south  core_rst_n      Metal2          0.2 x 0.72  x 889.92
    south  sc_clk          Metal4          0.2 x 0.72  x 991.20
    south  sc_rst_n        Metal2          0.2 x 0.72  x 991.20
    south  cfg_wdata (32)  Metal2, Metal4  0.2 x 0.72  x 991.68 to 999.36
@@ -112,16 +112,16 @@ the banks clocked ahead of their capture registers.
 .. generated insertion, table 4
 
 Table 4 gives the late insertion delay of each clock from its pin to the
-block's registers, as the timing views of the hand-off set of commit 196016e
-(top layout 3ee5ebbc) state it for a sharp edge at the pin.
+block's registers, as the timing views of the hand-off set of commit 433c3d5
+(top layout a4432966) state it for a sharp edge at the pin.
 
 .. table:: Table 4. Insertion delay by corner (ns)
 
    ========  =====  =======  =====
    Clock     Slow   Typical  Fast
    ========  =====  =======  =====
-   core_clk  1.977  1.246    0.852
-   sc_clk    0.636  0.393    0.267
+   core_clk  2.137  1.325    0.896
+   sc_clk    0.512  0.335    0.240
    ========  =====  =======  =====
 
 .. end generated insertion
@@ -157,8 +157,8 @@ The derivative has the base's 24 scan ports and chain numbering.
 .. generated chains, table 6
 
 Table 6 lists the scan chains by port index, with their shift clocks and flop
-counts from the scan stitching of the hand-off set of commit 196016e (top
-layout 3ee5ebbc).
+counts from the scan stitching of the hand-off set of commit 433c3d5 (top
+layout a4432966).
 
 .. table:: Table 6. Scan chains
 
@@ -169,10 +169,10 @@ layout 3ee5ebbc).
    1, 5, 9, 13        partition chain 1, u_electron to u_proton  core_clk     241
    2, 6, 10, 14       partition chain 2, u_electron to u_proton  core_clk     241
    3, 7, 11, 15       partition chain 3, u_electron to u_proton  core_clk     241
-   16                 top (phy_clk domain)                       scan_clk     179
-   17                 top                                        sc_clk       94
-   18 to 21           top                                        core_clk     180
-   22 to 23           top                                        core_clk     179
+   16                 top (phy_clk domain)                       scan_clk     177
+   17                 top                                        sc_clk       96
+   18 to 20           top                                        core_clk     181
+   21 to 23           top                                        core_clk     180
    =================  =========================================  ===========  =====
 
 .. end generated chains
@@ -188,7 +188,7 @@ IR-drop budget is the base's: 1.0% in the partition and 1.0% at the top, and
 .. generated supplies, table 7
 
 Table 7 gives the supply connection points, from the abstract of the hand-off
-set of commit 196016e (top layout 3ee5ebbc). Sizes are x by y, and centres are
+set of commit 433c3d5 (top layout a4432966). Sizes are x by y, and centres are
 in um from the south edge.
 
 .. table:: Table 7. Supply connection points
@@ -208,8 +208,8 @@ in um from the south edge.
 
 .. generated ir-drop
 
-Sign-off's run on the layouts of the hand-off set of commit 196016e (partition
-layout fd95e295, top layout 3ee5ebbc) measured 0.03% in the partition and
+Sign-off's run on the layouts of the hand-off set of commit 433c3d5 (partition
+layout fd95e295, top layout a4432966) measured 0.03% in the partition and
 0.34% at the top, 0.37 points of the 2%.
 
 .. end generated ir-drop
@@ -247,7 +247,7 @@ centred on the taller strip.
 .. generated keep-out, table 8
 
 Table 8 gives the PHY and its keep-out in the outline, from the routed layout
-of the hand-off set of commit 196016e (top layout 3ee5ebbc).
+of the hand-off set of commit 433c3d5 (top layout a4432966).
 
 .. table:: Table 8. PHY keep-out
 
@@ -269,8 +269,8 @@ the mixed-signal team's views replace them.
 
 .. generated phy-figures, table 9
 
-Table 9 gives them for the layout of the hand-off set of commit 196016e (top
-layout 3ee5ebbc), from sign-off's run on that layout and the PHY report
+Table 9 gives them for the layout of the hand-off set of commit 433c3d5 (top
+layout a4432966), from sign-off's run on that layout and the PHY report
 written from it.
 
 .. table:: Table 9. Figures that rest on the PHY's views
@@ -278,12 +278,12 @@ written from it.
    ============================  ============================================  =========================================
    Figure                        Value                                         Source
    ============================  ============================================  =========================================
-   slack at the PHY pins         +0.213 ns at the worst (rx_enable hold, fast  Receive PHY Interface: Timing and Supply,
+   slack at the PHY pins         +0.233 ns at the worst (rx_enable hold, fast  Receive PHY Interface: Timing and Supply,
                                  corner)                                       Table 1
    static drop on VDDA and VSSA  1.631 mV each (0.136%) at 25 mA along the     Receive PHY Interface: Timing and Supply,
-                                 feed; sign-off's grid model 1.45 mV each      Table 3, and sign-off's IR check
+                                 feed; sign-off's grid model 1.46 mV each      Table 3, and sign-off's IR check
                                  (0.12%)
-   power of the top              167.831 mW, typical corner, workload window,  sign-off's power check
+   power of the top              167.712 mW, typical corner, workload window,  sign-off's power check
                                  the PHY by its Liberty view
    ============================  ============================================  =========================================
 
@@ -336,7 +336,7 @@ Both derivative levels hold the base's spare clusters and rules
 .. generated spare cells, tables 11 and 12
 
 Table 11 lists the 451 spare cells of kde_deep_partition in 11 clusters, from
-the routed database of commit 71a204e (layout fd95e295), as make spare-table
+the routed database of commit 4dba34f (layout fd95e295), as make spare-table
 writes them (make spare-check: PASS). Positions are the mean of the cluster's
 cell centres. Each flop is given with its clock domain and the scan chain of
 the level that it lies on. No gate is used. The gates' outputs are open and
@@ -393,8 +393,8 @@ their inputs tied low.
                                          buf_4, nor2_1, inv_1
    ===============  ============  =====  ===========================================  ================
 
-Table 12 lists the 586 spare cells of kde_deep_engine in 14 clusters, from the
-routed database of commit 71a204e (layout 3ee5ebbc), as make spare-table
+Table 12 lists the 627 spare cells of kde_deep_engine in 15 clusters, from the
+routed database of commit 4dba34f (layout a4432966), as make spare-table
 writes them (make spare-check: PASS). Positions are the mean of the cluster's
 cell centres. Each flop is given with its clock domain and the scan chain of
 the level that it lies on. No gate is used. The gates' outputs are open and
@@ -405,62 +405,66 @@ their inputs tied low.
    ===============  ==============  =====  ===========================================  =================
    Cluster          x, y (um)       Cells  Contents                                     Flops
    ===============  ==============  =====  ===========================================  =================
-   fifo_control_0   892.7, 738.1    43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
+   fifo_control_0   898.9, 741.9    43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
                                            nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 21
                                            o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,    phy_clk chain 16
                                            nor3_1, inv_2, buf_4
-   fifo_control_1   592.4, 767.7    43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
+   fifo_control_1   569.4, 775.3    43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
                                            nor2_2, 2 mux2_1, buf_2, a22oi_1, nand3_1,   core_clk chain 21
                                            nor3_1, inv_2, buf_4, nor2_1, inv_1,         phy_clk chain 16
                                            a21oi_1, o21ai_1, xor2_1
-   fifo_control_2   1120.0, 791.1   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
-                                           nor2_2, 2 mux2_1, o21ai_1, xor2_1, buf_2,    core_clk chain 21
-                                           a22oi_1, nand3_1, nor3_1, inv_2, buf_4,      phy_clk chain 16
-                                           nor2_1, inv_1, a21oi_1
-   fifo_control_3   758.3, 783.2    43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
+   fifo_control_2   742.5, 779.4    43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    phy_clk chain 16
                                            nor2_2, 2 mux2_1, nand3_1, nor3_1, inv_2,    core_clk chain 21
                                            buf_4, nor2_1, inv_1, a21oi_1, o21ai_1,      phy_clk chain 16
                                            xor2_1, buf_2, a22oi_1
-   dispatcher_0     1133.9, 594.9   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 19
+   dispatcher_0     1114.3, 591.1   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 19
                                            nor2_2, 2 mux2_1, xor2_1, buf_2, a22oi_1,    core_clk chain 19
                                            nand3_1, nor3_1, inv_2, buf_4, nor2_1,
                                            inv_1, a21oi_1, o21ai_1
-   dispatcher_1     597.9, 539.4    41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
+   dispatcher_1     598.4, 539.4    41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
                                            nor2_2, 2 mux2_1, inv_2, buf_4, nor2_1,      core_clk chain 18
                                            inv_1, a21oi_1, o21ai_1, xor2_1, buf_2,
                                            a22oi_1, nand3_1, nor3_1
-   dispatcher_2     1399.6, 560.9   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 19
-                                           nor2_2, 2 mux2_1, inv_1, a21oi_1, o21ai_1,   core_clk chain 18
+   dispatcher_2     1400.0, 572.2   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
+                                           nor2_2, 2 mux2_1, inv_1, a21oi_1, o21ai_1,   core_clk chain 19
                                            xor2_1, buf_2, a22oi_1, nand3_1, nor3_1,
                                            inv_2, buf_4, nor2_1
-   dispatcher_3     855.9, 554.0    41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
-                                           nor2_2, 2 mux2_1, a22oi_1, nand3_1, nor3_1,  core_clk chain 18
-                                           inv_2, buf_4, nor2_1, inv_1, a21oi_1,
-                                           o21ai_1, xor2_1, buf_2
-   register_port_0  1032.6, 584.6   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
+   dispatcher_3     837.4, 539.2    41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 18
+                                           nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 18
+                                           o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
+                                           nor3_1, inv_2, buf_4
+   dispatcher_4     1259.0, 625.3   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 19
+                                           nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 19
+                                           o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
+                                           nor3_1, inv_2, buf_4
+   register_port_0  1049.4, 599.7   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
                                            nor2_2, 2 mux2_1, nor3_1, inv_2, buf_4,      core_clk chain 19
                                            nor2_1, inv_1, a21oi_1, o21ai_1, xor2_1,     sc_clk chain 17
                                            buf_2, a22oi_1, nand3_1
-   register_port_1  984.0, 372.5    43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
+   register_port_1  982.6, 376.3    43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
                                            nor2_2, 2 mux2_1, buf_4, nor2_1, inv_1,      core_clk chain 18
                                            a21oi_1, o21ai_1, xor2_1, buf_2, a22oi_1,    sc_clk chain 17
                                            nand3_1, nor3_1, inv_2
-   ranker_0         1299.8, 866.8   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 22
+   register_port_2  1063.1, 991.4   43     2 diodes, 9 ties, 7 nand2_1, 3 nand2_2, 6    sc_clk chain 17
+                                           nor2_2, 2 mux2_1, a21oi_1, o21ai_1, xor2_1,  core_clk chain 23
+                                           buf_2, a22oi_1, nand3_1, nor3_1, inv_2,      sc_clk chain 17
+                                           buf_4, nor2_1, inv_1
+   ranker_0         1304.1, 863.0   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 22
                                            nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 22
                                            o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
                                            nor3_1, inv_2, buf_4
-   ranker_1         1404.0, 1010.8  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 23
-                                           nor2_2, 2 mux2_1, a21oi_1, o21ai_1, xor2_1,  core_clk chain 23
-                                           buf_2, a22oi_1, nand3_1, nor3_1, inv_2,
-                                           buf_4, nor2_1, inv_1
-   result_queue_0   1253.3, 897.1   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 22
+   ranker_1         1412.7, 1007.6  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 23
+                                           nor2_2, 2 mux2_1, a22oi_1, nand3_1, nor3_1,  core_clk chain 23
+                                           inv_2, buf_4, nor2_1, inv_1, a21oi_1,
+                                           o21ai_1, xor2_1, buf_2
+   result_queue_0   1253.3, 904.7   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 22
                                            nor2_2, 2 mux2_1, xor2_1, buf_2, a22oi_1,    core_clk chain 22
                                            nand3_1, nor3_1, inv_2, buf_4, nor2_1,
                                            inv_1, a21oi_1, o21ai_1
-   result_queue_1   1111.1, 1003.9  41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 23
-                                           nor2_2, 2 mux2_1, nor2_1, inv_1, a21oi_1,    core_clk chain 23
-                                           o21ai_1, xor2_1, buf_2, a22oi_1, nand3_1,
-                                           nor3_1, inv_2, buf_4
+   result_queue_1   1156.5, 761.0   41     2 diodes, 8 ties, 7 nand2_1, 3 nand2_2, 6    core_clk chain 21
+                                           nor2_2, 2 mux2_1, o21ai_1, xor2_1, buf_2,    core_clk chain 21
+                                           a22oi_1, nand3_1, nor3_1, inv_2, buf_4,
+                                           nor2_1, inv_1, a21oi_1
    ===============  ==============  =====  ===========================================  =================
 
 .. end generated spare cells

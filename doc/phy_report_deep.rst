@@ -1,4 +1,4 @@
-.. Written by scripts/phy_report.py in make signoff from the routed layouts (top layout 3ee5ebbc)
+.. Written by scripts/phy_report.py in make signoff from the routed layouts (top layout a4432966)
    and sign-off's extracted corners, and copied here by make handoff-doc. Do not edit.
 
 ========================================
@@ -27,46 +27,46 @@ asynchronous input bounded by one period and has no hold check (n/a).
    ===========  ===========  ==========  ===========  ==========
    Pin          Setup, slow  Hold, slow  Setup, fast  Hold, fast
    ===========  ===========  ==========  ===========  ==========
-   rst_n        7.794        n/a         8.337        n/a
-   rx_data[0]   4.664        0.459       4.769        0.488
-   rx_data[1]   4.664        0.459       4.769        0.488
-   rx_data[2]   4.665        0.458       4.769        0.488
-   rx_data[3]   4.660        0.463       4.767        0.490
-   rx_data[4]   4.662        0.462       4.768        0.489
-   rx_data[5]   4.654        0.468       4.768        0.489
-   rx_data[6]   4.653        0.468       4.767        0.489
-   rx_data[7]   4.650        0.470       4.767        0.489
-   rx_data[8]   4.651        0.469       4.768        0.488
-   rx_data[9]   4.646        0.473       4.766        0.490
-   rx_data[10]  4.635        0.482       4.761        0.494
-   rx_data[11]  4.731        0.402       4.807        0.455
-   rx_data[12]  4.727        0.405       4.805        0.456
-   rx_data[13]  4.640        0.478       4.761        0.495
-   rx_data[14]  4.636        0.481       4.760        0.495
-   rx_data[15]  4.720        0.410       4.801        0.459
-   rx_data[16]  4.703        0.424       4.796        0.464
-   rx_data[17]  4.633        0.483       4.760        0.495
-   rx_data[18]  4.717        0.414       4.801        0.459
-   rx_data[19]  4.714        0.416       4.799        0.461
-   rx_data[20]  4.642        0.476       4.763        0.492
-   rx_data[21]  4.631        0.484       4.759        0.495
-   rx_data[22]  4.712        0.418       4.799        0.462
-   rx_data[23]  4.717        0.413       4.800        0.460
-   rx_data[24]  4.722        0.407       4.803        0.457
-   rx_data[25]  4.709        0.417       4.798        0.461
-   rx_data[26]  4.711        0.418       4.800        0.460
-   rx_data[27]  4.712        0.418       4.800        0.460
-   rx_data[28]  4.713        0.416       4.800        0.460
-   rx_data[29]  4.710        0.419       4.799        0.461
-   rx_data[30]  4.679        0.465       4.782        0.486
-   rx_data[31]  4.677        0.467       4.781        0.487
-   rx_enable    5.360        1.016       6.261        0.213
-   rx_error     4.714        0.414       4.795        0.465
-   rx_valid     4.715        0.413       4.795        0.464
+   rst_n        7.924        n/a         8.387        n/a
+   rx_data[0]   4.673        0.473       4.782        0.486
+   rx_data[1]   4.723        0.415       4.804        0.458
+   rx_data[2]   4.771        0.384       4.824        0.448
+   rx_data[3]   4.642        0.480       4.765        0.491
+   rx_data[4]   4.654        0.491       4.774        0.494
+   rx_data[5]   4.727        0.410       4.804        0.459
+   rx_data[6]   4.639        0.484       4.762        0.495
+   rx_data[7]   4.632        0.491       4.759        0.497
+   rx_data[8]   4.639        0.483       4.763        0.494
+   rx_data[9]   4.723        0.413       4.804        0.458
+   rx_data[10]  4.721        0.415       4.804        0.458
+   rx_data[11]  4.710        0.424       4.799        0.462
+   rx_data[12]  4.705        0.429       4.798        0.463
+   rx_data[13]  4.719        0.416       4.803        0.459
+   rx_data[14]  4.719        0.416       4.801        0.461
+   rx_data[15]  4.713        0.421       4.800        0.461
+   rx_data[16]  4.680        0.445       4.784        0.473
+   rx_data[17]  4.693        0.436       4.791        0.468
+   rx_data[18]  4.681        0.446       4.787        0.471
+   rx_data[19]  4.703        0.429       4.796        0.464
+   rx_data[20]  4.705        0.424       4.796        0.463
+   rx_data[21]  4.701        0.430       4.793        0.467
+   rx_data[22]  4.690        0.439       4.789        0.469
+   rx_data[23]  4.696        0.435       4.791        0.469
+   rx_data[24]  4.684        0.443       4.785        0.473
+   rx_data[25]  4.696        0.433       4.793        0.466
+   rx_data[26]  4.703        0.428       4.796        0.464
+   rx_data[27]  4.701        0.430       4.795        0.464
+   rx_data[28]  4.703        0.428       4.795        0.465
+   rx_data[29]  4.695        0.436       4.793        0.467
+   rx_data[30]  4.728        0.407       4.806        0.456
+   rx_data[31]  4.725        0.411       4.803        0.458
+   rx_enable    5.285        1.084       6.239        0.233
+   rx_error     4.700        0.429       4.792        0.466
+   rx_valid     4.708        0.423       4.796        0.463
    ===========  ===========  ==========  ===========  ==========
 
 In the shift mode the PHY does not run, and its pins are only bounded by one 40 ns period.
-The smallest shift-mode slack there is 35.697 ns.
+The smallest shift-mode slack there is 35.715 ns.
 
 3 Capture Clock
 ---------------
@@ -82,8 +82,8 @@ PHY pin, with the derates, in the functional mode.
    ======  ===============  ===============  =====  ======
    Corner  Early            Late             Bound  Margin
    ======  ===============  ===============  =====  ======
-   slow    0.533 to 0.542   0.590 to 0.600   0.65   0.050
-   fast    0.233 to 0.236   0.258 to 0.262   n/a    n/a
+   slow    0.521 to 0.531   0.577 to 0.588   0.65   0.062
+   fast    0.229 to 0.234   0.254 to 0.260   n/a    n/a
    ======  ===============  ===============  =====  ======
 
 4 Supply
