@@ -186,3 +186,24 @@ CI18,2026-12-26_release_1_7.rst,677e74b,kde_engine,.ci/run on a clean clone,,,,,
 V11,2026-12-26_release_1_7.rst,cdde5da,kde_engine,signoff --only timing at 8.695 ns (base layouts; scratch copy with the core period alone changed),1.289,0,0.135,,,,partition +0.520 / hold +0.131; top +1.289 / +0.135; 8 checks each passed
 V12,2026-12-26_release_1_7.rst,cdde5da,kde_engine,make path-classes PART=base and PART=deep (working build),,,,,,,pixel-map enable +2.046 / +2.744; address +1.651 / +2.372; res_ready into the output gate +1.136 / +1.710; bank read +1.012 / +0.766 ns
 V13,2026-12-26_release_1_7.rst,923a031,kde_engine,idle power of all four levels (release checkout of 923a031; layouts equal 196016e's),,,,,,,0.378 / 6.363 (base) and 0.374 / 6.035 (derivative) mW less the PHY model
+B1,2026-12-27_release_1_8.rst,ff282dd,kde_engine,make layout (working build),,,,,,,stopped at the clock step: FLW-1000 partition clock pins at 0.814 ns against 0.670 ns wanted after the limit of 4 root delay buffers (top registers 1.46 to 1.56 ns)
+B2,2026-12-27_release_1_8.rst,c1e4776,kde_engine,clock step in a scratch checkout (release 1.7's RTL),,,,,,,top registers' middle 2.048 ns; 0 root delay buffers; tree of 27 levels and 380 buffers against 17 and 258 on the new RTL
+B3,2026-12-27_release_1_8.rst,7dae987,kde_partition,make signoff SIGNOFF_RECORD=--record (working build),0.312,0,0.131,,0,567181,SIGNOFF PASS; partition layout equal to release 1.7's (61c63ff0)
+B4,2026-12-27_release_1_8.rst,7dae987,kde_engine,make signoff SIGNOFF_RECORD=--record (working build),0.623,0,0.143,,0,4075153,SIGNOFF FAIL on crossings only: scan chain 19 ended on stage 2 of 3 of u_hit_fifo.g_dropped_sync[7] and fed scan_out[19]; power 156.04 mW
+B5,2026-12-27_release_1_8.rst,bc0647b,kde_engine,make layout of both parts and signoff --only crossings timing (scratch checkout),0.602,0,0.129,,,,crossings pass at both tops; chain 19 ends on stage_q[2]; derivative top +1.248 / +0.126 ns; final DEFs 9e4916d0 (base) and a4432966 (derivative)
+B6,2026-12-27_release_1_8.rst,bc0647b,kde_partition,make signoff SIGNOFF_RECORD=--record (working build; commits a74c360 to e5007f2 landed during the run),0.312,0,0.131,,0,567181,SIGNOFF PASS; power 28.395 mW
+B7,2026-12-27_release_1_8.rst,bc0647b,kde_engine,make signoff SIGNOFF_RECORD=--record (working build; commits a74c360 to e5007f2 landed during the run),0.602,0,0.129,,0,4075153,SIGNOFF PASS; every project check passed; power 156.14 mW; spread 0.107 / 0.055 ns
+B8,2026-12-27_release_1_8.rst,e5007f2,kde_engine,release fault clock_leaf_detour planted by hand on the working build's SPEFs,,,,,,,plant.py chose clknet_leaf_5_core_clk; make clock-spread FAIL 2.636 ns at slow
+B9,2026-12-27_release_1_8.rst,e5007f2,kde_deep_partition,make signoff PART=deep SIGNOFF_RECORD=--record (working build),0.604,0,0.118,,0,807517,SIGNOFF PASS; power 31.406 mW
+B10,2026-12-27_release_1_8.rst,e5007f2,kde_deep_engine,make signoff PART=deep SIGNOFF_RECORD=--record (working build),1.248,0,0.126,,0,5340759,SIGNOFF PASS; every project check passed; power 167.71 mW
+B11,2026-12-27_release_1_8.rst,e5007f2,kde_engine,make idle-power and make path-classes (working build),,,,,,,idle 0.378 / 6.019 mW less the PHY; pixel-map enable +2.354; res_ready into the output gate +1.212; bank read +1.012 ns
+B12,2026-12-27_release_1_8.rst,e5007f2,kde_deep_engine,make idle-power PART=deep and make path-classes PART=deep (working build),,,,,,,idle 0.357 / 5.736 mW less the PHY; pixel-map enable +2.887; res_ready into the output gate +1.563; bank read +0.766 ns
+B13,2026-12-27_release_1_8.rst,e5007f2,kde_engine,signoff --only timing at 8.695 ns (scratch checkout with the core period alone changed; working layouts),1.297,0,0.129,,,,partition +0.520 / +0.131; top +1.297 / +0.129; 8 checks each passed
+CI19,2026-12-27_release_1_8.rst,e5007f2,kde_engine,.ci/run on a clean clone,,,,,,,PASS in 1237 s
+R36,2026-12-27_release_1_8.rst,e5007f2,kde_partition,make release (clean checkout),0.312,0,0.131,,0,567181,stopped after 438 s: SIGNOFF FAIL on the record check only (workload start and end 62258 and 89581 ns against release 1.7's recorded 48724 and 76053); runs/signoff.csv then took the working runs' figures (433c3d5)
+R37,2026-12-27_release_1_8.rst,433c3d5,kde_partition,make release (clean checkout),0.312,0,0.131,,0,567181,SIGNOFF PASS whole and release; faults 5 of 5; final DEF 61c63ff0 (release 1.7's)
+R38,2026-12-27_release_1_8.rst,433c3d5,kde_engine,make release (clean checkout),0.602,0,0.129,,0,4075153,SIGNOFF PASS whole and release; faults 8 of 8; bench-115 12 of 12; final DEF 9e4916d0; power 156.139 mW
+R39,2026-12-27_release_1_8.rst,433c3d5,kde_deep_partition,make release (clean checkout),0.604,0,0.118,,0,807517,SIGNOFF PASS whole and release; faults 5 of 5; final DEF fd95e295 (release 1.7's)
+R40,2026-12-27_release_1_8.rst,433c3d5,kde_deep_engine,make release (clean checkout),1.248,0,0.126,,0,5340759,SIGNOFF PASS whole and release; faults 9 of 9; final DEF a4432966; power 167.712 mW; 7266 s
+H18,2026-12-27_release_1_8.rst,433c3d5,kde_engine,make handoff handoff-compare spare-table handoff-doc (release checkout),,,,,,,all passed; views -10.5 to +3.5 ps slow
+H19,2026-12-27_release_1_8.rst,433c3d5,kde_deep_engine,make handoff handoff-compare (at 433c3d5) spare-table handoff-doc PART=deep (release checkout at 4dba34f),,,,,,,all passed; views -11.4 to +3.4 ps slow

@@ -34,11 +34,27 @@ partitions. The release run renders both from the tops' final DEFs, and
 ## Releases
 
 Each release builds from its own commit, and its record gives the release run.
+Release 1.8 repairs the register port of both parts: a BANK write is
+acknowledged one core cycle after the bank's write, so that a core reset
+cannot lose a write that was already answered, and the request fields have
+no reset, so that sc_rst_n cannot change them while the core decodes them
+(specification, section 4.7). A BANK write is therefore answered four core
+cycles later than in release 1.7, the outputs no longer equal release 1.6's
+edge by edge, and make output-compare has left CI. The partitions rebuild to
+release 1.7's final DEFs. Both tops are new layouts from a new run, with up
+to eight root delay buffers before the base top's clock tree and no scan
+chain ending on a synchronizer stage that feeds another; no ECO or
+metal-only change was made, so no change script was added. Release 1.8 was
+made twice: the run of e5007f2 stopped at the base partition's comparison
+with the recorded figures, because the longer table load had moved the
+workload's window, and 433c3d5 records the working runs' figures and is
+release 1.8 (runs/2026-12-27_release_1_8.rst).
 Release 1.7 is a new base of both parts with lower power and the same
 function: the pixel maps are read only where a lookup can be used, and
 clock gates stop the register groups that hold (specification, section 16).
-Every output of the engine and of its partitions equals release 1.6's in
-every cycle of every testbench run of both parts (make output-compare).
+In release 1.7 every output of the engine and of its partitions equalled
+release 1.6's in every cycle of every testbench run of both parts (make
+output-compare at 196016e).
 Release 1.7 was made three times: at 5f49fd0, stopped before the
 spare-choice dry run, which could not read the new RESULTS counter; at
 923a031, whose release run of the base top missed one planted fault that
@@ -72,6 +88,7 @@ a028291, which puts a buffer beside each clock pin for the views
 
 | release | commit | change | record |
 |---|---|---|---|
+| 1.8 | 433c3d5 | register port of both parts: a BANK write acknowledged one core cycle after the bank's write, request fields without a reset; new top layouts, partitions unchanged | runs/2026-12-27_release_1_8.rst |
 | 1.7 | 196016e | power recovery in both parts: one-macro pixel-map lookups, sixteen clock gates at the top and a bus capture gate in each partition; busy power 7.2% (base) and 6.5% (derivative) lower at the tops, idle digital power at 38% to 46% of release 1.6's; outputs equal release 1.6's edge by edge | runs/2026-12-26_release_1_7.rst |
 | 1.6 | 5c3f107 | the deep-bank derivative (kde_deep_partition, kde_deep_engine: 1024x32 banks, 8,192 points a hypothesis, 115 MHz) built beside the base from the same RTL, with its own cases, floorplan and sign-off; the base equal to release 1.5 | runs/2026-12-26_release_1_6.rst |
 | 1.5 | 273a3d9 | the 125 MHz grade (core clock 8.000 ns): bank capture registers at the banks' pins and the banks clocked 0.45 ns ahead, a trunk of equal branches to the partitions balanced against their extracted insertion, crossings bounded by the shorter period; serves 115 MHz | runs/2026-12-26_release_1_5.rst |
@@ -84,8 +101,8 @@ a028291, which puts a buffer beside each clock pin for the views
 ## Targets and results
 
 Table 1 gives the targets of the statement of work and the project's own
-bounds against the release run of release 1.7 (commit 196016e,
-runs/2026-12-26_release_1_7.rst), for the base (kde_partition and
+bounds against the release run of release 1.8 (commit 433c3d5,
+runs/2026-12-27_release_1_8.rst), for the base (kde_partition and
 kde_engine, core 8.000 ns) and the derivative (kde_deep_partition and
 kde_deep_engine, core 8.695 ns). Figures marked as estimates rest on the
 PHY's own views. The rows from make path-classes, make idle-power and the
@@ -94,40 +111,40 @@ DEFs equal the release run's (the record names each run and commit).
 
 | target | specification | base | derivative | source |
 |---|---|---|---|---|
-| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | base 125 MHz, derivative 115 MHz; the project keeps +0.30 ns | setup +0.312 ns (partition), +0.594 ns (top), +0.605 ns flat | setup +0.604 ns (partition), +1.259 ns (top), +0.766 ns flat | sign-off; make flat-timing |
-| the base at 115 MHz | served by the same layout | sign-off's timing group on release 1.7's layouts at 8.695 ns: setup +0.520 / +1.289 ns, hold unchanged; the testbench passes at 8.695 ns (12 of 12) | (a 115 MHz part) | runs/2026-12-26_release_1_7.rst; make bench-115 |
-| hold, fast corner, 50 ps uncertainty | no negative slack; the project keeps +0.050 ns | +0.131 ns (partition), +0.135 ns (top, both modes); flat +0.131 ns in both modes | +0.118 ns (partition), +0.117 ns (top, both modes); flat +0.118 ns func, +0.114 ns shift | sign-off; make flat-timing |
+| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | base 125 MHz, derivative 115 MHz; the project keeps +0.30 ns | setup +0.312 ns (partition), +0.602 ns (top), +0.602 ns flat | setup +0.604 ns (partition), +1.248 ns (top), +0.766 ns flat | sign-off; make flat-timing |
+| the base at 115 MHz | served by the same layout | sign-off's timing group on release 1.8's layouts at 8.695 ns: setup +0.520 / +1.297 ns, hold unchanged; the testbench passes at 8.695 ns (12 of 12) | (a 115 MHz part) | runs/2026-12-27_release_1_8.rst; make bench-115 |
+| hold, fast corner, 50 ps uncertainty | no negative slack; the project keeps +0.050 ns | +0.131 ns (partition), +0.129 ns (top, both modes); flat +0.131 ns in both modes | +0.118 ns (partition), +0.126 ns (top, both modes); flat +0.118 ns func, +0.118 ns shift | sign-off; make flat-timing |
 | scan shift, PHY clock replaced by the scan clock | 25 MHz | all 24 chains shift, spare flops included | all 24 chains shift | make flat-timing; make scan-shift |
-| PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.256 ns, estimate | worst +0.213 ns, estimate | make phy-report |
-| phy_clk at the capture registers | 0.65 ns with the scan flop's hold time | late 0.594 to 0.605 ns slow | late 0.590 to 0.600 ns slow | make flat-timing |
+| PHY pins (outputs 3.4 / 0.6 ns, inputs 1.5 / 0.3 ns) | no negative slack | worst +0.176 ns, estimate | worst +0.233 ns, estimate | make phy-report |
+| phy_clk at the capture registers | 0.65 ns with the scan flop's hold time | late 0.585 to 0.602 ns slow | late 0.577 to 0.588 ns slow | make flat-timing |
 | bank read (reviews T2 and U1) | +0.30 ns | +1.012 ns flat, banks 0.469 ns ahead at slow by the flow's estimate | +0.766 ns flat, banks 0.446 ns ahead; the 1024x32 reads 7.71 ns after its clock | make path-classes; flow log |
 | bank address and enable | +0.30 ns with the lead taken from them | +2.11 ns | +2.71 ns | make path-classes |
-| broadcast and dispatch latency of 6 cycles | met at the strip's distances | into u_proton +4.41 ns | into u_proton, about 4.6 mm, +4.98 ns | make path-classes; sign-off (bench) |
-| commit pointer of the hit FIFO (review T1) | the shorter of the two periods | bound 8.000 ns, slack +7.24 ns | bound 8.694 ns, slack +7.96 ns | sign-off (exceptions); make path-classes |
-| data-path slew (specification, section 12.1) | 0.75 ns at slow | 0.505 ns (partition), 0.614 ns (top) | 0.590 ns (partition), 0.578 ns (top) | make data-slew; sign-off (electrical) |
-| core clock spread across both levels, gated flops included | 0.20 ns (the project's limit) | 0.149 ns slow, 0.052 ns fast | 0.163 ns slow, 0.071 ns fast | make clock-spread |
+| broadcast and dispatch latency of 6 cycles | met at the strip's distances | into u_proton +4.43 ns | into u_proton, about 4.6 mm, +4.49 ns | make path-classes; sign-off (bench) |
+| commit pointer of the hit FIFO (review T1) | the shorter of the two periods | bound 8.000 ns, slack +7.27 ns | bound 8.694 ns, slack +7.92 ns | sign-off (exceptions); make path-classes |
+| data-path slew (specification, section 12.1) | 0.75 ns at slow | 0.505 ns (partition), 0.607 ns (top) | 0.590 ns (partition), 0.618 ns (top) | make data-slew; sign-off (electrical) |
+| core clock spread across both levels, gated flops included | 0.20 ns (the project's limit) | 0.107 ns slow, 0.055 ns fast | 0.160 ns slow, 0.066 ns fast | make clock-spread |
 | strip shape (locked goal) | 4.5 to 5.5 | 5.04:1, 4,529.76 x 899.64 um | 4.91:1, 5,119.20 x 1,043.28 um | sign-off (goals) |
 | area (locked goals) | base at most 576,000 / 4,164,000 um2; derivative at most 835,000 / 5,510,000 um2 | 567,181 um2 (750.24 x 756.00 um), 4,075,153 um2 | 807,517 um2 (897.60 x 899.64 um), 5,340,759 um2 | sign-off (goals) |
 | partition starting utilization | 51% to 53% | 51.40% | 52.10% | floorplan run; make check |
 | channels between partitions | at most 30 um | 20 um, no cells | 20 um, no cells | make check |
 | routing layers | partition to Metal5, top to TopMetal1 | held | held | sign-off (routing) |
-| static IR drop | 1.0% per level, 1.0% on VDDA/VSSA | 0.03% partition, 0.35% top; VDDA/VSSA 0.14% (estimate) | 0.03% partition, 0.34% top; VDDA/VSSA 0.14% (estimate) | sign-off (ir); make phy-report |
-| busy power, typical corner, workload window (locked goals) | base top at most 163.4 mW, partition 28.85 mW; derivative top 174.1 mW, partition 31.92 mW | 28.395 mW a partition, 156.348 mW at the top (125 MHz; release 1.6: 28.706 and 168.503) | 31.404 mW a partition, 167.831 mW at the top (115 MHz; release 1.6: 31.760 and 179.492) | sign-off (power, goals) |
-| idle power less the PHY's model | half of release 1.6's or less | 0.378 mW a partition (1.004), 6.363 mW at the top (14.059) | 0.374 mW a partition (0.961), 6.035 mW at the top (13.212) | make idle-power |
+| static IR drop | 1.0% per level, 1.0% on VDDA/VSSA | 0.03% partition, 0.36% top; VDDA/VSSA 0.14% (estimate) | 0.03% partition, 0.34% top; VDDA/VSSA 0.14% (estimate) | sign-off (ir); make phy-report |
+| busy power, typical corner, workload window (locked goals) | base top at most 163.4 mW, partition 28.85 mW; derivative top 174.1 mW, partition 31.92 mW | 28.395 mW a partition, 156.139 mW at the top (125 MHz; release 1.6: 28.706 and 168.503) | 31.406 mW a partition, 167.712 mW at the top (115 MHz; release 1.6: 31.760 and 179.492) | sign-off (power, goals) |
+| idle power less the PHY's model | half of release 1.6's or less | 0.378 mW a partition (1.004), 6.019 mW at the top (14.059) | 0.357 mW a partition (0.961), 5.736 mW at the top (13.212) | make idle-power |
 | TopMetal2 spacing (TM2.bR) and PHY keep-out ring | 5 um beside lines over 5 um wide; no other route in the ring | held; 41 ring shapes, all of PHY nets | held; 41 ring shapes, all of PHY nets | make tm2-spacing; make ring-routes |
 | lane efficiency (locked goal) | at least 95% | 97.3% | 97.5% (at 8.695 ns) | bench run +test=workload |
-| outputs against release 1.6 | every engine and partition output equal in every cycle | 12 of 12 runs equal, 6 instances each | 12 of 12 runs equal | make output-compare |
+| register port under resets (Interface Specification, section 7.3) | an access acknowledged only once performed; request fields unchanged while the core reads them | 96 BANK writes cut by a core reset read back in reset_core at 8.000 and 8.695 ns; request fields held in 4 of 4 runs; no reset on 82 flops of 5 qualified sources | the same at 8.695 ns | testbench (reset_core); make request-hold; make crossing-resets |
 | clock gates and SRAM enables | each gate closed in every cycle in which its registers may not load; no enable unknown after reset | 24 watchers pass in 12 of 12 runs; four-state run passes | same | make gate-check; make xcheck |
 | DRC, LVS, antennas, router | clean, no waiver | 0 at both levels; stricter antenna deck 0 markers | 0 at both levels; stricter antenna deck 0 markers | sign-off; make antenna-strict |
-| hand-off views of the top | within release 1.1's measured writer error | within -10.1 to +2.7 ps at slow, -6.1 to +1.7 typical, -3.1 to +1.3 fast; netlist and SPEF equal sign-off's | within -10.2 to +3.2 ps at slow, -6.4 to +2.6 typical, -3.7 to +1.8 fast; netlist and SPEF equal sign-off's | make handoff-compare |
-| coverage | 90% of lines and branches | 100% / 100% (partition), 99.6% / 99.2% (top) | 100% / 100% (partition), 99.6% / 99.2% (top) | sign-off |
+| hand-off views of the top | within release 1.1's measured writer error | within -10.5 to +3.5 ps at slow, -6.3 to +2.9 typical, -3.8 to +2.4 fast; netlist and SPEF equal sign-off's | within -11.4 to +3.4 ps at slow, -6.8 to +3.0 typical, -3.9 to +2.2 fast; netlist and SPEF equal sign-off's | make handoff-compare |
+| coverage | 90% of lines and branches | 100% / 100% (partition), 99.6% / 99.4% (top) | 100% / 100% (partition), 99.6% / 99.4% (top) | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 93.3% / 95% (partition), 96.7% / 95% (top) | 93.3% / 95% (partition), 96.7% / 95% (top) | sign-off |
 | planted faults | each own check fails on its fault | 5 of 5 (partition), 8 of 8 (top, the gate check's included) | 5 of 5 (partition), 9 of 9 (top, the depth and gate checks included) | signoff run --release |
 | register map (review U3) | derivative a superset of the base | STATUS bit 3 reads 0; 0x6000 to 0x7FFF refused | STATUS bit 3 reads 1; 0x6000 to 0x7FFF mapped; the base's table gives the base's results when no photon's words run past word 2,047 | testbench (regport, stall, backpressure) |
 | cases (review U1) | a full case set of the derivative, depth stated | the locked cases, 512-row | tests/cases/deep, every run; a base case stops at the depth check | sign-off (bench, faults) |
-| spare cells | every logic cell within 200 um of a spare, 16 free gates of release 1.3's mix | 451 a partition in 11 clusters, 670 at the top in 16; fewest 29 free gates | 451 a partition in 11 clusters, 586 at the top in 14; fewest 29 free gates | make spare-check |
-| spare reach of release 1.3's change | within 200 um | 1 cluster, farthest gate 54.9 um | 2 clusters, farthest gate 132.8 um | make eco-spare-choice |
-| size | about 72,000 placed cells | 56,814 placed (4 x 11,665 and 10,154) | 57,098 placed (4 x 11,722 and 10,210) | sign-off (placement) |
+| spare cells | every logic cell within 200 um of a spare, 16 free gates of release 1.3's mix | 451 a partition in 11 clusters, 627 at the top in 15; fewest 29 free gates | 451 a partition in 11 clusters, 627 at the top in 15; fewest 29 free gates | make spare-check |
+| spare reach of release 1.3's change | within 200 um | 1 cluster, farthest gate 53.0 um | 1 cluster, farthest gate 61.5 um | make eco-spare-choice |
+| size | about 72,000 placed cells | 56,519 placed (4 x 11,665 and 9,859) | 56,942 placed (4 x 11,722 and 10,054) | sign-off (placement) |
 
 No SDC limits the slew on clock paths (set_max_transition -clock_path), so the
 project measures no clock-path slew of its own; sign-off's clock check holds
@@ -148,21 +165,28 @@ the clock-pin slew at the typical corner (52 to 55 ps against 150 ps).
   the 125 MHz grade's runs.
 - The derivative's router and clock wire values are fitted to release 1.6's
   derivative layouts, the base's to the 125 MHz grade's runs Q3 and Q4;
-  neither was fitted again to release 1.7's layouts.
+  neither was fitted again to the layouts of release 1.7 or 1.8.
 - Idle power is taken over the table load of the workload run, since the
   locked testbench has no run that only idles; one register write reaches
   the core in about 50 cycles there. The hit FIFO's write side on phy_clk
   stays ungated, so as not to delay the capture of the PHY's outputs.
 - The base partition's setup margin is +0.312 ns, 12 ps above the
   project's +0.30 ns, on scan_en into the datapath gate's test enable.
-- The design is smaller than the plan's estimate: 55,938 placed cells in the
-  base and 56,353 in the derivative, against about 72,000. LANES is 8, the
-  largest value the plan allows, and nothing was added to reach a size.
-- Mutants: the top's survivor is the FIFO's write clock edge, which no
-  simulation can tell. Of release 1.6's three partition survivors, which
-  change only the datapath gate's enable, make gate-check catches #18 and
-  #109 in every run and #13 in three of twelve; in the other nine #13's term
-  is always covered by another term of the enable.
+- The design is smaller than the plan's estimate of about 72,000 placed
+  cells (Table 1, size). LANES is 8, the largest value the plan allows, and
+  nothing was added to reach a size.
+- Mutants: the tops' survivors are the FIFO's write clock edge, which no
+  simulation can tell, and, in the control set, the dispatcher's parse-stage
+  gate enable stuck at 1 (#108), which make gate-check catches in all twelve
+  runs but sign-off's mutant check does not run. Of the partitions' three
+  survivors, which change only the datapath gate's enable, make gate-check
+  caught #17 (b_row stuck at 1, then numbered #18) and #109 in every run and
+  #13 in three of twelve at release 1.7, whose partition RTL this release
+  keeps; in the other nine #13's term is always covered by another term of
+  the enable.
+- The register port's answer time (Interface Specification, section 5) was
+  derived from the synchronizers and the longest access and compared with
+  one regport run's edge counts; no kept check measures it.
 - The PHY's views, its power and its supply drop are the project's model of
   the stated figures, so every figure at the PHY is an estimate
   (doc/phy_report.rst and doc/phy_report_deep.rst list what the
