@@ -290,6 +290,10 @@ The last lines of the release log:
    SIGNOFF PASS kde_deep_partition: 31 passed; not applicable: frozen, rebuilt, levels
    SIGNOFF PASS kde_deep_engine: 32 passed; not applicable: frozen, rebuilt
 
+.ci/run passed on clean clones of e5007f2 (1,237 s) and of ce1aa33, the
+commit that adds this record (1,127 s); the commits between change only
+runs/signoff.csv and documents.
+
 6 Not Done or Left Open
 -----------------------
 

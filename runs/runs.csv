@@ -207,3 +207,4 @@ R39,2026-12-27_release_1_8.rst,433c3d5,kde_deep_partition,make release (clean ch
 R40,2026-12-27_release_1_8.rst,433c3d5,kde_deep_engine,make release (clean checkout),1.248,0,0.126,,0,5340759,SIGNOFF PASS whole and release; faults 9 of 9; final DEF a4432966; power 167.712 mW; 7266 s
 H18,2026-12-27_release_1_8.rst,433c3d5,kde_engine,make handoff handoff-compare spare-table handoff-doc (release checkout),,,,,,,all passed; views -10.5 to +3.5 ps slow
 H19,2026-12-27_release_1_8.rst,433c3d5,kde_deep_engine,make handoff handoff-compare (at 433c3d5) spare-table handoff-doc PART=deep (release checkout at 4dba34f),,,,,,,all passed; views -11.4 to +3.4 ps slow
+CI20,2026-12-27_release_1_8.rst,ce1aa33,kde_engine,.ci/run on a clean clone,,,,,,,PASS in 1127 s
