@@ -190,7 +190,7 @@ B1,2026-12-27_release_1_8.rst,ff282dd,kde_engine,make layout (working build),,,,
 B2,2026-12-27_release_1_8.rst,c1e4776,kde_engine,clock step in a scratch checkout (release 1.7's RTL),,,,,,,top registers' middle 2.048 ns; 0 root delay buffers; tree of 27 levels and 380 buffers against 17 and 258 on the new RTL
 B3,2026-12-27_release_1_8.rst,7dae987,kde_partition,make signoff SIGNOFF_RECORD=--record (working build; commits b4b94de to fea3829 landed during the run),0.312,0,0.131,,0,567181,SIGNOFF PASS; partition layout equal to release 1.7's (61c63ff0)
 B4,2026-12-27_release_1_8.rst,7dae987,kde_engine,make signoff SIGNOFF_RECORD=--record (working build; commits b4b94de to fea3829 landed during the run),0.623,0,0.143,,0,4075153,SIGNOFF FAIL on crossings only: scan chain 19 ended on stage 2 of 3 of u_hit_fifo.g_dropped_sync[7] and fed scan_out[19]; power 156.04 mW
-B5,2026-12-27_release_1_8.rst,bc0647b,kde_engine,make layout of both parts and signoff --only crossings timing (scratch checkouts: the base at fea3829 with bc0647b's stitch script before its commit, which quoted one $ differently; the derivative at bc0647b),0.602,0,0.129,,,,crossings pass at both tops; chain 19 ends on stage_q[2]; derivative top +1.248 / +0.126 ns; final DEFs 9e4916d0 (base) and a4432966 (derivative)
+B5,2026-12-27_release_1_8.rst,bc0647b,kde_engine,make layout of both parts and signoff --only crossings timing (scratch checkouts: the base at fea3829 with bc0647b's stitch script before its commit (one $ quoted differently); the derivative at bc0647b),0.602,0,0.129,,,,crossings pass at both tops; chain 19 ends on stage_q[2]; derivative top +1.248 / +0.126 ns; final DEFs 9e4916d0 (base) and a4432966 (derivative)
 B6,2026-12-27_release_1_8.rst,bc0647b,kde_partition,make signoff SIGNOFF_RECORD=--record (working build; commits a74c360 to e5007f2 landed during the run),0.312,0,0.131,,0,567181,SIGNOFF PASS; power 28.395 mW
 B7,2026-12-27_release_1_8.rst,bc0647b,kde_engine,make signoff SIGNOFF_RECORD=--record (working build; commits a74c360 to e5007f2 landed during the run),0.602,0,0.129,,0,4075153,SIGNOFF PASS; every project check passed; power 156.14 mW; spread 0.107 / 0.055 ns
 B8,2026-12-27_release_1_8.rst,e5007f2,kde_engine,release fault clock_leaf_detour planted by hand on the working build's SPEFs,,,,,,,plant.py chose clknet_leaf_5_core_clk; make clock-spread FAIL 2.636 ns at slow
